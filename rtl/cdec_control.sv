@@ -1,0 +1,701 @@
+// ============================================================================
+// cdec_control.sv: node schedule walk, stage sequencing, mode control
+// ============================================================================
+
+module cdec_control (
+  input  logic        clk,
+  input  logic        reset,
+
+  // Head block from the input buffer
+  input  logic        blk_valid,
+  input  logic [1:0]  blk_code,
+  input  logic [1:0]  blk_slot,
+  input  logic [3:0]  blk_tag,
+  input  logic [11:0] blk_k,
+  input  logic [3:0]  blk_n_log2,
+  input  logic [15:0] blk_rnti,
+  input  logic        blk_error,
+  input  logic [1:0]  blk_error_code,
+  output logic        blk_release,
+
+  // Schedule RAM read
+  output logic [7:0]  sched_addr,
+  output logic        sched_ce,
+  input  logic [31:0] sched_rd,
+
+  // Polar channel read
+  output logic        pch_rd_en,
+  output logic [4:0]  pch_rd_group,
+
+  // LLR RAMs, same address on all four
+  output logic [5:0]  llr_ram_addr,
+  output logic        llr_ram_ce,
+  output logic        llr_ram_we,
+
+  // Crossbar and array
+  output logic [1:0]  crossbar_source,
+  output logic [1:0]  array_op,
+  output logic [1:0]  array_source,
+  output logic [1:0]  array_span,
+  output logic [1:0]  array_half,
+  output logic [3:0]  array_stage_write,
+  output logic [1:0]  array_stage_read,
+
+  // Path manager
+  output logic        decode_start,
+  output logic [3:0]  code_n_log2,
+  output logic [11:0] code_k,
+  output logic [15:0] code_rnti,
+  output logic [3:0]  pointer_stage,
+  output logic        pointer_write,
+  output logic [3:0]  pointer_write_stage,
+  output logic        psum_fetch,
+  output logic [3:0]  psum_stage,
+  output logic [3:0]  psum_chunk,
+  input  logic        psum_ready,
+  input  logic        record_ready,
+  output logic        decode_finish,
+  input  logic        result_ready,
+  input  logic        result_crc_ok,
+
+  // Node decoder
+  output logic        node_start,
+  output logic        node_accumulate,
+  output logic        node_last,
+  output logic [1:0]  node_type,
+  output logic [3:0]  node_stage,
+  output logic [2:0]  node_split,
+  output logic [9:0]  node_position,
+  input  logic        node_done,
+
+  // Turbo engine
+  output logic        turbo_start,
+  input  logic        turbo_done,
+  input  logic        turbo_crc_ok,
+  input  logic [3:0]  turbo_iterations,
+
+  // Result descriptor to the output unit
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [1:0]  res_code,
+  output logic [3:0]  res_tag,
+  output logic [11:0] res_k,
+  output logic        res_crc_ok,
+  output logic        res_error,
+  output logic [1:0]  res_error_code,
+  output logic [3:0]  res_iterations,
+  input  logic        res_done,
+
+  // Mode and clock enables
+  output logic        polar_mode,
+  output logic        turbo_mode,
+  output logic        polar_clock_enable,
+  output logic        turbo_clock_enable
+);
+
+  localparam logic [1:0] CODE_POLAR = 2'd0;
+  localparam logic [1:0] TYPE_R0    = 2'd0;
+
+  localparam logic [1:0] OP_HOLD = 2'd0;
+  localparam logic [1:0] OP_LOAD = 2'd1;
+  localparam logic [1:0] OP_F    = 2'd2;
+  localparam logic [1:0] OP_G    = 2'd3;
+
+  localparam logic [1:0] SOURCE_CROSSBAR = 2'd0;
+  localparam logic [1:0] SOURCE_RESULT   = 2'd1;
+  localparam logic [1:0] SOURCE_PAIR     = 2'd2;
+  localparam logic [1:0] SOURCE_ROOT     = 2'd3;
+
+  localparam logic [1:0] CROSSBAR_RAM     = 2'd0;
+  localparam logic [1:0] CROSSBAR_STAGE   = 2'd1;
+  localparam logic [1:0] CROSSBAR_CHANNEL = 2'd2;
+
+  typedef enum logic [1:0] {
+    STEP_ROOT,
+    STEP_RAM,
+    STEP_CROSSBAR,
+    STEP_RESULT
+  } step_t;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    POLAR_PREPARE,
+    POLAR_SCHEDULE,
+    STEP,
+    NODE_BEGIN,
+    NODE_WAIT,
+    POLAR_FINISH,
+    TURBO_PREPARE,
+    TURBO_WAIT,
+    RESULT_OFFER,
+    RESULT_DRAIN,
+    RELEASE
+  } state_t;
+
+  state_t state;
+
+  // ---------------------------------------------------------------------------
+  // Block descriptor
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  code_q;
+  logic [3:0]  tag_q;
+  logic [11:0] k_q;
+  logic [3:0]  n_q;
+  logic [1:0]  slot_q;
+  logic [15:0] rnti_q;
+  logic        error_q;
+  logic [1:0]  error_code_q;
+  logic        crc_ok_q;
+  logic [3:0]  iterations_q;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && blk_valid) begin
+      code_q       <= blk_code;
+      tag_q        <= blk_tag;
+      k_q          <= blk_k;
+      n_q          <= blk_n_log2;
+      slot_q       <= blk_slot;
+      rnti_q       <= blk_rnti;
+      error_q      <= blk_error;
+      error_code_q <= blk_error_code;
+      crc_ok_q     <= 1'b0;
+      iterations_q <= 4'd0;
+    end else if (state == POLAR_FINISH && result_ready) begin
+      crc_ok_q <= result_crc_ok;
+    end else if (state == TURBO_WAIT && turbo_done) begin
+      crc_ok_q     <= turbo_crc_ok;
+      iterations_q <= turbo_iterations;
+    end
+  end
+
+  assign code_n_log2    = n_q;
+  assign code_k         = k_q;
+  assign code_rnti      = rnti_q;
+  assign res_code       = code_q;
+  assign res_tag        = tag_q;
+  assign res_k          = k_q;
+  assign res_crc_ok     = crc_ok_q;
+  assign res_error      = error_q;
+  assign res_error_code = error_code_q;
+  assign res_iterations = iterations_q;
+
+  // ---------------------------------------------------------------------------
+  // Schedule entries, one word ahead
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] word_q;
+  logic [31:0] next_q;
+  logic        entry_half;
+  logic [5:0]  word_address;
+  logic        sched_pending;
+  logic        sched_to_word;
+  logic [15:0] entry;
+  logic        advance;
+
+  logic [15:0] next_entry;
+
+  assign entry      = entry_half ? word_q[31:16] : word_q[15:0];
+  assign next_entry = entry_half ? next_q[15:0] : word_q[31:16];
+
+  always_comb begin
+    sched_ce   = 1'b0;
+    sched_addr = {slot_q, word_address};
+    if (state == POLAR_PREPARE || state == POLAR_SCHEDULE && !sched_pending) begin
+      sched_ce = 1'b1;
+    end else if (advance && entry_half) begin
+      sched_ce = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sched_pending <= 1'b0;
+    end else begin
+      sched_pending <= sched_ce;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      word_address  <= 6'd0;
+      entry_half    <= 1'b0;
+      sched_to_word <= 1'b1;
+    end else begin
+      if (sched_ce) begin
+        word_address <= word_address + 6'd1;
+      end
+      if (sched_pending) begin
+        if (sched_to_word) begin
+          word_q        <= sched_rd;
+          sched_to_word <= 1'b0;
+        end else begin
+          next_q <= sched_rd;
+        end
+      end
+      if (advance) begin
+        entry_half <= !entry_half;
+        if (entry_half) begin
+          word_q <= next_q;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tree position
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  type_q;
+  logic [3:0]  stage_q;
+  logic [2:0]  split_q;
+  logic        last_q;
+  logic [9:0]  position;
+  logic [9:0]  next_position;
+  logic [3:0]  common_stage;
+  logic        big_zero;
+
+  // Highest bit that changes when the position moves past the node
+  assign next_position = position + (10'd1 << stage_q);
+
+  always_comb begin
+    common_stage = 4'd0;
+    for (int stage = 0; stage < 10; stage++) begin
+      if ((position[stage] ^ next_position[stage]) == 1'b1) begin
+        common_stage = 4'(stage);
+      end
+    end
+  end
+
+  assign big_zero      = type_q == TYPE_R0 && stage_q >= 4'd5;
+  assign node_type     = type_q;
+  assign node_stage    = stage_q;
+  assign node_split    = split_q;
+  assign node_position = position;
+
+  // ---------------------------------------------------------------------------
+  // Step sequencing
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] parent;
+  logic [3:0] child;
+  logic       step_g;
+  step_t      step_kind;
+  logic [6:0] beat;
+  logic [4:0] chunk;
+  logic [1:0] phase;
+  logic [5:0] step_last_beat;
+  logic [1:0] step_last_phase;
+  logic       step_end;
+  logic       step_go;
+  logic       step_ready;
+  logic       step_leaf;
+  logic       step_write;
+  logic [4:0] chunk_count;
+  logic [5:0] group_count;
+
+  assign child       = parent - 4'd1;
+  assign step_leaf   = child == stage_q;
+  assign step_write  = child >= 4'd5 && !step_leaf;
+  assign chunk_count = 5'(6'd1 << (child - 4'd4));
+  assign group_count = 6'(7'd1 << (child - 4'd3));
+
+  always_comb begin
+    if (parent == n_q) begin
+      step_kind = STEP_ROOT;
+    end else if (parent >= 4'd5) begin
+      step_kind = STEP_RAM;
+    end else if (step_g) begin
+      step_kind = STEP_CROSSBAR;
+    end else begin
+      step_kind = STEP_RESULT;
+    end
+  end
+
+  always_comb begin
+    case (step_kind)
+      STEP_ROOT:     step_last_beat = group_count + 6'd3;
+      STEP_RAM:      step_last_beat = 6'd0;
+      STEP_CROSSBAR: step_last_beat = 6'd1;
+      default:       step_last_beat = 6'd0;
+    endcase
+    if (step_write) begin
+      step_last_phase = 2'd2;
+    end else if (step_leaf && big_zero) begin
+      step_last_phase = 2'd1;
+    end else begin
+      step_last_phase = 2'd0;
+    end
+    if (step_kind == STEP_RAM) begin
+      step_end = chunk == chunk_count && phase == step_last_phase;
+    end else begin
+      step_end = beat[5:0] == step_last_beat;
+    end
+  end
+
+  function automatic logic [5:0] row_base(input logic [3:0] stage);
+    case (stage)
+      4'd8:    return 6'd0;
+      4'd7:    return 6'd16;
+      4'd6:    return 6'd24;
+      default: return 6'd28;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Commands of the current beat, registered on their way out
+  // ---------------------------------------------------------------------------
+
+  logic       next_pch_rd_en;
+  logic [4:0] next_pch_rd_group;
+  logic [5:0] next_llr_ram_addr;
+  logic       next_llr_ram_ce;
+  logic       next_llr_ram_we;
+  logic [1:0] next_crossbar_source;
+  logic [3:0] next_pointer_stage;
+  logic [1:0] next_array_op;
+  logic [1:0] next_array_source;
+  logic [1:0] next_array_span;
+  logic [1:0] next_array_half;
+  logic [3:0] next_array_stage_write;
+  logic [1:0] next_array_stage_read;
+  logic       next_psum_fetch;
+  logic [3:0] next_psum_stage;
+  logic [3:0] next_psum_chunk;
+  logic       next_node_start;
+  logic       next_node_accumulate;
+  logic       next_node_last;
+  logic       next_pointer_write;
+
+  always_comb begin
+    logic [3:0] stage_write;
+    logic [5:0] group;
+    logic [5:0] done_chunk;
+
+    stage_write = (child >= 4'd1 && child <= 4'd4) ? 4'(5'd1 << (child - 4'd1)) : 4'd0;
+
+    next_pch_rd_en         = 1'b0;
+    next_pch_rd_group      = 5'd0;
+    next_llr_ram_addr      = 6'd0;
+    next_llr_ram_ce        = 1'b0;
+    next_llr_ram_we        = 1'b0;
+    next_crossbar_source   = CROSSBAR_RAM;
+    next_pointer_stage     = parent;
+    next_array_op          = OP_HOLD;
+    next_array_source      = SOURCE_PAIR;
+    next_array_span        = child[1:0];
+    next_array_half        = 2'b11;
+    next_array_stage_write = 4'd0;
+    next_array_stage_read  = 2'(parent - 4'd1);
+    next_psum_fetch        = 1'b0;
+    next_psum_stage        = child;
+    next_psum_chunk        = 4'd0;
+    next_node_start        = 1'b0;
+    next_node_accumulate   = 1'b0;
+    next_node_last         = 1'b0;
+    next_pointer_write     = 1'b0;
+    group                  = 6'd0;
+    done_chunk             = 6'd0;
+
+    if (step_go) begin
+      next_pointer_write = step_end;
+      case (step_kind)
+
+        // Root pairs from the channel port, eight lanes per beat
+        STEP_ROOT: begin
+          group = beat[5:0];
+          if (group < group_count) begin
+            next_pch_rd_en    = 1'b1;
+            next_pch_rd_group = group[4:0];
+            if (step_g && !group[0]) begin
+              next_psum_fetch = 1'b1;
+              next_psum_chunk = group[4:1];
+            end
+          end
+          if (beat >= 7'd2 && beat < 7'(group_count) + 7'd2) begin
+            next_crossbar_source = CROSSBAR_CHANNEL;
+          end
+          if (beat >= 7'd3 && beat < 7'(group_count) + 7'd3) begin
+            next_array_op          = step_g ? OP_G : OP_F;
+            next_array_source      = SOURCE_ROOT;
+            next_array_half        = beat[0] ? 2'b01 : 2'b10;
+            next_array_stage_write = stage_write;
+          end
+          done_chunk = 6'((beat - 7'd5) >> 1);
+          if (beat >= 7'd5 && beat[0] && done_chunk < 6'(chunk_count)) begin
+            if (step_write) begin
+              next_llr_ram_ce   = 1'b1;
+              next_llr_ram_we   = 1'b1;
+              next_llr_ram_addr = row_base(child) + done_chunk;
+            end
+            if (step_leaf && big_zero) begin
+              next_node_accumulate = 1'b1;
+              next_node_start      = done_chunk == 6'd0;
+              next_node_last       = done_chunk == 6'(chunk_count) - 6'd1;
+            end
+          end
+        end
+
+        // Parent pair from the LLR RAMs: read, read, write
+        STEP_RAM: begin
+          case (phase)
+            2'd0: begin
+              if (chunk < chunk_count) begin
+                next_llr_ram_ce   = 1'b1;
+                next_llr_ram_addr = row_base(parent) + 6'(chunk);
+                next_psum_fetch   = step_g;
+                next_psum_chunk   = chunk[3:0];
+              end
+              if (chunk != 5'd0) begin
+                next_array_op          = step_g ? OP_G : OP_F;
+                next_array_source      = SOURCE_PAIR;
+                next_array_stage_write = stage_write;
+              end
+            end
+            2'd1: begin
+              if (chunk < chunk_count) begin
+                next_llr_ram_ce    = 1'b1;
+                next_llr_ram_addr  = row_base(parent) + 6'(chunk_count) + 6'(chunk);
+              end
+              if (chunk != 5'd0 && step_leaf && big_zero) begin
+                next_node_accumulate = 1'b1;
+                next_node_start      = chunk == 5'd1;
+                next_node_last       = chunk == chunk_count;
+              end
+            end
+            default: begin
+              if (chunk < chunk_count) begin
+                next_array_op      = OP_LOAD;
+                next_array_source  = SOURCE_PAIR;
+              end
+              if (chunk != 5'd0 && step_write) begin
+                next_llr_ram_ce   = 1'b1;
+                next_llr_ram_we   = 1'b1;
+                next_llr_ram_addr = row_base(child) + 6'(chunk) - 6'd1;
+              end
+            end
+          endcase
+        end
+
+        // Register row of another path through the crossbar
+        STEP_CROSSBAR: begin
+          if (beat == 7'd0) begin
+            next_psum_fetch      = 1'b1;
+            next_crossbar_source = CROSSBAR_STAGE;
+          end
+          if (beat == 7'd1) begin
+            next_array_op          = OP_G;
+            next_array_source      = SOURCE_CROSSBAR;
+            next_array_stage_write = stage_write;
+          end
+        end
+
+        // Own row in the result register
+        default: begin
+          next_array_op          = OP_F;
+          next_array_source      = SOURCE_RESULT;
+          next_array_stage_write = stage_write;
+        end
+      endcase
+    end
+
+    if (state == NODE_BEGIN && record_ready) begin
+      next_node_start      = 1'b1;
+      next_node_accumulate = 1'b1;
+      next_node_last       = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pch_rd_en       <= 1'b0;
+      llr_ram_ce      <= 1'b0;
+      llr_ram_we      <= 1'b0;
+      array_op        <= OP_HOLD;
+      psum_fetch      <= 1'b0;
+      node_start      <= 1'b0;
+      node_accumulate <= 1'b0;
+      node_last       <= 1'b0;
+      pointer_write   <= 1'b0;
+    end else begin
+      pch_rd_en       <= next_pch_rd_en;
+      llr_ram_ce      <= next_llr_ram_ce;
+      llr_ram_we      <= next_llr_ram_we;
+      array_op        <= next_array_op;
+      psum_fetch      <= next_psum_fetch;
+      node_start      <= next_node_start;
+      node_accumulate <= next_node_accumulate;
+      node_last       <= next_node_last;
+      pointer_write   <= next_pointer_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pch_rd_group        <= next_pch_rd_group;
+    llr_ram_addr        <= next_llr_ram_addr;
+    crossbar_source     <= next_crossbar_source;
+    pointer_stage       <= next_pointer_stage;
+    array_source        <= next_array_source;
+    array_span          <= next_array_span;
+    array_half          <= next_array_half;
+    array_stage_write   <= next_array_stage_write;
+    array_stage_read    <= next_array_stage_read;
+    psum_stage          <= next_psum_stage;
+    psum_chunk          <= next_psum_chunk;
+    pointer_write_stage <= child;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Block and node sequencing
+  // ---------------------------------------------------------------------------
+
+  assign advance    = state == NODE_WAIT && node_done && !last_q;
+  assign step_ready = (!step_g || psum_ready) && (!(step_leaf && big_zero) || record_ready);
+  assign step_go    = state == STEP && (beat != 7'd0 || step_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state              <= IDLE;
+      decode_start       <= 1'b0;
+      decode_finish      <= 1'b0;
+      turbo_start        <= 1'b0;
+      res_valid          <= 1'b0;
+      blk_release        <= 1'b0;
+      polar_mode         <= 1'b0;
+      turbo_mode         <= 1'b0;
+      polar_clock_enable <= 1'b0;
+      turbo_clock_enable <= 1'b0;
+    end else begin
+      decode_start  <= 1'b0;
+      decode_finish <= 1'b0;
+      turbo_start   <= 1'b0;
+      blk_release   <= 1'b0;
+      case (state)
+        IDLE: begin
+          position <= 10'd0;
+          if (blk_valid && !blk_release) begin
+            if (blk_error) begin
+              state     <= RESULT_OFFER;
+              res_valid <= 1'b1;
+            end else if (blk_code == CODE_POLAR) begin
+              state              <= POLAR_PREPARE;
+              polar_mode         <= 1'b1;
+              polar_clock_enable <= 1'b1;
+            end else begin
+              state              <= TURBO_PREPARE;
+              turbo_mode         <= 1'b1;
+              turbo_clock_enable <= 1'b1;
+            end
+          end
+        end
+
+        // Words 0 and 1 of the slot's schedule
+        POLAR_PREPARE: begin
+          state        <= POLAR_SCHEDULE;
+          decode_start <= 1'b1;
+        end
+        POLAR_SCHEDULE: begin
+          beat  <= 7'd0;
+          chunk <= 5'd0;
+          phase <= 2'd0;
+          if (sched_pending && !sched_to_word) begin
+            state   <= STEP;
+            type_q  <= entry[1:0];
+            stage_q <= entry[5:2];
+            split_q <= entry[8:6];
+            last_q  <= entry[15];
+            parent  <= n_q;
+            step_g  <= 1'b0;
+          end
+        end
+
+        STEP: begin
+          if (step_go) begin
+            beat <= beat + 7'd1;
+            if (phase == 2'd2) begin
+              phase <= 2'd0;
+              chunk <= chunk + 5'd1;
+            end else begin
+              phase <= phase + 2'd1;
+            end
+            if (step_end) begin
+              step_g <= 1'b0;
+              beat   <= 7'd0;
+              chunk  <= 5'd0;
+              phase  <= 2'd0;
+              if (step_leaf) begin
+                state <= big_zero ? NODE_WAIT : NODE_BEGIN;
+              end else begin
+                parent <= child;
+              end
+            end
+          end
+        end
+
+        NODE_BEGIN: begin
+          if (record_ready) begin
+            state <= NODE_WAIT;
+          end
+        end
+
+        NODE_WAIT: begin
+          if (node_done) begin
+            position <= next_position;
+            if (last_q) begin
+              state         <= POLAR_FINISH;
+              decode_finish <= 1'b1;
+            end else begin
+              state   <= STEP;
+              type_q  <= next_entry[1:0];
+              stage_q <= next_entry[5:2];
+              split_q <= next_entry[8:6];
+              last_q  <= next_entry[15];
+              parent  <= common_stage + 4'd1;
+              step_g  <= 1'b1;
+            end
+          end
+        end
+
+        POLAR_FINISH: begin
+          if (result_ready) begin
+            state     <= RESULT_OFFER;
+            res_valid <= 1'b1;
+          end
+        end
+
+        TURBO_PREPARE: begin
+          state       <= TURBO_WAIT;
+          turbo_start <= 1'b1;
+        end
+        TURBO_WAIT: begin
+          if (turbo_done) begin
+            state     <= RESULT_OFFER;
+            res_valid <= 1'b1;
+          end
+        end
+
+        RESULT_OFFER: begin
+          if (res_ready) begin
+            res_valid <= 1'b0;
+            state     <= error_q ? RELEASE : RESULT_DRAIN;
+          end
+        end
+        RESULT_DRAIN: begin
+          if (res_done) begin
+            state <= RELEASE;
+          end
+        end
+
+        default: begin
+          state              <= IDLE;
+          blk_release        <= 1'b1;
+          polar_mode         <= 1'b0;
+          turbo_mode         <= 1'b0;
+          polar_clock_enable <= 1'b0;
+          turbo_clock_enable <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+endmodule

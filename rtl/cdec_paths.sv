@@ -1,0 +1,982 @@
+// ============================================================================
+// cdec_paths.sv: path manager, partial sums, CRC and result
+// ============================================================================
+
+module cdec_paths #(
+  parameter int PATH_ELEMENTS = 16
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+
+  // Candidate
+  input  logic                       decode_start,
+  input  logic [3:0]                 code_n_log2,
+  input  logic [11:0]                code_k,
+  input  logic [15:0]                code_rnti,
+
+  // LLR row pointers
+  input  logic [3:0]                 pointer_stage,
+  output logic [23:0]                row_pointer,
+  input  logic                       pointer_write,
+  input  logic [3:0]                 pointer_write_stage,
+
+  // Partial sums for g
+  input  logic                       psum_fetch,
+  input  logic [3:0]                 psum_stage,
+  input  logic [3:0]                 psum_chunk,
+  output logic [8*PATH_ELEMENTS-1:0] psum_bits,
+  output logic                       psum_ready,
+
+  // Path metrics
+  output logic [95:0]                path_metric,
+  output logic [7:0]                 path_active,
+  input  logic                       metric_write,
+  input  logic [95:0]                metric_next,
+  input  logic [7:0]                 active_next,
+
+  // Node result
+  input  logic                       node_done,
+  input  logic [9:0]                 node_position,
+  input  logic [3:0]                 node_stage,
+  input  logic                       node_permute,
+  input  logic [23:0]                node_origin,
+  input  logic [127:0]               node_beta,
+  input  logic [127:0]               node_info,
+  input  logic [4:0]                 node_info_count,
+  output logic                       record_ready,
+
+  // Result
+  input  logic                       decode_finish,
+  output logic                       result_ready,
+  output logic                       result_crc_ok,
+  input  logic                       res_rd_en,
+  input  logic [5:0]                 res_rd_addr,
+  output logic [31:0]                res_rd_data,
+
+  // Partial-sum register file
+  output logic                       psum_ram_ren,
+  output logic [5:0]                 psum_ram_raddr,
+  input  logic [63:0]                psum_ram_rd,
+  output logic                       psum_ram_wen,
+  output logic [5:0]                 psum_ram_waddr,
+  output logic [63:0]                psum_ram_wd,
+  output logic [63:0]                psum_ram_wmask,
+
+  // Decision register file
+  output logic                       decision_ram_ren,
+  output logic [5:0]                 decision_ram_raddr,
+  input  logic [63:0]                decision_ram_rd,
+  output logic                       decision_ram_wen,
+  output logic [5:0]                 decision_ram_waddr,
+  output logic [63:0]                decision_ram_wd,
+  output logic [63:0]                decision_ram_wmask
+);
+
+  // CRC24C generator without the x^24 term, and the register after 24 ones
+  localparam logic [23:0] CRC_POLY  = 24'hB2B117;
+  localparam logic [23:0] CRC_START = 24'h32E241;
+
+  localparam logic [1:0] SOURCE_ZERO = 2'd0;
+  localparam logic [1:0] SOURCE_RAM  = 2'd1;
+  localparam logic [1:0] SOURCE_LOW  = 2'd2;
+  localparam logic [1:0] SOURCE_TAIL = 2'd3;
+
+  localparam logic [1:0] MODE_DATA  = 2'd0;
+  localparam logic [1:0] MODE_ZERO  = 2'd1;
+  localparam logic [1:0] MODE_ALIAS = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Partial-sum helpers
+  // ---------------------------------------------------------------------------
+
+  // Rows of stages 0 to 4 packed at offsets 0, 1, 3, 7 and 15
+  function automatic logic [15:0] low_row(input logic [30:0] low, input logic [3:0] stage);
+    case (stage)
+      4'd0:    return {15'd0, low[0]};
+      4'd1:    return {14'd0, low[2:1]};
+      4'd2:    return {12'd0, low[6:3]};
+      4'd3:    return {8'd0, low[14:7]};
+      default: return low[30:15];
+    endcase
+  endfunction
+
+  function automatic logic [30:0] low_update(input logic [30:0] low, input logic [3:0] stage,
+                                             input logic [15:0] row);
+    logic [30:0] result;
+    result = low;
+    case (stage)
+      4'd0:    result[0]     = row[0];
+      4'd1:    result[2:1]   = row[1:0];
+      4'd2:    result[6:3]   = row[3:0];
+      4'd3:    result[14:7]  = row[7:0];
+      default: result[30:15] = row;
+    endcase
+    return result;
+  endfunction
+
+  function automatic logic [5:0] region_word(input logic [3:0] region, input logic [3:0] index,
+                                             input logic half);
+    logic [5:0] base;
+    case (region)
+      4'd5:    base = 6'd0;
+      4'd6:    base = 6'd4;
+      default: base = 6'd12;
+    endcase
+    return base + {1'b0, index, half};
+  endfunction
+
+  // Chunk j of the beta of the latest subtree at a stage is held in the rows of
+  // the stages below it: chunks whose leading bits are ones move one stage down.
+  function automatic logic [9:0] chunk_place(input logic [3:0] stage, input logic [3:0] chunk,
+                                             input logic [3:0] tail_stage);
+    logic [3:0] region;
+    logic [3:0] index;
+    logic       stop;
+    logic [1:0] kind;
+    region = stage - 4'd1;
+    index  = chunk;
+    stop   = 1'b0;
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      if (4'(bit_index) + 4'd5 <= stage && !stop) begin
+        if (index[bit_index]) begin
+          region           = region - 4'd1;
+          index[bit_index] = 1'b0;
+        end else begin
+          stop = 1'b1;
+        end
+      end
+    end
+    if (region >= 4'd5) begin
+      kind = (region >= tail_stage) ? SOURCE_RAM : SOURCE_ZERO;
+    end else if (region == 4'd4) begin
+      kind = (tail_stage == 4'd4) ? SOURCE_LOW : SOURCE_ZERO;
+    end else begin
+      kind = (tail_stage == 4'd4) ? SOURCE_TAIL : SOURCE_ZERO;
+    end
+    return {kind, region, index};
+  endfunction
+
+  // A row in alias mode holds the beta of the subtree below it, so a chunk of
+  // it is looked up again one level down.
+  function automatic logic [9:0] chunk_source(input logic [3:0] stage, input logic [3:0] chunk,
+                                              input logic [3:0] tail_stage, input logic [5:0] modes);
+    logic [9:0] place;
+    logic [1:0] mode;
+    logic       found;
+    place = chunk_place(stage, chunk, tail_stage);
+    found = 1'b0;
+    for (int level = 0; level < 3; level++) begin
+      if (!found && place[9:8] == SOURCE_RAM) begin
+        mode = modes[(place[7:4] - 4'd5)*2 +: 2];
+        if (mode == MODE_ALIAS) begin
+          place = chunk_place(place[7:4], place[3:0], tail_stage);
+        end else begin
+          found = 1'b1;
+          if (mode == MODE_ZERO) begin
+            place[9:8] = SOURCE_ZERO;
+          end
+        end
+      end
+    end
+    return place;
+  endfunction
+
+  function automatic logic [15:0] word_field(input logic [63:0] low_word, input logic [63:0] high_word,
+                                             input logic [2:0] slot);
+    logic [63:0] word;
+    word = slot[2] ? high_word : low_word;
+    return word[slot[1:0]*16 +: 16];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Path state
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  n_q;
+  logic [11:0] k_q;
+  logic [15:0] rnti_q;
+
+  logic [2:0]  row_ptr   [1:8][8];
+  logic [2:0]  sum_ptr   [5:7][8];
+  logic [5:0]  sum_mode;
+  logic [11:0] metric    [8];
+  logic [7:0]  active;
+  logic [30:0] low       [8];
+  logic [15:0] tail      [8];
+  logic [3:0]  tail_stage;
+  logic [23:0] crc       [8];
+  logic [9:0]  info_total;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_slot_out
+    assign path_metric[slot*12 +: 12] = metric[slot];
+    assign row_pointer[slot*3 +: 3]   = (pointer_stage >= 4'd1 && pointer_stage <= 4'd8)
+                                        ? row_ptr[pointer_stage][slot] : 3'(slot);
+  end
+  assign path_active = active;
+
+  // ---------------------------------------------------------------------------
+  // Node completion
+  // ---------------------------------------------------------------------------
+
+  logic        complete;
+  logic        record_pending;
+  logic        node_permute_q;
+  logic [2:0]  node_origin_q [8];
+  logic [15:0] node_info_q   [8];
+  logic [4:0]  node_count_q;
+  logic [9:0]  node_position_q;
+
+  // The node decoder holds its outputs from node_done until its next start,
+  // so the completion works on them directly in the node_done cycle.
+  assign complete = node_done;
+
+  logic [2:0]  done_origin [8];
+  logic [15:0] done_beta   [8];
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_done
+    assign done_origin[slot] = node_origin[slot*3 +: 3];
+    assign done_beta[slot]   = node_beta[slot*16 +: 16];
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_done) begin
+      node_permute_q  <= node_permute;
+      node_count_q    <= node_info_count;
+      node_position_q <= node_position;
+      for (int slot = 0; slot < 8; slot++) begin
+        node_origin_q[slot] <= node_origin[slot*3 +: 3];
+        node_info_q[slot]   <= node_info[slot*16 +: 16];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Low partial sums of the completed node, after the survivor permutation
+  // ---------------------------------------------------------------------------
+
+  logic [30:0] low_source [8];
+  logic [30:0] low_next   [8];
+  logic [15:0] tail_next  [8];
+  logic        chain_needed;
+  logic [3:0]  chain_first;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [15:0] current;
+      logic [15:0] mask;
+      logic        stop;
+      low_source[slot] = node_permute ? low[done_origin[slot]] : low[slot];
+      mask             = 16'd0;
+      current          = (node_stage >= 4'd5) ? 16'd0 : done_beta[slot];
+      stop             = node_stage >= 4'd5;
+      low_next[slot]   = low_source[slot];
+      tail_next[slot]  = tail[slot];
+      for (int stage = 0; stage < 4; stage++) begin
+        if (4'(stage) >= node_stage && !stop) begin
+          mask = 16'((17'd1 << (1 << stage)) - 17'd1);
+          if (node_position[stage]) begin
+            current = ((low_row(low_source[slot], 4'(stage)) ^ current) & mask) | ((current & mask) << (1 << stage));
+          end else begin
+            low_next[slot] = low_update(low_next[slot], 4'(stage), current);
+            stop           = 1'b1;
+          end
+        end
+      end
+      if (!stop) begin
+        if (node_position[4]) begin
+          low_next[slot]  = low_update(low_next[slot], 4'd4, low_row(low_source[slot], 4'd4) ^ current);
+          tail_next[slot] = current;
+        end else begin
+          low_next[slot] = low_update(low_next[slot], 4'd4, current);
+        end
+      end
+    end
+  end
+
+  // The register-file rows take an in-place update when the completed node
+  // closes right children up to and beyond stage 5. The last node closes every
+  // stage, and nothing reads its partial sums, so it takes none.
+  always_comb begin
+    logic closed;
+    logic open_above;
+    closed     = 1'b1;
+    open_above = 1'b0;
+    chain_first = (node_stage <= 4'd4) ? 4'd5 : node_stage + 4'd1;
+    for (int stage = 0; stage < 10; stage++) begin
+      if (4'(stage) >= node_stage && 4'(stage) < chain_first && !node_position[stage]) begin
+        closed = 1'b0;
+      end
+      if (4'(stage) > chain_first && 4'(stage) < n_q && !node_position[stage]) begin
+        open_above = 1'b1;
+      end
+    end
+    chain_needed = closed && open_above && node_position[chain_first] && chain_first + 4'd1 < n_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // In-place update of the partial-sum rows in the register file
+  // ---------------------------------------------------------------------------
+
+  // A row whose left subtree was all frozen is zero, so its update only marks
+  // it as an alias of the rows below. A zero beta from the right needs no update.
+  // Reads of a chunk go back to back (target halves, then source halves from
+  // the register file), and the chunk is written one cycle after its last read.
+  logic        chain_busy;
+  logic        chain_decide;
+  logic [3:0]  chain_stage;
+  logic [3:0]  chain_chunk;
+  logic [1:0]  chain_read;
+  logic [9:0]  chain_source;
+  logic [3:0]  chain_chunks;
+  logic        chain_last_chunk;
+  logic        chain_continue;
+  logic [1:0]  chain_mode;
+  logic        chain_source_ram;
+  logic        chain_last_read;
+
+  logic        capture_valid;
+  logic [1:0]  capture_read;
+  logic        capture_last;
+  logic        capture_final;
+  logic [3:0]  capture_stage;
+  logic [3:0]  capture_chunk;
+  logic [9:4]  capture_source;
+  logic [63:0] chain_target0;
+  logic [63:0] chain_target1;
+  logic [63:0] chain_source0;
+  logic        chain_pending;
+  logic [5:0]  chain_pending_address;
+  logic [63:0] chain_pending_data;
+  logic [15:0] chain_value [8];
+  logic        chain_write;
+
+  assign chain_source     = chunk_source(chain_stage, chain_chunk, tail_stage, sum_mode);
+  assign chain_chunks     = 4'((5'd1 << (chain_stage - 4'd4)) - 5'd1);
+  assign chain_last_chunk = chain_chunk == chain_chunks;
+  assign chain_continue   = chain_stage + 4'd2 < n_q && node_position_q[chain_stage + 4'd1];
+  assign chain_mode       = sum_mode[(chain_stage - 4'd5)*2 +: 2];
+  assign chain_source_ram = chain_source[9:8] == SOURCE_RAM;
+  assign chain_last_read  = chain_source_ram ? chain_read == 2'd3 : chain_read == 2'd1;
+  assign chain_write      = capture_valid && capture_last;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [15:0] target;
+      logic [15:0] source;
+      target = word_field(chain_target0, (capture_read == 2'd1) ? psum_ram_rd : chain_target1,
+                          sum_ptr[capture_stage][slot]);
+      case (capture_source[9:8])
+        SOURCE_RAM:  source = word_field(chain_source0, psum_ram_rd, sum_ptr[capture_source[7:4]][slot]);
+        SOURCE_LOW:  source = low_row(low[slot], 4'd4);
+        SOURCE_TAIL: source = tail[slot];
+        default:     source = 16'd0;
+      endcase
+      chain_value[slot] = target ^ source;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chain_busy    <= 1'b0;
+      chain_decide  <= 1'b0;
+      chain_pending <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      chain_pending <= chain_write;
+      capture_valid <= chain_busy && !chain_decide;
+      if (complete && chain_needed) begin
+        chain_busy   <= 1'b1;
+        chain_decide <= 1'b1;
+        chain_stage  <= chain_first;
+        chain_chunk  <= 4'd0;
+        chain_read   <= 2'd0;
+      end else if (chain_busy && chain_decide) begin
+        if (chain_mode == MODE_DATA && tail_stage < chain_stage) begin
+          chain_decide <= 1'b0;
+        end else if (chain_continue) begin
+          chain_stage <= chain_stage + 4'd1;
+        end else begin
+          chain_busy <= 1'b0;
+        end
+      end else if (chain_busy) begin
+        chain_read <= chain_read + 2'd1;
+        if (chain_last_read) begin
+          chain_read <= 2'd0;
+          if (chain_last_chunk) begin
+            chain_chunk  <= 4'd0;
+            chain_decide <= 1'b1;
+            if (chain_continue) begin
+              chain_stage <= chain_stage + 4'd1;
+            end else begin
+              chain_busy <= 1'b0;
+            end
+          end else begin
+            chain_chunk <= chain_chunk + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_read   <= chain_read;
+    capture_last   <= chain_last_read;
+    capture_final  <= chain_last_read && chain_last_chunk;
+    capture_stage  <= chain_stage;
+    capture_chunk  <= chain_chunk;
+    capture_source <= chain_source[9:4];
+    if (capture_valid) begin
+      case (capture_read)
+        2'd0:    chain_target0 <= psum_ram_rd;
+        2'd1:    chain_target1 <= psum_ram_rd;
+        2'd2:    chain_source0 <= psum_ram_rd;
+        default: ;
+      endcase
+    end
+    if (chain_write) begin
+      chain_pending_address <= region_word(capture_stage, capture_chunk, 1'b1);
+      chain_pending_data    <= {chain_value[7], chain_value[6], chain_value[5], chain_value[4]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partial sums for g, copied into the row of their own stage
+  // ---------------------------------------------------------------------------
+
+  // Rows of stages 0 to 4 come from flops one cycle after the request, rows of
+  // the register file three cycles after it.
+  logic        fetch1_valid;
+  logic [3:0]  fetch1_stage;
+  logic [9:0]  fetch1_source;
+  logic        fetch2_valid;
+  logic [3:0]  fetch2_stage;
+  logic [3:0]  fetch2_chunk;
+  logic [9:4]  fetch2_source;
+  logic [3:0]  fetch1_chunk;
+  logic [63:0] fetch_word0;
+  logic        fetch3_copy;
+  logic [3:0]  fetch3_stage;
+  logic [3:0]  fetch3_chunk;
+  logic        fetch4_copy;
+  logic [3:0]  fetch4_stage;
+  logic [3:0]  fetch4_chunk;
+  logic [9:0]  fetch0_source;
+  logic        fetch0_low;
+
+  assign fetch0_source = chunk_source(psum_stage, psum_chunk, tail_stage, sum_mode);
+  assign fetch0_low    = psum_fetch && psum_stage <= 4'd4;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      fetch3_copy  <= 1'b0;
+      fetch4_copy  <= 1'b0;
+    end else begin
+      fetch1_valid <= psum_fetch && psum_stage >= 4'd5;
+      fetch2_valid <= fetch1_valid;
+      fetch3_copy  <= fetch2_valid && fetch2_stage + 4'd1 < n_q && tail_stage < fetch2_stage;
+      fetch4_copy  <= fetch3_copy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch1_stage  <= psum_stage;
+    fetch1_chunk  <= psum_chunk;
+    fetch1_source <= fetch0_source;
+    fetch2_stage  <= fetch1_stage;
+    fetch2_chunk  <= fetch1_chunk;
+    fetch2_source <= fetch1_source[9:4];
+    fetch_word0   <= psum_ram_rd;
+    fetch3_stage  <= fetch2_stage;
+    fetch3_chunk  <= fetch2_chunk;
+    fetch4_stage  <= fetch3_stage;
+    fetch4_chunk  <= fetch3_chunk;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (fetch0_low) begin
+        psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], psum_stage);
+      end else if (fetch2_valid) begin
+        case (fetch2_source[9:8])
+          SOURCE_RAM:  psum_bits[slot*PATH_ELEMENTS +: 16] <= word_field(fetch_word0, psum_ram_rd,
+                                                                         sum_ptr[fetch2_source[7:4]][slot]);
+          SOURCE_LOW:  psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], 4'd4);
+          SOURCE_TAIL: psum_bits[slot*PATH_ELEMENTS +: 16] <= tail[slot];
+          default:     psum_bits[slot*PATH_ELEMENTS +: 16] <= 16'd0;
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partial-sum register file ports
+  // ---------------------------------------------------------------------------
+
+  logic fetch0_read;
+  logic fetch1_read;
+  logic chain_reading;
+
+  assign fetch0_read   = psum_fetch && psum_stage >= 4'd5 && fetch0_source[9:8] == SOURCE_RAM;
+  assign fetch1_read   = fetch1_valid && fetch1_source[9:8] == SOURCE_RAM;
+  assign chain_reading = chain_busy && !chain_decide;
+
+  always_comb begin
+    psum_ram_ren   = 1'b0;
+    psum_ram_raddr = 6'd0;
+    if (chain_reading) begin
+      psum_ram_ren = 1'b1;
+      if (chain_read[1]) begin
+        psum_ram_raddr = region_word(chain_source[7:4], chain_source[3:0], chain_read[0]);
+      end else begin
+        psum_ram_raddr = region_word(chain_stage, chain_chunk, chain_read[0]);
+      end
+    end else if (fetch0_read) begin
+      psum_ram_ren   = 1'b1;
+      psum_ram_raddr = region_word(fetch0_source[7:4], fetch0_source[3:0], 1'b0);
+    end else if (fetch1_read) begin
+      psum_ram_ren   = 1'b1;
+      psum_ram_raddr = region_word(fetch1_source[7:4], fetch1_source[3:0], 1'b1);
+    end
+  end
+
+  always_comb begin
+    psum_ram_wen   = 1'b0;
+    psum_ram_waddr = 6'd0;
+    psum_ram_wd    = 64'd0;
+    psum_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (chain_write) begin
+      psum_ram_wen   = 1'b1;
+      psum_ram_waddr = region_word(capture_stage, capture_chunk, 1'b0);
+      psum_ram_wd    = {chain_value[3], chain_value[2], chain_value[1], chain_value[0]};
+    end else if (chain_pending) begin
+      psum_ram_wen   = 1'b1;
+      psum_ram_waddr = chain_pending_address;
+      psum_ram_wd    = chain_pending_data;
+    end else if (fetch3_copy) begin
+      psum_ram_wen   = 1'b1;
+      psum_ram_waddr = region_word(fetch3_stage, fetch3_chunk, 1'b0);
+      psum_ram_wd    = psum_bits[4*PATH_ELEMENTS-1:0];
+    end else if (fetch4_copy) begin
+      psum_ram_wen   = 1'b1;
+      psum_ram_waddr = region_word(fetch4_stage, fetch4_chunk, 1'b1);
+      psum_ram_wd    = psum_bits[8*PATH_ELEMENTS-1:4*PATH_ELEMENTS];
+    end
+  end
+
+  assign psum_ready = !node_done && !chain_busy && !capture_valid && !chain_pending;
+
+  // ---------------------------------------------------------------------------
+  // Pointers, metrics and low partial sums
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      n_q        <= code_n_log2;
+      k_q        <= code_k;
+      rnti_q     <= code_rnti;
+      tail_stage <= 4'd4;
+      sum_mode   <= {3{MODE_DATA}};
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int stage = 1; stage <= 8; stage++) begin
+          row_ptr[stage][slot] <= 3'(slot);
+        end
+        for (int stage = 5; stage <= 7; stage++) begin
+          sum_ptr[stage][slot] <= 3'(slot);
+        end
+        metric[slot] <= 12'd0;
+      end
+      active <= 8'd1;
+    end else begin
+      if (metric_write) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          metric[slot] <= metric_next[slot*12 +: 12];
+        end
+        active <= active_next;
+      end
+
+      if (pointer_write && pointer_write_stage >= 4'd1 && pointer_write_stage <= 4'd8) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          row_ptr[pointer_write_stage][slot] <= 3'(slot);
+        end
+      end
+
+      if (complete) begin
+        tail_stage <= (node_stage <= 4'd4) ? 4'd4 : node_stage;
+        for (int slot = 0; slot < 8; slot++) begin
+          if (node_permute) begin
+            for (int stage = 1; stage <= 8; stage++) begin
+              row_ptr[stage][slot] <= row_ptr[stage][done_origin[slot]];
+            end
+            for (int stage = 5; stage <= 7; stage++) begin
+              sum_ptr[stage][slot] <= sum_ptr[stage][done_origin[slot]];
+            end
+          end
+          low[slot]  <= low_next[slot];
+          tail[slot] <= tail_next[slot];
+        end
+      end
+
+      // Row modes
+      if (chain_busy && chain_decide && chain_mode == MODE_ZERO) begin
+        sum_mode[(chain_stage - 4'd5)*2 +: 2] <= MODE_ALIAS;
+      end
+      if (fetch2_valid && fetch2_stage + 4'd1 < n_q) begin
+        sum_mode[(fetch2_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch2_stage) ? MODE_DATA : MODE_ZERO;
+      end
+
+      // Rows updated in place or copied now belong to their own path
+      if (chain_write && capture_final) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          sum_ptr[capture_stage][slot] <= 3'(slot);
+        end
+      end
+      if (fetch4_copy) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          sum_ptr[fetch4_stage][slot] <= 3'(slot);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Information bits in the decision register file
+  // ---------------------------------------------------------------------------
+
+  // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The record
+  // of a node is taken from the completion registers into its own copy, so the
+  // next node can complete while the copy is written.
+  typedef enum logic [1:0] {
+    RECORD_IDLE,
+    RECORD_SWEEP,
+    RECORD_BITS
+  } record_t;
+
+  record_t     record_state;
+  logic [2:0]  record_origin [8];
+  logic [15:0] record_info   [8];
+  logic [4:0]  record_count;
+  logic [9:0]  record_base;
+  logic [5:0]  sweep_address;
+  logic [5:0]  sweep_last;
+  logic        sweep_write;
+  logic [5:0]  sweep_write_address;
+  logic [1:0]  bits_beat;
+  logic [23:0] bits_valid;
+  logic [23:0] bits_shifted [8];
+  logic [63:0] sweep_data;
+  logic [63:0] bits_data;
+  logic [63:0] bits_mask;
+  logic        crc_busy;
+  logic [4:0]  crc_index;
+  logic        record_take;
+  logic [1:0]  bits_words;
+
+  assign sweep_last  = 6'((record_base - 10'd1) >> 3);
+  assign bits_words  = 2'((5'(record_base[2:0]) + record_count - 5'd1) >> 3);
+  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write && !crc_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_pending <= 1'b0;
+    end else if (node_done) begin
+      record_pending <= 1'b1;
+    end else if (record_take) begin
+      record_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_take) begin
+      record_count   <= node_count_q;
+      record_base    <= info_total;
+      for (int slot = 0; slot < 8; slot++) begin
+        record_origin[slot] <= node_origin_q[slot];
+        record_info[slot]   <= node_info_q[slot];
+      end
+    end
+  end
+
+  always_comb begin
+    bits_valid = 24'(((25'd1 << record_count) - 25'd1) << record_base[2:0]);
+    for (int slot = 0; slot < 8; slot++) begin
+      bits_shifted[slot] = 24'({8'd0, record_info[slot]} << record_base[2:0]);
+      sweep_data[slot*8 +: 8] = decision_ram_rd[record_origin[slot]*8 +: 8];
+      bits_data[slot*8 +: 8]  = bits_shifted[slot][bits_beat*8 +: 8];
+      bits_mask[slot*8 +: 8]  = bits_valid[bits_beat*8 +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_state <= RECORD_IDLE;
+      sweep_write  <= 1'b0;
+    end else begin
+      sweep_write <= 1'b0;
+      case (record_state)
+        RECORD_IDLE: begin
+          sweep_address <= 6'd0;
+          bits_beat     <= 2'd0;
+          if (record_take) begin
+            if (node_permute_q && info_total != 10'd0) begin
+              record_state <= RECORD_SWEEP;
+            end else if (node_count_q != 5'd0) begin
+              record_state <= RECORD_BITS;
+            end
+          end
+        end
+        RECORD_SWEEP: begin
+          sweep_write         <= 1'b1;
+          sweep_write_address <= sweep_address;
+          sweep_address       <= sweep_address + 6'd1;
+          if (sweep_address == sweep_last) begin
+            record_state <= (record_count != 5'd0) ? RECORD_BITS : RECORD_IDLE;
+          end
+        end
+        default: begin
+          if (!sweep_write) begin
+            bits_beat <= bits_beat + 2'd1;
+            if (bits_beat == bits_words) begin
+              record_state <= RECORD_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // CRC of every slot, four bits per cycle
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      crc_busy <= 1'b0;
+    end else begin
+      if (record_take && node_count_q != 5'd0) begin
+        crc_busy  <= 1'b1;
+        crc_index <= 5'd0;
+      end else if (crc_busy) begin
+        crc_index <= crc_index + 5'd4;
+        if (crc_index + 5'd4 >= record_count) begin
+          crc_busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        crc[slot] <= CRC_START;
+      end
+    end else if (record_take && node_permute_q) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        crc[slot] <= crc[node_origin_q[slot]];
+      end
+    end else if (crc_busy) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [23:0] register;
+        register = crc[slot];
+        for (int step = 0; step < 4; step++) begin
+          logic [4:0]  index;
+          logic [11:0] position;
+          logic        data;
+          index    = crc_index + 5'(step);
+          position = 12'(record_base) + 12'(index);
+          data     = record_info[slot][index[3:0]];
+          if (position + 12'd16 >= k_q) begin
+            data = data ^ rnti_q[4'(k_q - 12'd1 - position)];
+          end
+          if (index < record_count) begin
+            register = {register[22:0], 1'b0} ^ ((register[23] ^ data) ? CRC_POLY : 24'd0);
+          end
+        end
+        crc[slot] <= register;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      info_total <= 10'd0;
+    end else if (record_take) begin
+      info_total <= info_total + 10'(node_count_q);
+    end
+  end
+
+  assign record_ready = !record_pending && !node_done;
+
+  // ---------------------------------------------------------------------------
+  // Result select and payload assembly
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    RESULT_IDLE,
+    RESULT_WAIT,
+    RESULT_SCAN,
+    RESULT_ASSEMBLE,
+    RESULT_DONE
+  } result_t;
+
+  result_t     result_state;
+  logic [2:0]  scan_slot;
+  logic        best_found;
+  logic        best_pass;
+  logic [11:0] best_metric;
+  logic [2:0]  best_slot;
+  logic [5:0]  assemble_address;
+  logic [5:0]  assemble_last;
+  logic        assemble_capture;
+  logic [5:0]  assemble_capture_address;
+  logic [63:0] assemble_word;
+  logic [11:0] payload_length;
+  logic        scan_pass;
+  logic        scan_better;
+  logic [7:0]  assemble_byte;
+  logic [7:0]  assemble_mask;
+  logic [63:0] assemble_next;
+  logic        assemble_write;
+
+  assign payload_length = k_q - 12'd24;
+  assign assemble_last  = 6'((payload_length - 12'd1) >> 3);
+  assign scan_pass      = crc[scan_slot] == 24'd0;
+  assign scan_better    = !best_found || (!best_pass && scan_pass)
+                          || (best_pass == scan_pass && metric[scan_slot] < best_metric);
+
+  always_comb begin
+    logic [11:0] first;
+    first         = {3'd0, assemble_capture_address, 3'd0};
+    assemble_byte = decision_ram_rd[best_slot*8 +: 8];
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      assemble_mask[bit_index] = first + 12'(bit_index) < payload_length;
+    end
+    assemble_next = assemble_word;
+    assemble_next[assemble_capture_address[2:0]*8 +: 8] = assemble_byte & assemble_mask;
+    assemble_write = assemble_capture
+                     && (assemble_capture_address[2:0] == 3'd7 || assemble_capture_address == assemble_last);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_state     <= RESULT_IDLE;
+      assemble_capture <= 1'b0;
+    end else begin
+      assemble_capture <= 1'b0;
+      case (result_state)
+        RESULT_IDLE: begin
+          if (decode_finish) begin
+            result_state <= RESULT_WAIT;
+          end
+        end
+        RESULT_WAIT: begin
+          scan_slot  <= 3'd0;
+          best_found <= 1'b0;
+          if (record_ready && !record_pending && !crc_busy) begin
+            result_state <= RESULT_SCAN;
+          end
+        end
+        RESULT_SCAN: begin
+          if (active[scan_slot] && scan_better) begin
+            best_found  <= 1'b1;
+            best_pass   <= scan_pass;
+            best_metric <= metric[scan_slot];
+            best_slot   <= scan_slot;
+          end
+          scan_slot <= scan_slot + 3'd1;
+          if (scan_slot == 3'd7) begin
+            result_state     <= RESULT_ASSEMBLE;
+            assemble_address <= 6'd0;
+          end
+        end
+        // The payload is read once the last record is in the register file
+        RESULT_ASSEMBLE: begin
+          if (record_state != RECORD_IDLE || sweep_write) begin
+            assemble_address <= 6'd0;
+          end else if (assemble_address <= assemble_last) begin
+            assemble_capture         <= 1'b1;
+            assemble_capture_address <= assemble_address;
+            assemble_address         <= assemble_address + 6'd1;
+          end else if (!assemble_capture) begin
+            result_state <= RESULT_DONE;
+          end
+        end
+        RESULT_DONE: begin
+          if (decode_start) begin
+            result_state <= RESULT_IDLE;
+          end
+        end
+        default: result_state <= RESULT_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_state == RESULT_SCAN && scan_slot == 3'd7) begin
+      assemble_word <= 64'd0;
+    end else if (assemble_capture) begin
+      assemble_word <= assemble_write ? 64'd0 : assemble_next;
+    end
+  end
+
+  assign result_ready  = result_state == RESULT_DONE;
+  assign result_crc_ok = best_pass;
+
+  // ---------------------------------------------------------------------------
+  // Decision register file ports
+  // ---------------------------------------------------------------------------
+
+  logic res_half;
+  logic res_read;
+
+  always_comb begin
+    decision_ram_ren   = 1'b0;
+    decision_ram_raddr = 6'd0;
+    if (res_rd_en) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = {1'b0, res_rd_addr[5:1]};
+    end else if (record_state == RECORD_SWEEP) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = sweep_address;
+    end else if (result_state == RESULT_ASSEMBLE && record_state == RECORD_IDLE && !sweep_write
+                 && assemble_address <= assemble_last) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = assemble_address;
+    end
+  end
+
+  always_comb begin
+    decision_ram_wen   = 1'b0;
+    decision_ram_waddr = 6'd0;
+    decision_ram_wd    = 64'd0;
+    decision_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
+    if (sweep_write) begin
+      decision_ram_wen   = 1'b1;
+      decision_ram_waddr = sweep_write_address;
+      decision_ram_wd    = sweep_data;
+    end else if (record_state == RECORD_BITS) begin
+      decision_ram_wen   = bits_mask != 64'd0;
+      decision_ram_waddr = 6'(record_base >> 3) + 6'(bits_beat);
+      decision_ram_wd    = bits_data;
+      decision_ram_wmask = bits_mask;
+    end else if (assemble_write) begin
+      decision_ram_wen   = 1'b1;
+      decision_ram_waddr = 6'(assemble_capture_address >> 3);
+      decision_ram_wd    = assemble_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_read <= 1'b0;
+    end else begin
+      res_read <= res_rd_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_half <= res_rd_addr[0];
+    if (res_read) begin
+      res_rd_data <= res_half ? decision_ram_rd[63:32] : decision_ram_rd[31:0];
+    end
+  end
+
+endmodule
