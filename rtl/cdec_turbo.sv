@@ -1,0 +1,799 @@
+// ============================================================================
+// cdec_turbo.sv: turbo decoder control and datapath around the array
+// ============================================================================
+
+module cdec_turbo (
+  input  logic            clk,
+  input  logic            reset,
+
+  // Block from the controller and input buffer, sampled on turbo_start
+  input  logic            turbo_start,
+  input  logic [11:0]     blk_k,
+  input  logic [3:0]      blk_tag,
+  input  logic [3:0]      blk_iterations,
+  output logic            turbo_busy,
+  output logic            turbo_done,
+  output logic [11:0]     turbo_k,
+  output logic [3:0]      turbo_tag,
+  output logic [3:0]      turbo_iterations,
+
+  // Channel reads, latency 2; tail_llr byte i: d0[K+i] (0-3), d1[K+i-4] (4-7), d2[K+i-8] (8-11)
+  output logic [2:0]      tch_rd_en,
+  output logic [7:0]      tch_rd_addr0,
+  output logic [7:0]      tch_rd_addr1,
+  output logic [7:0]      tch_rd_addr2,
+  input  logic [63:0]     tch_rd_data0,
+  input  logic [63:0]     tch_rd_data1,
+  input  logic [63:0]     tch_rd_data2,
+  input  logic [95:0]     tail_llr,
+
+  // Processing array, element e on bits 12e+11:12e
+  output logic            acs_enable,
+  output logic [1535:0]   acs_a0,
+  output logic [1535:0]   acs_b0,
+  output logic [1535:0]   acs_a1,
+  output logic [1535:0]   acs_b1,
+  input  logic [1535:0]   acs_out,
+
+  // LLR RAMs, RAM m on slice m of each bus
+  output logic [3:0]      llr_ce,
+  output logic [3:0]      llr_we,
+  output logic [23:0]     llr_addr,
+  output logic [1023:0]   llr_wd,
+  input  logic [1023:0]   llr_rd,
+
+  // Extrinsic register files, file f on slice f of each bus
+  output logic [1:0]      ext_ren,
+  output logic [13:0]     ext_raddr,
+  input  logic [127:0]    ext_rd,
+  output logic [1:0]      ext_wen,
+  output logic [13:0]     ext_waddr,
+  output logic [127:0]    ext_wd,
+  output logic [127:0]    ext_wmask,
+
+  // Decision register file
+  output logic            decision_ren,
+  output logic [5:0]      decision_raddr,
+  input  logic [63:0]     decision_rd,
+  output logic            decision_wen,
+  output logic [5:0]      decision_waddr,
+  output logic [63:0]     decision_wd,
+  output logic [63:0]     decision_wmask,
+
+  // Result words for the output unit, latency 2
+  input  logic            res_rd_en,
+  input  logic [5:0]      res_rd_addr,
+  output logic [31:0]     res_rd_data
+);
+
+  localparam int FORWARD_START = 10;
+
+  // ==========================================================================
+  // Block registers and schedule constants
+  // ==========================================================================
+
+  logic [2:0]  setup_count;
+  logic        front_active;
+  logic [10:0] front_cycle;
+  logic [3:0]  half_index;
+  logic [3:0]  half_last;
+  logic [9:0]  width;
+  logic [9:0]  width_last;
+  logic [1:0]  lane_factor;
+  logic [4:0]  sub_count;
+  logic [5:0]  last_length;
+  logic [10:0] base [4];
+  logic [10:0] last_start;
+  logic [10:0] next_last_cycle;
+  logic [10:0] tail_cycle;
+  logic [10:0] period_end;
+  logic [10:0] convert_cycle;
+  logic        convert_done;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turbo_busy  <= 1'b0;
+      setup_count <= 3'd0;
+    end else if (turbo_start && !turbo_busy) begin
+      turbo_busy  <= 1'b1;
+      setup_count <= 3'd1;
+    end else if (setup_count != 3'd0) begin
+      setup_count <= setup_count == 3'd3 ? 3'd0 : setup_count + 3'd1;
+    end else if (convert_done) begin
+      turbo_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turbo_start && !turbo_busy) begin
+      turbo_k          <= blk_k;
+      turbo_tag        <= blk_tag;
+      turbo_iterations <= blk_iterations;
+      half_last        <= {blk_iterations[2:0], 1'b0} - 4'd1;
+    end
+  end
+
+  // W is valid from the first setup cycle, each line below one cycle later
+  always_ff @(posedge clk) begin
+    width_last  <= width - 10'd1;
+    sub_count   <= 5'((width + 10'd31) >> 5);
+    last_length <= {1'b0, 5'(width - 10'd1)} + 6'd1;
+    base[0]     <= 11'd0;
+    base[1]     <= {1'b0, width};
+    base[2]     <= {width, 1'b0};
+    base[3]     <= {1'b0, width} + {width, 1'b0};
+    if (sub_count == 5'd1)
+      last_start <= {1'b0, width} + 11'(FORWARD_START + 2);
+    else
+      last_start <= {1'b0, sub_count, 5'd0} + 11'(FORWARD_START + 3);
+    next_last_cycle <= last_start - 11'd2;
+    tail_cycle      <= last_start - 11'd4;
+    period_end      <= last_start + (last_length > 6'd3 ? 11'(last_length - 6'd3) : 11'd0) - 11'd1;
+    convert_cycle   <= last_start + 11'(last_length) + 11'd4;
+  end
+
+  // ==========================================================================
+  // Half-iteration sequencer
+  // ==========================================================================
+
+  logic front_decoder;
+  logic front_first;
+  logic front_final;
+  logic convert_go;
+
+  assign front_decoder = half_index[0];
+  assign front_first   = half_index[3:1] == 3'd0;
+  assign front_final   = half_index == half_last;
+  assign convert_go    = front_active && front_final && front_cycle == convert_cycle;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      front_active <= 1'b0;
+    else if (setup_count == 3'd3)
+      front_active <= 1'b1;
+    else if (convert_go)
+      front_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_count == 3'd3) begin
+      front_cycle <= 11'd0;
+      half_index  <= 4'd0;
+    end else if (!front_final && front_cycle == period_end) begin
+      front_cycle <= 11'd0;
+      half_index  <= half_index + 4'd1;
+    end else begin
+      front_cycle <= front_cycle + 11'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Channel reads, four LLRs per window, window j staggered by j cycles
+  // ==========================================================================
+
+  // Window j takes LLR jW + k in cycle 6 + j + k and asks for the next four
+  // three cycles ahead. W is even, so at most one window asks in a cycle.
+  logic        preload;
+  logic [1:0]  request_window;
+  logic [10:0] request_step;
+  logic        request_regular;
+  logic        request;
+  logic [10:0] request_position;
+  logic [2:0]  tag_first;
+  logic [2:0]  tag_second;
+  logic        tag_valid_first;
+  logic        tag_valid_second;
+  logic [31:0] systematic_half;
+  logic [31:0] parity_half;
+
+  assign preload          = front_active && front_cycle < 11'd4;
+  assign request_window   = preload ? front_cycle[1:0]
+                                    : (width[1] ? 2'd0 - front_cycle[1:0] + 2'd3 : front_cycle[1:0] + 2'd1);
+  assign request_step     = front_cycle - 11'd3 - 11'(request_window);
+  assign request_regular  = front_active && !preload && request_step != 11'd0 && request_step < {1'b0, width};
+  assign request          = preload || request_regular;
+  assign request_position = base[request_window] + (preload ? 11'd0 : request_step);
+
+  assign tch_rd_en    = request ? (front_decoder ? 3'b100 : 3'b011) : 3'b000;
+  assign tch_rd_addr0 = request_position[10:3];
+  assign tch_rd_addr1 = request_position[10:3];
+  assign tch_rd_addr2 = request_position[10:3];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid_first  <= 1'b0;
+      tag_valid_second <= 1'b0;
+    end else begin
+      tag_valid_first  <= request;
+      tag_valid_second <= tag_valid_first;
+    end
+    tag_first  <= {request_window, request_position[2]};
+    tag_second <= tag_first;
+  end
+
+  assign systematic_half = tag_second[0] ? tch_rd_data0[63:32] : tch_rd_data0[31:0];
+  assign parity_half     = front_decoder ? (tag_second[0] ? tch_rd_data2[63:32] : tch_rd_data2[31:0])
+                                         : (tag_second[0] ? tch_rd_data1[63:32] : tch_rd_data1[31:0]);
+
+  // ==========================================================================
+  // Interleaver and exchanged-value reads
+  // ==========================================================================
+
+  logic        read_phase;
+  logic [10:0] read_step;
+  logic [8:0]  forward_offset;
+  logic [1:0]  forward_window;
+  logic        prior_enable;
+  logic        read_enable;
+  logic        read_file;
+  logic        read_half;
+  logic [1:0]  read_lane [4];
+  logic [1:0]  forward_factor;
+  logic        back_decoder;
+  logic        interleave_load;
+  logic        interleave_step;
+  logic        stage_last_load;
+  logic [8:0]  back_offset;
+  logic [1:0]  back_window;
+  logic [63:0] read_word;
+  logic [31:0] read_values;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_phase <= 1'b0;
+    else if (front_active && front_cycle == 11'(FORWARD_START - 3))
+      read_phase <= 1'b1;
+    else if (read_step == {1'b0, width_last})
+      read_phase <= 1'b0;
+    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 11'd0 : read_step + 11'd1;
+  end
+
+  assign prior_enable   = !front_first;
+  assign read_enable    = read_phase && (front_decoder || prior_enable);
+  assign forward_factor = front_decoder ? lane_factor : 2'd1;
+
+  cdec_interleaver u_interleaver (
+    .clk                  (clk),
+    .setup                (turbo_start && !turbo_busy),
+    .block_k              (blk_k),
+    .width                (width),
+    .lane_factor          (lane_factor),
+    .forward_decoder      (front_decoder),
+    .forward_restart      (front_cycle == 11'(FORWARD_START - 3)),
+    .forward_step         (read_phase),
+    .forward_capture      (read_phase && read_step[4:0] == 5'd31),
+    .forward_capture_last (read_phase && read_step == {1'b0, width_last}),
+    .forward_offset       (forward_offset),
+    .forward_window       (forward_window),
+    .backward_decoder     (back_decoder),
+    .backward_load        (interleave_load),
+    .backward_load_last   (stage_last_load),
+    .backward_step        (interleave_step),
+    .backward_offset      (back_offset),
+    .backward_window      (back_window)
+  );
+
+  assign ext_ren   = read_enable ? (forward_offset[8] ? 2'b10 : 2'b01) : 2'b00;
+  assign ext_raddr = {forward_offset[7:1], forward_offset[7:1]};
+
+  always_ff @(posedge clk) begin
+    read_file <= forward_offset[8];
+    read_half <= forward_offset[0];
+    for (int j = 0; j < 4; j++)
+      read_lane[j] <= forward_window + 2'(j) * forward_factor;
+  end
+
+  assign read_word   = read_file ? ext_rd[127:64] : ext_rd[63:0];
+  assign read_values = read_half ? read_word[63:32] : read_word[31:0];
+
+  // ==========================================================================
+  // Forward recursion
+  // ==========================================================================
+
+  logic        forward_phase;
+  logic [10:0] forward_step;
+  logic        forward_init;
+  logic        forward_end;
+  logic [5:0]  forward_address;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      forward_phase <= 1'b0;
+    else if (front_active && front_cycle == 11'(FORWARD_START - 1))
+      forward_phase <= 1'b1;
+    else if (forward_step == {1'b0, width_last})
+      forward_phase <= 1'b0;
+    forward_end  <= forward_phase && forward_step == {1'b0, width_last};
+    forward_step <= front_cycle == 11'(FORWARD_START - 1) ? 11'd0 : forward_step + 11'd1;
+  end
+
+  assign forward_init    = forward_phase && forward_step == 11'd0;
+  assign forward_address = {1'b0, forward_step[4:0] ^ {5{forward_step[5]}}};
+
+  // ==========================================================================
+  // Backward sequencer, read stage
+  // ==========================================================================
+
+  logic       back_read;
+  logic [4:0] back_local;
+  logic       back_parity;
+  logic [3:0] back_sub;
+  logic       back_last;
+  logic       back_top;
+  logic       back_first;
+  logic       back_final;
+  logic       back_single;
+  logic [3:0] back_half;
+  logic [1:0] back_source;
+  logic       next_regular;
+  logic       next_last;
+  logic [5:0] back_address;
+
+  assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && forward_step != {1'b0, width_last};
+  assign next_last    = front_active && front_cycle == next_last_cycle;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      back_read <= 1'b0;
+    else if (next_regular || next_last)
+      back_read <= 1'b1;
+    else if (back_local == 5'd0)
+      back_read <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_regular || next_last) begin
+      back_local   <= next_last ? 5'(last_length - 6'd1) : 5'd31;
+      back_sub     <= next_last ? 4'(sub_count - 5'd1) : forward_step[8:5];
+      back_parity  <= next_last ? !sub_count[0] : forward_step[5];
+      back_last    <= next_last;
+      back_top     <= 1'b1;
+      back_decoder <= front_decoder;
+      back_first   <= front_first;
+      back_final   <= front_final;
+      back_single  <= sub_count == 5'd1;
+      back_half    <= half_index;
+    end else begin
+      back_local <= back_local - 5'd1;
+      back_top   <= 1'b0;
+    end
+  end
+
+  // Start metrics: boundary of this window stored two half-iterations ago,
+  // boundary of the next window, or zero before any are stored
+  always_comb begin
+    if (!back_last)
+      back_source = back_first ? 2'd0 : 2'd1;
+    else
+      back_source = (back_first && back_single) ? 2'd0 : 2'd2;
+  end
+
+  // Sub-windows alternate ascending and descending addresses
+  assign back_address = {1'b0, back_local ^ {5{back_parity}}};
+
+  // ==========================================================================
+  // Backward pipeline, stage 0 is the recursion step, stage 5 the write
+  // ==========================================================================
+
+  logic       stage_valid [5];
+  logic       stage_top [5];
+  logic [2:0] stage_last_line;
+  logic       stage_bottom;
+  logic       stage_last;
+  logic [1:0] stage_source;
+  logic [3:0] stage_sub;
+  logic       boundary_write;
+  logic [3:0] boundary_sub;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 5; i++)
+        stage_valid[i] <= 1'b0;
+      boundary_write <= 1'b0;
+    end else begin
+      stage_valid[0] <= back_read;
+      for (int i = 1; i < 5; i++)
+        stage_valid[i] <= stage_valid[i - 1];
+      boundary_write <= stage_valid[0] && stage_bottom;
+    end
+    stage_top[0] <= back_read && back_top;
+    for (int i = 1; i < 5; i++)
+      stage_top[i] <= stage_top[i - 1];
+    stage_bottom    <= back_local == 5'd0;
+    stage_last      <= back_last;
+    stage_last_line <= {stage_last_line[1:0], stage_last};
+    stage_source    <= back_source;
+    stage_sub       <= back_sub;
+    boundary_sub    <= stage_sub;
+  end
+
+  // pi(k) is valid in stage 4 of step k
+  assign interleave_load = stage_valid[3] && stage_top[3];
+  assign interleave_step = stage_valid[3] && !stage_top[3];
+  assign stage_last_load = stage_last_line[2];
+
+  // ==========================================================================
+  // Termination metrics on the spare elements, ready at the last sub-window
+  // ==========================================================================
+
+  logic [1:0]  tail_load;
+  logic        tail_first;
+  logic [3:0]  tail_x_byte;
+  logic [3:0]  tail_z_byte;
+  logic [7:0]  tail_x;
+  logic [7:0]  tail_z;
+  logic [8:0]  tail_sum;
+  logic [7:0]  tail_lx;
+  logic [7:0]  tail_lz;
+  logic [7:0]  tail_half;
+  wire  [11:0] tail_out [8];
+  logic [95:0] tail_metrics;
+
+  always_ff @(posedge clk)
+    tail_load <= {tail_load[0], front_active && front_cycle == tail_cycle};
+
+  assign tail_first = tail_load[0];
+
+  // Steps K+2, K+1 and K in turn; decoder 2 reads the bytes two further on
+  always_comb begin
+    if (tail_load[0])
+      {tail_x_byte, tail_z_byte} = {4'd8, 4'd1};
+    else if (tail_load[1])
+      {tail_x_byte, tail_z_byte} = {4'd0, 4'd4};
+    else
+      {tail_x_byte, tail_z_byte} = {4'd5, 4'd9};
+    tail_x = tail_llr[8 * (tail_x_byte + {2'd0, front_decoder, 1'b0}) +: 8];
+    tail_z = tail_llr[8 * (tail_z_byte + {2'd0, front_decoder, 1'b0}) +: 8];
+  end
+
+  assign tail_sum = {tail_x[7], tail_x} + {tail_z[7], tail_z};
+
+  always_ff @(posedge clk) begin
+    tail_lx   <= tail_x;
+    tail_lz   <= tail_z;
+    tail_half <= tail_sum[8:1];
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_tail
+    localparam int E = 32 * (s >> 1) + 30 + (s & 1);
+    localparam int X = ((s >> 1) ^ s) & 1;
+    localparam int Z = ((s >> 2) ^ s) & 1;
+    logic [11:0] metric;
+    logic [11:0] start;
+    always_comb begin
+      case (2 * X + Z)
+        0:       metric = {{3{tail_half[7]}}, tail_half, 1'b0};
+        1:       metric = {{4{tail_lx[7]}}, tail_lx};
+        2:       metric = {{4{tail_lz[7]}}, tail_lz};
+        default: metric = 12'd0;
+      endcase
+    end
+    assign tail_out[s] = acs_out[12 * E +: 12];
+    assign tail_metrics[12 * s +: 12] = tail_out[s];
+    assign start = tail_first ? 12'd0 : tail_out[s >> 1];
+    assign acs_a0[12 * E +: 12] = start;
+    assign acs_b0[12 * E +: 12] = metric;
+    assign acs_a1[12 * E +: 12] = start;
+    assign acs_b1[12 * E +: 12] = metric;
+  end
+
+  // ==========================================================================
+  // Windows, elements 32j to 32j + 29
+  // ==========================================================================
+
+  logic [255:0] stored_low;
+  logic [255:0] stored_high;
+  wire  [511:0] stream_wd;
+  wire  [31:0]  window_exchange;
+  wire  [3:0]   window_decision;
+  wire  [383:0] alpha_stored;
+  wire  [383:0] beta_own;
+  wire  [383:0] beta_next;
+
+  assign stored_low  = llr_rd[511:256];
+  assign stored_high = llr_rd[1023:768];
+
+  // Window j starts forward from lane j - 1 and its last sub-window from lane j + 1
+  assign alpha_stored = {stored_high[95:0], stored_low[191:0], 96'd0};
+  assign beta_own     = {stored_high[191:0], stored_low[191:0]};
+  assign beta_next    = {tail_metrics, stored_high[191:0], stored_low[191:96]};
+
+  for (genvar w = 0; w < 4; w++) begin : g_window
+    localparam int E = 32 * w;
+    localparam int LANE = w;
+    logic [1:0]   forward_source;
+    logic [7:0]   exchange_in;
+    logic [127:0] stream_rd;
+
+    assign forward_source = w == 0 ? 2'd1 : (front_first ? 2'd0 : 2'd2);
+    assign exchange_in    = read_values[8 * read_lane[w] +: 8];
+    assign stream_rd      = llr_rd[512 * (w >> 1) + 128 * (w & 1) +: 128];
+
+    cdec_turbo_window #(
+      .WINDOW (w)
+    ) u_window (
+      .clk                (clk),
+      .channel_load       (tag_valid_second && tag_second[2:1] == 2'(w)),
+      .channel_systematic (systematic_half),
+      .channel_parity     (parity_half),
+      .channel_start      (front_cycle == 11'(5 + w)),
+      .channel_phase      (base[w][1:0]),
+      .forward_decoder    (front_decoder),
+      .prior_enable       (prior_enable),
+      .exchange_in        (exchange_in),
+      .forward_init       (forward_init),
+      .forward_source     (forward_source),
+      .alpha_stored       (alpha_stored[96 * LANE +: 96]),
+      .forward_out        (acs_out[12 * E +: 96]),
+      .stream_wd          (stream_wd[128 * LANE +: 128]),
+      .stream_rd          (stream_rd),
+      .backward_init      (stage_top[0]),
+      .backward_source    ((w == 3 && stage_last) ? 2'd2 : stage_source),
+      .beta_own           (beta_own[96 * LANE +: 96]),
+      .beta_next          (beta_next[96 * LANE +: 96]),
+      .backward_decoder   (back_decoder),
+      .backward_out       (acs_out[12 * (E + 8) +: 96]),
+      .stage_a_out        (acs_out[12 * (E + 16) +: 96]),
+      .stage_b_out        (acs_out[12 * (E + 24) +: 48]),
+      .stage_c_out        (acs_out[12 * (E + 28) +: 24]),
+      .exchange_out       (window_exchange[8 * LANE +: 8]),
+      .decision           (window_decision[LANE]),
+      .array_a0           (acs_a0[12 * E +: 360]),
+      .array_b0           (acs_b0[12 * E +: 360]),
+      .array_a1           (acs_a1[12 * E +: 360]),
+      .array_b1           (acs_b1[12 * E +: 360])
+    );
+  end
+
+  assign acs_enable = turbo_busy;
+
+  // ==========================================================================
+  // LLR RAMs: 0 and 2 hold the sub-window stream, 1 and 3 the stored metrics
+  // ==========================================================================
+
+  // A stream write returns the word's old content, which is the step that the
+  // backward recursion needs in the same cycle, so one access serves both.
+  logic       stream_ce;
+  logic       stream_we;
+  logic [5:0] stream_address;
+  logic       alpha_read;
+  logic       beta_read;
+  logic       stored_ce;
+  logic       stored_we;
+  logic [5:0] stored_address;
+
+  assign stream_ce      = forward_phase || back_read;
+  assign stream_we      = forward_phase;
+  assign stream_address = forward_phase ? forward_address : back_address;
+
+  assign alpha_read = front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
+  assign beta_read  = back_read && back_top && back_source != 2'd0;
+  assign stored_ce  = alpha_read || forward_end || beta_read || boundary_write;
+  assign stored_we  = forward_end || boundary_write;
+
+  always_comb begin
+    if (alpha_read || forward_end)
+      stored_address = {5'b10000, front_decoder};
+    else if (beta_read)
+      stored_address = {1'b0, back_decoder, back_last ? 4'd0 : back_sub + 4'd1};
+    else
+      stored_address = {1'b0, back_decoder, boundary_sub};
+  end
+
+  // The last window's final forward metrics are never used, so its lane
+  // carries the backward metrics in both kinds of write
+  assign llr_ce   = {stored_ce, stream_ce, stored_ce, stream_ce};
+  assign llr_we   = {stored_we, stream_we, stored_we, stream_we};
+  assign llr_addr = {stored_address, stream_address, stored_address, stream_address};
+  logic [287:0] forward_metrics;
+  logic [287:0] backward_metrics;
+  logic [287:0] stored_metrics;
+
+  assign forward_metrics  = {acs_out[12 * 64 +: 96], acs_out[12 * 32 +: 96], acs_out[0 +: 96]};
+  assign backward_metrics = {acs_out[12 * 72 +: 96], acs_out[12 * 40 +: 96], acs_out[12 * 8 +: 96]};
+  assign stored_metrics   = (forward_metrics & {288{forward_end}}) | (backward_metrics & {288{!forward_end}});
+
+  assign llr_wd = {64'd0, acs_out[12 * 104 +: 96], stored_metrics[287:192],
+                   stream_wd[511:256],
+                   64'd0, stored_metrics[191:0],
+                   stream_wd[255:0]};
+
+  // ==========================================================================
+  // Write-back of exchanged values and hard decisions
+  // ==========================================================================
+
+  logic [1:0]  back_factor;
+  logic [1:0]  write_lane [4];
+  logic [31:0] lane_values;
+  logic [3:0]  lane_decisions;
+  logic        write_valid;
+  logic        write_file;
+  logic [6:0]  write_address;
+  logic        write_half;
+  logic [31:0] write_values;
+  logic        decision_valid;
+  logic [4:0]  decision_word;
+  logic [3:0]  decision_offset;
+  logic [3:0]  decision_lanes;
+
+  assign back_factor = back_decoder ? lane_factor : 2'd1;
+
+  always_comb begin
+    lane_values    = 32'd0;
+    lane_decisions = 4'd0;
+    for (int j = 0; j < 4; j++) begin
+      write_lane[j] = back_window + 2'(j) * back_factor;
+      lane_values[8 * write_lane[j] +: 8] = window_exchange[8 * j +: 8];
+      lane_decisions[write_lane[j]]       = window_decision[j];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid    <= 1'b0;
+      decision_valid <= 1'b0;
+    end else begin
+      write_valid    <= stage_valid[4];
+      decision_valid <= stage_valid[4] && back_final;
+    end
+    write_file      <= back_offset[8];
+    write_address   <= back_offset[7:1];
+    write_half      <= back_offset[0];
+    write_values    <= lane_values;
+    decision_word   <= back_offset[8:4];
+    decision_offset <= back_offset[3:0];
+    decision_lanes  <= lane_decisions;
+  end
+
+  assign ext_wen   = write_valid ? (write_file ? 2'b10 : 2'b01) : 2'b00;
+  assign ext_waddr = {write_address, write_address};
+  assign ext_wd    = {4{write_values}};
+  assign ext_wmask = {2{write_half ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF}}};
+
+  // ==========================================================================
+  // Reordering pass: 16 offsets of four windows per word to natural order
+  // ==========================================================================
+
+  logic        convert_first;
+  logic        convert_active;
+  logic [4:0]  convert_chunk;
+  logic [1:0]  convert_window;
+  logic        convert_part;
+  logic        convert_chunk_last;
+  logic        convert_slot_last;
+  logic        convert_read;
+  logic [10:0] chunk_position;
+  logic [9:0]  chunk_remaining;
+  logic [4:0]  chunk_length;
+  logic [6:0]  chunk_end;
+  logic        chunk_straddles;
+  logic [15:0] chunk_bits;
+  logic [15:0] chunk_ones;
+  logic [31:0] shifted_bits;
+  logic [31:0] shifted_ones;
+  logic [1:0]  chunk_lane;
+  logic [1:0]  chunk_next_lane;
+  logic [63:0] convert_bits;
+  logic [63:0] convert_mask;
+  logic [5:0]  convert_word;
+
+  assign chunk_position     = base[convert_window] + {2'd0, convert_chunk, 4'd0};
+  assign chunk_remaining    = width - {1'b0, convert_chunk, 4'd0};
+  assign chunk_length       = chunk_remaining >= 10'd16 ? 5'd16 : chunk_remaining[4:0];
+  assign chunk_end          = {1'b0, chunk_position[5:0]} + {2'd0, chunk_length};
+  assign chunk_straddles    = chunk_end > 7'd64;
+  assign chunk_bits         = decision_rd[16 * convert_window +: 16];
+  assign chunk_ones         = 16'((17'd1 << chunk_length) - 17'd1);
+  assign shifted_bits       = {16'd0, chunk_bits} << chunk_position[3:0];
+  assign shifted_ones       = {16'd0, chunk_ones} << chunk_position[3:0];
+  assign chunk_lane         = chunk_position[5:4];
+  assign chunk_next_lane    = chunk_lane + 2'd1;
+  assign convert_chunk_last = chunk_remaining <= 10'd16;
+  assign convert_slot_last  = convert_window == 2'd3 && (convert_part || !chunk_straddles);
+  assign convert_read       = convert_first || (convert_active && convert_slot_last && !convert_chunk_last);
+
+  always_comb begin
+    convert_bits = 64'd0;
+    convert_mask = 64'd0;
+    if (convert_part) begin
+      convert_bits[15:0] = shifted_bits[31:16];
+      convert_mask[15:0] = shifted_ones[31:16];
+    end else begin
+      convert_bits[16 * chunk_lane +: 16] = shifted_bits[15:0];
+      convert_mask[16 * chunk_lane +: 16] = shifted_ones[15:0];
+      if (chunk_lane != 2'd3) begin
+        convert_bits[16 * chunk_next_lane +: 16] = shifted_bits[31:16];
+        convert_mask[16 * chunk_next_lane +: 16] = shifted_ones[31:16];
+      end
+    end
+    convert_word = {1'b1, chunk_position[10:6] + {4'd0, convert_part}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      convert_first  <= 1'b0;
+      convert_active <= 1'b0;
+      convert_done   <= 1'b0;
+    end else begin
+      convert_first <= convert_go;
+      convert_done  <= convert_active && convert_slot_last && convert_chunk_last;
+      if (convert_first)
+        convert_active <= 1'b1;
+      else if (convert_slot_last && convert_chunk_last)
+        convert_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (convert_first) begin
+      convert_chunk  <= 5'd0;
+      convert_window <= 2'd0;
+      convert_part   <= 1'b0;
+    end else if (convert_active) begin
+      if (!convert_part && chunk_straddles) begin
+        convert_part <= 1'b1;
+      end else begin
+        convert_part   <= 1'b0;
+        convert_window <= convert_window + 2'd1;
+        if (convert_window == 2'd3)
+          convert_chunk <= convert_chunk + 5'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decision RF ports and result words
+  // ==========================================================================
+
+  logic [15:0] offset_select;
+  logic        result_half;
+  logic        result_pending;
+
+  always_comb begin
+    offset_select = 16'd0;
+    offset_select[decision_offset] = 1'b1;
+  end
+
+  assign decision_wen   = decision_valid || convert_active;
+  assign decision_waddr = convert_active ? convert_word : {1'b0, decision_word};
+  assign decision_wd    = convert_active ? convert_bits
+                                         : {{16{decision_lanes[3]}}, {16{decision_lanes[2]}},
+                                            {16{decision_lanes[1]}}, {16{decision_lanes[0]}}};
+  assign decision_wmask = convert_active ? convert_mask : {4{offset_select}};
+
+  assign decision_ren   = convert_read || res_rd_en;
+  assign decision_raddr = convert_first ? 6'd0 : (convert_active ? {1'b0, convert_chunk + 5'd1}
+                                                                 : {1'b1, res_rd_addr[5:1]});
+
+  always_ff @(posedge clk) begin
+    result_half    <= res_rd_addr[0];
+    result_pending <= res_rd_en;
+    if (result_pending)
+      res_rd_data <= result_half ? decision_rd[63:32] : decision_rd[31:0];
+  end
+
+  assign turbo_done = convert_done;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  logic write_pending;
+
+  assign write_pending = back_read || stage_valid[0] || stage_valid[1] || stage_valid[2]
+                         || stage_valid[3] || stage_valid[4] || write_valid;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      // Exchanged values: a half-iteration reads only after the previous one
+      // has written back, and no read meets a write to the same offset
+      assert (!(read_enable && write_pending && back_half != half_index));
+      assert (!(ext_ren != 2'b00 && ext_wen == ext_ren && write_address == forward_offset[7:1]
+                && write_half == forward_offset[0]));
+      assert (int'(alpha_read) + int'(forward_end) + int'(beta_read) + int'(boundary_write) <= 1);
+      assert (!(forward_phase && back_read && forward_address != back_address));
+      assert (!(decision_valid && convert_active));
+    end
+  end
+
+endmodule
