@@ -1,0 +1,51 @@
+# ============================================================================
+# cdec.toml: sign-off configuration of the decoder block
+# ============================================================================
+
+include  = "signoff/cdec.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/views/cdec.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cdec_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The shipped fakeram models OR each write into the old word, the register
+# file models have other ports than their Liberty, and fakeram7_64x256 ships
+# an empty stub, so every macro is simulated from the project's own model.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
