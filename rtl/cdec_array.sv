@@ -3,22 +3,22 @@
 // ============================================================================
 
 module cdec_array #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             scan_mode,
+  input  logic                             polar_mode,
   input  logic                             turbo_mode,
 
   // Polar operation
   input  logic [1:0]                       array_op,
-  input  logic [1:0]                       array_source,
-  input  logic [1:0]                       array_span,
-  input  logic [1:0]                       array_half,
-  input  logic [3:0]                       array_stage_write,
+  input  logic [4:0]                       array_stage_write,
   input  logic [1:0]                       array_stage_read,
   input  logic [8*PATH_ELEMENTS-1:0]       psum_bits,
-  input  logic [8*PATH_ELEMENTS*8-1:0]     crossbar_row,
-  output logic [8*PATH_ELEMENTS*8-1:0]     result_row,
-  output logic [8*PATH_ELEMENTS*8-1:0]     stage_row,
+  input  logic [16*PATH_ELEMENTS*8-1:0]    crossbar_row,
+  output logic [16*PATH_ELEMENTS*8-1:0]    result_row,
+  output logic [16*PATH_ELEMENTS*8-1:0]    stage_row,
 
   // Turbo add-compare-select
   input  logic                             acs_enable,
@@ -30,84 +30,155 @@ module cdec_array #(
   output logic [8*PATH_ELEMENTS-1:0]       acs_sel
 );
 
-  localparam int ROW_WIDTH = PATH_ELEMENTS * 8;
-  localparam int HALF      = PATH_ELEMENTS / 2;
+  // A path row is a pair of octets: lanes 0-7 hold LLR i and lanes 8-15 hold
+  // LLR i + Nv/2, so element e combines lanes e and e + 8.
+  localparam int ROW_WIDTH = 16 * 8;
 
-  localparam logic [1:0] SOURCE_CROSSBAR = 2'd0;
-  localparam logic [1:0] SOURCE_RESULT   = 2'd1;
-  localparam logic [1:0] SOURCE_PAIR     = 2'd2;
-  localparam logic [1:0] SOURCE_ROOT     = 2'd3;
+  localparam logic [1:0] OP_HOLD = 2'd0;
+  localparam logic [1:0] OP_F    = 2'd2;
+  localparam logic [1:0] OP_G    = 2'd3;
+
+  localparam int BANK_LOW   = 0;
+  localparam int BANK_HIGH  = 1;
+  localparam int BANK_EIGHT = 2;
+  localparam int BANK_FOUR  = 3;
+  localparam int BANK_TWO   = 4;
+
+  // ---------------------------------------------------------------------------
+  // Clock gates of the register banks
+  // ---------------------------------------------------------------------------
+
+  logic       polar_active;
+  logic       polar_f;
+  logic       polar_g;
+  logic       result_enable;
+  logic       result_clk;
+  logic [4:0] bank_enable;
+  logic [4:0] bank_clk;
+
+  // The two mode flops are separate inputs, so synthesis keeps the gated
+  // operands of the elements apart instead of folding them into multiplexers.
+  assign polar_active  = polar_mode && array_op != OP_HOLD;
+  assign polar_f       = polar_mode && array_op == OP_F;
+  assign polar_g       = polar_mode && array_op == OP_G;
+  assign result_enable = turbo_mode ? acs_enable : polar_active;
+  assign bank_enable   = {5{polar_active}} & array_stage_write;
+
+  cdec_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_enable),
+    .reset     (reset),
+    .scan_mode (scan_mode),
+    .gated_clk (result_clk)
+  );
+
+  for (genvar bank = 0; bank < 5; bank++) begin : g_bank_gate
+    cdec_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_enable[bank]),
+      .reset     (reset),
+      .scan_mode (scan_mode),
+      .gated_clk (bank_clk[bank])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Paths
+  // ---------------------------------------------------------------------------
 
   for (genvar path = 0; path < 8; path++) begin : g_path
 
-    logic [7:0] crossbar_lane [PATH_ELEMENTS];
-    logic [7:0] result_lane   [PATH_ELEMENTS];
-
-    for (genvar lane = 0; lane < PATH_ELEMENTS; lane++) begin : g_lane
-      assign crossbar_lane[lane] = crossbar_row[path*ROW_WIDTH + lane*8 +: 8];
-      assign result_lane[lane]   = result_row[path*ROW_WIDTH + lane*8 +: 8];
-    end
+    logic [7:0] next      [PATH_ELEMENTS];
+    logic [7:0] result    [PATH_ELEMENTS];
+    logic [7:0] low_half  [PATH_ELEMENTS];
+    logic [7:0] high_half [PATH_ELEMENTS];
+    logic [7:0] eight     [PATH_ELEMENTS];
+    logic [7:0] four      [4];
+    logic [7:0] two       [2];
 
     for (genvar element = 0; element < PATH_ELEMENTS; element++) begin : g_element
+      localparam int LANE = path * PATH_ELEMENTS + element;
 
-      localparam int LOWEST = (element < 2) ? 1 : (element < 4) ? 2 : (element < 8) ? 3 : 4;
+      cdec_element u_element (
+        .clk          (result_clk),
+        .turbo_mode   (turbo_mode),
+        .polar_f      (polar_f),
+        .polar_g      (polar_g),
+        .polar_a      (crossbar_row[path*ROW_WIDTH + element*8 +: 8]),
+        .polar_b      (crossbar_row[path*ROW_WIDTH + (element+8)*8 +: 8]),
+        .polar_u      (psum_bits[LANE]),
+        .polar_next   (next[element]),
+        .polar_result (result[element]),
+        .acs_a0       (acs_a0[LANE*12 +: 12]),
+        .acs_b0       (acs_b0[LANE*12 +: 12]),
+        .acs_a1       (acs_a1[LANE*12 +: 12]),
+        .acs_b1       (acs_b1[LANE*12 +: 12]),
+        .acs_out      (acs_out[LANE*12 +: 12]),
+        .acs_sel      (acs_sel[LANE])
+      );
 
-      logic [7:0] operand_a;
-      logic [7:0] operand_b;
-      logic [1:0] element_op;
-      logic       half_enable;
+      // Stage 16 in two octets, stage 8 in one
+      always_ff @(posedge bank_clk[BANK_LOW]) begin
+        low_half[element] <= next[element];
+      end
+      always_ff @(posedge bank_clk[BANK_HIGH]) begin
+        high_half[element] <= next[element];
+      end
+      always_ff @(posedge bank_clk[BANK_EIGHT]) begin
+        eight[element] <= next[element];
+      end
 
-      // Operand select
+      // The result octet follows the low octet, so a result row is one path's
+      // half of an LLR RAM word.
+      assign result_row[path*ROW_WIDTH + element*8 +: 8]     = low_half[element];
+      assign result_row[path*ROW_WIDTH + (element+8)*8 +: 8] = result[element];
+    end
+
+    for (genvar element = 0; element < 4; element++) begin : g_four
+      always_ff @(posedge bank_clk[BANK_FOUR]) begin
+        four[element] <= next[element];
+      end
+    end
+
+    for (genvar element = 0; element < 2; element++) begin : g_two
+      always_ff @(posedge bank_clk[BANK_TWO]) begin
+        two[element] <= next[element];
+      end
+    end
+
+    // Stage row in pair order for the crossbar
+    for (genvar element = 0; element < PATH_ELEMENTS; element++) begin : g_stage
+      logic [7:0] low_lane;
+      logic [7:0] high_lane;
+
       always_comb begin
-        case (array_source)
-          SOURCE_CROSSBAR: begin
-            operand_a = crossbar_lane[element];
-            operand_b = crossbar_lane[(element + (1 << array_span)) % PATH_ELEMENTS];
+        low_lane  = low_half[element];
+        high_lane = high_half[element];
+        case (array_stage_read)
+          2'd2: begin
+            if (element < 4) begin
+              low_lane  = eight[element];
+              high_lane = eight[(element + 4) % PATH_ELEMENTS];
+            end
           end
-          SOURCE_RESULT: begin
-            operand_a = result_lane[element];
-            operand_b = result_lane[(element + (1 << array_span)) % PATH_ELEMENTS];
+          2'd1: begin
+            if (element < 2) begin
+              low_lane  = four[element % 4];
+              high_lane = four[(element + 2) % 4];
+            end
           end
-          SOURCE_PAIR: begin
-            operand_a = result_lane[element];
-            operand_b = crossbar_lane[element];
+          2'd0: begin
+            if (element < 1) begin
+              low_lane  = two[0];
+              high_lane = two[1];
+            end
           end
-          SOURCE_ROOT: begin
-            operand_a = crossbar_lane[element % HALF];
-            operand_b = crossbar_lane[HALF + element % HALF];
-          end
-          default: begin
-            operand_a = 8'd0;
-            operand_b = 8'd0;
-          end
+          default: ;
         endcase
       end
 
-      assign half_enable = (element < HALF) ? array_half[0] : array_half[1];
-      assign element_op  = half_enable ? array_op : 2'd0;
-
-      cdec_element #(
-        .LOWEST_STAGE (LOWEST)
-      ) u_element (
-        .clk          (clk),
-        .turbo_mode   (turbo_mode),
-        .polar_op     (element_op),
-        .polar_a      (operand_a),
-        .polar_b      (operand_b),
-        .polar_u      (psum_bits[path*PATH_ELEMENTS + element]),
-        .stage_write  (array_stage_write),
-        .stage_read   (array_stage_read),
-        .polar_result (result_row[path*ROW_WIDTH + element*8 +: 8]),
-        .stage_value  (stage_row[path*ROW_WIDTH + element*8 +: 8]),
-        .acs_enable   (acs_enable),
-        .acs_a0       (acs_a0[(path*PATH_ELEMENTS + element)*12 +: 12]),
-        .acs_b0       (acs_b0[(path*PATH_ELEMENTS + element)*12 +: 12]),
-        .acs_a1       (acs_a1[(path*PATH_ELEMENTS + element)*12 +: 12]),
-        .acs_b1       (acs_b1[(path*PATH_ELEMENTS + element)*12 +: 12]),
-        .acs_out      (acs_out[(path*PATH_ELEMENTS + element)*12 +: 12]),
-        .acs_sel      (acs_sel[path*PATH_ELEMENTS + element])
-      );
-
+      assign stage_row[path*ROW_WIDTH + element*8 +: 8]     = low_lane;
+      assign stage_row[path*ROW_WIDTH + (element+8)*8 +: 8] = high_lane;
     end
   end
 

@@ -35,10 +35,7 @@ module cdec_control (
   // Crossbar and array
   output logic [1:0]  crossbar_source,
   output logic [1:0]  array_op,
-  output logic [1:0]  array_source,
-  output logic [1:0]  array_span,
-  output logic [1:0]  array_half,
-  output logic [3:0]  array_stage_write,
+  output logic [4:0]  array_stage_write,
   output logic [1:0]  array_stage_read,
 
   // Path manager
@@ -51,7 +48,7 @@ module cdec_control (
   output logic [3:0]  pointer_write_stage,
   output logic        psum_fetch,
   output logic [3:0]  psum_stage,
-  output logic [3:0]  psum_chunk,
+  output logic [4:0]  psum_octet,
   input  logic        psum_ready,
   input  logic        record_ready,
   output logic        decode_finish,
@@ -97,14 +94,11 @@ module cdec_control (
   localparam logic [1:0] TYPE_R0    = 2'd0;
 
   localparam logic [1:0] OP_HOLD = 2'd0;
-  localparam logic [1:0] OP_LOAD = 2'd1;
   localparam logic [1:0] OP_F    = 2'd2;
   localparam logic [1:0] OP_G    = 2'd3;
 
-  localparam logic [1:0] SOURCE_CROSSBAR = 2'd0;
-  localparam logic [1:0] SOURCE_RESULT   = 2'd1;
-  localparam logic [1:0] SOURCE_PAIR     = 2'd2;
-  localparam logic [1:0] SOURCE_ROOT     = 2'd3;
+  localparam logic [4:0] BANK_LOW  = 5'b00001;
+  localparam logic [4:0] BANK_HIGH = 5'b00010;
 
   localparam logic [1:0] CROSSBAR_RAM     = 2'd0;
   localparam logic [1:0] CROSSBAR_STAGE   = 2'd1;
@@ -113,8 +107,7 @@ module cdec_control (
   typedef enum logic [1:0] {
     STEP_ROOT,
     STEP_RAM,
-    STEP_CROSSBAR,
-    STEP_RESULT
+    STEP_CROSSBAR
   } step_t;
 
   typedef enum logic [3:0] {
@@ -305,19 +298,16 @@ module cdec_control (
       step_kind = STEP_ROOT;
     end else if (parent >= 4'd5) begin
       step_kind = STEP_RAM;
-    end else if (step_g) begin
-      step_kind = STEP_CROSSBAR;
     end else begin
-      step_kind = STEP_RESULT;
+      step_kind = STEP_CROSSBAR;
     end
   end
 
   always_comb begin
     case (step_kind)
-      STEP_ROOT:     step_last_beat = group_count + 6'd3;
-      STEP_RAM:      step_last_beat = 6'd0;
-      STEP_CROSSBAR: step_last_beat = 6'd1;
-      default:       step_last_beat = 6'd0;
+      STEP_ROOT: step_last_beat = group_count + 6'd3;
+      STEP_RAM:  step_last_beat = 6'd0;
+      default:   step_last_beat = 6'd1;
     endcase
     if (step_write) begin
       step_last_phase = 2'd2;
@@ -354,25 +344,34 @@ module cdec_control (
   logic [1:0] next_crossbar_source;
   logic [3:0] next_pointer_stage;
   logic [1:0] next_array_op;
-  logic [1:0] next_array_source;
-  logic [1:0] next_array_span;
-  logic [1:0] next_array_half;
-  logic [3:0] next_array_stage_write;
+  logic [4:0] next_array_stage_write;
   logic [1:0] next_array_stage_read;
   logic       next_psum_fetch;
   logic [3:0] next_psum_stage;
-  logic [3:0] next_psum_chunk;
+  logic [4:0] next_psum_octet;
   logic       next_node_start;
   logic       next_node_accumulate;
   logic       next_node_last;
   logic       next_pointer_write;
 
-  always_comb begin
-    logic [3:0] stage_write;
-    logic [5:0] group;
-    logic [5:0] done_chunk;
+  // Octet b of a root step is group b/2 for even b and group G/2 + b/2 for
+  // odd b, so two successive octets form one pair word of the child row.
+  function automatic logic [4:0] pair_octet(input logic [6:0] index, input logic [5:0] count);
+    return 5'(index[5:1]) + (index[0] ? 5'(count >> 1) : 5'd0);
+  endfunction
 
-    stage_write = (child >= 4'd1 && child <= 4'd4) ? 4'(5'd1 << (child - 4'd1)) : 4'd0;
+  always_comb begin
+    logic [4:0] register_write;
+    logic [6:0] fetch_index;
+    logic [5:0] done_chunk;
+    logic [6:0] op_index;
+
+    case (child)
+      4'd3:    register_write = 5'b00100;
+      4'd2:    register_write = 5'b01000;
+      4'd1:    register_write = 5'b10000;
+      default: register_write = 5'b00000;
+    endcase
 
     next_pch_rd_en         = 1'b0;
     next_pch_rd_group      = 5'd0;
@@ -382,91 +381,100 @@ module cdec_control (
     next_crossbar_source   = CROSSBAR_RAM;
     next_pointer_stage     = parent;
     next_array_op          = OP_HOLD;
-    next_array_source      = SOURCE_PAIR;
-    next_array_span        = child[1:0];
-    next_array_half        = 2'b11;
-    next_array_stage_write = 4'd0;
+    next_array_stage_write = 5'd0;
     next_array_stage_read  = 2'(parent - 4'd1);
     next_psum_fetch        = 1'b0;
     next_psum_stage        = child;
-    next_psum_chunk        = 4'd0;
+    next_psum_octet        = 5'd0;
     next_node_start        = 1'b0;
     next_node_accumulate   = 1'b0;
     next_node_last         = 1'b0;
     next_pointer_write     = 1'b0;
-    group                  = 6'd0;
+    fetch_index            = 7'd0;
     done_chunk             = 6'd0;
+    op_index               = 7'd0;
 
     if (step_go) begin
       next_pointer_write = step_end;
       case (step_kind)
 
-        // Root pairs from the channel port, eight lanes per beat
+        // Root pairs from the channel port, one octet per beat. Partial sums
+        // of stage 16 come from flops and take one cycle less.
         STEP_ROOT: begin
-          group = beat[5:0];
-          if (group < group_count) begin
+          if (beat < 7'(group_count)) begin
             next_pch_rd_en    = 1'b1;
-            next_pch_rd_group = group[4:0];
-            if (step_g && !group[0]) begin
-              next_psum_fetch = 1'b1;
-              next_psum_chunk = group[4:1];
-            end
+            next_pch_rd_group = pair_octet(beat, group_count);
+          end
+          fetch_index = (child == 4'd4) ? beat - 7'd2 : beat - 7'd1;
+          if (step_g && fetch_index < 7'(group_count)) begin
+            next_psum_fetch = 1'b1;
+            next_psum_octet = pair_octet(fetch_index, group_count);
           end
           if (beat >= 7'd2 && beat < 7'(group_count) + 7'd2) begin
             next_crossbar_source = CROSSBAR_CHANNEL;
           end
-          if (beat >= 7'd3 && beat < 7'(group_count) + 7'd3) begin
+          op_index = beat - 7'd3;
+          if (beat >= 7'd3 && op_index < 7'(group_count)) begin
             next_array_op          = step_g ? OP_G : OP_F;
-            next_array_source      = SOURCE_ROOT;
-            next_array_half        = beat[0] ? 2'b01 : 2'b10;
-            next_array_stage_write = stage_write;
+            next_array_stage_write = op_index[0] ? BANK_HIGH : BANK_LOW;
           end
           done_chunk = 6'((beat - 7'd5) >> 1);
-          if (beat >= 7'd5 && beat[0] && done_chunk < 6'(chunk_count)) begin
-            if (step_write) begin
-              next_llr_ram_ce   = 1'b1;
-              next_llr_ram_we   = 1'b1;
-              next_llr_ram_addr = row_base(child) + done_chunk;
-            end
-            if (step_leaf && big_zero) begin
-              next_node_accumulate = 1'b1;
-              next_node_start      = done_chunk == 6'd0;
-              next_node_last       = done_chunk == 6'(chunk_count) - 6'd1;
-            end
+          if (beat >= 7'd5 && beat[0] && done_chunk < 6'(chunk_count) && step_write) begin
+            next_llr_ram_ce   = 1'b1;
+            next_llr_ram_we   = 1'b1;
+            next_llr_ram_addr = row_base(child) + done_chunk;
+          end
+          if (beat >= 7'd4 && beat < 7'(group_count) + 7'd4 && step_leaf && big_zero) begin
+            next_node_accumulate = 1'b1;
+            next_node_start      = beat == 7'd4;
+            next_node_last       = beat == 7'(group_count) + 7'd3;
           end
         end
 
-        // Parent pair from the LLR RAMs: read, read, write
+        // Parent pair words from the LLR RAMs: read, read, write. The low
+        // octet of a child word waits in the low stage-16 bank for the write.
         STEP_RAM: begin
           case (phase)
             2'd0: begin
               if (chunk < chunk_count) begin
                 next_llr_ram_ce   = 1'b1;
                 next_llr_ram_addr = row_base(parent) + 6'(chunk);
-                next_psum_fetch   = step_g;
-                next_psum_chunk   = chunk[3:0];
+                if (step_g && child >= 4'd5) begin
+                  next_psum_fetch = 1'b1;
+                  next_psum_octet = 5'(chunk);
+                end
               end
               if (chunk != 5'd0) begin
                 next_array_op          = step_g ? OP_G : OP_F;
-                next_array_source      = SOURCE_PAIR;
-                next_array_stage_write = stage_write;
+                next_array_stage_write = BANK_HIGH;
+                if (step_leaf && big_zero) begin
+                  next_node_accumulate = 1'b1;
+                  next_node_start      = chunk == 5'd1;
+                end
               end
             end
             2'd1: begin
               if (chunk < chunk_count) begin
-                next_llr_ram_ce    = 1'b1;
-                next_llr_ram_addr  = row_base(parent) + 6'(chunk_count) + 6'(chunk);
+                next_llr_ram_ce   = 1'b1;
+                next_llr_ram_addr = row_base(parent) + 6'(chunk_count) + 6'(chunk);
+                if (step_g) begin
+                  next_psum_fetch = 1'b1;
+                  next_psum_octet = (child >= 4'd5) ? 5'(chunk_count) + 5'(chunk) : 5'd0;
+                end
               end
               if (chunk != 5'd0 && step_leaf && big_zero) begin
                 next_node_accumulate = 1'b1;
-                next_node_start      = chunk == 5'd1;
                 next_node_last       = chunk == chunk_count;
               end
             end
             default: begin
               if (chunk < chunk_count) begin
-                next_array_op      = OP_LOAD;
-                next_array_source  = SOURCE_PAIR;
+                next_array_op          = step_g ? OP_G : OP_F;
+                next_array_stage_write = BANK_LOW;
+                if (step_g && child == 4'd4) begin
+                  next_psum_fetch = 1'b1;
+                  next_psum_octet = 5'd1;
+                end
               end
               if (chunk != 5'd0 && step_write) begin
                 next_llr_ram_ce   = 1'b1;
@@ -477,24 +485,16 @@ module cdec_control (
           endcase
         end
 
-        // Register row of another path through the crossbar
-        STEP_CROSSBAR: begin
+        // Register stage row of the parent through the crossbar
+        default: begin
           if (beat == 7'd0) begin
-            next_psum_fetch      = 1'b1;
+            next_psum_fetch      = step_g;
             next_crossbar_source = CROSSBAR_STAGE;
           end
           if (beat == 7'd1) begin
-            next_array_op          = OP_G;
-            next_array_source      = SOURCE_CROSSBAR;
-            next_array_stage_write = stage_write;
+            next_array_op          = step_g ? OP_G : OP_F;
+            next_array_stage_write = register_write;
           end
-        end
-
-        // Own row in the result register
-        default: begin
-          next_array_op          = OP_F;
-          next_array_source      = SOURCE_RESULT;
-          next_array_stage_write = stage_write;
         end
       endcase
     end
@@ -535,13 +535,10 @@ module cdec_control (
     llr_ram_addr        <= next_llr_ram_addr;
     crossbar_source     <= next_crossbar_source;
     pointer_stage       <= next_pointer_stage;
-    array_source        <= next_array_source;
-    array_span          <= next_array_span;
-    array_half          <= next_array_half;
     array_stage_write   <= next_array_stage_write;
     array_stage_read    <= next_array_stage_read;
     psum_stage          <= next_psum_stage;
-    psum_chunk          <= next_psum_chunk;
+    psum_octet          <= next_psum_octet;
     pointer_write_stage <= child;
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdec_crossbar #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                         clk,
 
@@ -16,15 +16,15 @@ module cdec_crossbar #(
   input  logic [255:0]                 llr_ram_rd1,
   input  logic [255:0]                 llr_ram_rd2,
   input  logic [255:0]                 llr_ram_rd3,
-  input  logic [8*PATH_ELEMENTS*8-1:0] stage_row,
+  input  logic [16*PATH_ELEMENTS*8-1:0] stage_row,
   input  logic [63:0]                  pch_rd_left,
   input  logic [63:0]                  pch_rd_right,
 
   // Pipeline register
-  output logic [8*PATH_ELEMENTS*8-1:0] crossbar_row
+  output logic [16*PATH_ELEMENTS*8-1:0] crossbar_row
 );
 
-  localparam int ROW_WIDTH = PATH_ELEMENTS * 8;
+  localparam int ROW_WIDTH = 2 * PATH_ELEMENTS * 8;
 
   localparam logic [1:0] SOURCE_STAGE   = 2'd1;
   localparam logic [1:0] SOURCE_CHANNEL = 2'd2;
@@ -43,8 +43,8 @@ module cdec_crossbar #(
   assign ram_row[6] = llr_ram_rd3[ROW_WIDTH-1:0];
   assign ram_row[7] = llr_ram_rd3[2*ROW_WIDTH-1:ROW_WIDTH];
 
-  // Channel pair: left half in the low lanes, right half in the high lanes
-  assign channel_row = ROW_WIDTH'({pch_rd_right, pch_rd_left});
+  // Channel pair: left octet in the low lanes, right octet in the high lanes
+  assign channel_row = {pch_rd_right, pch_rd_left};
 
   for (genvar row = 0; row < 8; row++) begin : g_physical
     assign physical_row[row] = (crossbar_source == SOURCE_STAGE) ? stage_row[row*ROW_WIDTH +: ROW_WIDTH]

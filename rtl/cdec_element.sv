@@ -2,24 +2,20 @@
 // cdec_element.sv: one LLR element, f and g or add-compare-select
 // ============================================================================
 
-module cdec_element #(
-  parameter int LOWEST_STAGE = 1
-) (
+module cdec_element (
   input  logic        clk,
   input  logic        turbo_mode,
 
   // Polar operation
-  input  logic [1:0]  polar_op,
+  input  logic        polar_f,
+  input  logic        polar_g,
   input  logic [7:0]  polar_a,
   input  logic [7:0]  polar_b,
   input  logic        polar_u,
-  input  logic [3:0]  stage_write,
-  input  logic [1:0]  stage_read,
+  output logic [7:0]  polar_next,
   output logic [7:0]  polar_result,
-  output logic [7:0]  stage_value,
 
   // Turbo add-compare-select
-  input  logic        acs_enable,
   input  logic [11:0] acs_a0,
   input  logic [11:0] acs_b0,
   input  logic [11:0] acs_a1,
@@ -28,108 +24,94 @@ module cdec_element #(
   output logic        acs_sel
 );
 
-  localparam logic [1:0] OP_HOLD = 2'd0;
-  localparam logic [1:0] OP_LOAD = 2'd1;
-  localparam logic [1:0] OP_F    = 2'd2;
-
-  logic [11:0] result;
-  logic        select_one;
-  logic [7:0]  stage_register [LOWEST_STAGE:4];
-
   // ---------------------------------------------------------------------------
-  // f and g on one adder
+  // Operands of the two sums
   // ---------------------------------------------------------------------------
 
-  // f subtracts when the signs agree and adds otherwise, so the sign of the
-  // result tells whether |a| <= |b|. Then f is sgn(b) a or sgn(a) b.
-  logic       same_sign;
-  logic       subtract;
-  logic [8:0] total;
-  logic       total_zero;
-  logic       a_smaller;
-  logic [7:0] f_operand;
-  logic       f_negate;
-  logic [7:0] f_value;
-  logic [7:0] g_value;
-  logic [7:0] polar_next;
+  // Polar f puts sgn(b) a and sgn(a) b on the two sums and keeps the one of
+  // smaller magnitude. Polar g is b + a or b - a on the first sum. A negation
+  // is an inverted operand with a carry in. polar_f and polar_g are low in
+  // turbo mode, and the operands are gated by the mode and the operation
+  // separately rather than multiplexed, which maps to smaller adders.
+  logic        polar;
+  logic        invert_zero;
+  logic        invert_one;
+  logic [11:0] long_a;
+  logic [11:0] long_b;
+  logic [11:0] operand_a0;
+  logic [11:0] operand_b0;
+  logic [11:0] operand_a1;
+  logic [11:0] operand_b1;
 
-  assign same_sign = polar_a[7] == polar_b[7];
-  assign subtract  = (polar_op == OP_F) ? same_sign : polar_u;
-  assign total     = subtract ? ({polar_b[7], polar_b} - {polar_a[7], polar_a})
-                              : ({polar_b[7], polar_b} + {polar_a[7], polar_a});
-  assign total_zero  = total == 9'd0;
-  assign a_smaller = polar_b[7] ? (total[8] || total_zero) : !total[8];
-  assign f_operand = a_smaller ? polar_a : polar_b;
-  assign f_negate  = a_smaller ? polar_b[7] : polar_a[7];
-  assign f_value   = f_negate ? -f_operand : f_operand;
+  assign polar       = polar_f || polar_g;
+  assign long_a      = {{4{polar_a[7]}}, polar_a};
+  assign long_b      = {{4{polar_b[7]}}, polar_b};
+  assign invert_zero = (polar_g && polar_u) || (polar_f && polar_b[7]);
+  assign invert_one  = polar_f && polar_a[7];
 
-  // Saturate to [-127, 127]
-  always_comb begin
-    if (!total[8] && total[7]) begin
-      g_value = 8'd127;
-    end else if (total[8] && !total[7]) begin
-      g_value = 8'h81;
-    end else if (total[8] && total[7:0] == 8'h80) begin
-      g_value = 8'h81;
-    end else begin
-      g_value = total[7:0];
-    end
-  end
-
-  always_comb begin
-    case (polar_op)
-      OP_LOAD: polar_next = polar_b;
-      OP_F:    polar_next = f_value;
-      default: polar_next = g_value;
-    endcase
-  end
+  assign operand_a0 = (acs_a0 & {12{turbo_mode}}) | ((long_a ^ {12{invert_zero}}) & {12{polar}});
+  assign operand_b0 = (acs_b0 & {12{turbo_mode}}) | (long_b & {12{polar_g}});
+  assign operand_a1 = (acs_a1 & {12{turbo_mode}}) | ((long_b ^ {12{invert_one}}) & {12{polar_f}});
+  assign operand_b1 = acs_b1 & {12{turbo_mode}};
 
   // ---------------------------------------------------------------------------
-  // Add-compare-select
+  // Add, compare, select
   // ---------------------------------------------------------------------------
 
   logic [11:0] sum_zero;
   logic [11:0] sum_one;
-  logic        one_larger;
+  logic [11:0] difference;
+  logic        select_one;
+  logic [11:0] selected;
 
-  assign sum_zero   = acs_a0 + acs_b0;
-  assign sum_one    = acs_a1 + acs_b1;
-  assign one_larger = 1'((sum_zero - sum_one) >> 11);
+  logic [12:0] carry_zero;
+  logic [12:0] carry_one;
+
+  // One adder each: the carry in rides on an extra low bit
+  assign carry_zero = {operand_a0, 1'b1} + {operand_b0, invert_zero};
+  assign carry_one  = {operand_a1, 1'b1} + {operand_b1, invert_one};
+  assign sum_zero   = carry_zero[12:1];
+  assign sum_one    = carry_one[12:1];
+  assign difference = sum_zero - sum_one;
+
+  assign select_one = (turbo_mode && difference[11])
+                      || (polar_f && (difference[11] ^ !(polar_a[7] ^ polar_b[7])));
+
+  assign selected = select_one ? sum_one : sum_zero;
 
   // ---------------------------------------------------------------------------
-  // Result and stage registers
+  // Saturation of g to [-127, 127]
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (turbo_mode) begin
-      if (acs_enable) begin
-        result     <= one_larger ? sum_one : sum_zero;
-        select_one <= one_larger;
-      end
-    end else if (polar_op != OP_HOLD) begin
-      result <= {{4{polar_next[7]}}, polar_next};
-    end
-  end
+  logic above;
+  logic below;
 
-  for (genvar stage = LOWEST_STAGE; stage <= 4; stage++) begin : g_stage
-    always_ff @(posedge clk) begin
-      if (!turbo_mode && polar_op != OP_HOLD && stage_write[stage-1]) begin
-        stage_register[stage] <= polar_next;
-      end
-    end
-  end
+  assign above = polar_g && !sum_zero[8] && sum_zero[7];
+  assign below = polar_g && sum_zero[8] && (!sum_zero[7] || sum_zero[6:0] == 7'd0);
 
   always_comb begin
-    stage_value = 8'd0;
-    for (int stage = LOWEST_STAGE; stage <= 4; stage++) begin
-      if (stage_read == 2'(stage - 1)) begin
-        stage_value = stage_register[stage];
-      end
+    polar_next = selected[7:0];
+    if (above) begin
+      polar_next = 8'h7F;
+    end else if (below) begin
+      polar_next = 8'h81;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result register, loaded on every edge of the gated clock
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] result;
+  logic        result_select;
+
+  always_ff @(posedge clk) begin
+    result        <= {selected[11:8], polar_next};
+    result_select <= select_one;
   end
 
   assign polar_result = result[7:0];
   assign acs_out      = result;
-  assign acs_sel      = select_one;
+  assign acs_sel      = result_select;
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdec_node #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -15,7 +15,7 @@ module cdec_node #(
   input  logic [1:0]                   node_type,
   input  logic [3:0]                   node_stage,
   input  logic [2:0]                   node_split,
-  input  logic [8*PATH_ELEMENTS*8-1:0] result_row,
+  input  logic [16*PATH_ELEMENTS*8-1:0] result_row,
 
   // Path metrics
   input  logic [95:0]                  path_metric,
@@ -41,7 +41,7 @@ module cdec_node #(
   output logic [4:0]                   node_info_count
 );
 
-  localparam int ROW_WIDTH = PATH_ELEMENTS * 8;
+  localparam int ROW_WIDTH = 16 * 8;
 
   localparam logic [1:0] TYPE_R0  = 2'd0;
   localparam logic [1:0] TYPE_REP = 2'd1;
@@ -83,13 +83,23 @@ module cdec_node #(
   // Lanes of the node row
   // ---------------------------------------------------------------------------
 
+  // A node of stage 16 fills both octets of the row. Smaller nodes and the
+  // rows of a large rate-0 node are in the high octet.
   logic [7:0]  alpha     [8][16];
   logic [6:0]  magnitude [8][16];
   logic [15:0] hard      [8];
+  logic        view_both;
+
+  assign view_both = (state == IDLE) ? node_stage == 4'd4 : stage_q == 4'd4;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_lanes
     for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-      assign alpha[slot][lane]     = result_row[slot*ROW_WIDTH + lane*8 +: 8];
+      if (lane < 8) begin : g_low
+        assign alpha[slot][lane] = view_both ? result_row[slot*ROW_WIDTH + lane*8 +: 8]
+                                             : result_row[slot*ROW_WIDTH + (lane+8)*8 +: 8];
+      end else begin : g_high
+        assign alpha[slot][lane] = result_row[slot*ROW_WIDTH + lane*8 +: 8];
+      end
       assign magnitude[slot][lane] = alpha[slot][lane][7] ? 7'(-alpha[slot][lane]) : alpha[slot][lane][6:0];
       assign hard[slot][lane]      = alpha[slot][lane][7];
     end
@@ -98,7 +108,9 @@ module cdec_node #(
   logic [15:0] start_mask;
 
   always_comb begin
-    if (node_stage >= 4'd4) begin
+    if (node_stage >= 4'd5) begin
+      start_mask = 16'h00FF;
+    end else if (node_stage == 4'd4) begin
       start_mask = 16'hFFFF;
     end else begin
       start_mask = 16'((17'd1 << (5'd1 << node_stage[1:0])) - 17'd1);

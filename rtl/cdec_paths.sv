@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdec_paths #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -23,7 +23,7 @@ module cdec_paths #(
   // Partial sums for g
   input  logic                       psum_fetch,
   input  logic [3:0]                 psum_stage,
-  input  logic [3:0]                 psum_chunk,
+  input  logic [4:0]                 psum_octet,
   output logic [8*PATH_ELEMENTS-1:0] psum_bits,
   output logic                       psum_ready,
 
@@ -114,6 +114,8 @@ module cdec_paths #(
     return result;
   endfunction
 
+  // Word w of a region holds octet w of the row of every slot, slot p in
+  // byte p. An octet is half of a 16-bit chunk.
   function automatic logic [5:0] region_word(input logic [3:0] region, input logic [3:0] index,
                                              input logic half);
     logic [5:0] base;
@@ -181,11 +183,8 @@ module cdec_paths #(
     return place;
   endfunction
 
-  function automatic logic [15:0] word_field(input logic [63:0] low_word, input logic [63:0] high_word,
-                                             input logic [2:0] slot);
-    logic [63:0] word;
-    word = slot[2] ? high_word : low_word;
-    return word[slot[1:0]*16 +: 16];
+  function automatic logic [7:0] word_byte(input logic [63:0] word, input logic [2:0] row);
+    return word[row*8 +: 8];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -319,59 +318,53 @@ module cdec_paths #(
 
   // A row whose left subtree was all frozen is zero, so its update only marks
   // it as an alias of the rows below. A zero beta from the right needs no update.
-  // Reads of a chunk go back to back (target halves, then source halves from
-  // the register file), and the chunk is written one cycle after its last read.
+  // An octet reads its target word, then its source word if the source is in
+  // the register file, and is written in the cycle after its last read.
   logic        chain_busy;
   logic        chain_decide;
   logic [3:0]  chain_stage;
-  logic [3:0]  chain_chunk;
-  logic [1:0]  chain_read;
+  logic [4:0]  chain_octet;
+  logic        chain_read;
   logic [9:0]  chain_source;
-  logic [3:0]  chain_chunks;
-  logic        chain_last_chunk;
+  logic [4:0]  chain_octets;
+  logic        chain_last_octet;
   logic        chain_continue;
   logic [1:0]  chain_mode;
   logic        chain_source_ram;
   logic        chain_last_read;
 
   logic        capture_valid;
-  logic [1:0]  capture_read;
+  logic        capture_read;
   logic        capture_last;
   logic        capture_final;
   logic [3:0]  capture_stage;
-  logic [3:0]  capture_chunk;
+  logic [4:0]  capture_octet;
   logic [9:4]  capture_source;
-  logic [63:0] chain_target0;
-  logic [63:0] chain_target1;
-  logic [63:0] chain_source0;
-  logic        chain_pending;
-  logic [5:0]  chain_pending_address;
-  logic [63:0] chain_pending_data;
-  logic [15:0] chain_value [8];
+  logic [63:0] chain_target;
+  logic [63:0] chain_value;
   logic        chain_write;
 
-  assign chain_source     = chunk_source(chain_stage, chain_chunk, tail_stage, sum_mode);
-  assign chain_chunks     = 4'((5'd1 << (chain_stage - 4'd4)) - 5'd1);
-  assign chain_last_chunk = chain_chunk == chain_chunks;
+  assign chain_source     = chunk_source(chain_stage, chain_octet[4:1], tail_stage, sum_mode);
+  assign chain_octets     = 5'((6'd1 << (chain_stage - 4'd3)) - 6'd1);
+  assign chain_last_octet = chain_octet == chain_octets;
   assign chain_continue   = chain_stage + 4'd2 < n_q && node_position_q[chain_stage + 4'd1];
   assign chain_mode       = sum_mode[(chain_stage - 4'd5)*2 +: 2];
   assign chain_source_ram = chain_source[9:8] == SOURCE_RAM;
-  assign chain_last_read  = chain_source_ram ? chain_read == 2'd3 : chain_read == 2'd1;
+  assign chain_last_read  = chain_source_ram ? chain_read : !chain_read;
   assign chain_write      = capture_valid && capture_last;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      logic [15:0] target;
-      logic [15:0] source;
-      target = word_field(chain_target0, (capture_read == 2'd1) ? psum_ram_rd : chain_target1,
-                          sum_ptr[capture_stage][slot]);
+      logic [7:0] target;
+      logic [7:0] source;
+      target = word_byte(capture_read ? chain_target : psum_ram_rd, sum_ptr[capture_stage][slot]);
       case (capture_source[9:8])
-        SOURCE_RAM:  source = word_field(chain_source0, psum_ram_rd, sum_ptr[capture_source[7:4]][slot]);
-        SOURCE_LOW:  source = low_row(low[slot], 4'd4);
-        SOURCE_TAIL: source = tail[slot];
-        default:     source = 16'd0;
+        SOURCE_RAM:  source = word_byte(psum_ram_rd, sum_ptr[capture_source[7:4]][slot]);
+        SOURCE_LOW:  source = capture_octet[0] ? low[slot][30:23] : low[slot][22:15];
+        SOURCE_TAIL: source = capture_octet[0] ? tail[slot][15:8] : tail[slot][7:0];
+        default:     source = 8'd0;
       endcase
-      chain_value[slot] = target ^ source;
+      chain_value[slot*8 +: 8] = target ^ source;
     end
   end
 
@@ -379,17 +372,15 @@ module cdec_paths #(
     if (reset) begin
       chain_busy    <= 1'b0;
       chain_decide  <= 1'b0;
-      chain_pending <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      chain_pending <= chain_write;
       capture_valid <= chain_busy && !chain_decide;
       if (complete && chain_needed) begin
         chain_busy   <= 1'b1;
         chain_decide <= 1'b1;
         chain_stage  <= chain_first;
-        chain_chunk  <= 4'd0;
-        chain_read   <= 2'd0;
+        chain_octet  <= 5'd0;
+        chain_read   <= 1'b0;
       end else if (chain_busy && chain_decide) begin
         if (chain_mode == MODE_DATA && tail_stage < chain_stage) begin
           chain_decide <= 1'b0;
@@ -399,11 +390,11 @@ module cdec_paths #(
           chain_busy <= 1'b0;
         end
       end else if (chain_busy) begin
-        chain_read <= chain_read + 2'd1;
+        chain_read <= !chain_read;
         if (chain_last_read) begin
-          chain_read <= 2'd0;
-          if (chain_last_chunk) begin
-            chain_chunk  <= 4'd0;
+          chain_read <= 1'b0;
+          if (chain_last_octet) begin
+            chain_octet  <= 5'd0;
             chain_decide <= 1'b1;
             if (chain_continue) begin
               chain_stage <= chain_stage + 4'd1;
@@ -411,7 +402,7 @@ module cdec_paths #(
               chain_busy <= 1'b0;
             end
           end else begin
-            chain_chunk <= chain_chunk + 4'd1;
+            chain_octet <= chain_octet + 5'd1;
           end
         end
       end
@@ -421,21 +412,12 @@ module cdec_paths #(
   always_ff @(posedge clk) begin
     capture_read   <= chain_read;
     capture_last   <= chain_last_read;
-    capture_final  <= chain_last_read && chain_last_chunk;
+    capture_final  <= chain_last_read && chain_last_octet;
     capture_stage  <= chain_stage;
-    capture_chunk  <= chain_chunk;
+    capture_octet  <= chain_octet;
     capture_source <= chain_source[9:4];
-    if (capture_valid) begin
-      case (capture_read)
-        2'd0:    chain_target0 <= psum_ram_rd;
-        2'd1:    chain_target1 <= psum_ram_rd;
-        2'd2:    chain_source0 <= psum_ram_rd;
-        default: ;
-      endcase
-    end
-    if (chain_write) begin
-      chain_pending_address <= region_word(capture_stage, capture_chunk, 1'b1);
-      chain_pending_data    <= {chain_value[7], chain_value[6], chain_value[5], chain_value[4]};
+    if (capture_valid && !capture_read) begin
+      chain_target <= psum_ram_rd;
     end
   end
 
@@ -443,65 +425,48 @@ module cdec_paths #(
   // Partial sums for g, copied into the row of their own stage
   // ---------------------------------------------------------------------------
 
-  // Rows of stages 0 to 4 come from flops one cycle after the request, rows of
-  // the register file three cycles after it.
+  // Octets of stages 0 to 4 come from flops one cycle after the request,
+  // octets of the register file two cycles after it.
   logic        fetch1_valid;
   logic [3:0]  fetch1_stage;
-  logic [9:0]  fetch1_source;
-  logic        fetch2_valid;
+  logic [4:0]  fetch1_octet;
+  logic [9:4]  fetch1_source;
+  logic        fetch2_copy;
   logic [3:0]  fetch2_stage;
-  logic [3:0]  fetch2_chunk;
-  logic [9:4]  fetch2_source;
-  logic [3:0]  fetch1_chunk;
-  logic [63:0] fetch_word0;
-  logic        fetch3_copy;
-  logic [3:0]  fetch3_stage;
-  logic [3:0]  fetch3_chunk;
-  logic        fetch4_copy;
-  logic [3:0]  fetch4_stage;
-  logic [3:0]  fetch4_chunk;
+  logic [4:0]  fetch2_octet;
   logic [9:0]  fetch0_source;
   logic        fetch0_low;
 
-  assign fetch0_source = chunk_source(psum_stage, psum_chunk, tail_stage, sum_mode);
+  assign fetch0_source = chunk_source(psum_stage, psum_octet[4:1], tail_stage, sum_mode);
   assign fetch0_low    = psum_fetch && psum_stage <= 4'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch1_valid <= 1'b0;
-      fetch2_valid <= 1'b0;
-      fetch3_copy  <= 1'b0;
-      fetch4_copy  <= 1'b0;
+      fetch2_copy  <= 1'b0;
     end else begin
       fetch1_valid <= psum_fetch && psum_stage >= 4'd5;
-      fetch2_valid <= fetch1_valid;
-      fetch3_copy  <= fetch2_valid && fetch2_stage + 4'd1 < n_q && tail_stage < fetch2_stage;
-      fetch4_copy  <= fetch3_copy;
+      fetch2_copy  <= fetch1_valid && fetch1_stage + 4'd1 < n_q && tail_stage < fetch1_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     fetch1_stage  <= psum_stage;
-    fetch1_chunk  <= psum_chunk;
-    fetch1_source <= fetch0_source;
+    fetch1_octet  <= psum_octet;
+    fetch1_source <= fetch0_source[9:4];
     fetch2_stage  <= fetch1_stage;
-    fetch2_chunk  <= fetch1_chunk;
-    fetch2_source <= fetch1_source[9:4];
-    fetch_word0   <= psum_ram_rd;
-    fetch3_stage  <= fetch2_stage;
-    fetch3_chunk  <= fetch2_chunk;
-    fetch4_stage  <= fetch3_stage;
-    fetch4_chunk  <= fetch3_chunk;
+    fetch2_octet  <= fetch1_octet;
     for (int slot = 0; slot < 8; slot++) begin
+      logic [15:0] row;
+      row = low_row(low[slot], psum_stage);
       if (fetch0_low) begin
-        psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], psum_stage);
-      end else if (fetch2_valid) begin
-        case (fetch2_source[9:8])
-          SOURCE_RAM:  psum_bits[slot*PATH_ELEMENTS +: 16] <= word_field(fetch_word0, psum_ram_rd,
-                                                                         sum_ptr[fetch2_source[7:4]][slot]);
-          SOURCE_LOW:  psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], 4'd4);
-          SOURCE_TAIL: psum_bits[slot*PATH_ELEMENTS +: 16] <= tail[slot];
-          default:     psum_bits[slot*PATH_ELEMENTS +: 16] <= 16'd0;
+        psum_bits[slot*8 +: 8] <= psum_octet[0] ? row[15:8] : row[7:0];
+      end else if (fetch1_valid) begin
+        case (fetch1_source[9:8])
+          SOURCE_RAM:  psum_bits[slot*8 +: 8] <= word_byte(psum_ram_rd, sum_ptr[fetch1_source[7:4]][slot]);
+          SOURCE_LOW:  psum_bits[slot*8 +: 8] <= fetch1_octet[0] ? low[slot][30:23] : low[slot][22:15];
+          SOURCE_TAIL: psum_bits[slot*8 +: 8] <= fetch1_octet[0] ? tail[slot][15:8] : tail[slot][7:0];
+          default:     psum_bits[slot*8 +: 8] <= 8'd0;
         endcase
       end
     end
@@ -512,11 +477,9 @@ module cdec_paths #(
   // ---------------------------------------------------------------------------
 
   logic fetch0_read;
-  logic fetch1_read;
   logic chain_reading;
 
   assign fetch0_read   = psum_fetch && psum_stage >= 4'd5 && fetch0_source[9:8] == SOURCE_RAM;
-  assign fetch1_read   = fetch1_valid && fetch1_source[9:8] == SOURCE_RAM;
   assign chain_reading = chain_busy && !chain_decide;
 
   always_comb begin
@@ -524,17 +487,14 @@ module cdec_paths #(
     psum_ram_raddr = 6'd0;
     if (chain_reading) begin
       psum_ram_ren = 1'b1;
-      if (chain_read[1]) begin
-        psum_ram_raddr = region_word(chain_source[7:4], chain_source[3:0], chain_read[0]);
+      if (chain_read) begin
+        psum_ram_raddr = region_word(chain_source[7:4], chain_source[3:0], chain_octet[0]);
       end else begin
-        psum_ram_raddr = region_word(chain_stage, chain_chunk, chain_read[0]);
+        psum_ram_raddr = region_word(chain_stage, chain_octet[4:1], chain_octet[0]);
       end
     end else if (fetch0_read) begin
       psum_ram_ren   = 1'b1;
-      psum_ram_raddr = region_word(fetch0_source[7:4], fetch0_source[3:0], 1'b0);
-    end else if (fetch1_read) begin
-      psum_ram_ren   = 1'b1;
-      psum_ram_raddr = region_word(fetch1_source[7:4], fetch1_source[3:0], 1'b1);
+      psum_ram_raddr = region_word(fetch0_source[7:4], fetch0_source[3:0], psum_octet[0]);
     end
   end
 
@@ -545,24 +505,16 @@ module cdec_paths #(
     psum_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
     if (chain_write) begin
       psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(capture_stage, capture_chunk, 1'b0);
-      psum_ram_wd    = {chain_value[3], chain_value[2], chain_value[1], chain_value[0]};
-    end else if (chain_pending) begin
+      psum_ram_waddr = region_word(capture_stage, capture_octet[4:1], capture_octet[0]);
+      psum_ram_wd    = chain_value;
+    end else if (fetch2_copy) begin
       psum_ram_wen   = 1'b1;
-      psum_ram_waddr = chain_pending_address;
-      psum_ram_wd    = chain_pending_data;
-    end else if (fetch3_copy) begin
-      psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(fetch3_stage, fetch3_chunk, 1'b0);
-      psum_ram_wd    = psum_bits[4*PATH_ELEMENTS-1:0];
-    end else if (fetch4_copy) begin
-      psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(fetch4_stage, fetch4_chunk, 1'b1);
-      psum_ram_wd    = psum_bits[8*PATH_ELEMENTS-1:4*PATH_ELEMENTS];
+      psum_ram_waddr = region_word(fetch2_stage, fetch2_octet[4:1], fetch2_octet[0]);
+      psum_ram_wd    = psum_bits;
     end
   end
 
-  assign psum_ready = !node_done && !chain_busy && !capture_valid && !chain_pending;
+  assign psum_ready = !node_done && !chain_busy && !capture_valid;
 
   // ---------------------------------------------------------------------------
   // Pointers, metrics and low partial sums
@@ -619,8 +571,8 @@ module cdec_paths #(
       if (chain_busy && chain_decide && chain_mode == MODE_ZERO) begin
         sum_mode[(chain_stage - 4'd5)*2 +: 2] <= MODE_ALIAS;
       end
-      if (fetch2_valid && fetch2_stage + 4'd1 < n_q) begin
-        sum_mode[(fetch2_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch2_stage) ? MODE_DATA : MODE_ZERO;
+      if (fetch1_valid && fetch1_stage + 4'd1 < n_q) begin
+        sum_mode[(fetch1_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch1_stage) ? MODE_DATA : MODE_ZERO;
       end
 
       // Rows updated in place or copied now belong to their own path
@@ -629,9 +581,9 @@ module cdec_paths #(
           sum_ptr[capture_stage][slot] <= 3'(slot);
         end
       end
-      if (fetch4_copy) begin
+      if (fetch2_copy) begin
         for (int slot = 0; slot < 8; slot++) begin
-          sum_ptr[fetch4_stage][slot] <= 3'(slot);
+          sum_ptr[fetch2_stage][slot] <= 3'(slot);
         end
       end
     end
