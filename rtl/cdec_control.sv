@@ -382,7 +382,7 @@ module cdec_control (
     next_pointer_stage     = parent;
     next_array_op          = OP_HOLD;
     next_array_stage_write = 5'd0;
-    next_array_stage_read  = 2'(parent - 4'd1);
+    next_array_stage_read  = (state == STEP) ? 2'(parent - 4'd1) : 2'(stage_q - 4'd1);
     next_psum_fetch        = 1'b0;
     next_psum_stage        = child;
     next_psum_octet        = 5'd0;

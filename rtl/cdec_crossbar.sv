@@ -10,6 +10,8 @@ module cdec_crossbar #(
   // Select
   input  logic [1:0]                   crossbar_source,
   input  logic [23:0]                  row_pointer,
+  input  logic                         node_view,
+  input  logic [2:0]                   node_slot,
 
   // Physical rows
   input  logic [255:0]                 llr_ram_rd0,
@@ -46,22 +48,31 @@ module cdec_crossbar #(
   // Channel pair: left octet in the low lanes, right octet in the high lanes
   assign channel_row = {pch_rd_right, pch_rd_left};
 
+  logic stage_source;
+
+  assign stage_source = crossbar_source == SOURCE_STAGE || node_view;
+
   for (genvar row = 0; row < 8; row++) begin : g_physical
-    assign physical_row[row] = (crossbar_source == SOURCE_STAGE) ? stage_row[row*ROW_WIDTH +: ROW_WIDTH]
-                                                                  : ram_row[row];
+    assign physical_row[row] = stage_source ? stage_row[row*ROW_WIDTH +: ROW_WIDTH] : ram_row[row];
   end
 
   // One-hot AND-OR select. The register is loaded every cycle, because the
-  // array reads it in the cycle after each load only.
+  // array reads it in the cycle after each load only. The node view shows
+  // the stage rows of slots node_slot to node_slot + 3 on paths 0 to 3.
   for (genvar path = 0; path < 8; path++) begin : g_path
     logic [8:0]           select;
     logic [ROW_WIDTH-1:0] selected;
+    logic [2:0]           pointer;
 
     always_comb begin
-      for (int row = 0; row < 8; row++) begin
-        select[row] = crossbar_source != SOURCE_CHANNEL && row_pointer[path*3 +: 3] == 3'(row);
+      pointer = row_pointer[path*3 +: 3];
+      if (path < 4 && node_view) begin
+        pointer = node_slot + 3'(path);
       end
-      select[8] = crossbar_source == SOURCE_CHANNEL;
+      for (int row = 0; row < 8; row++) begin
+        select[row] = (crossbar_source != SOURCE_CHANNEL || node_view) && pointer == 3'(row);
+      end
+      select[8] = crossbar_source == SOURCE_CHANNEL && !node_view;
       selected  = {ROW_WIDTH{select[8]}} & channel_row;
       for (int row = 0; row < 8; row++) begin
         selected = selected | ({ROW_WIDTH{select[row]}} & physical_row[row]);

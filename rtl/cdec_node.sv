@@ -5,40 +5,45 @@
 module cdec_node #(
   parameter int PATH_ELEMENTS = 8
 ) (
-  input  logic                         clk,
-  input  logic                         reset,
+  input  logic                          clk,
+  input  logic                          reset,
 
   // Node command
-  input  logic                         node_start,
-  input  logic                         node_accumulate,
-  input  logic                         node_last,
-  input  logic [1:0]                   node_type,
-  input  logic [3:0]                   node_stage,
-  input  logic [2:0]                   node_split,
+  input  logic                          node_start,
+  input  logic                          node_accumulate,
+  input  logic                          node_last,
+  input  logic [1:0]                    node_type,
+  input  logic [3:0]                    node_stage,
+  input  logic [2:0]                    node_split,
   input  logic [16*PATH_ELEMENTS*8-1:0] result_row,
 
+  // Stage rows of four slots through the crossbar
+  output logic                          node_view,
+  output logic [2:0]                    node_slot,
+  input  logic [16*PATH_ELEMENTS*8-1:0] crossbar_row,
+
   // Path metrics
-  input  logic [95:0]                  path_metric,
-  input  logic [7:0]                   path_active,
-  output logic                         metric_write,
-  output logic [95:0]                  metric_next,
-  output logic [7:0]                   active_next,
+  input  logic [95:0]                   path_metric,
+  input  logic [7:0]                    path_active,
+  output logic                          metric_write,
+  output logic [95:0]                   metric_next,
+  output logic [7:0]                    active_next,
 
   // Sorter
-  output logic                         sort_valid,
-  output logic [3:0]                   sort_tag,
-  output logic [16*17-1:0]             sort_keys,
-  input  logic                         sort_out_valid,
-  input  logic [3:0]                   sort_out_tag,
-  input  logic [8*17-1:0]              sort_out,
+  output logic                          sort_valid,
+  output logic [3:0]                    sort_tag,
+  output logic [16*17-1:0]              sort_keys,
+  input  logic                          sort_out_valid,
+  input  logic [3:0]                    sort_out_tag,
+  input  logic [8*17-1:0]               sort_out,
 
   // Node result
-  output logic                         node_done,
-  output logic                         node_permute,
-  output logic [23:0]                  node_origin,
-  output logic [127:0]                 node_beta,
-  output logic [127:0]                 node_info,
-  output logic [4:0]                   node_info_count
+  output logic                          node_done,
+  output logic                          node_permute,
+  output logic [23:0]                   node_origin,
+  output logic [127:0]                  node_beta,
+  output logic [127:0]                  node_info,
+  output logic [4:0]                    node_info_count
 );
 
   localparam int ROW_WIDTH = 16 * 8;
@@ -48,12 +53,14 @@ module cdec_node #(
   localparam logic [1:0] TYPE_SPC = 2'd2;
   localparam logic [1:0] TYPE_R1  = 2'd3;
 
-  localparam logic [11:0] METRIC_MAX = 12'd4095;
+  localparam logic [12:0] METRIC_MAX = 13'd4095;
 
   typedef enum logic [3:0] {
     IDLE,
-    ZERO_SUM,
-    REPEAT_SUM,
+    SUMS,
+    STREAM,
+    SUMS_DRAIN,
+    DECIDE,
     ORDER_ISSUE,
     ORDER_WAIT,
     PARITY_FIX,
@@ -70,234 +77,330 @@ module cdec_node #(
   logic [15:0] lane_mask;
   logic        permuted;
 
-  // Per-slot node state
   logic [15:0] decision [8];
   logic [2:0]  origin   [8];
   logic        parity   [8];
-  logic [15:0] flip     [8];
 
-  // Reliability order of each pre-node slot
-  logic [3:0]  order [8][8];
+  // Least reliable positions of every pre-node slot, with their magnitudes
+  logic [3:0]  entry_position  [8][8];
+  logic [6:0]  entry_magnitude [8][8];
 
-  // ---------------------------------------------------------------------------
-  // Lanes of the node row
-  // ---------------------------------------------------------------------------
-
-  // A node of stage 16 fills both octets of the row. Smaller nodes and the
-  // rows of a large rate-0 node are in the high octet.
-  logic [7:0]  alpha     [8][16];
-  logic [6:0]  magnitude [8][16];
-  logic [15:0] hard      [8];
-  logic        view_both;
-
-  assign view_both = (state == IDLE) ? node_stage == 4'd4 : stage_q == 4'd4;
-
-  for (genvar slot = 0; slot < 8; slot++) begin : g_lanes
-    for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-      if (lane < 8) begin : g_low
-        assign alpha[slot][lane] = view_both ? result_row[slot*ROW_WIDTH + lane*8 +: 8]
-                                             : result_row[slot*ROW_WIDTH + (lane+8)*8 +: 8];
-      end else begin : g_high
-        assign alpha[slot][lane] = result_row[slot*ROW_WIDTH + lane*8 +: 8];
-      end
-      assign magnitude[slot][lane] = alpha[slot][lane][7] ? 7'(-alpha[slot][lane]) : alpha[slot][lane][6:0];
-      assign hard[slot][lane]      = alpha[slot][lane][7];
+  // Eight-way selects are written as AND-OR terms. An indexed select of an
+  // odd-width array maps to a shifter and costs several times the logic.
+  function automatic logic [6:0] pick_seven(input logic [6:0] values [8], input logic [2:0] index);
+    logic [6:0] result;
+    result = 7'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {7{index == 3'(item)}});
     end
-  end
+    return result;
+  endfunction
 
-  logic [15:0] start_mask;
-
-  always_comb begin
-    if (node_stage >= 4'd5) begin
-      start_mask = 16'h00FF;
-    end else if (node_stage == 4'd4) begin
-      start_mask = 16'hFFFF;
-    end else begin
-      start_mask = 16'((17'd1 << (5'd1 << node_stage[1:0])) - 17'd1);
+  function automatic logic [3:0] pick_four(input logic [3:0] values [8], input logic [2:0] index);
+    logic [3:0] result;
+    result = 4'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {4{index == 3'(item)}});
     end
-  end
+    return result;
+  endfunction
 
-  // ---------------------------------------------------------------------------
-  // Penalty sums: two cycles, partial sums of four lanes first
-  // ---------------------------------------------------------------------------
-
-  // One sum per slot: the penalty of the all-zero word, and for a repetition
-  // node the penalty of the all-one word in the next cycle.
-  logic        sum_issue;
-  logic        sum_one;
-  logic        sum_last;
-  logic [15:0] sum_mask;
-  logic [8:0]  partial [8][4];
-  logic        partial_valid;
-  logic        partial_one;
-  logic        partial_last;
-  logic [10:0] penalty [8];
-  logic [10:0] penalty_zero [8];
-  logic        penalty_valid;
-  logic        penalty_one;
-  logic        penalty_last;
-  logic        repeat_second;
-
-  assign sum_issue = node_accumulate || repeat_second;
-  assign sum_one   = repeat_second;
-  assign sum_last  = node_last;
-  assign sum_mask  = node_start ? start_mask : lane_mask;
-
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 8; slot++) begin
-      for (int group = 0; group < 4; group++) begin
-        logic [8:0] total;
-        total = 9'd0;
-        for (int lane = group * 4; lane < group * 4 + 4; lane++) begin
-          if (sum_mask[lane] && (alpha[slot][lane][7] != sum_one)) begin
-            total = total + 9'(magnitude[slot][lane]);
-          end
-        end
-        partial[slot][group] <= total;
-      end
+  function automatic logic [2:0] pick_three(input logic [2:0] values [8], input logic [2:0] index);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {3{index == 3'(item)}});
     end
-    partial_one  <= sum_one;
-    partial_last <= sum_last;
-  end
+    return result;
+  endfunction
 
-  // The penalty holds for the list step that follows the sums
-  always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        penalty[slot] <= 11'(partial[slot][0]) + 11'(partial[slot][1])
-                       + 11'(partial[slot][2]) + 11'(partial[slot][3]);
-      end
+  function automatic logic [15:0] pick_word(input logic [15:0] values [8], input logic [2:0] index);
+    logic [15:0] result;
+    result = 16'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {16{index == 3'(item)}});
     end
-    penalty_one  <= partial_one;
-    penalty_last <= partial_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      partial_valid <= 1'b0;
-      penalty_valid <= 1'b0;
-      repeat_second <= 1'b0;
-    end else begin
-      partial_valid <= sum_issue;
-      penalty_valid <= partial_valid;
-      repeat_second <= state == IDLE && node_start && node_type == TYPE_REP;
-    end
-  end
-
-  // Penalty of the all-zero word of a repetition node
-  always_ff @(posedge clk) begin
-    if (penalty_valid && !penalty_one) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        penalty_zero[slot] <= penalty[slot];
-      end
-    end
-  end
-
-  function automatic logic [11:0] add_metric(input logic [11:0] metric, input logic [10:0] amount);
-    logic [12:0] total;
-    total = {1'b0, metric} + {2'b0, amount};
-    return total[12] ? METRIC_MAX : total[11:0];
+    return result;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Least reliable positions of each slot
+  // Node row
   // ---------------------------------------------------------------------------
 
-  // Nodes of size 4 or 2 share one sort among 2 or 4 slots: the slot offset
+  // A node of stage 16 fills both octets of a slot's row. Smaller nodes and
+  // the rows of a large rate-0 node are in the high octet.
+  logic [7:0]  low_lane  [8][8];
+  logic [7:0]  high_lane [8][8];
+  logic        stage_four;
+  logic [15:0] start_mask;
+  logic [15:0] hard [8];
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_lanes
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign low_lane[slot][lane]  = result_row[slot*ROW_WIDTH + lane*8 +: 8];
+      assign high_lane[slot][lane] = result_row[slot*ROW_WIDTH + (lane+8)*8 +: 8];
+    end
+  end
+
+  assign stage_four = stage_q == 4'd4;
+
+  always_comb begin
+    case (node_stage)
+      4'd0:    start_mask = 16'h0001;
+      4'd1:    start_mask = 16'h0003;
+      4'd2:    start_mask = 16'h000F;
+      4'd3:    start_mask = 16'h00FF;
+      default: start_mask = 16'hFFFF;
+    endcase
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        hard[slot][lane]     = (node_stage == 4'd4) ? low_lane[slot][lane][7] : high_lane[slot][lane][7];
+        hard[slot][lane + 8] = high_lane[slot][lane][7];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Penalty sums, one octet of every slot per cycle
+  // ---------------------------------------------------------------------------
+
+  // A pass adds the low seven bits of the lanes whose sign disagrees with the
+  // word (negative lanes for the all-zero word, positive lanes for the
+  // all-one word) and counts the negative lanes. A negative lane costs
+  // 128 - alpha[6:0], so the all-zero penalty is 128 * count - sum.
+  logic       pass_issue;
+  logic       pass_one;
+  logic       pass_first;
+  logic       pass_high;
+  logic [7:0] pass_mask;
+  logic [1:0] pass_count;
+
+  logic [9:0] row_sum   [8];
+  logic [3:0] row_count [8];
+  logic       sum_valid;
+  logic       sum_one;
+  logic       sum_first;
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [6:0] value [8];
+      logic [3:0] count;
+      count = 4'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        logic low_enable;
+        logic high_enable;
+        low_enable  = pass_mask[lane] && !pass_high && (low_lane[slot][lane][7] ^ pass_one);
+        high_enable = pass_mask[lane] && pass_high && (high_lane[slot][lane][7] ^ pass_one);
+        value[lane] = (low_lane[slot][lane][6:0] & {7{low_enable}})
+                    | (high_lane[slot][lane][6:0] & {7{high_enable}});
+        count       = count + 4'((low_enable || high_enable) && !pass_one);
+      end
+      row_sum[slot]   <= ((10'(value[0]) + 10'(value[1])) + (10'(value[2]) + 10'(value[3])))
+                       + ((10'(value[4]) + 10'(value[5])) + (10'(value[6]) + 10'(value[7])));
+      row_count[slot] <= count;
+    end
+    sum_one   <= pass_one;
+    sum_first <= pass_first;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Metric adder, one per slot
+  // ---------------------------------------------------------------------------
+
+  // PM plus a row penalty (a repetition node adds its second octet to the
+  // first), the parity-fix magnitude, or the flip amount of a list step
+  // (split magnitude, plus or minus the first magnitude for a single parity
+  // check). The three terms meet in one carry-save layer.
+  logic [12:0] zero_metric [8];
+  logic [12:0] one_metric  [8];
+  logic [12:0] total       [8];
+  logic [6:0]  split_magnitude [8];
+  logic [6:0]  first_magnitude [8];
+  logic        zero_pick [8];
+
+  function automatic logic [11:0] saturate(input logic [12:0] value);
+    return (value > METRIC_MAX) ? 12'd4095 : value[11:0];
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      split_magnitude[slot] = pick_seven(entry_magnitude[slot], step);
+      first_magnitude[slot] = entry_magnitude[slot][0];
+      zero_pick[slot]       = zero_metric[slot] <= one_metric[slot];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [12:0] base;
+      logic [12:0] second;
+      logic [12:0] third;
+      logic        carry_in;
+      logic [12:0] partial;
+      logic [12:0] carries;
+      logic [2:0]  source;
+      logic        minus;
+      source   = origin[slot];
+      minus    = type_q == TYPE_SPC && parity[slot];
+      base     = {1'b0, path_metric[slot*12 +: 12]};
+      second   = 13'd0;
+      third    = 13'd0;
+      carry_in = 1'b0;
+      if (sum_valid) begin
+        if (!sum_first && type_q == TYPE_REP) begin
+          base = sum_one ? one_metric[slot] : zero_metric[slot];
+        end
+        if (sum_one) begin
+          second = 13'(row_sum[slot]);
+        end else begin
+          second   = {2'd0, row_count[slot], 7'd0};
+          third    = ~13'(row_sum[slot]);
+          carry_in = 1'b1;
+        end
+      end else if (state == DECIDE) begin
+        base = zero_pick[slot] ? zero_metric[slot] : one_metric[slot];
+      end else if (state == PARITY_FIX) begin
+        third = parity[slot] ? 13'(first_magnitude[slot]) : 13'd0;
+      end else begin
+        second = 13'(pick_seven(split_magnitude, source));
+        if (type_q == TYPE_SPC) begin
+          third    = minus ? ~13'(pick_seven(first_magnitude, source)) : 13'(pick_seven(first_magnitude, source));
+          carry_in = minus;
+        end
+      end
+      partial     = base ^ second ^ third;
+      carries     = (base & second) | (base & third) | (second & third);
+      total[slot] = partial + {carries[11:0], carry_in};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && type_q == TYPE_REP) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (sum_one) begin
+          one_metric[slot] <= total[slot];
+        end else begin
+          zero_metric[slot] <= total[slot];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Order sorts on the crossbar view
+  // ---------------------------------------------------------------------------
+
+  // Path i of the view holds the stage row of slot node_slot + i in pair
+  // order. Nodes of 2 or 4 lanes sort 4 or 2 slots at once: the slot offset
   // sits above the magnitude in the key, so each slot's lanes stay together.
+  logic [7:0]  view [4][16];
   logic [7:0]  order_pending;
-  logic [2:0]  order_slot;
-  logic [2:0]  order_group_mask;
+  logic        view_valid;
+  logic [2:0]  view_group;
+  logic [2:0]  group_mask;
+  logic [2:0]  start_group_mask;
+  logic [2:0]  next_group;
+  logic [2:0]  start_group;
   logic [3:0]  order_outstanding;
   logic [16:0] order_key [16];
+  logic        sorting_start;
 
-  always_comb begin
-    case (stage_q)
-      4'd1:    order_group_mask = 3'b011;
-      4'd2:    order_group_mask = 3'b001;
-      default: order_group_mask = 3'b000;
+  for (genvar path = 0; path < 4; path++) begin : g_view
+    for (genvar lane = 0; lane < 16; lane++) begin : g_view_lane
+      assign view[path][lane] = crossbar_row[path*ROW_WIDTH + lane*8 +: 8];
+    end
+  end
+
+  function automatic logic [2:0] stage_group(input logic [3:0] stage);
+    case (stage)
+      4'd1:    return 3'b011;
+      4'd2:    return 3'b001;
+      default: return 3'b000;
     endcase
-    order_slot = 3'd0;
+  endfunction
+
+  function automatic logic [2:0] lowest_group(input logic [7:0] pending, input logic [2:0] mask);
+    logic [2:0] group;
+    group = 3'd0;
     for (int slot = 7; slot >= 0; slot--) begin
-      if (order_pending[slot]) begin
-        order_slot = 3'(slot) & ~order_group_mask;
+      if (pending[slot]) begin
+        group = 3'(slot) & ~mask;
       end
+    end
+    return group;
+  endfunction
+
+  assign group_mask       = stage_group(stage_q);
+  assign start_group_mask = stage_group(node_stage);
+  assign next_group       = lowest_group(order_pending, group_mask);
+  assign start_group      = lowest_group(path_active, start_group_mask);
+  assign sorting_start    = node_start && (node_type == TYPE_SPC
+                                           || node_type == TYPE_R1 && node_split != 3'd0 && node_stage != 4'd0);
+
+  always_comb begin
+    node_view = 1'b0;
+    node_slot = next_group;
+    if (state == IDLE) begin
+      node_view = sorting_start;
+      node_slot = start_group;
+    end else if (state == ORDER_ISSUE) begin
+      node_view = order_pending != 8'd0;
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      logic [2:0] offset;
-      logic [3:0] position;
-      if (stage_q >= 4'd4) begin
-        offset   = 3'd0;
-        position = 4'(lane);
-      end else begin
-        offset   = 3'(lane >> stage_q);
-        position = 4'(lane) & 4'((5'd1 << stage_q) - 5'd1);
-      end
-      order_key[lane] = {1'b1, 16'd0};
-      if (stage_q >= 4'd4 || lane < 8) begin
-        order_key[lane] = {1'b0, offset, 2'd0, magnitude[order_slot | offset][position], position};
-      end
-    end
-  end
+  // Key lanes by node size: stage 16 and 8 in position order, stage 4 as two
+  // slots of four, stage 2 as four slots of two.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_order_key
+    logic [2:0] offset;
+    logic [3:0] position;
+    logic [7:0] alpha;
+    logic [6:0] magnitude;
 
-  // ---------------------------------------------------------------------------
-  // Candidate metrics
-  // ---------------------------------------------------------------------------
+    if (lane < 8) begin : g_low
+      localparam int PAIR_PATH   = lane >> 2;
+      localparam int PAIR_LANE   = ((lane & 2) != 0) ? 8 + (lane & 1) : (lane & 1);
+      localparam int SINGLE_PATH = lane >> 1;
+      localparam int SINGLE_LANE = ((lane & 1) != 0) ? 8 : 0;
+      localparam int EIGHT_LANE  = (lane < 4) ? lane : 8 + lane - 4;
 
-  logic [2:0]  order_index;
-  logic [3:0]  position_split  [8];
-  logic [3:0]  position_first  [8];
-  logic [6:0]  magnitude_split [8];
-  logic [6:0]  magnitude_first [8];
-  logic [15:0] flip_origin     [8];
-
-  assign order_index = step;
-
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      position_split[slot]  = order[slot][order_index];
-      position_first[slot]  = order[slot][0];
-      magnitude_split[slot] = magnitude[slot][position_split[slot]];
-      magnitude_first[slot] = magnitude[slot][position_first[slot]];
-      flip_origin[slot]     = 16'd1 << position_split[slot];
-      if (type_q == TYPE_SPC) begin
-        flip_origin[slot] = flip_origin[slot] | (16'd1 << position_first[slot]);
-      end
-    end
-  end
-
-  logic [16:0] candidate_key [16];
-  logic [16*17-1:0] sort_keys_q;
-
-  always_comb begin
-    for (int slot = 0; slot < 8; slot++) begin
-      logic [10:0] zero_amount;
-      logic [10:0] one_amount;
-      logic [2:0]  source;
-      source = origin[slot];
-      case (type_q)
-        TYPE_REP: begin
-          zero_amount = penalty_zero[slot];
-          one_amount  = penalty[slot];
-        end
-        TYPE_SPC: begin
-          zero_amount = 11'd0;
-          if (parity[slot]) begin
-            one_amount = 11'(magnitude_split[source]) - 11'(magnitude_first[source]);
-          end else begin
-            one_amount = 11'(magnitude_split[source]) + 11'(magnitude_first[source]);
+      always_comb begin
+        case (stage_q)
+          4'd1: begin
+            offset   = 3'(lane >> 1);
+            position = 4'(lane & 1);
+            alpha    = view[SINGLE_PATH][SINGLE_LANE];
           end
-        end
-        default: begin
-          zero_amount = 11'd0;
-          one_amount  = 11'(magnitude_split[source]);
-        end
-      endcase
-      candidate_key[2*slot]   = {!path_active[slot], add_metric(path_metric[slot*12 +: 12], zero_amount), 4'(2*slot)};
-      candidate_key[2*slot+1] = {!path_active[slot], add_metric(path_metric[slot*12 +: 12], one_amount), 4'(2*slot+1)};
+          4'd2: begin
+            offset   = 3'(lane >> 2);
+            position = 4'(lane & 3);
+            alpha    = view[PAIR_PATH][PAIR_LANE];
+          end
+          4'd3: begin
+            offset   = 3'd0;
+            position = 4'(lane);
+            alpha    = view[0][EIGHT_LANE];
+          end
+          default: begin
+            offset   = 3'd0;
+            position = 4'(lane);
+            alpha    = view[0][lane];
+          end
+        endcase
+      end
+    end else begin : g_high
+      assign offset   = 3'd0;
+      assign position = 4'(lane);
+      assign alpha    = view[0][lane];
+    end
+
+    assign magnitude = alpha[7] ? 7'(-alpha) : alpha[6:0];
+
+    always_comb begin
+      if (lane < 8 || stage_four) begin
+        order_key[lane] = {1'b0, offset, magnitude, 2'd0, position};
+      end else begin
+        order_key[lane] = {1'b1, 16'd0};
+      end
     end
   end
 
@@ -305,20 +408,35 @@ module cdec_node #(
   // Sorter requests
   // ---------------------------------------------------------------------------
 
-  logic step_sort_issue;
+  logic        order_issue;
+  logic        step_issue;
+  logic        repeat_issue;
+  logic [16:0] candidate_key [16];
+
+  assign order_issue = state == ORDER_ISSUE && view_valid;
+  assign step_issue  = state == STEP_METRIC || repeat_issue;
 
   always_comb begin
-    sort_valid = 1'b0;
-    sort_tag   = 4'd8;
-    sort_keys  = sort_keys_q;
-    if (state == ORDER_ISSUE && order_pending != 8'd0) begin
-      sort_valid = 1'b1;
-      sort_tag   = {1'b0, order_slot};
-      for (int lane = 0; lane < 16; lane++) begin
-        sort_keys[lane*17 +: 17] = order_key[lane];
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [11:0] zero_candidate;
+      logic [11:0] one_candidate;
+      if (type_q == TYPE_REP) begin
+        zero_candidate = saturate(zero_metric[slot]);
+        one_candidate  = saturate(one_metric[slot]);
+      end else begin
+        zero_candidate = path_metric[slot*12 +: 12];
+        one_candidate  = saturate(total[slot]);
       end
-    end else if (step_sort_issue) begin
-      sort_valid = 1'b1;
+      candidate_key[2*slot]   = {!path_active[slot], zero_candidate, 4'(2*slot)};
+      candidate_key[2*slot+1] = {!path_active[slot], one_candidate, 4'(2*slot+1)};
+    end
+  end
+
+  always_comb begin
+    sort_valid = order_issue || step_issue;
+    sort_tag   = order_issue ? {1'b0, view_group} : 4'd8;
+    for (int lane = 0; lane < 16; lane++) begin
+      sort_keys[lane*17 +: 17] = order_issue ? order_key[lane] : candidate_key[lane];
     end
   end
 
@@ -331,6 +449,7 @@ module cdec_node #(
   logic [2:0]  survivor_parent   [8];
   logic        survivor_bit      [8];
   logic        step_update;
+  logic        order_arrive;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_survivor
     assign survivor_inactive[slot] = sort_out[slot*17 + 16];
@@ -339,48 +458,19 @@ module cdec_node #(
     assign survivor_bit[slot]      = sort_out[slot*17];
   end
 
-  assign step_update = state == STEP_SORT && sort_out_valid;
+  assign step_update  = state == STEP_SORT && sort_out_valid && sort_out_tag[3];
+  assign order_arrive = sort_out_valid && !sort_out_tag[3];
 
   // ---------------------------------------------------------------------------
   // Metric writes
   // ---------------------------------------------------------------------------
 
-  logic repeat_decide;
-  logic zero_write;
-  logic parity_write;
-
-  assign zero_write    = state == ZERO_SUM && penalty_valid;
-  assign repeat_decide = state == REPEAT_SUM && penalty_valid && penalty_one && split_q == 3'd0;
-  assign parity_write  = state == PARITY_FIX;
-
   always_comb begin
-    metric_write = 1'b0;
-    metric_next  = path_metric;
+    metric_write = (sum_valid && type_q == TYPE_R0) || state == DECIDE || state == PARITY_FIX || step_update;
     active_next  = path_active;
-    if (zero_write) begin
-      metric_write = 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
-        metric_next[slot*12 +: 12] = add_metric(path_metric[slot*12 +: 12], penalty[slot]);
-      end
-    end else if (repeat_decide) begin
-      metric_write = 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (penalty[slot] < penalty_zero[slot]) begin
-          metric_next[slot*12 +: 12] = add_metric(path_metric[slot*12 +: 12], penalty[slot]);
-        end else begin
-          metric_next[slot*12 +: 12] = add_metric(path_metric[slot*12 +: 12], penalty_zero[slot]);
-        end
-      end
-    end else if (parity_write) begin
-      metric_write = 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
-        if (parity[slot]) begin
-          metric_next[slot*12 +: 12] = add_metric(path_metric[slot*12 +: 12], 11'(magnitude_first[slot]));
-        end
-      end
-    end else if (step_update) begin
-      metric_write = 1'b1;
-      for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      metric_next[slot*12 +: 12] = saturate(total[slot]);
+      if (step_update) begin
         metric_next[slot*12 +: 12] = survivor_metric[slot];
         active_next[slot]          = !survivor_inactive[slot];
       end
@@ -391,9 +481,33 @@ module cdec_node #(
   // Control
   // ---------------------------------------------------------------------------
 
-  logic last_step;
+  logic       last_step;
+  logic [1:0] pass_total;
 
-  assign last_step = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
+  assign last_step  = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
+  assign pass_total = 2'(((type_q == TYPE_REP) ? 3'd2 : 3'd1) << stage_four) - 2'd1;
+
+  // Passes of a node held in the array: all-zero octets first, then all-one
+  // octets for a repetition node; a stage-16 node takes its low octet first.
+  always_comb begin
+    pass_issue = 1'b0;
+    pass_one   = 1'b0;
+    pass_first = 1'b1;
+    pass_high  = 1'b1;
+    pass_mask  = lane_mask[7:0];
+    if (state == IDLE) begin
+      pass_high  = node_stage != 4'd4;
+      pass_mask  = start_mask[7:0];
+      pass_issue = node_start && node_accumulate && (node_type == TYPE_R0 || node_type == TYPE_REP);
+    end else if (state == STREAM) begin
+      pass_issue = node_accumulate;
+    end else if (state == SUMS) begin
+      pass_issue = 1'b1;
+      pass_one   = type_q == TYPE_REP && (stage_four ? pass_count[1] : pass_count[0]);
+      pass_high  = !stage_four || pass_count[0];
+      pass_first = !stage_four || !pass_count[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -401,98 +515,112 @@ module cdec_node #(
       step              <= 3'd0;
       permuted          <= 1'b0;
       order_pending     <= 8'd0;
+      view_valid        <= 1'b0;
       order_outstanding <= 4'd0;
-      step_sort_issue   <= 1'b0;
+      repeat_issue      <= 1'b0;
+      sum_valid         <= 1'b0;
+      pass_count        <= 2'd0;
     end else begin
-      step_sort_issue <= 1'b0;
+      repeat_issue <= 1'b0;
+      sum_valid    <= pass_issue;
       case (state)
         IDLE: begin
+          pass_count <= 2'd1;
           if (node_start) begin
             step     <= 3'd0;
             permuted <= 1'b0;
             case (node_type)
-              TYPE_R0:  state <= ZERO_SUM;
-              TYPE_REP: state <= REPEAT_SUM;
-              TYPE_R1: begin
-                if (node_split == 3'd0) begin
-                  state <= FINISH;
-                end else if (node_stage == 4'd0) begin
-                  state <= STEP_METRIC;
+              TYPE_R0: begin
+                if (node_stage >= 4'd5) begin
+                  state <= node_last ? SUMS_DRAIN : STREAM;
                 end else begin
-                  state         <= ORDER_ISSUE;
-                  order_pending <= path_active;
+                  state <= (node_stage == 4'd4) ? SUMS : SUMS_DRAIN;
                 end
               end
+              TYPE_REP: begin
+                state <= SUMS;
+              end
               default: begin
-                state         <= ORDER_ISSUE;
-                order_pending <= path_active;
+                if (node_type == TYPE_R1 && node_split == 3'd0) begin
+                  state <= FINISH;
+                end else if (node_type == TYPE_R1 && node_stage == 4'd0) begin
+                  state <= STEP_METRIC;
+                end else begin
+                  state      <= ORDER_ISSUE;
+                  view_valid <= 1'b1;
+                  view_group <= start_group;
+                  for (int slot = 0; slot < 8; slot++) begin
+                    order_pending[slot] <= path_active[slot] && (3'(slot) & ~start_group_mask) != start_group;
+                  end
+                end
               end
             endcase
           end
         end
 
-        ZERO_SUM: begin
-          if (penalty_valid && penalty_last) begin
-            state <= FINISH;
+        STREAM: begin
+          if (node_accumulate && node_last) begin
+            state <= SUMS_DRAIN;
           end
         end
 
-        REPEAT_SUM: begin
-          if (penalty_valid && penalty_one) begin
-            if (split_q == 3'd0) begin
-              state <= FINISH;
-            end else begin
-              state <= STEP_METRIC;
-            end
+        SUMS: begin
+          pass_count <= pass_count + 2'd1;
+          if (pass_count == pass_total) begin
+            state <= SUMS_DRAIN;
           end
+        end
+
+        // The last pass accumulates in this cycle
+        SUMS_DRAIN: begin
+          if (type_q != TYPE_REP) begin
+            state <= FINISH;
+          end else if (split_q == 3'd0) begin
+            state <= DECIDE;
+          end else begin
+            state        <= STEP_SORT;
+            repeat_issue <= 1'b1;
+          end
+        end
+
+        DECIDE: begin
+          state <= FINISH;
         end
 
         ORDER_ISSUE: begin
           if (order_pending != 8'd0) begin
+            view_group <= next_group;
             for (int slot = 0; slot < 8; slot++) begin
-              if ((3'(slot) & ~order_group_mask) == order_slot) begin
+              if ((3'(slot) & ~group_mask) == next_group) begin
                 order_pending[slot] <= 1'b0;
               end
             end
           end else begin
-            state <= ORDER_WAIT;
+            view_valid <= 1'b0;
+            state      <= ORDER_WAIT;
           end
         end
 
         ORDER_WAIT: begin
-          if (order_outstanding == 4'd0
-              || order_outstanding == 4'd1 && sort_out_valid && !sort_out_tag[3]) begin
-            if (type_q == TYPE_SPC) begin
-              state <= PARITY_FIX;
-            end else begin
-              state <= STEP_METRIC;
-            end
+          if (order_outstanding == 4'd0 || order_outstanding == 4'd1 && order_arrive) begin
+            state <= (type_q == TYPE_SPC) ? PARITY_FIX : STEP_METRIC;
           end
         end
 
         PARITY_FIX: begin
-          step <= 3'd1;
-          if (split_q == 3'd0) begin
-            state <= FINISH;
-          end else begin
-            state <= STEP_METRIC;
-          end
+          step  <= 3'd1;
+          state <= (split_q == 3'd0) ? FINISH : STEP_METRIC;
         end
 
         STEP_METRIC: begin
-          state           <= STEP_SORT;
-          step_sort_issue <= 1'b1;
+          state <= STEP_SORT;
         end
 
         STEP_SORT: begin
-          if (sort_out_valid) begin
+          if (step_update) begin
             permuted <= 1'b1;
             step     <= step + 3'd1;
-            if (last_step) begin
-              state <= FINISH;
-            end else begin
-              state <= STEP_METRIC;
-            end
+            state    <= last_step ? FINISH : STEP_METRIC;
           end
         end
 
@@ -502,19 +630,72 @@ module cdec_node #(
       endcase
 
       // Outstanding order sorts
-      if (sort_valid && state == ORDER_ISSUE) begin
-        if (!(sort_out_valid && !sort_out_tag[3])) begin
-          order_outstanding <= order_outstanding + 4'd1;
-        end
-      end else if (sort_out_valid && !sort_out_tag[3]) begin
+      if (order_issue && !order_arrive) begin
+        order_outstanding <= order_outstanding + 4'd1;
+      end else if (!order_issue && order_arrive) begin
         order_outstanding <= order_outstanding - 4'd1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Data registers
+  // Sorted positions
   // ---------------------------------------------------------------------------
+
+  // Entry e of slot s comes from output lane e (one slot per sort), lane
+  // 4 (s mod 2) + e (two slots) or lane 2 (s mod 4) + e (four slots). A
+  // single-lane rate-1 node takes its only lane as entry 0.
+  for (genvar slot = 0; slot < 8; slot++) begin : g_entry_slot
+    for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+      localparam int PAIR_LANE   = 4 * (slot & 1) + entry;
+      localparam int SINGLE_LANE = 2 * (slot & 3) + entry;
+
+      logic        write;
+      logic [16:0] key;
+
+      always_comb begin
+        write = 1'b0;
+        key   = sort_out[entry*17 +: 17];
+        case (stage_q)
+          4'd1: begin
+            write = entry < 2 && (3'(slot) & 3'b100) == sort_out_tag[2:0];
+            key   = sort_out[(SINGLE_LANE % 8)*17 +: 17];
+          end
+          4'd2: begin
+            write = entry < 4 && (3'(slot) & 3'b110) == sort_out_tag[2:0];
+            key   = sort_out[(PAIR_LANE % 8)*17 +: 17];
+          end
+          default: begin
+            write = 3'(slot) == sort_out_tag[2:0];
+          end
+        endcase
+      end
+
+      always_ff @(posedge clk) begin
+        if (entry == 0 && state == IDLE && node_start && node_stage == 4'd0) begin
+          entry_position[slot][entry]  <= 4'd0;
+          entry_magnitude[slot][entry] <= high_lane[slot][0][7] ? 7'(-high_lane[slot][0]) : high_lane[slot][0][6:0];
+        end else if (order_arrive && write) begin
+          entry_position[slot][entry]  <= key[3:0];
+          entry_magnitude[slot][entry] <= key[12:6];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Decisions
+  // ---------------------------------------------------------------------------
+
+  logic [3:0] split_position [8];
+  logic [3:0] first_position [8];
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      split_position[slot] = pick_four(entry_position[slot], step);
+      first_position[slot] = entry_position[slot][0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == IDLE && node_start) begin
@@ -523,66 +704,43 @@ module cdec_node #(
       split_q   <= node_split;
       lane_mask <= start_mask;
       for (int slot = 0; slot < 8; slot++) begin
-        decision[slot] <= hard[slot] & start_mask;
+        decision[slot] <= (node_type == TYPE_R0) ? 16'd0 : hard[slot] & start_mask;
         origin[slot]   <= 3'(slot);
         parity[slot]   <= ^(hard[slot] & start_mask);
       end
     end
 
-    // Order of every pre-node slot
-    if (state == IDLE && node_start) begin
+    if (state == DECIDE) begin
       for (int slot = 0; slot < 8; slot++) begin
-        order[slot][0] <= 4'd0;
-      end
-    end
-    if (sort_out_valid && !sort_out_tag[3]) begin
-      for (int index = 0; index < 8; index++) begin
-        if (stage_q >= 4'd3) begin
-          order[sort_out_tag[2:0]][index] <= sort_out[index*17 +: 4];
-        end else if (index < (1 << stage_q)) begin
-          for (int offset = 0; offset < 4; offset++) begin
-            if (offset < (8 >> stage_q)) begin
-              order[sort_out_tag[2:0] | 3'(offset)][index] <= sort_out[(offset * (1 << stage_q) + index)*17 +: 4];
-            end
-          end
-        end
-      end
-    end
-
-    // Hard decision of a repetition node without split
-    if (repeat_decide) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        decision[slot] <= (penalty[slot] < penalty_zero[slot]) ? lane_mask : 16'd0;
+        decision[slot] <= zero_pick[slot] ? 16'd0 : lane_mask;
       end
     end
 
     if (state == PARITY_FIX) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (parity[slot]) begin
-          decision[slot] <= decision[slot] ^ (16'd1 << position_first[slot]);
+          decision[slot] <= decision[slot] ^ (16'd1 << first_position[slot]);
         end
-      end
-    end
-
-    if (state == STEP_METRIC) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        sort_keys_q[lane*17 +: 17] <= candidate_key[lane];
-      end
-      for (int slot = 0; slot < 8; slot++) begin
-        flip[slot] <= flip_origin[origin[slot]];
       end
     end
 
     if (step_update) begin
       for (int slot = 0; slot < 8; slot++) begin
-        logic [2:0] parent;
+        logic [2:0]  parent;
+        logic [2:0]  source;
+        logic [15:0] flip;
         parent = survivor_parent[slot];
-        origin[slot] <= origin[parent];
+        source = pick_three(origin, parent);
+        flip   = 16'd1 << pick_four(split_position, source);
+        if (type_q == TYPE_SPC) begin
+          flip = flip | (16'd1 << pick_four(first_position, source));
+        end
+        origin[slot] <= source;
         parity[slot] <= parity[parent] ^ survivor_bit[slot];
         if (type_q == TYPE_REP) begin
           decision[slot] <= survivor_bit[slot] ? lane_mask : 16'd0;
         end else begin
-          decision[slot] <= decision[parent] ^ (survivor_bit[slot] ? flip[parent] : 16'd0);
+          decision[slot] <= pick_word(decision, parent) ^ (survivor_bit[slot] ? flip : 16'd0);
         end
       end
     end
@@ -596,7 +754,7 @@ module cdec_node #(
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      word[slot] = (type_q == TYPE_R0) ? 16'd0 : decision[slot];
+      word[slot] = decision[slot];
       for (int half = 1; half < 16; half = half * 2) begin
         for (int lane = 0; lane < 16; lane++) begin
           if ((lane & half) == 0) begin
@@ -607,16 +765,16 @@ module cdec_node #(
     end
   end
 
+  // The information bit of a repetition node is its repeated bit
   always_comb begin
     node_done       = state == FINISH;
     node_permute    = permuted;
     node_info_count = 5'd0;
     for (int slot = 0; slot < 8; slot++) begin
-      node_origin[slot*3 +: 3]  = origin[slot];
-      node_beta[slot*16 +: 16]  = (type_q == TYPE_R0) ? 16'd0 : decision[slot];
-      node_info[slot*16 +: 16]  = 16'd0;
+      node_origin[slot*3 +: 3] = origin[slot];
+      node_beta[slot*16 +: 16] = decision[slot];
       case (type_q)
-        TYPE_REP: node_info[slot*16 +: 16] = {15'd0, word[slot][4'((5'd1 << stage_q) - 5'd1)]};
+        TYPE_REP: node_info[slot*16 +: 16] = {15'd0, decision[slot][0]};
         TYPE_SPC: node_info[slot*16 +: 16] = word[slot] >> 1;
         TYPE_R1:  node_info[slot*16 +: 16] = word[slot];
         default:  node_info[slot*16 +: 16] = 16'd0;

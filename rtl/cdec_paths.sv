@@ -183,8 +183,33 @@ module cdec_paths #(
     return place;
   endfunction
 
+  // Eight-way selects are written as AND-OR terms. An indexed select of an
+  // odd-width array maps to a shifter and costs several times the logic.
   function automatic logic [7:0] word_byte(input logic [63:0] word, input logic [2:0] row);
-    return word[row*8 +: 8];
+    logic [7:0] result;
+    result = 8'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (word[item*8 +: 8] & {8{row == 3'(item)}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] pick_pointer(input logic [2:0] values [8], input logic [2:0] index);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {3{index == 3'(item)}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [30:0] pick_low(input logic [30:0] values [8], input logic [2:0] index);
+    logic [30:0] result;
+    result = 31'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {31{index == 3'(item)}});
+    end
+    return result;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -203,34 +228,36 @@ module cdec_paths #(
   logic [30:0] low       [8];
   logic [15:0] tail      [8];
   logic [3:0]  tail_stage;
-  logic [23:0] crc       [8];
   logic [9:0]  info_total;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_out
     assign path_metric[slot*12 +: 12] = metric[slot];
-    assign row_pointer[slot*3 +: 3]   = (pointer_stage >= 4'd1 && pointer_stage <= 4'd8)
-                                        ? row_ptr[pointer_stage][slot] : 3'(slot);
   end
   assign path_active = active;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      row_pointer[slot*3 +: 3] = 3'(slot);
+      for (int stage = 1; stage <= 8; stage++) begin
+        if (pointer_stage == 4'(stage)) begin
+          row_pointer[slot*3 +: 3] = row_ptr[stage][slot];
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Node completion
   // ---------------------------------------------------------------------------
 
-  logic        complete;
-  logic        record_pending;
-  logic        node_permute_q;
-  logic [2:0]  node_origin_q [8];
-  logic [15:0] node_info_q   [8];
-  logic [4:0]  node_count_q;
-  logic [9:0]  node_position_q;
-
   // The node decoder holds its outputs from node_done until its next start,
-  // so the completion works on them directly in the node_done cycle.
-  assign complete = node_done;
-
+  // and it starts only when record_ready is high.
+  logic        complete;
+  logic [9:0]  node_position_q;
   logic [2:0]  done_origin [8];
   logic [15:0] done_beta   [8];
+
+  assign complete = node_done;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_done
     assign done_origin[slot] = node_origin[slot*3 +: 3];
@@ -239,13 +266,7 @@ module cdec_paths #(
 
   always_ff @(posedge clk) begin
     if (node_done) begin
-      node_permute_q  <= node_permute;
-      node_count_q    <= node_info_count;
       node_position_q <= node_position;
-      for (int slot = 0; slot < 8; slot++) begin
-        node_origin_q[slot] <= node_origin[slot*3 +: 3];
-        node_info_q[slot]   <= node_info[slot*16 +: 16];
-      end
     end
   end
 
@@ -264,7 +285,7 @@ module cdec_paths #(
       logic [15:0] current;
       logic [15:0] mask;
       logic        stop;
-      low_source[slot] = node_permute ? low[done_origin[slot]] : low[slot];
+      low_source[slot] = node_permute ? pick_low(low, done_origin[slot]) : low[slot];
       mask             = 16'd0;
       current          = (node_stage >= 4'd5) ? 16'd0 : done_beta[slot];
       stop             = node_stage >= 4'd5;
@@ -320,6 +341,10 @@ module cdec_paths #(
   // it as an alias of the rows below. A zero beta from the right needs no update.
   // An octet reads its target word, then its source word if the source is in
   // the register file, and is written in the cycle after its last read.
+  logic        fetch1_valid;
+  logic [3:0]  fetch1_stage;
+  logic [4:0]  fetch1_octet;
+  logic [9:4]  fetch1_source;
   logic        chain_busy;
   logic        chain_decide;
   logic [3:0]  chain_stage;
@@ -353,18 +378,42 @@ module cdec_paths #(
   assign chain_last_read  = chain_source_ram ? chain_read : !chain_read;
   assign chain_write      = capture_valid && capture_last;
 
+  // Octet of a register-file word, a low row or the tail, shared by the
+  // update and the fetch, which never overlap
+  logic [1:0] select_kind;
+  logic [3:0] select_region;
+  logic       select_half;
+  logic [7:0] source_byte [8];
+
+  always_comb begin
+    select_kind   = capture_valid ? capture_source[9:8] : fetch1_source[9:8];
+    select_region = capture_valid ? capture_source[7:4] : fetch1_source[7:4];
+    select_half   = capture_valid ? capture_octet[0] : fetch1_octet[0];
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [2:0] pointer;
+      case (select_region)
+        4'd5:    pointer = sum_ptr[5][slot];
+        4'd6:    pointer = sum_ptr[6][slot];
+        default: pointer = sum_ptr[7][slot];
+      endcase
+      case (select_kind)
+        SOURCE_RAM:  source_byte[slot] = word_byte(psum_ram_rd, pointer);
+        SOURCE_LOW:  source_byte[slot] = select_half ? low[slot][30:23] : low[slot][22:15];
+        SOURCE_TAIL: source_byte[slot] = select_half ? tail[slot][15:8] : tail[slot][7:0];
+        default:     source_byte[slot] = 8'd0;
+      endcase
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      logic [7:0] target;
-      logic [7:0] source;
-      target = word_byte(capture_read ? chain_target : psum_ram_rd, sum_ptr[capture_stage][slot]);
-      case (capture_source[9:8])
-        SOURCE_RAM:  source = word_byte(psum_ram_rd, sum_ptr[capture_source[7:4]][slot]);
-        SOURCE_LOW:  source = capture_octet[0] ? low[slot][30:23] : low[slot][22:15];
-        SOURCE_TAIL: source = capture_octet[0] ? tail[slot][15:8] : tail[slot][7:0];
-        default:     source = 8'd0;
+      logic [2:0] pointer;
+      case (capture_stage)
+        4'd5:    pointer = sum_ptr[5][slot];
+        4'd6:    pointer = sum_ptr[6][slot];
+        default: pointer = sum_ptr[7][slot];
       endcase
-      chain_value[slot*8 +: 8] = target ^ source;
+      chain_value[slot*8 +: 8] = word_byte(capture_read ? chain_target : psum_ram_rd, pointer) ^ source_byte[slot];
     end
   end
 
@@ -427,10 +476,6 @@ module cdec_paths #(
 
   // Octets of stages 0 to 4 come from flops one cycle after the request,
   // octets of the register file two cycles after it.
-  logic        fetch1_valid;
-  logic [3:0]  fetch1_stage;
-  logic [4:0]  fetch1_octet;
-  logic [9:4]  fetch1_source;
   logic        fetch2_copy;
   logic [3:0]  fetch2_stage;
   logic [4:0]  fetch2_octet;
@@ -462,12 +507,7 @@ module cdec_paths #(
       if (fetch0_low) begin
         psum_bits[slot*8 +: 8] <= psum_octet[0] ? row[15:8] : row[7:0];
       end else if (fetch1_valid) begin
-        case (fetch1_source[9:8])
-          SOURCE_RAM:  psum_bits[slot*8 +: 8] <= word_byte(psum_ram_rd, sum_ptr[fetch1_source[7:4]][slot]);
-          SOURCE_LOW:  psum_bits[slot*8 +: 8] <= fetch1_octet[0] ? low[slot][30:23] : low[slot][22:15];
-          SOURCE_TAIL: psum_bits[slot*8 +: 8] <= fetch1_octet[0] ? tail[slot][15:8] : tail[slot][7:0];
-          default:     psum_bits[slot*8 +: 8] <= 8'd0;
-        endcase
+        psum_bits[slot*8 +: 8] <= source_byte[slot];
       end
     end
   end
@@ -545,9 +585,13 @@ module cdec_paths #(
         active <= active_next;
       end
 
-      if (pointer_write && pointer_write_stage >= 4'd1 && pointer_write_stage <= 4'd8) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          row_ptr[pointer_write_stage][slot] <= 3'(slot);
+      if (pointer_write) begin
+        for (int stage = 1; stage <= 8; stage++) begin
+          if (pointer_write_stage == 4'(stage)) begin
+            for (int slot = 0; slot < 8; slot++) begin
+              row_ptr[stage][slot] <= 3'(slot);
+            end
+          end
         end
       end
 
@@ -556,10 +600,10 @@ module cdec_paths #(
         for (int slot = 0; slot < 8; slot++) begin
           if (node_permute) begin
             for (int stage = 1; stage <= 8; stage++) begin
-              row_ptr[stage][slot] <= row_ptr[stage][done_origin[slot]];
+              row_ptr[stage][slot] <= pick_pointer(row_ptr[stage], done_origin[slot]);
             end
             for (int stage = 5; stage <= 7; stage++) begin
-              sum_ptr[stage][slot] <= sum_ptr[stage][done_origin[slot]];
+              sum_ptr[stage][slot] <= pick_pointer(sum_ptr[stage], done_origin[slot]);
             end
           end
           low[slot]  <= low_next[slot];
@@ -576,14 +620,12 @@ module cdec_paths #(
       end
 
       // Rows updated in place or copied now belong to their own path
-      if (chain_write && capture_final) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          sum_ptr[capture_stage][slot] <= 3'(slot);
-        end
-      end
-      if (fetch2_copy) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          sum_ptr[fetch2_stage][slot] <= 3'(slot);
+      for (int stage = 5; stage <= 7; stage++) begin
+        if (chain_write && capture_final && capture_stage == 4'(stage)
+            || fetch2_copy && fetch2_stage == 4'(stage)) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            sum_ptr[stage][slot] <= 3'(slot);
+          end
         end
       end
     end
@@ -593,38 +635,38 @@ module cdec_paths #(
   // Information bits in the decision register file
   // ---------------------------------------------------------------------------
 
-  // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The record
-  // of a node is taken from the completion registers into its own copy, so the
-  // next node can complete while the copy is written.
+  // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The bits
+  // of a node are written from the node outputs as soon as the record starts,
+  // and the node is held until they are. A permuting node then sweeps the
+  // older words through its origins, writing only the bits below its own.
   typedef enum logic [1:0] {
     RECORD_IDLE,
-    RECORD_SWEEP,
-    RECORD_BITS
+    RECORD_BITS,
+    RECORD_SWEEP
   } record_t;
 
   record_t     record_state;
+  logic        record_pending;
+  logic        record_take;
   logic [2:0]  record_origin [8];
-  logic [15:0] record_info   [8];
+  logic        record_permute;
   logic [4:0]  record_count;
   logic [9:0]  record_base;
+  logic [1:0]  bits_beat;
+  logic [1:0]  bits_words;
   logic [5:0]  sweep_address;
   logic [5:0]  sweep_last;
   logic        sweep_write;
   logic [5:0]  sweep_write_address;
-  logic [1:0]  bits_beat;
   logic [23:0] bits_valid;
-  logic [23:0] bits_shifted [8];
-  logic [63:0] sweep_data;
   logic [63:0] bits_data;
   logic [63:0] bits_mask;
-  logic        crc_busy;
-  logic [4:0]  crc_index;
-  logic        record_take;
-  logic [1:0]  bits_words;
+  logic [63:0] sweep_data;
+  logic [63:0] sweep_mask;
 
   assign sweep_last  = 6'((record_base - 10'd1) >> 3);
   assign bits_words  = 2'((5'(record_base[2:0]) + record_count - 5'd1) >> 3);
-  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write && !crc_busy;
+  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -638,11 +680,11 @@ module cdec_paths #(
 
   always_ff @(posedge clk) begin
     if (record_take) begin
-      record_count   <= node_count_q;
+      record_count   <= node_info_count;
       record_base    <= info_total;
+      record_permute <= node_permute;
       for (int slot = 0; slot < 8; slot++) begin
-        record_origin[slot] <= node_origin_q[slot];
-        record_info[slot]   <= node_info_q[slot];
+        record_origin[slot] <= node_origin[slot*3 +: 3];
       end
     end
   end
@@ -650,10 +692,16 @@ module cdec_paths #(
   always_comb begin
     bits_valid = 24'(((25'd1 << record_count) - 25'd1) << record_base[2:0]);
     for (int slot = 0; slot < 8; slot++) begin
-      bits_shifted[slot] = 24'({8'd0, record_info[slot]} << record_base[2:0]);
-      sweep_data[slot*8 +: 8] = decision_ram_rd[record_origin[slot]*8 +: 8];
-      bits_data[slot*8 +: 8]  = bits_shifted[slot][bits_beat*8 +: 8];
+      logic [23:0] shifted;
+      shifted                 = 24'({8'd0, node_info[slot*16 +: 16]} << record_base[2:0]);
+      bits_data[slot*8 +: 8]  = shifted[bits_beat*8 +: 8];
       bits_mask[slot*8 +: 8]  = bits_valid[bits_beat*8 +: 8];
+      sweep_data[slot*8 +: 8] = word_byte(decision_ram_rd, record_origin[slot]);
+      if (sweep_write_address == sweep_last && record_base[2:0] != 3'd0) begin
+        sweep_mask[slot*8 +: 8] = 8'((9'd1 << record_base[2:0]) - 9'd1);
+      end else begin
+        sweep_mask[slot*8 +: 8] = 8'hFF;
+      end
     end
   end
 
@@ -665,85 +713,31 @@ module cdec_paths #(
       sweep_write <= 1'b0;
       case (record_state)
         RECORD_IDLE: begin
-          sweep_address <= 6'd0;
           bits_beat     <= 2'd0;
+          sweep_address <= 6'd0;
           if (record_take) begin
-            if (node_permute_q && info_total != 10'd0) begin
-              record_state <= RECORD_SWEEP;
-            end else if (node_count_q != 5'd0) begin
+            if (node_info_count != 5'd0) begin
               record_state <= RECORD_BITS;
+            end else if (node_permute && info_total != 10'd0) begin
+              record_state <= RECORD_SWEEP;
             end
           end
         end
-        RECORD_SWEEP: begin
+        RECORD_BITS: begin
+          bits_beat <= bits_beat + 2'd1;
+          if (bits_beat == bits_words) begin
+            record_state <= (record_permute && record_base != 10'd0) ? RECORD_SWEEP : RECORD_IDLE;
+          end
+        end
+        default: begin
           sweep_write         <= 1'b1;
           sweep_write_address <= sweep_address;
           sweep_address       <= sweep_address + 6'd1;
           if (sweep_address == sweep_last) begin
-            record_state <= (record_count != 5'd0) ? RECORD_BITS : RECORD_IDLE;
-          end
-        end
-        default: begin
-          if (!sweep_write) begin
-            bits_beat <= bits_beat + 2'd1;
-            if (bits_beat == bits_words) begin
-              record_state <= RECORD_IDLE;
-            end
+            record_state <= RECORD_IDLE;
           end
         end
       endcase
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // CRC of every slot, four bits per cycle
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      crc_busy <= 1'b0;
-    end else begin
-      if (record_take && node_count_q != 5'd0) begin
-        crc_busy  <= 1'b1;
-        crc_index <= 5'd0;
-      end else if (crc_busy) begin
-        crc_index <= crc_index + 5'd4;
-        if (crc_index + 5'd4 >= record_count) begin
-          crc_busy <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decode_start) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        crc[slot] <= CRC_START;
-      end
-    end else if (record_take && node_permute_q) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        crc[slot] <= crc[node_origin_q[slot]];
-      end
-    end else if (crc_busy) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        logic [23:0] register;
-        register = crc[slot];
-        for (int step = 0; step < 4; step++) begin
-          logic [4:0]  index;
-          logic [11:0] position;
-          logic        data;
-          index    = crc_index + 5'(step);
-          position = 12'(record_base) + 12'(index);
-          data     = record_info[slot][index[3:0]];
-          if (position + 12'd16 >= k_q) begin
-            data = data ^ rnti_q[4'(k_q - 12'd1 - position)];
-          end
-          if (index < record_count) begin
-            register = {register[22:0], 1'b0} ^ ((register[23] ^ data) ? CRC_POLY : 24'd0);
-          end
-        end
-        crc[slot] <= register;
-      end
     end
   end
 
@@ -751,11 +745,53 @@ module cdec_paths #(
     if (decode_start) begin
       info_total <= 10'd0;
     end else if (record_take) begin
-      info_total <= info_total + 10'(node_count_q);
+      info_total <= info_total + 10'(node_info_count);
     end
   end
 
-  assign record_ready = !record_pending && !node_done;
+  assign record_ready = !record_pending && !node_done && record_state != RECORD_BITS;
+
+  // ---------------------------------------------------------------------------
+  // CRC of every slot over the finished words
+  // ---------------------------------------------------------------------------
+
+  // Bits past K in the last word enter as zeros, which keeps a zero register
+  // zero and a nonzero one nonzero, since the generator has a constant term.
+  logic [23:0] crc [8];
+  logic        check_read;
+  logic [5:0]  crc_word;
+  logic [7:0]  crc_valid;
+  logic [7:0]  crc_rnti;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      logic [11:0] position;
+      logic [11:0] distance;
+      position         = {3'd0, crc_word, 3'(index)};
+      distance         = k_q - 12'd1 - position;
+      crc_valid[index] = position < k_q;
+      crc_rnti[index]  = crc_valid[index] && distance < 12'd16 && rnti_q[distance[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_finish) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        crc[slot] <= CRC_START;
+      end
+    end else if (check_read) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [23:0] register;
+        logic [7:0]  data;
+        register = crc[slot];
+        data     = (decision_ram_rd[slot*8 +: 8] & crc_valid) ^ crc_rnti;
+        for (int index = 0; index < 8; index++) begin
+          register = {register[22:0], 1'b0} ^ ((register[23] ^ data[index]) ? CRC_POLY : 24'd0);
+        end
+        crc[slot] <= register;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Result select and payload assembly
@@ -764,12 +800,15 @@ module cdec_paths #(
   typedef enum logic [2:0] {
     RESULT_IDLE,
     RESULT_WAIT,
+    RESULT_CHECK,
     RESULT_SCAN,
     RESULT_ASSEMBLE,
     RESULT_DONE
   } result_t;
 
   result_t     result_state;
+  logic [5:0]  check_address;
+  logic [5:0]  check_last;
   logic [2:0]  scan_slot;
   logic        best_found;
   logic        best_pass;
@@ -783,26 +822,47 @@ module cdec_paths #(
   logic [11:0] payload_length;
   logic        scan_pass;
   logic        scan_better;
+  logic [23:0] scan_crc;
+  logic [11:0] scan_metric;
   logic [7:0]  assemble_byte;
   logic [7:0]  assemble_mask;
   logic [63:0] assemble_next;
   logic        assemble_write;
+  logic        records_done;
 
   assign payload_length = k_q - 12'd24;
   assign assemble_last  = 6'((payload_length - 12'd1) >> 3);
-  assign scan_pass      = crc[scan_slot] == 24'd0;
-  assign scan_better    = !best_found || (!best_pass && scan_pass)
-                          || (best_pass == scan_pass && metric[scan_slot] < best_metric);
+  assign check_last     = 6'((k_q - 12'd1) >> 3);
+  assign records_done   = !record_pending && !node_done && record_state == RECORD_IDLE && !sweep_write;
+
+  always_comb begin
+    scan_crc    = 24'd0;
+    scan_metric = 12'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (scan_slot == 3'(slot)) begin
+        scan_crc    = crc[slot];
+        scan_metric = metric[slot];
+      end
+    end
+  end
+
+  assign scan_pass   = scan_crc == 24'd0;
+  assign scan_better = !best_found || (!best_pass && scan_pass)
+                       || (best_pass == scan_pass && scan_metric < best_metric);
 
   always_comb begin
     logic [11:0] first;
     first         = {3'd0, assemble_capture_address, 3'd0};
-    assemble_byte = decision_ram_rd[best_slot*8 +: 8];
+    assemble_byte = word_byte(decision_ram_rd, best_slot);
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
       assemble_mask[bit_index] = first + 12'(bit_index) < payload_length;
     end
     assemble_next = assemble_word;
-    assemble_next[assemble_capture_address[2:0]*8 +: 8] = assemble_byte & assemble_mask;
+    for (int index = 0; index < 8; index++) begin
+      if (assemble_capture_address[2:0] == 3'(index)) begin
+        assemble_next[index*8 +: 8] = assemble_byte & assemble_mask;
+      end
+    end
     assemble_write = assemble_capture
                      && (assemble_capture_address[2:0] == 3'd7 || assemble_capture_address == assemble_last);
   end
@@ -811,8 +871,10 @@ module cdec_paths #(
     if (reset) begin
       result_state     <= RESULT_IDLE;
       assemble_capture <= 1'b0;
+      check_read       <= 1'b0;
     end else begin
       assemble_capture <= 1'b0;
+      check_read       <= 1'b0;
       case (result_state)
         RESULT_IDLE: begin
           if (decode_finish) begin
@@ -820,30 +882,38 @@ module cdec_paths #(
           end
         end
         RESULT_WAIT: begin
-          scan_slot  <= 3'd0;
-          best_found <= 1'b0;
-          if (record_ready && !record_pending && !crc_busy) begin
+          check_address <= 6'd0;
+          if (records_done) begin
+            result_state <= RESULT_CHECK;
+          end
+        end
+        RESULT_CHECK: begin
+          check_read    <= 1'b1;
+          crc_word      <= check_address;
+          check_address <= check_address + 6'd1;
+          scan_slot     <= 3'd0;
+          best_found    <= 1'b0;
+          if (check_address == check_last) begin
             result_state <= RESULT_SCAN;
           end
         end
         RESULT_SCAN: begin
-          if (active[scan_slot] && scan_better) begin
-            best_found  <= 1'b1;
-            best_pass   <= scan_pass;
-            best_metric <= metric[scan_slot];
-            best_slot   <= scan_slot;
-          end
-          scan_slot <= scan_slot + 3'd1;
-          if (scan_slot == 3'd7) begin
-            result_state     <= RESULT_ASSEMBLE;
-            assemble_address <= 6'd0;
+          if (!check_read) begin
+            if (active[scan_slot] && scan_better) begin
+              best_found  <= 1'b1;
+              best_pass   <= scan_pass;
+              best_metric <= scan_metric;
+              best_slot   <= scan_slot;
+            end
+            scan_slot <= scan_slot + 3'd1;
+            if (scan_slot == 3'd7) begin
+              result_state     <= RESULT_ASSEMBLE;
+              assemble_address <= 6'd0;
+            end
           end
         end
-        // The payload is read once the last record is in the register file
         RESULT_ASSEMBLE: begin
-          if (record_state != RECORD_IDLE || sweep_write) begin
-            assemble_address <= 6'd0;
-          end else if (assemble_address <= assemble_last) begin
+          if (assemble_address <= assemble_last) begin
             assemble_capture         <= 1'b1;
             assemble_capture_address <= assemble_address;
             assemble_address         <= assemble_address + 6'd1;
@@ -888,8 +958,10 @@ module cdec_paths #(
     end else if (record_state == RECORD_SWEEP) begin
       decision_ram_ren   = 1'b1;
       decision_ram_raddr = sweep_address;
-    end else if (result_state == RESULT_ASSEMBLE && record_state == RECORD_IDLE && !sweep_write
-                 && assemble_address <= assemble_last) begin
+    end else if (result_state == RESULT_CHECK) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = check_address;
+    end else if (result_state == RESULT_ASSEMBLE && assemble_address <= assemble_last) begin
       decision_ram_ren   = 1'b1;
       decision_ram_raddr = assemble_address;
     end
@@ -900,15 +972,16 @@ module cdec_paths #(
     decision_ram_waddr = 6'd0;
     decision_ram_wd    = 64'd0;
     decision_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
-    if (sweep_write) begin
-      decision_ram_wen   = 1'b1;
-      decision_ram_waddr = sweep_write_address;
-      decision_ram_wd    = sweep_data;
-    end else if (record_state == RECORD_BITS) begin
+    if (record_state == RECORD_BITS) begin
       decision_ram_wen   = bits_mask != 64'd0;
       decision_ram_waddr = 6'(record_base >> 3) + 6'(bits_beat);
       decision_ram_wd    = bits_data;
       decision_ram_wmask = bits_mask;
+    end else if (sweep_write) begin
+      decision_ram_wen   = 1'b1;
+      decision_ram_waddr = sweep_write_address;
+      decision_ram_wd    = sweep_data;
+      decision_ram_wmask = sweep_mask;
     end else if (assemble_write) begin
       decision_ram_wen   = 1'b1;
       decision_ram_waddr = 6'(assemble_capture_address >> 3);
