@@ -818,16 +818,14 @@ module cdec_paths #(
   logic [5:0]  assemble_last;
   logic        assemble_capture;
   logic [5:0]  assemble_capture_address;
-  logic [63:0] assemble_word;
   logic [11:0] payload_length;
   logic        scan_pass;
   logic        scan_better;
   logic [23:0] scan_crc;
   logic [11:0] scan_metric;
   logic [7:0]  assemble_byte;
-  logic [7:0]  assemble_mask;
-  logic [63:0] assemble_next;
-  logic        assemble_write;
+  logic [63:0] assemble_data;
+  logic [63:0] assemble_mask;
   logic        records_done;
 
   assign payload_length = k_q - 12'd24;
@@ -850,21 +848,23 @@ module cdec_paths #(
   assign scan_better = !best_found || (!best_pass && scan_pass)
                        || (best_pass == scan_pass && scan_metric < best_metric);
 
+  // Byte a of the chosen slot goes to byte a mod 8 of word a / 8, which has
+  // been read already. The first byte of a word clears the rest of it, so
+  // the bits past the payload read as zero.
   always_comb begin
     logic [11:0] first;
-    first         = {3'd0, assemble_capture_address, 3'd0};
-    assemble_byte = word_byte(decision_ram_rd, best_slot);
+    first = {3'd0, assemble_capture_address, 3'd0};
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      assemble_mask[bit_index] = first + 12'(bit_index) < payload_length;
+      assemble_byte[bit_index] = decision_ram_rd[best_slot*8 + bit_index] && first + 12'(bit_index) < payload_length;
     end
-    assemble_next = assemble_word;
     for (int index = 0; index < 8; index++) begin
-      if (assemble_capture_address[2:0] == 3'(index)) begin
-        assemble_next[index*8 +: 8] = assemble_byte & assemble_mask;
+      assemble_data[index*8 +: 8] = assemble_byte;
+      assemble_mask[index*8 +: 8] = (assemble_capture_address[2:0] == 3'd0 || assemble_capture_address[2:0] == 3'(index))
+                                    ? 8'hFF : 8'h00;
+      if (assemble_capture_address[2:0] != 3'(index)) begin
+        assemble_data[index*8 +: 8] = 8'd0;
       end
     end
-    assemble_write = assemble_capture
-                     && (assemble_capture_address[2:0] == 3'd7 || assemble_capture_address == assemble_last);
   end
 
   always_ff @(posedge clk) begin
@@ -931,14 +931,6 @@ module cdec_paths #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_state == RESULT_SCAN && scan_slot == 3'd7) begin
-      assemble_word <= 64'd0;
-    end else if (assemble_capture) begin
-      assemble_word <= assemble_write ? 64'd0 : assemble_next;
-    end
-  end
-
   assign result_ready  = result_state == RESULT_DONE;
   assign result_crc_ok = best_pass;
 
@@ -982,10 +974,11 @@ module cdec_paths #(
       decision_ram_waddr = sweep_write_address;
       decision_ram_wd    = sweep_data;
       decision_ram_wmask = sweep_mask;
-    end else if (assemble_write) begin
+    end else if (assemble_capture) begin
       decision_ram_wen   = 1'b1;
       decision_ram_waddr = 6'(assemble_capture_address >> 3);
-      decision_ram_wd    = assemble_next;
+      decision_ram_wd    = assemble_data;
+      decision_ram_wmask = assemble_mask;
     end
   end
 
