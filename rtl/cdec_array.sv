@@ -117,7 +117,7 @@ module cdec_array #(
         .acs_sel      (acs_sel[LANE])
       );
 
-      // Stage 16 in two octets, stage 8 in one
+      // Rows of 16 LLRs in two octets, rows of 8 in one
       always_ff @(posedge bank_clk[BANK_LOW]) begin
         low_half[element] <= next[element];
       end

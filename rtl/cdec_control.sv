@@ -97,8 +97,11 @@ module cdec_control (
   localparam logic [1:0] OP_F    = 2'd2;
   localparam logic [1:0] OP_G    = 2'd3;
 
-  localparam logic [4:0] BANK_LOW  = 5'b00001;
-  localparam logic [4:0] BANK_HIGH = 5'b00010;
+  localparam logic [4:0] BANK_LOW   = 5'b00001;
+  localparam logic [4:0] BANK_HIGH  = 5'b00010;
+  localparam logic [4:0] BANK_EIGHT = 5'b00100;
+  localparam logic [4:0] BANK_FOUR  = 5'b01000;
+  localparam logic [4:0] BANK_TWO   = 5'b10000;
 
   localparam logic [1:0] CROSSBAR_RAM     = 2'd0;
   localparam logic [1:0] CROSSBAR_STAGE   = 2'd1;
@@ -367,12 +370,14 @@ module cdec_control (
     logic [6:0] op_index;
 
     case (child)
-      4'd3:    register_write = 5'b00100;
-      4'd2:    register_write = 5'b01000;
-      4'd1:    register_write = 5'b10000;
+      4'd3:    register_write = BANK_EIGHT;
+      4'd2:    register_write = BANK_FOUR;
+      4'd1:    register_write = BANK_TWO;
       default: register_write = 5'b00000;
     endcase
 
+    // Outside a step the array shows the stage row of the current node, for
+    // the order sorts that the node decoder takes through the crossbar.
     next_pch_rd_en         = 1'b0;
     next_pch_rd_group      = 5'd0;
     next_llr_ram_addr      = 6'd0;
@@ -398,8 +403,8 @@ module cdec_control (
       next_pointer_write = step_end;
       case (step_kind)
 
-        // Root pairs from the channel port, one octet per beat. Partial sums
-        // of stage 16 come from flops and take one cycle less.
+        // Root pairs from the channel port, one octet per beat. The partial
+        // sums of a 16-LLR child come from flops and take one cycle less.
         STEP_ROOT: begin
           if (beat < 7'(group_count)) begin
             next_pch_rd_en    = 1'b1;
@@ -432,7 +437,7 @@ module cdec_control (
         end
 
         // Parent pair words from the LLR RAMs: read, read, write. The low
-        // octet of a child word waits in the low stage-16 bank for the write.
+        // octet of a child word waits in the low 16-LLR bank for the write.
         STEP_RAM: begin
           case (phase)
             2'd0: begin

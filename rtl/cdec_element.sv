@@ -58,14 +58,13 @@ module cdec_element (
   // Add, compare, select
   // ---------------------------------------------------------------------------
 
+  logic [12:0] carry_zero;
+  logic [12:0] carry_one;
   logic [11:0] sum_zero;
   logic [11:0] sum_one;
   logic [11:0] difference;
   logic        select_one;
   logic [11:0] selected;
-
-  logic [12:0] carry_zero;
-  logic [12:0] carry_one;
 
   // One adder each: the carry in rides on an extra low bit
   assign carry_zero = {operand_a0, 1'b1} + {operand_b0, invert_zero};

@@ -127,8 +127,8 @@ module cdec_node #(
   // Node row
   // ---------------------------------------------------------------------------
 
-  // A node of stage 16 fills both octets of a slot's row. Smaller nodes and
-  // the rows of a large rate-0 node are in the high octet.
+  // A 16-LLR node fills both octets of a slot's row. Smaller nodes and the
+  // rows of a large rate-0 node are in the high octet.
   logic [7:0]  low_lane  [8][8];
   logic [7:0]  high_lane [8][8];
   logic        stage_four;
@@ -291,7 +291,7 @@ module cdec_node #(
   // ---------------------------------------------------------------------------
 
   // Path i of the view holds the stage row of slot node_slot + i in pair
-  // order. Nodes of 2 or 4 lanes sort 4 or 2 slots at once: the slot offset
+  // order. Nodes of 2 or 4 LLRs sort 4 or 2 slots at once. The slot offset
   // sits above the magnitude in the key, so each slot's lanes stay together.
   logic [7:0]  view [4][16];
   logic [7:0]  order_pending;
@@ -348,8 +348,8 @@ module cdec_node #(
     end
   end
 
-  // Key lanes by node size: stage 16 and 8 in position order, stage 4 as two
-  // slots of four, stage 2 as four slots of two.
+  // Key lanes by node size: 16 and 8 LLRs in position order, 4 LLRs as two
+  // slots, 2 LLRs as four slots.
   for (genvar lane = 0; lane < 16; lane++) begin : g_order_key
     logic [2:0] offset;
     logic [3:0] position;
@@ -487,8 +487,9 @@ module cdec_node #(
   assign last_step  = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
   assign pass_total = 2'(((type_q == TYPE_REP) ? 3'd2 : 3'd1) << stage_four) - 2'd1;
 
-  // Passes of a node held in the array: all-zero octets first, then all-one
-  // octets for a repetition node; a stage-16 node takes its low octet first.
+  // Passes of a node held in the array. The all-zero octets come first and
+  // the all-one octets of a repetition node follow. A 16-LLR node takes its
+  // low octet first.
   always_comb begin
     pass_issue = 1'b0;
     pass_one   = 1'b0;

@@ -379,7 +379,7 @@ module cdec_paths #(
   assign chain_write      = capture_valid && capture_last;
 
   // Octet of a register-file word, a low row or the tail, shared by the
-  // update and the fetch, which never overlap
+  // update and the fetch, which never overlap.
   logic [1:0] select_kind;
   logic [3:0] select_region;
   logic       select_half;
