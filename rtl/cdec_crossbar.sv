@@ -3,28 +3,30 @@
 // ============================================================================
 
 module cdec_crossbar #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                         clk,
 
   // Select
   input  logic [1:0]                   crossbar_source,
   input  logic [23:0]                  row_pointer,
+  input  logic                         node_view,
+  input  logic [2:0]                   node_slot,
 
   // Physical rows
   input  logic [255:0]                 llr_ram_rd0,
   input  logic [255:0]                 llr_ram_rd1,
   input  logic [255:0]                 llr_ram_rd2,
   input  logic [255:0]                 llr_ram_rd3,
-  input  logic [8*PATH_ELEMENTS*8-1:0] stage_row,
+  input  logic [16*PATH_ELEMENTS*8-1:0] stage_row,
   input  logic [63:0]                  pch_rd_left,
   input  logic [63:0]                  pch_rd_right,
 
   // Pipeline register
-  output logic [8*PATH_ELEMENTS*8-1:0] crossbar_row
+  output logic [16*PATH_ELEMENTS*8-1:0] crossbar_row
 );
 
-  localparam int ROW_WIDTH = PATH_ELEMENTS * 8;
+  localparam int ROW_WIDTH = 2 * PATH_ELEMENTS * 8;
 
   localparam logic [1:0] SOURCE_STAGE   = 2'd1;
   localparam logic [1:0] SOURCE_CHANNEL = 2'd2;
@@ -43,25 +45,34 @@ module cdec_crossbar #(
   assign ram_row[6] = llr_ram_rd3[ROW_WIDTH-1:0];
   assign ram_row[7] = llr_ram_rd3[2*ROW_WIDTH-1:ROW_WIDTH];
 
-  // Channel pair: left half in the low lanes, right half in the high lanes
-  assign channel_row = ROW_WIDTH'({pch_rd_right, pch_rd_left});
+  // Channel pair: left octet in the low lanes, right octet in the high lanes
+  assign channel_row = {pch_rd_right, pch_rd_left};
+
+  logic stage_source;
+
+  assign stage_source = crossbar_source == SOURCE_STAGE || node_view;
 
   for (genvar row = 0; row < 8; row++) begin : g_physical
-    assign physical_row[row] = (crossbar_source == SOURCE_STAGE) ? stage_row[row*ROW_WIDTH +: ROW_WIDTH]
-                                                                  : ram_row[row];
+    assign physical_row[row] = stage_source ? stage_row[row*ROW_WIDTH +: ROW_WIDTH] : ram_row[row];
   end
 
   // One-hot AND-OR select. The register is loaded every cycle, because the
-  // array reads it in the cycle after each load only.
+  // array reads it in the cycle after each load only. The node view shows
+  // the stage rows of slots node_slot to node_slot + 3 on paths 0 to 3.
   for (genvar path = 0; path < 8; path++) begin : g_path
     logic [8:0]           select;
     logic [ROW_WIDTH-1:0] selected;
+    logic [2:0]           pointer;
 
     always_comb begin
-      for (int row = 0; row < 8; row++) begin
-        select[row] = crossbar_source != SOURCE_CHANNEL && row_pointer[path*3 +: 3] == 3'(row);
+      pointer = row_pointer[path*3 +: 3];
+      if (path < 4 && node_view) begin
+        pointer = node_slot + 3'(path);
       end
-      select[8] = crossbar_source == SOURCE_CHANNEL;
+      for (int row = 0; row < 8; row++) begin
+        select[row] = (crossbar_source != SOURCE_CHANNEL || node_view) && pointer == 3'(row);
+      end
+      select[8] = crossbar_source == SOURCE_CHANNEL && !node_view;
       selected  = {ROW_WIDTH{select[8]}} & channel_row;
       for (int row = 0; row < 8; row++) begin
         selected = selected | ({ROW_WIDTH{select[row]}} & physical_row[row]);

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdec_paths #(
-  parameter int PATH_ELEMENTS = 16
+  parameter int PATH_ELEMENTS = 8
 ) (
   input  logic                       clk,
   input  logic                       reset,
@@ -23,7 +23,7 @@ module cdec_paths #(
   // Partial sums for g
   input  logic                       psum_fetch,
   input  logic [3:0]                 psum_stage,
-  input  logic [3:0]                 psum_chunk,
+  input  logic [4:0]                 psum_octet,
   output logic [8*PATH_ELEMENTS-1:0] psum_bits,
   output logic                       psum_ready,
 
@@ -114,6 +114,8 @@ module cdec_paths #(
     return result;
   endfunction
 
+  // Word w of a region holds octet w of the row of every slot, slot p in
+  // byte p. An octet is half of a 16-bit chunk.
   function automatic logic [5:0] region_word(input logic [3:0] region, input logic [3:0] index,
                                              input logic half);
     logic [5:0] base;
@@ -181,11 +183,33 @@ module cdec_paths #(
     return place;
   endfunction
 
-  function automatic logic [15:0] word_field(input logic [63:0] low_word, input logic [63:0] high_word,
-                                             input logic [2:0] slot);
-    logic [63:0] word;
-    word = slot[2] ? high_word : low_word;
-    return word[slot[1:0]*16 +: 16];
+  // Eight-way selects are written as AND-OR terms. An indexed select of an
+  // odd-width array maps to a shifter and costs several times the logic.
+  function automatic logic [7:0] word_byte(input logic [63:0] word, input logic [2:0] row);
+    logic [7:0] result;
+    result = 8'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (word[item*8 +: 8] & {8{row == 3'(item)}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] pick_pointer(input logic [2:0] values [8], input logic [2:0] index);
+    logic [2:0] result;
+    result = 3'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {3{index == 3'(item)}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [30:0] pick_low(input logic [30:0] values [8], input logic [2:0] index);
+    logic [30:0] result;
+    result = 31'd0;
+    for (int item = 0; item < 8; item++) begin
+      result = result | (values[item] & {31{index == 3'(item)}});
+    end
+    return result;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -204,34 +228,36 @@ module cdec_paths #(
   logic [30:0] low       [8];
   logic [15:0] tail      [8];
   logic [3:0]  tail_stage;
-  logic [23:0] crc       [8];
   logic [9:0]  info_total;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_out
     assign path_metric[slot*12 +: 12] = metric[slot];
-    assign row_pointer[slot*3 +: 3]   = (pointer_stage >= 4'd1 && pointer_stage <= 4'd8)
-                                        ? row_ptr[pointer_stage][slot] : 3'(slot);
   end
   assign path_active = active;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      row_pointer[slot*3 +: 3] = 3'(slot);
+      for (int stage = 1; stage <= 8; stage++) begin
+        if (pointer_stage == 4'(stage)) begin
+          row_pointer[slot*3 +: 3] = row_ptr[stage][slot];
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Node completion
   // ---------------------------------------------------------------------------
 
-  logic        complete;
-  logic        record_pending;
-  logic        node_permute_q;
-  logic [2:0]  node_origin_q [8];
-  logic [15:0] node_info_q   [8];
-  logic [4:0]  node_count_q;
-  logic [9:0]  node_position_q;
-
   // The node decoder holds its outputs from node_done until its next start,
-  // so the completion works on them directly in the node_done cycle.
-  assign complete = node_done;
-
+  // and it starts only when record_ready is high.
+  logic        complete;
+  logic [9:0]  node_position_q;
   logic [2:0]  done_origin [8];
   logic [15:0] done_beta   [8];
+
+  assign complete = node_done;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_done
     assign done_origin[slot] = node_origin[slot*3 +: 3];
@@ -240,13 +266,7 @@ module cdec_paths #(
 
   always_ff @(posedge clk) begin
     if (node_done) begin
-      node_permute_q  <= node_permute;
-      node_count_q    <= node_info_count;
       node_position_q <= node_position;
-      for (int slot = 0; slot < 8; slot++) begin
-        node_origin_q[slot] <= node_origin[slot*3 +: 3];
-        node_info_q[slot]   <= node_info[slot*16 +: 16];
-      end
     end
   end
 
@@ -265,7 +285,7 @@ module cdec_paths #(
       logic [15:0] current;
       logic [15:0] mask;
       logic        stop;
-      low_source[slot] = node_permute ? low[done_origin[slot]] : low[slot];
+      low_source[slot] = node_permute ? pick_low(low, done_origin[slot]) : low[slot];
       mask             = 16'd0;
       current          = (node_stage >= 4'd5) ? 16'd0 : done_beta[slot];
       stop             = node_stage >= 4'd5;
@@ -319,59 +339,81 @@ module cdec_paths #(
 
   // A row whose left subtree was all frozen is zero, so its update only marks
   // it as an alias of the rows below. A zero beta from the right needs no update.
-  // Reads of a chunk go back to back (target halves, then source halves from
-  // the register file), and the chunk is written one cycle after its last read.
+  // An octet reads its target word, then its source word if the source is in
+  // the register file, and is written in the cycle after its last read.
+  logic        fetch1_valid;
+  logic [3:0]  fetch1_stage;
+  logic [4:0]  fetch1_octet;
+  logic [9:4]  fetch1_source;
   logic        chain_busy;
   logic        chain_decide;
   logic [3:0]  chain_stage;
-  logic [3:0]  chain_chunk;
-  logic [1:0]  chain_read;
+  logic [4:0]  chain_octet;
+  logic        chain_read;
   logic [9:0]  chain_source;
-  logic [3:0]  chain_chunks;
-  logic        chain_last_chunk;
+  logic [4:0]  chain_octets;
+  logic        chain_last_octet;
   logic        chain_continue;
   logic [1:0]  chain_mode;
   logic        chain_source_ram;
   logic        chain_last_read;
 
   logic        capture_valid;
-  logic [1:0]  capture_read;
+  logic        capture_read;
   logic        capture_last;
   logic        capture_final;
   logic [3:0]  capture_stage;
-  logic [3:0]  capture_chunk;
+  logic [4:0]  capture_octet;
   logic [9:4]  capture_source;
-  logic [63:0] chain_target0;
-  logic [63:0] chain_target1;
-  logic [63:0] chain_source0;
-  logic        chain_pending;
-  logic [5:0]  chain_pending_address;
-  logic [63:0] chain_pending_data;
-  logic [15:0] chain_value [8];
+  logic [63:0] chain_target;
+  logic [63:0] chain_value;
   logic        chain_write;
 
-  assign chain_source     = chunk_source(chain_stage, chain_chunk, tail_stage, sum_mode);
-  assign chain_chunks     = 4'((5'd1 << (chain_stage - 4'd4)) - 5'd1);
-  assign chain_last_chunk = chain_chunk == chain_chunks;
+  assign chain_source     = chunk_source(chain_stage, chain_octet[4:1], tail_stage, sum_mode);
+  assign chain_octets     = 5'((6'd1 << (chain_stage - 4'd3)) - 6'd1);
+  assign chain_last_octet = chain_octet == chain_octets;
   assign chain_continue   = chain_stage + 4'd2 < n_q && node_position_q[chain_stage + 4'd1];
   assign chain_mode       = sum_mode[(chain_stage - 4'd5)*2 +: 2];
   assign chain_source_ram = chain_source[9:8] == SOURCE_RAM;
-  assign chain_last_read  = chain_source_ram ? chain_read == 2'd3 : chain_read == 2'd1;
+  assign chain_last_read  = chain_source_ram ? chain_read : !chain_read;
   assign chain_write      = capture_valid && capture_last;
+
+  // Octet of a register-file word, a low row or the tail, shared by the
+  // update and the fetch, which never overlap.
+  logic [1:0] select_kind;
+  logic [3:0] select_region;
+  logic       select_half;
+  logic [7:0] source_byte [8];
+
+  always_comb begin
+    select_kind   = capture_valid ? capture_source[9:8] : fetch1_source[9:8];
+    select_region = capture_valid ? capture_source[7:4] : fetch1_source[7:4];
+    select_half   = capture_valid ? capture_octet[0] : fetch1_octet[0];
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [2:0] pointer;
+      case (select_region)
+        4'd5:    pointer = sum_ptr[5][slot];
+        4'd6:    pointer = sum_ptr[6][slot];
+        default: pointer = sum_ptr[7][slot];
+      endcase
+      case (select_kind)
+        SOURCE_RAM:  source_byte[slot] = word_byte(psum_ram_rd, pointer);
+        SOURCE_LOW:  source_byte[slot] = select_half ? low[slot][30:23] : low[slot][22:15];
+        SOURCE_TAIL: source_byte[slot] = select_half ? tail[slot][15:8] : tail[slot][7:0];
+        default:     source_byte[slot] = 8'd0;
+      endcase
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      logic [15:0] target;
-      logic [15:0] source;
-      target = word_field(chain_target0, (capture_read == 2'd1) ? psum_ram_rd : chain_target1,
-                          sum_ptr[capture_stage][slot]);
-      case (capture_source[9:8])
-        SOURCE_RAM:  source = word_field(chain_source0, psum_ram_rd, sum_ptr[capture_source[7:4]][slot]);
-        SOURCE_LOW:  source = low_row(low[slot], 4'd4);
-        SOURCE_TAIL: source = tail[slot];
-        default:     source = 16'd0;
+      logic [2:0] pointer;
+      case (capture_stage)
+        4'd5:    pointer = sum_ptr[5][slot];
+        4'd6:    pointer = sum_ptr[6][slot];
+        default: pointer = sum_ptr[7][slot];
       endcase
-      chain_value[slot] = target ^ source;
+      chain_value[slot*8 +: 8] = word_byte(capture_read ? chain_target : psum_ram_rd, pointer) ^ source_byte[slot];
     end
   end
 
@@ -379,17 +421,15 @@ module cdec_paths #(
     if (reset) begin
       chain_busy    <= 1'b0;
       chain_decide  <= 1'b0;
-      chain_pending <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      chain_pending <= chain_write;
       capture_valid <= chain_busy && !chain_decide;
       if (complete && chain_needed) begin
         chain_busy   <= 1'b1;
         chain_decide <= 1'b1;
         chain_stage  <= chain_first;
-        chain_chunk  <= 4'd0;
-        chain_read   <= 2'd0;
+        chain_octet  <= 5'd0;
+        chain_read   <= 1'b0;
       end else if (chain_busy && chain_decide) begin
         if (chain_mode == MODE_DATA && tail_stage < chain_stage) begin
           chain_decide <= 1'b0;
@@ -399,11 +439,11 @@ module cdec_paths #(
           chain_busy <= 1'b0;
         end
       end else if (chain_busy) begin
-        chain_read <= chain_read + 2'd1;
+        chain_read <= !chain_read;
         if (chain_last_read) begin
-          chain_read <= 2'd0;
-          if (chain_last_chunk) begin
-            chain_chunk  <= 4'd0;
+          chain_read <= 1'b0;
+          if (chain_last_octet) begin
+            chain_octet  <= 5'd0;
             chain_decide <= 1'b1;
             if (chain_continue) begin
               chain_stage <= chain_stage + 4'd1;
@@ -411,7 +451,7 @@ module cdec_paths #(
               chain_busy <= 1'b0;
             end
           end else begin
-            chain_chunk <= chain_chunk + 4'd1;
+            chain_octet <= chain_octet + 5'd1;
           end
         end
       end
@@ -421,21 +461,12 @@ module cdec_paths #(
   always_ff @(posedge clk) begin
     capture_read   <= chain_read;
     capture_last   <= chain_last_read;
-    capture_final  <= chain_last_read && chain_last_chunk;
+    capture_final  <= chain_last_read && chain_last_octet;
     capture_stage  <= chain_stage;
-    capture_chunk  <= chain_chunk;
+    capture_octet  <= chain_octet;
     capture_source <= chain_source[9:4];
-    if (capture_valid) begin
-      case (capture_read)
-        2'd0:    chain_target0 <= psum_ram_rd;
-        2'd1:    chain_target1 <= psum_ram_rd;
-        2'd2:    chain_source0 <= psum_ram_rd;
-        default: ;
-      endcase
-    end
-    if (chain_write) begin
-      chain_pending_address <= region_word(capture_stage, capture_chunk, 1'b1);
-      chain_pending_data    <= {chain_value[7], chain_value[6], chain_value[5], chain_value[4]};
+    if (capture_valid && !capture_read) begin
+      chain_target <= psum_ram_rd;
     end
   end
 
@@ -443,66 +474,40 @@ module cdec_paths #(
   // Partial sums for g, copied into the row of their own stage
   // ---------------------------------------------------------------------------
 
-  // Rows of stages 0 to 4 come from flops one cycle after the request, rows of
-  // the register file three cycles after it.
-  logic        fetch1_valid;
-  logic [3:0]  fetch1_stage;
-  logic [9:0]  fetch1_source;
-  logic        fetch2_valid;
+  // Octets of stages 0 to 4 come from flops one cycle after the request,
+  // octets of the register file two cycles after it.
+  logic        fetch2_copy;
   logic [3:0]  fetch2_stage;
-  logic [3:0]  fetch2_chunk;
-  logic [9:4]  fetch2_source;
-  logic [3:0]  fetch1_chunk;
-  logic [63:0] fetch_word0;
-  logic        fetch3_copy;
-  logic [3:0]  fetch3_stage;
-  logic [3:0]  fetch3_chunk;
-  logic        fetch4_copy;
-  logic [3:0]  fetch4_stage;
-  logic [3:0]  fetch4_chunk;
+  logic [4:0]  fetch2_octet;
   logic [9:0]  fetch0_source;
   logic        fetch0_low;
 
-  assign fetch0_source = chunk_source(psum_stage, psum_chunk, tail_stage, sum_mode);
+  assign fetch0_source = chunk_source(psum_stage, psum_octet[4:1], tail_stage, sum_mode);
   assign fetch0_low    = psum_fetch && psum_stage <= 4'd4;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch1_valid <= 1'b0;
-      fetch2_valid <= 1'b0;
-      fetch3_copy  <= 1'b0;
-      fetch4_copy  <= 1'b0;
+      fetch2_copy  <= 1'b0;
     end else begin
       fetch1_valid <= psum_fetch && psum_stage >= 4'd5;
-      fetch2_valid <= fetch1_valid;
-      fetch3_copy  <= fetch2_valid && fetch2_stage + 4'd1 < n_q && tail_stage < fetch2_stage;
-      fetch4_copy  <= fetch3_copy;
+      fetch2_copy  <= fetch1_valid && fetch1_stage + 4'd1 < n_q && tail_stage < fetch1_stage;
     end
   end
 
   always_ff @(posedge clk) begin
     fetch1_stage  <= psum_stage;
-    fetch1_chunk  <= psum_chunk;
-    fetch1_source <= fetch0_source;
+    fetch1_octet  <= psum_octet;
+    fetch1_source <= fetch0_source[9:4];
     fetch2_stage  <= fetch1_stage;
-    fetch2_chunk  <= fetch1_chunk;
-    fetch2_source <= fetch1_source[9:4];
-    fetch_word0   <= psum_ram_rd;
-    fetch3_stage  <= fetch2_stage;
-    fetch3_chunk  <= fetch2_chunk;
-    fetch4_stage  <= fetch3_stage;
-    fetch4_chunk  <= fetch3_chunk;
+    fetch2_octet  <= fetch1_octet;
     for (int slot = 0; slot < 8; slot++) begin
+      logic [15:0] row;
+      row = low_row(low[slot], psum_stage);
       if (fetch0_low) begin
-        psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], psum_stage);
-      end else if (fetch2_valid) begin
-        case (fetch2_source[9:8])
-          SOURCE_RAM:  psum_bits[slot*PATH_ELEMENTS +: 16] <= word_field(fetch_word0, psum_ram_rd,
-                                                                         sum_ptr[fetch2_source[7:4]][slot]);
-          SOURCE_LOW:  psum_bits[slot*PATH_ELEMENTS +: 16] <= low_row(low[slot], 4'd4);
-          SOURCE_TAIL: psum_bits[slot*PATH_ELEMENTS +: 16] <= tail[slot];
-          default:     psum_bits[slot*PATH_ELEMENTS +: 16] <= 16'd0;
-        endcase
+        psum_bits[slot*8 +: 8] <= psum_octet[0] ? row[15:8] : row[7:0];
+      end else if (fetch1_valid) begin
+        psum_bits[slot*8 +: 8] <= source_byte[slot];
       end
     end
   end
@@ -512,11 +517,9 @@ module cdec_paths #(
   // ---------------------------------------------------------------------------
 
   logic fetch0_read;
-  logic fetch1_read;
   logic chain_reading;
 
   assign fetch0_read   = psum_fetch && psum_stage >= 4'd5 && fetch0_source[9:8] == SOURCE_RAM;
-  assign fetch1_read   = fetch1_valid && fetch1_source[9:8] == SOURCE_RAM;
   assign chain_reading = chain_busy && !chain_decide;
 
   always_comb begin
@@ -524,17 +527,14 @@ module cdec_paths #(
     psum_ram_raddr = 6'd0;
     if (chain_reading) begin
       psum_ram_ren = 1'b1;
-      if (chain_read[1]) begin
-        psum_ram_raddr = region_word(chain_source[7:4], chain_source[3:0], chain_read[0]);
+      if (chain_read) begin
+        psum_ram_raddr = region_word(chain_source[7:4], chain_source[3:0], chain_octet[0]);
       end else begin
-        psum_ram_raddr = region_word(chain_stage, chain_chunk, chain_read[0]);
+        psum_ram_raddr = region_word(chain_stage, chain_octet[4:1], chain_octet[0]);
       end
     end else if (fetch0_read) begin
       psum_ram_ren   = 1'b1;
-      psum_ram_raddr = region_word(fetch0_source[7:4], fetch0_source[3:0], 1'b0);
-    end else if (fetch1_read) begin
-      psum_ram_ren   = 1'b1;
-      psum_ram_raddr = region_word(fetch1_source[7:4], fetch1_source[3:0], 1'b1);
+      psum_ram_raddr = region_word(fetch0_source[7:4], fetch0_source[3:0], psum_octet[0]);
     end
   end
 
@@ -545,24 +545,16 @@ module cdec_paths #(
     psum_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
     if (chain_write) begin
       psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(capture_stage, capture_chunk, 1'b0);
-      psum_ram_wd    = {chain_value[3], chain_value[2], chain_value[1], chain_value[0]};
-    end else if (chain_pending) begin
+      psum_ram_waddr = region_word(capture_stage, capture_octet[4:1], capture_octet[0]);
+      psum_ram_wd    = chain_value;
+    end else if (fetch2_copy) begin
       psum_ram_wen   = 1'b1;
-      psum_ram_waddr = chain_pending_address;
-      psum_ram_wd    = chain_pending_data;
-    end else if (fetch3_copy) begin
-      psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(fetch3_stage, fetch3_chunk, 1'b0);
-      psum_ram_wd    = psum_bits[4*PATH_ELEMENTS-1:0];
-    end else if (fetch4_copy) begin
-      psum_ram_wen   = 1'b1;
-      psum_ram_waddr = region_word(fetch4_stage, fetch4_chunk, 1'b1);
-      psum_ram_wd    = psum_bits[8*PATH_ELEMENTS-1:4*PATH_ELEMENTS];
+      psum_ram_waddr = region_word(fetch2_stage, fetch2_octet[4:1], fetch2_octet[0]);
+      psum_ram_wd    = psum_bits;
     end
   end
 
-  assign psum_ready = !node_done && !chain_busy && !capture_valid && !chain_pending;
+  assign psum_ready = !node_done && !chain_busy && !capture_valid;
 
   // ---------------------------------------------------------------------------
   // Pointers, metrics and low partial sums
@@ -593,9 +585,13 @@ module cdec_paths #(
         active <= active_next;
       end
 
-      if (pointer_write && pointer_write_stage >= 4'd1 && pointer_write_stage <= 4'd8) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          row_ptr[pointer_write_stage][slot] <= 3'(slot);
+      if (pointer_write) begin
+        for (int stage = 1; stage <= 8; stage++) begin
+          if (pointer_write_stage == 4'(stage)) begin
+            for (int slot = 0; slot < 8; slot++) begin
+              row_ptr[stage][slot] <= 3'(slot);
+            end
+          end
         end
       end
 
@@ -604,10 +600,10 @@ module cdec_paths #(
         for (int slot = 0; slot < 8; slot++) begin
           if (node_permute) begin
             for (int stage = 1; stage <= 8; stage++) begin
-              row_ptr[stage][slot] <= row_ptr[stage][done_origin[slot]];
+              row_ptr[stage][slot] <= pick_pointer(row_ptr[stage], done_origin[slot]);
             end
             for (int stage = 5; stage <= 7; stage++) begin
-              sum_ptr[stage][slot] <= sum_ptr[stage][done_origin[slot]];
+              sum_ptr[stage][slot] <= pick_pointer(sum_ptr[stage], done_origin[slot]);
             end
           end
           low[slot]  <= low_next[slot];
@@ -619,19 +615,17 @@ module cdec_paths #(
       if (chain_busy && chain_decide && chain_mode == MODE_ZERO) begin
         sum_mode[(chain_stage - 4'd5)*2 +: 2] <= MODE_ALIAS;
       end
-      if (fetch2_valid && fetch2_stage + 4'd1 < n_q) begin
-        sum_mode[(fetch2_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch2_stage) ? MODE_DATA : MODE_ZERO;
+      if (fetch1_valid && fetch1_stage + 4'd1 < n_q) begin
+        sum_mode[(fetch1_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch1_stage) ? MODE_DATA : MODE_ZERO;
       end
 
       // Rows updated in place or copied now belong to their own path
-      if (chain_write && capture_final) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          sum_ptr[capture_stage][slot] <= 3'(slot);
-        end
-      end
-      if (fetch4_copy) begin
-        for (int slot = 0; slot < 8; slot++) begin
-          sum_ptr[fetch4_stage][slot] <= 3'(slot);
+      for (int stage = 5; stage <= 7; stage++) begin
+        if (chain_write && capture_final && capture_stage == 4'(stage)
+            || fetch2_copy && fetch2_stage == 4'(stage)) begin
+          for (int slot = 0; slot < 8; slot++) begin
+            sum_ptr[stage][slot] <= 3'(slot);
+          end
         end
       end
     end
@@ -641,38 +635,38 @@ module cdec_paths #(
   // Information bits in the decision register file
   // ---------------------------------------------------------------------------
 
-  // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The record
-  // of a node is taken from the completion registers into its own copy, so the
-  // next node can complete while the copy is written.
+  // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The bits
+  // of a node are written from the node outputs as soon as the record starts,
+  // and the node is held until they are. A permuting node then sweeps the
+  // older words through its origins, writing only the bits below its own.
   typedef enum logic [1:0] {
     RECORD_IDLE,
-    RECORD_SWEEP,
-    RECORD_BITS
+    RECORD_BITS,
+    RECORD_SWEEP
   } record_t;
 
   record_t     record_state;
+  logic        record_pending;
+  logic        record_take;
   logic [2:0]  record_origin [8];
-  logic [15:0] record_info   [8];
+  logic        record_permute;
   logic [4:0]  record_count;
   logic [9:0]  record_base;
+  logic [1:0]  bits_beat;
+  logic [1:0]  bits_words;
   logic [5:0]  sweep_address;
   logic [5:0]  sweep_last;
   logic        sweep_write;
   logic [5:0]  sweep_write_address;
-  logic [1:0]  bits_beat;
   logic [23:0] bits_valid;
-  logic [23:0] bits_shifted [8];
-  logic [63:0] sweep_data;
   logic [63:0] bits_data;
   logic [63:0] bits_mask;
-  logic        crc_busy;
-  logic [4:0]  crc_index;
-  logic        record_take;
-  logic [1:0]  bits_words;
+  logic [63:0] sweep_data;
+  logic [63:0] sweep_mask;
 
   assign sweep_last  = 6'((record_base - 10'd1) >> 3);
   assign bits_words  = 2'((5'(record_base[2:0]) + record_count - 5'd1) >> 3);
-  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write && !crc_busy;
+  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -686,11 +680,11 @@ module cdec_paths #(
 
   always_ff @(posedge clk) begin
     if (record_take) begin
-      record_count   <= node_count_q;
+      record_count   <= node_info_count;
       record_base    <= info_total;
+      record_permute <= node_permute;
       for (int slot = 0; slot < 8; slot++) begin
-        record_origin[slot] <= node_origin_q[slot];
-        record_info[slot]   <= node_info_q[slot];
+        record_origin[slot] <= node_origin[slot*3 +: 3];
       end
     end
   end
@@ -698,10 +692,16 @@ module cdec_paths #(
   always_comb begin
     bits_valid = 24'(((25'd1 << record_count) - 25'd1) << record_base[2:0]);
     for (int slot = 0; slot < 8; slot++) begin
-      bits_shifted[slot] = 24'({8'd0, record_info[slot]} << record_base[2:0]);
-      sweep_data[slot*8 +: 8] = decision_ram_rd[record_origin[slot]*8 +: 8];
-      bits_data[slot*8 +: 8]  = bits_shifted[slot][bits_beat*8 +: 8];
+      logic [23:0] shifted;
+      shifted                 = 24'({8'd0, node_info[slot*16 +: 16]} << record_base[2:0]);
+      bits_data[slot*8 +: 8]  = shifted[bits_beat*8 +: 8];
       bits_mask[slot*8 +: 8]  = bits_valid[bits_beat*8 +: 8];
+      sweep_data[slot*8 +: 8] = word_byte(decision_ram_rd, record_origin[slot]);
+      if (sweep_write_address == sweep_last && record_base[2:0] != 3'd0) begin
+        sweep_mask[slot*8 +: 8] = 8'((9'd1 << record_base[2:0]) - 9'd1);
+      end else begin
+        sweep_mask[slot*8 +: 8] = 8'hFF;
+      end
     end
   end
 
@@ -713,85 +713,31 @@ module cdec_paths #(
       sweep_write <= 1'b0;
       case (record_state)
         RECORD_IDLE: begin
-          sweep_address <= 6'd0;
           bits_beat     <= 2'd0;
+          sweep_address <= 6'd0;
           if (record_take) begin
-            if (node_permute_q && info_total != 10'd0) begin
-              record_state <= RECORD_SWEEP;
-            end else if (node_count_q != 5'd0) begin
+            if (node_info_count != 5'd0) begin
               record_state <= RECORD_BITS;
+            end else if (node_permute && info_total != 10'd0) begin
+              record_state <= RECORD_SWEEP;
             end
           end
         end
-        RECORD_SWEEP: begin
+        RECORD_BITS: begin
+          bits_beat <= bits_beat + 2'd1;
+          if (bits_beat == bits_words) begin
+            record_state <= (record_permute && record_base != 10'd0) ? RECORD_SWEEP : RECORD_IDLE;
+          end
+        end
+        default: begin
           sweep_write         <= 1'b1;
           sweep_write_address <= sweep_address;
           sweep_address       <= sweep_address + 6'd1;
           if (sweep_address == sweep_last) begin
-            record_state <= (record_count != 5'd0) ? RECORD_BITS : RECORD_IDLE;
-          end
-        end
-        default: begin
-          if (!sweep_write) begin
-            bits_beat <= bits_beat + 2'd1;
-            if (bits_beat == bits_words) begin
-              record_state <= RECORD_IDLE;
-            end
+            record_state <= RECORD_IDLE;
           end
         end
       endcase
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // CRC of every slot, four bits per cycle
-  // ---------------------------------------------------------------------------
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      crc_busy <= 1'b0;
-    end else begin
-      if (record_take && node_count_q != 5'd0) begin
-        crc_busy  <= 1'b1;
-        crc_index <= 5'd0;
-      end else if (crc_busy) begin
-        crc_index <= crc_index + 5'd4;
-        if (crc_index + 5'd4 >= record_count) begin
-          crc_busy <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decode_start) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        crc[slot] <= CRC_START;
-      end
-    end else if (record_take && node_permute_q) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        crc[slot] <= crc[node_origin_q[slot]];
-      end
-    end else if (crc_busy) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        logic [23:0] register;
-        register = crc[slot];
-        for (int step = 0; step < 4; step++) begin
-          logic [4:0]  index;
-          logic [11:0] position;
-          logic        data;
-          index    = crc_index + 5'(step);
-          position = 12'(record_base) + 12'(index);
-          data     = record_info[slot][index[3:0]];
-          if (position + 12'd16 >= k_q) begin
-            data = data ^ rnti_q[4'(k_q - 12'd1 - position)];
-          end
-          if (index < record_count) begin
-            register = {register[22:0], 1'b0} ^ ((register[23] ^ data) ? CRC_POLY : 24'd0);
-          end
-        end
-        crc[slot] <= register;
-      end
     end
   end
 
@@ -799,11 +745,53 @@ module cdec_paths #(
     if (decode_start) begin
       info_total <= 10'd0;
     end else if (record_take) begin
-      info_total <= info_total + 10'(node_count_q);
+      info_total <= info_total + 10'(node_info_count);
     end
   end
 
-  assign record_ready = !record_pending && !node_done;
+  assign record_ready = !record_pending && !node_done && record_state != RECORD_BITS;
+
+  // ---------------------------------------------------------------------------
+  // CRC of every slot over the finished words
+  // ---------------------------------------------------------------------------
+
+  // Bits past K in the last word enter as zeros, which keeps a zero register
+  // zero and a nonzero one nonzero, since the generator has a constant term.
+  logic [23:0] crc [8];
+  logic        check_read;
+  logic [5:0]  crc_word;
+  logic [7:0]  crc_valid;
+  logic [7:0]  crc_rnti;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      logic [11:0] position;
+      logic [11:0] distance;
+      position         = {3'd0, crc_word, 3'(index)};
+      distance         = k_q - 12'd1 - position;
+      crc_valid[index] = position < k_q;
+      crc_rnti[index]  = crc_valid[index] && distance < 12'd16 && rnti_q[distance[3:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_finish) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        crc[slot] <= CRC_START;
+      end
+    end else if (check_read) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        logic [23:0] register;
+        logic [7:0]  data;
+        register = crc[slot];
+        data     = (decision_ram_rd[slot*8 +: 8] & crc_valid) ^ crc_rnti;
+        for (int index = 0; index < 8; index++) begin
+          register = {register[22:0], 1'b0} ^ ((register[23] ^ data[index]) ? CRC_POLY : 24'd0);
+        end
+        crc[slot] <= register;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Result select and payload assembly
@@ -812,12 +800,15 @@ module cdec_paths #(
   typedef enum logic [2:0] {
     RESULT_IDLE,
     RESULT_WAIT,
+    RESULT_CHECK,
     RESULT_SCAN,
     RESULT_ASSEMBLE,
     RESULT_DONE
   } result_t;
 
   result_t     result_state;
+  logic [5:0]  check_address;
+  logic [5:0]  check_last;
   logic [2:0]  scan_slot;
   logic        best_found;
   logic        best_pass;
@@ -827,40 +818,63 @@ module cdec_paths #(
   logic [5:0]  assemble_last;
   logic        assemble_capture;
   logic [5:0]  assemble_capture_address;
-  logic [63:0] assemble_word;
   logic [11:0] payload_length;
   logic        scan_pass;
   logic        scan_better;
+  logic [23:0] scan_crc;
+  logic [11:0] scan_metric;
   logic [7:0]  assemble_byte;
-  logic [7:0]  assemble_mask;
-  logic [63:0] assemble_next;
-  logic        assemble_write;
+  logic [63:0] assemble_data;
+  logic [63:0] assemble_mask;
+  logic        records_done;
 
   assign payload_length = k_q - 12'd24;
   assign assemble_last  = 6'((payload_length - 12'd1) >> 3);
-  assign scan_pass      = crc[scan_slot] == 24'd0;
-  assign scan_better    = !best_found || (!best_pass && scan_pass)
-                          || (best_pass == scan_pass && metric[scan_slot] < best_metric);
+  assign check_last     = 6'((k_q - 12'd1) >> 3);
+  assign records_done   = !record_pending && !node_done && record_state == RECORD_IDLE && !sweep_write;
 
   always_comb begin
-    logic [11:0] first;
-    first         = {3'd0, assemble_capture_address, 3'd0};
-    assemble_byte = decision_ram_rd[best_slot*8 +: 8];
-    for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      assemble_mask[bit_index] = first + 12'(bit_index) < payload_length;
+    scan_crc    = 24'd0;
+    scan_metric = 12'd0;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (scan_slot == 3'(slot)) begin
+        scan_crc    = crc[slot];
+        scan_metric = metric[slot];
+      end
     end
-    assemble_next = assemble_word;
-    assemble_next[assemble_capture_address[2:0]*8 +: 8] = assemble_byte & assemble_mask;
-    assemble_write = assemble_capture
-                     && (assemble_capture_address[2:0] == 3'd7 || assemble_capture_address == assemble_last);
+  end
+
+  assign scan_pass   = scan_crc == 24'd0;
+  assign scan_better = !best_found || (!best_pass && scan_pass)
+                       || (best_pass == scan_pass && scan_metric < best_metric);
+
+  // Byte a of the chosen slot goes to byte a mod 8 of word a / 8, which has
+  // been read already. The first byte of a word clears the rest of it, so
+  // the bits past the payload read as zero.
+  always_comb begin
+    logic [11:0] first;
+    first = {3'd0, assemble_capture_address, 3'd0};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      assemble_byte[bit_index] = decision_ram_rd[best_slot*8 + bit_index] && first + 12'(bit_index) < payload_length;
+    end
+    for (int index = 0; index < 8; index++) begin
+      assemble_data[index*8 +: 8] = assemble_byte;
+      assemble_mask[index*8 +: 8] = (assemble_capture_address[2:0] == 3'd0 || assemble_capture_address[2:0] == 3'(index))
+                                    ? 8'hFF : 8'h00;
+      if (assemble_capture_address[2:0] != 3'(index)) begin
+        assemble_data[index*8 +: 8] = 8'd0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       result_state     <= RESULT_IDLE;
       assemble_capture <= 1'b0;
+      check_read       <= 1'b0;
     end else begin
       assemble_capture <= 1'b0;
+      check_read       <= 1'b0;
       case (result_state)
         RESULT_IDLE: begin
           if (decode_finish) begin
@@ -868,30 +882,38 @@ module cdec_paths #(
           end
         end
         RESULT_WAIT: begin
-          scan_slot  <= 3'd0;
-          best_found <= 1'b0;
-          if (record_ready && !record_pending && !crc_busy) begin
+          check_address <= 6'd0;
+          if (records_done) begin
+            result_state <= RESULT_CHECK;
+          end
+        end
+        RESULT_CHECK: begin
+          check_read    <= 1'b1;
+          crc_word      <= check_address;
+          check_address <= check_address + 6'd1;
+          scan_slot     <= 3'd0;
+          best_found    <= 1'b0;
+          if (check_address == check_last) begin
             result_state <= RESULT_SCAN;
           end
         end
         RESULT_SCAN: begin
-          if (active[scan_slot] && scan_better) begin
-            best_found  <= 1'b1;
-            best_pass   <= scan_pass;
-            best_metric <= metric[scan_slot];
-            best_slot   <= scan_slot;
-          end
-          scan_slot <= scan_slot + 3'd1;
-          if (scan_slot == 3'd7) begin
-            result_state     <= RESULT_ASSEMBLE;
-            assemble_address <= 6'd0;
+          if (!check_read) begin
+            if (active[scan_slot] && scan_better) begin
+              best_found  <= 1'b1;
+              best_pass   <= scan_pass;
+              best_metric <= scan_metric;
+              best_slot   <= scan_slot;
+            end
+            scan_slot <= scan_slot + 3'd1;
+            if (scan_slot == 3'd7) begin
+              result_state     <= RESULT_ASSEMBLE;
+              assemble_address <= 6'd0;
+            end
           end
         end
-        // The payload is read once the last record is in the register file
         RESULT_ASSEMBLE: begin
-          if (record_state != RECORD_IDLE || sweep_write) begin
-            assemble_address <= 6'd0;
-          end else if (assemble_address <= assemble_last) begin
+          if (assemble_address <= assemble_last) begin
             assemble_capture         <= 1'b1;
             assemble_capture_address <= assemble_address;
             assemble_address         <= assemble_address + 6'd1;
@@ -906,14 +928,6 @@ module cdec_paths #(
         end
         default: result_state <= RESULT_IDLE;
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (result_state == RESULT_SCAN && scan_slot == 3'd7) begin
-      assemble_word <= 64'd0;
-    end else if (assemble_capture) begin
-      assemble_word <= assemble_write ? 64'd0 : assemble_next;
     end
   end
 
@@ -936,8 +950,10 @@ module cdec_paths #(
     end else if (record_state == RECORD_SWEEP) begin
       decision_ram_ren   = 1'b1;
       decision_ram_raddr = sweep_address;
-    end else if (result_state == RESULT_ASSEMBLE && record_state == RECORD_IDLE && !sweep_write
-                 && assemble_address <= assemble_last) begin
+    end else if (result_state == RESULT_CHECK) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = check_address;
+    end else if (result_state == RESULT_ASSEMBLE && assemble_address <= assemble_last) begin
       decision_ram_ren   = 1'b1;
       decision_ram_raddr = assemble_address;
     end
@@ -948,19 +964,21 @@ module cdec_paths #(
     decision_ram_waddr = 6'd0;
     decision_ram_wd    = 64'd0;
     decision_ram_wmask = 64'hFFFF_FFFF_FFFF_FFFF;
-    if (sweep_write) begin
-      decision_ram_wen   = 1'b1;
-      decision_ram_waddr = sweep_write_address;
-      decision_ram_wd    = sweep_data;
-    end else if (record_state == RECORD_BITS) begin
+    if (record_state == RECORD_BITS) begin
       decision_ram_wen   = bits_mask != 64'd0;
       decision_ram_waddr = 6'(record_base >> 3) + 6'(bits_beat);
       decision_ram_wd    = bits_data;
       decision_ram_wmask = bits_mask;
-    end else if (assemble_write) begin
+    end else if (sweep_write) begin
+      decision_ram_wen   = 1'b1;
+      decision_ram_waddr = sweep_write_address;
+      decision_ram_wd    = sweep_data;
+      decision_ram_wmask = sweep_mask;
+    end else if (assemble_capture) begin
       decision_ram_wen   = 1'b1;
       decision_ram_waddr = 6'(assemble_capture_address >> 3);
-      decision_ram_wd    = assemble_next;
+      decision_ram_wd    = assemble_data;
+      decision_ram_wmask = assemble_mask;
     end
   end
 
