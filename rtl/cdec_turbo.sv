@@ -2,7 +2,9 @@
 // cdec_turbo.sv: turbo decoder control and datapath around the array
 // ============================================================================
 
-module cdec_turbo (
+module cdec_turbo #(
+  parameter int ARRAY_ELEMENTS = 64
+) (
   input  logic            clk,
   input  logic            reset,
 
@@ -27,13 +29,13 @@ module cdec_turbo (
   input  logic [63:0]     tch_rd_data2,
   input  logic [95:0]     tail_llr,
 
-  // Processing array, element e on bits 12e+11:12e
-  output logic            acs_enable,
-  output logic [1535:0]   acs_a0,
-  output logic [1535:0]   acs_b0,
-  output logic [1535:0]   acs_a1,
-  output logic [1535:0]   acs_b1,
-  input  logic [1535:0]   acs_out,
+  // Processing array, element e on bits 12e+11:12e, elements 0 to 63 used
+  output logic                          acs_enable,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_a0,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_b0,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_a1,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_b1,
+  input  logic [12*ARRAY_ELEMENTS-1:0]  acs_out,
 
   // LLR RAMs, RAM m on slice m of each bus
   output logic [3:0]      llr_ce,
@@ -83,9 +85,9 @@ module cdec_turbo (
   logic [4:0]  sub_count;
   logic [5:0]  last_length;
   logic [10:0] base [4];
+  logic [10:0] request_limit;
   logic [10:0] last_start;
   logic [10:0] next_last_cycle;
-  logic [10:0] tail_cycle;
   logic [10:0] period_end;
   logic [10:0] convert_cycle;
   logic        convert_done;
@@ -122,12 +124,12 @@ module cdec_turbo (
     base[1]     <= {1'b0, width};
     base[2]     <= {width, 1'b0};
     base[3]     <= {1'b0, width} + {width, 1'b0};
+    request_limit <= {1'b0, width} + 11'd2;
     if (sub_count == 5'd1)
       last_start <= {1'b0, width} + 11'(FORWARD_START + 2);
     else
       last_start <= {1'b0, sub_count, 5'd0} + 11'(FORWARD_START + 3);
     next_last_cycle <= last_start - 11'd2;
-    tail_cycle      <= last_start - 11'd4;
     period_end      <= last_start + (last_length > 6'd3 ? 11'(last_length - 6'd3) : 11'd0) - 11'd1;
     convert_cycle   <= last_start + 11'(last_length) + 11'd4;
   end
@@ -171,49 +173,54 @@ module cdec_turbo (
   // Channel reads, four LLRs per window, window j staggered by j cycles
   // ==========================================================================
 
-  // Window j takes LLR jW + k in cycle 6 + j + k and asks for the next four
-  // three cycles ahead. W is even, so at most one window asks in a cycle.
-  logic        preload;
+  // Window j loads LLRs jW + k to jW + k + 3 at the end of cycle 5 + j + k,
+  // when jW + k is a multiple of four, from k = -2 onwards. W is even, so at
+  // most one window asks in a cycle.
   logic [1:0]  request_window;
-  logic [10:0] request_step;
-  logic        request_regular;
+  logic [10:0] request_count;
   logic        request;
   logic [10:0] request_position;
-  logic [2:0]  tag_first;
-  logic [2:0]  tag_second;
-  logic        tag_valid_first;
-  logic        tag_valid_second;
+  logic [1:0]  tag_window;
+  logic        tag_high;
+  logic        tag_valid;
+  logic [3:0]  channel_load;
+  logic [1:0]  systematic_select;
+  logic [3:0]  parity_select;
   logic [31:0] systematic_half;
   logic [31:0] parity_half;
 
-  assign preload          = front_active && front_cycle < 11'd4;
-  assign request_window   = preload ? front_cycle[1:0]
-                                    : (width[1] ? 2'd0 - front_cycle[1:0] + 2'd3 : front_cycle[1:0] + 2'd1);
-  assign request_step     = front_cycle - 11'd3 - 11'(request_window);
-  assign request_regular  = front_active && !preload && request_step != 11'd0 && request_step < {1'b0, width};
-  assign request          = preload || request_regular;
-  assign request_position = base[request_window] + (preload ? 11'd0 : request_step);
+  assign request_window   = width[1] ? 2'd3 - front_cycle[1:0] : front_cycle[1:0] + 2'd1;
+  assign request_count    = front_cycle - 11'd1 - 11'(request_window);
+  assign request          = front_active && request_count < request_limit;
+  assign request_position = base[request_window] + request_count - 11'd2;
 
   assign tch_rd_en    = request ? (front_decoder ? 3'b100 : 3'b011) : 3'b000;
   assign tch_rd_addr0 = request_position[10:3];
   assign tch_rd_addr1 = request_position[10:3];
   assign tch_rd_addr2 = request_position[10:3];
 
+  // One-hot selects, so that each data bit is a single and-or gate
   always_ff @(posedge clk) begin
     if (reset) begin
-      tag_valid_first  <= 1'b0;
-      tag_valid_second <= 1'b0;
+      tag_valid    <= 1'b0;
+      channel_load <= 4'd0;
     end else begin
-      tag_valid_first  <= request;
-      tag_valid_second <= tag_valid_first;
+      tag_valid    <= request;
+      channel_load <= tag_valid ? 4'(1 << tag_window) : 4'd0;
     end
-    tag_first  <= {request_window, request_position[2]};
-    tag_second <= tag_first;
+    tag_window        <= request_window;
+    tag_high          <= request_position[2];
+    systematic_select <= {tag_high, !tag_high};
+    parity_select     <= {front_decoder && tag_high, front_decoder && !tag_high,
+                          !front_decoder && tag_high, !front_decoder && !tag_high};
   end
 
-  assign systematic_half = tag_second[0] ? tch_rd_data0[63:32] : tch_rd_data0[31:0];
-  assign parity_half     = front_decoder ? (tag_second[0] ? tch_rd_data2[63:32] : tch_rd_data2[31:0])
-                                         : (tag_second[0] ? tch_rd_data1[63:32] : tch_rd_data1[31:0]);
+  assign systematic_half = (tch_rd_data0[31:0] & {32{systematic_select[0]}})
+                         | (tch_rd_data0[63:32] & {32{systematic_select[1]}});
+  assign parity_half     = (tch_rd_data1[31:0] & {32{parity_select[0]}})
+                         | (tch_rd_data1[63:32] & {32{parity_select[1]}})
+                         | (tch_rd_data2[31:0] & {32{parity_select[2]}})
+                         | (tch_rd_data2[63:32] & {32{parity_select[3]}});
 
   // ==========================================================================
   // Interleaver and exchanged-value reads
@@ -413,72 +420,56 @@ module cdec_turbo (
   assign stage_last_load = stage_last_line[2];
 
   // ==========================================================================
-  // Termination metrics on the spare elements, ready at the last sub-window
+  // Termination metrics of one decoder, sums of the tail branch metrics
   // ==========================================================================
 
-  logic [1:0]  tail_load;
-  logic        tail_first;
-  logic [3:0]  tail_x_byte;
-  logic [3:0]  tail_z_byte;
-  logic [7:0]  tail_x;
-  logic [7:0]  tail_z;
-  logic [8:0]  tail_sum;
-  logic [7:0]  tail_lx;
-  logic [7:0]  tail_lz;
-  logic [7:0]  tail_half;
-  wire  [11:0] tail_out [8];
+  // They reach window 3 through the spare bits of stored word 16d, which the
+  // setup writes first and every boundary write of sub-window 0 rewrites.
+  logic        tail_write;
+  logic        tail_decoder;
+  logic [7:0]  tail_x [3];
+  logic [7:0]  tail_z [3];
+  logic [11:0] tail_twice [3];
   logic [95:0] tail_metrics;
 
-  always_ff @(posedge clk)
-    tail_load <= {tail_load[0], front_active && front_cycle == tail_cycle};
+  assign tail_write   = setup_count == 3'd1 || setup_count == 3'd2;
+  assign tail_decoder = setup_count != 3'd0 ? setup_count[1] : back_decoder;
 
-  assign tail_first = tail_load[0];
-
-  // Steps K+2, K+1 and K in turn; decoder 2 reads the bytes two further on
+  // Steps K, K+1 and K+2; decoder 2 reads the bytes two further on
   always_comb begin
-    if (tail_load[0])
-      {tail_x_byte, tail_z_byte} = {4'd8, 4'd1};
-    else if (tail_load[1])
-      {tail_x_byte, tail_z_byte} = {4'd0, 4'd4};
-    else
-      {tail_x_byte, tail_z_byte} = {4'd5, 4'd9};
-    tail_x = tail_llr[8 * (tail_x_byte + {2'd0, front_decoder, 1'b0}) +: 8];
-    tail_z = tail_llr[8 * (tail_z_byte + {2'd0, front_decoder, 1'b0}) +: 8];
+    tail_x[0] = tail_llr[8 * (0 + 2 * tail_decoder) +: 8];
+    tail_z[0] = tail_llr[8 * (4 + 2 * tail_decoder) +: 8];
+    tail_x[1] = tail_llr[8 * (8 + 2 * tail_decoder) +: 8];
+    tail_z[1] = tail_llr[8 * (1 + 2 * tail_decoder) +: 8];
+    tail_x[2] = tail_llr[8 * (5 + 2 * tail_decoder) +: 8];
+    tail_z[2] = tail_llr[8 * (9 + 2 * tail_decoder) +: 8];
   end
 
-  assign tail_sum = {tail_x[7], tail_x} + {tail_z[7], tail_z};
-
-  always_ff @(posedge clk) begin
-    tail_lx   <= tail_x;
-    tail_lz   <= tail_z;
-    tail_half <= tail_sum[8:1];
+  for (genvar i = 0; i < 3; i++) begin : g_tail_half
+    logic [8:0] sum;
+    assign sum           = {tail_x[i][7], tail_x[i]} + {tail_z[i][7], tail_z[i]};
+    assign tail_twice[i] = {{3{sum[8]}}, sum[8:1], 1'b0};
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_tail
-    localparam int E = 32 * (s >> 1) + 30 + (s & 1);
-    localparam int X = ((s >> 1) ^ s) & 1;
-    localparam int Z = ((s >> 2) ^ s) & 1;
-    logic [11:0] metric;
-    logic [11:0] start;
-    always_comb begin
-      case (2 * X + Z)
-        0:       metric = {{3{tail_half[7]}}, tail_half, 1'b0};
-        1:       metric = {{4{tail_lx[7]}}, tail_lx};
-        2:       metric = {{4{tail_lz[7]}}, tail_lz};
-        default: metric = 12'd0;
-      endcase
-    end
-    assign tail_out[s] = acs_out[12 * E +: 12];
-    assign tail_metrics[12 * s +: 12] = tail_out[s];
-    assign start = tail_first ? 12'd0 : tail_out[s >> 1];
-    assign acs_a0[12 * E +: 12] = start;
-    assign acs_b0[12 * E +: 12] = metric;
-    assign acs_a1[12 * E +: 12] = start;
-    assign acs_b1[12 * E +: 12] = metric;
-  end
+  function automatic logic [11:0] widen(input logic [7:0] value);
+    widen = {{4{value[7]}}, value};
+  endfunction
+
+  logic [11:0] tail_late;
+
+  assign tail_late = tail_twice[1] + tail_twice[2];
+
+  assign tail_metrics[0 +: 12]  = tail_twice[0] + tail_late;
+  assign tail_metrics[12 +: 12] = tail_late;
+  assign tail_metrics[24 +: 12] = widen(tail_z[0]) + tail_twice[2];
+  assign tail_metrics[36 +: 12] = widen(tail_x[0]) + tail_twice[2];
+  assign tail_metrics[48 +: 12] = widen(tail_x[0]) + widen(tail_z[1]);
+  assign tail_metrics[60 +: 12] = widen(tail_z[0]) + widen(tail_z[1]);
+  assign tail_metrics[72 +: 12] = widen(tail_x[1]);
+  assign tail_metrics[84 +: 12] = tail_twice[0] + widen(tail_x[1]);
 
   // ==========================================================================
-  // Windows, elements 32j to 32j + 29
+  // Windows, forward elements 16j to 16j + 7, backward 16j + 8 to 16j + 15
   // ==========================================================================
 
   logic [255:0] stored_low;
@@ -493,19 +484,18 @@ module cdec_turbo (
   assign stored_low  = llr_rd[511:256];
   assign stored_high = llr_rd[1023:768];
 
-  // Window j starts forward from lane j - 1 and its last sub-window from lane j + 1
+  // Window j starts forward from lane j - 1 and its last sub-window from lane
+  // j + 1, window 3 from the termination metrics in the spare bits
   assign alpha_stored = {stored_high[95:0], stored_low[191:0], 96'd0};
   assign beta_own     = {stored_high[191:0], stored_low[191:0]};
-  assign beta_next    = {tail_metrics, stored_high[191:0], stored_low[191:96]};
+  assign beta_next    = {stored_high[239:192], stored_low[239:192], stored_high[191:0], stored_low[191:96]};
 
   for (genvar w = 0; w < 4; w++) begin : g_window
-    localparam int E = 32 * w;
+    localparam int E = 16 * w;
     localparam int LANE = w;
-    logic [1:0]   forward_source;
     logic [7:0]   exchange_in;
     logic [127:0] stream_rd;
 
-    assign forward_source = w == 0 ? 2'd1 : (front_first ? 2'd0 : 2'd2);
     assign exchange_in    = read_values[8 * read_lane[w] +: 8];
     assign stream_rd      = llr_rd[512 * (w >> 1) + 128 * (w & 1) +: 128];
 
@@ -513,16 +503,14 @@ module cdec_turbo (
       .WINDOW (w)
     ) u_window (
       .clk                (clk),
-      .channel_load       (tag_valid_second && tag_second[2:1] == 2'(w)),
+      .channel_load       (channel_load[w]),
       .channel_systematic (systematic_half),
       .channel_parity     (parity_half),
-      .channel_start      (front_cycle == 11'(5 + w)),
-      .channel_phase      (base[w][1:0]),
       .forward_decoder    (front_decoder),
       .prior_enable       (prior_enable),
       .exchange_in        (exchange_in),
       .forward_init       (forward_init),
-      .forward_source     (forward_source),
+      .forward_stored     (!front_first),
       .alpha_stored       (alpha_stored[96 * LANE +: 96]),
       .forward_out        (acs_out[12 * E +: 96]),
       .stream_wd          (stream_wd[128 * LANE +: 128]),
@@ -533,16 +521,20 @@ module cdec_turbo (
       .beta_next          (beta_next[96 * LANE +: 96]),
       .backward_decoder   (back_decoder),
       .backward_out       (acs_out[12 * (E + 8) +: 96]),
-      .stage_a_out        (acs_out[12 * (E + 16) +: 96]),
-      .stage_b_out        (acs_out[12 * (E + 24) +: 48]),
-      .stage_c_out        (acs_out[12 * (E + 28) +: 24]),
       .exchange_out       (window_exchange[8 * LANE +: 8]),
       .decision           (window_decision[LANE]),
-      .array_a0           (acs_a0[12 * E +: 360]),
-      .array_b0           (acs_b0[12 * E +: 360]),
-      .array_a1           (acs_a1[12 * E +: 360]),
-      .array_b1           (acs_b1[12 * E +: 360])
+      .array_a0           (acs_a0[12 * E +: 192]),
+      .array_b0           (acs_b0[12 * E +: 192]),
+      .array_a1           (acs_a1[12 * E +: 192]),
+      .array_b1           (acs_b1[12 * E +: 192])
     );
+  end
+
+  if (ARRAY_ELEMENTS > 64) begin : g_unused
+    assign acs_a0[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_b0[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_a1[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_b1[12 * ARRAY_ELEMENTS - 1:768] = '0;
   end
 
   assign acs_enable = turbo_busy;
@@ -567,12 +559,15 @@ module cdec_turbo (
   assign stream_address = forward_phase ? forward_address : back_address;
 
   assign alpha_read = front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
-  assign beta_read  = back_read && back_top && back_source != 2'd0;
-  assign stored_ce  = alpha_read || forward_end || beta_read || boundary_write;
-  assign stored_we  = forward_end || boundary_write;
+  // The last sub-window always reads, for the termination metrics of window 3
+  assign beta_read  = back_read && back_top && (back_source != 2'd0 || back_last);
+  assign stored_ce  = alpha_read || forward_end || beta_read || boundary_write || tail_write;
+  assign stored_we  = forward_end || boundary_write || tail_write;
 
   always_comb begin
-    if (alpha_read || forward_end)
+    if (tail_write)
+      stored_address = {1'b0, tail_decoder, 4'd0};
+    else if (alpha_read || forward_end)
       stored_address = {5'b10000, front_decoder};
     else if (beta_read)
       stored_address = {1'b0, back_decoder, back_last ? 4'd0 : back_sub + 4'd1};
@@ -589,13 +584,13 @@ module cdec_turbo (
   logic [287:0] backward_metrics;
   logic [287:0] stored_metrics;
 
-  assign forward_metrics  = {acs_out[12 * 64 +: 96], acs_out[12 * 32 +: 96], acs_out[0 +: 96]};
-  assign backward_metrics = {acs_out[12 * 72 +: 96], acs_out[12 * 40 +: 96], acs_out[12 * 8 +: 96]};
-  assign stored_metrics   = (forward_metrics & {288{forward_end}}) | (backward_metrics & {288{!forward_end}});
+  assign forward_metrics  = {acs_out[12 * 32 +: 96], acs_out[12 * 16 +: 96], acs_out[0 +: 96]};
+  assign backward_metrics = {acs_out[12 * 40 +: 96], acs_out[12 * 24 +: 96], acs_out[12 * 8 +: 96]};
+  assign stored_metrics   = (forward_metrics & {288{forward_end}}) | (backward_metrics & {288{boundary_write}});
 
-  assign llr_wd = {64'd0, acs_out[12 * 104 +: 96], stored_metrics[287:192],
+  assign llr_wd = {16'd0, tail_metrics[95:48], acs_out[12 * 56 +: 96], stored_metrics[287:192],
                    stream_wd[511:256],
-                   64'd0, stored_metrics[191:0],
+                   16'd0, tail_metrics[47:0], stored_metrics[191:0],
                    stream_wd[255:0]};
 
   // ==========================================================================
@@ -790,7 +785,8 @@ module cdec_turbo (
       assert (!(read_enable && write_pending && back_half != half_index));
       assert (!(ext_ren != 2'b00 && ext_wen == ext_ren && write_address == forward_offset[7:1]
                 && write_half == forward_offset[0]));
-      assert (int'(alpha_read) + int'(forward_end) + int'(beta_read) + int'(boundary_write) <= 1);
+      assert (int'(alpha_read) + int'(forward_end) + int'(beta_read) + int'(boundary_write)
+              + int'(tail_write) <= 1);
       assert (!(forward_phase && back_read && forward_address != back_address));
       assert (!(decision_valid && convert_active));
     end

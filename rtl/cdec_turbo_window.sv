@@ -1,5 +1,5 @@
 // ============================================================================
-// cdec_turbo_window.sv: branch metrics and recursions of one turbo window
+// cdec_turbo_window.sv: branch metrics, recursions and extrinsic of one window
 // ============================================================================
 
 module cdec_turbo_window #(
@@ -7,12 +7,10 @@ module cdec_turbo_window #(
 ) (
   input  logic          clk,
 
-  // Channel half-words and consumption index
+  // Channel half-words
   input  logic          channel_load,
   input  logic [31:0]   channel_systematic,
   input  logic [31:0]   channel_parity,
-  input  logic          channel_start,
-  input  logic [1:0]    channel_phase,
 
   // Forward branch inputs
   input  logic          forward_decoder,
@@ -21,7 +19,7 @@ module cdec_turbo_window #(
 
   // Forward recursion
   input  logic          forward_init,
-  input  logic [1:0]    forward_source,
+  input  logic          forward_stored,
   input  logic [95:0]   alpha_stored,
   input  logic [95:0]   forward_out,
   output logic [127:0]  stream_wd,
@@ -34,25 +32,19 @@ module cdec_turbo_window #(
   input  logic [95:0]   beta_next,
   input  logic          backward_decoder,
   input  logic [95:0]   backward_out,
-  input  logic [95:0]   stage_a_out,
-  input  logic [47:0]   stage_b_out,
-  input  logic [23:0]   stage_c_out,
   output logic [7:0]    exchange_out,
   output logic          decision,
 
-  // Array inputs of the window's 30 elements
-  output logic [359:0]  array_a0,
-  output logic [359:0]  array_b0,
-  output logic [359:0]  array_a1,
-  output logic [359:0]  array_b1
+  // Array inputs, forward elements 0-7 and backward elements 8-15
+  output logic [191:0]  array_a0,
+  output logic [191:0]  array_b0,
+  output logic [191:0]  array_a1,
+  output logic [191:0]  array_b1
 );
 
   localparam int STATES = 8;
   localparam int FORWARD = 0;
   localparam int BACKWARD = 8;
-  localparam int STAGE_A = 16;
-  localparam int STAGE_B = 24;
-  localparam int STAGE_C = 28;
   localparam int DELAY = 3 - WINDOW;
   localparam logic [11:0] KNOWN_OFFSET = -12'sd512;
 
@@ -72,7 +64,7 @@ module cdec_turbo_window #(
     previous_state = 2 * (n & 3) + d3;
   endfunction
 
-  // Sources of stage A: states whose branch u has parity z, two per element
+  // States whose branch u has parity z, two per butterfly p
   function automatic int pair_state(input int u, input int z, input int p, input int i);
     pair_state = ((u ^ z) != 0) ? 2 * p + i + 2 : ((2 * p + i < 2) ? 2 * p + i : 2 * p + i + 4);
   endfunction
@@ -92,6 +84,13 @@ module cdec_turbo_window #(
     endcase
   endfunction
 
+  // Larger of two metrics by the sign of their 12-bit difference
+  function automatic logic [11:0] larger(input logic [11:0] first, input logic [11:0] second);
+    logic [11:0] difference;
+    difference = first - second;
+    larger = difference[11] ? second : first;
+  endfunction
+
   function automatic logic [7:0] saturate(input logic [12:0] value);
     if ($signed(value) > 13'sd127)
       saturate = 8'sd127;
@@ -102,46 +101,31 @@ module cdec_turbo_window #(
   endfunction
 
   // ==========================================================================
-  // Channel buffers, consumed WINDOW cycles after window 0, then realigned
+  // Channel shift registers, four LLRs loaded every four cycles
   // ==========================================================================
 
-  logic [31:0] systematic_half;
-  logic [31:0] parity_half;
-  logic [1:0]  index;
-  logic [7:0]  systematic_now;
-  logic [7:0]  parity_now;
-  logic [7:0]  systematic_line [DELAY + 1];
-  logic [7:0]  parity_line [DELAY + 1];
-  logic [7:0]  systematic_aligned;
-  logic [7:0]  parity_aligned;
+  // Loads come exactly four cycles apart, so the top four bytes have shifted
+  // out to zero by the next load and a load is a plain or. The DELAY bytes
+  // below the load realign window j with window 3, which loads last.
+  localparam int DEPTH = 4 + DELAY;
+
+  logic [8*DEPTH-1:0] systematic_shift;
+  logic [8*DEPTH-1:0] parity_shift;
+  logic [8*DEPTH+7:0] systematic_next;
+  logic [8*DEPTH+7:0] parity_next;
+  logic [7:0]         systematic_aligned;
+  logic [7:0]         parity_aligned;
+
+  assign systematic_next = {8'd0, systematic_shift} | ({channel_systematic & {32{channel_load}}, 8'd0} << (8 * DELAY));
+  assign parity_next     = {8'd0, parity_shift} | ({channel_parity & {32{channel_load}}, 8'd0} << (8 * DELAY));
 
   always_ff @(posedge clk) begin
-    if (channel_load) begin
-      systematic_half <= channel_systematic;
-      parity_half     <= channel_parity;
-    end
-    index <= channel_start ? channel_phase : index + 2'd1;
+    systematic_shift <= systematic_next[8*DEPTH+7:8];
+    parity_shift     <= parity_next[8*DEPTH+7:8];
   end
 
-  assign systematic_now = systematic_half[8 * index +: 8];
-  assign parity_now     = parity_half[8 * index +: 8];
-
-  always_ff @(posedge clk) begin
-    systematic_line[0] <= systematic_now;
-    parity_line[0]     <= parity_now;
-    for (int d = 1; d < DELAY; d++) begin
-      systematic_line[d] <= systematic_line[d - 1];
-      parity_line[d]     <= parity_line[d - 1];
-    end
-  end
-
-  if (DELAY == 0) begin : g_aligned
-    assign systematic_aligned = systematic_now;
-    assign parity_aligned     = parity_now;
-  end else begin : g_delayed
-    assign systematic_aligned = systematic_line[DELAY - 1];
-    assign parity_aligned     = parity_line[DELAY - 1];
-  end
+  assign systematic_aligned = systematic_shift[7:0];
+  assign parity_aligned     = parity_shift[7:0];
 
   // ==========================================================================
   // Forward branch metrics
@@ -175,21 +159,20 @@ module cdec_turbo_window #(
   // ==========================================================================
 
   wire  [11:0] alpha [STATES];
+  logic        keep_forward;
+  logic        take_start;
 
-  // One-hot start selects keep each metric bit to a single and-or gate
-  logic keep_forward;
-  logic take_known;
-  logic take_stored;
-
+  // Window 0 starts from the known state, the others from the stored metrics
+  // of the window before, or from zero before any are stored
   assign keep_forward = !forward_init;
-  assign take_known   = forward_init && forward_source == 2'd1;
-  assign take_stored  = forward_init && forward_source == 2'd2;
+  assign take_start   = forward_init && (WINDOW == 0 || forward_stored);
 
   for (genvar s = 0; s < STATES; s++) begin : g_alpha
     localparam logic [11:0] KNOWN = (s == 0) ? 12'd0 : KNOWN_OFFSET;
+    logic [11:0] start;
+    assign start    = (WINDOW == 0) ? KNOWN : alpha_stored[12 * s +: 12];
     assign alpha[s] = (forward_out[12 * s +: 12] & {12{keep_forward}})
-                    | (KNOWN & {12{take_known}})
-                    | (alpha_stored[12 * s +: 12] & {12{take_stored}});
+                    | (start & {12{take_start}});
     assign stream_wd[12 * s +: 12] = alpha[s];
   end
 
@@ -218,15 +201,14 @@ module cdec_turbo_window #(
   logic [7:0]  read_half;
   logic [7:0]  read_a;
   wire  [11:0] beta [STATES];
+  logic        keep_backward;
+  logic        take_own;
+  logic        take_next;
 
   assign read_lu   = stream_rd[103:96];
   assign read_lp   = stream_rd[111:104];
   assign read_half = stream_rd[119:112];
   assign read_a    = stream_rd[127:120];
-
-  logic keep_backward;
-  logic take_own;
-  logic take_next;
 
   assign keep_backward = !backward_init;
   assign take_own      = backward_init && backward_source == 2'd1;
@@ -247,70 +229,65 @@ module cdec_turbo_window #(
   end
 
   // ==========================================================================
-  // Extrinsic, stage A pairs alpha + beta by input and parity
+  // Extrinsic, maxima of alpha + beta by input, parity-0 branches plus Lp
   // ==========================================================================
 
+  logic [11:0] pair [8];
+  logic [11:0] pair_best [8];
+  logic [7:0]  pair_lp;
+  logic [11:0] input_best [2];
+  logic [11:0] best [2];
+  logic [11:0] extrinsic;
+  logic [7:0]  carried [3];
+
+  // Pair p of input u and parity z holds the better of two states of one butterfly
   for (genvar u = 0; u < 2; u++) begin : g_input
     for (genvar z = 0; z < 2; z++) begin : g_parity
       for (genvar p = 0; p < 2; p++) begin : g_pair
         localparam int SA = pair_state(u, z, p, 0);
         localparam int SB = pair_state(u, z, p, 1);
-        localparam int E = STAGE_A + 4 * u + 2 * z + p;
-        assign array_a0[12 * E +: 12] = stream_rd[12 * SA +: 12];
-        assign array_b0[12 * E +: 12] = beta[next_state(SA, u)];
-        assign array_a1[12 * E +: 12] = stream_rd[12 * SB +: 12];
-        assign array_b1[12 * E +: 12] = beta[next_state(SB, u)];
+        assign pair[4 * u + 2 * z + p] = larger(stream_rd[12 * SA +: 12] + beta[next_state(SA, u)],
+                                                stream_rd[12 * SB +: 12] + beta[next_state(SB, u)]);
       end
     end
   end
 
-  logic [7:0] stage_lp;
-  logic [7:0] carried [4];
-
   always_ff @(posedge clk) begin
-    stage_lp   <= read_lp;
+    pair_best  <= pair;
+    pair_lp    <= read_lp;
     carried[0] <= backward_decoder ? read_lu : read_a;
     carried[1] <= carried[0];
     carried[2] <= carried[1];
-    carried[3] <= carried[2];
   end
 
-  // Stage B adds Lp to the parity-0 branches
-  for (genvar u = 0; u < 2; u++) begin : g_stage_b
-    for (genvar p = 0; p < 2; p++) begin : g_pair
-      localparam int E = STAGE_B + 2 * u + p;
-      assign array_a0[12 * E +: 12] = stage_a_out[12 * (4 * u + p) +: 12];
-      assign array_b0[12 * E +: 12] = widen(stage_lp);
-      assign array_a1[12 * E +: 12] = stage_a_out[12 * (4 * u + 2 + p) +: 12];
-      assign array_b1[12 * E +: 12] = 12'd0;
-    end
+  for (genvar u = 0; u < 2; u++) begin : g_best
+    logic [11:0] parity_zero;
+    logic [11:0] parity_one;
+    assign parity_zero   = larger(pair_best[4 * u], pair_best[4 * u + 1]) + widen(pair_lp);
+    assign parity_one    = larger(pair_best[4 * u + 2], pair_best[4 * u + 3]);
+    assign input_best[u] = larger(parity_zero, parity_one);
   end
 
-  for (genvar u = 0; u < 2; u++) begin : g_stage_c
-    localparam int E = STAGE_C + u;
-    assign array_a0[12 * E +: 12] = stage_b_out[12 * (2 * u) +: 12];
-    assign array_b0[12 * E +: 12] = 12'd0;
-    assign array_a1[12 * E +: 12] = stage_b_out[12 * (2 * u + 1) +: 12];
-    assign array_b1[12 * E +: 12] = 12'd0;
+  always_ff @(posedge clk) begin
+    best      <= input_best;
+    extrinsic <= best[0] - best[1];
   end
 
   // ==========================================================================
   // Scaling, write-back value and hard decision
   // ==========================================================================
 
-  logic [11:0] extrinsic;
   logic [13:0] tripled;
   logic [12:0] scaled_sum;
   logic [12:0] posterior;
 
-  always_ff @(posedge clk)
-    extrinsic <= stage_c_out[11:0] - stage_c_out[23:12];
-
   assign tripled    = {{2{extrinsic[11]}}, extrinsic} + {extrinsic[11], extrinsic, 1'b0};
-  assign scaled_sum = {tripled[13], tripled[13:2]} + (backward_decoder ? 13'd0 : {{5{carried[3][7]}}, carried[3]});
-  assign posterior  = {extrinsic[11], extrinsic} + {{5{carried[3][7]}}, carried[3]};
+  assign scaled_sum = {tripled[13], tripled[13:2]} + (backward_decoder ? 13'd0 : {{5{carried[2][7]}}, carried[2]});
+  assign posterior  = {extrinsic[11], extrinsic} + {{5{carried[2][7]}}, carried[2]};
 
-  assign exchange_out = saturate(scaled_sum);
-  assign decision     = posterior[12];
+  always_ff @(posedge clk) begin
+    exchange_out <= saturate(scaled_sum);
+    decision     <= posterior[12];
+  end
 
 endmodule
