@@ -86,6 +86,7 @@ module cdec_turbo #(
   logic [5:0]  last_length;
   logic [10:0] base [4];
   logic [10:0] request_limit;
+  logic [4:0]  chunk_final;
   logic [10:0] last_start;
   logic [10:0] next_last_cycle;
   logic [10:0] period_end;
@@ -125,6 +126,7 @@ module cdec_turbo #(
     base[2]     <= {width, 1'b0};
     base[3]     <= {1'b0, width} + {width, 1'b0};
     request_limit <= {1'b0, width} + 11'd2;
+    chunk_final   <= 5'(width_last >> 4);
     if (sub_count == 5'd1)
       last_start <= {1'b0, width} + 11'(FORWARD_START + 2);
     else
@@ -227,14 +229,13 @@ module cdec_turbo #(
   // ==========================================================================
 
   logic        read_phase;
-  logic [10:0] read_step;
+  logic [8:0]  read_step;
   logic [8:0]  forward_offset;
   logic [1:0]  forward_window;
   logic        prior_enable;
   logic        read_enable;
-  logic        read_file;
-  logic        read_half;
-  logic [1:0]  read_lane [4];
+  logic [3:0]  read_select;
+  logic [3:0]  read_route [4];
   logic [1:0]  forward_factor;
   logic        back_decoder;
   logic        interleave_load;
@@ -242,7 +243,6 @@ module cdec_turbo #(
   logic        stage_last_load;
   logic [8:0]  back_offset;
   logic [1:0]  back_window;
-  logic [63:0] read_word;
   logic [31:0] read_values;
 
   always_ff @(posedge clk) begin
@@ -250,9 +250,9 @@ module cdec_turbo #(
       read_phase <= 1'b0;
     else if (front_active && front_cycle == 11'(FORWARD_START - 3))
       read_phase <= 1'b1;
-    else if (read_step == {1'b0, width_last})
+    else if (read_step == width_last[8:0])
       read_phase <= 1'b0;
-    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 11'd0 : read_step + 11'd1;
+    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 9'd0 : read_step + 9'd1;
   end
 
   assign prior_enable   = !front_first;
@@ -269,7 +269,7 @@ module cdec_turbo #(
     .forward_restart      (front_cycle == 11'(FORWARD_START - 3)),
     .forward_step         (read_phase),
     .forward_capture      (read_phase && read_step[4:0] == 5'd31),
-    .forward_capture_last (read_phase && read_step == {1'b0, width_last}),
+    .forward_capture_last (read_phase && read_step == width_last[8:0]),
     .forward_offset       (forward_offset),
     .forward_window       (forward_window),
     .backward_decoder     (back_decoder),
@@ -283,39 +283,55 @@ module cdec_turbo #(
   assign ext_ren   = read_enable ? (forward_offset[8] ? 2'b10 : 2'b01) : 2'b00;
   assign ext_raddr = {forward_offset[7:1], forward_offset[7:1]};
 
+  // One-hot selects of the half-word and of each window's lane
   always_ff @(posedge clk) begin
-    read_file <= forward_offset[8];
-    read_half <= forward_offset[0];
+    read_select <= 4'(1 << {forward_offset[8], forward_offset[0]});
     for (int j = 0; j < 4; j++)
-      read_lane[j] <= forward_window + 2'(j) * forward_factor;
+      read_route[j] <= 4'(1 << 2'(forward_window + 2'(j) * forward_factor));
   end
 
-  assign read_word   = read_file ? ext_rd[127:64] : ext_rd[63:0];
-  assign read_values = read_half ? read_word[63:32] : read_word[31:0];
+  assign read_values = (ext_rd[31:0] & {32{read_select[0]}})
+                     | (ext_rd[63:32] & {32{read_select[1]}})
+                     | (ext_rd[95:64] & {32{read_select[2]}})
+                     | (ext_rd[127:96] & {32{read_select[3]}});
 
   // ==========================================================================
   // Forward recursion
   // ==========================================================================
 
   logic        forward_phase;
-  logic [10:0] forward_step;
-  logic        forward_init;
+  logic        read_phase_late;
+  logic [8:0]  forward_step;
+  logic        forward_last;
   logic        forward_end;
+  logic        forward_keep;
+  logic        forward_known;
+  logic        forward_stored;
   logic [5:0]  forward_address;
 
+  // The forward recursion trails the exchanged-value reads by two cycles
   always_ff @(posedge clk) begin
-    if (reset)
-      forward_phase <= 1'b0;
-    else if (front_active && front_cycle == 11'(FORWARD_START - 1))
-      forward_phase <= 1'b1;
-    else if (forward_step == {1'b0, width_last})
-      forward_phase <= 1'b0;
-    forward_end  <= forward_phase && forward_step == {1'b0, width_last};
-    forward_step <= front_cycle == 11'(FORWARD_START - 1) ? 11'd0 : forward_step + 11'd1;
+    if (reset) begin
+      read_phase_late <= 1'b0;
+      forward_phase   <= 1'b0;
+      forward_end     <= 1'b0;
+    end else begin
+      read_phase_late <= read_phase;
+      forward_phase   <= read_phase_late;
+      forward_end     <= forward_last;
+    end
   end
 
-  assign forward_init    = forward_phase && forward_step == 11'd0;
+  assign forward_step    = read_step - 9'd2;
+  assign forward_last    = forward_phase && !read_phase_late;
   assign forward_address = {1'b0, forward_step[4:0] ^ {5{forward_step[5]}}};
+
+  // Separate start flops, so that each metric bit is a single and-or gate
+  always_ff @(posedge clk) begin
+    forward_keep   <= !(front_active && front_cycle == 11'(FORWARD_START - 1));
+    forward_known  <= front_active && front_cycle == 11'(FORWARD_START - 1);
+    forward_stored <= front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
+  end
 
   // ==========================================================================
   // Backward sequencer, read stage
@@ -336,7 +352,7 @@ module cdec_turbo #(
   logic       next_last;
   logic [5:0] back_address;
 
-  assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && forward_step != {1'b0, width_last};
+  assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && !forward_last;
   assign next_last    = front_active && front_cycle == next_last_cycle;
 
   always_ff @(posedge clk) begin
@@ -387,7 +403,10 @@ module cdec_turbo #(
   logic [2:0] stage_last_line;
   logic       stage_bottom;
   logic       stage_last;
-  logic [1:0] stage_source;
+  logic       stage_keep;
+  logic       stage_own;
+  logic       stage_next;
+  logic       stage_tail;
   logic [3:0] stage_sub;
   logic       boundary_write;
   logic [3:0] boundary_sub;
@@ -409,7 +428,10 @@ module cdec_turbo #(
     stage_bottom    <= back_local == 5'd0;
     stage_last      <= back_last;
     stage_last_line <= {stage_last_line[1:0], stage_last};
-    stage_source    <= back_source;
+    stage_keep      <= !(back_read && back_top);
+    stage_own       <= back_read && back_top && back_source == 2'd1;
+    stage_next      <= back_read && back_top && back_source == 2'd2;
+    stage_tail      <= back_read && back_top && back_last;
     stage_sub       <= back_sub;
     boundary_sub    <= stage_sub;
   end
@@ -496,7 +518,11 @@ module cdec_turbo #(
     logic [7:0]   exchange_in;
     logic [127:0] stream_rd;
 
-    assign exchange_in    = read_values[8 * read_lane[w] +: 8];
+    always_comb begin
+      exchange_in = 8'd0;
+      for (int q = 0; q < 4; q++)
+        exchange_in = exchange_in | (read_values[8 * q +: 8] & {8{read_route[w][q]}});
+    end
     assign stream_rd      = llr_rd[512 * (w >> 1) + 128 * (w & 1) +: 128];
 
     cdec_turbo_window #(
@@ -509,14 +535,15 @@ module cdec_turbo #(
       .forward_decoder    (front_decoder),
       .prior_enable       (prior_enable),
       .exchange_in        (exchange_in),
-      .forward_init       (forward_init),
-      .forward_stored     (!front_first),
+      .forward_keep       (forward_keep),
+      .forward_take       (w == 0 ? forward_known : forward_stored),
       .alpha_stored       (alpha_stored[96 * LANE +: 96]),
       .forward_out        (acs_out[12 * E +: 96]),
       .stream_wd          (stream_wd[128 * LANE +: 128]),
       .stream_rd          (stream_rd),
-      .backward_init      (stage_top[0]),
-      .backward_source    ((w == 3 && stage_last) ? 2'd2 : stage_source),
+      .backward_keep      (stage_keep),
+      .backward_own       (stage_own),
+      .backward_next      (w == 3 ? stage_tail : stage_next),
       .beta_own           (beta_own[96 * LANE +: 96]),
       .beta_next          (beta_next[96 * LANE +: 96]),
       .backward_decoder   (back_decoder),
@@ -598,7 +625,7 @@ module cdec_turbo #(
   // ==========================================================================
 
   logic [1:0]  back_factor;
-  logic [1:0]  write_lane [4];
+  logic [3:0]  write_route [4];
   logic [31:0] lane_values;
   logic [3:0]  lane_decisions;
   logic        write_valid;
@@ -613,13 +640,17 @@ module cdec_turbo #(
 
   assign back_factor = back_decoder ? lane_factor : 2'd1;
 
+  // Window j writes lane back_window + j f1, routed by a one-hot and-or
   always_comb begin
     lane_values    = 32'd0;
     lane_decisions = 4'd0;
-    for (int j = 0; j < 4; j++) begin
-      write_lane[j] = back_window + 2'(j) * back_factor;
-      lane_values[8 * write_lane[j] +: 8] = window_exchange[8 * j +: 8];
-      lane_decisions[write_lane[j]]       = window_decision[j];
+    for (int j = 0; j < 4; j++)
+      write_route[j] = 4'(1 << 2'(back_window + 2'(j) * back_factor));
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_values[8 * q +: 8] = lane_values[8 * q +: 8] | (window_exchange[8 * j +: 8] & {8{write_route[j][q]}});
+        lane_decisions[q]       = lane_decisions[q] | (window_decision[j] && write_route[j][q]);
+      end
     end
   end
 
@@ -658,49 +689,46 @@ module cdec_turbo #(
   logic        convert_slot_last;
   logic        convert_read;
   logic [10:0] chunk_position;
-  logic [9:0]  chunk_remaining;
   logic [4:0]  chunk_length;
-  logic [6:0]  chunk_end;
+  logic [4:0]  chunk_end;
   logic        chunk_straddles;
-  logic [15:0] chunk_bits;
-  logic [15:0] chunk_ones;
-  logic [31:0] shifted_bits;
-  logic [31:0] shifted_ones;
   logic [1:0]  chunk_lane;
-  logic [1:0]  chunk_next_lane;
+  logic [15:0] chunk_bits;
+  logic [15:0] run_first;
+  logic [15:0] run_second;
+  logic [3:0]  lane_first;
+  logic [3:0]  lane_second;
   logic [63:0] convert_bits;
   logic [63:0] convert_mask;
   logic [5:0]  convert_word;
 
+  // Layout bit b of a window holds the position whose natural bit index is b
+  // mod 16, so a run needs no shift. Its bits from the rotation upwards fill
+  // natural lane chunk_lane, the bits below it the next lane.
   assign chunk_position     = base[convert_window] + {2'd0, convert_chunk, 4'd0};
-  assign chunk_remaining    = width - {1'b0, convert_chunk, 4'd0};
-  assign chunk_length       = chunk_remaining >= 10'd16 ? 5'd16 : chunk_remaining[4:0];
-  assign chunk_end          = {1'b0, chunk_position[5:0]} + {2'd0, chunk_length};
-  assign chunk_straddles    = chunk_end > 7'd64;
-  assign chunk_bits         = decision_rd[16 * convert_window +: 16];
-  assign chunk_ones         = 16'((17'd1 << chunk_length) - 17'd1);
-  assign shifted_bits       = {16'd0, chunk_bits} << chunk_position[3:0];
-  assign shifted_ones       = {16'd0, chunk_ones} << chunk_position[3:0];
   assign chunk_lane         = chunk_position[5:4];
-  assign chunk_next_lane    = chunk_lane + 2'd1;
-  assign convert_chunk_last = chunk_remaining <= 10'd16;
+  assign convert_chunk_last = convert_chunk == chunk_final;
+  assign chunk_length       = (convert_chunk_last && width[3:0] != 4'd0) ? {1'b0, width[3:0]} : 5'd16;
+  assign chunk_end          = {1'b0, chunk_position[3:0]} + chunk_length;
+  assign chunk_straddles    = chunk_lane == 2'd3 && chunk_end > 5'd16;
   assign convert_slot_last  = convert_window == 2'd3 && (convert_part || !chunk_straddles);
   assign convert_read       = convert_first || (convert_active && convert_slot_last && !convert_chunk_last);
 
   always_comb begin
-    convert_bits = 64'd0;
-    convert_mask = 64'd0;
-    if (convert_part) begin
-      convert_bits[15:0] = shifted_bits[31:16];
-      convert_mask[15:0] = shifted_ones[31:16];
-    end else begin
-      convert_bits[16 * chunk_lane +: 16] = shifted_bits[15:0];
-      convert_mask[16 * chunk_lane +: 16] = shifted_ones[15:0];
-      if (chunk_lane != 2'd3) begin
-        convert_bits[16 * chunk_next_lane +: 16] = shifted_bits[31:16];
-        convert_mask[16 * chunk_next_lane +: 16] = shifted_ones[31:16];
-      end
+    chunk_bits = 16'd0;
+    for (int q = 0; q < 4; q++)
+      chunk_bits = chunk_bits | (decision_rd[16 * q +: 16] & {16{convert_window == 2'(q)}});
+    for (int b = 0; b < 16; b++) begin
+      run_first[b]  = 5'(b) >= {1'b0, chunk_position[3:0]} && 5'(b) < chunk_end;
+      run_second[b] = 5'(b + 16) < chunk_end;
     end
+    for (int l = 0; l < 4; l++) begin
+      lane_first[l]  = !convert_part && chunk_lane == 2'(l);
+      lane_second[l] = convert_part ? l == 0 : (chunk_lane != 2'd3 && chunk_lane + 2'd1 == 2'(l));
+    end
+    for (int l = 0; l < 4; l++)
+      convert_mask[16 * l +: 16] = (run_first & {16{lane_first[l]}}) | (run_second & {16{lane_second[l]}});
+    convert_bits = {4{chunk_bits}};
     convert_word = {1'b1, chunk_position[10:6] + {4'd0, convert_part}};
   end
 
@@ -740,31 +768,30 @@ module cdec_turbo #(
   // Decision RF ports and result words
   // ==========================================================================
 
-  logic [15:0] offset_select;
-  logic        result_half;
-  logic        result_pending;
+  logic [63:0] offset_select;
+  logic [1:0]  result_select;
 
+  // Lane q takes offset o at bit (qW + o) mod 16, its natural bit index
   always_comb begin
-    offset_select = 16'd0;
-    offset_select[decision_offset] = 1'b1;
+    offset_select = 64'd0;
+    for (int q = 0; q < 4; q++)
+      offset_select[16 * q + 4'(decision_offset + base[q][3:0])] = 1'b1;
   end
 
   assign decision_wen   = decision_valid || convert_active;
   assign decision_waddr = convert_active ? convert_word : {1'b0, decision_word};
-  assign decision_wd    = convert_active ? convert_bits
-                                         : {{16{decision_lanes[3]}}, {16{decision_lanes[2]}},
-                                            {16{decision_lanes[1]}}, {16{decision_lanes[0]}}};
-  assign decision_wmask = convert_active ? convert_mask : {4{offset_select}};
+  assign decision_wd    = (convert_bits & {64{convert_active}})
+                        | ({{16{decision_lanes[3]}}, {16{decision_lanes[2]}},
+                            {16{decision_lanes[1]}}, {16{decision_lanes[0]}}} & {64{decision_valid}});
+  assign decision_wmask = (convert_mask & {64{convert_active}}) | (offset_select & {64{decision_valid}});
 
   assign decision_ren   = convert_read || res_rd_en;
   assign decision_raddr = convert_first ? 6'd0 : (convert_active ? {1'b0, convert_chunk + 5'd1}
                                                                  : {1'b1, res_rd_addr[5:1]});
 
   always_ff @(posedge clk) begin
-    result_half    <= res_rd_addr[0];
-    result_pending <= res_rd_en;
-    if (result_pending)
-      res_rd_data <= result_half ? decision_rd[63:32] : decision_rd[31:0];
+    result_select <= {res_rd_addr[0], !res_rd_addr[0]};
+    res_rd_data   <= (decision_rd[31:0] & {32{result_select[0]}}) | (decision_rd[63:32] & {32{result_select[1]}});
   end
 
   assign turbo_done = convert_done;

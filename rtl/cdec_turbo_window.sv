@@ -18,16 +18,17 @@ module cdec_turbo_window #(
   input  logic [7:0]    exchange_in,
 
   // Forward recursion
-  input  logic          forward_init,
-  input  logic          forward_stored,
+  input  logic          forward_keep,
+  input  logic          forward_take,
   input  logic [95:0]   alpha_stored,
   input  logic [95:0]   forward_out,
   output logic [127:0]  stream_wd,
 
   // Backward recursion and extrinsic
   input  logic [127:0]  stream_rd,
-  input  logic          backward_init,
-  input  logic [1:0]    backward_source,
+  input  logic          backward_keep,
+  input  logic          backward_own,
+  input  logic          backward_next,
   input  logic [95:0]   beta_own,
   input  logic [95:0]   beta_next,
   input  logic          backward_decoder,
@@ -159,20 +160,16 @@ module cdec_turbo_window #(
   // ==========================================================================
 
   wire  [11:0] alpha [STATES];
-  logic        keep_forward;
-  logic        take_start;
 
   // Window 0 starts from the known state, the others from the stored metrics
   // of the window before, or from zero before any are stored
-  assign keep_forward = !forward_init;
-  assign take_start   = forward_init && (WINDOW == 0 || forward_stored);
 
   for (genvar s = 0; s < STATES; s++) begin : g_alpha
     localparam logic [11:0] KNOWN = (s == 0) ? 12'd0 : KNOWN_OFFSET;
     logic [11:0] start;
     assign start    = (WINDOW == 0) ? KNOWN : alpha_stored[12 * s +: 12];
-    assign alpha[s] = (forward_out[12 * s +: 12] & {12{keep_forward}})
-                    | (start & {12{take_start}});
+    assign alpha[s] = (forward_out[12 * s +: 12] & {12{forward_keep}})
+                    | (start & {12{forward_take}});
     assign stream_wd[12 * s +: 12] = alpha[s];
   end
 
@@ -201,23 +198,16 @@ module cdec_turbo_window #(
   logic [7:0]  read_half;
   logic [7:0]  read_a;
   wire  [11:0] beta [STATES];
-  logic        keep_backward;
-  logic        take_own;
-  logic        take_next;
 
   assign read_lu   = stream_rd[103:96];
   assign read_lp   = stream_rd[111:104];
   assign read_half = stream_rd[119:112];
   assign read_a    = stream_rd[127:120];
 
-  assign keep_backward = !backward_init;
-  assign take_own      = backward_init && backward_source == 2'd1;
-  assign take_next     = backward_init && backward_source == 2'd2;
-
   for (genvar s = 0; s < STATES; s++) begin : g_beta
-    assign beta[s] = (backward_out[12 * s +: 12] & {12{keep_backward}})
-                   | (beta_own[12 * s +: 12] & {12{take_own}})
-                   | (beta_next[12 * s +: 12] & {12{take_next}});
+    assign beta[s] = (backward_out[12 * s +: 12] & {12{backward_keep}})
+                   | (beta_own[12 * s +: 12] & {12{backward_own}})
+                   | (beta_next[12 * s +: 12] & {12{backward_next}});
   end
 
   for (genvar s = 0; s < STATES; s++) begin : g_backward
@@ -252,10 +242,12 @@ module cdec_turbo_window #(
     end
   end
 
+  // Field A is d0 in decoder 1 and the exchanged value in decoder 2, where it
+  // equals Lu, so it serves both the write-back and the hard decision
   always_ff @(posedge clk) begin
     pair_best  <= pair;
     pair_lp    <= read_lp;
-    carried[0] <= backward_decoder ? read_lu : read_a;
+    carried[0] <= read_a;
     carried[1] <= carried[0];
     carried[2] <= carried[1];
   end
