@@ -15,18 +15,8 @@ module cdec_interleaver (
   input  logic        forward_decoder,
   input  logic        forward_restart,
   input  logic        forward_step,
-  input  logic        forward_capture,
-  input  logic        forward_capture_last,
   output logic [8:0]  forward_offset,
-  output logic [1:0]  forward_window,
-
-  // Backward walk from a captured sub-window top, one step down per cycle
-  input  logic        backward_decoder,
-  input  logic        backward_load,
-  input  logic        backward_load_last,
-  input  logic        backward_step,
-  output logic [8:0]  backward_offset,
-  output logic [1:0]  backward_window
+  output logic [1:0]  forward_window
 );
 
   // ==========================================================================
@@ -178,17 +168,6 @@ module cdec_interleaver (
     mixed_add = {a[10:9] + b[10:9] + {1'b0, carry}, carry ? wrapped[8:0] : sum[8:0]};
   endfunction
 
-  function automatic logic [10:0] mixed_subtract(input logic [10:0] a, input logic [10:0] b,
-                                                 input logic [9:0] w);
-    logic [9:0] difference;
-    logic [9:0] wrapped;
-    logic       borrow;
-    difference = {1'b0, a[8:0]} - {1'b0, b[8:0]};
-    wrapped    = difference + w;
-    borrow     = difference[9];
-    mixed_subtract = {a[10:9] - b[10:9] - {1'b0, borrow}, borrow ? wrapped[8:0] : difference[8:0]};
-  endfunction
-
   // ==========================================================================
   // Block constants: g(0) = f1 + f2 and 2 f2, reduced by repeated subtraction
   // of W, which also reduces them mod K = 4W
@@ -240,11 +219,9 @@ module cdec_interleaver (
   // Natural order is the same recursion with f1 = 1 and f2 = 0
   logic [10:0] forward_gap_start;
   logic [10:0] forward_increment;
-  logic [10:0] backward_increment;
 
-  assign forward_gap_start  = forward_decoder ? mixed_gap : 11'd1;
-  assign forward_increment  = forward_decoder ? mixed_step : 11'd0;
-  assign backward_increment = backward_decoder ? mixed_step : 11'd0;
+  assign forward_gap_start = forward_decoder ? mixed_gap : 11'd1;
+  assign forward_increment = forward_decoder ? mixed_step : 11'd0;
 
   // ==========================================================================
   // Forward walk
@@ -252,52 +229,18 @@ module cdec_interleaver (
 
   logic [10:0] position;
   logic [10:0] gap;
-  logic [10:0] previous_gap;
-  logic [10:0] captured_position;
-  logic [10:0] captured_gap;
-  logic [10:0] last_position;
-  logic [10:0] last_gap;
 
   always_ff @(posedge clk) begin
     if (forward_restart) begin
       position <= 11'd0;
       gap      <= forward_gap_start;
     end else if (forward_step) begin
-      position     <= mixed_add(position, gap, width);
-      gap          <= mixed_add(gap, forward_increment, width);
-      previous_gap <= gap;
-    end
-    if (forward_capture) begin
-      captured_position <= position;
-      captured_gap      <= previous_gap;
-    end
-    if (forward_capture_last) begin
-      last_position <= position;
-      last_gap      <= previous_gap;
+      position <= mixed_add(position, gap, width);
+      gap      <= mixed_add(gap, forward_increment, width);
     end
   end
 
   assign forward_offset = position[8:0];
   assign forward_window = position[10:9];
-
-  // ==========================================================================
-  // Backward walk, pi(x - 1) = pi(x) - g(x - 1)
-  // ==========================================================================
-
-  logic [10:0] back_position;
-  logic [10:0] back_gap;
-
-  always_ff @(posedge clk) begin
-    if (backward_load) begin
-      back_position <= backward_load_last ? last_position : captured_position;
-      back_gap      <= backward_load_last ? last_gap : captured_gap;
-    end else if (backward_step) begin
-      back_position <= mixed_subtract(back_position, back_gap, width);
-      back_gap      <= mixed_subtract(back_gap, backward_increment, width);
-    end
-  end
-
-  assign backward_offset = back_position[8:0];
-  assign backward_window = back_position[10:9];
 
 endmodule

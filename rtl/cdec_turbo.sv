@@ -87,6 +87,7 @@ module cdec_turbo #(
   logic [10:0] base [4];
   logic [10:0] request_limit;
   logic [4:0]  chunk_final;
+  logic [4:0]  final_word;
   logic [10:0] last_start;
   logic [10:0] next_last_cycle;
   logic [10:0] period_end;
@@ -127,6 +128,7 @@ module cdec_turbo #(
     base[3]     <= {1'b0, width} + {width, 1'b0};
     request_limit <= {1'b0, width} + 11'd2;
     chunk_final   <= 5'(width_last >> 4);
+    final_word    <= width_last[4:0] ^ {5{width_last[5]}};
     if (sub_count == 5'd1)
       last_start <= {1'b0, width} + 11'(FORWARD_START + 2);
     else
@@ -238,11 +240,7 @@ module cdec_turbo #(
   logic [3:0]  read_route [4];
   logic [1:0]  forward_factor;
   logic        back_decoder;
-  logic        interleave_load;
-  logic        interleave_step;
-  logic        stage_last_load;
-  logic [8:0]  back_offset;
-  logic [1:0]  back_window;
+  logic [10:0] read_position;
   logic [31:0] read_values;
 
   always_ff @(posedge clk) begin
@@ -268,16 +266,8 @@ module cdec_turbo #(
     .forward_decoder      (front_decoder),
     .forward_restart      (front_cycle == 11'(FORWARD_START - 3)),
     .forward_step         (read_phase),
-    .forward_capture      (read_phase && read_step[4:0] == 5'd31),
-    .forward_capture_last (read_phase && read_step == width_last[8:0]),
     .forward_offset       (forward_offset),
-    .forward_window       (forward_window),
-    .backward_decoder     (back_decoder),
-    .backward_load        (interleave_load),
-    .backward_load_last   (stage_last_load),
-    .backward_step        (interleave_step),
-    .backward_offset      (back_offset),
-    .backward_window      (back_window)
+    .forward_window       (forward_window)
   );
 
   assign ext_ren   = read_enable ? (forward_offset[8] ? 2'b10 : 2'b01) : 2'b00;
@@ -285,7 +275,8 @@ module cdec_turbo #(
 
   // One-hot selects of the half-word and of each window's lane
   always_ff @(posedge clk) begin
-    read_select <= 4'(1 << {forward_offset[8], forward_offset[0]});
+    read_position <= {forward_window, forward_offset};
+    read_select   <= 4'(1 << {forward_offset[8], forward_offset[0]});
     for (int j = 0; j < 4; j++)
       read_route[j] <= 4'(1 << 2'(forward_window + 2'(j) * forward_factor));
   end
@@ -303,34 +294,45 @@ module cdec_turbo #(
   logic        read_phase_late;
   logic [8:0]  forward_step;
   logic        forward_last;
-  logic        forward_end;
   logic        forward_keep;
   logic        forward_known;
-  logic        forward_stored;
+  logic        previous_keep;
+  logic        previous_take;
+  logic        previous_gamma;
+  logic        branch_gamma;
   logic [5:0]  forward_address;
+  logic        previous_read;
 
   // The forward recursion trails the exchanged-value reads by two cycles
   always_ff @(posedge clk) begin
     if (reset) begin
       read_phase_late <= 1'b0;
       forward_phase   <= 1'b0;
-      forward_end     <= 1'b0;
     end else begin
       read_phase_late <= read_phase;
       forward_phase   <= read_phase_late;
-      forward_end     <= forward_last;
     end
   end
 
   assign forward_step    = read_step - 9'd2;
   assign forward_last    = forward_phase && !read_phase_late;
-  assign forward_address = {1'b0, forward_step[4:0] ^ {5{forward_step[5]}}};
+  assign forward_address = {front_decoder, forward_step[4:0] ^ {5{forward_step[5]}}};
 
-  // Separate start flops, so that each metric bit is a single and-or gate
+  // Windows 1 to 3 start from the final forward metrics of the window before,
+  // two half-iterations ago. Each recomputes them one cycle ahead as one more
+  // forward step from the last stream entry of that window, which its decoder
+  // half of the stream RAM still holds. Separate flops per select keep each
+  // metric bit to a single and-or gate.
+  assign previous_read = front_active && front_cycle == 11'(FORWARD_START - 3) && !front_first;
+
   always_ff @(posedge clk) begin
     forward_keep   <= !(front_active && front_cycle == 11'(FORWARD_START - 1));
     forward_known  <= front_active && front_cycle == 11'(FORWARD_START - 1);
-    forward_stored <= front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
+    previous_keep  <= !(front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first)
+                      && !(front_active && front_cycle == 11'(FORWARD_START - 1) && front_first);
+    previous_take  <= front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first;
+    previous_gamma <= previous_read;
+    branch_gamma   <= !previous_read;
   end
 
   // ==========================================================================
@@ -392,24 +394,26 @@ module cdec_turbo #(
   end
 
   // Sub-windows alternate ascending and descending addresses
-  assign back_address = {1'b0, back_local ^ {5{back_parity}}};
+  assign back_address = {back_decoder, back_local ^ {5{back_parity}}};
 
   // ==========================================================================
   // Backward pipeline, stage 0 is the recursion step, stage 5 the write
   // ==========================================================================
 
-  logic       stage_valid [5];
-  logic       stage_top [5];
-  logic [2:0] stage_last_line;
-  logic       stage_bottom;
-  logic       stage_last;
-  logic       stage_keep;
-  logic       stage_own;
-  logic       stage_next;
-  logic       stage_tail;
-  logic [3:0] stage_sub;
-  logic       boundary_write;
-  logic [3:0] boundary_sub;
+  logic        stage_valid [5];
+  logic        stage_bottom;
+  logic        stage_keep;
+  logic        stage_own;
+  logic        stage_next;
+  logic        stage_tail;
+  logic [3:0]  stage_sub;
+  logic [4:0]  stage_local;
+  logic        boundary_write;
+  logic [3:0]  boundary_sub;
+  logic [10:0] stage_position;
+  logic [10:0] position_line [4];
+  logic [8:0]  back_offset;
+  logic [1:0]  back_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -422,24 +426,29 @@ module cdec_turbo #(
         stage_valid[i] <= stage_valid[i - 1];
       boundary_write <= stage_valid[0] && stage_bottom;
     end
-    stage_top[0] <= back_read && back_top;
-    for (int i = 1; i < 5; i++)
-      stage_top[i] <= stage_top[i - 1];
     stage_bottom    <= back_local == 5'd0;
-    stage_last      <= back_last;
-    stage_last_line <= {stage_last_line[1:0], stage_last};
     stage_keep      <= !(back_read && back_top);
     stage_own       <= back_read && back_top && back_source == 2'd1;
     stage_next      <= back_read && back_top && back_source == 2'd2;
     stage_tail      <= back_read && back_top && back_last;
     stage_sub       <= back_sub;
+    stage_local     <= back_local;
     boundary_sub    <= stage_sub;
   end
 
-  // pi(k) is valid in stage 4 of step k
-  assign interleave_load = stage_valid[3] && stage_top[3];
-  assign interleave_step = stage_valid[3] && !stage_top[3];
-  assign stage_last_load = stage_last_line[2];
+  // Position of the step for the write-back: natural in decoder 1, and in
+  // decoder 2 pi(k), which the forward pass stored in field A of windows 2
+  // and 3 (there a copy of Lu)
+  assign stage_position = back_decoder ? {llr_rd[762:760], llr_rd[639:632]} : {2'd0, stage_sub, stage_local};
+
+  always_ff @(posedge clk) begin
+    position_line[0] <= stage_position;
+    for (int i = 1; i < 4; i++)
+      position_line[i] <= position_line[i - 1];
+  end
+
+  assign back_offset = position_line[3][8:0];
+  assign back_window = position_line[3][10:9];
 
   // ==========================================================================
   // Termination metrics of one decoder, sums of the tail branch metrics
@@ -499,16 +508,16 @@ module cdec_turbo #(
   wire  [511:0] stream_wd;
   wire  [31:0]  window_exchange;
   wire  [3:0]   window_decision;
-  wire  [383:0] alpha_stored;
+  wire  [511:0] stream_previous;
   wire  [383:0] beta_own;
   wire  [383:0] beta_next;
 
   assign stored_low  = llr_rd[511:256];
   assign stored_high = llr_rd[1023:768];
 
-  // Window j starts forward from lane j - 1 and its last sub-window from lane
-  // j + 1, window 3 from the termination metrics in the spare bits
-  assign alpha_stored = {stored_high[95:0], stored_low[191:0], 96'd0};
+  // The last sub-window of window j starts from stored lane j + 1, that of
+  // window 3 from the termination metrics in the spare bits
+  assign stream_previous = {llr_rd[639:512], llr_rd[255:0], 128'd0};
   assign beta_own     = {stored_high[191:0], stored_low[191:0]};
   assign beta_next    = {stored_high[239:192], stored_low[239:192], stored_high[191:0], stored_low[191:96]};
 
@@ -535,9 +544,12 @@ module cdec_turbo #(
       .forward_decoder    (front_decoder),
       .prior_enable       (prior_enable),
       .exchange_in        (exchange_in),
-      .forward_keep       (forward_keep),
-      .forward_take       (w == 0 ? forward_known : forward_stored),
-      .alpha_stored       (alpha_stored[96 * LANE +: 96]),
+      .position           (w == 2 ? read_position[7:0] : {5'd0, read_position[10:8]}),
+      .forward_keep       (w == 0 ? forward_keep : previous_keep),
+      .forward_take       (w == 0 ? forward_known : previous_take),
+      .previous_gamma     (previous_gamma),
+      .branch_gamma       (branch_gamma),
+      .stream_previous    (stream_previous[128 * LANE +: 128]),
       .forward_out        (acs_out[12 * E +: 96]),
       .stream_wd          (stream_wd[128 * LANE +: 128]),
       .stream_rd          (stream_rd),
@@ -575,49 +587,45 @@ module cdec_turbo #(
   logic       stream_ce;
   logic       stream_we;
   logic [5:0] stream_address;
-  logic       alpha_read;
   logic       beta_read;
   logic       stored_ce;
   logic       stored_we;
   logic [5:0] stored_address;
 
-  assign stream_ce      = forward_phase || back_read;
-  assign stream_we      = forward_phase;
-  assign stream_address = forward_phase ? forward_address : back_address;
+  // Each decoder keeps its stream in its own half of the RAM, words 32d to 32d + 31
+  assign stream_ce = forward_phase || back_read || previous_read;
+  assign stream_we = forward_phase;
 
-  assign alpha_read = front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
+  always_comb begin
+    if (forward_phase)
+      stream_address = forward_address;
+    else if (previous_read)
+      stream_address = {front_decoder, final_word};
+    else
+      stream_address = back_address;
+  end
+
   // The last sub-window always reads, for the termination metrics of window 3
   assign beta_read  = back_read && back_top && (back_source != 2'd0 || back_last);
-  assign stored_ce  = alpha_read || forward_end || beta_read || boundary_write || tail_write;
-  assign stored_we  = forward_end || boundary_write || tail_write;
+  assign stored_ce  = beta_read || boundary_write || tail_write;
+  assign stored_we  = boundary_write || tail_write;
 
   always_comb begin
     if (tail_write)
       stored_address = {1'b0, tail_decoder, 4'd0};
-    else if (alpha_read || forward_end)
-      stored_address = {5'b10000, front_decoder};
     else if (beta_read)
       stored_address = {1'b0, back_decoder, back_last ? 4'd0 : back_sub + 4'd1};
     else
       stored_address = {1'b0, back_decoder, boundary_sub};
   end
 
-  // The last window's final forward metrics are never used, so its lane
-  // carries the backward metrics in both kinds of write
   assign llr_ce   = {stored_ce, stream_ce, stored_ce, stream_ce};
   assign llr_we   = {stored_we, stream_we, stored_we, stream_we};
   assign llr_addr = {stored_address, stream_address, stored_address, stream_address};
-  logic [287:0] forward_metrics;
-  logic [287:0] backward_metrics;
-  logic [287:0] stored_metrics;
 
-  assign forward_metrics  = {acs_out[12 * 32 +: 96], acs_out[12 * 16 +: 96], acs_out[0 +: 96]};
-  assign backward_metrics = {acs_out[12 * 40 +: 96], acs_out[12 * 24 +: 96], acs_out[12 * 8 +: 96]};
-  assign stored_metrics   = (forward_metrics & {288{forward_end}}) | (backward_metrics & {288{boundary_write}});
-
-  assign llr_wd = {16'd0, tail_metrics[95:48], acs_out[12 * 56 +: 96], stored_metrics[287:192],
+  assign llr_wd = {16'd0, tail_metrics[95:48], acs_out[12 * 56 +: 96], acs_out[12 * 40 +: 96],
                    stream_wd[511:256],
-                   16'd0, tail_metrics[47:0], stored_metrics[191:0],
+                   16'd0, tail_metrics[47:0], acs_out[12 * 24 +: 96], acs_out[12 * 8 +: 96],
                    stream_wd[255:0]};
 
   // ==========================================================================
@@ -812,9 +820,9 @@ module cdec_turbo #(
       assert (!(read_enable && write_pending && back_half != half_index));
       assert (!(ext_ren != 2'b00 && ext_wen == ext_ren && write_address == forward_offset[7:1]
                 && write_half == forward_offset[0]));
-      assert (int'(alpha_read) + int'(forward_end) + int'(beta_read) + int'(boundary_write)
-              + int'(tail_write) <= 1);
+      assert (int'(beta_read) + int'(boundary_write) + int'(tail_write) <= 1);
       assert (!(forward_phase && back_read && forward_address != back_address));
+      assert (!(previous_read && (forward_phase || back_read)));
       assert (!(decision_valid && convert_active));
     end
   end

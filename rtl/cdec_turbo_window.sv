@@ -16,11 +16,14 @@ module cdec_turbo_window #(
   input  logic          forward_decoder,
   input  logic          prior_enable,
   input  logic [7:0]    exchange_in,
+  input  logic [7:0]    position,
 
   // Forward recursion
   input  logic          forward_keep,
   input  logic          forward_take,
-  input  logic [95:0]   alpha_stored,
+  input  logic          previous_gamma,
+  input  logic          branch_gamma,
+  input  logic [127:0]  stream_previous,
   input  logic [95:0]   forward_out,
   output logic [127:0]  stream_wd,
 
@@ -148,11 +151,13 @@ module cdec_turbo_window #(
   assign systematic = saturate(prior_sum);
   assign branch_sum = {systematic[7], systematic} + {parity_aligned[7], parity_aligned};
 
+  // One cycle before the start, windows 1 to 3 take the branch inputs of the
+  // last step of the window before, for the start-metric step
   always_ff @(posedge clk) begin
-    gamma_a    <= field_a;
-    gamma_lu   <= systematic;
-    gamma_lp   <= parity_aligned;
-    gamma_half <= branch_sum[8:1];
+    gamma_a    <= (WINDOW >= 2 && forward_decoder) ? position : field_a;
+    gamma_lu   <= (systematic & {8{branch_gamma}}) | (stream_previous[103:96] & {8{previous_gamma}});
+    gamma_lp   <= (parity_aligned & {8{branch_gamma}}) | (stream_previous[111:104] & {8{previous_gamma}});
+    gamma_half <= (branch_sum[8:1] & {8{branch_gamma}}) | (stream_previous[119:112] & {8{previous_gamma}});
   end
 
   // ==========================================================================
@@ -161,13 +166,13 @@ module cdec_turbo_window #(
 
   wire  [11:0] alpha [STATES];
 
-  // Window 0 starts from the known state, the others from the stored metrics
-  // of the window before, or from zero before any are stored
+  // Window 0 starts from the known state, the others from the last stream
+  // entry of the window before, or from zero before any are stored
 
   for (genvar s = 0; s < STATES; s++) begin : g_alpha
     localparam logic [11:0] KNOWN = (s == 0) ? 12'd0 : KNOWN_OFFSET;
     logic [11:0] start;
-    assign start    = (WINDOW == 0) ? KNOWN : alpha_stored[12 * s +: 12];
+    assign start    = (WINDOW == 0) ? KNOWN : stream_previous[12 * s +: 12];
     assign alpha[s] = (forward_out[12 * s +: 12] & {12{forward_keep}})
                     | (start & {12{forward_take}});
     assign stream_wd[12 * s +: 12] = alpha[s];
@@ -243,11 +248,12 @@ module cdec_turbo_window #(
   end
 
   // Field A is d0 in decoder 1 and the exchanged value in decoder 2, where it
-  // equals Lu, so it serves both the write-back and the hard decision
+  // equals Lu, so it serves both the write-back and the hard decision. Windows
+  // 2 and 3 keep the interleaved position there in decoder 2.
   always_ff @(posedge clk) begin
     pair_best  <= pair;
     pair_lp    <= read_lp;
-    carried[0] <= read_a;
+    carried[0] <= (WINDOW >= 2 && backward_decoder) ? read_lu : read_a;
     carried[1] <= carried[0];
     carried[2] <= carried[1];
   end
