@@ -137,19 +137,18 @@ module cdec_turbo_window #(
 
   logic [7:0]  field_a;
   logic [7:0]  field_b;
-  logic [12:0] prior_sum;
+  logic [8:0]  prior_sum;
   logic [7:0]  systematic;
-  logic [8:0]  branch_sum;
   logic [7:0]  gamma_a;
   logic [7:0]  gamma_lu;
   logic [7:0]  gamma_lp;
+  logic [8:0]  branch_sum;
   logic [7:0]  gamma_half;
 
   assign field_a    = forward_decoder ? exchange_in : systematic_aligned;
   assign field_b    = (!forward_decoder && prior_enable) ? exchange_in : 8'd0;
-  assign prior_sum  = {{5{field_a[7]}}, field_a} + {{5{field_b[7]}}, field_b};
-  assign systematic = saturate(prior_sum);
-  assign branch_sum = {systematic[7], systematic} + {parity_aligned[7], parity_aligned};
+  assign prior_sum  = {field_a[7], field_a} + {field_b[7], field_b};
+  assign systematic = saturate({{4{prior_sum[8]}}, prior_sum});
 
   // One cycle before the start, windows 1 to 3 take the branch inputs of the
   // last step of the window before, for the start-metric step
@@ -157,8 +156,11 @@ module cdec_turbo_window #(
     gamma_a    <= (WINDOW >= 2 && forward_decoder) ? position : field_a;
     gamma_lu   <= (systematic & {8{branch_gamma}}) | (stream_previous[103:96] & {8{previous_gamma}});
     gamma_lp   <= (parity_aligned & {8{branch_gamma}}) | (stream_previous[111:104] & {8{previous_gamma}});
-    gamma_half <= (branch_sum[8:1] & {8{branch_gamma}}) | (stream_previous[119:112] & {8{previous_gamma}});
   end
+
+  // The half sum follows the register, off the exchanged-value read path
+  assign branch_sum = {gamma_lu[7], gamma_lu} + {gamma_lp[7], gamma_lp};
+  assign gamma_half = branch_sum[8:1];
 
   // ==========================================================================
   // Forward recursion
@@ -233,7 +235,7 @@ module cdec_turbo_window #(
   logic [11:0] input_best [2];
   logic [11:0] best [2];
   logic [11:0] extrinsic;
-  logic [7:0]  carried [3];
+  logic [7:0]  carried [2];
 
   // Pair p of input u and parity z holds the better of two states of one butterfly
   for (genvar u = 0; u < 2; u++) begin : g_input
@@ -255,7 +257,6 @@ module cdec_turbo_window #(
     pair_lp    <= read_lp;
     carried[0] <= (WINDOW >= 2 && backward_decoder) ? read_lu : read_a;
     carried[1] <= carried[0];
-    carried[2] <= carried[1];
   end
 
   for (genvar u = 0; u < 2; u++) begin : g_best
@@ -266,10 +267,8 @@ module cdec_turbo_window #(
     assign input_best[u] = larger(parity_zero, parity_one);
   end
 
-  always_ff @(posedge clk) begin
-    best      <= input_best;
-    extrinsic <= best[0] - best[1];
-  end
+  always_ff @(posedge clk)
+    best <= input_best;
 
   // ==========================================================================
   // Scaling, write-back value and hard decision
@@ -278,14 +277,20 @@ module cdec_turbo_window #(
   logic [13:0] tripled;
   logic [12:0] scaled_sum;
   logic [12:0] posterior;
+  logic [7:0]  exchange_early;
+  logic        decision_early;
 
+  assign extrinsic  = best[0] - best[1];
   assign tripled    = {{2{extrinsic[11]}}, extrinsic} + {extrinsic[11], extrinsic, 1'b0};
-  assign scaled_sum = {tripled[13], tripled[13:2]} + (backward_decoder ? 13'd0 : {{5{carried[2][7]}}, carried[2]});
-  assign posterior  = {extrinsic[11], extrinsic} + {{5{carried[2][7]}}, carried[2]};
+  assign scaled_sum = {tripled[13], tripled[13:2]} + (backward_decoder ? 13'd0 : {{5{carried[1][7]}}, carried[1]});
+  assign posterior  = {extrinsic[11], extrinsic} + {{5{carried[1][7]}}, carried[1]};
 
+  // The write-back takes the value in stage 4
   always_ff @(posedge clk) begin
-    exchange_out <= saturate(scaled_sum);
-    decision     <= posterior[12];
+    exchange_early <= saturate(scaled_sum);
+    decision_early <= posterior[12];
+    exchange_out   <= exchange_early;
+    decision       <= decision_early;
   end
 
 endmodule
