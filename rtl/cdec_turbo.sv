@@ -727,8 +727,8 @@ module cdec_turbo #(
     for (int q = 0; q < 4; q++)
       chunk_bits = chunk_bits | (decision_rd[16 * q +: 16] & {16{convert_window == 2'(q)}});
     for (int b = 0; b < 16; b++) begin
-      run_first[b]  = 5'(b) >= {1'b0, chunk_position[3:0]} && 5'(b) < chunk_end;
-      run_second[b] = 5'(b + 16) < chunk_end;
+      run_first[b]  = 4'(b) >= chunk_position[3:0] && (chunk_end[4] || 4'(b) < chunk_end[3:0]);
+      run_second[b] = chunk_end[4] && 4'(b) < chunk_end[3:0];
     end
     for (int l = 0; l < 4; l++) begin
       lane_first[l]  = !convert_part && chunk_lane == 2'(l);
@@ -777,13 +777,16 @@ module cdec_turbo #(
   // ==========================================================================
 
   logic [63:0] offset_select;
+  logic [3:0]  offset_rotated [4];
   logic [1:0]  result_select;
 
   // Lane q takes offset o at bit (qW + o) mod 16, its natural bit index
   always_comb begin
     offset_select = 64'd0;
-    for (int q = 0; q < 4; q++)
-      offset_select[16 * q + 4'(decision_offset + base[q][3:0])] = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      offset_rotated[q] = decision_offset + base[q][3:0];
+      offset_select[16 * q + int'(offset_rotated[q])] = 1'b1;
+    end
   end
 
   assign decision_wen   = decision_valid || convert_active;

@@ -113,23 +113,27 @@ module cdec_turbo_window #(
   // below the load realign window j with window 3, which loads last.
   localparam int DEPTH = 4 + DELAY;
 
-  logic [8*DEPTH-1:0] systematic_shift;
-  logic [8*DEPTH-1:0] parity_shift;
-  logic [8*DEPTH+7:0] systematic_next;
-  logic [8*DEPTH+7:0] parity_next;
-  logic [7:0]         systematic_aligned;
-  logic [7:0]         parity_aligned;
+  logic [7:0] systematic_shift [DEPTH + 1];
+  logic [7:0] parity_shift [DEPTH + 1];
+  logic [7:0] systematic_aligned;
+  logic [7:0] parity_aligned;
 
-  assign systematic_next = {8'd0, systematic_shift} | ({channel_systematic & {32{channel_load}}, 8'd0} << (8 * DELAY));
-  assign parity_next     = {8'd0, parity_shift} | ({channel_parity & {32{channel_load}}, 8'd0} << (8 * DELAY));
+  assign systematic_shift[DEPTH] = 8'd0;
+  assign parity_shift[DEPTH]     = 8'd0;
 
   always_ff @(posedge clk) begin
-    systematic_shift <= systematic_next[8*DEPTH+7:8];
-    parity_shift     <= parity_next[8*DEPTH+7:8];
+    for (int i = 0; i < DEPTH; i++) begin
+      systematic_shift[i] <= systematic_shift[i + 1];
+      parity_shift[i]     <= parity_shift[i + 1];
+    end
+    for (int i = 0; i < 4; i++) begin
+      systematic_shift[DELAY + i] <= systematic_shift[DELAY + i + 1] | (channel_systematic[8 * i +: 8] & {8{channel_load}});
+      parity_shift[DELAY + i]     <= parity_shift[DELAY + i + 1] | (channel_parity[8 * i +: 8] & {8{channel_load}});
+    end
   end
 
-  assign systematic_aligned = systematic_shift[7:0];
-  assign parity_aligned     = parity_shift[7:0];
+  assign systematic_aligned = systematic_shift[0];
+  assign parity_aligned     = parity_shift[0];
 
   // ==========================================================================
   // Forward branch metrics
