@@ -486,6 +486,8 @@ module cdec_turbo #(
     widen = {{4{value[7]}}, value};
   endfunction
 
+  // State s reaches state 0 through s >> 1 and s >> 2, so its metric is the
+  // sum of the three branch metrics on that path
   logic [11:0] tail_late;
 
   assign tail_late = tail_twice[1] + tail_twice[2];

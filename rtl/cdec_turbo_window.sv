@@ -241,7 +241,9 @@ module cdec_turbo_window #(
   logic [11:0] extrinsic;
   logic [7:0]  carried [2];
 
-  // Pair p of input u and parity z holds the better of two states of one butterfly
+  // Every compared pair differs by less than 2,048, which the model asserts,
+  // so the 12-bit compares give the true maxima in any order. Pair p of input
+  // u and parity z holds the better of two states of one butterfly.
   for (genvar u = 0; u < 2; u++) begin : g_input
     for (genvar z = 0; z < 2; z++) begin : g_parity
       for (genvar p = 0; p < 2; p++) begin : g_pair
