@@ -16,11 +16,13 @@ module cdec_turbo_window #(
   input  logic          forward_decoder,
   input  logic          prior_enable,
   input  logic [7:0]    exchange_in,
-  input  logic [7:0]    position,
+  input  logic [10:0]   position,
 
   // Forward recursion
-  input  logic          forward_keep,
-  input  logic          forward_take,
+  input  logic          known_keep,
+  input  logic          known_take,
+  input  logic          previous_keep,
+  input  logic          previous_take,
   input  logic          previous_gamma,
   input  logic          branch_gamma,
   input  logic [127:0]  stream_previous,
@@ -32,6 +34,7 @@ module cdec_turbo_window #(
   input  logic          backward_keep,
   input  logic          backward_own,
   input  logic          backward_next,
+  input  logic          backward_tail,
   input  logic [95:0]   beta_own,
   input  logic [95:0]   beta_next,
   input  logic          backward_decoder,
@@ -113,27 +116,23 @@ module cdec_turbo_window #(
   // below the load realign window j with window 3, which loads last.
   localparam int DEPTH = 4 + DELAY;
 
-  logic [7:0] systematic_shift [DEPTH + 1];
-  logic [7:0] parity_shift [DEPTH + 1];
-  logic [7:0] systematic_aligned;
-  logic [7:0] parity_aligned;
+  logic [8*DEPTH-1:0] systematic_shift;
+  logic [8*DEPTH-1:0] parity_shift;
+  logic [8*DEPTH-1:0] systematic_load;
+  logic [8*DEPTH-1:0] parity_load;
+  logic [7:0]         systematic_aligned;
+  logic [7:0]         parity_aligned;
 
-  assign systematic_shift[DEPTH] = 8'd0;
-  assign parity_shift[DEPTH]     = 8'd0;
+  assign systematic_load = (8 * DEPTH)'(channel_systematic & {32{channel_load}}) << (8 * DELAY);
+  assign parity_load     = (8 * DEPTH)'(channel_parity & {32{channel_load}}) << (8 * DELAY);
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      systematic_shift[i] <= systematic_shift[i + 1];
-      parity_shift[i]     <= parity_shift[i + 1];
-    end
-    for (int i = 0; i < 4; i++) begin
-      systematic_shift[DELAY + i] <= systematic_shift[DELAY + i + 1] | (channel_systematic[8 * i +: 8] & {8{channel_load}});
-      parity_shift[DELAY + i]     <= parity_shift[DELAY + i + 1] | (channel_parity[8 * i +: 8] & {8{channel_load}});
-    end
+    systematic_shift <= (systematic_shift >> 8) | systematic_load;
+    parity_shift     <= (parity_shift >> 8) | parity_load;
   end
 
-  assign systematic_aligned = systematic_shift[0];
-  assign parity_aligned     = parity_shift[0];
+  assign systematic_aligned = systematic_shift[7:0];
+  assign parity_aligned     = parity_shift[7:0];
 
   // ==========================================================================
   // Forward branch metrics
@@ -154,10 +153,15 @@ module cdec_turbo_window #(
   assign prior_sum  = {field_a[7], field_a} + {field_b[7], field_b};
   assign systematic = saturate({{4{prior_sum[8]}}, prior_sum});
 
+  // Windows 2 and 3 store pi(k) in field A in decoder 2
+  logic [7:0] position_byte;
+
+  assign position_byte = (WINDOW == 2) ? position[7:0] : {5'd0, position[10:8]};
+
   // One cycle before the start, windows 1 to 3 take the branch inputs of the
   // last step of the window before, for the start-metric step
   always_ff @(posedge clk) begin
-    gamma_a    <= (WINDOW >= 2 && forward_decoder) ? position : field_a;
+    gamma_a    <= (WINDOW >= 2 && forward_decoder) ? position_byte : field_a;
     gamma_lu   <= (systematic & {8{branch_gamma}}) | (stream_previous[103:96] & {8{previous_gamma}});
     gamma_lp   <= (parity_aligned & {8{branch_gamma}}) | (stream_previous[111:104] & {8{previous_gamma}});
   end
@@ -171,9 +175,13 @@ module cdec_turbo_window #(
   // ==========================================================================
 
   wire  [11:0] alpha [STATES];
+  logic        forward_keep;
+  logic        forward_take;
 
   // Window 0 starts from the known state, the others from the last stream
   // entry of the window before, or from zero before any are stored
+  assign forward_keep = (WINDOW == 0) ? known_keep : previous_keep;
+  assign forward_take = (WINDOW == 0) ? known_take : previous_take;
 
   for (genvar s = 0; s < STATES; s++) begin : g_alpha
     localparam logic [11:0] KNOWN = (s == 0) ? 12'd0 : KNOWN_OFFSET;
@@ -209,6 +217,10 @@ module cdec_turbo_window #(
   logic [7:0]  read_half;
   logic [7:0]  read_a;
   wire  [11:0] beta [STATES];
+  logic        take_next;
+
+  // Window 3 ends at the trellis end and starts from the termination metrics
+  assign take_next = (WINDOW == 3) ? backward_tail : backward_next;
 
   assign read_lu   = stream_rd[103:96];
   assign read_lp   = stream_rd[111:104];
@@ -218,7 +230,7 @@ module cdec_turbo_window #(
   for (genvar s = 0; s < STATES; s++) begin : g_beta
     assign beta[s] = (backward_out[12 * s +: 12] & {12{backward_keep}})
                    | (beta_own[12 * s +: 12] & {12{backward_own}})
-                   | (beta_next[12 * s +: 12] & {12{backward_next}});
+                   | (beta_next[12 * s +: 12] & {12{take_next}});
   end
 
   for (genvar s = 0; s < STATES; s++) begin : g_backward
@@ -259,7 +271,8 @@ module cdec_turbo_window #(
   // equals Lu, so it serves both the write-back and the hard decision. Windows
   // 2 and 3 keep the interleaved position there in decoder 2.
   always_ff @(posedge clk) begin
-    pair_best  <= pair;
+    for (int i = 0; i < 8; i++)
+      pair_best[i] <= pair[i];
     pair_lp    <= read_lp;
     carried[0] <= (WINDOW >= 2 && backward_decoder) ? read_lu : read_a;
     carried[1] <= carried[0];
@@ -273,8 +286,10 @@ module cdec_turbo_window #(
     assign input_best[u] = larger(parity_zero, parity_one);
   end
 
-  always_ff @(posedge clk)
-    best <= input_best;
+  always_ff @(posedge clk) begin
+    best[0] <= input_best[0];
+    best[1] <= input_best[1];
+  end
 
   // ==========================================================================
   // Scaling, write-back value and hard decision
