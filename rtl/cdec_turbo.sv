@@ -2,7 +2,9 @@
 // cdec_turbo.sv: turbo decoder control and datapath around the array
 // ============================================================================
 
-module cdec_turbo (
+module cdec_turbo #(
+  parameter int ARRAY_ELEMENTS = 64
+) (
   input  logic            clk,
   input  logic            reset,
 
@@ -27,13 +29,13 @@ module cdec_turbo (
   input  logic [63:0]     tch_rd_data2,
   input  logic [95:0]     tail_llr,
 
-  // Processing array, element e on bits 12e+11:12e
-  output logic            acs_enable,
-  output logic [1535:0]   acs_a0,
-  output logic [1535:0]   acs_b0,
-  output logic [1535:0]   acs_a1,
-  output logic [1535:0]   acs_b1,
-  input  logic [1535:0]   acs_out,
+  // Processing array, element e on bits 12e+11:12e, elements 0 to 63 used
+  output logic                          acs_enable,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_a0,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_b0,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_a1,
+  output logic [12*ARRAY_ELEMENTS-1:0]  acs_b1,
+  input  logic [12*ARRAY_ELEMENTS-1:0]  acs_out,
 
   // LLR RAMs, RAM m on slice m of each bus
   output logic [3:0]      llr_ce,
@@ -83,9 +85,11 @@ module cdec_turbo (
   logic [4:0]  sub_count;
   logic [5:0]  last_length;
   logic [10:0] base [4];
+  logic [10:0] request_limit;
+  logic [4:0]  chunk_final;
+  logic [4:0]  final_word;
   logic [10:0] last_start;
   logic [10:0] next_last_cycle;
-  logic [10:0] tail_cycle;
   logic [10:0] period_end;
   logic [10:0] convert_cycle;
   logic        convert_done;
@@ -122,12 +126,14 @@ module cdec_turbo (
     base[1]     <= {1'b0, width};
     base[2]     <= {width, 1'b0};
     base[3]     <= {1'b0, width} + {width, 1'b0};
+    request_limit <= {1'b0, width} + 11'd2;
+    chunk_final   <= 5'(width_last >> 4);
+    final_word    <= width_last[4:0] ^ {5{width_last[5]}};
     if (sub_count == 5'd1)
       last_start <= {1'b0, width} + 11'(FORWARD_START + 2);
     else
       last_start <= {1'b0, sub_count, 5'd0} + 11'(FORWARD_START + 3);
     next_last_cycle <= last_start - 11'd2;
-    tail_cycle      <= last_start - 11'd4;
     period_end      <= last_start + (last_length > 6'd3 ? 11'(last_length - 6'd3) : 11'd0) - 11'd1;
     convert_cycle   <= last_start + 11'(last_length) + 11'd4;
   end
@@ -171,71 +177,70 @@ module cdec_turbo (
   // Channel reads, four LLRs per window, window j staggered by j cycles
   // ==========================================================================
 
-  // Window j takes LLR jW + k in cycle 6 + j + k and asks for the next four
-  // three cycles ahead. W is even, so at most one window asks in a cycle.
-  logic        preload;
+  // Window j loads LLRs jW + k to jW + k + 3 at the end of cycle 5 + j + k,
+  // when jW + k is a multiple of four, from k = -2 onwards. W is even, so at
+  // most one window asks in a cycle.
   logic [1:0]  request_window;
-  logic [10:0] request_step;
-  logic        request_regular;
+  logic [10:0] request_count;
   logic        request;
   logic [10:0] request_position;
-  logic [2:0]  tag_first;
-  logic [2:0]  tag_second;
-  logic        tag_valid_first;
-  logic        tag_valid_second;
+  logic [1:0]  tag_window;
+  logic        tag_high;
+  logic        tag_valid;
+  logic [3:0]  channel_load;
+  logic [1:0]  systematic_select;
+  logic [3:0]  parity_select;
   logic [31:0] systematic_half;
   logic [31:0] parity_half;
 
-  assign preload          = front_active && front_cycle < 11'd4;
-  assign request_window   = preload ? front_cycle[1:0]
-                                    : (width[1] ? 2'd0 - front_cycle[1:0] + 2'd3 : front_cycle[1:0] + 2'd1);
-  assign request_step     = front_cycle - 11'd3 - 11'(request_window);
-  assign request_regular  = front_active && !preload && request_step != 11'd0 && request_step < {1'b0, width};
-  assign request          = preload || request_regular;
-  assign request_position = base[request_window] + (preload ? 11'd0 : request_step);
+  assign request_window   = width[1] ? 2'd3 - front_cycle[1:0] : front_cycle[1:0] + 2'd1;
+  assign request_count    = front_cycle - 11'd1 - 11'(request_window);
+  assign request          = front_active && request_count < request_limit;
+  assign request_position = base[request_window] + request_count - 11'd2;
 
   assign tch_rd_en    = request ? (front_decoder ? 3'b100 : 3'b011) : 3'b000;
   assign tch_rd_addr0 = request_position[10:3];
   assign tch_rd_addr1 = request_position[10:3];
   assign tch_rd_addr2 = request_position[10:3];
 
+  // One-hot selects, so that each data bit is a single and-or gate
   always_ff @(posedge clk) begin
     if (reset) begin
-      tag_valid_first  <= 1'b0;
-      tag_valid_second <= 1'b0;
+      tag_valid    <= 1'b0;
+      channel_load <= 4'd0;
     end else begin
-      tag_valid_first  <= request;
-      tag_valid_second <= tag_valid_first;
+      tag_valid    <= request;
+      channel_load <= tag_valid ? 4'(1 << tag_window) : 4'd0;
     end
-    tag_first  <= {request_window, request_position[2]};
-    tag_second <= tag_first;
+    tag_window        <= request_window;
+    tag_high          <= request_position[2];
+    systematic_select <= {tag_high, !tag_high};
+    parity_select     <= {front_decoder && tag_high, front_decoder && !tag_high,
+                          !front_decoder && tag_high, !front_decoder && !tag_high};
   end
 
-  assign systematic_half = tag_second[0] ? tch_rd_data0[63:32] : tch_rd_data0[31:0];
-  assign parity_half     = front_decoder ? (tag_second[0] ? tch_rd_data2[63:32] : tch_rd_data2[31:0])
-                                         : (tag_second[0] ? tch_rd_data1[63:32] : tch_rd_data1[31:0]);
+  assign systematic_half = (tch_rd_data0[31:0] & {32{systematic_select[0]}})
+                         | (tch_rd_data0[63:32] & {32{systematic_select[1]}});
+  assign parity_half     = (tch_rd_data1[31:0] & {32{parity_select[0]}})
+                         | (tch_rd_data1[63:32] & {32{parity_select[1]}})
+                         | (tch_rd_data2[31:0] & {32{parity_select[2]}})
+                         | (tch_rd_data2[63:32] & {32{parity_select[3]}});
 
   // ==========================================================================
   // Interleaver and exchanged-value reads
   // ==========================================================================
 
   logic        read_phase;
-  logic [10:0] read_step;
+  logic [8:0]  read_step;
   logic [8:0]  forward_offset;
   logic [1:0]  forward_window;
   logic        prior_enable;
   logic        read_enable;
-  logic        read_file;
-  logic        read_half;
-  logic [1:0]  read_lane [4];
+  logic [3:0]  read_select;
+  logic [3:0]  read_route [4];
   logic [1:0]  forward_factor;
   logic        back_decoder;
-  logic        interleave_load;
-  logic        interleave_step;
-  logic        stage_last_load;
-  logic [8:0]  back_offset;
-  logic [1:0]  back_window;
-  logic [63:0] read_word;
+  logic [10:0] read_position;
   logic [31:0] read_values;
 
   always_ff @(posedge clk) begin
@@ -243,9 +248,9 @@ module cdec_turbo (
       read_phase <= 1'b0;
     else if (front_active && front_cycle == 11'(FORWARD_START - 3))
       read_phase <= 1'b1;
-    else if (read_step == {1'b0, width_last})
+    else if (read_step == width_last[8:0])
       read_phase <= 1'b0;
-    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 11'd0 : read_step + 11'd1;
+    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 9'd0 : read_step + 9'd1;
   end
 
   assign prior_enable   = !front_first;
@@ -261,54 +266,74 @@ module cdec_turbo (
     .forward_decoder      (front_decoder),
     .forward_restart      (front_cycle == 11'(FORWARD_START - 3)),
     .forward_step         (read_phase),
-    .forward_capture      (read_phase && read_step[4:0] == 5'd31),
-    .forward_capture_last (read_phase && read_step == {1'b0, width_last}),
     .forward_offset       (forward_offset),
-    .forward_window       (forward_window),
-    .backward_decoder     (back_decoder),
-    .backward_load        (interleave_load),
-    .backward_load_last   (stage_last_load),
-    .backward_step        (interleave_step),
-    .backward_offset      (back_offset),
-    .backward_window      (back_window)
+    .forward_window       (forward_window)
   );
 
   assign ext_ren   = read_enable ? (forward_offset[8] ? 2'b10 : 2'b01) : 2'b00;
   assign ext_raddr = {forward_offset[7:1], forward_offset[7:1]};
 
+  // One-hot selects of the half-word and of each window's lane
   always_ff @(posedge clk) begin
-    read_file <= forward_offset[8];
-    read_half <= forward_offset[0];
+    read_position <= {forward_window, forward_offset};
+    read_select   <= 4'(1 << {forward_offset[8], forward_offset[0]});
     for (int j = 0; j < 4; j++)
-      read_lane[j] <= forward_window + 2'(j) * forward_factor;
+      read_route[j] <= 4'(1 << 2'(forward_window + 2'(j) * forward_factor));
   end
 
-  assign read_word   = read_file ? ext_rd[127:64] : ext_rd[63:0];
-  assign read_values = read_half ? read_word[63:32] : read_word[31:0];
+  assign read_values = (ext_rd[31:0] & {32{read_select[0]}})
+                     | (ext_rd[63:32] & {32{read_select[1]}})
+                     | (ext_rd[95:64] & {32{read_select[2]}})
+                     | (ext_rd[127:96] & {32{read_select[3]}});
 
   // ==========================================================================
   // Forward recursion
   // ==========================================================================
 
   logic        forward_phase;
-  logic [10:0] forward_step;
-  logic        forward_init;
-  logic        forward_end;
+  logic        read_phase_late;
+  logic [8:0]  forward_step;
+  logic        forward_last;
+  logic        forward_keep;
+  logic        forward_known;
+  logic        previous_keep;
+  logic        previous_take;
+  logic        previous_gamma;
+  logic        branch_gamma;
   logic [5:0]  forward_address;
+  logic        previous_read;
 
+  // The forward recursion trails the exchanged-value reads by two cycles
   always_ff @(posedge clk) begin
-    if (reset)
-      forward_phase <= 1'b0;
-    else if (front_active && front_cycle == 11'(FORWARD_START - 1))
-      forward_phase <= 1'b1;
-    else if (forward_step == {1'b0, width_last})
-      forward_phase <= 1'b0;
-    forward_end  <= forward_phase && forward_step == {1'b0, width_last};
-    forward_step <= front_cycle == 11'(FORWARD_START - 1) ? 11'd0 : forward_step + 11'd1;
+    if (reset) begin
+      read_phase_late <= 1'b0;
+      forward_phase   <= 1'b0;
+    end else begin
+      read_phase_late <= read_phase;
+      forward_phase   <= read_phase_late;
+    end
   end
 
-  assign forward_init    = forward_phase && forward_step == 11'd0;
-  assign forward_address = {1'b0, forward_step[4:0] ^ {5{forward_step[5]}}};
+  assign forward_step    = read_step - 9'd2;
+  assign forward_last    = forward_phase && !read_phase_late;
+  assign forward_address = {front_decoder, forward_step[4:0] ^ {5{forward_step[5]}}};
+
+  // Windows 1 to 3 start from the final forward metrics of the window before,
+  // two half-iterations ago. Each recomputes them one cycle ahead as one more
+  // forward step from the last stream entry of that window, which its decoder
+  // half of the stream RAM still holds. Separate flops per select keep each
+  // metric bit to a single and-or gate.
+  assign previous_read = front_active && front_cycle == 11'(FORWARD_START - 3) && !front_first;
+
+  always_ff @(posedge clk) begin
+    forward_keep   <= !(front_active && front_cycle == 11'(FORWARD_START - 1));
+    forward_known  <= front_active && front_cycle == 11'(FORWARD_START - 1);
+    previous_keep  <= !(front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first)
+                      && !(front_active && front_cycle == 11'(FORWARD_START - 1) && front_first);
+    previous_take  <= front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first;
+    previous_gamma <= previous_read;
+    branch_gamma   <= !previous_read;
+  end
 
   // ==========================================================================
   // Backward sequencer, read stage
@@ -329,7 +354,7 @@ module cdec_turbo (
   logic       next_last;
   logic [5:0] back_address;
 
-  assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && forward_step != {1'b0, width_last};
+  assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && !forward_last;
   assign next_last    = front_active && front_cycle == next_last_cycle;
 
   always_ff @(posedge clk) begin
@@ -369,21 +394,26 @@ module cdec_turbo (
   end
 
   // Sub-windows alternate ascending and descending addresses
-  assign back_address = {1'b0, back_local ^ {5{back_parity}}};
+  assign back_address = {back_decoder, back_local ^ {5{back_parity}}};
 
   // ==========================================================================
   // Backward pipeline, stage 0 is the recursion step, stage 5 the write
   // ==========================================================================
 
-  logic       stage_valid [5];
-  logic       stage_top [5];
-  logic [2:0] stage_last_line;
-  logic       stage_bottom;
-  logic       stage_last;
-  logic [1:0] stage_source;
-  logic [3:0] stage_sub;
-  logic       boundary_write;
-  logic [3:0] boundary_sub;
+  logic        stage_valid [5];
+  logic        stage_bottom;
+  logic        stage_keep;
+  logic        stage_own;
+  logic        stage_next;
+  logic        stage_tail;
+  logic [3:0]  stage_sub;
+  logic [4:0]  stage_local;
+  logic        boundary_write;
+  logic [3:0]  boundary_sub;
+  logic [10:0] stage_position;
+  logic [10:0] position_line [4];
+  logic [8:0]  back_offset;
+  logic [1:0]  back_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -396,89 +426,83 @@ module cdec_turbo (
         stage_valid[i] <= stage_valid[i - 1];
       boundary_write <= stage_valid[0] && stage_bottom;
     end
-    stage_top[0] <= back_read && back_top;
-    for (int i = 1; i < 5; i++)
-      stage_top[i] <= stage_top[i - 1];
     stage_bottom    <= back_local == 5'd0;
-    stage_last      <= back_last;
-    stage_last_line <= {stage_last_line[1:0], stage_last};
-    stage_source    <= back_source;
+    stage_keep      <= !(back_read && back_top);
+    stage_own       <= back_read && back_top && back_source == 2'd1;
+    stage_next      <= back_read && back_top && back_source == 2'd2;
+    stage_tail      <= back_read && back_top && back_last;
     stage_sub       <= back_sub;
+    stage_local     <= back_local;
     boundary_sub    <= stage_sub;
   end
 
-  // pi(k) is valid in stage 4 of step k
-  assign interleave_load = stage_valid[3] && stage_top[3];
-  assign interleave_step = stage_valid[3] && !stage_top[3];
-  assign stage_last_load = stage_last_line[2];
-
-  // ==========================================================================
-  // Termination metrics on the spare elements, ready at the last sub-window
-  // ==========================================================================
-
-  logic [1:0]  tail_load;
-  logic        tail_first;
-  logic [3:0]  tail_x_byte;
-  logic [3:0]  tail_z_byte;
-  logic [7:0]  tail_x;
-  logic [7:0]  tail_z;
-  logic [8:0]  tail_sum;
-  logic [7:0]  tail_lx;
-  logic [7:0]  tail_lz;
-  logic [7:0]  tail_half;
-  wire  [11:0] tail_out [8];
-  logic [95:0] tail_metrics;
-
-  always_ff @(posedge clk)
-    tail_load <= {tail_load[0], front_active && front_cycle == tail_cycle};
-
-  assign tail_first = tail_load[0];
-
-  // Steps K+2, K+1 and K in turn; decoder 2 reads the bytes two further on
-  always_comb begin
-    if (tail_load[0])
-      {tail_x_byte, tail_z_byte} = {4'd8, 4'd1};
-    else if (tail_load[1])
-      {tail_x_byte, tail_z_byte} = {4'd0, 4'd4};
-    else
-      {tail_x_byte, tail_z_byte} = {4'd5, 4'd9};
-    tail_x = tail_llr[8 * (tail_x_byte + {2'd0, front_decoder, 1'b0}) +: 8];
-    tail_z = tail_llr[8 * (tail_z_byte + {2'd0, front_decoder, 1'b0}) +: 8];
-  end
-
-  assign tail_sum = {tail_x[7], tail_x} + {tail_z[7], tail_z};
+  // Position of the step for the write-back: natural in decoder 1, and in
+  // decoder 2 pi(k), which the forward pass stored in field A of windows 2
+  // and 3 (there a copy of Lu)
+  assign stage_position = back_decoder ? {llr_rd[762:760], llr_rd[639:632]} : {2'd0, stage_sub, stage_local};
 
   always_ff @(posedge clk) begin
-    tail_lx   <= tail_x;
-    tail_lz   <= tail_z;
-    tail_half <= tail_sum[8:1];
+    position_line[0] <= stage_position;
+    for (int i = 1; i < 4; i++)
+      position_line[i] <= position_line[i - 1];
   end
 
-  for (genvar s = 0; s < 8; s++) begin : g_tail
-    localparam int E = 32 * (s >> 1) + 30 + (s & 1);
-    localparam int X = ((s >> 1) ^ s) & 1;
-    localparam int Z = ((s >> 2) ^ s) & 1;
-    logic [11:0] metric;
-    logic [11:0] start;
-    always_comb begin
-      case (2 * X + Z)
-        0:       metric = {{3{tail_half[7]}}, tail_half, 1'b0};
-        1:       metric = {{4{tail_lx[7]}}, tail_lx};
-        2:       metric = {{4{tail_lz[7]}}, tail_lz};
-        default: metric = 12'd0;
-      endcase
-    end
-    assign tail_out[s] = acs_out[12 * E +: 12];
-    assign tail_metrics[12 * s +: 12] = tail_out[s];
-    assign start = tail_first ? 12'd0 : tail_out[s >> 1];
-    assign acs_a0[12 * E +: 12] = start;
-    assign acs_b0[12 * E +: 12] = metric;
-    assign acs_a1[12 * E +: 12] = start;
-    assign acs_b1[12 * E +: 12] = metric;
-  end
+  assign back_offset = position_line[3][8:0];
+  assign back_window = position_line[3][10:9];
 
   // ==========================================================================
-  // Windows, elements 32j to 32j + 29
+  // Termination metrics of one decoder, sums of the tail branch metrics
+  // ==========================================================================
+
+  // They reach window 3 through the spare bits of stored word 16d, which the
+  // setup writes first and every boundary write of sub-window 0 rewrites.
+  logic        tail_write;
+  logic        tail_decoder;
+  logic [7:0]  tail_x [3];
+  logic [7:0]  tail_z [3];
+  logic [11:0] tail_twice [3];
+  logic [95:0] tail_metrics;
+
+  assign tail_write   = setup_count == 3'd1 || setup_count == 3'd2;
+  assign tail_decoder = setup_count != 3'd0 ? setup_count[1] : back_decoder;
+
+  // Steps K, K+1 and K+2; decoder 2 reads the bytes two further on
+  always_comb begin
+    tail_x[0] = tail_llr[8 * (0 + 2 * tail_decoder) +: 8];
+    tail_z[0] = tail_llr[8 * (4 + 2 * tail_decoder) +: 8];
+    tail_x[1] = tail_llr[8 * (8 + 2 * tail_decoder) +: 8];
+    tail_z[1] = tail_llr[8 * (1 + 2 * tail_decoder) +: 8];
+    tail_x[2] = tail_llr[8 * (5 + 2 * tail_decoder) +: 8];
+    tail_z[2] = tail_llr[8 * (9 + 2 * tail_decoder) +: 8];
+  end
+
+  for (genvar i = 0; i < 3; i++) begin : g_tail_half
+    logic [8:0] sum;
+    assign sum           = {tail_x[i][7], tail_x[i]} + {tail_z[i][7], tail_z[i]};
+    assign tail_twice[i] = {{3{sum[8]}}, sum[8:1], 1'b0};
+  end
+
+  function automatic logic [11:0] widen(input logic [7:0] value);
+    widen = {{4{value[7]}}, value};
+  endfunction
+
+  // State s reaches state 0 through s >> 1 and s >> 2, so its metric is the
+  // sum of the three branch metrics on that path
+  logic [11:0] tail_late;
+
+  assign tail_late = tail_twice[1] + tail_twice[2];
+
+  assign tail_metrics[0 +: 12]  = tail_twice[0] + tail_late;
+  assign tail_metrics[12 +: 12] = tail_late;
+  assign tail_metrics[24 +: 12] = widen(tail_z[0]) + tail_twice[2];
+  assign tail_metrics[36 +: 12] = widen(tail_x[0]) + tail_twice[2];
+  assign tail_metrics[48 +: 12] = widen(tail_x[0]) + widen(tail_z[1]);
+  assign tail_metrics[60 +: 12] = widen(tail_z[0]) + widen(tail_z[1]);
+  assign tail_metrics[72 +: 12] = widen(tail_x[1]);
+  assign tail_metrics[84 +: 12] = tail_twice[0] + widen(tail_x[1]);
+
+  // ==========================================================================
+  // Windows, forward elements 16j to 16j + 7, backward 16j + 8 to 16j + 15
   // ==========================================================================
 
   logic [255:0] stored_low;
@@ -486,63 +510,75 @@ module cdec_turbo (
   wire  [511:0] stream_wd;
   wire  [31:0]  window_exchange;
   wire  [3:0]   window_decision;
-  wire  [383:0] alpha_stored;
+  wire  [511:0] stream_previous;
   wire  [383:0] beta_own;
   wire  [383:0] beta_next;
 
   assign stored_low  = llr_rd[511:256];
   assign stored_high = llr_rd[1023:768];
 
-  // Window j starts forward from lane j - 1 and its last sub-window from lane j + 1
-  assign alpha_stored = {stored_high[95:0], stored_low[191:0], 96'd0};
+  // The last sub-window of window j starts from stored lane j + 1, that of
+  // window 3 from the termination metrics in the spare bits
+  assign stream_previous = {llr_rd[639:512], llr_rd[255:0], 128'd0};
   assign beta_own     = {stored_high[191:0], stored_low[191:0]};
-  assign beta_next    = {tail_metrics, stored_high[191:0], stored_low[191:96]};
+  assign beta_next    = {stored_high[239:192], stored_low[239:192], stored_high[191:0], stored_low[191:96]};
 
   for (genvar w = 0; w < 4; w++) begin : g_window
-    localparam int E = 32 * w;
+    localparam int E = 16 * w;
     localparam int LANE = w;
-    logic [1:0]   forward_source;
     logic [7:0]   exchange_in;
     logic [127:0] stream_rd;
 
-    assign forward_source = w == 0 ? 2'd1 : (front_first ? 2'd0 : 2'd2);
-    assign exchange_in    = read_values[8 * read_lane[w] +: 8];
+    always_comb begin
+      exchange_in = 8'd0;
+      for (int q = 0; q < 4; q++)
+        exchange_in = exchange_in | (read_values[8 * q +: 8] & {8{read_route[w][q]}});
+    end
     assign stream_rd      = llr_rd[512 * (w >> 1) + 128 * (w & 1) +: 128];
 
     cdec_turbo_window #(
       .WINDOW (w)
     ) u_window (
       .clk                (clk),
-      .channel_load       (tag_valid_second && tag_second[2:1] == 2'(w)),
+      .channel_load       (channel_load[w]),
       .channel_systematic (systematic_half),
       .channel_parity     (parity_half),
-      .channel_start      (front_cycle == 11'(5 + w)),
-      .channel_phase      (base[w][1:0]),
       .forward_decoder    (front_decoder),
       .prior_enable       (prior_enable),
       .exchange_in        (exchange_in),
-      .forward_init       (forward_init),
-      .forward_source     (forward_source),
-      .alpha_stored       (alpha_stored[96 * LANE +: 96]),
+      .position           (read_position),
+      .known_keep         (forward_keep),
+      .known_take         (forward_known),
+      .previous_keep      (previous_keep),
+      .previous_take      (previous_take),
+      .previous_gamma     (previous_gamma),
+      .branch_gamma       (branch_gamma),
+      .stream_previous    (stream_previous[128 * LANE +: 128]),
       .forward_out        (acs_out[12 * E +: 96]),
       .stream_wd          (stream_wd[128 * LANE +: 128]),
       .stream_rd          (stream_rd),
-      .backward_init      (stage_top[0]),
-      .backward_source    ((w == 3 && stage_last) ? 2'd2 : stage_source),
+      .backward_keep      (stage_keep),
+      .backward_own       (stage_own),
+      .backward_next      (stage_next),
+      .backward_tail      (stage_tail),
       .beta_own           (beta_own[96 * LANE +: 96]),
       .beta_next          (beta_next[96 * LANE +: 96]),
       .backward_decoder   (back_decoder),
       .backward_out       (acs_out[12 * (E + 8) +: 96]),
-      .stage_a_out        (acs_out[12 * (E + 16) +: 96]),
-      .stage_b_out        (acs_out[12 * (E + 24) +: 48]),
-      .stage_c_out        (acs_out[12 * (E + 28) +: 24]),
       .exchange_out       (window_exchange[8 * LANE +: 8]),
       .decision           (window_decision[LANE]),
-      .array_a0           (acs_a0[12 * E +: 360]),
-      .array_b0           (acs_b0[12 * E +: 360]),
-      .array_a1           (acs_a1[12 * E +: 360]),
-      .array_b1           (acs_b1[12 * E +: 360])
+      .array_a0           (acs_a0[12 * E +: 192]),
+      .array_b0           (acs_b0[12 * E +: 192]),
+      .array_a1           (acs_a1[12 * E +: 192]),
+      .array_b1           (acs_b1[12 * E +: 192])
     );
+  end
+
+  if (ARRAY_ELEMENTS > 64) begin : g_unused
+    assign acs_a0[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_b0[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_a1[12 * ARRAY_ELEMENTS - 1:768] = '0;
+    assign acs_b1[12 * ARRAY_ELEMENTS - 1:768] = '0;
   end
 
   assign acs_enable = turbo_busy;
@@ -556,46 +592,45 @@ module cdec_turbo (
   logic       stream_ce;
   logic       stream_we;
   logic [5:0] stream_address;
-  logic       alpha_read;
   logic       beta_read;
   logic       stored_ce;
   logic       stored_we;
   logic [5:0] stored_address;
 
-  assign stream_ce      = forward_phase || back_read;
-  assign stream_we      = forward_phase;
-  assign stream_address = forward_phase ? forward_address : back_address;
-
-  assign alpha_read = front_active && front_cycle == 11'(FORWARD_START - 1) && !front_first;
-  assign beta_read  = back_read && back_top && back_source != 2'd0;
-  assign stored_ce  = alpha_read || forward_end || beta_read || boundary_write;
-  assign stored_we  = forward_end || boundary_write;
+  // Each decoder keeps its stream in its own half of the RAM, words 32d to 32d + 31
+  assign stream_ce = forward_phase || back_read || previous_read;
+  assign stream_we = forward_phase;
 
   always_comb begin
-    if (alpha_read || forward_end)
-      stored_address = {5'b10000, front_decoder};
+    if (forward_phase)
+      stream_address = forward_address;
+    else if (previous_read)
+      stream_address = {front_decoder, final_word};
+    else
+      stream_address = back_address;
+  end
+
+  // The last sub-window always reads, for the termination metrics of window 3
+  assign beta_read  = back_read && back_top && (back_source != 2'd0 || back_last);
+  assign stored_ce  = beta_read || boundary_write || tail_write;
+  assign stored_we  = boundary_write || tail_write;
+
+  always_comb begin
+    if (tail_write)
+      stored_address = {1'b0, tail_decoder, 4'd0};
     else if (beta_read)
       stored_address = {1'b0, back_decoder, back_last ? 4'd0 : back_sub + 4'd1};
     else
       stored_address = {1'b0, back_decoder, boundary_sub};
   end
 
-  // The last window's final forward metrics are never used, so its lane
-  // carries the backward metrics in both kinds of write
   assign llr_ce   = {stored_ce, stream_ce, stored_ce, stream_ce};
   assign llr_we   = {stored_we, stream_we, stored_we, stream_we};
   assign llr_addr = {stored_address, stream_address, stored_address, stream_address};
-  logic [287:0] forward_metrics;
-  logic [287:0] backward_metrics;
-  logic [287:0] stored_metrics;
 
-  assign forward_metrics  = {acs_out[12 * 64 +: 96], acs_out[12 * 32 +: 96], acs_out[0 +: 96]};
-  assign backward_metrics = {acs_out[12 * 72 +: 96], acs_out[12 * 40 +: 96], acs_out[12 * 8 +: 96]};
-  assign stored_metrics   = (forward_metrics & {288{forward_end}}) | (backward_metrics & {288{!forward_end}});
-
-  assign llr_wd = {64'd0, acs_out[12 * 104 +: 96], stored_metrics[287:192],
+  assign llr_wd = {16'd0, tail_metrics[95:48], acs_out[12 * 56 +: 96], acs_out[12 * 40 +: 96],
                    stream_wd[511:256],
-                   64'd0, stored_metrics[191:0],
+                   16'd0, tail_metrics[47:0], acs_out[12 * 24 +: 96], acs_out[12 * 8 +: 96],
                    stream_wd[255:0]};
 
   // ==========================================================================
@@ -603,7 +638,7 @@ module cdec_turbo (
   // ==========================================================================
 
   logic [1:0]  back_factor;
-  logic [1:0]  write_lane [4];
+  logic [3:0]  write_route [4];
   logic [31:0] lane_values;
   logic [3:0]  lane_decisions;
   logic        write_valid;
@@ -618,13 +653,17 @@ module cdec_turbo (
 
   assign back_factor = back_decoder ? lane_factor : 2'd1;
 
+  // Window j writes lane back_window + j f1, routed by a one-hot and-or
   always_comb begin
     lane_values    = 32'd0;
     lane_decisions = 4'd0;
-    for (int j = 0; j < 4; j++) begin
-      write_lane[j] = back_window + 2'(j) * back_factor;
-      lane_values[8 * write_lane[j] +: 8] = window_exchange[8 * j +: 8];
-      lane_decisions[write_lane[j]]       = window_decision[j];
+    for (int j = 0; j < 4; j++)
+      write_route[j] = 4'(1 << 2'(back_window + 2'(j) * back_factor));
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 4; j++) begin
+        lane_values[8 * q +: 8] = lane_values[8 * q +: 8] | (window_exchange[8 * j +: 8] & {8{write_route[j][q]}});
+        lane_decisions[q]       = lane_decisions[q] | (window_decision[j] && write_route[j][q]);
+      end
     end
   end
 
@@ -663,49 +702,46 @@ module cdec_turbo (
   logic        convert_slot_last;
   logic        convert_read;
   logic [10:0] chunk_position;
-  logic [9:0]  chunk_remaining;
   logic [4:0]  chunk_length;
-  logic [6:0]  chunk_end;
+  logic [4:0]  chunk_end;
   logic        chunk_straddles;
-  logic [15:0] chunk_bits;
-  logic [15:0] chunk_ones;
-  logic [31:0] shifted_bits;
-  logic [31:0] shifted_ones;
   logic [1:0]  chunk_lane;
-  logic [1:0]  chunk_next_lane;
+  logic [15:0] chunk_bits;
+  logic [15:0] run_first;
+  logic [15:0] run_second;
+  logic [3:0]  lane_first;
+  logic [3:0]  lane_second;
   logic [63:0] convert_bits;
   logic [63:0] convert_mask;
   logic [5:0]  convert_word;
 
+  // Layout bit b of a window holds the position whose natural bit index is b
+  // mod 16, so a run needs no shift. Its bits from the rotation upwards fill
+  // natural lane chunk_lane, the bits below it the next lane.
   assign chunk_position     = base[convert_window] + {2'd0, convert_chunk, 4'd0};
-  assign chunk_remaining    = width - {1'b0, convert_chunk, 4'd0};
-  assign chunk_length       = chunk_remaining >= 10'd16 ? 5'd16 : chunk_remaining[4:0];
-  assign chunk_end          = {1'b0, chunk_position[5:0]} + {2'd0, chunk_length};
-  assign chunk_straddles    = chunk_end > 7'd64;
-  assign chunk_bits         = decision_rd[16 * convert_window +: 16];
-  assign chunk_ones         = 16'((17'd1 << chunk_length) - 17'd1);
-  assign shifted_bits       = {16'd0, chunk_bits} << chunk_position[3:0];
-  assign shifted_ones       = {16'd0, chunk_ones} << chunk_position[3:0];
   assign chunk_lane         = chunk_position[5:4];
-  assign chunk_next_lane    = chunk_lane + 2'd1;
-  assign convert_chunk_last = chunk_remaining <= 10'd16;
+  assign convert_chunk_last = convert_chunk == chunk_final;
+  assign chunk_length       = (convert_chunk_last && width[3:0] != 4'd0) ? {1'b0, width[3:0]} : 5'd16;
+  assign chunk_end          = {1'b0, chunk_position[3:0]} + chunk_length;
+  assign chunk_straddles    = chunk_lane == 2'd3 && chunk_end > 5'd16;
   assign convert_slot_last  = convert_window == 2'd3 && (convert_part || !chunk_straddles);
   assign convert_read       = convert_first || (convert_active && convert_slot_last && !convert_chunk_last);
 
   always_comb begin
-    convert_bits = 64'd0;
-    convert_mask = 64'd0;
-    if (convert_part) begin
-      convert_bits[15:0] = shifted_bits[31:16];
-      convert_mask[15:0] = shifted_ones[31:16];
-    end else begin
-      convert_bits[16 * chunk_lane +: 16] = shifted_bits[15:0];
-      convert_mask[16 * chunk_lane +: 16] = shifted_ones[15:0];
-      if (chunk_lane != 2'd3) begin
-        convert_bits[16 * chunk_next_lane +: 16] = shifted_bits[31:16];
-        convert_mask[16 * chunk_next_lane +: 16] = shifted_ones[31:16];
-      end
+    chunk_bits = 16'd0;
+    for (int q = 0; q < 4; q++)
+      chunk_bits = chunk_bits | (decision_rd[16 * q +: 16] & {16{convert_window == 2'(q)}});
+    for (int b = 0; b < 16; b++) begin
+      run_first[b]  = 4'(b) >= chunk_position[3:0] && (chunk_end[4] || 4'(b) < chunk_end[3:0]);
+      run_second[b] = chunk_end[4] && 4'(b) < chunk_end[3:0];
     end
+    for (int l = 0; l < 4; l++) begin
+      lane_first[l]  = !convert_part && chunk_lane == 2'(l);
+      lane_second[l] = convert_part ? l == 0 : (chunk_lane != 2'd3 && chunk_lane + 2'd1 == 2'(l));
+    end
+    for (int l = 0; l < 4; l++)
+      convert_mask[16 * l +: 16] = (run_first & {16{lane_first[l]}}) | (run_second & {16{lane_second[l]}});
+    convert_bits = {4{chunk_bits}};
     convert_word = {1'b1, chunk_position[10:6] + {4'd0, convert_part}};
   end
 
@@ -745,31 +781,33 @@ module cdec_turbo (
   // Decision RF ports and result words
   // ==========================================================================
 
-  logic [15:0] offset_select;
-  logic        result_half;
-  logic        result_pending;
+  logic [63:0] offset_select;
+  logic [3:0]  offset_rotated [4];
+  logic [1:0]  result_select;
 
+  // Lane q takes offset o at bit (qW + o) mod 16, its natural bit index
   always_comb begin
-    offset_select = 16'd0;
-    offset_select[decision_offset] = 1'b1;
+    offset_select = 64'd0;
+    for (int q = 0; q < 4; q++) begin
+      offset_rotated[q] = decision_offset + base[q][3:0];
+      offset_select[16 * q + int'(offset_rotated[q])] = 1'b1;
+    end
   end
 
   assign decision_wen   = decision_valid || convert_active;
   assign decision_waddr = convert_active ? convert_word : {1'b0, decision_word};
-  assign decision_wd    = convert_active ? convert_bits
-                                         : {{16{decision_lanes[3]}}, {16{decision_lanes[2]}},
-                                            {16{decision_lanes[1]}}, {16{decision_lanes[0]}}};
-  assign decision_wmask = convert_active ? convert_mask : {4{offset_select}};
+  assign decision_wd    = (convert_bits & {64{convert_active}})
+                        | ({{16{decision_lanes[3]}}, {16{decision_lanes[2]}},
+                            {16{decision_lanes[1]}}, {16{decision_lanes[0]}}} & {64{decision_valid}});
+  assign decision_wmask = (convert_mask & {64{convert_active}}) | (offset_select & {64{decision_valid}});
 
   assign decision_ren   = convert_read || res_rd_en;
   assign decision_raddr = convert_first ? 6'd0 : (convert_active ? {1'b0, convert_chunk + 5'd1}
                                                                  : {1'b1, res_rd_addr[5:1]});
 
   always_ff @(posedge clk) begin
-    result_half    <= res_rd_addr[0];
-    result_pending <= res_rd_en;
-    if (result_pending)
-      res_rd_data <= result_half ? decision_rd[63:32] : decision_rd[31:0];
+    result_select <= {res_rd_addr[0], !res_rd_addr[0]};
+    res_rd_data   <= (decision_rd[31:0] & {32{result_select[0]}}) | (decision_rd[63:32] & {32{result_select[1]}});
   end
 
   assign turbo_done = convert_done;
@@ -790,8 +828,9 @@ module cdec_turbo (
       assert (!(read_enable && write_pending && back_half != half_index));
       assert (!(ext_ren != 2'b00 && ext_wen == ext_ren && write_address == forward_offset[7:1]
                 && write_half == forward_offset[0]));
-      assert (int'(alpha_read) + int'(forward_end) + int'(beta_read) + int'(boundary_write) <= 1);
+      assert (int'(beta_read) + int'(boundary_write) + int'(tail_write) <= 1);
       assert (!(forward_phase && back_read && forward_address != back_address));
+      assert (!(previous_read && (forward_phase || back_read)));
       assert (!(decision_valid && convert_active));
     end
   end
