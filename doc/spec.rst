@@ -632,18 +632,19 @@ hardware with f1 = 1 and f2 = 0.
 A half-iteration is timed from its first cycle c = 0, as listed below, with k
 the step within the window and T the start of the last sub-window.
 
-=======================================  ====================================================
-Event                                    Cycle
-=======================================  ====================================================
-Channel reads, first four LLRs           c = j for window j
-Channel reads, next four LLRs            c = 3 + j + k, when jW + k is a multiple of four
-Exchanged-value read, step k             c = 8 + k
-Forward step k                           c = 10 + k
-Backward step of sub-window m < n - 1    c = 43 + 32m + i for step 32m + 31 - i
-Last sub-window start T                  c = 45 + 32(n - 1) when n > 1, c = 12 + W when n = 1
-Write-back of a step                     5 cycles after its backward step
-Next half-iteration                      c = T + max(0, L - 3)
-=======================================  ====================================================
+========================================  ==================================================================
+Event                                     Cycle
+========================================  ==================================================================
+Channel reads, LLRs jW + k to jW + k + 3  c = 3 + j + k, when jW + k is a multiple of four, k >= -2
+Stream read, last step of window j - 1    c = 7, windows 1 to 3 after the first two half-iterations
+Exchanged-value read, step k              c = 8 + k
+Start-metric step, windows 1 to 3         c = 9
+Forward step k                            c = 10 + k
+Backward step of sub-window m < n - 1     c = 43 + 32m + i for step 32m + 31 - i
+Last sub-window start T                   c = 45 + 32(n - 1) when n > 1, c = 12 + W when n = 1
+Write-back of a step                      5 cycles after its backward step
+Next half-iteration                       c = T + max(0, L - 3)
+========================================  ==================================================================
 
 The next half-iteration reads its first exchanged value one cycle after the
 last write-back of the current one, so a read never meets a pending write. At
@@ -673,20 +674,33 @@ takes about 9,080 decode cycles, against the limit of 9,500.
 11.8 LLR RAMs in Turbo Mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-LLR RAMs 0 and 2 carry the sub-window stream of windows 0 and 1, and 2 and 3.
-A 128-bit entry per window and step holds the forward metrics (8 x 12 bits,
-state s in bits 12s + 11 to 12s), then Lu, Lp, (Lu + Lp) >> 1 and d0, one byte
-each. The forward recursion writes step k at word k mod 32, inverted in odd
-sub-windows. The macro returns a word's old content on a write, and that old
-content is exactly the step that the backward recursion needs in the same
-cycle, so one access per cycle serves both. The design depends on this
-read-before-write behaviour of the fakeram macro.
+LLR RAMs 0 and 2 carry the sub-window stream of windows 0 and 1, and 2 and 3,
+and decoder d uses words 32d to 32d + 31. A 128-bit entry per window and step
+holds the forward metrics (8 x 12 bits, state s in bits 12s + 11 to 12s), then
+Lu, Lp, (Lu + Lp) >> 1 and field A, one byte each. Field A is d0 in decoder 1.
+In decoder 2 it is Lu in windows 0 and 1, and in windows 2 and 3 it carries
+the interleaved position pi(k) for the write-back (window 2 offset bits 7 to
+0, window 3 the window in bits 2 and 1 and offset bit 8 in bit 0). The forward
+recursion writes step k at word 32d + (k mod 32), inverted in odd sub-windows.
+The macro returns a word's old content on a write, and that old content is
+exactly the step that the backward recursion needs in the same cycle, so one
+access per cycle serves both. The design depends on this read-before-write
+behaviour of the fakeram macro.
 
-LLR RAMs 1 and 3 hold the stored metrics of windows 0 and 1, and 2 and 3, 96
-bits per window. Word 16d + m holds the backward metrics at the start of
-sub-window m of decoder d, and word 32 + d the final forward metrics. Their
-accesses, at most one per cycle, are a read at c = 9, a write at c = 10 + W,
-and one read and one write per sub-window.
+Windows 1 to 3 start from the final forward metrics of the window before,
+computed two half-iterations earlier. They are not stored. The decoder's half
+of the stream RAMs still holds that window's entry for step W - 1, which is
+read at c = 7, and each window recomputes the metrics at c = 9 as one more
+forward step on its own elements.
+
+LLR RAMs 1 and 3 hold the stored backward metrics of windows 0 and 1, and 2
+and 3, 96 bits per window. Word 16d + m holds the backward metrics at the
+start of sub-window m of decoder d. Bits 239 to 192 of word 16d hold the
+termination metrics of decoder d, states 0 to 3 in RAM 1 and 4 to 7 in RAM 3.
+They are written in the two cycles after ``turbo_start`` and again with every
+boundary write of sub-window 0, and window 3 reads them with the last
+sub-window. The accesses, at most one per cycle, are these two writes and one
+read and one write per sub-window.
 
 11.9 Extrinsic Register Files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -700,10 +714,11 @@ the same offset in the same half-iteration.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The last half-iteration writes its four decisions per step to word o[8:4], bit
-16q + o[3:0]. A reordering pass then reads these words and writes natural
-order to words 32 to 63, 64 bits per word. It writes one 16-bit run per window
-and word read, and a second write when the run crosses a 64-bit boundary,
-which happens only when W is not a multiple of 16. Result word w (bits 32w to
+16q + ((qW + o) mod 16), so that each bit already sits at its natural index
+mod 16. A reordering pass then reads these words and writes natural order to
+words 32 to 63, 64 bits per word. It writes one 16-bit run per window and word
+read, and a second write when the run crosses a 64-bit boundary, which
+happens only when W is not a multiple of 16. Result word w (bits 32w to
 32w + 31) is read from word 32 + w/2, half w mod 2, two cycles after
 ``res_rd_en``.
 
@@ -711,7 +726,8 @@ which happens only when W is not a multiple of 16. Result word w (bits 32w to
 ~~~~~~~~~~~~~~~~~~
 
 The ports of ``cdec_turbo`` are listed below. The RAM-side buses carry RAM m
-or register file f on slice m or f.
+or register file f on slice m or f. The array buses are sized by the parameter
+``ARRAY_ELEMENTS`` (8 x ``PATH_ELEMENTS``).
 
 ============================================================  =====  ============================================
 Port                                                          Dir    Use
@@ -728,11 +744,13 @@ Port                                                          Dir    Use
 ``res_rd_en``, ``res_rd_addr``, ``res_rd_data``               both   Result words, latency 2
 ============================================================  =====  ============================================
 
-Window j uses elements 32j to 32j + 29: 8 forward, 8 backward, 8 that pair
-alpha + beta by input and parity, 4 that add Lp to the parity-0 pairs and 2
-that give the maxima for u = 0 and 1. Elements 32j + 30 and 32j + 31 compute
-the termination metrics of states 2j and 2j + 1 in the three cycles before the
-last sub-window.
+Window j uses elements 16j to 16j + 7 for the forward recursion and 16j + 8
+to 16j + 15 for the backward recursion. The engine uses elements 0 to 63 for
+any array size and drives zero on the inputs of the others. The maxima of the
+extrinsic (16 sums of alpha and beta, Lp added to the parity-0 maxima, then
+the two maxima by input) are formed in the window's own logic in the two
+cycles after the backward step, and the termination metrics are a sum of the
+tail branch metrics (section 11.8).
 
 
 --------------------
