@@ -56,12 +56,17 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=errors",
+      "+test=maxsize"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cdec #(
-  parameter int         PATH_ELEMENTS = 16,
+  parameter int         PATH_ELEMENTS = 8,
   parameter logic [7:0] NODE_ADDRESS  = 8'h2C
 ) (
   // Core clock and reset
@@ -39,9 +39,9 @@ module cdec #(
   output logic [16:0] scan_out
 );
 
-  localparam int ROW_BITS  = 8 * PATH_ELEMENTS * 8;
-  localparam int ACS_BITS  = 8 * PATH_ELEMENTS * 12;
-  localparam int PATH_BITS = 8 * PATH_ELEMENTS;
+  localparam int ROW_BITS       = 16 * PATH_ELEMENTS * 8;
+  localparam int ARRAY_ELEMENTS = 8 * PATH_ELEMENTS;
+  localparam int ACS_BITS       = ARRAY_ELEMENTS * 12;
 
   assign scan_out = 17'd0;
 
@@ -119,10 +119,7 @@ module cdec #(
   logic                llr_ram_we;
   logic [1:0]          crossbar_source;
   logic [1:0]          array_op;
-  logic [1:0]          array_source;
-  logic [1:0]          array_span;
-  logic [1:0]          array_half;
-  logic [3:0]          array_stage_write;
+  logic [4:0]          array_stage_write;
   logic [1:0]          array_stage_read;
   logic                decode_start;
   logic [3:0]          code_n_log2;
@@ -133,10 +130,13 @@ module cdec #(
   logic [3:0]          pointer_write_stage;
   logic                psum_fetch;
   logic [3:0]          psum_stage;
-  logic [3:0]          psum_chunk;
+  logic [4:0]          psum_octet;
   logic                psum_ready;
   logic                record_ready;
   logic                decode_finish;
+  logic                result_pending;
+  logic                result_release;
+  logic                result_held;
   logic                result_ready;
   logic                result_crc_ok;
   logic                node_start;
@@ -146,6 +146,7 @@ module cdec #(
   logic [3:0]          node_stage;
   logic [2:0]          node_split;
   logic [9:0]          node_position;
+  logic                node_ending;
   logic                node_done;
   logic                turbo_start;
   logic                turbo_done;
@@ -183,88 +184,90 @@ module cdec #(
   logic [31:0]         header_error_count;
 
   // Array, crossbar, node decoder, sorter and path manager
-  logic [PATH_BITS-1:0] psum_bits;
-  logic [ROW_BITS-1:0]  crossbar_row;
-  logic [ROW_BITS-1:0]  result_row;
-  logic [ROW_BITS-1:0]  stage_row;
-  logic [23:0]          row_pointer;
-  logic [95:0]          path_metric;
-  logic [7:0]           path_active;
-  logic                 metric_write;
-  logic [95:0]          metric_next;
-  logic [7:0]           active_next;
-  logic                 sort_valid;
-  logic [3:0]           sort_tag;
-  logic [16*17-1:0]     sort_keys;
-  logic                 sort_out_valid;
-  logic [3:0]           sort_out_tag;
-  logic [8*17-1:0]      sort_out;
-  logic                 node_permute;
-  logic [23:0]          node_origin;
-  logic [127:0]         node_beta;
-  logic [127:0]         node_info;
-  logic [4:0]           node_info_count;
+  logic [ARRAY_ELEMENTS-1:0] psum_bits;
+  logic [ROW_BITS-1:0]       crossbar_row;
+  logic [ROW_BITS-1:0]       result_row;
+  logic [ROW_BITS-1:0]       stage_row;
+  logic [23:0]               row_pointer;
+  logic [95:0]               path_metric;
+  logic [7:0]                path_active;
+  logic                      metric_write;
+  logic [95:0]               metric_next;
+  logic [7:0]                active_next;
+  logic                      sort_valid;
+  logic [3:0]                sort_tag;
+  logic [16*17-1:0]          sort_keys;
+  logic                      sort_out_valid;
+  logic [3:0]                sort_out_tag;
+  logic [8*17-1:0]           sort_out;
+  logic                      node_view;
+  logic [2:0]                node_slot;
+  logic                      node_permute;
+  logic [23:0]               node_origin;
+  logic [127:0]              node_beta;
+  logic [127:0]              node_info;
+  logic [4:0]                node_info_count;
 
   // Turbo engine and array
-  logic                 acs_enable;
-  logic [ACS_BITS-1:0]  acs_a0;
-  logic [ACS_BITS-1:0]  acs_b0;
-  logic [ACS_BITS-1:0]  acs_a1;
-  logic [ACS_BITS-1:0]  acs_b1;
-  logic [ACS_BITS-1:0]  acs_out;
-  logic [PATH_BITS-1:0] acs_sel;
+  logic                      acs_enable;
+  logic [ACS_BITS-1:0]       acs_a0;
+  logic [ACS_BITS-1:0]       acs_b0;
+  logic [ACS_BITS-1:0]       acs_a1;
+  logic [ACS_BITS-1:0]       acs_b1;
+  logic [ACS_BITS-1:0]       acs_out;
+  logic [ARRAY_ELEMENTS-1:0] acs_sel;
 
   // Memories
-  logic [3:0]           llr_enable;
-  logic [3:0]           llr_write;
-  logic [23:0]          llr_address;
-  logic [1023:0]        llr_write_data;
-  logic [1023:0]        llr_read_data;
-  logic [3:0]           turbo_llr_ce;
-  logic [3:0]           turbo_llr_we;
-  logic [23:0]          turbo_llr_addr;
-  logic [1023:0]        turbo_llr_wd;
-  logic [1:0]           ext_ren;
-  logic [13:0]          ext_raddr;
-  logic [127:0]         ext_rd;
-  logic [1:0]           ext_wen;
-  logic [13:0]          ext_waddr;
-  logic [127:0]         ext_wd;
-  logic [127:0]         ext_wmask;
-  logic                 psum_ram_ren;
-  logic [5:0]           psum_ram_raddr;
-  logic [63:0]          psum_ram_rd;
-  logic                 psum_ram_wen;
-  logic [5:0]           psum_ram_waddr;
-  logic [63:0]          psum_ram_wd;
-  logic [63:0]          psum_ram_wmask;
-  logic                 decision_ram_ren;
-  logic [5:0]           decision_ram_raddr;
-  logic                 decision_ram_wen;
-  logic [5:0]           decision_ram_waddr;
-  logic [63:0]          decision_ram_wd;
-  logic [63:0]          decision_ram_wmask;
-  logic                 turbo_dec_ren;
-  logic [5:0]           turbo_dec_raddr;
-  logic                 turbo_dec_wen;
-  logic [5:0]           turbo_dec_waddr;
-  logic [63:0]          turbo_dec_wd;
-  logic [63:0]          turbo_dec_wmask;
-  logic                 dec_ram_ren;
-  logic [5:0]           dec_ram_raddr;
-  logic [63:0]          dec_ram_rd;
-  logic                 dec_ram_wen;
-  logic [5:0]           dec_ram_waddr;
-  logic [63:0]          dec_ram_wd;
-  logic [63:0]          dec_ram_wmask;
+  logic [3:0]                llr_enable;
+  logic [3:0]                llr_write;
+  logic [23:0]               llr_address;
+  logic [1023:0]             llr_write_data;
+  logic [1023:0]             llr_read_data;
+  logic [3:0]                turbo_llr_ce;
+  logic [3:0]                turbo_llr_we;
+  logic [23:0]               turbo_llr_addr;
+  logic [1023:0]             turbo_llr_wd;
+  logic [1:0]                ext_ren;
+  logic [13:0]               ext_raddr;
+  logic [127:0]              ext_rd;
+  logic [1:0]                ext_wen;
+  logic [13:0]               ext_waddr;
+  logic [127:0]              ext_wd;
+  logic [127:0]              ext_wmask;
+  logic                      psum_ram_ren;
+  logic [5:0]                psum_ram_raddr;
+  logic [63:0]               psum_ram_rd;
+  logic                      psum_ram_wen;
+  logic [5:0]                psum_ram_waddr;
+  logic [63:0]               psum_ram_wd;
+  logic [63:0]               psum_ram_wmask;
+  logic                      decision_ram_ren;
+  logic [5:0]                decision_ram_raddr;
+  logic                      decision_ram_wen;
+  logic [5:0]                decision_ram_waddr;
+  logic [63:0]               decision_ram_wd;
+  logic [63:0]               decision_ram_wmask;
+  logic                      turbo_dec_ren;
+  logic [5:0]                turbo_dec_raddr;
+  logic                      turbo_dec_wen;
+  logic [5:0]                turbo_dec_waddr;
+  logic [63:0]               turbo_dec_wd;
+  logic [63:0]               turbo_dec_wmask;
+  logic                      dec_ram_ren;
+  logic [5:0]                dec_ram_raddr;
+  logic [63:0]               dec_ram_rd;
+  logic                      dec_ram_wen;
+  logic [5:0]                dec_ram_waddr;
+  logic [63:0]               dec_ram_wd;
+  logic [63:0]               dec_ram_wmask;
 
   // Ring
-  logic                 ring_sched_request;
-  logic                 ring_sched_write;
-  logic [7:0]           ring_sched_address;
-  logic [31:0]          ring_sched_write_data;
-  logic                 ring_sched_grant;
-  logic                 decoding;
+  logic                      ring_sched_request;
+  logic                      ring_sched_write;
+  logic [7:0]                ring_sched_address;
+  logic [31:0]               ring_sched_write_data;
+  logic                      ring_sched_grant;
+  logic                      decoding;
 
   // ==========================================================================
   // Clock gates
@@ -323,6 +326,7 @@ module cdec #(
     .slot_write          (slot_write),
     .slot_lock           (slot_lock),
     .block_started       (block_started),
+    .result_held         (result_held),
     .queued_blocks       (queued_blocks),
     .decoding            (input_decoding),
     .blk_valid           (blk_valid),
@@ -409,9 +413,6 @@ module cdec #(
     .llr_ram_we          (llr_ram_we),
     .crossbar_source     (crossbar_source),
     .array_op            (array_op),
-    .array_source        (array_source),
-    .array_span          (array_span),
-    .array_half          (array_half),
     .array_stage_write   (array_stage_write),
     .array_stage_read    (array_stage_read),
     .decode_start        (decode_start),
@@ -423,12 +424,14 @@ module cdec #(
     .pointer_write_stage (pointer_write_stage),
     .psum_fetch          (psum_fetch),
     .psum_stage          (psum_stage),
-    .psum_chunk          (psum_chunk),
+    .psum_octet          (psum_octet),
     .psum_ready          (psum_ready),
     .record_ready        (record_ready),
     .decode_finish       (decode_finish),
+    .result_pending      (result_pending),
     .result_ready        (result_ready),
     .result_crc_ok       (result_crc_ok),
+    .result_release      (result_release),
     .node_start          (node_start),
     .node_accumulate     (node_accumulate),
     .node_last           (node_last),
@@ -436,6 +439,7 @@ module cdec #(
     .node_stage          (node_stage),
     .node_split          (node_split),
     .node_position       (node_position),
+    .node_ending         (node_ending),
     .node_done           (node_done),
     .turbo_start         (turbo_start),
     .turbo_done          (turbo_done),
@@ -451,6 +455,8 @@ module cdec #(
     .res_error_code      (res_error_code),
     .res_iterations      (res_iterations),
     .res_done            (res_done),
+    .output_busy         (result_busy),
+    .result_held         (result_held),
     .polar_mode          (polar_mode),
     .turbo_mode          (turbo_mode),
     .polar_clock_enable  (polar_clock_enable),
@@ -536,6 +542,8 @@ module cdec #(
     .clk             (clk),
     .crossbar_source (crossbar_source),
     .row_pointer     (row_pointer),
+    .node_view       (node_view),
+    .node_slot       (node_slot),
     .llr_ram_rd0     (llr_read_data[255:0]),
     .llr_ram_rd1     (llr_read_data[511:256]),
     .llr_ram_rd2     (llr_read_data[767:512]),
@@ -550,11 +558,11 @@ module cdec #(
     .PATH_ELEMENTS (PATH_ELEMENTS)
   ) u_array (
     .clk               (clk),
+    .reset             (reset),
+    .scan_mode         (scan_mode),
+    .polar_mode        (polar_mode),
     .turbo_mode        (turbo_mode),
     .array_op          (array_op),
-    .array_source      (array_source),
-    .array_span        (array_span),
-    .array_half        (array_half),
     .array_stage_write (array_stage_write),
     .array_stage_read  (array_stage_read),
     .psum_bits         (psum_bits),
@@ -582,6 +590,9 @@ module cdec #(
     .node_stage      (node_stage),
     .node_split      (node_split),
     .result_row      (result_row),
+    .node_view       (node_view),
+    .node_slot       (node_slot),
+    .crossbar_row    (crossbar_row),
     .path_metric     (path_metric),
     .path_active     (path_active),
     .metric_write    (metric_write),
@@ -593,6 +604,7 @@ module cdec #(
     .sort_out_valid  (sort_out_valid),
     .sort_out_tag    (sort_out_tag),
     .sort_out        (sort_out),
+    .node_ending     (node_ending),
     .node_done       (node_done),
     .node_permute    (node_permute),
     .node_origin     (node_origin),
@@ -627,7 +639,7 @@ module cdec #(
     .pointer_write_stage (pointer_write_stage),
     .psum_fetch          (psum_fetch),
     .psum_stage          (psum_stage),
-    .psum_chunk          (psum_chunk),
+    .psum_octet          (psum_octet),
     .psum_bits           (psum_bits),
     .psum_ready          (psum_ready),
     .path_metric         (path_metric),
@@ -645,8 +657,10 @@ module cdec #(
     .node_info_count     (node_info_count),
     .record_ready        (record_ready),
     .decode_finish       (decode_finish),
+    .result_pending      (result_pending),
     .result_ready        (result_ready),
     .result_crc_ok       (result_crc_ok),
+    .result_release      (result_release),
     .res_rd_en           (polar_res_rd_en),
     .res_rd_addr         (res_rd_addr),
     .res_rd_data         (polar_res_rd_data),
@@ -681,7 +695,9 @@ module cdec #(
   // Turbo engine and extrinsic RAMs
   // ==========================================================================
 
-  cdec_turbo u_turbo (
+  cdec_turbo #(
+    .ARRAY_ELEMENTS (ARRAY_ELEMENTS)
+  ) u_turbo (
     .clk              (turbo_clk),
     .reset            (reset),
     .turbo_start      (turbo_start),
@@ -829,7 +845,7 @@ module cdec #(
   // Register ring
   // ==========================================================================
 
-  assign decoding = input_decoding | res_valid | result_busy;
+  assign decoding = input_decoding | result_held | res_valid | result_busy;
 
   cdec_ring #(
     .NODE_ADDRESS (NODE_ADDRESS)

@@ -16,7 +16,9 @@ module cdec_clock_gate (
 
   assign gate_enable = enable | reset;
 
-  ICGx1_ASAP7_75t_R u_icg (
+  // The strongest plain LVT gate, because every gated branch fans out to
+  // hundreds of flops or more.
+  ICGx4_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (gate_enable),
     .SE   (scan_mode),

@@ -52,8 +52,10 @@ module cdec_control (
   input  logic        psum_ready,
   input  logic        record_ready,
   output logic        decode_finish,
+  input  logic        result_pending,
   input  logic        result_ready,
   input  logic        result_crc_ok,
+  output logic        result_release,
 
   // Node decoder
   output logic        node_start,
@@ -63,6 +65,7 @@ module cdec_control (
   output logic [3:0]  node_stage,
   output logic [2:0]  node_split,
   output logic [9:0]  node_position,
+  input  logic        node_ending,
   input  logic        node_done,
 
   // Turbo engine
@@ -82,6 +85,8 @@ module cdec_control (
   output logic [1:0]  res_error_code,
   output logic [3:0]  res_iterations,
   input  logic        res_done,
+  input  logic        output_busy,
+  output logic        result_held,
 
   // Mode and clock enables
   output logic        polar_mode,
@@ -123,12 +128,22 @@ module cdec_control (
     POLAR_FINISH,
     TURBO_PREPARE,
     TURBO_WAIT,
-    RESULT_OFFER,
-    RESULT_DRAIN,
+    BLOCK_RESULT,
     RELEASE
   } state_t;
 
-  state_t state;
+  typedef enum logic [1:0] {
+    RESULT_IDLE,
+    RESULT_SELECT,
+    RESULT_OFFER,
+    RESULT_DRAIN
+  } result_t;
+
+  state_t  state;
+  result_t result_state;
+  logic    hand_polar;
+  logic    hand_error;
+  logic    hand_turbo;
 
   // ---------------------------------------------------------------------------
   // Block descriptor
@@ -140,10 +155,7 @@ module cdec_control (
   logic [3:0]  n_q;
   logic [1:0]  slot_q;
   logic [15:0] rnti_q;
-  logic        error_q;
   logic [1:0]  error_code_q;
-  logic        crc_ok_q;
-  logic [3:0]  iterations_q;
 
   always_ff @(posedge clk) begin
     if (state == IDLE && blk_valid) begin
@@ -153,28 +165,58 @@ module cdec_control (
       n_q          <= blk_n_log2;
       slot_q       <= blk_slot;
       rnti_q       <= blk_rnti;
-      error_q      <= blk_error;
       error_code_q <= blk_error_code;
-      crc_ok_q     <= 1'b0;
-      iterations_q <= 4'd0;
-    end else if (state == POLAR_FINISH && result_ready) begin
-      crc_ok_q <= result_crc_ok;
-    end else if (state == TURBO_WAIT && turbo_done) begin
-      crc_ok_q     <= turbo_crc_ok;
-      iterations_q <= turbo_iterations;
     end
   end
 
-  assign code_n_log2    = n_q;
-  assign code_k         = k_q;
-  assign code_rnti      = rnti_q;
-  assign res_code       = code_q;
-  assign res_tag        = tag_q;
-  assign res_k          = k_q;
-  assign res_crc_ok     = crc_ok_q;
-  assign res_error      = error_q;
-  assign res_error_code = error_code_q;
-  assign res_iterations = iterations_q;
+  assign code_n_log2 = n_q;
+  assign code_k      = k_q;
+  assign code_rnti   = rnti_q;
+
+  // ---------------------------------------------------------------------------
+  // Result descriptor
+  // ---------------------------------------------------------------------------
+
+  // A polar block hands its result over when its last node is done, so the
+  // next candidate decodes while the result is selected and sent. Error and
+  // turbo blocks hand theirs over when they reach the result stage.
+  logic [1:0]  result_code_q;
+  logic [3:0]  result_tag_q;
+  logic [11:0] result_k_q;
+  logic        result_crc_ok_q;
+  logic        result_error_q;
+  logic [1:0]  result_error_code_q;
+  logic [3:0]  result_iterations_q;
+
+  always_ff @(posedge clk) begin
+    if (hand_error) begin
+      result_code_q       <= blk_code;
+      result_tag_q        <= blk_tag;
+      result_k_q          <= blk_k;
+      result_crc_ok_q     <= 1'b0;
+      result_error_q      <= 1'b1;
+      result_error_code_q <= blk_error_code;
+      result_iterations_q <= 4'd0;
+    end else if (hand_polar || hand_turbo) begin
+      result_code_q       <= code_q;
+      result_tag_q        <= tag_q;
+      result_k_q          <= k_q;
+      result_crc_ok_q     <= hand_turbo && turbo_crc_ok;
+      result_error_q      <= 1'b0;
+      result_error_code_q <= error_code_q;
+      result_iterations_q <= hand_turbo ? turbo_iterations : 4'd0;
+    end else if (result_state == RESULT_SELECT && result_ready) begin
+      result_crc_ok_q <= result_crc_ok;
+    end
+  end
+
+  assign res_code       = result_code_q;
+  assign res_tag        = result_tag_q;
+  assign res_k          = result_k_q;
+  assign res_crc_ok     = result_crc_ok_q;
+  assign res_error      = result_error_q;
+  assign res_error_code = result_error_code_q;
+  assign res_iterations = result_iterations_q;
 
   // ---------------------------------------------------------------------------
   // Schedule entries, one word ahead
@@ -242,6 +284,8 @@ module cdec_control (
   // Tree position
   // ---------------------------------------------------------------------------
 
+  logic [3:0]  started_stage;
+  logic [9:0]  started_position;
   logic [1:0]  type_q;
   logic [3:0]  stage_q;
   logic [2:0]  split_q;
@@ -265,9 +309,9 @@ module cdec_control (
 
   assign big_zero      = type_q == TYPE_R0 && stage_q >= 4'd5;
   assign node_type     = type_q;
-  assign node_stage    = stage_q;
+  assign node_stage    = started_stage;
   assign node_split    = split_q;
-  assign node_position = position;
+  assign node_position = started_position;
 
   // ---------------------------------------------------------------------------
   // Step sequencing
@@ -535,6 +579,15 @@ module cdec_control (
     end
   end
 
+  // The path manager and the node decoder see the stage and position of the
+  // node in flight, while the sequencing moves on to the next one.
+  always_ff @(posedge clk) begin
+    if (next_node_start) begin
+      started_stage    <= stage_q;
+      started_position <= position;
+    end
+  end
+
   always_ff @(posedge clk) begin
     pch_rd_group        <= next_pch_rd_group;
     llr_ram_addr        <= next_llr_ram_addr;
@@ -551,9 +604,28 @@ module cdec_control (
   // Block and node sequencing
   // ---------------------------------------------------------------------------
 
-  assign advance    = state == NODE_WAIT && node_done && !last_q;
-  assign step_ready = (!step_g || psum_ready) && (!(step_leaf && big_zero) || record_ready);
-  assign step_go    = state == STEP && (beat != 7'd0 || step_ready);
+  logic result_free;
+  logic result_behind;
+  logic polar_engine_clock;
+  logic result_polar;
+
+  assign advance     = state == NODE_WAIT && node_ending && !last_q;
+  assign step_ready  = (!step_g || psum_ready) && (!(step_leaf && big_zero) || record_ready);
+  assign step_go     = state == STEP && (beat != 7'd0 || step_ready);
+  assign result_free = result_state == RESULT_IDLE;
+
+  // A result that waits for the output unit to finish an older block keeps
+  // the next candidate from starting, so a stalled output holds as many
+  // blocks at the engine as before.
+  assign result_behind = result_state == RESULT_SELECT && output_busy || result_state == RESULT_OFFER && !res_ready;
+
+  assign hand_polar = result_free && (state == NODE_WAIT && node_done && last_q || state == POLAR_FINISH);
+  assign hand_error = result_free && state == IDLE && blk_valid && !blk_release && blk_error;
+  assign hand_turbo = state == TURBO_WAIT && turbo_done;
+
+  // The polar branch also runs while the path manager selects a result.
+  assign polar_clock_enable = polar_engine_clock | result_polar;
+  assign result_held        = result_polar;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -561,11 +633,10 @@ module cdec_control (
       decode_start       <= 1'b0;
       decode_finish      <= 1'b0;
       turbo_start        <= 1'b0;
-      res_valid          <= 1'b0;
       blk_release        <= 1'b0;
       polar_mode         <= 1'b0;
       turbo_mode         <= 1'b0;
-      polar_clock_enable <= 1'b0;
+      polar_engine_clock <= 1'b0;
       turbo_clock_enable <= 1'b0;
     end else begin
       decode_start  <= 1'b0;
@@ -577,14 +648,19 @@ module cdec_control (
           position <= 10'd0;
           if (blk_valid && !blk_release) begin
             if (blk_error) begin
-              state     <= RESULT_OFFER;
-              res_valid <= 1'b1;
+              if (result_free) begin
+                state <= BLOCK_RESULT;
+              end
             end else if (blk_code == CODE_POLAR) begin
-              state              <= POLAR_PREPARE;
-              polar_mode         <= 1'b1;
-              polar_clock_enable <= 1'b1;
-            end else begin
+              if (!result_pending && !result_behind) begin
+                state              <= POLAR_PREPARE;
+                polar_mode         <= 1'b1;
+                polar_engine_clock <= 1'b1;
+              end
+            end else if (result_free) begin
               state              <= TURBO_PREPARE;
+              polar_mode         <= 1'b0;
+              polar_engine_clock <= 1'b0;
               turbo_mode         <= 1'b1;
               turbo_clock_enable <= 1'b1;
             end
@@ -625,8 +701,10 @@ module cdec_control (
               beat   <= 7'd0;
               chunk  <= 5'd0;
               phase  <= 2'd0;
-              if (step_leaf) begin
-                state <= big_zero ? NODE_WAIT : NODE_BEGIN;
+              if (step_leaf && big_zero) begin
+                state <= NODE_WAIT;
+              end else if (step_leaf) begin
+                state <= NODE_BEGIN;
               end else begin
                 parent <= child;
               end
@@ -640,28 +718,36 @@ module cdec_control (
           end
         end
 
+        // The next step starts in the cycle in which the node is done. The
+        // last node hands its result over, and its block leaves the queue.
         NODE_WAIT: begin
-          if (node_done) begin
+          if (node_ending && !last_q) begin
+            state    <= STEP;
             position <= next_position;
-            if (last_q) begin
-              state         <= POLAR_FINISH;
-              decode_finish <= 1'b1;
-            end else begin
-              state   <= STEP;
-              type_q  <= next_entry[1:0];
-              stage_q <= next_entry[5:2];
-              split_q <= next_entry[8:6];
-              last_q  <= next_entry[15];
-              parent  <= common_stage + 4'd1;
-              step_g  <= 1'b1;
-            end
+            type_q   <= next_entry[1:0];
+            stage_q  <= next_entry[5:2];
+            split_q  <= next_entry[8:6];
+            last_q   <= next_entry[15];
+            parent   <= common_stage + 4'd1;
+            step_g   <= 1'b1;
+          end else if (node_done && last_q && hand_polar) begin
+            state              <= IDLE;
+            decode_finish      <= 1'b1;
+            blk_release        <= 1'b1;
+            polar_mode         <= 1'b0;
+            polar_engine_clock <= 1'b0;
+          end else if (node_done && last_q) begin
+            state <= POLAR_FINISH;
           end
         end
 
         POLAR_FINISH: begin
-          if (result_ready) begin
-            state     <= RESULT_OFFER;
-            res_valid <= 1'b1;
+          if (hand_polar) begin
+            state              <= IDLE;
+            decode_finish      <= 1'b1;
+            blk_release        <= 1'b1;
+            polar_mode         <= 1'b0;
+            polar_engine_clock <= 1'b0;
           end
         end
 
@@ -671,19 +757,13 @@ module cdec_control (
         end
         TURBO_WAIT: begin
           if (turbo_done) begin
-            state     <= RESULT_OFFER;
-            res_valid <= 1'b1;
+            state <= BLOCK_RESULT;
           end
         end
 
-        RESULT_OFFER: begin
-          if (res_ready) begin
-            res_valid <= 1'b0;
-            state     <= error_q ? RELEASE : RESULT_DRAIN;
-          end
-        end
-        RESULT_DRAIN: begin
-          if (res_done) begin
+        // Error and turbo blocks keep their place until their result is sent
+        BLOCK_RESULT: begin
+          if (result_free) begin
             state <= RELEASE;
           end
         end
@@ -693,8 +773,56 @@ module cdec_control (
           blk_release        <= 1'b1;
           polar_mode         <= 1'b0;
           turbo_mode         <= 1'b0;
-          polar_clock_enable <= 1'b0;
+          polar_engine_clock <= 1'b0;
           turbo_clock_enable <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result stage
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_state   <= RESULT_IDLE;
+      res_valid      <= 1'b0;
+      result_polar   <= 1'b0;
+      result_release <= 1'b0;
+    end else begin
+      result_release <= 1'b0;
+      case (result_state)
+        RESULT_IDLE: begin
+          if (hand_polar) begin
+            result_state <= RESULT_SELECT;
+            result_polar <= 1'b1;
+          end else if (hand_error || hand_turbo) begin
+            result_state <= RESULT_OFFER;
+            res_valid    <= 1'b1;
+          end
+        end
+        RESULT_SELECT: begin
+          if (result_ready) begin
+            result_state <= RESULT_OFFER;
+            res_valid    <= 1'b1;
+          end
+        end
+        RESULT_OFFER: begin
+          if (res_ready && result_error_q) begin
+            res_valid    <= 1'b0;
+            result_state <= RESULT_IDLE;
+          end else if (res_ready) begin
+            res_valid    <= 1'b0;
+            result_state <= RESULT_DRAIN;
+          end
+        end
+        default: begin
+          if (res_done) begin
+            result_state   <= RESULT_IDLE;
+            result_polar   <= 1'b0;
+            result_release <= result_polar;
+          end
         end
       endcase
     end

@@ -21,6 +21,7 @@ module cdec_input (
   input  logic [3:0]   slot_write,
   output logic [3:0]   slot_lock,
   input  logic         block_started,
+  input  logic         result_held,
   output logic [1:0]   queued_blocks,
   output logic         decoding,
 
@@ -345,7 +346,10 @@ module cdec_input (
 
   assign write_drain = write_valid & ~read_request[write_ram];
   assign write_free  = ~write_valid | write_drain;
-  assign header_room = (queue_count != 2'd3) & ~lock_full;
+
+  // A polar block whose result is still being sent has left the queue but
+  // still counts as held.
+  assign header_room = (queue_count != 2'd3) & ~((queue_count == 2'd2) & result_held) & ~lock_full;
 
   always_comb begin
     consume     = 1'b0;

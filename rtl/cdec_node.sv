@@ -38,6 +38,7 @@ module cdec_node #(
   input  logic [8*17-1:0]               sort_out,
 
   // Node result
+  output logic                          node_ending,
   output logic                          node_done,
   output logic                          node_permute,
   output logic [23:0]                   node_origin,
@@ -69,25 +70,26 @@ module cdec_node #(
     FINISH
   } state_t;
 
-  state_t      state;
-  logic [1:0]  type_q;
-  logic [3:0]  stage_q;
-  logic [2:0]  split_q;
-  logic [2:0]  step;
-  logic [15:0] lane_mask;
-  logic        permuted;
+  state_t           state;
+  logic [1:0]       type_q;
+  logic [3:0]       stage_q;
+  logic [2:0]       split_q;
+  logic [2:0]       step;
+  logic [2:0]       split_step;
+  logic [15:0]      lane_mask;
+  logic             permuted;
 
-  logic [15:0] decision [8];
-  logic [2:0]  origin   [8];
-  logic        parity   [8];
+  logic [7:0][15:0] decision;
+  logic [7:0][2:0]  origin;
+  logic [7:0]       parity;
 
   // Least reliable positions of every pre-node slot, with their magnitudes
-  logic [3:0]  entry_position  [8][8];
-  logic [6:0]  entry_magnitude [8][8];
+  logic [7:0][3:0] entry_position  [8];
+  logic [7:0][6:0] entry_magnitude [8];
 
   // Eight-way selects are written as AND-OR terms. An indexed select of an
   // odd-width array maps to a shifter and costs several times the logic.
-  function automatic logic [6:0] pick_seven(input logic [6:0] values [8], input logic [2:0] index);
+  function automatic logic [6:0] pick_seven(input logic [7:0][6:0] values, input logic [2:0] index);
     logic [6:0] result;
     result = 7'd0;
     for (int item = 0; item < 8; item++) begin
@@ -96,7 +98,7 @@ module cdec_node #(
     return result;
   endfunction
 
-  function automatic logic [3:0] pick_four(input logic [3:0] values [8], input logic [2:0] index);
+  function automatic logic [3:0] pick_four(input logic [7:0][3:0] values, input logic [2:0] index);
     logic [3:0] result;
     result = 4'd0;
     for (int item = 0; item < 8; item++) begin
@@ -105,7 +107,7 @@ module cdec_node #(
     return result;
   endfunction
 
-  function automatic logic [2:0] pick_three(input logic [2:0] values [8], input logic [2:0] index);
+  function automatic logic [2:0] pick_three(input logic [7:0][2:0] values, input logic [2:0] index);
     logic [2:0] result;
     result = 3'd0;
     for (int item = 0; item < 8; item++) begin
@@ -114,7 +116,7 @@ module cdec_node #(
     return result;
   endfunction
 
-  function automatic logic [15:0] pick_word(input logic [15:0] values [8], input logic [2:0] index);
+  function automatic logic [15:0] pick_word(input logic [7:0][15:0] values, input logic [2:0] index);
     logic [15:0] result;
     result = 16'd0;
     for (int item = 0; item < 8; item++) begin
@@ -204,6 +206,45 @@ module cdec_node #(
   end
 
   // ---------------------------------------------------------------------------
+  // Survivors
+  // ---------------------------------------------------------------------------
+
+  logic        survivor_inactive [8];
+  logic [11:0] survivor_metric   [8];
+  logic [2:0]  survivor_parent   [8];
+  logic        survivor_bit      [8];
+  logic        step_update;
+  logic        order_arrive;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_survivor
+    assign survivor_inactive[slot] = sort_out[slot*17 + 16];
+    assign survivor_metric[slot]   = sort_out[slot*17 + 4 +: 12];
+    assign survivor_parent[slot]   = sort_out[slot*17 + 1 +: 3];
+    assign survivor_bit[slot]      = sort_out[slot*17];
+  end
+
+  assign step_update  = state == STEP_SORT && sort_out_valid && sort_out_tag[3];
+  assign order_arrive = sort_out_valid && !sort_out_tag[3];
+
+  // The next list step of a node is issued in the cycle in which the
+  // survivors of the previous one arrive. While a sort is in flight,
+  // split_step already names the next step, so the flip amounts of every
+  // pre-step slot come from registers, and each survivor takes those of its
+  // parent. The sorter output passes one select more than the stored metric.
+  logic       last_step;
+  logic       step_chain;
+  logic [7:0] chain_parity;
+
+  assign last_step  = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
+  assign step_chain = step_update && !last_step;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      chain_parity[slot] = parity[survivor_parent[slot]] ^ survivor_bit[slot];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Metric adder, one per slot
   // ---------------------------------------------------------------------------
 
@@ -211,22 +252,29 @@ module cdec_node #(
   // first), the parity-fix magnitude, or the flip amount of a list step
   // (split magnitude, plus or minus the first magnitude for a single parity
   // check). The three terms meet in one carry-save layer.
-  logic [12:0] zero_metric [8];
-  logic [12:0] one_metric  [8];
-  logic [12:0] total       [8];
-  logic [6:0]  split_magnitude [8];
-  logic [6:0]  first_magnitude [8];
-  logic        zero_pick [8];
+  logic [12:0]     zero_metric [8];
+  logic [12:0]     one_metric  [8];
+  logic [12:0]     total       [8];
+  logic [7:0][6:0] split_magnitude;
+  logic [7:0][6:0] first_magnitude;
+  logic            zero_pick   [8];
 
   function automatic logic [11:0] saturate(input logic [12:0] value);
     return (value > METRIC_MAX) ? 12'd4095 : value[11:0];
   endfunction
 
+  logic [7:0][6:0] split_amount;
+  logic [7:0][6:0] first_amount;
+
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      split_magnitude[slot] = pick_seven(entry_magnitude[slot], step);
+      split_magnitude[slot] = pick_seven(entry_magnitude[slot], split_step);
       first_magnitude[slot] = entry_magnitude[slot][0];
       zero_pick[slot]       = zero_metric[slot] <= one_metric[slot];
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      split_amount[slot] = pick_seven(split_magnitude, origin[slot]);
+      first_amount[slot] = pick_seven(first_magnitude, origin[slot]);
     end
   end
 
@@ -238,11 +286,13 @@ module cdec_node #(
       logic        carry_in;
       logic [12:0] partial;
       logic [12:0] carries;
-      logic [2:0]  source;
+      logic [6:0]  split;
+      logic [6:0]  first;
       logic        minus;
-      source   = origin[slot];
-      minus    = type_q == TYPE_SPC && parity[slot];
-      base     = {1'b0, path_metric[slot*12 +: 12]};
+      split    = step_chain ? pick_seven(split_amount, survivor_parent[slot]) : split_amount[slot];
+      first    = step_chain ? pick_seven(first_amount, survivor_parent[slot]) : first_amount[slot];
+      minus    = type_q == TYPE_SPC && (step_chain ? chain_parity[slot] : parity[slot]);
+      base     = {1'b0, step_chain ? survivor_metric[slot] : path_metric[slot*12 +: 12]};
       second   = 13'd0;
       third    = 13'd0;
       carry_in = 1'b0;
@@ -262,9 +312,9 @@ module cdec_node #(
       end else if (state == PARITY_FIX) begin
         third = parity[slot] ? 13'(first_magnitude[slot]) : 13'd0;
       end else begin
-        second = 13'(pick_seven(split_magnitude, source));
+        second = 13'(split);
         if (type_q == TYPE_SPC) begin
-          third    = minus ? ~13'(pick_seven(first_magnitude, source)) : 13'(pick_seven(first_magnitude, source));
+          third    = minus ? ~13'(first) : 13'(first);
           carry_in = minus;
         end
       end
@@ -414,21 +464,26 @@ module cdec_node #(
   logic [16:0] candidate_key [16];
 
   assign order_issue = state == ORDER_ISSUE && view_valid;
-  assign step_issue  = state == STEP_METRIC || repeat_issue;
+  assign step_issue  = state == STEP_METRIC || repeat_issue || step_chain;
 
+  // An inactive path has no metric of its own, so its candidates carry zero.
+  // Their order among themselves is free, and a fixed value keeps the rows
+  // of inactive paths from reaching the compares of active candidates.
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       logic [11:0] zero_candidate;
       logic [11:0] one_candidate;
+      logic        active;
+      active = step_chain ? !survivor_inactive[slot] : path_active[slot];
       if (type_q == TYPE_REP) begin
         zero_candidate = saturate(zero_metric[slot]);
         one_candidate  = saturate(one_metric[slot]);
       end else begin
-        zero_candidate = path_metric[slot*12 +: 12];
+        zero_candidate = step_chain ? survivor_metric[slot] : path_metric[slot*12 +: 12];
         one_candidate  = saturate(total[slot]);
       end
-      candidate_key[2*slot]   = {!path_active[slot], zero_candidate, 4'(2*slot)};
-      candidate_key[2*slot+1] = {!path_active[slot], one_candidate, 4'(2*slot+1)};
+      candidate_key[2*slot]   = {!active, zero_candidate & {12{active}}, 4'(2*slot)};
+      candidate_key[2*slot+1] = {!active, one_candidate & {12{active}}, 4'(2*slot+1)};
     end
   end
 
@@ -439,27 +494,6 @@ module cdec_node #(
       sort_keys[lane*17 +: 17] = order_issue ? order_key[lane] : candidate_key[lane];
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Survivors
-  // ---------------------------------------------------------------------------
-
-  logic        survivor_inactive [8];
-  logic [11:0] survivor_metric   [8];
-  logic [2:0]  survivor_parent   [8];
-  logic        survivor_bit      [8];
-  logic        step_update;
-  logic        order_arrive;
-
-  for (genvar slot = 0; slot < 8; slot++) begin : g_survivor
-    assign survivor_inactive[slot] = sort_out[slot*17 + 16];
-    assign survivor_metric[slot]   = sort_out[slot*17 + 4 +: 12];
-    assign survivor_parent[slot]   = sort_out[slot*17 + 1 +: 3];
-    assign survivor_bit[slot]      = sort_out[slot*17];
-  end
-
-  assign step_update  = state == STEP_SORT && sort_out_valid && sort_out_tag[3];
-  assign order_arrive = sort_out_valid && !sort_out_tag[3];
 
   // ---------------------------------------------------------------------------
   // Metric writes
@@ -481,10 +515,8 @@ module cdec_node #(
   // Control
   // ---------------------------------------------------------------------------
 
-  logic       last_step;
   logic [1:0] pass_total;
 
-  assign last_step  = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
   assign pass_total = 2'(((type_q == TYPE_REP) ? 3'd2 : 3'd1) << stage_four) - 2'd1;
 
   // Passes of a node held in the array. The all-zero octets come first and
@@ -514,6 +546,7 @@ module cdec_node #(
     if (reset) begin
       state             <= IDLE;
       step              <= 3'd0;
+      split_step        <= 3'd0;
       permuted          <= 1'b0;
       order_pending     <= 8'd0;
       view_valid        <= 1'b0;
@@ -528,14 +561,17 @@ module cdec_node #(
         IDLE: begin
           pass_count <= 2'd1;
           if (node_start) begin
-            step     <= 3'd0;
-            permuted <= 1'b0;
+            step       <= 3'd0;
+            split_step <= 3'd0;
+            permuted   <= 1'b0;
             case (node_type)
               TYPE_R0: begin
-                if (node_stage >= 4'd5) begin
-                  state <= node_last ? SUMS_DRAIN : STREAM;
+                if (node_stage >= 4'd5 && !node_last) begin
+                  state <= STREAM;
+                end else if (node_stage == 4'd4) begin
+                  state <= SUMS;
                 end else begin
-                  state <= (node_stage == 4'd4) ? SUMS : SUMS_DRAIN;
+                  state <= SUMS_DRAIN;
                 end
               end
               TYPE_REP: begin
@@ -603,25 +639,36 @@ module cdec_node #(
         end
 
         ORDER_WAIT: begin
-          if (order_outstanding == 4'd0 || order_outstanding == 4'd1 && order_arrive) begin
-            state <= (type_q == TYPE_SPC) ? PARITY_FIX : STEP_METRIC;
+          if ((order_outstanding == 4'd0 || order_outstanding == 4'd1 && order_arrive) && type_q == TYPE_SPC) begin
+            state <= PARITY_FIX;
+          end else if (order_outstanding == 4'd0 || order_outstanding == 4'd1 && order_arrive) begin
+            state <= STEP_METRIC;
           end
         end
 
         PARITY_FIX: begin
-          step  <= 3'd1;
-          state <= (split_q == 3'd0) ? FINISH : STEP_METRIC;
+          step       <= 3'd1;
+          split_step <= 3'd1;
+          if (split_q == 3'd0) begin
+            state <= FINISH;
+          end else begin
+            state <= STEP_METRIC;
+          end
         end
 
         STEP_METRIC: begin
-          state <= STEP_SORT;
+          state      <= STEP_SORT;
+          split_step <= step + 3'd1;
         end
 
         STEP_SORT: begin
           if (step_update) begin
-            permuted <= 1'b1;
-            step     <= step + 3'd1;
-            state    <= last_step ? FINISH : STEP_METRIC;
+            permuted   <= 1'b1;
+            step       <= step + 3'd1;
+            split_step <= step + 3'd2;
+            if (last_step) begin
+              state <= FINISH;
+            end
           end
         end
 
@@ -688,8 +735,8 @@ module cdec_node #(
   // Decisions
   // ---------------------------------------------------------------------------
 
-  logic [3:0] split_position [8];
-  logic [3:0] first_position [8];
+  logic [7:0][3:0] split_position;
+  logic [7:0][3:0] first_position;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -756,15 +803,23 @@ module cdec_node #(
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       word[slot] = decision[slot];
-      for (int half = 1; half < 16; half = half * 2) begin
+      for (int level = 0; level < 4; level++) begin
         for (int lane = 0; lane < 16; lane++) begin
-          if ((lane & half) == 0) begin
-            word[slot][lane] = word[slot][lane] ^ word[slot][lane + half];
+          if ((lane & (1 << level)) == 0) begin
+            word[slot][lane] = word[slot][lane] ^ word[slot][lane + (1 << level)];
           end
         end
       end
     end
   end
+
+  // The cycle before the node is done, for the controller to start the next
+  // step while the node's result is recorded
+  assign node_ending = state == IDLE && node_start && node_type == TYPE_R1 && node_split == 3'd0
+                       || state == SUMS_DRAIN && type_q != TYPE_REP
+                       || state == DECIDE
+                       || state == PARITY_FIX && split_q == 3'd0
+                       || state == STEP_SORT && step_update && last_step;
 
   // The information bit of a repetition node is its repeated bit
   always_comb begin
@@ -772,10 +827,12 @@ module cdec_node #(
     node_permute    = permuted;
     node_info_count = 5'd0;
     for (int slot = 0; slot < 8; slot++) begin
+      logic [15:0] beta;
+      beta                     = decision[slot];
       node_origin[slot*3 +: 3] = origin[slot];
-      node_beta[slot*16 +: 16] = decision[slot];
+      node_beta[slot*16 +: 16] = beta;
       case (type_q)
-        TYPE_REP: node_info[slot*16 +: 16] = {15'd0, decision[slot][0]};
+        TYPE_REP: node_info[slot*16 +: 16] = {15'd0, beta[0]};
         TYPE_SPC: node_info[slot*16 +: 16] = word[slot] >> 1;
         TYPE_R1:  node_info[slot*16 +: 16] = word[slot];
         default:  node_info[slot*16 +: 16] = 16'd0;

@@ -79,13 +79,22 @@ module cdec_output (
     end
   end
 
+  // The tag reaches dec_tag while no beat is offered, so it is reset to keep
+  // the port at a known value.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag <= 4'd0;
+    end else if (accept) begin
+      tag <= res_tag;
+    end
+  end
+
   // An error block reads no word. A turbo block reads every word of its K
   // bits for the CRC, a polar block only its payload words.
   always_ff @(posedge clk) begin
     if (accept) begin
       turbo        <= (res_code == CODE_TURBO) & ~res_error;
       code         <= res_code;
-      tag          <= res_tag;
       k            <= res_k;
       crc_ok_polar <= res_crc_ok;
       error        <= res_error;

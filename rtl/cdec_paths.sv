@@ -47,8 +47,10 @@ module cdec_paths #(
 
   // Result
   input  logic                       decode_finish,
+  output logic                       result_pending,
   output logic                       result_ready,
   output logic                       result_crc_ok,
+  input  logic                       result_release,
   input  logic                       res_rd_en,
   input  logic [5:0]                 res_rd_addr,
   output logic [31:0]                res_rd_data,
@@ -194,7 +196,7 @@ module cdec_paths #(
     return result;
   endfunction
 
-  function automatic logic [2:0] pick_pointer(input logic [2:0] values [8], input logic [2:0] index);
+  function automatic logic [2:0] pick_pointer(input logic [7:0][2:0] values, input logic [2:0] index);
     logic [2:0] result;
     result = 3'd0;
     for (int item = 0; item < 8; item++) begin
@@ -203,7 +205,7 @@ module cdec_paths #(
     return result;
   endfunction
 
-  function automatic logic [30:0] pick_low(input logic [30:0] values [8], input logic [2:0] index);
+  function automatic logic [30:0] pick_low(input logic [7:0][30:0] values, input logic [2:0] index);
     logic [30:0] result;
     result = 31'd0;
     for (int item = 0; item < 8; item++) begin
@@ -217,18 +219,16 @@ module cdec_paths #(
   // ---------------------------------------------------------------------------
 
   logic [3:0]  n_q;
-  logic [11:0] k_q;
-  logic [15:0] rnti_q;
 
-  logic [2:0]  row_ptr   [1:8][8];
-  logic [2:0]  sum_ptr   [5:7][8];
-  logic [5:0]  sum_mode;
-  logic [11:0] metric    [8];
-  logic [7:0]  active;
-  logic [30:0] low       [8];
-  logic [15:0] tail      [8];
-  logic [3:0]  tail_stage;
-  logic [9:0]  info_total;
+  logic [7:0][2:0]  row_ptr [1:8];
+  logic [7:0][2:0]  sum_ptr [5:7];
+  logic [5:0]       sum_mode;
+  logic [11:0]      metric  [8];
+  logic [7:0]       active;
+  logic [7:0][30:0] low;
+  logic [15:0]      tail    [8];
+  logic [3:0]       tail_stage;
+  logic [9:0]       info_total;
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot_out
     assign path_metric[slot*12 +: 12] = metric[slot];
@@ -390,7 +390,9 @@ module cdec_paths #(
     select_region = capture_valid ? capture_source[7:4] : fetch1_source[7:4];
     select_half   = capture_valid ? capture_octet[0] : fetch1_octet[0];
     for (int slot = 0; slot < 8; slot++) begin
-      logic [2:0] pointer;
+      logic [2:0]  pointer;
+      logic [15:0] low_four;
+      low_four = low_row(low[slot], 4'd4);
       case (select_region)
         4'd5:    pointer = sum_ptr[5][slot];
         4'd6:    pointer = sum_ptr[6][slot];
@@ -398,7 +400,7 @@ module cdec_paths #(
       endcase
       case (select_kind)
         SOURCE_RAM:  source_byte[slot] = word_byte(psum_ram_rd, pointer);
-        SOURCE_LOW:  source_byte[slot] = select_half ? low[slot][30:23] : low[slot][22:15];
+        SOURCE_LOW:  source_byte[slot] = select_half ? low_four[15:8] : low_four[7:0];
         SOURCE_TAIL: source_byte[slot] = select_half ? tail[slot][15:8] : tail[slot][7:0];
         default:     source_byte[slot] = 8'd0;
       endcase
@@ -554,7 +556,10 @@ module cdec_paths #(
     end
   end
 
-  assign psum_ready = !node_done && !chain_busy && !capture_valid;
+  // A fetch requested while a node completes is made in the next cycle, after
+  // the low rows and pointers have taken the node. Only an update chain must
+  // go first.
+  assign psum_ready = !(node_done && chain_needed) && !chain_busy && !capture_valid;
 
   // ---------------------------------------------------------------------------
   // Pointers, metrics and low partial sums
@@ -563,8 +568,6 @@ module cdec_paths #(
   always_ff @(posedge clk) begin
     if (decode_start) begin
       n_q        <= code_n_log2;
-      k_q        <= code_k;
-      rnti_q     <= code_rnti;
       tail_stage <= 4'd4;
       sum_mode   <= {3{MODE_DATA}};
       for (int slot = 0; slot < 8; slot++) begin
@@ -612,11 +615,15 @@ module cdec_paths #(
       end
 
       // Row modes
-      if (chain_busy && chain_decide && chain_mode == MODE_ZERO) begin
-        sum_mode[(chain_stage - 4'd5)*2 +: 2] <= MODE_ALIAS;
-      end
-      if (fetch1_valid && fetch1_stage + 4'd1 < n_q) begin
-        sum_mode[(fetch1_stage - 4'd5)*2 +: 2] <= (tail_stage < fetch1_stage) ? MODE_DATA : MODE_ZERO;
+      // Constant indices, because Yosys writes a variable part-select on the
+      // left as a negative offset that Verilator reads as zero.
+      for (int stage = 5; stage <= 7; stage++) begin
+        if (chain_busy && chain_decide && chain_mode == MODE_ZERO && chain_stage == 4'(stage)) begin
+          sum_mode[(stage - 5)*2 +: 2] <= MODE_ALIAS;
+        end
+        if (fetch1_valid && fetch1_stage + 4'd1 < n_q && fetch1_stage == 4'(stage)) begin
+          sum_mode[(stage - 5)*2 +: 2] <= (tail_stage < fetch1_stage) ? MODE_DATA : MODE_ZERO;
+        end
       end
 
       // Rows updated in place or copied now belong to their own path
@@ -636,37 +643,52 @@ module cdec_paths #(
   // ---------------------------------------------------------------------------
 
   // Word w holds bits 8w to 8w + 7 of every slot, slot p in byte p. The bits
-  // of a node are written from the node outputs as soon as the record starts,
-  // and the node is held until they are. A permuting node then sweeps the
-  // older words through its origins, writing only the bits below its own.
+  // of a node are copied when its record starts, so the next node can start
+  // while they are written. A permuting node then sweeps the older words
+  // through its origins, writing only the bits below its own.
   typedef enum logic [1:0] {
     RECORD_IDLE,
     RECORD_BITS,
     RECORD_SWEEP
   } record_t;
 
-  record_t     record_state;
-  logic        record_pending;
-  logic        record_take;
-  logic [2:0]  record_origin [8];
-  logic        record_permute;
-  logic [4:0]  record_count;
-  logic [9:0]  record_base;
-  logic [1:0]  bits_beat;
-  logic [1:0]  bits_words;
-  logic [5:0]  sweep_address;
-  logic [5:0]  sweep_last;
-  logic        sweep_write;
-  logic [5:0]  sweep_write_address;
-  logic [23:0] bits_valid;
-  logic [63:0] bits_data;
-  logic [63:0] bits_mask;
-  logic [63:0] sweep_data;
-  logic [63:0] sweep_mask;
+  record_t      record_state;
+  logic         result_owner;
+  logic         final_record;
+  logic         record_pending;
+  logic         record_take;
+  logic [127:0] record_info;
+  logic [2:0]   record_origin [8];
+  logic         record_permute;
+  logic [4:0]   record_count;
+  logic [9:0]   record_base;
+  logic [1:0]   bits_beat;
+  logic [1:0]   bits_words;
+  logic [5:0]   sweep_address;
+  logic [5:0]   sweep_last;
+  logic         sweep_write;
+  logic [5:0]   sweep_write_address;
+  logic [23:0]  bits_valid;
+  logic [63:0]  bits_data;
+  logic [63:0]  bits_mask;
+  logic [63:0]  sweep_data;
+  logic [63:0]  sweep_mask;
 
   assign sweep_last  = 6'((record_base - 10'd1) >> 3);
   assign bits_words  = 2'((5'(record_base[2:0]) + record_count - 5'd1) >> 3);
-  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write;
+  assign record_take = record_pending && record_state == RECORD_IDLE && !sweep_write && !result_owner;
+
+  // The last record of a candidate may still wait for a sweep when the
+  // candidate finishes. The next candidate starts once it has been taken.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      final_record <= 1'b0;
+    end else if (decode_finish) begin
+      final_record <= record_pending && !record_take;
+    end else if (record_take) begin
+      final_record <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -680,6 +702,7 @@ module cdec_paths #(
 
   always_ff @(posedge clk) begin
     if (record_take) begin
+      record_info    <= node_info;
       record_count   <= node_info_count;
       record_base    <= info_total;
       record_permute <= node_permute;
@@ -693,7 +716,7 @@ module cdec_paths #(
     bits_valid = 24'(((25'd1 << record_count) - 25'd1) << record_base[2:0]);
     for (int slot = 0; slot < 8; slot++) begin
       logic [23:0] shifted;
-      shifted                 = 24'({8'd0, node_info[slot*16 +: 16]} << record_base[2:0]);
+      shifted                 = 24'({8'd0, record_info[slot*16 +: 16]} << record_base[2:0]);
       bits_data[slot*8 +: 8]  = shifted[bits_beat*8 +: 8];
       bits_mask[slot*8 +: 8]  = bits_valid[bits_beat*8 +: 8];
       sweep_data[slot*8 +: 8] = word_byte(decision_ram_rd, record_origin[slot]);
@@ -725,8 +748,10 @@ module cdec_paths #(
         end
         RECORD_BITS: begin
           bits_beat <= bits_beat + 2'd1;
-          if (bits_beat == bits_words) begin
-            record_state <= (record_permute && record_base != 10'd0) ? RECORD_SWEEP : RECORD_IDLE;
+          if (bits_beat == bits_words && record_permute && record_base != 10'd0) begin
+            record_state <= RECORD_SWEEP;
+          end else if (bits_beat == bits_words) begin
+            record_state <= RECORD_IDLE;
           end
         end
         default: begin
@@ -749,7 +774,30 @@ module cdec_paths #(
     end
   end
 
-  assign record_ready = !record_pending && !node_done && record_state != RECORD_BITS;
+  assign record_ready = !record_pending && !node_done;
+
+  // ---------------------------------------------------------------------------
+  // Result copy of the candidate
+  // ---------------------------------------------------------------------------
+
+  // The result keeps its own copy of the code and of the final metrics, so
+  // the next candidate can start while it is selected. The next candidate
+  // records no bits until the output unit has read the payload.
+  logic [11:0] final_k;
+  logic [15:0] final_rnti;
+  logic [11:0] final_metric [8];
+  logic [7:0]  final_active;
+
+  always_ff @(posedge clk) begin
+    if (decode_finish) begin
+      final_k      <= code_k;
+      final_rnti   <= code_rnti;
+      final_active <= active;
+      for (int slot = 0; slot < 8; slot++) begin
+        final_metric[slot] <= metric[slot];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // CRC of every slot over the finished words
@@ -768,9 +816,9 @@ module cdec_paths #(
       logic [11:0] position;
       logic [11:0] distance;
       position         = {3'd0, crc_word, 3'(index)};
-      distance         = k_q - 12'd1 - position;
-      crc_valid[index] = position < k_q;
-      crc_rnti[index]  = crc_valid[index] && distance < 12'd16 && rnti_q[distance[3:0]];
+      distance         = final_k - 12'd1 - position;
+      crc_valid[index] = position < final_k;
+      crc_rnti[index]  = crc_valid[index] && distance < 12'd16 && final_rnti[distance[3:0]];
     end
   end
 
@@ -828,10 +876,10 @@ module cdec_paths #(
   logic [63:0] assemble_mask;
   logic        records_done;
 
-  assign payload_length = k_q - 12'd24;
+  assign payload_length = final_k - 12'd24;
   assign assemble_last  = 6'((payload_length - 12'd1) >> 3);
-  assign check_last     = 6'((k_q - 12'd1) >> 3);
-  assign records_done   = !record_pending && !node_done && record_state == RECORD_IDLE && !sweep_write;
+  assign check_last     = 6'((final_k - 12'd1) >> 3);
+  assign records_done   = !final_record && record_state == RECORD_IDLE && !sweep_write;
 
   always_comb begin
     scan_crc    = 24'd0;
@@ -839,7 +887,7 @@ module cdec_paths #(
     for (int slot = 0; slot < 8; slot++) begin
       if (scan_slot == 3'(slot)) begin
         scan_crc    = crc[slot];
-        scan_metric = metric[slot];
+        scan_metric = final_metric[slot];
       end
     end
   end
@@ -899,7 +947,7 @@ module cdec_paths #(
         end
         RESULT_SCAN: begin
           if (!check_read) begin
-            if (active[scan_slot] && scan_better) begin
+            if (final_active[scan_slot] && scan_better) begin
               best_found  <= 1'b1;
               best_pass   <= scan_pass;
               best_metric <= scan_metric;
@@ -922,7 +970,7 @@ module cdec_paths #(
           end
         end
         RESULT_DONE: begin
-          if (decode_start) begin
+          if (result_release) begin
             result_state <= RESULT_IDLE;
           end
         end
@@ -931,8 +979,10 @@ module cdec_paths #(
     end
   end
 
-  assign result_ready  = result_state == RESULT_DONE;
-  assign result_crc_ok = best_pass;
+  assign result_pending = decode_finish || result_state == RESULT_WAIT && final_record;
+  assign result_owner   = result_state != RESULT_IDLE && !(result_state == RESULT_WAIT && final_record);
+  assign result_ready   = result_state == RESULT_DONE;
+  assign result_crc_ok  = best_pass;
 
   // ---------------------------------------------------------------------------
   // Decision register file ports
