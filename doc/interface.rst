@@ -190,9 +190,13 @@ stores at most three polar candidates or one turbo block. A header beat waits
 while three blocks are held. An error block holds one of these places, so that
 its status beat leaves in order, but it stores no data.
 
-The engine takes one block at a time. A block keeps its place and its
-storage until its status beat has been offered on the output, and the engine
-starts the next block a few cycles later. A turbo block fills all three
+The engine decodes one block at a time. A block keeps its place until its
+status beat has been offered on the output. The result of a polar candidate
+is handed to a result stage when its last node ends, and the engine starts the
+next candidate 3 cycles later, while the result is still being sent. That
+candidate records no decoded bits until the output unit has read the previous
+payload. A turbo block keeps its place and its storage until its status beat
+has been offered, and the engine starts the next block a few cycles later. A turbo block fills all three
 channel RAMs, so its first data beat waits until no other block is stored,
 and the data beats of the following block wait until the turbo block has
 been released.
@@ -527,7 +531,7 @@ Requests that meet                      Outcome
 Beat at a full input                    ``llr_ready`` is 0 and the source holds the beat. Order and content are kept.
 Channel RAM write and read              The engine reads first. The input holds the beat, and ``llr_ready`` can drop.
 Receiver stalls the output              The beat is held. The block at the engine keeps its place, and the input fills (section 3.5).
-Result store, next block                The engine starts the next block only after the previous block's status beat has been offered.
+Result store, next block                The next polar candidate starts while the previous result is sent, and records no bits until that payload has been read.
 Extrinsic offset, next half-iteration   The first read of exchanged values in a half-iteration waits until the previous write-back has drained, so every read returns the value written in the previous half-iteration.
 Schedule RAM, ring and controller       The controller's read goes first. The ring access completes a few ``clk`` cycles later and never times out. The decode is not affected.
 Write to a locked slot                  Answered 0x83, nothing is written, and the decode is not affected.

@@ -186,7 +186,7 @@ flop is a scan flop except the synchronizer flops. Chains do not mix clocks,
 so no lockup latch is needed. There are 16 chains on ``clk`` and one on
 ``ring_clk``.
 
-Clock gating uses the ASAP7 integrated clock gate ``ICGx1_ASAP7_75t_R`` behind
+Clock gating uses the ASAP7 integrated clock gate ``ICGx4_ASAP7_75t_L`` behind
 ``cdec_clock_gate``, with its test enable tied to ``scan_mode``. The gated
 branches are the polar-only logic in turbo mode, the turbo-only logic in polar
 mode, and the input buffer when idle. The domain's synchronized reset is ORed
