@@ -66,7 +66,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=errors",
-      "+test=maxsize"
+      "+test=maxsize",
+      "+test=sizes"
     ]
   },
   "spec": "doc/spec.rst",
