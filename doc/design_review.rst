@@ -5,8 +5,9 @@ Nahcolite-CDEC Design Review
 The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. They worked concrete cases
 through it and reported faults that they could show. The plan was fixed as
-stated below, and each fix has a test or a run that covers it. The testbench
-runs are named workload, reset, backpressure, ring, errors and maxsize.
+stated below, and each fix has a test, a check or a run that covers it. The
+testbench runs are named workload, reset, backpressure, ring, errors, maxsize
+and sizes.
 
 
 ----------------
@@ -21,8 +22,8 @@ The findings of the review of the plan are listed below.
 | R1  | In the interleaved half-iteration the four   | High     | The exchanged value is the a-priori      | maxsize run (K = 2,048, 8            |
 |     | windows need systematic LLRs from four       |          | value plus the systematic LLR, saturated | iterations, bit exact, at most 9,500 |
 |     | different words of one single-port channel   |          | to 8 bits, so the interleaved decoder    | decode cycles), workload run, RTL    |
-|     | RAM in each cycle. A half-iteration then     |          | reads only parity 2 and the exchanged    | assertion of one access per RAM port |
-|     | takes about 2,048 cycles and a block about   |          | values.                                  | and cycle                            |
+|     | RAM in each cycle. A half-iteration then     |          | reads only parity 2 and the exchanged    | assertion of one access per          |
+|     | takes about 2,048 cycles and a block about   |          | values.                                  | stored-metric RAM port per cycle     |
 |     | 21,000.                                      |          |                                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R2  | The polar budget terms added up to 1,030     | High     | The budget is held at the workload       | Model cycle table in the             |
@@ -41,16 +42,17 @@ The findings of the review of the plan are listed below.
 |     | 256-word RAM, so the last write wraps onto   |          | QPP size of at most 2,048 are rejected   | invalid configuration give error     |
 |     | word 0.                                      |          | with an error status.                    | status, and the next block decodes)  |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R5  | With one offset per word the extrinsic RAMs  | Medium   | Each 64-bit word holds two offsets of    | maxsize run, RTL assertion that no   |
-|     | hold only 1,024 of the 2,048 values.         |          | four 8-bit window values, written by     | extrinsic read meets a pending write |
-|     |                                              |          | halves through the write mask.           | to the same offset                   |
+| R5  | With one offset per word the extrinsic RAMs  | Medium   | Each 64-bit word holds two offsets of    | maxsize run, RTL assertion of the    |
+|     | hold only 1,024 of the 2,048 values.         |          | four 8-bit window values, written by     | turbo extrinsic read against a       |
+|     |                                              |          | halves through the write mask.           | pending write to the same offset     |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R6  | A branch gated off during reset keeps its    | High     | The synchronized reset is ORed into      | reset run (core reset in mid-beat,   |
 |     | power-up state, for example a queue count    |          | every gate enable. The handshake flops   | mid-decode and mid-output with the   |
 |     | that starts full and holds llr_ready low. A  |          | are cleared with the logic behind them   | other branch gated, and a transfer   |
 |     | beat taken at the edge where reset asserts   |          | (see S3), and a reset is held for 3      | in the first cycle after reset),     |
-|     | is dropped.                                  |          | edges with the clock running.            | four-state Icarus run, gate-level    |
+|     | is dropped.                                  |          | edges with the clock running.            | four-state Icarus run. Gate-level    |
 |     |                                              |          |                                          | runs from random and all-ones starts |
+|     |                                              |          |                                          | wait for a routed netlist.           |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R7  | With the schedule RAM written only when      | High     | The RAM is arbitrated every cycle with   | ring run (64-word reload of a free   |
 |     | idle, back-to-back candidates leave no idle  |          | the controller first. A slot named by    | slot during back-to-back traffic,    |
@@ -60,25 +62,29 @@ The findings of the review of the plan are listed below.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R8  | With dec_ready captured in a flop the output | High     | dec_ready drives the load enable of the  | backpressure run (random dec_ready,  |
 |     | register cannot learn in time that a beat    |          | output register directly within 575 ps,  | every beat counted once), placed     |
-|     | was taken, so a beat is sent twice or lost.  |          | with a skid register behind it.          | timing of the dec_ready path in the  |
-|     |                                              |          |                                          | base and ECO flow runs               |
+|     | was taken, so a beat is sent twice or lost.  |          | with a skid register behind it.          | timing of the dec_ready path under   |
+|     |                                              |          |                                          | its port budget in run place-p8-2.   |
+|     |                                              |          |                                          | The ECO revision has not been run.   |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R9  | A core reset during a ring write can leave   | Medium   | The core reset is stretched until the    | reset run (short core reset at each  |
-|     | the write done while the ring reports        |          | ring domain acknowledges it. Every       | phase of a ring write and read, with |
-|     | failure, and whether the core repeats it     |          | request that meets a core reset answers  | the specified outcome)               |
-|     | depends on the phase of the reset pulse.     |          | 0x84, the core waits for the request     |                                      |
+| R9  | A core reset during a ring write can leave   | Medium   | The core reset is stretched until the    | ring run (short core reset at a      |
+|     | the write done while the ring reports        |          | ring domain acknowledges it. Every       | sweep of phases of a ring write, a   |
+|     | failure, and whether the core repeats it     |          | request that meets a core reset answers  | read and a STATUS read, with the     |
+|     | depends on the phase of the reset pulse.     |          | 0x84, the core waits for the request     | specified outcome)                   |
 |     |                                              |          | line low after reset, and reads have no  |                                      |
 |     |                                              |          | side effect.                             |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R10 | Every fakeram input needs about 50 ps of     | Medium   | Growth is planned at 30% and cell area   | Run record of the first full flow    |
-|     | hold, up to 9,500 buffers on 1,900 macro     |          | at about 7,000 um2, giving a core of     | pass with the hold-buffer count and  |
-|     | inputs, so the planned growth of 15 to 25%   |          | about 220 x 147 um. The spine density    | final utilization                    |
-|     | and 6,000 um2 of cells were too low.         |          | cap leaves room, and hold buffers are    |                                      |
-|     |                                              |          | counted at each stage.                   |                                      |
+| R10 | Every fakeram input needs about 50 ps of     | Medium   | Growth is planned at 30% and cell area   | Hold-buffer count of each stage in   |
+|     | hold, up to 9,500 buffers on 1,900 macro     |          | at about 7,000 um2, giving a core of     | the run record. The runs so far stop |
+|     | inputs, so the planned growth of 15 to 25%   |          | about 220 x 147 um. The spine density    | after placement, so the count after  |
+|     | and 6,000 um2 of cells were too low.         |          | cap leaves room, and hold buffers are    | clock tree and routing is open.      |
+|     |                                              |          | counted at each stage. The outline is    |                                      |
+|     |                                              |          | now derived from the measured area       |                                      |
+|     |                                              |          | (Nahcolite-CDEC Specification, section   |                                      |
+|     |                                              |          | 5).                                      |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R11 | The floorplan put paths 0 to 3 above paths 4 | Medium   | The element groups stand in quadrants,   | Congestion map and layout picture of |
-|     | to 7, so half of the write-back ran 50 to 90 |          | each level with its own LLR RAM, and are | the first placed flow run            |
-|     | um past another RAM's pin edge.              |          | placed by region.                        |                                      |
+| R11 | The floorplan put paths 0 to 3 above paths 4 | Medium   | The element groups stand in quadrants,   | Run place-p8-2 (element groups held  |
+|     | to 7, so half of the write-back ran 50 to 90 |          | each level with its own LLR RAM, and are | to their quadrants) and the region   |
+|     | um past another RAM's pin edge.              |          | placed by region.                        | check of scripts/check_floorplan.tcl |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 Four smaller faults were fixed without a separate test. The LLR stages take
@@ -98,24 +104,24 @@ outcomes listed below.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
 +=====+==============================================+==========+==========================================+======================================+
-| S1  | A DCI sent with a C-RNTI fails the check on  | High     | Adopted in part. The check feeds the 24  | workload and errors runs with        |
-|     | every path, because the check left out the   |          | ones and removes the RNTI from the last  | nonzero RNTIs, where a wrong RNTI    |
-|     | 24 leading ones of CRC24C, the RNTI mask on  |          | 16 CRC bits. The K-bit interleaver is    | gives crc_ok = 0. The interleaver    |
-|     | the last 16 CRC bits and the K-bit           |          | still open, so interleaved DCIs fail the | has no test.                         |
+| S1  | A DCI sent with a C-RNTI fails the check on  | High     | Adopted in part. The check feeds the 24  | errors run, where a wrong RNTI gives |
+|     | every path, because the check left out the   |          | ones and removes the RNTI from the last  | crc_ok = 0. The interleaver is       |
+|     | 24 leading ones of CRC24C, the RNTI mask on  |          | 16 CRC bits. The K-bit interleaver is    | untested and is listed as open in    |
+|     | the last 16 CRC bits and the K-bit           |          | still open, so interleaved DCIs fail the | signoff/pending.                     |
 |     | interleaver.                                 |          | check until it is added.                 |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| S2  | A turbo block with one wrong decision has no | High     | Adopted. A CRC24A checker in the output  | maxsize and workload runs, including |
-|     | defined crc_ok, because no unit computed the |          | unit runs in turbo mode over all K       | a block with a corrupted bit (crc_ok |
-|     | CRC of a turbo block.                        |          | decisions.                               | = 0 and CRC_FAIL advances)           |
+| S2  | A turbo block with one wrong decision has no | High     | Adopted. A CRC24A checker in cdec_output | workload and maxsize runs with       |
+|     | defined crc_ok, because no unit computed the |          | runs in turbo mode over all K decisions. | corrupted turbo blocks (crc_ok = 0   |
+|     | CRC of a turbo block.                        |          |                                          | and CRC_FAIL advances)               |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| S3  | A handshake flop cleared asynchronously by   | High     | Adopted. Both edges of each reset are    | reset run, four-state Icarus run,    |
-|     | the synchronizer changes in mid-cycle while  |          | synchronous, and the handshake flops are | scan shift simulation through every  |
-|     | running neighbours sample it, and ASAP7 has  |          | reset synchronously with the logic       | chain                                |
-|     | no scan flop with an asynchronous clear.     |          | behind them.                             |                                      |
+| S3  | A handshake flop cleared asynchronously by   | High     | Adopted. Both edges of each reset are    | reset run (llr_ready and dec_valid   |
+|     | the synchronizer changes in mid-cycle while  |          | synchronous, and the handshake flops are | are 0 from edge P + 3), four-state   |
+|     | running neighbours sample it, and ASAP7 has  |          | reset synchronously with the logic       | Icarus run, scan chain trace of      |
+|     | no scan flop with an asynchronous clear.     |          | behind them.                             | scripts/check_floorplan.tcl          |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| S4  | At K = 2,048 and 8 iterations, 16 x (512 +   | Medium   | Adopted. The budget includes the 65      | maxsize and workload runs            |
-|     | 80) cycles plus 64 output beats give 9,536   |          | output beats, and a shorter sub-window   | (turbo_cycles at most 9,500)         |
-|     | cycles, above 9,500.                         |          | holds fill, drain and stalls to 75       |                                      |
+| S4  | At K = 2,048 and 8 iterations, 16 x (512 +   | Medium   | Adopted. The budget includes the 65      | workload run (9,079 decode cycles    |
+|     | 80) cycles plus 64 output beats give 9,536   |          | output beats, and a shorter sub-window   | measured, turbo_cycles at most       |
+|     | cycles, above 9,500.                         |          | holds fill, drain and stalls to 75       | 9,500), maxsize run                  |
 |     |                                              |          | cycles per half-iteration, 16 x 587 + 65 |                                      |
 |     |                                              |          | = 9,457 cycles.                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -85,7 +85,9 @@ shift  10 ns       10 ns            1        1          Scan shift
 The two clocks are asynchronous in ``func`` mode. The clock uncertainty is
 35 ps for setup and 8 ps for hold in both modes. While ``scan_mode`` is 1, each
 reset pin drives its domain's reset directly, the reset synchronizers are
-bypassed and every clock gate is open.
+bypassed and every clock gate is open. Decoding with ``scan_mode`` = 1 is
+therefore not a function of the block, and ``scan_mode`` must be 0 in
+functional operation.
 
 
 --------------------

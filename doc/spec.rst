@@ -8,7 +8,7 @@ list decoder (N up to 512, list of 8, 24-bit CRC), and turbo-coded LTE paging
 and system-information blocks with an 8-state max-log-MAP decoder (K up to
 2,048, up to 8 iterations). One processing array serves both codes. The block
 is one flat level, ``cdec``, in ASAP7 at 900 MHz (1,111 ps) at the SS corner
-(0.63 V, 100 C). It is planned at about 50,000 standard cells and 12 SRAM
+(0.63 V, 100 C). It synthesizes to 137,322 standard cells and uses 12 SRAM
 macros.
 
 
@@ -20,34 +20,41 @@ macros.
 ~~~~~~~~~
 
 The block contains the units below, each one module in its own file. The
-sizing parameter ``PATH_ELEMENTS`` is the number of LLR elements per list path.
-It is planned at 16 and may be set from 8 to 16 after the first synthesis to
-come nearest 50,000 cells, with throughput following it. The cell counts are
-estimates for 16 elements until the first synthesis replaces them.
+sizing parameter ``PATH_ELEMENTS`` is the number of LLR elements per list path,
+and it is set to 8. The first synthesis at 16 elements gave 223,487 cells
+(24,531 um2 of standard cells) against the plan's about 50,000, so the
+parameter was lowered to the bottom of its range of 8 to 16. At 8 elements
+the block synthesizes to 137,322 cells (17,003 um2, run place-p8-2). This is
+still above the plan, and above the 100,000 cells that the locked limits plan.
+
+The cell counts by unit below come from the trial synthesis of run
+place-p8-1, which gave 134,725 cells in total. The rows account for 134,693 of
+them.
 
 ======================  ============================  =====================================================================  =======
 Unit                    Module                        Function                                                               Cells
 ======================  ============================  =====================================================================  =======
-Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,000
+Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,735
                                                       12 turbo tail LLRs in flops
-Processing array        ``cdec_array``,               8 paths of 16 elements, f and g in polar mode, add-compare-select      20,000
-                        ``cdec_element``              of four windowed recursions in turbo mode
-Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        7,000
+Processing array        ``cdec_array``,               8 paths of 8 elements, f and g in polar mode, add-compare-select       38,361
+                        ``cdec_element``              of four windowed recursions in turbo mode, stage banks
+Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        11,997
                                                       points to
-Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   5,000
-Sorter                  ``cdec_sorter``               16-input bitonic sorter for pruning and least-reliable-bit selection   4,500
-Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, output select             3,500
-Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     3,000
+Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   20,222
+Sorter                  ``cdec_sorter``               16-input bitonic sorter for pruning and least-reliable-bit selection   10,605
+Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, output select             19,811
+Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     20,030
                         ``cdec_turbo_window``,
                         ``cdec_interleaver``
-Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control                     2,000
-Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       1,000
-Register ring           ``cdec_ring``                 Ring node, registers, schedule RAM write port                          1,000
+Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control                     1,607
+Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       2,704
+Register ring           ``cdec_ring``                 Ring node, registers, schedule RAM write port                          2,844
+Top level               ``cdec``                      RAM port sharing between the engines, clock gates                      2,777
 Wrappers                ``cdec_sram_*``,              Macros, clock gates, synchronizers                                     n/a
                         ``cdec_clock_gate``,
                         ``cdec_sync``,
                         ``cdec_reset_sync``
-Total                                                                                                                        50,000
+Total                                                                                                                        134,725
 ======================  ============================  =====================================================================  =======
 
 Scan replacement, the clock tree and timing repair add about 30% to the
@@ -56,7 +63,24 @@ input needs about 50 ps of hold at each corner and the 12 macros have about
 1,900 inputs. Up to 9,500 hold buffers can be needed, most of them on the LLR
 write-back in the spine. The flow reports their count at each stage.
 
-1.2 Pipeline
+1.2 Processing Array
+~~~~~~~~~~~~~~~~~~~~
+
+The array holds 8 paths of 8 elements. An element has two 12-bit sums and one
+compare, which serve as the add-compare-select of a turbo recursion and as
+polar f and g, so neither mode has a datapath of its own in the element.
+
+In polar mode the crossbar gives each path a pair of octets, and element e
+combines lanes e and e + 8 into one LLR of the child. An LLR row per path is
+therefore 8 LLRs, and a node of 16 takes two rows. A 256-bit LLR RAM word
+holds a pair of octets for each of two paths, with LLR i in lanes 0 to 7 and
+LLR i + Nv/2 in lanes 8 to 15 for a node of size Nv.
+
+The stage registers sit in five banks in the array, which hold the low and
+high octets of a 16-LLR stage and the 8-, 4- and 2-LLR stages. Each bank is
+behind its own clock gate, which opens only in the cycles that write it.
+
+1.3 Pipeline
 ~~~~~~~~~~~~
 
 The 1,024-bit read path is pipelined in four steps. The LLR RAM read is
@@ -127,9 +151,9 @@ alpha[8g .. 8g+7] and alpha[N/2 + 8g .. N/2 + 8g + 7] in one cycle.
 LLR RAM m holds paths 2m (bits 127:0) and 2m + 1 (bits 255:128). All paths run
 the list step in lockstep, so every path writes the same stage row in the same
 cycle and a 256-bit word never needs a write mask. Stages 32 to 256 take 30 of
-the 64 words. Stages below 32 are held in element registers. The RAMs are
-single-port, so a stage step alternates reads of the parent row with writes of
-the child row, and the cycle budget counts this.
+the 64 words. Stages below 32 are held in the stage banks (section 1.2). The
+RAMs are single-port, so a stage step alternates reads of the parent row with
+writes of the child row, and the cycle budget counts this.
 
 In turbo mode LLR RAMs 0 and 2 hold the forward state metrics of the current
 sub-window of two windows each, with the branch inputs that the backward
@@ -187,11 +211,14 @@ so no lockup latch is needed. There are 16 chains on ``clk`` and one on
 ``ring_clk``.
 
 Clock gating uses the ASAP7 integrated clock gate ``ICGx4_ASAP7_75t_L`` behind
-``cdec_clock_gate``, with its test enable tied to ``scan_mode``. The gated
-branches are the polar-only logic in turbo mode, the turbo-only logic in polar
-mode, and the input buffer when idle. The domain's synchronized reset is ORed
-into every gate enable, because a gated branch would otherwise miss its
-synchronous reset and keep its power-up state.
+``cdec_clock_gate``, with its SE pin on ``scan_mode``. The gated branches are
+the polar-only logic in turbo mode, the turbo-only logic in polar mode, the
+input buffer when idle, and the five stage banks of the array. The domain's
+synchronized reset is ORed into every gate enable, because a gated branch
+would otherwise miss its synchronous reset and keep its power-up state. All
+gates are open while ``scan_mode`` is 1, so decoding with ``scan_mode`` = 1 is
+not a function of the block, and ``scan_mode`` must be 0 in functional
+operation.
 
 Each domain has one active-low reset pin (``rst_n``, ``ring_rst_n``). The pin
 passes through the two-flop synchronizer ``cdec_reset_sync``, which makes
@@ -243,13 +270,14 @@ the table in section 2.
 
    macros     3 x 16.72 x 42.0 + 4 x 33.25 x 46.8 + 2 x 8.36 x 33.6
               + 2 x 8.36 x 28.0 + 8.36 x 42.0             =  9,712 um2
-   cells      50,000 cells after scan replacement         =  7,000 um2
-   core area  (7,000 + 9,712) / 0.52                      = 32,139 um2
-   width      sqrt(1.5 x 32,139)                          =    219.6 um
-   height     219.6 / 1.5                                 =    146.4 um
+   cells      137,322 cells at 8 elements (place-p8-2)    = 17,003 um2
+   core area  (17,003 + 9,712) / 0.52                     = 51,375 um2
+   width      sqrt(1.5 x 51,375)                          =    277.6 um
+   height     277.6 / 1.5                                 =    185.1 um
 
-The core is therefore about 220 x 147 um. The cell area is an estimate, so
-the outline is fixed from the measured area at RTL freeze.
+The trial core of run place-p8-2 was 277.8 x 185.8 um. The cell area will
+change with the timing work, so the outline is fixed from the measured area
+at RTL freeze, which has not been declared.
 
 Data flows from west to east, and the floorplan follows it as sketched below
 (north up, not to scale).
@@ -362,17 +390,21 @@ short in both revisions.
 9.3 Throughput Definitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both throughput figures count decode cycles, from the cycle after a block's
-last input beat is taken to the cycle in which its last output beat is taken.
-The limits hold the mean over the workload run to 1,000 cycles per 512-bit
-polar candidate and 9,500 cycles per 2,048-bit turbo block at 8 iterations.
+Both throughput figures count decode cycles. The testbench counts a block
+from the later of its own last input beat and the previous block's last
+output beat, to its own last output beat. With three candidates queued,
+``polar_cycles`` is therefore the sustained period. The limits hold the mean
+over the workload run to 1,000 cycles per 512-bit polar candidate and 9,500
+cycles per 2,048-bit turbo block at 8 iterations.
 
-With three candidates queued, the polar input is hidden behind decoding, so
-the polar figure is also the sustained period. A turbo block is its own
-working store, so back to back its period is its decode time plus its 770
-input beats. With the model's 9,074 decode cycles this is about 9,844 cycles
-(10.9 us), and with the full budget of section 9.5 about 10,227 cycles
-(11.4 us). The workload run reports this period as well.
+The engine starts the next polar candidate 3 cycles after the last node of
+the previous one, while that result is sent. The new candidate records no
+bits until the previous payload has been read (Nahcolite-CDEC Ports and
+Registers, section 3.5).
+
+A turbo block is its own working store, so back to back its period is its
+decode time (section 9.5) plus its 770 input beats. The workload run measures
+a back-to-back period of about 9,846 cycles (10.9 us).
 
 9.4 Polar Cycle Budget
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -380,17 +412,17 @@ input beats. With the model's 9,074 decode cycles this is about 9,844 cycles
 The number of list steps grows with K, so the polar budget is held at the
 workload's candidates. These are N = 512 with 40-bit and 64-bit payloads (K =
 64 and 88) in equal numbers, with the critical-set split limits of section 10
-in the schedule. At 16 elements the plan counts about 70 cycles for the root
-stages, read from candidate halves on two channel RAMs, about 330 for the
-stages kept in the LLR RAMs with their read and write alternation and pipeline
-latency, about 150 for the register stages and special nodes, and about 60
-list steps of at most 7 cycles.
+in the schedule. The plan, made for 16 elements, counts about 70 cycles for
+the root stages, read from candidate halves on two channel RAMs, about 330
+for the stages kept in the LLR RAMs with their read and write alternation and
+pipeline latency, about 150 for the register stages and special nodes, and
+about 60 list steps of at most 7 cycles.
 
 The reference model gives the cycles of each term for N = 512 and K = 40 to
-164, as listed below. They rest on the model's pipeline assumptions (RAM and
-channel latency 4, sort 4 and list step 7 cycles, critical fraction 0.5)
-and are estimates until the workload run measures them. They are
-printed by ``python3 model/polar_cycles.py``.
+164 at 16 elements, as listed below. They rest on the model's pipeline
+assumptions (RAM and channel latency 4, sort 4 and list step 7 cycles,
+critical fraction 0.5) and are planning estimates. They are printed by
+``python3 model/polar_cycles.py``.
 
 ===  =====  =====  ====  =======  ========  ====  ======  =====
 K    Nodes  Steps  Root  LLR RAM  Register  List  Output  Total
@@ -414,7 +446,8 @@ K    Nodes  Steps  Root  LLR RAM  Register  List  Output  Total
 164  49     82     72    502      214       574   12      1374
 ===  =====  =====  ====  =======  ========  ====  ======  =====
 
-The workload mean (K = 64 and 88) is 854 cycles, against the limit of 1,000.
+The model's workload mean (K = 64 and 88) is 854 cycles. At 8 elements the
+workload run measures a period of 947 cycles, against the limit of 1,000.
 Every schedule fits in the 128 entries of a slot.
 
 9.5 Turbo Cycle Budget
@@ -436,7 +469,8 @@ The turbo model's schedule (section 11.7) needs less. At K = 2,048 and 8
 iterations it gives 9,005 cycles from the start of decoding to its end, and
 9,074 decode cycles with the 65 output beats and 4 cycles of hand-over to the
 output unit. The figures are printed for every K by ``python3 model/turbo.py
---cycles`` and are estimates until the workload run measures them.
+--cycles``. The workload run measures 9,079 decode cycles, including the 65
+output beats.
 
 
 ---------------------
@@ -668,8 +702,8 @@ K       W      n    L    P      R      Cycles
 2,048   512    16   32   554    128    9,005
 ======  =====  ===  ===  =====  =====  ======
 
-With the 64 payload beats and the status beat of a 2,048-bit block, the block
-takes about 9,080 decode cycles, against the limit of 9,500.
+The 64 payload beats and the status beat of a 2,048-bit block follow, and
+the measured decode cycles are given in section 9.5.
 
 11.8 LLR RAMs in Turbo Mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -744,9 +778,10 @@ Port                                                          Dir    Use
 ``res_rd_en``, ``res_rd_addr``, ``res_rd_data``               both   Result words, latency 2
 ============================================================  =====  ============================================
 
-Window j uses elements 16j to 16j + 7 for the forward recursion and 16j + 8
-to 16j + 15 for the backward recursion. The engine uses elements 0 to 63 for
-any array size and drives zero on the inputs of the others. The maxima of the
+Window j uses elements 16j to 16j + 7 for the forward recursion and 16j + 8 to
+16j + 15 for the backward recursion, so the engine uses elements 0 to 63. At 8
+elements per path these are the whole array. A larger array is allowed, and
+the engine drives zero on the inputs of its other elements. The maxima of the
 extrinsic (16 sums of alpha and beta, Lp added to the parity-0 maxima, then
 the two maxima by input) are formed in the window's own logic in the two
 cycles after the backward step, and the termination metrics are a sum of the
