@@ -1,0 +1,156 @@
+# ============================================================================
+# Makefile: synthesis, layout, views and checks of the decoder
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+# A stage that fails leaves no database behind for the next run to trust.
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     := build/flow
+STAMPS    := $(BUILD)/stamps
+LOGS      := $(BUILD)/logs
+REPORTS   := $(BUILD)/reports
+VIEWS     := $(BUILD)/views
+
+RTL         ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+SIGNOFF     := signoff run signoff/cdec.toml
+
+# The scripts find the build folder here, so CI can build apart (BUILD=...).
+export FLOW_BUILD := $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and never on a change of date alone.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: always
+always:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, and the platform sets DONT_USE_CELLS itself, so
+# the list goes on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L
+ORFS_WORK := $(CURDIR)/$(BUILD)/synth
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cdec/base
+
+$(STAMPS)/synth: always
+	$(call stamp,$(RTL) flow/config.mk flow/flatten.tcl,$(DONT_USE))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(LOGS) $(REPORTS)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	    VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) synth \
+	    2>&1 | tee $(LOGS)/synth.log > /dev/null
+	cp $(ORFS_WORK)/reports/asap7/cdec/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth_hierarchy.v
+	yosys -q -c flow/flatten.tcl 2>&1 | tee $(LOGS)/flatten.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_replace.tcl \
+                     flow/power.tcl
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v always
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS))
+# Timing repair after placement, which CI leaves out
+PLACE_REPAIR ?= 1
+
+$(STAMPS)/place: $(BUILD)/floorplan.odb always
+	$(call stamp,$< flow/common.tcl flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR))
+$(STAMPS)/cts: $(BUILD)/placed.odb always
+	$(call stamp,$< flow/common.tcl flow/cts.tcl $(CONSTRAINTS))
+$(STAMPS)/route: $(BUILD)/cts.odb always
+	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS))
+$(STAMPS)/final: $(BUILD)/routed.odb always
+	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log > /dev/null
+$(BUILD)/placed.odb: $(STAMPS)/place
+	PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
+$(BUILD)/routed.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
+
+.PHONY: synth floorplan place cts route final
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place:     $(BUILD)/placed.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/routed.odb
+final:     $(BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/views: $(BUILD)/final.odb always
+	$(call stamp,$< flow/common.tcl flow/views.tcl flow/stream.py $(CONSTRAINTS))
+
+# One session a corner, so that each timing model holds its own corner only
+$(VIEWS)/cdec.gds: $(STAMPS)/views
+	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log > /dev/null
+	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log > /dev/null
+	python3 flow/stream.py 2>&1 | tee $(LOGS)/stream.log > /dev/null
+
+.PHONY: views gds lef lib netlist spef sdc
+views gds lef lib netlist spef sdc: $(VIEWS)/cdec.gds
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Congestion map and layout picture of the placed design
+.PHONY: pictures
+pictures: $(BUILD)/placed.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null
+	python3 flow/heatmap.py $(REPORTS)/place_congestion.csv $(REPORTS)/place_congestion.png
+	klayout -zz -rd input=$(VIEWS)/placed.def -rd output=$(REPORTS)/place_layout.png -r flow/picture.py
+
+.PHONY: ci-flow flow-checks ci signoff
+
+# CI builds in a folder of its own and places without timing repair, to keep
+# its run short. The placed design is held to the constraints by an early
+# sign-off run, whose best verdict is PARTIAL, and to the floorplan and scan
+# targets.
+ci-flow:
+	$(MAKE) BUILD=build/ci PLACE_REPAIR=0 flow-checks
+
+flow-checks: $(BUILD)/placed.odb
+	$(SIGNOFF) --early $(BUILD)/placed.odb 2>&1 | tee $(LOGS)/early.log
+	grep -q '^SIGNOFF PARTIAL' $(LOGS)/early.log
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+ci:
+	$(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+
+signoff: views
+	$(SIGNOFF)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,150 @@
+# ============================================================================
+# cts.tcl: clock trees, SRAM clock taps and timing repair
+# ============================================================================
+
+source flow/common.tcl
+read_db $build/placed.odb
+prepare_design
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The tree builder gives SRAMs a macro tree of their own, clocked far ahead of
+# the flops, and hold repair then runs out of buffers. Their clock pins come
+# off the clock for the build and are tapped from the register tree after.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getName] in {clk rclk wclk} && [$pin getNet] ne "NULL"} {
+            lappend sram_clock_pins $pin [$pin getNet]
+            $pin disconnect
+        }
+    }
+}
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -balance_levels
+
+# The clock net that a tree buffer serves: up through the tree's buffers to
+# the port net or to a clock gate's output.
+proc tree_root {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+        set inst $driver
+    }
+}
+
+# A leaf buffer drives register clock pins. Each SRAM clock pin gets a buffer
+# of its own beside the nearest leaf of its tree and fed from the same net,
+# so it sees the insertion delay of the registers around it.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set sinks 0
+    foreach pin [$output getITerms] {
+        if {[[$pin getMTerm] getName] eq "CLK"} { incr sinks }
+    }
+    if {$sinks} { lappend leaves $inst [tree_root $inst] }
+}
+
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set taps 0
+foreach {pin net} $sram_clock_pins {
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set best 1e18
+    foreach {leaf root} $leaves {
+        if {$root ne $net} continue
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq ""} { error "no register tree of [$net getName] for [[$pin getInst] getName]" }
+    set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$taps"]
+    $tap setLocation [expr {round($x)}] [expr {round($y)}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect [[$nearest findITerm A] getNet]
+    set tap_net [odb::dbNet_create $block "sram_clock_tap_$taps"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $pin connect $tap_net
+    incr taps
+}
+puts "SRAM clock taps: $taps"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Tree as built
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints constraints/cdec_func.sdc
+estimate_parasitics -placement
+
+set summary $reports/cts_summary.txt
+file delete $summary
+report_insertion_delay $summary
+report_clock_skew -digits 1 >> $summary
+
+# ----------------------------------------------------------------------------
+# Timing repair with the built tree
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -repair_tns 20 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# Shift has its own mode, with both corners, so that the scan inputs, outputs
+# and chains are repaired for hold under the shift constraints. Its clock
+# gates are open (SE at 1), which OpenSTA passes no edge through, so the
+# chains behind them are covered by the functional repair, where their scan
+# inputs are timed as well.
+set_mode shift
+foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $liberty_files $corner]
+}
+read_constraints constraints/cdec_shift.sdc shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5 -verbose
+set_mode default
+
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_unit_paths cts
+report_worst_slack -max -digits 1 >> $summary
+report_tns -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+set_mode shift
+set handle [open $summary a]
+puts $handle "shift mode"
+close $handle
+report_worst_slack -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+set_mode default
+append_design_area $summary
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 >> $reports/cts_timing.txt
+
+save_stage cts

@@ -1,0 +1,30 @@
+# ============================================================================
+# final.tcl: extraction and timing of the routed block
+# ============================================================================
+
+source flow/common.tcl
+read_db $build/routed.odb
+prepare_design 1
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/views
+write_spef $build/views/cdec.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/views/cdec.spef }
+
+set summary $reports/final_summary.txt
+report_worst_slack -max -digits 1 > $summary
+report_tns -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_clock_skew -digits 1 >> $summary
+append_design_area $summary
+report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 > $reports/final_timing.txt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 1 >> $reports/final_timing.txt
+
+save_stage final

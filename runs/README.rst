@@ -1,0 +1,91 @@
+=========================
+Nahcolite-CDEC Run Record
+=========================
+
+Every flow run that decided something is listed below, failed ones too, and
+has a short record of its own in this folder. Figures are at the SS corner in
+the ``func`` mode with 5% OCV and 35 ps of setup uncertainty. They rest on the
+fake SRAMs' typical-only timing views, so every slack is an estimate.
+
+------
+1 Runs
+------
+
+The table gives the stage each run reached and its main figures. n/a marks a
+figure that the stage does not produce.
+
+==============  ============  =============  ========  ===========  =========  ========  =====  ========================
+Run             RTL           Stage reached  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cell area (um2)
+==============  ============  =============  ========  ===========  =========  ========  =====  ========================
+synth-p16       7d34160       placement      -3,294    n/a          n/a        n/a       n/a    24,531 (223,487 cells)
+place-p8-1      e519699 (1)   placement      -507      -1,254,668   -12        n/a       n/a    16,677 (134,725 cells)
+place-p8-2      e519699       placement      -428      -1,290,674   -7         n/a       n/a    17,003 (137,322 cells)
+==============  ============  =============  ========  ===========  =========  ========  =====  ========================
+
+(1) The working copy that became this commit, before the throughput changes.
+
+--------------------------------------
+2 synth-p16: first synthesis, 16 lanes
+--------------------------------------
+
+The whole RTL at ``PATH_ELEMENTS`` = 16 was synthesized with the project's
+ORFS settings (WC corner, LVT, no ABC adder map) and placed once::
+
+   223487 cells, 24531 um2 of standard cells, 9712 um2 of macros
+   u_array 101k, u_node 33k, u_paths 32k, u_turbo 18k, u_crossbar 15k, u_sorter 11k
+   core 319.2 x 213.8 um at 51.8% starting utilization
+
+The count is 4.5 times the planned 50,000 cells. One element mapped to 554
+cells, against about 156 in the plan, and the node decoder and path manager
+were six times their estimates. The element count per path is the sizing
+parameter, so it was set to 8, the low end of the accepted range. The element
+now shares its adders between add-compare-select and f/g, and the stage
+registers moved into clock-gated banks. The node decoder, sorter and path
+manager were narrowed, and the turbo engine computes its a-posteriori maxima
+in its own logic so that it needs only 64 elements. Placed timing before
+repair showed the node-to-sorter path at -3,294 ps (the WNS in the table is
+that figure, not a repaired one).
+
+The placed database of this run was never saved (a report line failed after
+placement), so no picture exists for it.
+
+=========================  ==============  ==============
+Figure                     synth-p16       place-p8-2
+=========================  ==============  ==============
+Cells                      223,487         137,322
+Standard-cell area (um2)   24,531          17,003
+Core (um)                  319.2 x 213.8   277.8 x 185.8
+Polar period (cycles)      1,005           947
+Turbo decode (cycles)      9,079           9,079
+=========================  ==============  ==============
+
+---------------------------------------
+3 place-p8-2: first placed run, 8 lanes
+---------------------------------------
+
+The RTL of commit e519699 was synthesized, floorplanned at 52% starting
+utilization, scan-replaced (10,790 flops in 16 chains on ``clk`` and 525 on
+``ring_clk``), placed with the element groups held to their quadrants in the
+second pass, and repaired at the slow corner::
+
+   place: setup at the slow corner, WNS -428 ps, TNS -1290674 ps, 6492 failing endpoints
+   worst slack min -7.0
+   design area 27520 um2, 53.3% utilization
+
+The failing paths are spread over the polar list-step logic and the turbo
+windows, with 20 to 30 levels of logic each. The largest groups are listed
+below (endpoints, worst slack in ps)::
+
+   u_turbo   -> u_array     1585  -397   stage select fanning out to 768 operand bits
+   u_control -> u_array     1167  -323   array operation select
+   u_node    -> u_crossbar   509  -401   node stage into the row select
+   u_node    -> u_paths      324  -425   candidate metrics into the path metrics
+   u_node    -> u_node       265  -427   row sums of the node LLRs
+   u_turbo   -> u_turbo      294  -428   a-posteriori maxima in the windows
+
+They are of two kinds: control selects with fanouts of several hundred
+bits, and sums and compares that span one cycle. The next RTL changes follow
+from that: replicated select registers, one more register stage in the row
+sums and the metric update, and the maxima split over two cycles. Placed
+timing stays open until they land (signoff/pending, ``place_wns``). Hold at placement was -7 ps
+before the clock tree, which the CTS stage repairs.
