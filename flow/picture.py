@@ -11,10 +11,15 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 srams = ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32"]
 lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef"] + [name + ".lef" for name in srams]
 
+# lefdef_config hands out a copy, which is set back once filled in. Cells
+# take their LEF geometry, since the macros have no layout to stand in.
 options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = [os.path.join(platform, "lef", name) for name in lefs]
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.produce_inst_names = True
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", name) for name in lefs]
+config.produce_cell_outlines = True
+config.produce_inst_names = True
+config.macro_resolution_mode = 1
+options.lefdef_config = config
 placed = pya.Layout()
 placed.read(input, options)  # noqa: F821
 top = placed.top_cell()
@@ -26,7 +31,8 @@ die = top.bbox()
 # ----------------------------------------------------------------------------
 
 # Standard-cell area over tile area, in tiles of about 2.7 um. Tap cells
-# count, macros are drawn on their own.
+# count, macros are drawn on their own, and the supply vias are instances
+# too, which are left out.
 tile = int(round(2.7 / dbu))
 columns = die.width() // tile + 1
 rows = die.height() // tile + 1
@@ -36,7 +42,9 @@ for instance in top.each_inst():
     name = instance.cell.name
     box = instance.bbox()
     if name in srams:
-        macros.append((box, instance.property("NAME") or instance.property(1) or name))
+        macros.append((box, instance.property(1) or name))
+        continue
+    if not name.endswith("_ASAP7_75t_L"):
         continue
     column = (box.center().x - die.left) // tile
     row = (box.center().y - die.bottom) // tile
@@ -64,7 +72,10 @@ for row in range(rows):
         canvas.shapes(band_layers[int(level * len(bands))]).insert(pya.Box(x, y, x + tile, y + tile))
 for box, name in macros:
     canvas.shapes(macro_layer).insert(box)
-    canvas.shapes(macro_layer).insert(pya.Text(str(name).replace("/u_macro", ""), box.center().x, box.center().y))
+    label = pya.Text(str(name).replace("/u_macro", "").replace("u_", ""), box.center().x, box.center().y)
+    label.halign = pya.Text.HAlignCenter
+    label.valign = pya.Text.VAlignCenter
+    canvas.shapes(macro_layer).insert(label)
 canvas.shapes(outline_layer).insert(pya.Path([die.p1, pya.Point(die.right, die.bottom), die.p2,
                                               pya.Point(die.left, die.top), die.p1], int(0.5 / dbu)))
 

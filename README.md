@@ -1,0 +1,83 @@
+# Nahcolite-CDEC
+
+Nahcolite-CDEC is the control-channel decoder of a handset modem receiver. It
+decodes NR downlink control with a CRC-aided fast simplified list decoder
+(polar, N up to 512, list of 8, CRC24C) and LTE paging and system-information
+blocks with an 8-state max-log-MAP turbo decoder (K up to 2,048, up to 8
+iterations). One processing array of 8 list paths serves both codes. The
+block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
+and is implemented with OpenROAD-flow-scripts synthesis followed by the
+project's own OpenROAD stages.
+
+![Placed layout](doc/layout.png)
+
+The picture shows cell density and the 12 macros of run place-p8-2, drawn by
+`flow/picture.py` (`make pictures`). The element groups and the crossbar fill
+the spine between the two columns of LLR RAMs.
+
+The design is **not signed off**. The trial netlist is complete and passes its
+testbench; the layout has been carried through global placement only.
+
+## Targets
+
+The table compares each target with its measured figure and the run that
+gave it. Runs are described in `runs/README.rst`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -428 ps at placement (open) | place-p8-2 |
+| Hold at FF | 0 ps, 8 ps uncertainty | -7 ps at placement, before the clock tree (open) | place-p8-2 |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 947 cycles | bench workload |
+| Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
+| Standard cells | about 50,000 | 137,322 synthesized (open) | place-p8-2 |
+| Outline | 1.5:1 at 52% | 277.8 x 185.8 um core at 52% (trial, not frozen) | place-p8-2 |
+| Clock insertion delay | 350 ps | not measured, no clock tree yet | none |
+| Clock skew | 80 ps | not measured, no clock tree yet | none |
+| SLVT share | 28% of cells | 0% (LVT only so far) | place-p8-2 |
+| Static IR drop | 3% per rail | not measured, no routed layout yet | none |
+| Signal layers | M1 to M7 | M1 to M7 in the flow settings | place-p8-2 |
+| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-2 |
+| Port budgets | 500 ps LLR and output, 5 ns ring | constrained; timed after the tree | none |
+
+Every open item is listed with its figure in `signoff/pending`. RTL freeze has
+not been declared.
+
+## Running
+
+The tools are those of the machine image: `signoff` (the project's sign-off
+command, required), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
+with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants`, the
+flow from synthesis through global placement, `signoff run --early` on the
+placed database, and `scripts/check_floorplan.tcl`. Other targets:
+
+| Target | Does |
+|---|---|
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, each saving its database under `build/flow/` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
+| `make signoff` | every stage from a clean checkout, then the full sign-off |
+| `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
+| `python3 model/polar.py --selftest`, `python3 model/turbo.py --selftest` | reference model self-tests |
+| `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
+
+A stage reruns when the content of its inputs changes. `build/` may be a link
+to a cache folder.
+
+## Contents
+
+| Folder | Holds |
+|---|---|
+| `rtl/` | the block, one module per file |
+| `tb/` | the self-checking testbench and the macro simulation models |
+| `model/` | bit-accurate polar and turbo reference models, vector generator |
+| `tests/` | generated vectors and the four-state check |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/` | synthesis settings and the layout stages |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, ports and registers, design review |
+| `runs/` | table and records of the flow runs |
