@@ -26,7 +26,7 @@ gave it. Runs are described in `runs/README.rst`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -428 ps at placement (open) | place-p8-2 |
-| Hold at FF | 0 ps, 8 ps uncertainty | -7 ps at placement, before the clock tree (open) | place-p8-2 |
+| Hold at FF | 0 ps, 8 ps uncertainty | worst hold slack -7 ps at placement, ideal clocks (open) | place-p8-2 |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 947 cycles | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
 | Standard cells | about 50,000 | 137,322 synthesized (open) | place-p8-2 |
