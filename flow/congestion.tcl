@@ -22,9 +22,11 @@ foreach inst [$block getInsts] {
 }
 puts "congestion: $clock_nets clock nets left out"
 
+# Two rounds of overflow repair are enough for a map, and each takes about
+# three minutes here.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -allow_congestion -congestion_iterations 10 -verbose \
+global_route -allow_congestion -congestion_iterations 2 -verbose \
     -congestion_report_file $reports/place_congestion.rpt
 gui::dump_heatmap Routing $reports/place_congestion.csv
 

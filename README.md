@@ -66,7 +66,8 @@ placed database, and `scripts/check_floorplan.tcl`. Other targets:
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
-to a cache folder.
+to a cache folder. The stages after global placement (`cts`, `route`, `final`,
+`views`) and `make signoff` are written but have not been run yet.
 
 ## Contents
 
