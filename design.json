@@ -67,7 +67,8 @@
       "+test=ring",
       "+test=errors",
       "+test=maxsize",
-      "+test=sizes"
+      "+test=sizes",
+      "+test=ties"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,14 +82,19 @@ The findings of the review of the plan are listed below.
 |     |                                              |          | (Nahcolite-CDEC Specification, section   |                                      |
 |     |                                              |          | 5).                                      |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| R11 | The floorplan put paths 0 to 3 above paths 4 | Medium   | The element groups stand in quadrants,   | Run place-p8-2 (element groups held  |
-|     | to 7, so half of the write-back ran 50 to 90 |          | each level with its own LLR RAM, and are | to their quadrants) and the region   |
-|     | um past another RAM's pin edge.              |          | placed by region.                        | check of scripts/check_floorplan.tcl |
+| R11 | The floorplan put paths 0 to 3 above paths 4 | Medium   | The element groups were first held to    | Placed timing of run place-p8-3      |
+|     | to 7, so half of the write-back ran 50 to 90 |          | quadrants level with their own LLR RAM   |                                      |
+|     | um past another RAM's pin edge.              |          | (run place-p8-2). Those fences stretched |                                      |
+|     |                                              |          | the wiring by a third and cost over 1 ns |                                      |
+|     |                                              |          | of slack in a trial of run place-p8-3,   |                                      |
+|     |                                              |          | so the groups are now placed by the      |                                      |
+|     |                                              |          | timing-driven placer, which keeps each   |                                      |
+|     |                                              |          | write-back near its RAM.                 |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 Four smaller faults were fixed without a separate test. The LLR stages take
 30 words of each LLR RAM, not 60. The clock tree has 16 macro clock pins, not
-12. The sorter's split into 3 or 4 cycles is set from the first placed timing.
+12. The sort takes 3 cycles (change T1 below).
 Clock insertion is tight, about 300 ps on similar ASAP7 blocks against the
 350 ps limit, so each branch has at most one clock gate.
 
@@ -126,3 +131,27 @@ outcomes listed below.
 |     |                                              |          | = 9,457 cycles.                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
+
+--------------------------------
+3 Changes After Placed Timing
+--------------------------------
+
+The first placed runs changed two parts of the plan. Each change was worked
+through the same cases as the findings above and is listed below.
+
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
++=====+==============================================+==========+==========================================+======================================+
+| T1  | The pruned bitonic merge network took 5      | Medium   | A rank sorter compares every pair of the | Every polar run against the          |
+|     | cycles of every list step, and its later     |          | 16 keys in one stage, ranks each key by  | reference model, the ties run        |
+|     | stages compared keys that depend on the      |          | the number ahead of it (ties by lane),   | (metric ties decided by lane order), |
+|     | earlier ones, so the sort set both the list- |          | and selects the first 8 by rank, in 3    | polar_cycles 848 in the workload run |
+|     | step latency and long placed paths.          |          | cycles. The order is the one the plan    |                                      |
+|     |                                              |          | defines, so the results are unchanged.   |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| T2  | Element groups fenced to the spine's         | High     | The fences are dropped. Placement is     | Run place-p8-3 (free) and its fenced |
+|     | quadrants (R11) gave 1.53 m of half-         |          | timing and routability driven at a       | trial, recorded in runs/             |
+|     | perimeter wire against 1.04 m placed freely, |          | target density of 0.60.                  |                                      |
+|     | and a worst path before repair of -1,960 ps  |          |                                          |                                      |
+|     | against -49 ps.                              |          |                                          |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -27,34 +27,34 @@ parameter was lowered to the bottom of its range of 8 to 16. At 8 elements
 the block synthesizes to 137,322 cells (17,003 um2, run place-p8-2). This is
 still above the plan, and above the 100,000 cells that the locked limits plan.
 
-The cell counts by unit below come from the trial synthesis of run
-place-p8-1, which gave 134,725 cells in total. The rows account for 134,693 of
-them.
+The cell counts by unit below come from the synthesis of run place-p8-3,
+which gave 156,294 instances in total. The rows account for 156,262 of them,
+the reset synchronizers and clock gates for 20 and the macros for 12.
 
 ======================  ============================  =====================================================================  =======
 Unit                    Module                        Function                                                               Cells
 ======================  ============================  =====================================================================  =======
-Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,735
+Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,697
                                                       12 turbo tail LLRs in flops
-Processing array        ``cdec_array``,               8 paths of 8 elements, f and g in polar mode, add-compare-select       38,361
+Processing array        ``cdec_array``,               8 paths of 8 elements, f and g in polar mode, add-compare-select       49,939
                         ``cdec_element``              of four windowed recursions in turbo mode, stage banks
-Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        11,997
+Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        10,953
                                                       points to
-Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   20,222
-Sorter                  ``cdec_sorter``               16-input bitonic sorter for pruning and least-reliable-bit selection   10,605
-Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, output select             19,811
-Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     20,030
+Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   24,686
+Sorter                  ``cdec_sorter``               16-input rank sorter for pruning and least-reliable-bit selection      11,178
+Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, output select             20,274
+Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     25,631
                         ``cdec_turbo_window``,
                         ``cdec_interleaver``
-Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control                     1,607
-Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       2,704
+Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control                     1,630
+Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       2,653
 Register ring           ``cdec_ring``                 Ring node, registers, schedule RAM write port                          2,844
 Top level               ``cdec``                      RAM port sharing between the engines, clock gates                      2,777
 Wrappers                ``cdec_sram_*``,              Macros, clock gates, synchronizers                                     n/a
                         ``cdec_clock_gate``,
                         ``cdec_sync``,
                         ``cdec_reset_sync``
-Total                                                                                                                        134,725
+Total                                                                                                                        156,294
 ======================  ============================  =====================================================================  =======
 
 Scan replacement, the clock tree and timing repair add about 30% to the
@@ -92,8 +92,9 @@ before it reaches a flop.
 Two latencies are fixed by the architecture. A list step (candidate metrics,
 sort, prune, then the pointer and metric update that feeds the next node)
 takes at most 8 cycles, planned as 1 for metrics, 3 or 4 for the sort, 1 for
-the prune and 1 for the update. The sorter's split into stages is set from the
-first placed timing. A turbo recursion step (add, compare and select with
+the prune and 1 for the update. After the first placed timing the sorter was
+rebuilt as a rank sorter of 3 cycles, and the node decoder registers its key
+tables. A turbo recursion step (add, compare and select with
 modulo normalization) takes one cycle, so the state-metric register loop is
 the longest single-cycle loop of the design.
 
@@ -447,7 +448,7 @@ K    Nodes  Steps  Root  LLR RAM  Register  List  Output  Total
 ===  =====  =====  ====  =======  ========  ====  ======  =====
 
 The model's workload mean (K = 64 and 88) is 854 cycles. At 8 elements the
-workload run measures a period of 947 cycles, against the limit of 1,000.
+workload run measures a period of 848 cycles, against the limit of 1,000.
 Every schedule fits in the 128 entries of a slot.
 
 9.5 Turbo Cycle Budget

@@ -39,6 +39,7 @@ TURBO_VARIED = 12
 TURBO_SWEEP = 13
 POLAR_CUSTOM = 14
 POLAR_GENERATED = 15
+POLAR_TIES = 16
 
 # Kind field of a block descriptor: the kind in bits 7:0, and bit 8 set when
 # the data beats are generated from the seed in bits 31:16
@@ -64,6 +65,13 @@ CUSTOM_CODES = [
      [1, 3, 6, 7, 8, 9, 10],
      [(REP, 1, 1), (REP, 1, 1), (R0, 1, 0), (R1, 1, 2), (R1, 3, 3), (SPC, 4, 0)]),
 ]
+
+
+# Tie candidates: (configuration, slot, blocks). Their LLRs are -2 to 2, so
+# path metrics tie often, and the result rests on the exact key order of
+# every list step and of the final select.
+TIE_CODES = [(4, 0, 32), (7, 1, 24), (10, 2, 16), (9, 3, 8)]
+TIE_MAGNITUDE = 2
 
 
 # Workload candidates: (configuration, Eb/N0 in dB, LLR scale). The low
@@ -190,6 +198,15 @@ def polar_generated(library, code, slot, seed, rng):
                           code.size // LANES, expected)
 
 
+def polar_ties(library, code, slot, rng, count):
+    for _ in range(count):
+        llrs = [int(v) for v in rng.randint(-TIE_MAGNITUDE, TIE_MAGNITUDE + 1, code.size)]
+        rnti = int(rng.randint(0, 1 << 16))
+        result = decode(code, llrs, rnti)
+        expected = payload_beats(result['payload']) + [status_beat(result['crc_ok'], 0, code.k, 0)]
+        library.add(POLAR_TIES, header_beat(0, slot, code.k, code.n_log2, 0, rnti), llr_beats(llrs), expected)
+
+
 # =============================================================================
 # Turbo blocks
 # =============================================================================
@@ -276,6 +293,8 @@ def build(seed):
     for config, code in enumerate(codes):
         for number in range(2):
             polar_generated(library, code, config % 4, 0x100 + 2 * config + number, rng)
+    for config, slot, count in TIE_CODES:
+        polar_ties(library, codes[config], slot, rng, count)
 
     configs = []
     for code in codes:

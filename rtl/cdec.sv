@@ -119,6 +119,7 @@ module cdec #(
   logic                llr_ram_we;
   logic [1:0]          crossbar_source;
   logic [1:0]          array_op;
+  logic                array_g_step;
   logic [4:0]          array_stage_write;
   logic [1:0]          array_stage_read;
   logic                decode_start;
@@ -144,6 +145,7 @@ module cdec #(
   logic                node_last;
   logic [1:0]          node_type;
   logic [3:0]          node_stage;
+  logic [3:0]          node_stage_early;
   logic [2:0]          node_split;
   logic [9:0]          node_position;
   logic                node_ending;
@@ -413,6 +415,7 @@ module cdec #(
     .llr_ram_we          (llr_ram_we),
     .crossbar_source     (crossbar_source),
     .array_op            (array_op),
+    .array_g_step        (array_g_step),
     .array_stage_write   (array_stage_write),
     .array_stage_read    (array_stage_read),
     .decode_start        (decode_start),
@@ -437,6 +440,7 @@ module cdec #(
     .node_last           (node_last),
     .node_type           (node_type),
     .node_stage          (node_stage),
+    .node_stage_early    (node_stage_early),
     .node_split          (node_split),
     .node_position       (node_position),
     .node_ending         (node_ending),
@@ -563,6 +567,7 @@ module cdec #(
     .polar_mode        (polar_mode),
     .turbo_mode        (turbo_mode),
     .array_op          (array_op),
+    .array_g_step      (array_g_step),
     .array_stage_write (array_stage_write),
     .array_stage_read  (array_stage_read),
     .psum_bits         (psum_bits),
@@ -581,36 +586,37 @@ module cdec #(
   cdec_node #(
     .PATH_ELEMENTS (PATH_ELEMENTS)
   ) u_node (
-    .clk             (polar_clk),
-    .reset           (reset),
-    .node_start      (node_start),
-    .node_accumulate (node_accumulate),
-    .node_last       (node_last),
-    .node_type       (node_type),
-    .node_stage      (node_stage),
-    .node_split      (node_split),
-    .result_row      (result_row),
-    .node_view       (node_view),
-    .node_slot       (node_slot),
-    .crossbar_row    (crossbar_row),
-    .path_metric     (path_metric),
-    .path_active     (path_active),
-    .metric_write    (metric_write),
-    .metric_next     (metric_next),
-    .active_next     (active_next),
-    .sort_valid      (sort_valid),
-    .sort_tag        (sort_tag),
-    .sort_keys       (sort_keys),
-    .sort_out_valid  (sort_out_valid),
-    .sort_out_tag    (sort_out_tag),
-    .sort_out        (sort_out),
-    .node_ending     (node_ending),
-    .node_done       (node_done),
-    .node_permute    (node_permute),
-    .node_origin     (node_origin),
-    .node_beta       (node_beta),
-    .node_info       (node_info),
-    .node_info_count (node_info_count)
+    .clk              (polar_clk),
+    .reset            (reset),
+    .node_start       (node_start),
+    .node_accumulate  (node_accumulate),
+    .node_last        (node_last),
+    .node_type        (node_type),
+    .node_stage       (node_stage),
+    .node_stage_early (node_stage_early),
+    .node_split       (node_split),
+    .result_row       (result_row),
+    .node_view        (node_view),
+    .node_slot        (node_slot),
+    .crossbar_row     (crossbar_row),
+    .path_metric      (path_metric),
+    .path_active      (path_active),
+    .metric_write     (metric_write),
+    .metric_next      (metric_next),
+    .active_next      (active_next),
+    .sort_valid       (sort_valid),
+    .sort_tag         (sort_tag),
+    .sort_keys        (sort_keys),
+    .sort_out_valid   (sort_out_valid),
+    .sort_out_tag     (sort_out_tag),
+    .sort_out         (sort_out),
+    .node_ending      (node_ending),
+    .node_done        (node_done),
+    .node_permute     (node_permute),
+    .node_origin      (node_origin),
+    .node_beta        (node_beta),
+    .node_info        (node_info),
+    .node_info_count  (node_info_count)
   );
 
   cdec_sorter u_sorter (

@@ -11,8 +11,10 @@ module cdec_array #(
   input  logic                             polar_mode,
   input  logic                             turbo_mode,
 
-  // Polar operation
+  // Polar operation. Every f or g operation that array_op names in a cycle
+  // is g exactly when array_g_step was set in the cycle before.
   input  logic [1:0]                       array_op,
+  input  logic                             array_g_step,
   input  logic [4:0]                       array_stage_write,
   input  logic [1:0]                       array_stage_read,
   input  logic [8*PATH_ELEMENTS-1:0]       psum_bits,
@@ -35,8 +37,6 @@ module cdec_array #(
   localparam int ROW_WIDTH = 16 * 8;
 
   localparam logic [1:0] OP_HOLD = 2'd0;
-  localparam logic [1:0] OP_F    = 2'd2;
-  localparam logic [1:0] OP_G    = 2'd3;
 
   localparam int BANK_LOW   = 0;
   localparam int BANK_HIGH  = 1;
@@ -49,8 +49,8 @@ module cdec_array #(
   // ---------------------------------------------------------------------------
 
   logic       polar_active;
-  logic       polar_f;
-  logic       polar_g;
+  logic       polar_f_next;
+  logic       polar_g_next;
   logic       result_enable;
   logic       result_clk;
   logic [4:0] bank_enable;
@@ -59,8 +59,8 @@ module cdec_array #(
   // The two mode flops are separate inputs, so synthesis keeps the gated
   // operands of the elements apart instead of folding them into multiplexers.
   assign polar_active  = polar_mode && array_op != OP_HOLD;
-  assign polar_f       = polar_mode && array_op == OP_F;
-  assign polar_g       = polar_mode && array_op == OP_G;
+  assign polar_f_next  = polar_mode && !array_g_step;
+  assign polar_g_next  = polar_mode && array_g_step;
   assign result_enable = turbo_mode ? acs_enable : polar_active;
   assign bank_enable   = {5{polar_active}} & array_stage_write;
 
@@ -99,11 +99,16 @@ module cdec_array #(
     for (genvar element = 0; element < PATH_ELEMENTS; element++) begin : g_element
       localparam int LANE = path * PATH_ELEMENTS + element;
 
+      // The element registers the mode and the kind of the next operation.
+      // The kind is also set in cycles without an operation, when the result
+      // and the stage banks are not loaded. The mode lags a cycle, which no
+      // operation sees, because none starts within two cycles of a change.
       cdec_element u_element (
-        .clk          (result_clk),
-        .turbo_mode   (turbo_mode),
-        .polar_f      (polar_f),
-        .polar_g      (polar_g),
+        .clk          (clk),
+        .result_clk   (result_clk),
+        .turbo_next   (turbo_mode),
+        .polar_f_next (polar_f_next),
+        .polar_g_next (polar_g_next),
         .polar_a      (crossbar_row[path*ROW_WIDTH + element*8 +: 8]),
         .polar_b      (crossbar_row[path*ROW_WIDTH + (element+8)*8 +: 8]),
         .polar_u      (psum_bits[LANE]),

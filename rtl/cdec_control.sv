@@ -35,6 +35,7 @@ module cdec_control (
   // Crossbar and array
   output logic [1:0]  crossbar_source,
   output logic [1:0]  array_op,
+  output logic        array_g_step,
   output logic [4:0]  array_stage_write,
   output logic [1:0]  array_stage_read,
 
@@ -63,6 +64,7 @@ module cdec_control (
   output logic        node_last,
   output logic [1:0]  node_type,
   output logic [3:0]  node_stage,
+  output logic [3:0]  node_stage_early,
   output logic [2:0]  node_split,
   output logic [9:0]  node_position,
   input  logic        node_ending,
@@ -307,11 +309,12 @@ module cdec_control (
     end
   end
 
-  assign big_zero      = type_q == TYPE_R0 && stage_q >= 4'd5;
-  assign node_type     = type_q;
-  assign node_stage    = started_stage;
-  assign node_split    = split_q;
-  assign node_position = started_position;
+  assign big_zero         = type_q == TYPE_R0 && stage_q >= 4'd5;
+  assign node_type        = type_q;
+  assign node_stage       = started_stage;
+  assign node_stage_early = stage_q;
+  assign node_split       = split_q;
+  assign node_position    = started_position;
 
   // ---------------------------------------------------------------------------
   // Step sequencing
@@ -554,6 +557,10 @@ module cdec_control (
       next_node_last       = 1'b1;
     end
   end
+
+  // Every operation of a step is g exactly when step_g is set, so the array
+  // registers a copy of it per element, one cycle ahead of array_op
+  assign array_g_step = step_g;
 
   always_ff @(posedge clk) begin
     if (reset) begin

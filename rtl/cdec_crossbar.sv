@@ -58,19 +58,19 @@ module cdec_crossbar #(
 
   // One-hot AND-OR select. The register is loaded every cycle, because the
   // array reads it in the cycle after each load only. The node view shows
-  // the stage rows of slots node_slot to node_slot + 3 on paths 0 to 3.
+  // the stage rows of slots node_slot to node_slot + 3 on paths 0 to 3, so
+  // path p takes row r when node_slot equals r - p.
   for (genvar path = 0; path < 8; path++) begin : g_path
     logic [8:0]           select;
     logic [ROW_WIDTH-1:0] selected;
-    logic [2:0]           pointer;
 
     always_comb begin
-      pointer = row_pointer[path*3 +: 3];
-      if (path < 4 && node_view) begin
-        pointer = node_slot + 3'(path);
-      end
       for (int row = 0; row < 8; row++) begin
-        select[row] = (crossbar_source != SOURCE_CHANNEL || node_view) && pointer == 3'(row);
+        if (path < 4 && node_view) begin
+          select[row] = node_slot == 3'(row - path);
+        end else begin
+          select[row] = (crossbar_source != SOURCE_CHANNEL || node_view) && row_pointer[path*3 +: 3] == 3'(row);
+        end
       end
       select[8] = crossbar_source == SOURCE_CHANNEL && !node_view;
       selected  = {ROW_WIDTH{select[8]}} & channel_row;

@@ -4,11 +4,14 @@
 
 module cdec_element (
   input  logic        clk,
-  input  logic        turbo_mode,
+  input  logic        result_clk,
+
+  // Mode and operation of the next cycle
+  input  logic        turbo_next,
+  input  logic        polar_f_next,
+  input  logic        polar_g_next,
 
   // Polar operation
-  input  logic        polar_f,
-  input  logic        polar_g,
   input  logic [7:0]  polar_a,
   input  logic [7:0]  polar_b,
   input  logic        polar_u,
@@ -25,8 +28,34 @@ module cdec_element (
 );
 
   // ---------------------------------------------------------------------------
+  // Mode and operation
+  // ---------------------------------------------------------------------------
+
+  // Each element registers its own copy, so the selects that reach every
+  // operand bit have a fanout of one element instead of the whole array.
+  logic turbo_mode;
+  logic polar_f;
+  logic polar_g;
+
+  always_ff @(posedge clk) begin
+    turbo_mode <= turbo_next;
+    polar_f    <= polar_f_next;
+    polar_g    <= polar_g_next;
+  end
+
+  // ---------------------------------------------------------------------------
   // Operands of the two sums
   // ---------------------------------------------------------------------------
+
+  // Every turbo branch metric fits in nine signed bits, so bits 11:9 of
+  // acs_b0 and acs_b1 are not read. Their sign is extended here, after the
+  // port, because the branch metrics come from RAM outputs and registers
+  // that each feed many elements.
+  logic [11:0] branch_b0;
+  logic [11:0] branch_b1;
+
+  assign branch_b0 = {{3{acs_b0[8]}}, acs_b0[8:0]};
+  assign branch_b1 = {{3{acs_b1[8]}}, acs_b1[8:0]};
 
   // Polar f puts sgn(b) a and sgn(a) b on the two sums and keeps the one of
   // smaller magnitude. Polar g is b + a or b - a on the first sum. A negation
@@ -50,9 +79,9 @@ module cdec_element (
   assign invert_one  = polar_f && polar_a[7];
 
   assign operand_a0 = (acs_a0 & {12{turbo_mode}}) | ((long_a ^ {12{invert_zero}}) & {12{polar}});
-  assign operand_b0 = (acs_b0 & {12{turbo_mode}}) | (long_b & {12{polar_g}});
+  assign operand_b0 = (branch_b0 & {12{turbo_mode}}) | (long_b & {12{polar_g}});
   assign operand_a1 = (acs_a1 & {12{turbo_mode}}) | ((long_b ^ {12{invert_one}}) & {12{polar_f}});
-  assign operand_b1 = acs_b1 & {12{turbo_mode}};
+  assign operand_b1 = branch_b1 & {12{turbo_mode}};
 
   // ---------------------------------------------------------------------------
   // Add, compare, select
@@ -62,6 +91,11 @@ module cdec_element (
   logic [12:0] carry_one;
   logic [11:0] sum_zero;
   logic [11:0] sum_one;
+  logic [11:0] first_sum;
+  logic [11:0] first_carry;
+  logic [11:0] second_sum;
+  logic [11:0] second_carry;
+  logic [12:0] carry_difference;
   logic [11:0] difference;
   logic        select_one;
   logic [11:0] selected;
@@ -71,7 +105,20 @@ module cdec_element (
   assign carry_one  = {operand_a1, 1'b1} + {operand_b1, invert_one};
   assign sum_zero   = carry_zero[12:1];
   assign sum_one    = carry_one[12:1];
-  assign difference = sum_zero - sum_one;
+
+  // The difference of the two sums is formed from the four operands beside
+  // the sums, so the compare waits for one carry chain instead of two:
+  // a0 + b0 + cz - a1 - b1 - co = a0 + b0 + ~a1 + ~b1 + cz + ~co + 1.
+  assign first_sum        = operand_a0 ^ operand_b0 ^ ~operand_a1;
+  assign first_carry      = {(operand_a0[10:0] & operand_b0[10:0])
+                             | (operand_a0[10:0] & ~operand_a1[10:0])
+                             | (operand_b0[10:0] & ~operand_a1[10:0]), invert_zero};
+  assign second_sum       = first_sum ^ first_carry ^ ~operand_b1;
+  assign second_carry     = {(first_sum[10:0] & first_carry[10:0])
+                             | (first_sum[10:0] & ~operand_b1[10:0])
+                             | (first_carry[10:0] & ~operand_b1[10:0]), !invert_one};
+  assign carry_difference = {second_sum, 1'b1} + {second_carry, 1'b1};
+  assign difference       = carry_difference[12:1];
 
   assign select_one = (turbo_mode && difference[11])
                       || (polar_f && (difference[11] ^ !(polar_a[7] ^ polar_b[7])));
@@ -104,7 +151,7 @@ module cdec_element (
   logic [11:0] result;
   logic        result_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result        <= {selected[11:8], polar_next};
     result_select <= select_one;
   end

@@ -14,6 +14,7 @@ module cdec_node #(
   input  logic                          node_last,
   input  logic [1:0]                    node_type,
   input  logic [3:0]                    node_stage,
+  input  logic [3:0]                    node_stage_early,
   input  logic [2:0]                    node_split,
   input  logic [16*PATH_ELEMENTS*8-1:0] result_row,
 
@@ -173,15 +174,18 @@ module cdec_node #(
   logic       pass_issue;
   logic       pass_one;
   logic       pass_first;
-  logic       pass_high;
-  logic [7:0] pass_mask;
   logic [1:0] pass_count;
+  logic       pass_one_q;
+  logic       pass_first_q;
+  logic [7:0] slot_one;
+  logic [7:0] slot_high;
+  logic [7:0] slot_lanes [8];
 
-  logic [9:0] row_sum   [8];
+  // Each octet is summed as two halves of four lanes, which the metric adder
+  // adds, so the sum stage holds two adder levels.
+  logic [8:0] row_sum   [8][2];
   logic [3:0] row_count [8];
   logic       sum_valid;
-  logic       sum_one;
-  logic       sum_first;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 8; slot++) begin
@@ -191,18 +195,39 @@ module cdec_node #(
       for (int lane = 0; lane < 8; lane++) begin
         logic low_enable;
         logic high_enable;
-        low_enable  = pass_mask[lane] && !pass_high && (low_lane[slot][lane][7] ^ pass_one);
-        high_enable = pass_mask[lane] && pass_high && (high_lane[slot][lane][7] ^ pass_one);
+        low_enable  = slot_lanes[slot][lane] && !slot_high[slot] && (low_lane[slot][lane][7] ^ slot_one[slot]);
+        high_enable = slot_lanes[slot][lane] && slot_high[slot] && (high_lane[slot][lane][7] ^ slot_one[slot]);
         value[lane] = (low_lane[slot][lane][6:0] & {7{low_enable}})
                     | (high_lane[slot][lane][6:0] & {7{high_enable}});
-        count       = count + 4'((low_enable || high_enable) && !pass_one);
+        count       = count + 4'((low_enable || high_enable) && !slot_one[slot]);
       end
-      row_sum[slot]   <= ((10'(value[0]) + 10'(value[1])) + (10'(value[2]) + 10'(value[3])))
-                       + ((10'(value[4]) + 10'(value[5])) + (10'(value[6]) + 10'(value[7])));
-      row_count[slot] <= count;
+      row_sum[slot][0] <= (9'(value[0]) + 9'(value[1])) + (9'(value[2]) + 9'(value[3]));
+      row_sum[slot][1] <= (9'(value[4]) + 9'(value[5])) + (9'(value[6]) + 9'(value[7]));
+      row_count[slot]  <= count;
     end
-    sum_one   <= pass_one;
-    sum_first <= pass_first;
+  end
+
+  // Selects of the metric adders, a copy per slot. The keep attribute stops
+  // synthesis from merging the copies back into one flop, which would drive
+  // every adder bit of the eight slots through a long buffer chain.
+  logic [1:0] pass_type;
+  logic [7:0] add_sum;
+  logic [7:0] add_one;
+  logic [7:0] add_negate;
+  logic [7:0] add_second;
+  logic [7:0] add_repeat;
+
+  assign pass_type = (state == IDLE) ? node_type : type_q;
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_add_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      add_sum[slot]    <= pass_issue;
+      add_one[slot]    <= pass_one;
+      add_negate[slot] <= pass_issue && !pass_one;
+      add_second[slot] <= pass_issue && !pass_first && pass_type == TYPE_REP;
+      add_repeat[slot] <= pass_issue && pass_type == TYPE_REP;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -224,37 +249,45 @@ module cdec_node #(
   end
 
   assign step_update  = state == STEP_SORT && sort_out_valid && sort_out_tag[3];
-  assign order_arrive = sort_out_valid && !sort_out_tag[3];
 
-  // The next list step of a node is issued in the cycle in which the
-  // survivors of the previous one arrive. While a sort is in flight,
-  // split_step already names the next step, so the flip amounts of every
-  // pre-step slot come from registers, and each survivor takes those of its
-  // parent. The sorter output passes one select more than the stored metric.
-  logic       last_step;
-  logic       step_chain;
-  logic [7:0] chain_parity;
-
-  assign last_step  = (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
-  assign step_chain = step_update && !last_step;
+  // The per-slot updates take the state from the key selects below, which
+  // are current from the second cycle of STEP_SORT and stay set for a cycle
+  // after it, when no step sort is outstanding. This keeps the survivor
+  // loads off step_update, which also ends the node for the controller.
+  logic [7:0] slot_update;
+  logic [7:0] key_chain;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      chain_parity[slot] = parity[survivor_parent[slot]] ^ survivor_bit[slot];
+      slot_update[slot] = key_chain[slot] && sort_out_valid && sort_out_tag[3];
     end
   end
+  assign order_arrive = sort_out_valid && !sort_out_tag[3];
+
+  // The next list step of a node is issued in the cycle in which the
+  // survivors of the previous one arrive. The step count settles when a sort
+  // is issued and holds for the sort latency, so last_step is registered.
+  logic last_step;
+  logic step_chain;
+
+  always_ff @(posedge clk) begin
+    last_step <= (type_q == TYPE_SPC) ? (step == split_q) : (step + 3'd1 == split_q || type_q == TYPE_REP);
+  end
+
+  assign step_chain = step_update && !last_step;
 
   // ---------------------------------------------------------------------------
-  // Metric adder, one per slot
+  // Metric adders, one per slot
   // ---------------------------------------------------------------------------
 
-  // PM plus a row penalty (a repetition node adds its second octet to the
-  // first), the parity-fix magnitude, or the flip amount of a list step
-  // (split magnitude, plus or minus the first magnitude for a single parity
-  // check). The three terms meet in one carry-save layer.
+  // The sum adder takes PM plus a row penalty (a repetition node adds its
+  // second octet to the first) or the parity-fix magnitude. Its four terms
+  // meet in two carry-save layers, whose free low carries take the +2 of
+  // the two negated halves.
   logic [12:0]     zero_metric [8];
   logic [12:0]     one_metric  [8];
   logic [12:0]     total       [8];
+  logic [12:0]     decided     [8];
   logic [7:0][6:0] split_magnitude;
   logic [7:0][6:0] first_magnitude;
   logic            zero_pick   [8];
@@ -263,75 +296,116 @@ module cdec_node #(
     return (value > METRIC_MAX) ? 12'd4095 : value[11:0];
   endfunction
 
-  logic [7:0][6:0] split_amount;
-  logic [7:0][6:0] first_amount;
-
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       split_magnitude[slot] = pick_seven(entry_magnitude[slot], split_step);
       first_magnitude[slot] = entry_magnitude[slot][0];
       zero_pick[slot]       = zero_metric[slot] <= one_metric[slot];
+      decided[slot]         = zero_pick[slot] ? zero_metric[slot] : one_metric[slot];
     end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      logic        negate;
+      logic [12:0] base;
+      logic [12:0] low;
+      logic [12:0] high;
+      logic [12:0] count;
+      logic [12:0] first_sum;
+      logic [12:0] first_carry;
+      logic [12:0] second_sum;
+      logic [12:0] second_carry;
+      negate = add_negate[slot];
+      base   = {1'b0, path_metric[slot*12 +: 12]};
+      low    = 13'd0;
+      high   = 13'd0;
+      count  = 13'd0;
+      if (add_sum[slot]) begin
+        if (add_second[slot]) begin
+          base = add_one[slot] ? one_metric[slot] : zero_metric[slot];
+        end
+        low  = 13'(row_sum[slot][0]) ^ {13{negate}};
+        high = 13'(row_sum[slot][1]) ^ {13{negate}};
+        if (negate) begin
+          count = {2'd0, row_count[slot], 7'd0};
+        end
+      end else if (parity[slot]) begin
+        low = 13'(first_magnitude[slot]);
+      end
+      first_sum    = base ^ low ^ high;
+      first_carry  = {(base[11:0] & low[11:0]) | (base[11:0] & high[11:0]) | (low[11:0] & high[11:0]), negate};
+      second_sum   = first_sum ^ first_carry ^ count;
+      second_carry = {(first_sum[11:0] & first_carry[11:0]) | (first_sum[11:0] & count[11:0])
+                      | (first_carry[11:0] & count[11:0]), negate};
+      total[slot]  = second_sum + second_carry;
+    end
+  end
+
+  // The flip amount of a list step is the split magnitude, plus or minus the
+  // first magnitude for a single parity check, as a signed 9-bit value. The
+  // first step of a node takes it from the slot's own entries: entry 0 for a
+  // rate-1 node, and for a single parity check entries 1 and 0, registered
+  // during the parity fix that comes before. A chained step takes it from a
+  // table of all sixteen candidates, indexed by the survivor's candidate
+  // number and registered while the sort is in flight, when origins,
+  // parities and split_step are settled.
+  logic [7:0][6:0]  split_amount;
+  logic [7:0][6:0]  first_amount;
+  logic [15:0][8:0] flip_table;
+  logic [8:0]       step_flip  [8];
+  logic [12:0]      step_total [8];
+  logic [7:0]       key_parity;
+  logic [8:0]       parity_flip [8];
+
+  function automatic logic [8:0] flip_amount(input logic [6:0] split, input logic [6:0] first, input logic minus);
+    if (type_q != TYPE_SPC) begin
+      return 9'(split);
+    end else if (minus) begin
+      return 9'(split) - 9'(first);
+    end
+    return 9'(split) + 9'(first);
+  endfunction
+
+  always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
       split_amount[slot] = pick_seven(split_magnitude, origin[slot]);
       first_amount[slot] = pick_seven(first_magnitude, origin[slot]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int parent = 0; parent < 8; parent++) begin
+      flip_table[2*parent]   <= flip_amount(split_amount[parent], first_amount[parent], parity[parent]);
+      flip_table[2*parent+1] <= flip_amount(split_amount[parent], first_amount[parent], !parity[parent]);
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      parity_flip[slot] <= parity[slot] ? 9'(entry_magnitude[slot][1]) - 9'(first_magnitude[slot])
+                                        : 9'(entry_magnitude[slot][1]) + 9'(first_magnitude[slot]);
+    end
+  end
+
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      logic [12:0] base;
-      logic [12:0] second;
-      logic [12:0] third;
-      logic        carry_in;
-      logic [12:0] partial;
-      logic [12:0] carries;
-      logic [6:0]  split;
-      logic [6:0]  first;
-      logic        minus;
-      split    = step_chain ? pick_seven(split_amount, survivor_parent[slot]) : split_amount[slot];
-      first    = step_chain ? pick_seven(first_amount, survivor_parent[slot]) : first_amount[slot];
-      minus    = type_q == TYPE_SPC && (step_chain ? chain_parity[slot] : parity[slot]);
-      base     = {1'b0, step_chain ? survivor_metric[slot] : path_metric[slot*12 +: 12]};
-      second   = 13'd0;
-      third    = 13'd0;
-      carry_in = 1'b0;
-      if (sum_valid) begin
-        if (!sum_first && type_q == TYPE_REP) begin
-          base = sum_one ? one_metric[slot] : zero_metric[slot];
-        end
-        if (sum_one) begin
-          second = 13'(row_sum[slot]);
-        end else begin
-          second   = {2'd0, row_count[slot], 7'd0};
-          third    = ~13'(row_sum[slot]);
-          carry_in = 1'b1;
-        end
-      end else if (state == DECIDE) begin
-        base = zero_pick[slot] ? zero_metric[slot] : one_metric[slot];
-      end else if (state == PARITY_FIX) begin
-        third = parity[slot] ? 13'(first_magnitude[slot]) : 13'd0;
+      logic [11:0] base;
+      if (key_chain[slot]) begin
+        step_flip[slot] = flip_table[sort_out[slot*17 +: 4]];
+        base            = survivor_metric[slot];
       end else begin
-        second = 13'(split);
-        if (type_q == TYPE_SPC) begin
-          third    = minus ? ~13'(first) : 13'(first);
-          carry_in = minus;
-        end
+        step_flip[slot] = key_parity[slot] ? parity_flip[slot] : 9'(first_magnitude[slot]);
+        base            = path_metric[slot*12 +: 12];
       end
-      partial     = base ^ second ^ third;
-      carries     = (base & second) | (base & third) | (second & third);
-      total[slot] = partial + {carries[11:0], carry_in};
+      step_total[slot] = {1'b0, base} + {{4{step_flip[slot][8]}}, step_flip[slot]};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid && type_q == TYPE_REP) begin
-      for (int slot = 0; slot < 8; slot++) begin
-        if (sum_one) begin
-          one_metric[slot] <= total[slot];
-        end else begin
-          zero_metric[slot] <= total[slot];
-        end
+    for (int slot = 0; slot < 8; slot++) begin
+      if (add_repeat[slot] && add_one[slot]) begin
+        one_metric[slot] <= total[slot];
+      end
+      if (add_repeat[slot] && !add_one[slot]) begin
+        zero_metric[slot] <= total[slot];
       end
     end
   end
@@ -350,6 +424,7 @@ module cdec_node #(
   logic [2:0]  group_mask;
   logic [2:0]  start_group_mask;
   logic [2:0]  next_group;
+  logic [7:0]  pending_next;
   logic [2:0]  start_group;
   logic [3:0]  order_outstanding;
   logic [16:0] order_key [16];
@@ -380,21 +455,50 @@ module cdec_node #(
     return group;
   endfunction
 
+  // Survivors fill the slots from 0 in key order and inactive keys sort
+  // last, so slot 0 is always active and the first group is group 0. The
+  // view of a node's first group is requested for every single parity check
+  // and rate-1 node, because the controller leaves the crossbar to the node
+  // decoder while it starts one. The group of each later view is registered
+  // one cycle ahead from the pending slots.
   assign group_mask       = stage_group(stage_q);
   assign start_group_mask = stage_group(node_stage);
-  assign next_group       = lowest_group(order_pending, group_mask);
-  assign start_group      = lowest_group(path_active, start_group_mask);
+  assign start_group      = 3'd0;
   assign sorting_start    = node_start && (node_type == TYPE_SPC
                                            || node_type == TYPE_R1 && node_split != 3'd0 && node_stage != 4'd0);
 
   always_comb begin
+    pending_next = order_pending;
+    if (state == IDLE && sorting_start) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        pending_next[slot] = path_active[slot] && (3'(slot) & ~start_group_mask) != start_group;
+      end
+    end else if (state == ORDER_ISSUE) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if ((3'(slot) & ~group_mask) == next_group) begin
+          pending_next[slot] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_pending <= 8'd0;
+    end else begin
+      order_pending <= pending_next;
+    end
+    next_group <= lowest_group(pending_next, (state == IDLE) ? start_group_mask : group_mask);
+  end
+
+  always_comb begin
     node_view = 1'b0;
-    node_slot = next_group;
+    node_slot = 3'd0;
     if (state == IDLE) begin
-      node_view = sorting_start;
-      node_slot = start_group;
+      node_view = node_start && node_type[1];
     end else if (state == ORDER_ISSUE) begin
       node_view = order_pending != 8'd0;
+      node_slot = next_group;
     end
   end
 
@@ -466,6 +570,38 @@ module cdec_node #(
   assign order_issue = state == ORDER_ISSUE && view_valid;
   assign step_issue  = state == STEP_METRIC || repeat_issue || step_chain;
 
+  // Selects of the sorter keys, a copy per slot, kept apart as above. A
+  // chained step is issued at least two cycles into STEP_SORT, so a copy of
+  // the state taken one cycle late picks the chained operands.
+  logic       view_next;
+  logic       repeat_next;
+  logic       parity_next;
+  logic [7:0] key_repeat;
+  logic [7:0] key_order;
+
+  assign view_next   = (state == IDLE) ? sorting_start
+                                       : view_valid && !(state == ORDER_ISSUE && order_pending == 8'd0);
+  assign repeat_next = (state == IDLE && node_start) ? node_type == TYPE_REP : type_q == TYPE_REP;
+  assign parity_next = (state == IDLE && node_start) ? node_type == TYPE_SPC : type_q == TYPE_SPC;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      view_valid <= 1'b0;
+    end else begin
+      view_valid <= view_next;
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_key_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      key_chain[slot]  <= state == STEP_SORT;
+      key_repeat[slot] <= repeat_next;
+      key_parity[slot] <= parity_next;
+      key_order[slot]  <= view_next;
+    end
+  end
+
   // An inactive path has no metric of its own, so its candidates carry zero.
   // Their order among themselves is free, and a fixed value keeps the rows
   // of inactive paths from reaching the compares of active candidates.
@@ -474,13 +610,13 @@ module cdec_node #(
       logic [11:0] zero_candidate;
       logic [11:0] one_candidate;
       logic        active;
-      active = step_chain ? !survivor_inactive[slot] : path_active[slot];
-      if (type_q == TYPE_REP) begin
+      active = key_chain[slot] ? !survivor_inactive[slot] : path_active[slot];
+      if (key_repeat[slot]) begin
         zero_candidate = saturate(zero_metric[slot]);
         one_candidate  = saturate(one_metric[slot]);
       end else begin
-        zero_candidate = step_chain ? survivor_metric[slot] : path_metric[slot*12 +: 12];
-        one_candidate  = saturate(total[slot]);
+        zero_candidate = key_chain[slot] ? survivor_metric[slot] : path_metric[slot*12 +: 12];
+        one_candidate  = saturate(step_total[slot]);
       end
       candidate_key[2*slot]   = {!active, zero_candidate & {12{active}}, 4'(2*slot)};
       candidate_key[2*slot+1] = {!active, one_candidate & {12{active}}, 4'(2*slot+1)};
@@ -491,7 +627,7 @@ module cdec_node #(
     sort_valid = order_issue || step_issue;
     sort_tag   = order_issue ? {1'b0, view_group} : 4'd8;
     for (int lane = 0; lane < 16; lane++) begin
-      sort_keys[lane*17 +: 17] = order_issue ? order_key[lane] : candidate_key[lane];
+      sort_keys[lane*17 +: 17] = key_order[lane/2] ? order_key[lane] : candidate_key[lane];
     end
   end
 
@@ -504,7 +640,10 @@ module cdec_node #(
     active_next  = path_active;
     for (int slot = 0; slot < 8; slot++) begin
       metric_next[slot*12 +: 12] = saturate(total[slot]);
-      if (step_update) begin
+      if (state == DECIDE) begin
+        metric_next[slot*12 +: 12] = saturate(decided[slot]);
+      end
+      if (slot_update[slot]) begin
         metric_next[slot*12 +: 12] = survivor_metric[slot];
         active_next[slot]          = !survivor_inactive[slot];
       end
@@ -521,24 +660,71 @@ module cdec_node #(
 
   // Passes of a node held in the array. The all-zero octets come first and
   // the all-one octets of a repetition node follow. A 16-LLR node takes its
-  // low octet first.
+  // low octet first. The word, octet and lanes of every pass are registered
+  // a cycle ahead, a copy per slot kept apart as above. The first pass of a
+  // node takes them from node_stage_early, the stage of the next node in
+  // the cycle before its start. Later passes take them from the pass count.
+  logic [1:0] pass_count_next;
+  logic       idle_next;
+  logic       one_next;
+  logic       high_next;
+  logic [7:0] lanes_next;
+
+  assign pass_count_next = pass_count + 2'd1;
+  assign idle_next       = state == IDLE && !node_start || state == FINISH;
+
+  always_comb begin
+    if (idle_next) begin
+      one_next  = 1'b0;
+      high_next = node_stage_early != 4'd4;
+      case (node_stage_early)
+        4'd0:    lanes_next = 8'h01;
+        4'd1:    lanes_next = 8'h03;
+        4'd2:    lanes_next = 8'h0F;
+        default: lanes_next = 8'hFF;
+      endcase
+    end else if (state == IDLE) begin
+      one_next   = node_type == TYPE_REP && node_stage != 4'd4;
+      high_next  = 1'b1;
+      lanes_next = start_mask[7:0];
+    end else begin
+      one_next   = type_q == TYPE_REP && (stage_four ? pass_count_next[1] : pass_count_next[0]);
+      high_next  = !stage_four || pass_count_next[0];
+      lanes_next = lane_mask[7:0];
+    end
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_pass_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slot_one[slot]   <= one_next;
+      slot_high[slot]  <= high_next;
+      slot_lanes[slot] <= lanes_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      pass_one_q   <= node_type == TYPE_REP && node_stage != 4'd4;
+      pass_first_q <= node_stage != 4'd4;
+    end else begin
+      pass_one_q   <= type_q == TYPE_REP && (stage_four ? pass_count_next[1] : pass_count_next[0]);
+      pass_first_q <= !stage_four || !pass_count_next[0];
+    end
+  end
+
   always_comb begin
     pass_issue = 1'b0;
     pass_one   = 1'b0;
     pass_first = 1'b1;
-    pass_high  = 1'b1;
-    pass_mask  = lane_mask[7:0];
     if (state == IDLE) begin
-      pass_high  = node_stage != 4'd4;
-      pass_mask  = start_mask[7:0];
       pass_issue = node_start && node_accumulate && (node_type == TYPE_R0 || node_type == TYPE_REP);
     end else if (state == STREAM) begin
       pass_issue = node_accumulate;
     end else if (state == SUMS) begin
       pass_issue = 1'b1;
-      pass_one   = type_q == TYPE_REP && (stage_four ? pass_count[1] : pass_count[0]);
-      pass_high  = !stage_four || pass_count[0];
-      pass_first = !stage_four || !pass_count[0];
+      pass_one   = pass_one_q;
+      pass_first = pass_first_q;
     end
   end
 
@@ -548,8 +734,6 @@ module cdec_node #(
       step              <= 3'd0;
       split_step        <= 3'd0;
       permuted          <= 1'b0;
-      order_pending     <= 8'd0;
-      view_valid        <= 1'b0;
       order_outstanding <= 4'd0;
       repeat_issue      <= 1'b0;
       sum_valid         <= 1'b0;
@@ -584,11 +768,7 @@ module cdec_node #(
                   state <= STEP_METRIC;
                 end else begin
                   state      <= ORDER_ISSUE;
-                  view_valid <= 1'b1;
                   view_group <= start_group;
-                  for (int slot = 0; slot < 8; slot++) begin
-                    order_pending[slot] <= path_active[slot] && (3'(slot) & ~start_group_mask) != start_group;
-                  end
                 end
               end
             endcase
@@ -627,14 +807,8 @@ module cdec_node #(
         ORDER_ISSUE: begin
           if (order_pending != 8'd0) begin
             view_group <= next_group;
-            for (int slot = 0; slot < 8; slot++) begin
-              if ((3'(slot) & ~group_mask) == next_group) begin
-                order_pending[slot] <= 1'b0;
-              end
-            end
           end else begin
-            view_valid <= 1'b0;
-            state      <= ORDER_WAIT;
+            state <= ORDER_WAIT;
           end
         end
 
@@ -772,8 +946,8 @@ module cdec_node #(
       end
     end
 
-    if (step_update) begin
-      for (int slot = 0; slot < 8; slot++) begin
+    for (int slot = 0; slot < 8; slot++) begin
+      if (slot_update[slot]) begin
         logic [2:0]  parent;
         logic [2:0]  source;
         logic [15:0] flip;
@@ -844,6 +1018,17 @@ module cdec_node #(
       TYPE_R1:  node_info_count = 5'd1 << stage_q;
       default:  node_info_count = 5'd0;
     endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      // The first view of a node shows group 0
+      assert (!(state == IDLE && sorting_start && !path_active[0]));
+    end
   end
 
 endmodule

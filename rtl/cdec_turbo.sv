@@ -236,21 +236,22 @@ module cdec_turbo #(
   logic [1:0]  forward_window;
   logic        prior_enable;
   logic        read_enable;
-  logic [3:0]  read_select;
-  logic [3:0]  read_route [4];
+  logic [15:0] read_route [4];
   logic [1:0]  forward_factor;
   logic        back_decoder;
   logic [10:0] read_position;
-  logic [31:0] read_values;
+  logic [10:0] held_position;
 
+  // A read runs three cycles ahead of its forward step: the read, a register
+  // of each window's byte, and the branch-metric registers
   always_ff @(posedge clk) begin
     if (reset)
       read_phase <= 1'b0;
-    else if (front_active && front_cycle == 11'(FORWARD_START - 3))
+    else if (front_active && front_cycle == 11'(FORWARD_START - 4))
       read_phase <= 1'b1;
     else if (read_step == width_last[8:0])
       read_phase <= 1'b0;
-    read_step <= front_cycle == 11'(FORWARD_START - 3) ? 9'd0 : read_step + 9'd1;
+    read_step <= front_cycle == 11'(FORWARD_START - 4) ? 9'd0 : read_step + 9'd1;
   end
 
   assign prior_enable   = !front_first;
@@ -264,7 +265,7 @@ module cdec_turbo #(
     .width                (width),
     .lane_factor          (lane_factor),
     .forward_decoder      (front_decoder),
-    .forward_restart      (front_cycle == 11'(FORWARD_START - 3)),
+    .forward_restart      (front_cycle == 11'(FORWARD_START - 4)),
     .forward_step         (read_phase),
     .forward_offset       (forward_offset),
     .forward_window       (forward_window)
@@ -273,18 +274,15 @@ module cdec_turbo #(
   assign ext_ren   = read_enable ? (forward_offset[8] ? 2'b10 : 2'b01) : 2'b00;
   assign ext_raddr = {forward_offset[7:1], forward_offset[7:1]};
 
-  // One-hot selects of the half-word and of each window's lane
+  // One-hot select of each window's byte of the read word: half-word h
+  // (file and address bit 0) and lane q of the half-word in bit 4h + q, so
+  // the read data passes a single and-or level
   always_ff @(posedge clk) begin
     read_position <= {forward_window, forward_offset};
-    read_select   <= 4'(1 << {forward_offset[8], forward_offset[0]});
+    held_position <= read_position;
     for (int j = 0; j < 4; j++)
-      read_route[j] <= 4'(1 << 2'(forward_window + 2'(j) * forward_factor));
+      read_route[j] <= 16'(1 << {forward_offset[8], forward_offset[0], 2'(forward_window + 2'(j) * forward_factor)});
   end
-
-  assign read_values = (ext_rd[31:0] & {32{read_select[0]}})
-                     | (ext_rd[63:32] & {32{read_select[1]}})
-                     | (ext_rd[95:64] & {32{read_select[2]}})
-                     | (ext_rd[127:96] & {32{read_select[3]}});
 
   // ==========================================================================
   // Forward recursion
@@ -292,6 +290,7 @@ module cdec_turbo #(
 
   logic        forward_phase;
   logic        read_phase_late;
+  logic        read_phase_later;
   logic [8:0]  forward_step;
   logic        forward_last;
   logic        forward_keep;
@@ -303,34 +302,37 @@ module cdec_turbo #(
   logic [5:0]  forward_address;
   logic        previous_read;
 
-  // The forward recursion trails the exchanged-value reads by two cycles
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_phase_late <= 1'b0;
-      forward_phase   <= 1'b0;
+      read_phase_late  <= 1'b0;
+      read_phase_later <= 1'b0;
+      forward_phase    <= 1'b0;
     end else begin
-      read_phase_late <= read_phase;
-      forward_phase   <= read_phase_late;
+      read_phase_late  <= read_phase;
+      read_phase_later <= read_phase_late;
+      forward_phase    <= read_phase_later;
     end
   end
 
-  assign forward_step    = read_step - 9'd2;
-  assign forward_last    = forward_phase && !read_phase_late;
+  assign forward_step    = read_step - 9'd3;
+  assign forward_last    = forward_phase && !read_phase_later;
   assign forward_address = {front_decoder, forward_step[4:0] ^ {5{forward_step[5]}}};
 
   // Windows 1 to 3 start from the final forward metrics of the window before,
   // two half-iterations ago. Each recomputes them one cycle ahead as one more
   // forward step from the last stream entry of that window, which its decoder
-  // half of the stream RAM still holds. Separate flops per select keep each
-  // metric bit to a single and-or gate.
+  // half of the stream RAM still holds. The selects go to the windows one
+  // cycle early, and each window registers its own copy, so every metric bit
+  // is a single and-or gate behind a local flop.
   assign previous_read = front_active && front_cycle == 11'(FORWARD_START - 3) && !front_first;
 
+  assign forward_keep   = !(front_active && front_cycle == 11'(FORWARD_START - 1));
+  assign forward_known  = front_active && front_cycle == 11'(FORWARD_START - 1);
+  assign previous_keep  = !(front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first)
+                          && !(front_active && front_cycle == 11'(FORWARD_START - 1) && front_first);
+  assign previous_take  = front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first;
+
   always_ff @(posedge clk) begin
-    forward_keep   <= !(front_active && front_cycle == 11'(FORWARD_START - 1));
-    forward_known  <= front_active && front_cycle == 11'(FORWARD_START - 1);
-    previous_keep  <= !(front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first)
-                      && !(front_active && front_cycle == 11'(FORWARD_START - 1) && front_first);
-    previous_take  <= front_active && front_cycle == 11'(FORWARD_START - 2) && !front_first;
     previous_gamma <= previous_read;
     branch_gamma   <= !previous_read;
   end
@@ -384,6 +386,11 @@ module cdec_turbo #(
     end
   end
 
+  // The windows keep their own copies of back_decoder
+  logic back_decoder_next;
+
+  assign back_decoder_next = (next_regular || next_last) ? front_decoder : back_decoder;
+
   // Start metrics: boundary of this window stored two half-iterations ago,
   // boundary of the next window, or zero before any are stored
   always_comb begin
@@ -397,10 +404,10 @@ module cdec_turbo #(
   assign back_address = {back_decoder, back_local ^ {5{back_parity}}};
 
   // ==========================================================================
-  // Backward pipeline, stage 0 is the recursion step, stage 5 the write
+  // Backward pipeline, stage 0 is the recursion step, stage 4 the write
   // ==========================================================================
 
-  logic        stage_valid [5];
+  logic        stage_valid [4];
   logic        stage_bottom;
   logic        stage_keep;
   logic        stage_own;
@@ -411,30 +418,32 @@ module cdec_turbo #(
   logic        boundary_write;
   logic [3:0]  boundary_sub;
   logic [10:0] stage_position;
-  logic [10:0] position_line [4];
+  logic [10:0] position_line [3];
   logic [8:0]  back_offset;
   logic [1:0]  back_window;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int i = 0; i < 5; i++)
+      for (int i = 0; i < 4; i++)
         stage_valid[i] <= 1'b0;
       boundary_write <= 1'b0;
     end else begin
       stage_valid[0] <= back_read;
-      for (int i = 1; i < 5; i++)
+      for (int i = 1; i < 4; i++)
         stage_valid[i] <= stage_valid[i - 1];
       boundary_write <= stage_valid[0] && stage_bottom;
     end
     stage_bottom    <= back_local == 5'd0;
-    stage_keep      <= !(back_read && back_top);
-    stage_own       <= back_read && back_top && back_source == 2'd1;
-    stage_next      <= back_read && back_top && back_source == 2'd2;
-    stage_tail      <= back_read && back_top && back_last;
     stage_sub       <= back_sub;
     stage_local     <= back_local;
     boundary_sub    <= stage_sub;
   end
+
+  // Recursion selects of stage 0, registered in the windows
+  assign stage_keep = !(back_read && back_top);
+  assign stage_own  = back_read && back_top && back_source == 2'd1;
+  assign stage_next = back_read && back_top && back_source == 2'd2;
+  assign stage_tail = back_read && back_top && back_last;
 
   // Position of the step for the write-back: natural in decoder 1, and in
   // decoder 2 pi(k), which the forward pass stored in field A of windows 2
@@ -443,12 +452,12 @@ module cdec_turbo #(
 
   always_ff @(posedge clk) begin
     position_line[0] <= stage_position;
-    for (int i = 1; i < 4; i++)
+    for (int i = 1; i < 3; i++)
       position_line[i] <= position_line[i - 1];
   end
 
-  assign back_offset = position_line[3][8:0];
-  assign back_window = position_line[3][10:9];
+  assign back_offset = position_line[2][8:0];
+  assign back_window = position_line[2][10:9];
 
   // ==========================================================================
   // Termination metrics of one decoder, sums of the tail branch metrics
@@ -526,51 +535,57 @@ module cdec_turbo #(
   for (genvar w = 0; w < 4; w++) begin : g_window
     localparam int E = 16 * w;
     localparam int LANE = w;
+    logic [7:0]   exchange_read;
     logic [7:0]   exchange_in;
     logic [127:0] stream_rd;
 
     always_comb begin
-      exchange_in = 8'd0;
-      for (int q = 0; q < 4; q++)
-        exchange_in = exchange_in | (read_values[8 * q +: 8] & {8{read_route[w][q]}});
+      exchange_read = 8'd0;
+      for (int q = 0; q < 16; q++)
+        exchange_read = exchange_read | (ext_rd[8 * q +: 8] & {8{read_route[w][q]}});
     end
+
+    always_ff @(posedge clk) begin
+      exchange_in <= exchange_read;
+    end
+
     assign stream_rd      = llr_rd[512 * (w >> 1) + 128 * (w & 1) +: 128];
 
     cdec_turbo_window #(
       .WINDOW (w)
     ) u_window (
-      .clk                (clk),
-      .channel_load       (channel_load[w]),
-      .channel_systematic (systematic_half),
-      .channel_parity     (parity_half),
-      .forward_decoder    (front_decoder),
-      .prior_enable       (prior_enable),
-      .exchange_in        (exchange_in),
-      .position           (read_position),
-      .known_keep         (forward_keep),
-      .known_take         (forward_known),
-      .previous_keep      (previous_keep),
-      .previous_take      (previous_take),
-      .previous_gamma     (previous_gamma),
-      .branch_gamma       (branch_gamma),
-      .stream_previous    (stream_previous[128 * LANE +: 128]),
-      .forward_out        (acs_out[12 * E +: 96]),
-      .stream_wd          (stream_wd[128 * LANE +: 128]),
-      .stream_rd          (stream_rd),
-      .backward_keep      (stage_keep),
-      .backward_own       (stage_own),
-      .backward_next      (stage_next),
-      .backward_tail      (stage_tail),
-      .beta_own           (beta_own[96 * LANE +: 96]),
-      .beta_next          (beta_next[96 * LANE +: 96]),
-      .backward_decoder   (back_decoder),
-      .backward_out       (acs_out[12 * (E + 8) +: 96]),
-      .exchange_out       (window_exchange[8 * LANE +: 8]),
-      .decision           (window_decision[LANE]),
-      .array_a0           (acs_a0[12 * E +: 192]),
-      .array_b0           (acs_b0[12 * E +: 192]),
-      .array_a1           (acs_a1[12 * E +: 192]),
-      .array_b1           (acs_b1[12 * E +: 192])
+      .clk                   (clk),
+      .channel_load          (channel_load[w]),
+      .channel_systematic    (systematic_half),
+      .channel_parity        (parity_half),
+      .forward_decoder       (front_decoder),
+      .prior_enable          (prior_enable),
+      .exchange_in           (exchange_in),
+      .position              (held_position),
+      .known_keep            (forward_keep),
+      .known_take            (forward_known),
+      .previous_keep         (previous_keep),
+      .previous_take         (previous_take),
+      .previous_gamma        (previous_gamma),
+      .branch_gamma          (branch_gamma),
+      .stream_previous       (stream_previous[128 * LANE +: 128]),
+      .forward_out           (acs_out[12 * E +: 96]),
+      .stream_wd             (stream_wd[128 * LANE +: 128]),
+      .stream_rd             (stream_rd),
+      .backward_keep         (stage_keep),
+      .backward_own          (stage_own),
+      .backward_next         (stage_next),
+      .backward_tail         (stage_tail),
+      .beta_own              (beta_own[96 * LANE +: 96]),
+      .beta_next             (beta_next[96 * LANE +: 96]),
+      .backward_decoder_next (back_decoder_next),
+      .backward_out          (acs_out[12 * (E + 8) +: 96]),
+      .exchange_out          (window_exchange[8 * LANE +: 8]),
+      .decision              (window_decision[LANE]),
+      .array_a0              (acs_a0[12 * E +: 192]),
+      .array_b0              (acs_b0[12 * E +: 192]),
+      .array_a1              (acs_a1[12 * E +: 192]),
+      .array_b1              (acs_b1[12 * E +: 192])
     );
   end
 
@@ -672,8 +687,8 @@ module cdec_turbo #(
       write_valid    <= 1'b0;
       decision_valid <= 1'b0;
     end else begin
-      write_valid    <= stage_valid[4];
-      decision_valid <= stage_valid[4] && back_final;
+      write_valid    <= stage_valid[3];
+      decision_valid <= stage_valid[3] && back_final;
     end
     write_file      <= back_offset[8];
     write_address   <= back_offset[7:1];
@@ -701,6 +716,9 @@ module cdec_turbo #(
   logic        convert_chunk_last;
   logic        convert_slot_last;
   logic        convert_read;
+  logic [4:0]  chunk_next;
+  logic [1:0]  window_next;
+  logic        part_next;
   logic [10:0] chunk_position;
   logic [4:0]  chunk_length;
   logic [4:0]  chunk_end;
@@ -717,8 +735,8 @@ module cdec_turbo #(
 
   // Layout bit b of a window holds the position whose natural bit index is b
   // mod 16, so a run needs no shift. Its bits from the rotation upwards fill
-  // natural lane chunk_lane, the bits below it the next lane.
-  assign chunk_position     = base[convert_window] + {2'd0, convert_chunk, 4'd0};
+  // natural lane chunk_lane, the bits below it the next lane. The position
+  // of a chunk is registered with the chunk and window, off the read enable.
   assign chunk_lane         = chunk_position[5:4];
   assign convert_chunk_last = convert_chunk == chunk_final;
   assign chunk_length       = (convert_chunk_last && width[3:0] != 4'd0) ? {1'b0, width[3:0]} : 5'd16;
@@ -760,21 +778,31 @@ module cdec_turbo #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    chunk_next  = convert_chunk;
+    window_next = convert_window;
+    part_next   = convert_part;
     if (convert_first) begin
-      convert_chunk  <= 5'd0;
-      convert_window <= 2'd0;
-      convert_part   <= 1'b0;
+      chunk_next  = 5'd0;
+      window_next = 2'd0;
+      part_next   = 1'b0;
     end else if (convert_active) begin
       if (!convert_part && chunk_straddles) begin
-        convert_part <= 1'b1;
+        part_next = 1'b1;
       end else begin
-        convert_part   <= 1'b0;
-        convert_window <= convert_window + 2'd1;
+        part_next   = 1'b0;
+        window_next = convert_window + 2'd1;
         if (convert_window == 2'd3)
-          convert_chunk <= convert_chunk + 5'd1;
+          chunk_next = convert_chunk + 5'd1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    convert_chunk  <= chunk_next;
+    convert_window <= window_next;
+    convert_part   <= part_next;
+    chunk_position <= base[window_next] + {2'd0, chunk_next, 4'd0};
   end
 
   // ==========================================================================
@@ -819,7 +847,7 @@ module cdec_turbo #(
   logic write_pending;
 
   assign write_pending = back_read || stage_valid[0] || stage_valid[1] || stage_valid[2]
-                         || stage_valid[3] || stage_valid[4] || write_valid;
+                         || stage_valid[3] || write_valid;
 
   always @(posedge clk) begin
     if (!reset) begin

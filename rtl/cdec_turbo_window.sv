@@ -18,7 +18,7 @@ module cdec_turbo_window #(
   input  logic [7:0]    exchange_in,
   input  logic [10:0]   position,
 
-  // Forward recursion
+  // Forward recursion, selects one cycle ahead
   input  logic          known_keep,
   input  logic          known_take,
   input  logic          previous_keep,
@@ -29,7 +29,7 @@ module cdec_turbo_window #(
   input  logic [95:0]   forward_out,
   output logic [127:0]  stream_wd,
 
-  // Backward recursion and extrinsic
+  // Backward recursion and extrinsic, selects one cycle ahead
   input  logic [127:0]  stream_rd,
   input  logic          backward_keep,
   input  logic          backward_own,
@@ -37,7 +37,7 @@ module cdec_turbo_window #(
   input  logic          backward_tail,
   input  logic [95:0]   beta_own,
   input  logic [95:0]   beta_next,
-  input  logic          backward_decoder,
+  input  logic          backward_decoder_next,
   input  logic [95:0]   backward_out,
   output logic [7:0]    exchange_out,
   output logic          decision,
@@ -98,6 +98,26 @@ module cdec_turbo_window #(
     larger = difference[11] ? second : first;
   endfunction
 
+  // Larger of two sums. The sign of their difference comes from the four
+  // terms through two carry-save layers, beside the two sums rather than
+  // after them: a1 + b1 - a2 - b2 = a1 + b1 + ~a2 + ~b2 + 2.
+  function automatic logic [11:0] larger_sum(input logic [11:0] first_a, input logic [11:0] first_b,
+                                             input logic [11:0] second_a, input logic [11:0] second_b);
+    logic [11:0] inner_sum;
+    logic [11:0] inner_carry;
+    logic [11:0] outer_sum;
+    logic [11:0] outer_carry;
+    logic [11:0] difference;
+    inner_sum   = first_a ^ first_b ^ ~second_a;
+    inner_carry = {(first_a[10:0] & first_b[10:0]) | (first_a[10:0] & ~second_a[10:0])
+                   | (first_b[10:0] & ~second_a[10:0]), 1'b1};
+    outer_sum   = inner_sum ^ inner_carry ^ ~second_b;
+    outer_carry = {(inner_sum[10:0] & inner_carry[10:0]) | (inner_sum[10:0] & ~second_b[10:0])
+                   | (inner_carry[10:0] & ~second_b[10:0]), 1'b1};
+    difference  = outer_sum + outer_carry;
+    larger_sum  = difference[11] ? second_a + second_b : first_a + first_b;
+  endfunction
+
   function automatic logic [7:0] saturate(input logic [12:0] value);
     if ($signed(value) > 13'sd127)
       saturate = 8'sd127;
@@ -145,6 +165,8 @@ module cdec_turbo_window #(
   logic [7:0]  gamma_a;
   logic [7:0]  gamma_lu;
   logic [7:0]  gamma_lp;
+  logic [7:0]  lu_next;
+  logic [7:0]  lp_next;
   logic [8:0]  branch_sum;
   logic [7:0]  gamma_half;
 
@@ -159,36 +181,63 @@ module cdec_turbo_window #(
   assign position_byte = (WINDOW == 2) ? position[7:0] : {5'd0, position[10:8]};
 
   // One cycle before the start, windows 1 to 3 take the branch inputs of the
-  // last step of the window before, for the start-metric step
+  // last step of the window before, for the start-metric step. The exchanged
+  // value arrives from a register, which leaves room for the half sum before
+  // the branch registers.
+  assign lu_next    = (systematic & {8{branch_gamma}}) | (stream_previous[103:96] & {8{previous_gamma}});
+  assign lp_next    = (parity_aligned & {8{branch_gamma}}) | (stream_previous[111:104] & {8{previous_gamma}});
+  assign branch_sum = {lu_next[7], lu_next} + {lp_next[7], lp_next};
+
   always_ff @(posedge clk) begin
     gamma_a    <= (WINDOW >= 2 && forward_decoder) ? position_byte : field_a;
-    gamma_lu   <= (systematic & {8{branch_gamma}}) | (stream_previous[103:96] & {8{previous_gamma}});
-    gamma_lp   <= (parity_aligned & {8{branch_gamma}}) | (stream_previous[111:104] & {8{previous_gamma}});
+    gamma_lu   <= lu_next;
+    gamma_lp   <= lp_next;
+    gamma_half <= branch_sum[8:1];
   end
 
-  // The half sum follows the register, off the exchanged-value read path
-  assign branch_sum = {gamma_lu[7], gamma_lu} + {gamma_lp[7], gamma_lp};
-  assign gamma_half = branch_sum[8:1];
+  // Recursion selects, a copy for every state metric. Each copy drives the
+  // twelve and-or gates of one metric, so no buffer chain sits in the
+  // recursion loop. The extrinsic pairs take the backward metrics from a
+  // second set of and-or gates with selects of their own, which halves the
+  // load on the RAM outputs and on each metric. The keep attribute stops
+  // synthesis from merging the copies back into one flop.
+  logic [STATES-1:0] forward_keep;
+  logic [STATES-1:0] forward_take;
+  logic [STATES-1:0] backward_hold;
+  logic [STATES-1:0] backward_start;
+  logic [STATES-1:0] backward_join;
+  logic [STATES-1:0] pair_hold;
+  logic [STATES-1:0] pair_start;
+  logic [STATES-1:0] pair_join;
+
+  for (genvar s = 0; s < STATES; s++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      forward_keep[s]   <= (WINDOW == 0) ? known_keep : previous_keep;
+      forward_take[s]   <= (WINDOW == 0) ? known_take : previous_take;
+      backward_hold[s]  <= backward_keep;
+      backward_start[s] <= backward_own;
+      backward_join[s]  <= (WINDOW == 3) ? backward_tail : backward_next;
+      pair_hold[s]      <= backward_keep;
+      pair_start[s]     <= backward_own;
+      pair_join[s]      <= (WINDOW == 3) ? backward_tail : backward_next;
+    end
+  end
 
   // ==========================================================================
   // Forward recursion
   // ==========================================================================
 
   wire  [11:0] alpha [STATES];
-  logic        forward_keep;
-  logic        forward_take;
 
   // Window 0 starts from the known state, the others from the last stream
   // entry of the window before, or from zero before any are stored
-  assign forward_keep = (WINDOW == 0) ? known_keep : previous_keep;
-  assign forward_take = (WINDOW == 0) ? known_take : previous_take;
-
   for (genvar s = 0; s < STATES; s++) begin : g_alpha
     localparam logic [11:0] KNOWN = (s == 0) ? 12'd0 : KNOWN_OFFSET;
     logic [11:0] start;
     assign start    = (WINDOW == 0) ? KNOWN : stream_previous[12 * s +: 12];
-    assign alpha[s] = (forward_out[12 * s +: 12] & {12{forward_keep}})
-                    | (start & {12{forward_take}});
+    assign alpha[s] = (forward_out[12 * s +: 12] & {12{forward_keep[s]}})
+                    | (start & {12{forward_take[s]}});
     assign stream_wd[12 * s +: 12] = alpha[s];
   end
 
@@ -217,20 +266,21 @@ module cdec_turbo_window #(
   logic [7:0]  read_half;
   logic [7:0]  read_a;
   wire  [11:0] beta [STATES];
-  logic        take_next;
-
-  // Window 3 ends at the trellis end and starts from the termination metrics
-  assign take_next = (WINDOW == 3) ? backward_tail : backward_next;
+  wire  [11:0] pair_beta [STATES];
 
   assign read_lu   = stream_rd[103:96];
   assign read_lp   = stream_rd[111:104];
   assign read_half = stream_rd[119:112];
   assign read_a    = stream_rd[127:120];
 
+  // Window 3 ends at the trellis end and starts from the termination metrics
   for (genvar s = 0; s < STATES; s++) begin : g_beta
-    assign beta[s] = (backward_out[12 * s +: 12] & {12{backward_keep}})
-                   | (beta_own[12 * s +: 12] & {12{backward_own}})
-                   | (beta_next[12 * s +: 12] & {12{take_next}});
+    assign beta[s] = (backward_out[12 * s +: 12] & {12{backward_hold[s]}})
+                   | (beta_own[12 * s +: 12] & {12{backward_start[s]}})
+                   | (beta_next[12 * s +: 12] & {12{backward_join[s]}});
+    assign pair_beta[s] = (backward_out[12 * s +: 12] & {12{pair_hold[s]}})
+                        | (beta_own[12 * s +: 12] & {12{pair_start[s]}})
+                        | (beta_next[12 * s +: 12] & {12{pair_join[s]}});
   end
 
   for (genvar s = 0; s < STATES; s++) begin : g_backward
@@ -261,10 +311,16 @@ module cdec_turbo_window #(
       for (genvar p = 0; p < 2; p++) begin : g_pair
         localparam int SA = pair_state(u, z, p, 0);
         localparam int SB = pair_state(u, z, p, 1);
-        assign pair[4 * u + 2 * z + p] = larger(stream_rd[12 * SA +: 12] + beta[next_state(SA, u)],
-                                                stream_rd[12 * SB +: 12] + beta[next_state(SB, u)]);
+        assign pair[4 * u + 2 * z + p] = larger_sum(stream_rd[12 * SA +: 12], pair_beta[next_state(SA, u)],
+                                                    stream_rd[12 * SB +: 12], pair_beta[next_state(SB, u)]);
       end
     end
+  end
+
+  logic backward_decoder;
+
+  always_ff @(posedge clk) begin
+    backward_decoder <= backward_decoder_next;
   end
 
   // Field A is d0 in decoder 1 and the exchanged value in decoder 2, where it
@@ -298,20 +354,16 @@ module cdec_turbo_window #(
   logic [13:0] tripled;
   logic [12:0] scaled_sum;
   logic [12:0] posterior;
-  logic [7:0]  exchange_early;
-  logic        decision_early;
 
   assign extrinsic  = best[0] - best[1];
   assign tripled    = {{2{extrinsic[11]}}, extrinsic} + {extrinsic[11], extrinsic, 1'b0};
   assign scaled_sum = {tripled[13], tripled[13:2]} + (backward_decoder ? 13'd0 : {{5{carried[1][7]}}, carried[1]});
   assign posterior  = {extrinsic[11], extrinsic} + {{5{carried[1][7]}}, carried[1]};
 
-  // The write-back takes the value in stage 4
+  // The write-back takes the value in stage 3
   always_ff @(posedge clk) begin
-    exchange_early <= saturate(scaled_sum);
-    decision_early <= posterior[12];
-    exchange_out   <= exchange_early;
-    decision       <= decision_early;
+    exchange_out <= saturate(scaled_sum);
+    decision     <= posterior[12];
   end
 
 endmodule

@@ -44,7 +44,7 @@ module cdec_tb;
   localparam int TURBO_OVERHEAD_MAX = 10;
 
   // Vector library
-  localparam int CASE_BLOCKS    = 256;
+  localparam int CASE_BLOCKS    = 512;
   localparam int LLR_WORDS      = 12288;
   localparam int OUT_WORDS      = 8192;
   localparam int CONFIG_COUNT   = 11;
@@ -66,6 +66,8 @@ module cdec_tb;
   localparam int KIND_TURBO_SWEEP    = 13;
   localparam int KIND_POLAR_CUSTOM   = 14;
   localparam int KIND_POLAR_RANDOM   = 15;
+  localparam int KIND_POLAR_TIES     = 16;
+  localparam int KINDS               = 32;
   localparam int QPP_SIZES           = 124;
 
   // Slot configurations written by model/vectors.py
@@ -209,7 +211,7 @@ module cdec_tb;
   logic [63:0]  case_llr    [LLR_WORDS];
   logic [31:0]  case_out    [OUT_WORDS];
   logic [31:0]  case_config [CONFIG_WORDS];
-  int           case_index  [16][128];
+  int           case_index  [KINDS][128];
   int           case_count  = 0;
 
   // Input driver
@@ -1311,6 +1313,33 @@ module cdec_tb;
   endtask
 
   // ==========================================================================
+  // Run: ties
+  // ==========================================================================
+
+  // LLRs of -2 to 2 make path metrics tie, so every candidate rests on the
+  // exact key order of the list steps and on the final (PM, slot) select.
+  task automatic test_ties();
+    int count;
+
+    clear_slots();
+    load_slot(0, CONFIG_NR_MAX);
+    load_slot(1, CONFIG_N256);
+    load_slot(2, CONFIG_CUSTOM + 2);
+    load_slot(3, CONFIG_CUSTOM + 1);
+    count = 0;
+    while (count < 128 && case_index[KIND_POLAR_TIES][count] >= 0) begin
+      send(case_request(KIND_POLAR_TIES, count, -1));
+      count++;
+    end
+    if (count == 0)
+      fail("vector library has no tie candidates");
+    wait_idle();
+
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // ==========================================================================
   // Run: backpressure
   // ==========================================================================
 
@@ -1873,13 +1902,13 @@ module cdec_tb;
     $readmemh("tests/cases/cdec_llr.hex", case_llr);
     $readmemh("tests/cases/cdec_out.hex", case_out);
     $readmemh("tests/cases/cdec_config.hex", case_config);
-    for (int kind = 0; kind < 16; kind++)
+    for (int kind = 0; kind < KINDS; kind++)
       for (int number = 0; number < 128; number++)
         case_index[kind][number] = -1;
     while (case_count < CASE_BLOCKS && case_block[case_count][191:160] != 0) begin
       for (int number = 0; number < 128; number++) begin
-        if (case_index[case_block[case_count][163:160]][number] < 0) begin
-          case_index[case_block[case_count][163:160]][number] = case_count;
+        if (case_index[case_block[case_count][164:160]][number] < 0) begin
+          case_index[case_block[case_count][164:160]][number] = case_count;
           break;
         end
       end
@@ -1912,6 +1941,7 @@ module cdec_tb;
       "ring":         test_ring();
       "sizes":        test_sizes();
       "reset":        test_reset();
+      "ties":         test_ties();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
