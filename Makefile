@@ -76,11 +76,15 @@ $(STAMPS)/floorplan: $(BUILD)/synth.v always
 PLACE_REPAIR ?= 1
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb always
-	$(call stamp,$< flow/common.tcl flow/place.tcl flow/regions.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR))
+	$(call stamp,$< flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR))
 $(STAMPS)/cts: $(BUILD)/placed.odb always
-	$(call stamp,$< flow/common.tcl flow/cts.tcl $(CONSTRAINTS))
-$(STAMPS)/route: $(BUILD)/cts.odb always
-	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS))
+	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS))
+$(STAMPS)/groute: $(BUILD)/cts.odb always
+	$(call stamp,$< flow/common.tcl flow/groute.tcl $(CONSTRAINTS))
+# Detailed-route iterations, bounded for a first pass
+ROUTE_ITERATIONS ?= 64
+$(STAMPS)/route: $(BUILD)/grouted.odb always
+	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 $(STAMPS)/final: $(BUILD)/routed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
@@ -90,16 +94,20 @@ $(BUILD)/placed.odb: $(STAMPS)/place
 	PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
+	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
+$(BUILD)/grouted.odb: $(STAMPS)/groute
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null
 $(BUILD)/routed.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts groute route final
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
+groute:    $(BUILD)/grouted.odb
 route:     $(BUILD)/routed.odb
 final:     $(BUILD)/final.odb
 
@@ -126,7 +134,7 @@ views gds lef lib netlist spef sdc: $(VIEWS)/cdec.gds
 # Congestion map and layout picture of the placed design
 .PHONY: pictures
 pictures: $(BUILD)/placed.odb
-	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null
+	xvfb-run -a openroad -gui -no_init -threads $(THREADS) flow/congestion.tcl 2>&1 | tee $(LOGS)/congestion.log > /dev/null
 	python3 flow/heatmap.py $(REPORTS)/place_congestion.csv $(REPORTS)/place_congestion.png
 	klayout -zz -rd input=$(VIEWS)/placed.def -rd output=$(REPORTS)/place_layout.png -r flow/picture.py
 
@@ -143,13 +151,36 @@ flow-checks: $(BUILD)/placed.odb
 	$(SIGNOFF) --early $(BUILD)/placed.odb 2>&1 | tee $(LOGS)/early.log
 	grep -q '^SIGNOFF PARTIAL' $(LOGS)/early.log
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	tests/scan/run.sh $(BUILD)/placed.v 2>&1 | tee $(LOGS)/scan_placed.log
+	tests/fourstate/run.sh 2>&1 | tee $(LOGS)/fourstate.log
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
 
-signoff: views
-	$(SIGNOFF)
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks run on the routed block: scan shift through the
+# routed netlist, clock insertion and skew at each corner on the extracted
+# parasitics, the floorplan and scan targets, the four-state run, and each
+# of these once more on a bad input, where it must fail.
+.PHONY: own-checks
+own-checks: $(VIEWS)/cdec.gds
+	tests/scan/run.sh $(VIEWS)/cdec.v 2>&1 | tee $(LOGS)/scan_routed.log
+	CORNER=slow SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_slow.log
+	CORNER=fast SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_fast.log
+	PLACED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+	tests/fourstate/run.sh 2>&1 | tee $(LOGS)/fourstate.log
+	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb \
+	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
+
+# Every check runs, and make stops at the end on the first that failed.
+signoff: $(VIEWS)/cdec.gds
+	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log; \
+	$(MAKE) -k own-checks; own=$$?; \
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0
 
 .PHONY: clean
 clean:

@@ -22,13 +22,16 @@ define_corners {*}$corners
 set liberty_files [dict create]
 foreach corner $corners {
     set tag [dict get {slow SS fast FF} $corner]
-    dict set liberty_files $corner [list \
-        $platform/lib/NLDM/asap7sc7p5t_AO_LVT_${tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${tag}_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_LVT_${tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_${tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib \
-        {*}[lmap name $sram_names {string cat $platform/lib/NLDM/$name.lib}]]
+    set files {}
+    foreach flavour {LVT SLVT} {
+        lappend files \
+            $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+            $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    }
+    dict set liberty_files $corner [concat $files [lmap name $sram_names {string cat $platform/lib/NLDM/$name.lib}]]
     foreach file [dict get $liberty_files $corner] {
         read_liberty -corner $corner $file
     }
@@ -38,23 +41,31 @@ foreach corner $corners {
 # Shared checks
 # ----------------------------------------------------------------------------
 
-# Cells the repair steps may not use, wire estimates and the functional
-# constraints. Clock wires are estimated on M5, which the tree uses, and not
+# Cells the repair steps may not use, wire estimates and one mode's
+# constraints, functional unless named. Clock wires are estimated on M5, which the tree uses, and not
 # at the platform's blended 51 ohm/um. Once the tree is built, port delays
 # count from the registers' mean clock arrival.
-proc prepare_design {{tree_built 0}} {
+proc prepare_design {{tree_built 0} {constraints constraints/cdec_func.sdc}} {
     global platform
     set ::clock_tree_built $tree_built
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL}
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
-    read_constraints constraints/cdec_func.sdc
+    read_constraints $constraints
+}
+
+# SLVT is kept for the timing repair steps, which swap it in on failing
+# paths only. Buffering for slew and fanout stays LVT, so the share of SLVT
+# cells stays far below its 28% limit.
+proc allow_slvt {} {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 }
 
 # Reads a mode's constraints and stops on any name that matches nothing.
-proc read_constraints {file {mode ""}} {
+proc read_constraints {file} {
     sta::redirect_string_begin
-    read_sdc {*}[expr {$mode eq "" ? "" : "-mode $mode"}] $file
+    read_sdc $file
     set messages [sta::redirect_string_end]
     puts -nonewline $messages
     if {[regexp {STA-0(3[0-9][0-9]|4[0-9][0-9])} $messages]} {

@@ -2,6 +2,9 @@
 # congestion.tcl: global-route congestion map of the placed design
 # ============================================================================
 
+# The heat map is filled in only with the GUI, so this runs under xvfb-run,
+# and the script ends with its own exit.
+
 source flow/common.tcl
 read_db $build/placed.odb
 
@@ -32,3 +35,4 @@ gui::dump_heatmap Routing $reports/place_congestion.csv
 
 file mkdir $build/views
 write_def $build/views/placed.def
+exit

@@ -26,8 +26,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels
+# SLVT buffers take about a fifth off the insertion delay of an LVT tree,
+# and the tree holds a few hundred of them.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -sink_clustering_enable
 
 # The clock net that a tree buffer serves: up through the tree's buffers to
 # the port net or to a clock gate's output.
@@ -59,7 +62,8 @@ foreach inst [$block getInsts] {
     if {$sinks} { lappend leaves $inst [tree_root $inst] }
 }
 
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# An SRAM clock pin loads its tap about as much as a cluster of flops does.
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set taps 0
 foreach {pin net} $sram_clock_pins {
     lassign [$pin getAvgXY] found x y
@@ -79,7 +83,7 @@ foreach {pin net} $sram_clock_pins {
     $tap setLocation [expr {round($x)}] [expr {round($y)}]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect [[$nearest findITerm A] getNet]
-    set tap_net [odb::dbNet_create $block "sram_clock_tap_$taps"]
+    set tap_net [odb::dbNet_create $block "sram_clock_$taps"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     $pin connect $tap_net
@@ -107,22 +111,9 @@ report_clock_skew -digits 1 >> $summary
 # Timing repair with the built tree
 # ----------------------------------------------------------------------------
 
+allow_slvt
 repair_timing -setup -repair_tns 20 -verbose
 repair_timing -hold -hold_margin 5 -verbose
-
-# Shift has its own mode, with both corners, so that the scan inputs, outputs
-# and chains are repaired for hold under the shift constraints. Its clock
-# gates are open (SE at 1), which OpenSTA passes no edge through, so the
-# chains behind them are covered by the functional repair, where their scan
-# inputs are timed as well.
-set_mode shift
-foreach corner $corners {
-    define_scene shift_$corner -mode shift -liberty [dict get $liberty_files $corner]
-}
-read_constraints constraints/cdec_shift.sdc shift
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -verbose
-set_mode default
 
 detailed_placement
 check_placement -verbose
@@ -136,15 +127,9 @@ report_unit_paths cts
 report_worst_slack -max -digits 1 >> $summary
 report_tns -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
-set_mode shift
-set handle [open $summary a]
-puts $handle "shift mode"
-close $handle
-report_worst_slack -max -digits 1 >> $summary
-report_worst_slack -min -digits 1 >> $summary
-set_mode default
 append_design_area $summary
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance input_pin fanout} -digits 1 >> $reports/cts_timing.txt
 
-save_stage cts
+# Shift hold is repaired on this database in a session of its own.
+save_stage cts_func

@@ -10,6 +10,10 @@ prepare_design 1
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# Extraction drops the router's patches from the database in memory, so the
+# final database is written first.
+save_stage final
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/views
@@ -26,5 +30,3 @@ report_checks -scenes slow -path_delay max -group_path_count 10 -format full_clo
     -fields {slew capacitance input_pin fanout} -digits 1 > $reports/final_timing.txt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance input_pin fanout} -digits 1 >> $reports/final_timing.txt
-
-save_stage final

@@ -6,6 +6,7 @@ source flow/common.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach name $sram_names { read_lef $platform/lef/$name.lef }
 
 read_verilog $build/synth.v

@@ -10,15 +10,23 @@ import zlib
 import numpy
 
 # Run as: python3 flow/heatmap.py DUMP.csv PICTURE.png
-rows = list(csv.DictReader(open(sys.argv[1])))
-x0 = sorted({float(row["x0"]) for row in rows})
-y0 = sorted({float(row["y0"]) for row in rows})
+# The dump has one row a routing cell: x0, y0, x1, y1 and its usage in percent.
+rows = list(csv.reader(open(sys.argv[1])))[1:]
+x0 = sorted({float(row[0]) for row in rows})
+y0 = sorted({float(row[1]) for row in rows})
+column = {x: index for index, x in enumerate(x0)}
+line = {y: index for index, y in enumerate(y0)}
 values = numpy.zeros((len(y0), len(x0)))
 for row in rows:
-    values[y0.index(float(row["y0"])), x0.index(float(row["x0"]))] = float(row["value"])
+    values[line[float(row[1])], column[float(row[0])]] = float(row[4])
 
-# Blue through green to red over 0 to 100% usage, north up, 8 pixels a tile
-level = numpy.clip(values / 100.0, 0.0, 1.0)[::-1]
+# Mean usage of 4 x 4 cells, blue through green to red over 0 to 100%,
+# north up, 8 pixels a block
+block = 4
+rows_kept = values.shape[0] // block * block
+columns_kept = values.shape[1] // block * block
+blocks = values[:rows_kept, :columns_kept].reshape(rows_kept // block, block, columns_kept // block, block)
+level = numpy.clip(blocks.mean(axis=(1, 3)) / 100.0, 0.0, 1.0)[::-1]
 red = numpy.clip(2 * level - 1, 0, 1)
 green = 1 - numpy.abs(2 * level - 1)
 blue = numpy.clip(1 - 2 * level, 0, 1)
@@ -39,4 +47,5 @@ with open(sys.argv[2], "wb") as picture:
     picture.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     picture.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     picture.write(chunk(b"IEND", b""))
-print(f"{sys.argv[2]}: {len(x0)} x {len(y0)} tiles, peak {values.max():.0f}%")
+print(f"{sys.argv[2]}: {len(x0)} x {len(y0)} tiles, peak {values.max():.0f}%, "
+      f"{(values > 100).sum()} over 100%, {(values > 90).sum()} over 90%")

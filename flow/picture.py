@@ -9,7 +9,7 @@ import pya
 # Run as: klayout -zz -rd input=DEF -rd output=PNG -r flow/picture.py
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 srams = ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32"]
-lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef"] + [name + ".lef" for name in srams]
+lefs = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"] + [name + ".lef" for name in srams]
 
 # lefdef_config hands out a copy, which is set back once filled in. Cells
 # take their LEF geometry, since the macros have no layout to stand in.

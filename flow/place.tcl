@@ -10,35 +10,16 @@ prepare_design
 # Placement
 # ----------------------------------------------------------------------------
 
-# A first pass places everything freely, with the soft blockages keeping the
-# macro channels clear. The element groups and the crossbar are then taken
-# up and placed again inside their regions around the rest. The placer
-# charges every blockage of the die against each region's capacity, so the
-# soft blockages are lifted for that pass.
-global_placement -density 0.70
-source flow/regions.tcl
+# Synthesis leaves chains of buffers on high-fanout nets, which the placer
+# cannot spread and repair_design builds again better, so they go first.
+remove_buffers
 
-set block [ord::get_db_block]
-dict for {group insts} $members {
-    foreach inst $insts { $inst setPlacementStatus NONE }
-}
-set channels {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-}
-global_placement -density 0.70 -incremental
-foreach box $channels {
-    [odb::dbBlockage_create $block {*}$box] setSoft
-}
-
-# The regions have done their work once the groups are placed. The detailed
-# placer legalizes against them far more slowly than the whole global
-# placement takes, so they are dropped before repair.
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+# The target density is the platform's, well above the 41% that the cells
+# fill outside the macros, and the placer inflates cells in congested bins.
+# The element groups are left free: held to their quadrants of the spine,
+# they stretched the wiring by a third and the worst path by over a
+# nanosecond.
+global_placement -density 0.60 -routability_driven -timing_driven
 
 source flow/scan_stitch.tcl
 
@@ -65,6 +46,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # without this step (PLACE_REPAIR=0) to keep its run short.
 if {![info exists ::env(PLACE_REPAIR)] || $::env(PLACE_REPAIR)} {
     estimate_parasitics -placement
+    allow_slvt
     repair_timing -setup -repair_tns 20 -verbose
 }
 
@@ -79,6 +61,8 @@ global_connect
 check_macros
 check_supplies
 check_constraints
+save_stage placed
+write_verilog -remove_cells {TAPCELL*} $build/placed.v
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -93,5 +77,3 @@ report_tns -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
 append_design_area $summary
 report_cell_usage -verbose
-
-save_stage placed

@@ -14,7 +14,8 @@ srams = ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64", "fakeregfile
 # The technology file names its LEFs relative to the DEF's folder, or the
 # stream loses its vias with warnings only.
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-        os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef")]
+        os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
+        os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
 lefs += [os.path.join(platform, "lef", name + ".lef") for name in srams]
 subprocess.run([sys.executable, os.path.join(flow_home, "util", "generate_klayout_tech.py"),
                 "--template", os.path.join(platform, "KLayout", "asap7.lyt"),
@@ -25,7 +26,8 @@ subprocess.run([sys.executable, os.path.join(flow_home, "util", "generate_klayou
                check=True)
 
 # The fake SRAMs have no layout, so their cells stay empty in the stream.
-gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds")]
+gds = [os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
+       os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds")]
 environment = dict(os.environ, GDS_ALLOW_EMPTY="fake.*")
 subprocess.run(["klayout", "-zz",
                 "-rd", "design_name=cdec",

@@ -19,7 +19,9 @@ Run             RTL           Stage reached  WNS (ps)  TNS (ps)     Hold (ps)  O
 ==============  ============  =============  ========  ===========  =========  ========  =====  ========================
 synth-p16       7d34160       placement      -3,294    n/a          n/a        n/a       n/a    24,531 (223,487 cells)
 place-p8-1      e519699 (1)   placement      -507      -1,254,668   -12        n/a       n/a    16,677 (134,725 cells)
-place-p8-2      e519699       placement      -428      -1,290,674   -7         n/a       n/a    17,003 (137,322 cells)
+place-p8-2      e519699       placement      -428      -1,290,674   -7         322,439   n/a    17,003 (137,322 cells)
+fence-p8-3      634e300       placement      -1,960    n/a          n/a        n/a       n/a    19,241 (156,294 cells)
+place-p8-3      634e300       placement      -6        -140         -12        13,560    n/a    18,955 (148,846 cells)
 ==============  ============  =============  ========  ===========  =========  ========  =====  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -89,3 +91,57 @@ from that: replicated select registers, one more register stage in the row
 sums and the metric update, and the maxima split over two cycles. Placed
 timing stays open until they land (signoff/pending, ``place_wns``). Hold at placement was -7 ps
 before the clock tree, which the CTS stage repairs.
+
+--------------------------------------------------------
+4 place-p8-3: reworked RTL, free timing-driven placement
+--------------------------------------------------------
+
+The RTL of commit 634e300 (rank sorter, split node sums, element-local
+controls, copied turbo selects) gave 156,294 cells at synthesis. Two changes
+went into the placement stage at once, both taken from the paths and the
+congestion map of place-p8-2. Synthesis buffer chains are removed before
+placement (17,859 buffers), because most of the failing control fanouts of
+place-p8-2 sat behind them. Global placement is timing and routability
+driven at a target density of 0.60, where place-p8-2 used 0.70 with neither.
+
+The element groups were first kept in their fences (run fence-p8-3) and then
+left free (run place-p8-3), on the same netlist and settings. The fences
+cost a third more wire and a nanosecond and a half of slack before repair::
+
+   fence-p8-3   placed HPWL 1,529,278 um   repair start WNS -1960.5 ps   5,201 failing endpoints
+   place-p8-3   placed HPWL 1,035,170 um   repair start WNS   -49.3 ps     121 failing endpoints
+
+The fenced run was stopped during repair. Without fences the placed design
+came within the trial target after repair at the slow corner::
+
+   place: setup at the slow corner, WNS -6 ps, TNS -140 ps, 61 failing endpoints
+   worst slack min -12.3
+   design area 28667 um2, 51.6% utilization
+
+The remaining failures are LLR RAM reads into the element stage registers,
+the stage pointer into the crossbar row and the partial-sum read address,
+with 15 to 22 levels. The congestion map (two rounds of global routing at
+an adjustment of 0.25) fell from 322,439 to 13,560 overflow, most of it on
+M4 at the LLR RAM pin edges::
+
+   Layer   Resource   Demand    Usage    Overflow
+   M2      1253879    556060    44.35%   1219
+   M4      1223588    441743    36.10%   9807
+   M6       906011    317928    35.09%   2495
+   Total   7117456   2356424    33.11%   13560
+
+The picture shows the cells drawn into the middle of the core around the
+LLR columns, with the margins east of the extrinsic RAMs and south-east left
+nearly empty at this density.
+
+==========================  =============  =============
+Figure                      place-p8-2     place-p8-3
+==========================  =============  =============
+Placed WNS (ps)             -428           -6
+Placed TNS (ps)             -1,290,674     -140
+Failing endpoints           6,492          61
+Global-route overflow       322,439        13,560
+Placed cells                137,322        148,846
+Polar period (cycles)       947            848
+==========================  =============  =============
+

@@ -190,43 +190,6 @@ foreach blockage [$block getBlockages] {
 check channel_blockages [expr {$soft > 0}] "$soft soft blockages over macro channels"
 
 # ----------------------------------------------------------------------------
-# Element groups
-# ----------------------------------------------------------------------------
-
-# Each path pair sits in its quadrant of the spine, level with its LLR RAM,
-# and the crossbar down the middle third.
-lassign [box_of u_llr_ram0] - spine_bottom
-lassign [box_of u_ext_ram0] - spine_top
-set spine_left   $llr0_right
-set spine_right  $llr2_left
-set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set spine_half   [expr {($spine_bottom + $spine_top) / 2}]
-set third        [expr {($spine_right - $spine_left) / 3}]
-set inside [dict create]
-set total  [dict create]
-foreach inst [$block getInsts] {
-    set name [plain_name $inst]
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {[regexp {^u_array/g_path\[([0-7])\]} $name match path]} {
-        set west  [expr {$path < 4}]
-        set south [expr {$path % 4 < 2}]
-        set in_x [expr {$west ? ($x >= $spine_left && $x < $spine_middle) : ($x >= $spine_middle && $x <= $spine_right)}]
-        set in_y [expr {$south ? ($y >= $spine_bottom && $y < $spine_half) : ($y >= $spine_half && $y <= $spine_top)}]
-        dict incr total path$path
-        dict incr inside path$path [expr {$in_x && $in_y}]
-    } elseif {[string match u_crossbar/* $name]} {
-        dict incr total crossbar
-        dict incr inside crossbar [expr {abs($x - $spine_middle) <= $third / 2 && $y >= $spine_bottom && $y <= $spine_top}]
-    }
-}
-foreach group [lsort [dict keys $total]] {
-    set share [expr {double([dict get $inside $group]) / [dict get $total $group]}]
-    check region:$group [expr {$share >= 0.8}] [format "%.0f%% of %d cells in place, at least 80%%" [expr {100 * $share}] [dict get $total $group]]
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

@@ -49,3 +49,16 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The RTL has the scan ports, with scan_out tied low. The flow swaps every
+# flop but the synchronizers' for a scan flop and stitches the chains after
+# placement, so the scan data ports change at layout.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
