@@ -302,9 +302,11 @@ Data flows from west to east, and the floorplan follows it as sketched below
 The four LLR RAMs stand in two columns facing a central spine (MY and R0 are
 the macro orientations). The west pair is mirrored so that the pin edges of
 all four face the spine. The spine holds the crossbar in a column down its
-middle and the four element groups in quadrants, each level with its own RAM,
-so the write-back stays local and only the read crosses the spine. The
-floorplan script places each group by region.
+middle and the four element groups, each near its own RAM, so the write-back
+stays local and only the read crosses the spine. The groups are placed by the
+timing-driven placer without fences, because fences to the spine's quadrants
+added a third to the wire length and 1.9 ns to the worst path in run
+fence-p8-3 (Nahcolite-CDEC Design Review, change T2).
 
 The channel RAMs sit in the west band with their pins facing east, leaving the
 middle of the west edge free for the LLR pins and the input registers. The
@@ -317,8 +319,9 @@ schedule RAM and the ring node sit along the north edge with the ring pins.
 Macros are placed by a script that finds them by name pattern, with halos and
 soft blockages over the channels between them. The pin edge of each LLR RAM
 carries 512 data pins on M4, so the channel in front of it is kept free of
-standard cells for the first few microns, and the placement density in the
-spine is capped. Signals route on M1 to M7.
+standard cells for the first few microns. Global placement targets a density
+of 0.60, above the 41% that the cells fill outside the macros, and inflates
+cells where the routing estimate is congested. Signals route on M1 to M7.
 
 
 ---------------
@@ -342,16 +345,21 @@ flops and 16 macro clock pins, one on each of the eight single-port RAMs and
 two (read and write) on each of the four register files. Insertion delay is at
 most 350 ps and skew at most 80 ps, on both clocks. Measured ASAP7 trees of
 this size reach about 300 ps, so every branch has at most one integrated clock
-gate. Clock wiring is estimated on M5 and routed with a non-default rule. The
-SRAM clock pins are balanced with the register tree and not on a separate
-macro tree.
+gate. The tree is built of SLVT buffers and the clock gates are swapped to
+their SLVT versions, which takes about a fifth off an LVT tree. Clock wiring is
+estimated on M5 and routed with a non-default rule. The SRAM clock pins are
+balanced with the register tree and not on a separate macro tree: each pin is
+fed by a buffer of its own from the level of its tree whose arrival comes
+nearest to the registers' mean.
 
 
 -----------
 8 Vt Mix
 -----------
 
-Cells are LVT by default. SLVT is used for at most 28% of cells.
+Cells are LVT by default. SLVT is used for at most 28% of cells: the clock
+tree and the cells that timing repair swaps on failing paths. Buffering for
+slew and fanout stays LVT.
 
 
 -----------

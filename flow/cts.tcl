@@ -26,8 +26,12 @@ foreach inst [$block getInsts] {
     }
 }
 
-# SLVT buffers take about a fifth off the insertion delay of an LVT tree,
+# SLVT clock gates and buffers take about a fifth off the insertion delay of an LVT tree,
 # and the tree holds a few hundred of them.
+set slvt_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_L"} { $inst swapMaster $slvt_gate }
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable
@@ -47,9 +51,11 @@ proc tree_root {inst} {
     }
 }
 
-# A leaf buffer drives register clock pins. Each SRAM clock pin gets a buffer
-# of its own beside the nearest leaf of its tree and fed from the same net,
-# so it sees the insertion delay of the registers around it.
+# Each SRAM clock pin gets a buffer of its own, placed at the pin. It is fed
+# from the net of its own tree, from the input of the nearest leaf up to the
+# root, whose arrival plus the tap's delay comes nearest to the registers'
+# mean arrival. Fed from the leaf input alone, the extrinsic RAMs ended 40 ps
+# after the latest registers.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -62,7 +68,30 @@ foreach inst [$block getInsts] {
     if {$sinks} { lappend leaves $inst [tree_root $inst] }
 }
 
-# An SRAM clock pin loads its tap about as much as a cluster of flops does.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
+    set time [get_property $pin arrival_max_rise]
+    if {[string is double -strict $time] && abs($time) < 1e6} { lappend register_arrivals $time }
+}
+set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "SRAM clock taps aim at the registers' mean arrival, %.1f ps" $target]
+
+# The net's arrival, at the output of its driver
+proc net_arrival {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+        }
+    }
+    return 0.0
+}
+
+# Tap delay at the slow corner, BUFx12 into an SRAM clock pin, measured on
+# the first tree (35 to 42 ps)
+set tap_delay 40.0
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set taps 0
 foreach {pin net} $sram_clock_pins {
@@ -79,14 +108,33 @@ foreach {pin net} $sram_clock_pins {
         }
     }
     if {$nearest eq ""} { error "no register tree of [$net getName] for [[$pin getInst] getName]" }
+
+    set feed [[$nearest findITerm A] getNet]
+    set candidate $feed
+    set error [expr {abs([net_arrival $feed] + $tap_delay - $target)}]
+    while {1} {
+        set driver ""
+        foreach driver_pin [$candidate getITerms] {
+            if {[$driver_pin isOutputSignal]} { set driver [$driver_pin getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set candidate [[$driver findITerm A] getNet]
+        set candidate_error [expr {abs([net_arrival $candidate] + $tap_delay - $target)}]
+        if {$candidate_error < $error} {
+            set feed $candidate
+            set error $candidate_error
+        }
+    }
+
     set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$taps"]
     $tap setLocation [expr {round($x)}] [expr {round($y)}]
     $tap setPlacementStatus PLACED
-    [$tap findITerm A] connect [[$nearest findITerm A] getNet]
+    [$tap findITerm A] connect $feed
     set tap_net [odb::dbNet_create $block "sram_clock_$taps"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     $pin connect $tap_net
+    puts [format "  %s from %s, %.1f ps" [plain_name [$pin getInst]]/[[$pin getMTerm] getName] [$feed getName] [net_arrival $feed]]
     incr taps
 }
 puts "SRAM clock taps: $taps"

@@ -132,7 +132,10 @@ M4 at the LLR RAM pin edges::
 
 The picture shows the cells drawn into the middle of the core around the
 LLR columns, with the margins east of the extrinsic RAMs and south-east left
-nearly empty at this density.
+nearly empty at this density. The folder place-p8-3 holds the worst paths by
+unit pair and the timing summary (written by ``flow/place.tcl``), the
+congestion estimate and map (``flow/congestion.tcl`` and ``flow/heatmap.py``)
+and the layout picture (``flow/picture.py``), copied from the run's reports.
 
 ==========================  =============  =============
 Figure                      place-p8-2     place-p8-3

@@ -11,9 +11,9 @@ project's own OpenROAD stages.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows cell density and the 12 macros of run place-p8-2, drawn by
-`flow/picture.py` (`make pictures`). The element groups and the crossbar fill
-the spine between the two columns of LLR RAMs.
+The picture shows cell density and the 12 macros of run place-p8-3, drawn by
+`flow/picture.py` (`make pictures`). The timing-driven placer draws the array,
+crossbar and turbo windows around the two columns of LLR RAMs.
 
 The design is **not signed off**. The trial netlist is complete and passes its
 testbench; the layout has been carried through global placement only.
@@ -25,18 +25,18 @@ gave it. Runs are described in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -428 ps at placement (open) | place-p8-2 |
-| Hold at FF | 0 ps, 8 ps uncertainty | worst hold slack -7 ps at placement, ideal clocks (open) | place-p8-2 |
-| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 947 cycles | bench workload |
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6 ps at placement, within the trial's 5% (routed figure open) | place-p8-3 |
+| Hold at FF | 0 ps, 8 ps uncertainty | worst hold slack -12 ps at placement, ideal clocks (open) | place-p8-3 |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 848 cycles | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
-| Standard cells | about 50,000 | 137,322 synthesized (open) | place-p8-2 |
-| Outline | 1.5:1 at 52% | 277.8 x 185.8 um core at 52% (trial, not frozen) | place-p8-2 |
+| Standard cells | about 50,000 | 156,294 synthesized, 148,846 placed (open) | place-p8-3 |
+| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core at 52.2% (not frozen) | place-p8-3 |
 | Clock insertion delay | 350 ps | not measured, no clock tree yet | none |
 | Clock skew | 80 ps | not measured, no clock tree yet | none |
-| SLVT share | 28% of cells | 0% (LVT only so far) | place-p8-2 |
+| SLVT share | 28% of cells | 0% at placement, SLVT enters with the clock tree | place-p8-3 |
 | Static IR drop | 3% per rail | not measured, no routed layout yet | none |
-| Signal layers | M1 to M7 | M1 to M7 in the flow settings | place-p8-2 |
-| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-2 |
+| Signal layers | M1 to M7 | M1 to M7 in the flow settings | place-p8-3 |
+| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-3 |
 | Port budgets | 500 ps LLR and output, 5 ns ring | constrained; timed after the tree | none |
 
 Every open item is listed with its figure in `signoff/pending`. RTL freeze has
@@ -54,14 +54,19 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants`, the
 flow from synthesis through global placement, `signoff run --early` on the
-placed database, and `scripts/check_floorplan.tcl`. Other targets:
+placed database, `scripts/check_floorplan.tcl`, the scan shift simulation of
+the placed netlist (`tests/scan/run.sh`) and the four-state Icarus run. It
+took 26 minutes on a clean clone. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | one flow stage, each saving its database under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | one flow stage, each saving its database under `build/flow/` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
 | `make signoff` | every stage from a clean checkout, then the full sign-off |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
+| `tests/scan/run.sh NETLIST` | scan shift simulation: a pattern through each of the 17 chains |
+| `scripts/check_clock.tcl` | clock insertion delay and skew at every register and SRAM clock pin, one corner a run |
+| `scripts/selftest.sh` | each own check once on a bad input, where it must fail |
 | `python3 model/polar.py --selftest`, `python3 model/turbo.py --selftest` | reference model self-tests |
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
 
