@@ -155,7 +155,7 @@ flow-checks: $(BUILD)/placed.odb
 	tests/fourstate/run.sh 2>&1 | tee $(LOGS)/fourstate.log
 
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage
 	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------

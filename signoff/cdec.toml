@@ -62,3 +62,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.core_acknowledge", "u_ring.request", "u_ring.reset_flag", "u_ring.u_reset_to_ring.stages[1]"]
+reason = "ring request and core acknowledge, and the core reset state and its acknowledge, are levels held until answered, each through a two-flop cdec_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.request_data", "u_ring.request_write", "u_ring.request_address"]
+reason = "request words are held in the ring domain from request to acknowledge, and the core takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.core_status", "u_ring.core_result"]
+reason = "response words are held in the core domain until acknowledged, and the ring takes them only on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own two-flop synchronizer"

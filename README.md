@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants`, the
+It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants,coverage`, the
 flow from synthesis through global placement, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan shift simulation of
 the placed netlist (`tests/scan/run.sh`) and the four-state Icarus run. It
