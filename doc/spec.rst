@@ -270,15 +270,15 @@ the table in section 2.
 .. code-block:: text
 
    macros     3 x 16.72 x 42.0 + 4 x 33.25 x 46.8 + 2 x 8.36 x 33.6
-              + 2 x 8.36 x 28.0 + 8.36 x 42.0             =  9,712 um2
-   cells      137,322 cells at 8 elements (place-p8-2)    = 17,003 um2
-   core area  (17,003 + 9,712) / 0.52                     = 51,375 um2
-   width      sqrt(1.5 x 51,375)                          =    277.6 um
-   height     277.6 / 1.5                                 =    185.1 um
+              + 2 x 8.36 x 28.0 + 8.36 x 42.0                 =  9,712 um2
+   cells      156,294 cells at 8 elements, with scan flops    = 19,241 um2
+   core area  (19,241 + 9,712) / 0.52                         = 55,679 um2
+   width      sqrt(1.5 x 55,679), on the 0.432 um site grid   =    289.0 um
+   height     289.0 / 1.5, on the 2.16 um row grid            =    192.2 um
 
-The trial core of run place-p8-2 was 277.8 x 185.8 um. The cell area will
-change with the timing work, so the outline is fixed from the measured area
-at RTL freeze, which has not been declared.
+The outline was fixed at RTL freeze from the synthesis of run place-p8-3. The
+core is 289.008 x 192.240 um (1.503:1, 52.2% starting utilization), and the
+die adds a margin of 2.16 um on each side, 293.328 x 196.560 um.
 
 Data flows from west to east, and the floorplan follows it as sketched below
 (north up, not to scale).

@@ -180,4 +180,6 @@ report_checks -scenes fast -path_delay min -group_path_count 5 -format full_cloc
     -fields {slew capacitance input_pin fanout} -digits 1 >> $reports/cts_timing.txt
 
 # Shift hold is repaired on this database in a session of its own.
+# Cells added by repair get their supply pins here.
+global_connect
 save_stage cts_func

@@ -54,8 +54,11 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set x_grid 0.432
 set y_grid 2.160
 set margin 2.160
-set core_width  [expr {ceil(sqrt($core_area * $aspect) / $x_grid) * $x_grid}]
-set core_height [expr {round($core_width / $aspect / $y_grid) * $y_grid}]
+# The outline was fixed at RTL freeze from the area measured then, so later
+# netlists keep it. The derivation is kept for the report.
+set derived_width [expr {ceil(sqrt($core_area * $aspect) / $x_grid) * $x_grid}]
+set core_width  289.008
+set core_height 192.240
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -67,7 +70,8 @@ set report [open $reports/floorplan.txt w]
 puts $report [format "instances            %d" [llength [$block getInsts]]]
 puts $report [format "cell area            %.1f um2 (flops as scan flops)" $cell_area]
 puts $report [format "macro area           %.1f um2" $macro_area]
-puts $report [format "core                 %.3f x %.3f um" $core_width $core_height]
+puts $report [format "core                 %.3f x %.3f um (fixed; %.3f um wide from this netlist's area)" \
+    $core_width $core_height $derived_width]
 puts $report [format "die                  %.3f x %.3f um" $die_width $die_height]
 puts $report "\nCells by unit, flops counted as scan flops\n"
 puts $report [format "%-22s %9s %11s" unit cells "area (um2)"]

@@ -47,4 +47,6 @@ report_tns -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
 append_design_area $summary
 
+# Cells added by repair get their supply pins here.
+global_connect
 save_stage grouted

@@ -28,4 +28,6 @@ report_worst_slack -min -digits 1 >> $summary
 report_worst_slack -max -digits 1 >> $summary
 append_design_area $summary
 
+# Cells added by repair get their supply pins here.
+global_connect
 save_stage cts

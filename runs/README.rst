@@ -148,3 +148,6 @@ Placed cells                137,322        148,846
 Polar period (cycles)       947            848
 ==========================  =============  =============
 
+The RTL of this run was frozen, and the outline fixed from its synthesis:
+core 289.008 x 192.240 um (1.503:1, 52.2% starting utilization), die
+293.328 x 196.560 um.

@@ -30,7 +30,7 @@ gave it. Runs are described in `runs/README.rst`.
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 848 cycles | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
 | Standard cells | about 50,000 | 156,294 synthesized, 148,846 placed (open) | place-p8-3 |
-| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core at 52.2% (not frozen) | place-p8-3 |
+| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core at 52.2%, fixed at RTL freeze | place-p8-3 |
 | Clock insertion delay | 350 ps | not measured, no clock tree yet | none |
 | Clock skew | 80 ps | not measured, no clock tree yet | none |
 | SLVT share | 28% of cells | 0% at placement, SLVT enters with the clock tree | place-p8-3 |
@@ -39,8 +39,13 @@ gave it. Runs are described in `runs/README.rst`.
 | Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-3 |
 | Port budgets | 500 ps LLR and output, 5 ns ring | constrained; timed after the tree | none |
 
-Every open item is listed with its figure in `signoff/pending`. RTL freeze has
-not been declared.
+Every open item is listed with its figure in `signoff/pending`.
+
+RTL freeze is declared at commit 634e300, whose RTL placed within the trial
+target and whose bench meets the mutant and coverage bars. From then on an RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit. The outline was fixed from that synthesis: core 289.008 x 192.240 um
+(1.503:1, 52.2% starting utilization), die 293.328 x 196.560 um.
 
 ## Running
 
