@@ -19,7 +19,7 @@ VIEWS     := $(BUILD)/views
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 OPENROAD    := openroad -no_init -exit -threads $(THREADS)
-SIGNOFF     := signoff run signoff/cdec.toml
+SIGNOFF     := signoff run signoff/cdec.toml -D build=$(BUILD)
 
 # The scripts find the build folder here, so CI can build apart (BUILD=...).
 export FLOW_BUILD := $(BUILD)

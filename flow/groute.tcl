@@ -13,8 +13,11 @@ prepare_design 1
 # M8 and M9 carry the supply mesh only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# Rounds of overflow repair took over three minutes each past the twentieth
+# on this design without a visible end, so they are capped and the detailed
+# router clears what is left at the LLR RAM pin edges.
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/groute_congestion.rpt
 
 # ----------------------------------------------------------------------------

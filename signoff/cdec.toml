@@ -6,10 +6,14 @@ include  = "signoff/cdec.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's build folder, which make passes as -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/views/cdec.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/views/cdec.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
