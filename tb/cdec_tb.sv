@@ -522,10 +522,13 @@ module cdec_tb;
         core_edge_p    = cycle;
       end
       core_low_edges++;
-      if (core_low_edges == first_reset_edge) begin
-        flush        = 1'b1;
+      if (core_low_edges == first_reset_edge)
+        flush = 1'b1;
+
+      // The outputs hold their power-up state until the reset reaches them,
+      // so they are judged from the edge after.
+      if (core_low_edges == first_reset_edge + 1)
         core_started = 1'b1;
-      end
       if (core_low_edges > first_reset_edge) begin
         if (llr_ready)
           fail("llr_ready is 1 in the cycle after a core reset edge");
