@@ -21,22 +21,19 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/groute_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# No repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-allow_slvt
-repair_timing -setup -repair_tns 50 -verbose
-repair_timing -hold -hold_margin 5 -verbose
-detailed_placement
-check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $reports/groute_congestion_incremental.rpt
+# Repair here read 300 ps worse setup than the clock-tree stage, and each
+# hold buffer needed an incremental route, so that 300 rounds took 40
+# minutes on 2,500 failing endpoints. Hold is repaired at the clock-tree
+# stage, and what is left after routing goes to the ECO stage on extracted
+# parasitics.
 
 # ASAP7's technology LEF holds no antenna rules, so this finds nothing to
 # repair, and the router's checker judges the result.
 repair_antennas
+save_stage grouted
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -49,7 +46,3 @@ report_worst_slack -max -digits 1 > $summary
 report_tns -max -digits 1 >> $summary
 report_worst_slack -min -digits 1 >> $summary
 append_design_area $summary
-
-# Cells added by repair get their supply pins here.
-global_connect
-save_stage grouted

@@ -22,6 +22,7 @@ place-p8-1      e519699 (1)   placement      -507      -1,254,668   -12        n
 place-p8-2      e519699       placement      -428      -1,290,674   -7         322,439   n/a    17,003 (137,322 cells)
 fence-p8-3      634e300       placement      -1,960    n/a          n/a        n/a       n/a    19,241 (156,294 cells)
 place-p8-3      634e300       placement      -6        -140         -12        13,560    n/a    18,955 (148,846 cells)
+route-p8-1      634e300       global route   -300      -419,621     -91        296       n/a    stopped in hold repair
 ==============  ============  =============  ========  ===========  =========  ========  =====  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -151,3 +152,42 @@ Polar period (cycles)       947            848
 The RTL of this run was frozen, and the outline fixed from its synthesis:
 core 289.008 x 192.240 um (1.503:1, 52.2% starting utilization), die
 293.328 x 196.560 um.
+
+-----------------------------------------------
+5 route-p8-1: first clock tree and global route
+-----------------------------------------------
+
+The placed database of place-p8-3 was carried through the clock tree and
+global routing with the flow of commit 35dd9aa. The tree was built of SLVT
+buffers, with each SRAM clock pin on a tap fed from the input of its nearest
+leaf. Timing repair after the tree met setup at the slow corner (WNS 0.1 ps,
+883 cells swapped to SLVT) and left one hold endpoint at -28.8 ps. The shift
+mode's own hold repair added 535 buffers and ended at +4.5 ps. The clock
+check measured the tree on placement parasitics::
+
+   FAIL insertion:clk: 383.0 ps at u_ext_ram0/u_macro/wclk, mean 341.3 ps, at most 350 ps
+   PASS skew:clk: 68.3 ps, from 314.7 to 383.0 ps, at most 80 ps
+   PASS insertion:ring_clk: 126.3 ps, skew 10.6 ps
+
+The four latest sinks were the extrinsic RAMs' clock pins, 40 ps behind the
+latest register, because their taps hung below the deepest level of the
+turbo gate's tree.
+
+Global routing with 50 rounds of overflow repair was stopped after 26 rounds
+and 45 minutes, since the rounds had grown to three minutes each and the
+router prints no overflow between them. With 10 rounds it ended at 296
+overflow, most of it on M6 and M4::
+
+   Layer   Resource   Demand    Usage    Overflow
+   M4      1223604    485805    39.70%   58
+   M6       906011    295597    32.63%   217
+   Total   7117465   2631401    36.97%   296
+
+On global-route parasitics setup read 532 ps worse than after the tree, on
+4,149 endpoints, most of them LLR RAM reads into the array's stage
+registers. Repair took it to -300 ps in 15 minutes. Hold repair then worked
+through 2,493 endpoints, most of them scan inputs, at about 14 rounds a
+minute, because each buffer needed an incremental route, and it was stopped.
+Repair therefore left the global-route stage (run route-p8-2), and hold is
+repaired at the clock-tree stage on placement parasitics.
+
