@@ -11,9 +11,15 @@ prepare_design 1
 # ----------------------------------------------------------------------------
 
 # Fill and decap go in ahead of the router, which then routes around them.
-set fillers [get_lib_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}]
-filler_placement [lmap cell $fillers {get_name $cell}]
+# Fill and decap have no Liberty view, so they are named by master. A gap
+# next to an SLVT cell needs fill of its own implant.
+set fillers {}
+foreach flavour {L SL} {
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fillers ${name}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -26,7 +32,7 @@ check_placement -verbose
 set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} { set iterations $::env(ROUTE_ITERATIONS) }
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter $iterations \
+detailed_route -droute_end_iter $iterations \
     -output_drc $reports/route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
