@@ -36,6 +36,23 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable
 
+# The port's driver, a BUFx4 by the constraints, drove the wire to both
+# roots of the tree (33 fF, up to 71 ps). A buffer at the pin takes that
+# wire, which took 8 ps off every sink.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set root_buffer [odb::dbInst_create $block $root_master clk_root_buffer]
+$root_buffer setLocation [expr {$pin_x - [$root_master getWidth] / 2}] \
+    [expr {[[$block getCoreArea] yMax] - [$root_master getHeight]}]
+$root_buffer setPlacementStatus PLACED
+set pin_net [odb::dbNet_create $block clk_pin]
+$pin_net setSigType CLOCK
+$clock_port connect $pin_net
+[$root_buffer findITerm A] connect $pin_net
+[$root_buffer findITerm Y] connect $clock_net
+
 # The clock net that a tree buffer serves: up through the tree's buffers to
 # the port net or to a clock gate's output.
 proc tree_root {inst} {
@@ -46,7 +63,9 @@ proc tree_root {inst} {
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} { set driver [$pin getInst] }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $net }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clk_root_buffer"} {
+            return $net
+        }
         set inst $driver
     }
 }
@@ -117,7 +136,9 @@ foreach {pin net} $sram_clock_pins {
         foreach driver_pin [$candidate getITerms] {
             if {[$driver_pin isOutputSignal]} { set driver [$driver_pin getInst] }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clk_root_buffer"} {
+            break
+        }
         set candidate [[$driver findITerm A] getNet]
         set candidate_error [expr {abs([net_arrival $candidate] + $tap_delay - $target)}]
         if {$candidate_error < $error} {

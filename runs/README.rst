@@ -191,3 +191,32 @@ minute, because each buffer needed an incremental route, and it was stopped.
 Repair therefore left the global-route stage (run route-p8-2), and hold is
 repaired at the clock-tree stage on placement parasitics.
 
+------------------------------------------------------------
+6 route-p8-2: second clock tree, global and detailed routing
+------------------------------------------------------------
+
+The clock stage was rebuilt on the same placed database with the clock gates
+swapped to SLVT and each SRAM tap fed from the tree level whose arrival plus
+the tap delay (about 40 ps at SS) comes nearest to the registers' mean. Hold
+repair at this stage added 6,458 buffers in func and 58 more in shift, the
+count that finding R10 asks for. On placement parasitics the clock check
+gave::
+
+   corner  clock     sinks   minimum   mean    maximum  skew
+   slow    clk       11336   314.7     337.1   365.7    51.0
+   fast    clk       11336   207.6     231.6   263.6    55.9
+   slow    ring_clk    527   115.7     122.9   126.3    10.6
+   fast    ring_clk    527    72.8      80.3    83.3    10.5
+
+The SRAM pins now lie inside the register spread, and the skew limit holds.
+The insertion limit of 350 ps is still missed at SS by 16 ps, on the turbo
+gate's branch (u_turbo/write_valid at 365.7 ps).
+
+Global routing without repair ended at 290 overflow after two sets of ten
+rounds, between which the router dropped the non-default rule of one clock
+net. Detailed routing with 20 iterations ran its first iteration at about 10%
+of the design in 6 to 10 minutes, with 24,592 violations at 30%. It would
+not have ended within the session, so it was stopped and run again with one
+iteration, which gives a routed database whose violations are counted and
+left to later iterations started from it.
+
