@@ -178,7 +178,7 @@ own-checks: $(VIEWS)/cdec.gds
 
 # Every check runs, and make stops at the end on the first that failed.
 signoff: $(VIEWS)/cdec.gds
-	$(SIGNOFF) 2>&1 | tee $(LOGS)/signoff.log; \
+	$(SIGNOFF) -j $(THREADS) --record 2>&1 | tee $(LOGS)/signoff.log; \
 	$(MAKE) -k own-checks; own=$$?; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0
 

@@ -14,18 +14,26 @@ fake SRAMs' typical-only timing views, so every slack is an estimate.
 The table gives the stage each run reached and its main figures. n/a marks a
 figure that the stage does not produce.
 
-==============  ============  =============  ========  ===========  =========  ========  =====  ========================
-Run             RTL           Stage reached  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC    Cell area (um2)
-==============  ============  =============  ========  ===========  =========  ========  =====  ========================
-synth-p16       7d34160       placement      -3,294    n/a          n/a        n/a       n/a    24,531 (223,487 cells)
-place-p8-1      e519699 (1)   placement      -507      -1,254,668   -12        n/a       n/a    16,677 (134,725 cells)
-place-p8-2      e519699       placement      -428      -1,290,674   -7         322,439   n/a    17,003 (137,322 cells)
-fence-p8-3      634e300       placement      -1,960    n/a          n/a        n/a       n/a    19,241 (156,294 cells)
-place-p8-3      634e300       placement      -6        -140         -12        13,560    n/a    18,955 (148,846 cells)
-route-p8-1      634e300       global route   -300      -419,621     -91        296       n/a    stopped in hold repair
-==============  ============  =============  ========  ===========  =========  ========  =====  ========================
+==============  ============  =============  ========  ===========  =========  ========  =======  ========================
+Run             RTL           Stage reached  WNS (ps)  TNS (ps)     Hold (ps)  Overflow  DRC      Cell area (um2)
+==============  ============  =============  ========  ===========  =========  ========  =======  ========================
+synth-p16       7d34160       placement      -3,294    n/a          n/a        n/a       n/a      24,531 (223,487 cells)
+place-p8-1      e519699 (1)   placement      -507      -1,254,668   -12        n/a       n/a      16,677 (134,725 cells)
+place-p8-2      e519699       placement      -428      -1,290,674   -7         322,439   n/a      17,003 (137,322 cells)
+fence-p8-3      634e300       placement      -1,960    n/a          n/a        n/a       n/a      19,241 (156,294 cells)
+place-p8-3      634e300       placement      -6        -140         -12        13,560    n/a      18,955 (148,846 cells)
+route-p8-1      634e300       global route   -300      -419,621     -91        296       n/a      19,908 (2)
+route-p8-2      634e300       detailed (3)   -0.5      -1           4.9        290       48,597   19,897 (2)
+==============  ============  =============  ========  ===========  =========  ========  =======  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
+
+(2) Standard cells after the clock tree and hold repair, without macros.
+
+(3) The first detailed-route iteration, which stopped at 70% (see the run's
+record). WNS, TNS and hold are those of the clock-tree stage on placement
+parasitics, and the violation count is the router's at 70%. Run route-p8-1
+gives its global-route figures after repair.
 
 --------------------------------------
 2 synth-p16: first synthesis, 16 lanes
@@ -217,6 +225,30 @@ rounds, between which the router dropped the non-default rule of one clock
 net. Detailed routing with 20 iterations ran its first iteration at about 10%
 of the design in 6 to 10 minutes, with 24,592 violations at 30%. It would
 not have ended within the session, so it was stopped and run again with one
-iteration, which gives a routed database whose violations are counted and
-left to later iterations started from it.
+iteration on 14 threads. That run was killed by the kernel's out-of-memory
+handler 13 minutes in, at 70% of the first iteration, with 48,597 violations
+open::
+
+   Completing 60% with 48597 violations.
+   elapsed time = 00:10:31, memory = 44846.49 (MB).
+   Completing 70% with 48597 violations.
+   elapsed time = 00:13:20, memory = 46170.80 (MB).
+   Out of memory: Killed process 14285 (openroad.bin) total-vm:50255620kB, anon-rss:49008296kB
+
+The router keeps a worker per thread, and the machine has 47 GB, so the
+next runs use 7 threads. No routed database, GDS or extracted timing exists
+yet, and the full sign-off has not been run on this design.
+
+The clock limits were worked on three times on the placed database, each
+change from a measured cause, and the insertion limit is still missed by
+8 ps at SS::
+
+   attempt                                         latest clk sink   skew
+   SLVT buffers, SRAM taps at the leaf inputs      383.0 ps          68.3 ps
+   SLVT clock gates, SRAM taps by arrival          365.7 ps          51.0 ps
+   root buffer at the clock pin                    357.7 ps          53.2 ps
+
+What is left is the tree's depth. The register branch runs through three
+delay buffers (73 ps) that the tree builder adds to match the turbo gate's
+branch, then eight levels of BUFx16f, and the turbo branch is the latest.
 

@@ -15,8 +15,11 @@ The picture shows cell density and the 12 macros of run place-p8-3, drawn by
 `flow/picture.py` (`make pictures`). The timing-driven placer draws the array,
 crossbar and turbo windows around the two columns of LLR RAMs.
 
-The design is **not signed off**. The trial netlist is complete and passes its
-testbench; the layout has been carried through global placement only.
+The design is **not signed off**. The RTL is frozen and passes its testbench,
+mutant and coverage checks. The layout has been carried through the clock tree
+and global routing; the first detailed routing did not finish (runs/README.rst,
+run route-p8-2), so there is no routed database, GDS or full sign-off report
+yet.
 
 ## Targets
 
@@ -25,19 +28,20 @@ gave it. Runs are described in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6 ps at placement, within the trial's 5% (routed figure open) | place-p8-3 |
-| Hold at FF | 0 ps, 8 ps uncertainty | worst hold slack -12 ps at placement, ideal clocks (open) | place-p8-3 |
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6 ps at placement (place-p8-3), -0.5 ps after the clock tree (route-p8-2), -532 ps on global-route parasitics (route-p8-1); routed figure open | route-p8-2 |
+| Hold at FF | 0 ps, 8 ps uncertainty | repaired at the clock-tree stage with 6,458 buffers in func and 58 in shift; routed figure open | route-p8-2 |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 848 cycles | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
 | Standard cells | about 50,000 | 156,294 synthesized, 148,846 placed (open) | place-p8-3 |
 | Outline | 1.5:1 at 52% | 289.0 x 192.2 um core at 52.2%, fixed at RTL freeze | place-p8-3 |
-| Clock insertion delay | 350 ps | not measured, no clock tree yet | none |
-| Clock skew | 80 ps | not measured, no clock tree yet | none |
-| SLVT share | 28% of cells | 0% at placement, SLVT enters with the clock tree | place-p8-3 |
-| Static IR drop | 3% per rail | not measured, no routed layout yet | none |
+| Clock insertion delay | 350 ps | clk 366 ps at SS and 264 ps at FF, ring_clk 126 ps, on placement parasitics; 358 ps at SS with the root buffer of commit 193feb7 (open) | route-p8-2 |
+| Clock skew | 80 ps | clk 51 ps at SS and 56 ps at FF, ring_clk 11 ps, on placement parasitics | route-p8-2 |
+| SLVT share | 28% of cells | 1.5% after the clock tree (2,434 of 157,087 cells); routed figure open | route-p8-2 |
+| Static IR drop | 3% per rail | not measured, no routed layout yet (open) | none |
+| Detailed routing | no violations | not finished: first iteration killed for memory at 70% with 48,597 violations (open) | route-p8-2 |
 | Signal layers | M1 to M7 | M1 to M7 in the flow settings | place-p8-3 |
 | Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-3 |
-| Port budgets | 500 ps LLR and output, 5 ns ring | constrained; timed after the tree | none |
+| Port budgets | 500 ps LLR and output, 5 ns ring | constrained, timed in the clock-tree stage; routed figure open | route-p8-2 |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -92,8 +96,13 @@ took 26 minutes on a clean clone. Other targets:
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
-to a cache folder. The stages after global placement (`cts`, `route`, `final`,
-`views`) and `make signoff` are written but have not been run yet.
+to a cache folder. The `cts` and `groute` stages have been run, by hand one
+after the other from the committed scripts, for runs route-p8-1 and
+route-p8-2. `route` has run only its first iteration, which did not finish,
+and `final`, `views`, `own-checks` and `make signoff` have not been run yet.
+`ROUTE_ITERATIONS` bounds the detailed router's iterations (64 by default).
+The detailed router needs about 3.3 GB per thread on this design, so on a
+47 GB machine `route` must run with at most 7 threads (`THREADS=7`).
 
 ## Contents
 
