@@ -7,23 +7,6 @@ read_db $build/grouted.odb
 prepare_design 1
 
 # ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Fill and decap go in ahead of the router, which then routes around them.
-# Fill and decap have no Liberty view, so they are named by master. A gap
-# next to an SLVT cell needs fill of its own implant.
-set fillers {}
-foreach flavour {L SL} {
-    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-        lappend fillers ${name}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
@@ -36,6 +19,27 @@ detailed_route -droute_end_iter $iterations \
     -output_drc $reports/route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Fill goes in after routing, as in the platform's own flow. With 197,791
+# fill and decap cells placed ahead of it, the router grew past the
+# machine's 47 GB within its first iteration. The fillers carry only the
+# rails, so they cannot break spacing to the wires, and they have no
+# Liberty view, so they are named by master. A gap beside an SLVT cell
+# needs fill of its own implant.
+set fillers {}
+foreach flavour {L SL} {
+    foreach name {FILLERxp5 FILLER} {
+        lappend fillers ${name}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+save_stage routed
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
@@ -44,5 +48,3 @@ set handle [open $summary w]
 puts $handle "detailed route violations [detailed_route_num_drvs]"
 close $handle
 append_design_area $summary
-
-save_stage routed
