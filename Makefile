@@ -50,7 +50,7 @@ ORFS_WORK := $(CURDIR)/$(BUILD)/synth
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cdec/base
 
 $(STAMPS)/synth: always
-	$(call stamp,$(RTL) flow/config.mk flow/flatten.tcl,$(DONT_USE))
+	$(call stamp,$(RTL) flow/config.mk flow/canonicalize.tcl flow/flatten.tcl,$(DONT_USE))
 
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }

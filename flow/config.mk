@@ -15,6 +15,11 @@ export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/cdec_func.sdc
 export SYNTH_HDL_FRONTEND  = slang
 
+# Register arrays stay registers rather than memories, whose write ports
+# synthesis merged into wider words under the RTL names.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/canonicalize.tcl
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
