@@ -22,12 +22,10 @@ detailed_route -droute_end_iter $iterations \
 # Fill
 # ----------------------------------------------------------------------------
 
-# Fill goes in after routing, as in the platform's own flow. With 197,791
-# fill and decap cells placed ahead of it, the router grew past the
-# machine's 47 GB within its first iteration. The fillers carry only the
-# rails, so they cannot break spacing to the wires, and they have no
-# Liberty view, so they are named by master. A gap beside an SLVT cell
-# needs fill of its own implant.
+# Fill goes in after routing, as in the platform's own flow. The fillers
+# carry only the rails, so they cannot break spacing to the wires, and they
+# have no Liberty view, so they are named by master. A gap beside an SLVT
+# cell needs fill of its own implant.
 set fillers {}
 foreach flavour {L SL} {
     foreach name {FILLERxp5 FILLER} {
