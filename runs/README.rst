@@ -235,9 +235,19 @@ open::
    elapsed time = 00:13:20, memory = 46170.80 (MB).
    Out of memory: Killed process 14285 (openroad.bin) total-vm:50255620kB, anon-rss:49008296kB
 
-The router keeps a worker per thread, and the machine has 47 GB, so the
-next runs use 7 threads. No routed database, GDS or extracted timing exists
-yet, and the full sign-off has not been run on this design.
+Two more runs of the first iteration on 7 threads measured the router's
+memory. Halving the threads left it near the 14-thread run's (42,029 MB at
+50% there), and the 197,791 fill and decap cells that the flow then placed
+ahead of routing account for less than a tenth of it::
+
+   run                      10%        20%        30%
+   7 threads, fill first    16,980 MB  32,105 MB  37,858 MB
+   7 threads, no fill       15,540 MB  29,894 MB  35,289 MB
+
+Both were stopped before the machine ran out of memory. Fill now follows
+routing, as in the platform's flow, but the cause of the growth is not
+known. No routed database, GDS or extracted timing exists yet, and the full
+sign-off has not been run on this design.
 
 The clock limits were worked on three times on the placed database, each
 change from a measured cause, and the insertion limit is still missed by
@@ -251,4 +261,32 @@ change from a measured cause, and the insertion limit is still missed by
 What is left is the tree's depth. The register branch runs through three
 delay buffers (73 ps) that the tree builder adds to match the turbo gate's
 branch, then eight levels of BUFx16f, and the turbo branch is the latest.
+
+---------------------------------------------
+7 rtlfix: synthesis that keeps register names
+---------------------------------------------
+
+The rtl check of the sign-off command pairs netlist and RTL registers by
+name. On the clock-tree database of route-p8-1 it failed on 5,089 of 10,332
+registers and 1,382 macro inputs. Simulations of cdec_array and
+cdec_control against their synthesized netlists, from reset with random
+inputs, found no output difference, and under the true register mapping no
+register difference. Synthesis had merged the words of 36 register arrays
+into wider memories (so that eight[1][0] held element 4, bit 0) and recoded
+seven state machines one-hot under the names of the binary state bits.
+
+The same RTL was synthesized again with the slang frontend's
+``--no-implicit-memories`` and the state registers' encoding kept (flow
+``canonicalize.tcl``), and floorplanned. The check on that database::
+
+   before   FAIL registers: 5089 of 10332 registers' next states differ from the RTL
+            FAIL macros: 1382 of 1908 macro inputs differ from the RTL
+   after    FAIL registers: 441 of 11326 registers' next states differ from the RTL
+            PASS macros
+            note: 822 registers of the RTL have no partner: u_turbo.read_route[3][14] ...
+            note: 794 registers of the final netlist have no partner: u_node.one_metric[0] ...
+
+The remaining differences all come through registers without a partner,
+which the next run looks into. The setting is in the flow from commit
+5dfd6ee on, and the layout runs above used the earlier synthesis.
 

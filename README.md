@@ -101,8 +101,10 @@ after the other from the committed scripts, for runs route-p8-1 and
 route-p8-2. `route` has run only its first iteration, which did not finish,
 and `final`, `views`, `own-checks` and `make signoff` have not been run yet.
 `ROUTE_ITERATIONS` bounds the detailed router's iterations (64 by default).
-The detailed router needs about 3.3 GB per thread on this design, so on a
-47 GB machine `route` must run with at most 7 threads (`THREADS=7`).
+On this design the detailed router's memory passed 35 GB at 30% of its first
+iteration on 7 threads as on 14, with or without fill in place, and 46 GB at
+70%, so the 47 GB machine cannot route it yet (runs/README.rst, run
+route-p8-2).
 
 ## Contents
 
