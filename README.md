@@ -106,6 +106,12 @@ iteration on 7 threads as on 14, with or without fill in place, and 46 GB at
 70%, so the 47 GB machine cannot route it yet (runs/README.rst, run
 route-p8-2).
 
+`scripts/selftest.sh` has been run on a netlist written from an earlier
+placed database and on a trial clock tree. Each own check failed on its bad
+input, and each passed on its good input, except the clock check, whose good
+input also missed the 350 ps insertion limit. It has not yet run on a routed
+block. The scan shift simulation and the four-state run pass in CI.
+
 ## Contents
 
 | Folder | Holds |
