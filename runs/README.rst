@@ -287,6 +287,8 @@ The same RTL was synthesized again with the slang frontend's
             note: 794 registers of the final netlist have no partner: u_node.one_metric[0] ...
 
 The remaining differences all come through registers without a partner,
-which the next run looks into. The setting is in the flow from commit
+which the next run looks into. The new netlist has 160,694 instances, and
+in the fixed outline its starting utilization is 52.9% (CI on commit
+5dfd6ee). The setting is in the flow from commit
 5dfd6ee on, and the layout runs above used the earlier synthesis.
 

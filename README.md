@@ -81,7 +81,7 @@ It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants,coverage
 flow from synthesis through global placement, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan shift simulation of
 the placed netlist (`tests/scan/run.sh`) and the four-state Icarus run. It
-took 26 minutes on a clean clone. Other targets:
+took 23 minutes on a clean clone. Other targets:
 
 | Target | Does |
 |---|---|
