@@ -81,8 +81,10 @@ $(STAMPS)/cts: $(BUILD)/placed.odb always
 	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS))
 $(STAMPS)/groute: $(BUILD)/cts.odb always
 	$(call stamp,$< flow/common.tcl flow/groute.tcl $(CONSTRAINTS))
-# Detailed-route iterations, bounded for a first pass
-ROUTE_ITERATIONS ?= 64
+# Detailed-route iterations, bounded for a first pass. The first two took
+# 35 to 40 minutes each on 9 threads, with 106,990 violations open after the
+# first (run route-p8-3).
+ROUTE_ITERATIONS ?= 4
 $(STAMPS)/route: $(BUILD)/grouted.odb always
 	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 $(STAMPS)/final: $(BUILD)/routed.odb always
@@ -97,8 +99,19 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
 $(BUILD)/grouted.odb: $(STAMPS)/groute
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null
+# The detailed router keeps a quarter of the die's workers alive at once,
+# 30 to 45 GB in the first iteration on this design. glibc's allocator kept
+# the memory of each ended batch, so that run went past 46 GB by 70% and was
+# killed. jemalloc (Debian's libjemalloc2) hands it back between batches, and
+# swap carries the peaks of the later batches on a 47 GB machine.
+JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER_ENV    := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
+ROUTER_MEMORY := 64
 $(BUILD)/routed.odb: $(STAMPS)/route
-	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) missing: install libjemalloc2"; exit 1; }
+	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {gb = total / 1048576; \
+	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
+	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# groute.tcl: global routing and timing repair on its parasitics
+# groute.tcl: global routing and its parasitic estimate
 # ============================================================================
 
 source flow/common.tcl
@@ -27,19 +27,18 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 # Repair here read 300 ps worse setup than the clock-tree stage, and each
 # hold buffer needed an incremental route, so that 300 rounds took 40
 # minutes on 2,500 failing endpoints. Hold is repaired at the clock-tree
-# stage, and what is left after routing goes to the ECO stage on extracted
-# parasitics.
+# stage and judged again on extracted parasitics after routing.
 
-# ASAP7's technology LEF holds no antenna rules, so this finds nothing to
-# repair, and the router's checker judges the result.
-repair_antennas
+# The estimate comes ahead of the save. After antenna repair and the save it
+# stopped with EST-0005 (no global routes) in runs route-p8-2 and route-p8-4.
+# Antennas are checked after detailed routing.
+estimate_parasitics -global_routing
 save_stage grouted
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
 report_unit_paths groute
 set summary $reports/groute_summary.txt
 report_worst_slack -max -digits 1 > $summary

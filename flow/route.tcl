@@ -19,6 +19,19 @@ detailed_route -droute_end_iter $iterations \
     -output_drc $reports/route_drc.rpt -verbose 1
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The platform's technology LEF gives no antenna ratios, so the check finds
+# nothing here, and a repair round follows only if it does.
+set antenna_nets [check_antennas -report_file $reports/route_antenna.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas
+    detailed_route -droute_end_iter $iterations \
+        -output_drc $reports/route_drc.rpt -verbose 1
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

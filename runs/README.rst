@@ -292,3 +292,41 @@ in the fixed outline its starting utilization is 52.9% (CI on commit
 5dfd6ee). The setting is in the flow from commit
 5dfd6ee on, and the layout runs above used the earlier synthesis.
 
+---------------------------------
+8 route-p8-3: the router's memory
+---------------------------------
+
+The first detailed-route iteration of route-p8-2 was run again on the same
+global-route database, each time on 8 threads: first under glibc's
+allocator held to two arenas, then under jemalloc. Two arenas slowed pin
+access about fourfold, so that run was stopped before routing. The router's
+own memory lines, with the 7-thread run of route-p8-2 under glibc::
+
+   allocator             10%        20%        30%
+   glibc, 7 threads      15,540 MB  29,894 MB  35,289 MB
+   jemalloc, 8 threads   14,662 MB  28,209 MB  10,155 MB
+
+The router cuts the die into regions of 7 by 7 global-route cells and works
+through them in four interleaved batches. Every worker of a batch keeps its
+routing grid until the batch ends, so the peak follows the die's area, not
+the thread count. Under glibc the freed pages of an ended batch stayed with
+the process and the next batch came on top, which is why route-p8-2 ran
+out of memory at 70%. Under jemalloc the memory falls back between batches.
+
+The full run, 9 threads and jemalloc, peaked at 32, 37, 44 and 45 GB in the
+four batches of its first iteration, growing as more of each batch's
+neighbours were routed. The fourth batch passed only because a 40 GB swap
+file had been added to the 47 GB machine::
+
+   Completing 100% with 88983 violations.
+   [INFO DRT-0199]   Number of violations = 106990.
+   [INFO DRT-0267] cpu time = 04:58:41, elapsed time = 00:35:29, memory = 2692.69 (MB), peak = 45368.49 (MB)
+
+The route stage now runs the router under jemalloc (Debian's libjemalloc2)
+and stops at once unless memory and swap together reach 64 GB. The swap
+file is a setting of the machine and is not made by the flow.
+
+The second iteration had come down to 86,161 violations at 30%, at much the
+same pace as the first and with a peak of 41 GB. The run was stopped at half
+that iteration to give the machine to route-p8-4 on the new synthesis, so
+this database was never routed to the end.
