@@ -70,21 +70,35 @@ proc tree_root {inst} {
     }
 }
 
-# Each SRAM clock pin gets a buffer of its own, placed at the pin. It is fed
-# from the net of its own tree, from the input of the nearest leaf up to the
-# root, whose arrival plus the tap's delay comes nearest to the registers'
-# mean arrival. Fed from the leaf input alone, the extrinsic RAMs ended 40 ps
-# after the latest registers.
-set leaves {}
+# Each SRAM clock pin gets a BUFx12 of its own, placed at the pin and fed
+# from a net of its own tree. Fed by tree level alone, some taps hung on a
+# net whose driver lay 100 um off, and that wire put the pin up to 90 ps
+# after the registers (run route-p8-4). The candidates are therefore the
+# tree nets with a pin near the SRAM pin, and the closest few are tried and
+# timed.
+set tree_nets [dict create]
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst getName] eq "clk_root_buffer"} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL"} continue
     set sinks 0
     foreach pin [$output getITerms] {
         if {[[$pin getMTerm] getName] eq "CLK"} { incr sinks }
     }
-    if {$sinks} { lappend leaves $inst [tree_root $inst] }
+    if {!$sinks} continue
+    set root [tree_root $inst]
+    set driver $inst
+    dict set tree_nets $output $root
+    while {1} {
+        set net [[$driver findITerm A] getNet]
+        dict set tree_nets $net $root
+        if {$net eq $root} break
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq ""} break
+    }
 }
 
 set_propagated_clock [all_clocks]
@@ -98,64 +112,81 @@ foreach pin [get_pins -hierarchical */CLK] {
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 puts [format "SRAM clock taps aim at the registers' mean arrival, %.1f ps" $target]
 
-# The net's arrival, at the output of its driver
-proc net_arrival {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
-        }
+# A trial re-estimates only the nets it touched.
+proc estimate_net {net} {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+        estimate_parasitics -placement
+    } else {
+        est::estimate_parasitic_net $sta_net
     }
-    return 0.0
 }
 
-# Tap delay at the slow corner, BUFx12 into an SRAM clock pin, measured on
-# the first tree (35 to 42 ps)
-set tap_delay 40.0
+proc pin_arrival {pin} {
+    set time [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise]
+    return [expr {[string is double -strict $time] && abs($time) < 1e6 ? $time : 1e6}]
+}
+
+# Tap delay at the slow corner, BUFx12 into an SRAM clock pin, and delay per
+# um of a lightly loaded M5 branch, read off the trees of runs route-p8-2 and
+# route-p8-4
+set tap_delay    40.0
+set wire_delay   0.3
+set trials       8
 set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
 set taps 0
-foreach {pin net} $sram_clock_pins {
+foreach {pin root} $sram_clock_pins {
     lassign [$pin getAvgXY] found x y
-    set nearest ""
-    set best 1e18
-    foreach {leaf root} $leaves {
-        if {$root ne $net} continue
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $leaf
-        }
-    }
-    if {$nearest eq ""} { error "no register tree of [$net getName] for [[$pin getInst] getName]" }
-
-    set feed [[$nearest findITerm A] getNet]
-    set candidate $feed
-    set error [expr {abs([net_arrival $feed] + $tap_delay - $target)}]
-    while {1} {
-        set driver ""
-        foreach driver_pin [$candidate getITerms] {
-            if {[$driver_pin isOutputSignal]} { set driver [$driver_pin getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] eq "clk_root_buffer"} {
-            break
-        }
-        set candidate [[$driver findITerm A] getNet]
-        set candidate_error [expr {abs([net_arrival $candidate] + $tap_delay - $target)}]
-        if {$candidate_error < $error} {
-            set feed $candidate
-            set error $candidate_error
-        }
-    }
-
     set tap [odb::dbInst_create $block $tap_master "sram_clock_tap_$taps"]
     $tap setLocation [expr {round($x)}] [expr {round($y)}]
     $tap setPlacementStatus PLACED
-    [$tap findITerm A] connect $feed
     set tap_net [odb::dbNet_create $block "sram_clock_$taps"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     $pin connect $tap_net
-    puts [format "  %s from %s, %.1f ps" [plain_name [$pin getInst]]/[[$pin getMTerm] getName] [$feed getName] [net_arrival $feed]]
+
+    # Candidates by the estimated arrival at the tap
+    set scored {}
+    dict for {net net_root} $tree_nets {
+        if {$net_root ne $root} continue
+        set nearest 1e18
+        set nearest_pin ""
+        foreach net_pin [$net getITerms] {
+            lassign [$net_pin getAvgXY] found pin_x pin_y
+            set distance [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_pin $net_pin
+            }
+        }
+        if {$nearest_pin eq ""} continue
+        set estimate [expr {[pin_arrival $nearest_pin] + $wire_delay * $nearest + $tap_delay}]
+        lappend scored [list [expr {abs($estimate - $target)}] $net]
+    }
+    if {![llength $scored]} { error "no tree net of [$root getName] for [plain_name [$pin getInst]]" }
+
+    # The closest few, each connected and timed
+    set best ""
+    set best_error 1e18
+    foreach candidate [lrange [lsort -real -index 0 $scored] 0 [expr {$trials - 1}]] {
+        set net [lindex $candidate 1]
+        [$tap findITerm A] connect $net
+        estimate_net $net
+        estimate_net $tap_net
+        set error [expr {abs([pin_arrival $pin] - $target)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+        [$tap findITerm A] disconnect
+        estimate_net $net
+    }
+    [$tap findITerm A] connect $best
+    estimate_net $best
+    estimate_net $tap_net
+    puts [format "  %s from %s, %.1f ps at the pin" [plain_name [$pin getInst]]/[[$pin getMTerm] getName] \
+        [$best getName] [pin_arrival $pin]]
     incr taps
 }
 puts "SRAM clock taps: $taps"
