@@ -151,6 +151,11 @@ pictures: $(BUILD)/placed.odb
 	python3 flow/heatmap.py $(REPORTS)/place_congestion.csv $(REPORTS)/place_congestion.png
 	klayout -zz -rd input=$(VIEWS)/placed.def -rd output=$(REPORTS)/place_layout.png -r flow/picture.py
 
+# Picture of the routed block, drawn from its GDS
+.PHONY: routed-picture
+routed-picture: $(VIEWS)/cdec.gds
+	klayout -zz -rd input=$(VIEWS)/cdec.gds -rd output=$(REPORTS)/routed_layout.png -r flow/routed_picture.py
+
 .PHONY: ci-flow flow-checks ci signoff
 
 # CI builds in a folder of its own and places without timing repair, to keep

@@ -4,6 +4,23 @@
 
 source flow/common.tcl
 read_db $build/routed.odb
+
+# ----------------------------------------------------------------------------
+# Clock port net name
+# ----------------------------------------------------------------------------
+
+# The clock stage hangs the port on a net of its own ahead of the root
+# buffer. The netlist writer names a port's net after the port, so the
+# tree's net, which kept the name clk, came out as a second driver of the
+# port and the root buffer's input as undriven (run route-p8-4). The two
+# nets swap names here, before extraction.
+set block      [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+if {[$port_net getName] ne "clk"} {
+    [$block findNet clk] rename clk_tree
+    $port_net rename clk
+}
 prepare_design 1
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis.
