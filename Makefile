@@ -184,13 +184,20 @@ ci:
 # routed netlist, clock insertion and skew at each corner on the extracted
 # parasitics, the floorplan and scan targets, the four-state run, and each
 # of these once more on a bad input, where it must fail.
-.PHONY: own-checks
-own-checks: $(VIEWS)/cdec.gds
+.PHONY: own-checks own-scan own-clock-slow own-clock-fast own-floorplan own-fourstate own-selftest
+own-checks: own-scan own-clock-slow own-clock-fast own-floorplan own-fourstate own-selftest
+
+# Each check is a target of its own, so that with make -k all of them run
+# and the first failure does not hide the rest.
+own-scan: $(VIEWS)/cdec.gds
 	tests/scan/run.sh $(VIEWS)/cdec.v 2>&1 | tee $(LOGS)/scan_routed.log
-	CORNER=slow SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_slow.log
-	CORNER=fast SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_fast.log
+own-clock-slow own-clock-fast: own-clock-%: $(VIEWS)/cdec.gds
+	CORNER=$* SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_$*.log
+own-floorplan: $(VIEWS)/cdec.gds
 	PLACED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+own-fourstate:
 	tests/fourstate/run.sh 2>&1 | tee $(LOGS)/fourstate.log
+own-selftest: $(VIEWS)/cdec.gds
 	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb \
 	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
 

@@ -60,6 +60,12 @@ proc under {name paths} {
     return 0
 }
 
+# Fill and decap carry no logic, and the routed block holds far more of them
+# than of logic cells, so utilization and the cell mix leave them out.
+proc is_fill {master} {
+    return [expr {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]}]
+}
+
 proc macro {name} {
     return [find_instance $name/u_macro]
 }
@@ -89,7 +95,10 @@ check starting_utilization [expr {abs($start_utilization - 0.52) < 0.01}] \
     [format "%.1f%% of the core (cells with scan flops and macros)" [expr {100 * $start_utilization}]]
 
 set placed_area 0.0
-foreach inst [$block getInsts] { set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}] }
+foreach inst [$block getInsts] {
+    if {[is_fill [$inst getMaster]]} continue
+    set placed_area [expr {$placed_area + [area_of [$inst getMaster]]}]
+}
 set placed_utilization [expr {$placed_area / $core_area}]
 check placed_utilization [expr {$placed_utilization < 0.70}] \
     [format "%.1f%% of the core after placement, at most 70%%" [expr {100 * $placed_utilization}]]
@@ -402,7 +411,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master] || [is_fill [$inst getMaster]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
