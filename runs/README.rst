@@ -24,6 +24,8 @@ fence-p8-3      634e300       placement      -1,960    n/a          n/a        n
 place-p8-3      634e300       placement      -6        -140         -12        13,560    n/a      18,955 (148,846 cells)
 route-p8-1      634e300       global route   -300      -419,621     -91        296       n/a      19,908 (2)
 route-p8-2      634e300       detailed (3)   -0.5      -1           4.9        290       48,597   19,897 (2)
+route-p8-3      634e300       detailed (4)   n/a       n/a          n/a        290       106,990  19,897 (2)
+route-p8-4      634e300 (5)   routed         -723      -828,720     -143       992       658      20,365 (6)
 ==============  ============  =============  ========  ===========  =========  ========  =======  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -34,6 +36,16 @@ route-p8-2      634e300       detailed (3)   -0.5      -1           4.9        2
 record). WNS, TNS and hold are those of the clock-tree stage on placement
 parasitics, and the violation count is the router's at 70%. Run route-p8-1
 gives its global-route figures after repair.
+
+(4) The route-p8-2 database routed again under jemalloc, stopped in the
+second iteration; the violation count is the first iteration's.
+
+(5) Synthesis settings of commit 5dfd6ee, flow of commit c8a197b, final
+stage of commit 908c21d. Figures are on extracted parasitics, setup at SS
+and hold at FF, and the count is the router's after five iterations.
+
+(6) 162,199 cells without fill and tap cells; 30,077 um2 and 54.1% of the
+core with the macros.
 
 --------------------------------------
 2 synth-p16: first synthesis, 16 lanes
@@ -330,3 +342,123 @@ The second iteration had come down to 86,161 violations at 30%, at much the
 same pace as the first and with a peak of 41 GB. The run was stopped at half
 that iteration to give the machine to route-p8-4 on the new synthesis, so
 this database was never routed to the end.
+
+-------------------------------------------------------------
+9 route-p8-4: first routed run, new synthesis, full sign-off
+-------------------------------------------------------------
+
+The synthesis settings of commit 5dfd6ee were carried through every stage
+by ``make`` (flow of commit c8a197b, 6 threads to global route, 14 from
+detailed routing on). The stage figures, setup at SS and hold at FF in the
+``func`` mode::
+
+   stage          parasitics       WNS (ps)   TNS (ps)     hold (ps)
+   placement      placement        -10        -253         -11.1
+   clock tree     placement        +0.2       0            +4.3
+   global route   global route     -474       -513,857     -142.5
+   routed         extracted        -723       -828,720     -143
+
+Hold repair at the clock stage added 8,096 buffers in ``func`` and 17 in
+``shift`` (finding R10), against 6,458 and 58 on the earlier tree. Global
+routing took 21 minutes and ended at 992 overflow, 745 of it on M6. The
+first run of the stage lost its database, because its reports stopped with
+EST-0005 after the save and the stage's failure made ``make`` delete the
+output. The estimate now comes before the save.
+
+Detailed routing ran under jemalloc on 14 threads for 1 h 39 min, with a
+peak of 46.7 GB carried by the swap file. Its violation count by
+iteration::
+
+   iteration     0         1        2        3       4
+   violations    111,382   33,801   29,046   3,173   658
+
+The route stage was bounded at five iterations, since the first two took
+about half an hour each. The 658 left are mostly on M2 and M3 (303 end-of-line
+keep-outs, 164 shorts, 91 spacing). The antenna check found nothing, because
+the platform gives no antenna ratios. Fill added 838,961 filler cells.
+
+Extracted timing is far from closure. The worst path runs from the control
+unit's stage register through the array into the crossbar, and one of its
+nets, a BUFx24 into seven loads with 85 fF, reaches its far pin with a
+1,012 ps slew and 336 ps of wire delay. The placement estimate had put the
+same paths within 10 ps. The clock tree also grew: the latest register
+clock pin in the worst path's report is at 580 ps (late, SS), against a mean
+near 330 ps on placement parasitics.
+
+The first sign-off run on this database stopped in the structure check on
+the clock port, whose net the netlist writer had named after the tree's
+net, leaving the root buffer's input undriven and the port driven twice.
+The final stage now swaps the two names before extraction (commit 908c21d),
+and final, views and sign-off were run again on the same routed database.
+
+On placement parasitics the clock tree of this run already spread its sinks
+from 275 to 378 ps at SS (skew 103 ps, midway between early and late). Two
+causes were read off it. The SRAM taps, fed by tree level alone, hung on
+nets whose drivers lay up to 100 um from the pin, so that the decision RAM's
+pins came 85 ps after the registers' mean. And the output unit's registers
+at the east edge sat behind leaf buffers with 150 ps of wire. The first is
+fixed in the clock stage from commit dbd3c8d, which feeds each tap from the
+tree net that times best near it; on this run's placed database every SRAM
+pin then landed between 311 and 341 ps (late) against a register mean of
+324 ps. The second needs smaller sink clusters and has not been tried.
+Neither change has been through routing yet.
+
+The project's own checks on the routed block (``make -k own-checks``, run
+by hand alongside the sign-off)::
+
+   check                    result
+   scan shift, routed       PASS: 17 chains, 11,881 flops, no wrong or unknown bit
+   clock, SS, extracted     FAIL: clk 552.9 ps latest, mean 334.3, skew 283.6 ps
+   clock, FF, extracted     FAIL: clk 452.8 ps latest, mean 245.1, skew 265.4 ps
+   ring_clk, SS and FF      PASS: 120.3 and 83.5 ps, skew 15.6 and 16.9 ps
+   floorplan and scan       PASS: 42 checks, 54.1% utilization, SLVT 0.9%
+   four-state run           PASS
+   self-test                PASS: each check failed on its bad input
+
+The scan simulation first stopped at elaboration, because the SLVT clock
+gate that the clock stage swaps in had no model, and the floorplan check
+first counted the filler cells (96.9% utilization); both were fixed and
+run again. The latest clock sinks are the array's registers behind leaf
+nets of up to 89 fF whose routed wire alone adds 170 ps at FF, so the tree
+built on placement estimates does not hold once routed.
+
+-----------------------------------------
+10 rtlpair: the rtl check's last registers
+-----------------------------------------
+
+The rtl check on the synthesis of run route-p8-4 (commit 5dfd6ee settings)
+failed on 441 of 11,326 registers, all of them behind registers that found
+no partner: 822 in the RTL and 794 in the netlist. Two kinds account for
+them:
+
+=====================================  ==========  =============================================
+Kind                                   RTL / net   Example
+=====================================  ==========  =============================================
+array read as one flat vector          810 / 794   ``u_node.one_metric[3][12]`` is ``one_metric[51]``
+bit loaded only with 1, no reset       12 / 0      ``u_turbo.lane_factor[0]``, ``u_ring.core_status[7]``
+=====================================  ==========  =============================================
+
+``--no-implicit-memories`` makes the front end read every unpacked array as
+one packed vector, so the flops get a flat index, while the check names them
+by word and bit. The check paired most flattened arrays by function, but not
+those that feed back on themselves (the metric accumulators). The second
+kind holds a bit that the RTL only ever loads with 1 (an odd QPP factor,
+status codes 0x8n); with an undefined start value synthesis ties it off.
+
+Three scratch syntheses were floorplanned and checked. Mapping the arrays to
+flops at read-in (``memory_collect`` and ``memory_map`` in the canonicalize
+step, in place of ``--no-implicit-memories``) names each flop by word and
+bit, and a ``keep`` attribute on every flop stops equal registers from
+merging under one name::
+
+   netlist                                differ   RTL only   netlist only
+   route-p8-4 synthesis                   441      822        794
+   memory mapping alone                   3,586    70         1
+   memory mapping and keep on every flop  217      14         0
+
+The third costs 73 flops and 0.3% of cell area. The 14 constant bits that
+remain are removed whatever the attribute, and no synthesis setting found
+keeps them. Neither the new synthesis nor an entry for those bits in the
+sign-off configuration has been taken into the flow, because the layout of
+run route-p8-4 was already under way; its placement, timing, gate-level
+simulation and structure check were not run.

@@ -9,17 +9,22 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/routed.png)
 
-The picture shows cell density and the 12 macros of run place-p8-3, drawn by
-`flow/picture.py` (`make pictures`). The timing-driven placer draws the array,
-crossbar and turbo windows around the two columns of LLR RAMs.
+The picture shows the signal metal of the routed block of run route-p8-4
+(M3 blue, M4 red, M5 green, M6 orange, M7 purple), drawn from its GDS by
+`flow/routed_picture.py` (`make routed-picture`). The long nets between the
+array, the crossbar and the two columns of LLR RAMs fill M6 and M7 across
+the middle of the die. The placed cell density of run place-p8-3 is in
+`doc/layout.png`.
 
 The design is **not signed off**. The RTL is frozen and passes its testbench,
-mutant and coverage checks. The layout has been carried through the clock tree
-and global routing; the first detailed routing did not finish (runs/README.rst,
-run route-p8-2), so there is no routed database, GDS or full sign-off report
-yet.
+mutant and coverage checks. Run route-p8-4 carried it from synthesis to a
+routed database, GDS and a full sign-off report with `make signoff`, and
+the report is far from clean: on extracted parasitics setup misses by
+723 ps and hold by 143 ps, the clock tree spreads its sinks over 284 ps,
+and the router left 658 violations after its five iterations. Each miss is
+listed with its figure in `signoff/pending`.
 
 ## Targets
 
@@ -28,20 +33,20 @@ gave it. Runs are described in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -6 ps at placement (place-p8-3), -0.5 ps after the clock tree (route-p8-2), -532 ps on global-route parasitics (route-p8-1); routed figure open | route-p8-2 |
-| Hold at FF | 0 ps, 8 ps uncertainty | repaired at the clock-tree stage with 6,458 buffers in func and 58 in shift; routed figure open | route-p8-2 |
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -723 ps, TNS -828.7 ns on extracted parasitics (open); -10 ps at placement, +0.2 ps after the clock tree, -474 ps on global-route parasitics | route-p8-4 |
+| Hold at FF | 0 ps, 8 ps uncertainty | -143 ps on extracted parasitics (open), after 8,096 hold buffers in func and 17 in shift at the clock-tree stage | route-p8-4 |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 848 cycles | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
-| Standard cells | about 50,000 | 156,294 synthesized, 148,846 placed (open) | place-p8-3 |
-| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core at 52.2%, fixed at RTL freeze | place-p8-3 |
-| Clock insertion delay | 350 ps | clk 366 ps at SS and 264 ps at FF, ring_clk 126 ps, on placement parasitics; 358 ps at SS with the root buffer of commit 193feb7 (open) | route-p8-2 |
-| Clock skew | 80 ps | clk 51 ps at SS and 56 ps at FF, ring_clk 11 ps, on placement parasitics | route-p8-2 |
-| SLVT share | 28% of cells | 1.5% after the clock tree (2,434 of 157,087 cells); routed figure open | route-p8-2 |
-| Static IR drop | 3% per rail | not measured, no routed layout yet (open) | none |
-| Detailed routing | no violations | not finished: first iteration killed for memory at 70% with 48,597 violations (open) | route-p8-2 |
-| Signal layers | M1 to M7 | M1 to M7 in the flow settings | place-p8-3 |
-| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl | place-p8-3 |
-| Port budgets | 500 ps LLR and output, 5 ns ring | constrained, timed in the clock-tree stage; routed figure open | route-p8-2 |
+| Standard cells | about 50,000 | 160,694 synthesized, 162,199 routed (open) | route-p8-4 |
+| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core, 52.9% starting and 54.1% routed utilization | route-p8-4 |
+| Clock insertion delay | 350 ps | clk 552.9 ps at SS and 452.8 ps at FF on extracted parasitics (open); ring_clk 120.3 ps | route-p8-4 |
+| Clock skew | 80 ps | clk 283.6 ps at SS and 265.4 ps at FF on extracted parasitics (open); ring_clk 15.6 ps | route-p8-4 |
+| SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4 |
+| Static IR drop | 3% per rail | 1.87% on VDD and 1.60% on VSS, static, fed at the 14 M9 pin shapes of each rail | route-p8-4 |
+| Detailed routing | no violations | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4 |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-4 |
+| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl on the routed block | route-p8-4 |
+| Port budgets | 500 ps LLR and output, 5 ns ring | timed in the sign-off's slack check; the worst setup paths are internal | route-p8-4 |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -71,7 +76,10 @@ survive, and each is a known weakness of the bench:
 
 The tools are those of the machine image: `signoff` (the project's sign-off
 command, required), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
-with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The route
+stage also needs Debian's `libjemalloc2` and at least 64 GB of memory and
+swap together: the detailed router peaked at 46.7 GB on this design, so a
+47 GB machine needs a swap file (40 GB was used).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -87,7 +95,9 @@ took 23 minutes on a clean clone. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | one flow stage, each saving its database under `build/flow/` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
-| `make signoff` | every stage from a clean checkout, then the full sign-off |
+| `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks |
+| `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
+| `make routed-picture` | picture of the routed block's signal metal |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
 | `tests/scan/run.sh NETLIST` | scan shift simulation: a pattern through each of the 17 chains |
 | `scripts/check_clock.tcl` | clock insertion delay and skew at every register and SRAM clock pin, one corner a run |
@@ -96,21 +106,24 @@ took 23 minutes on a clean clone. Other targets:
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
-to a cache folder. The `cts` and `groute` stages have been run, by hand one
-after the other from the committed scripts, for runs route-p8-1 and
-route-p8-2. `route` has run only its first iteration, which did not finish,
-and `final`, `views`, `own-checks` and `make signoff` have not been run yet.
-`ROUTE_ITERATIONS` bounds the detailed router's iterations (64 by default).
-On this design the detailed router's memory passed 35 GB at 30% of its first
-iteration on 7 threads as on 14, with or without fill in place, and 46 GB at
-70%, so the 47 GB machine cannot route it yet (runs/README.rst, run
-route-p8-2).
+to a cache folder. `ROUTE_ITERATIONS` bounds the detailed router (4, that is
+five iterations from 0, which took 1 h 39 min on 14 threads).
 
-`scripts/selftest.sh` has been run on a netlist written from an earlier
-placed database and on a trial clock tree. Each own check failed on its bad
-input, and each passed on its good input, except the clock check, whose good
-input also missed the 350 ps insertion limit. It has not yet run on a routed
-block. The scan shift simulation and the four-state run pass in CI.
+Run route-p8-4 was made with `make BUILD=build/t5 signoff` from the flow of
+commit c8a197b, on 6 threads to global routing and 14 after. Its first
+sign-off run was stopped when the structure check found the clock port's
+net misnamed in the netlist; the final stage was fixed (commit 908c21d) and
+`make` ran final, views and the full sign-off again on the same routed
+database. The own checks were run by hand with `make -k own-checks` beside
+the sign-off, and again after two of them were fixed (the SLVT clock gate's
+simulation model, fill left out of utilization). The clock stage of commit
+dbd3c8d, which changes the SRAM clock taps, has run only to the taps on that
+run's placed database and has not been through routing.
+
+`scripts/selftest.sh` has run on the routed block of route-p8-4: each own
+check failed on its bad input, and each passed on its good input except the
+clock check, whose good input misses its limits too. The scan shift
+simulation and the four-state run also pass in CI.
 
 ## Contents
 
