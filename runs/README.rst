@@ -422,6 +422,28 @@ run again. The latest clock sinks are the array's registers behind leaf
 nets of up to 89 fF whose routed wire alone adds 170 ps at FF, so the tree
 built on placement estimates does not hold once routed.
 
+The sign-off run (``signoff run signoff/cdec.toml -D build=build/t5 -j 14
+--record``, 95 minutes, most of it in the routing check) ended::
+
+   SIGNOFF FAIL cdec (not signed off): 6 passed; failed: gatesim, equiv,
+   structure, crossings, placement, macros, grid, antenna, power, ir, corners,
+   parasitics, sdc, constrained, exceptions, record; open: rtl, routing, drc,
+   lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt,
+   levels, faults
+
+Every group listed as failed failed only on its pending row, which still
+said that no routed database existed, so the check itself passed on the
+routed block; those rows were removed. The open groups carry the figures
+now in ``signoff/pending``: 648 rule markers and 155 shorted net pairs in
+the routing check (no open net), 97 shorts in the layout trace, 7 deck
+violations, setup -723 ps and hold -143 ps, port skew up to 68 ps and clock
+slew up to 232 ps, and 2,965 slew violations. The static drop was 1.87% on
+VDD and 1.60% on VSS. The lock check was not applicable because the run was
+made from a copy of the repository outside its usual place, where the
+locked limits are not found; CI compares them. ``runs/signoff.csv`` holds
+the figures that ``--record`` wrote. The sign-off was not run again with the
+new pending rows.
+
 -----------------------------------------
 10 rtlpair: the rtl check's last registers
 -----------------------------------------

@@ -24,7 +24,8 @@ routed database, GDS and a full sign-off report with `make signoff`, and
 the report is far from clean: on extracted parasitics setup misses by
 723 ps and hold by 143 ps, the clock tree spreads its sinks over 284 ps,
 and the router left 658 violations after its five iterations. Each miss is
-listed with its figure in `signoff/pending`.
+listed with its figure in `signoff/pending`, and `runs/signoff.csv` holds the
+figures that the sign-off command wrote with `--record`.
 
 ## Targets
 
