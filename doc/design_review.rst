@@ -74,12 +74,12 @@ The findings of the review of the plan are listed below.
 |     |                                              |          | side effect.                             |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R10 | Every fakeram input needs about 50 ps of     | Medium   | Growth is planned at 30% and cell area   | Hold-buffer count of each stage in   |
-|     | hold, up to 9,500 buffers on 1,900 macro     |          | at about 7,000 um2, giving a core of     | the run record. The runs so far stop |
-|     | inputs, so the planned growth of 15 to 25%   |          | about 220 x 147 um. The spine density    | after placement, so the count after  |
-|     | and 6,000 um2 of cells were too low.         |          | cap leaves room, and hold buffers are    | clock tree and routing is open.      |
-|     |                                              |          | counted at each stage. The outline is    |                                      |
-|     |                                              |          | now derived from the measured area       |                                      |
-|     |                                              |          | (Nahcolite-CDEC Specification, section   |                                      |
+|     | hold, up to 9,500 buffers on 1,900 macro     |          | at about 7,000 um2, giving a core of     | the run record: 8,096 in func and 17 |
+|     | inputs, so the planned growth of 15 to 25%   |          | about 220 x 147 um. The spine density    | in shift at the clock-tree stage of  |
+|     | and 6,000 um2 of cells were too low.         |          | cap leaves room, and hold buffers are    | route-p8-4 (6,458 and 58 in          |
+|     |                                              |          | counted at each stage. The outline is    | route-p8-2). Hold still misses by    |
+|     |                                              |          | now derived from the measured area       | 143 ps on extracted parasitics, so   |
+|     |                                              |          | (Nahcolite-CDEC Specification, section   | the count after routing is open.     |
 |     |                                              |          | 5).                                      |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | R11 | The floorplan put paths 0 to 3 above paths 4 | Medium   | The element groups were first held to    | Placed timing of run place-p8-3      |
