@@ -444,9 +444,9 @@ locked limits are not found; CI compares them. ``runs/signoff.csv`` holds
 the figures that ``--record`` wrote. The sign-off was not run again with the
 new pending rows.
 
------------------------------------------
+------------------------------------------
 10 rtlpair: the rtl check's last registers
------------------------------------------
+------------------------------------------
 
 The rtl check on the synthesis of run route-p8-4 (commit 5dfd6ee settings)
 failed on 441 of 11,326 registers, all of them behind registers that found
