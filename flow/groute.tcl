@@ -21,11 +21,23 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/groute_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# No repair on global-route parasitics
+# Electrical repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Repair here read 300 ps worse setup than the clock-tree stage, and each
-# hold buffer needed an incremental route, so that 300 rounds took 40
+# Routed nets that the placement estimate had held within limits reached
+# their far pins with slews up to 1 ns (a BUFx24 into 85 fF in run
+# route-p8-4), which cost the worst path about 600 ps. repair_design sees
+# them on the routes' own parasitics, and the nets it changes are routed
+# again incrementally, as in the platform's own flow.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
+
+# Timing repair here read 300 ps worse setup than the clock-tree stage, and
+# each hold buffer needed an incremental route, so that 300 rounds took 40
 # minutes on 2,500 failing endpoints. Hold is repaired at the clock-tree
 # stage and judged again on extracted parasitics after routing.
 

@@ -26,6 +26,7 @@ route-p8-1      634e300       global route   -300      -419,621     -91        2
 route-p8-2      634e300       detailed (3)   -0.5      -1           4.9        290       48,597   19,897 (2)
 route-p8-3      634e300       detailed (4)   n/a       n/a          n/a        290       106,990  19,897 (2)
 route-p8-4      634e300 (5)   routed         -723      -828,720     -143       992       658      20,365 (6)
+route-p8-5      634e300 (7)   global route   n/a       n/a          n/a        1,003     n/a      n/a
 ==============  ============  =============  ========  ===========  =========  ========  =======  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -46,6 +47,10 @@ and hold at FF, and the count is the router's after five iterations.
 
 (6) 162,199 cells without fill and tap cells; 30,077 um2 and 54.1% of the
 core with the macros.
+
+(7) Synthesis of run route-p8-4; the clock and global-route stages of this
+run's change. The overflow is before repair; the run stopped in the
+incremental route after repair.
 
 --------------------------------------
 2 synth-p16: first synthesis, 16 lanes
@@ -484,3 +489,39 @@ keeps them. Neither the new synthesis nor an entry for those bits in the
 sign-off configuration has been taken into the flow, because the layout of
 run route-p8-4 was already under way; its placement, timing, gate-level
 simulation and structure check were not run.
+
+-----------------------------------------------------------------
+11 route-p8-5: repeaters on clock nets and repair at global route
+-----------------------------------------------------------------
+
+Run route-p8-4 lost most of its setup and hold between the placement
+estimate and the routed block on two kinds of long net: data nets that
+reached their far pins with slews up to 1 ns, and clock branch nets of up
+to 89 fF whose routed wire added 170 ps at FF. Two changes follow from it.
+The clock stage builds the tree with ``-repair_clock_nets``, as the
+platform's own flow does, and the global-route stage runs ``repair_design``
+on the routes' own parasitics and routes the changed nets again
+incrementally.
+
+The run was started with ``make`` from the flow of this change on the
+synthesis of run route-p8-4 (14 threads from the clock stage on). The
+placement reproduced run route-p8-4 exactly (WNS -10.4 ps, TNS -252.9 ps,
+hold -11.1 ps). Figures of the clock stage on placement parasitics::
+
+   figure                            route-p8-4        route-p8-5
+   clk at SS, min / mean / max       274.6 / - / 377.5  293.0 / 328.5 / 392.3
+   clk skew at SS                    102.9             99.3
+   SRAM clock pins at SS             up to 409         293.0 to 324.3
+   hold buffers, func / shift        8,096 / 17        6,753 / 67
+   WNS / hold after repair           +0.2 / +4.3       +0.7 / +4.8
+
+The repeater step found only one clock net over its length limit and
+inserted one buffer, so the tree is nearly the one built before, and the
+cause of the routed clock spread is not yet settled. Global routing ended
+at 1,003 overflow (M6 734, M4 198). ``repair_design`` on global-route
+parasitics then found 305 slew and 6 capacitance violations and inserted
+503 buffers in 305 nets. The incremental route after that repair had not
+ended when the session had to stop, so this run has no global-route
+timing, no detailed route and no sign-off, and both changes are unproven
+beyond the figures above. The pending rows still give the figures of run
+route-p8-4.

@@ -27,6 +27,12 @@ and the router left 658 violations after its five iterations. Each miss is
 listed with its figure in `signoff/pending`, and `runs/signoff.csv` holds the
 figures that the sign-off command wrote with `--record`.
 
+The clock stage now builds the tree with repeaters on long clock nets, and
+the global-route stage repairs slew and capacitance on the routes' own
+parasitics (run route-p8-5). That run stopped at global routing, so these
+changes have not been through detailed routing or sign-off, and every
+routed figure below is still that of run route-p8-4.
+
 ## Targets
 
 The table compares each target with its measured figure and the run that
