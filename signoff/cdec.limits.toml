@@ -4,7 +4,11 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000
+
+# Planned size, corrected at trial synthesis: about 160,000 cells at 8
+# elements per path, the low end of the accepted range. The ceiling is twice
+# that, because synthesis settings alone move the count by half.
+cells = 320000
 
 # ----------------------------------------------------------------------------
 # Bars
@@ -97,3 +101,14 @@ max    = 1000
 [[goal]]
 figure = "bench_turbo_cycles"
 max    = 9500
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed at RTL freeze: die 293.328 x 196.560 um, core 289.008 x 192.240 um,
+# 1.5:1 at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min    = 57600
+max    = 57700
