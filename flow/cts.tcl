@@ -32,12 +32,15 @@ set slvt_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_L"} { $inst swapMaster $slvt_gate }
 }
-# Branch nets of the tree were left unbuffered up to 89 fF, and once routed
-# their wire alone added 170 ps at FF (run route-p8-4), so long clock nets
-# get repeaters as in the platform's own flow.
+# Clusters of up to 24 sinks within 60 um, with repeaters every 80 um of
+# tree wire, gave the lowest insertion delay and skew of twelve trial trees
+# on placement parasitics (run route-p8-6). Repeaters on long clock nets
+# (-repair_clock_nets) put one LVT BUFx24 on the root net, ahead of every
+# sink, and cost 41 ps.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 80
 
 # The port's driver, a BUFx4 by the constraints, drove the wire to both
 # roots of the tree (33 fF, up to 71 ps). A buffer at the pin takes that

@@ -14,12 +14,14 @@ prepare_design
 # cannot spread and repair_design builds again better, so they go first.
 remove_buffers
 
-# The target density is the platform's, well above the 41% that the cells
-# fill outside the macros, and the placer inflates cells in congested bins.
+# The cells fill 43% of the core outside the macros. At a target density of
+# 0.60 they crowded the middle of the die and left the north-west, south-west
+# and south-east margins nearly empty, and the horizontal layers overflowed
+# there (run route-p8-4). At 0.50 they spread over the height of the die.
 # The element groups are left free: held to their quadrants of the spine,
 # they stretched the wiring by a third and the worst path by over a
 # nanosecond.
-global_placement -density 0.60 -routability_driven -timing_driven
+global_placement -density 0.50 -routability_driven -timing_driven
 
 source flow/scan_stitch.tcl
 
@@ -30,11 +32,14 @@ source flow/scan_stitch.tcl
 # buffer_ports and repair_design skip nets held by case analysis, so the test
 # pins are released for this step to get their buffer trees, scan_en to every
 # scan flop. The fanout limit is the flow's, not a sign-off constraint.
+# Repeaters go in every 120 um of wire (Nahcolite-CDEC Specification, section
+# 9.6), and the margins leave room for the detours of the routed nets, which
+# reached their far pins at up to 1 ns in run route-p8-4.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 set_max_fanout 32 [current_design]
-repair_design
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # ----------------------------------------------------------------------------

@@ -12,12 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The M9 straps are the block's supply pins. M7 carries sparse straps only to
-# join M6 to M8, and signals keep the rest of it.
+# join M6 to M8, and signals keep the rest of it. M6 is one of only three
+# horizontal signal layers for the west-to-east buses, and it overflowed
+# across the middle of the die (run route-p8-4), so its straps stand 8.64 um
+# apart, half as dense as before, at 1.87% of the 3% drop budget.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16  -offset 1.50
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 1.50
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.60 -offset 5.40
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 5.40
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 21.60 -offset 5.40
