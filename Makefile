@@ -81,13 +81,14 @@ $(STAMPS)/cts: $(BUILD)/placed.odb always
 	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS))
 $(STAMPS)/groute: $(BUILD)/cts.odb always
 	$(call stamp,$< flow/common.tcl flow/groute.tcl $(CONSTRAINTS))
-# Detailed-route iterations, bounded for a first pass. The first two took
-# 35 to 40 minutes each on 9 threads, with 106,990 violations open after the
-# first (run route-p8-3).
-ROUTE_ITERATIONS ?= 4
+# Detailed-route iterations: the router's own limit. Run route-p8-4 stopped
+# after five with 658 violations open, which left shorts in the layout.
+ROUTE_ITERATIONS ?= 64
 $(STAMPS)/route: $(BUILD)/grouted.odb always
 	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
-$(STAMPS)/final: $(BUILD)/routed.odb always
+$(STAMPS)/repair: $(BUILD)/routed.odb always
+	$(call stamp,$< flow/common.tcl flow/route_repair.tcl $(CONSTRAINTS))
+$(STAMPS)/final: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
@@ -112,16 +113,19 @@ $(BUILD)/routed.odb: $(STAMPS)/route
 	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {gb = total / 1048576; \
 	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
 	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+$(BUILD)/repaired.odb: $(STAMPS)/repair
+	$(ROUTER_ENV) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 
-.PHONY: synth floorplan place cts groute route final
+.PHONY: synth floorplan place cts groute route repair final
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/placed.odb
 cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/grouted.odb
 route:     $(BUILD)/routed.odb
+repair:    $(BUILD)/repaired.odb
 final:     $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------

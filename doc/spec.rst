@@ -320,8 +320,11 @@ Macros are placed by a script that finds them by name pattern, with halos and
 soft blockages over the channels between them. The pin edge of each LLR RAM
 carries 512 data pins on M4, so the channel in front of it is kept free of
 standard cells for the first few microns. Global placement targets a density
-of 0.60, above the 41% that the cells fill outside the macros, and inflates
-cells where the routing estimate is congested. Signals route on M1 to M7.
+of 0.50, against the 43% that the synthesized cells fill outside the macros,
+so that the cells spread over the height of the die and the horizontal
+layers share the west-to-east traffic. The placer also inflates cells where
+the routing estimate is congested. Signals route on M2 to M7 and clocks on M4
+to M7.
 
 
 ---------------
@@ -330,7 +333,9 @@ cells where the routing estimate is congested. Signals route on M1 to M7.
 
 The grid has M1 and M2 rails, M5 and M6 straps that cross the macros' M4
 supply pins, and an M8 and M9 mesh whose M9 straps are the block's supply
-pins. M8 and M9 carry power only. Static IR drop is at most 3% of the supply
+pins. M5 straps stand 2.16 um apart and M6 straps 8.64 um apart, because M6
+is one of the three horizontal signal layers that carry the west-to-east
+buses. M8 and M9 carry power only. Static IR drop is at most 3% of the supply
 on each rail, measured from the block's M9 pins, with 2.5 mW counted for each
 SRAM (30 mW for the 12 macros). The limit covers the drop inside the block,
 and the drop of the chip grid above it adds to it.
@@ -347,7 +352,15 @@ most 350 ps and skew at most 80 ps, on both clocks. Measured ASAP7 trees of
 this size reach about 300 ps, so every branch has at most one integrated clock
 gate. The tree is built of SLVT buffers and the clock gates are swapped to
 their SLVT versions, which takes about a fifth off an LVT tree. Clock wiring is
-estimated on M5 and routed with a non-default rule. The SRAM clock pins are
+estimated on M5 and routed with a non-default rule.
+
+Leaf clusters hold at most 16 sinks within 30 um. A leaf net then has about
+90 um of wire (a Steiner tree over 16 points in a 30 um square, about
+0.75 x sqrt(16) x 30 um) and 28 fF with its pins. Driven by a BUFx8 at
+1.54 kOhm, with the M4 and M5 resistance of about 20 ohm/um over the 30 um
+to the farthest sink, its wire adds about 10 ps. The tree builder's default
+clusters of 20 sinks within 50 um have about 170 um of wire, and in run
+route-p8-4 routed clock nets added up to 170 ps at FF. The SRAM clock pins are
 balanced with the register tree and not on a separate macro tree: each pin is
 fed by a buffer of its own from the level of its tree whose arrival comes
 nearest to the registers' mean.
@@ -480,6 +493,40 @@ iterations it gives 9,005 cycles from the start of decoding to its end, and
 output unit. The figures are printed for every K by ``python3 model/turbo.py
 --cycles``. The workload run measures 9,079 decode cycles, including the 65
 output beats.
+
+9.6 Wires and Repeaters
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Long signal nets are routed on M2 to M4 near their pins, so their repeater
+spacing is set by the mean resistance and capacitance of those layers, as the
+platform's layer table gives them. The table below lists the values.
+
+=====  ===========  ============  =========
+Layer  Direction    R (ohm/um)    C (fF/um)
+=====  ===========  ============  =========
+M2     horizontal   46.2          0.185
+M3     vertical     36.3          0.154
+M4     horizontal   20.3          0.189
+Mean                34.3          0.176
+=====  ===========  ============  =========
+
+A BUFx8 at the slow corner drives with about 1.54 kOhm and loads its driver
+with 0.82 fF. The Elmore delay of a segment of length L between two such
+buffers is R_d (cL + C_in) + rL (cL/2 + C_in), and the slew at its far end
+is about twice that.
+
+.. code-block:: text
+
+   L = 120 um   33.7 ps + 47.0 ps   =  81 ps,  slew about 160 ps
+   L = 200 um   55.5 ps + 126 ps    = 182 ps,  slew about 360 ps
+
+At 200 um the slew alone breaks the 320 ps limit, so repeaters are placed at
+most 120 um apart. That leaves half the slew limit for routed detours and
+weaker drivers. The resizer puts the delay-optimal spacing of its buffers at
+151 um (RSZ-0065), so the bound costs a little delay on the longest nets,
+which timing repair takes back on failing paths. Placement repair also holds
+each net to 80% of its slew and capacitance limits, because routed nets are
+longer than the placement's Steiner estimate.
 
 
 ---------------------

@@ -10,8 +10,6 @@ prepare_design 1
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The iteration count is bounded for a first pass through a congested
-# layout, so that the run ends and every violation is counted.
 set iterations 64
 if {[info exists ::env(ROUTE_ITERATIONS)]} { set iterations $::env(ROUTE_ITERATIONS) }
 set_routing_layers -signal M2-M7 -clock M4-M7
