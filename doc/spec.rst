@@ -354,13 +354,16 @@ gate. The tree is built of SLVT buffers and the clock gates are swapped to
 their SLVT versions, which takes about a fifth off an LVT tree. Clock wiring is
 estimated on M5 and routed with a non-default rule.
 
-Leaf clusters hold at most 16 sinks within 30 um. A leaf net then has about
-90 um of wire (a Steiner tree over 16 points in a 30 um square, about
-0.75 x sqrt(16) x 30 um) and 28 fF with its pins. Driven by a BUFx8 at
-1.54 kOhm, with the M4 and M5 resistance of about 20 ohm/um over the 30 um
-to the farthest sink, its wire adds about 10 ps. The tree builder's default
-clusters of 20 sinks within 50 um have about 170 um of wire, and in run
-route-p8-4 routed clock nets added up to 170 ps at FF. The SRAM clock pins are
+The tree builder clusters the leaves in groups of up to 24 sinks within
+60 um and places repeaters every 80 um of tree wire. Of twelve trial trees on
+the placement of run route-p8-6, this one had the lowest insertion delay
+(360 ps at SS on placement parasitics) and skew (87 ps). A leaf net of this
+size has about 220 um of wire (0.75 x sqrt(24) x 60 um) and about 55 fF with
+its pins, and its wire adds about 30 ps at the farthest sink (20 ohm/um over
+60 um into half the net's capacitance). Clusters of 16 sinks within 30 um
+would hold that to about 10 ps, but they gave a deeper tree with more skew
+(424 ps and 132 ps). In run route-p8-4, routed clock nets added up to 170 ps
+at FF. The SRAM clock pins are
 balanced with the register tree and not on a separate macro tree: each pin is
 fed by a buffer of its own from the level of its tree whose arrival comes
 nearest to the registers' mean.
