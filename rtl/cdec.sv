@@ -76,6 +76,7 @@ module cdec #(
   logic [3:0]          slot_valid;
   logic [47:0]         slot_k;
   logic [15:0]         slot_n_log2;
+  logic [3:0]          slot_interleave;
   logic [3:0]          slot_write;
   logic [3:0]          slot_lock;
   logic                block_started;
@@ -126,6 +127,7 @@ module cdec #(
   logic [3:0]          code_n_log2;
   logic [11:0]         code_k;
   logic [15:0]         code_rnti;
+  logic                code_interleave;
   logic [3:0]          pointer_stage;
   logic                pointer_write;
   logic [3:0]          pointer_write_stage;
@@ -630,6 +632,10 @@ module cdec #(
     .sort_out       (sort_out)
   );
 
+  // The slot of the block at the head of the queue is locked until its first
+  // output beat, so its IL bit holds from the header to the result.
+  assign code_interleave = slot_interleave[blk_slot];
+
   cdec_paths #(
     .PATH_ELEMENTS (PATH_ELEMENTS)
   ) u_paths (
@@ -639,6 +645,7 @@ module cdec #(
     .code_n_log2         (code_n_log2),
     .code_k              (code_k),
     .code_rnti           (code_rnti),
+    .code_interleave     (code_interleave),
     .pointer_stage       (pointer_stage),
     .row_pointer         (row_pointer),
     .pointer_write       (pointer_write),
@@ -869,6 +876,7 @@ module cdec #(
     .slot_valid         (slot_valid),
     .slot_k             (slot_k),
     .slot_n_log2        (slot_n_log2),
+    .slot_interleave    (slot_interleave),
     .slot_write         (slot_write),
     .slot_lock          (slot_lock),
     .decoding           (decoding),

@@ -13,6 +13,7 @@ module cdec_paths #(
   input  logic [3:0]                 code_n_log2,
   input  logic [11:0]                code_k,
   input  logic [15:0]                code_rnti,
+  input  logic                       code_interleave,
 
   // LLR row pointers
   input  logic [3:0]                 pointer_stage,
@@ -783,19 +784,136 @@ module cdec_paths #(
   // The result keeps its own copy of the code and of the final metrics, so
   // the next candidate can start while it is selected. The next candidate
   // records no bits until the output unit has read the payload.
+  logic        interleave_q;
   logic [11:0] final_k;
   logic [15:0] final_rnti;
   logic [11:0] final_metric [8];
   logic [7:0]  final_active;
+  logic        final_interleave;
+  logic [7:0]  final_offset;
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      interleave_q <= code_interleave;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (decode_finish) begin
-      final_k      <= code_k;
-      final_rnti   <= code_rnti;
-      final_active <= active;
+      final_k          <= code_k;
+      final_rnti       <= code_rnti;
+      final_active     <= active;
+      final_interleave <= interleave_q && code_k <= 12'd164;
+      final_offset     <= 8'(12'd164 - code_k);
       for (int slot = 0; slot < 8; slot++) begin
         final_metric[slot] <= metric[slot];
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // De-interleave pass
+  // ---------------------------------------------------------------------------
+
+  // Pattern of TS 38.212, Table 5.3.1.1-1, eight entries a row
+  typedef logic [0:7][7:0] pattern_row_t;
+
+  function automatic pattern_row_t pattern_row(input logic [4:0] row);
+    case (row)
+      5'd0:    return '{8'd0,   8'd2,   8'd4,   8'd7,   8'd9,   8'd14,  8'd19,  8'd20};
+      5'd1:    return '{8'd24,  8'd25,  8'd26,  8'd28,  8'd31,  8'd34,  8'd42,  8'd45};
+      5'd2:    return '{8'd49,  8'd50,  8'd51,  8'd53,  8'd54,  8'd56,  8'd58,  8'd59};
+      5'd3:    return '{8'd61,  8'd62,  8'd65,  8'd66,  8'd67,  8'd69,  8'd70,  8'd71};
+      5'd4:    return '{8'd72,  8'd76,  8'd77,  8'd81,  8'd82,  8'd83,  8'd87,  8'd88};
+      5'd5:    return '{8'd89,  8'd91,  8'd93,  8'd95,  8'd98,  8'd101, 8'd104, 8'd106};
+      5'd6:    return '{8'd108, 8'd110, 8'd111, 8'd113, 8'd115, 8'd118, 8'd119, 8'd120};
+      5'd7:    return '{8'd122, 8'd123, 8'd126, 8'd127, 8'd129, 8'd132, 8'd134, 8'd138};
+      5'd8:    return '{8'd139, 8'd140, 8'd1,   8'd3,   8'd5,   8'd8,   8'd10,  8'd15};
+      5'd9:    return '{8'd21,  8'd27,  8'd29,  8'd32,  8'd35,  8'd43,  8'd46,  8'd52};
+      5'd10:   return '{8'd55,  8'd57,  8'd60,  8'd63,  8'd68,  8'd73,  8'd78,  8'd84};
+      5'd11:   return '{8'd90,  8'd92,  8'd94,  8'd96,  8'd99,  8'd102, 8'd105, 8'd107};
+      5'd12:   return '{8'd109, 8'd112, 8'd114, 8'd116, 8'd121, 8'd124, 8'd128, 8'd130};
+      5'd13:   return '{8'd133, 8'd135, 8'd141, 8'd6,   8'd11,  8'd16,  8'd22,  8'd30};
+      5'd14:   return '{8'd33,  8'd36,  8'd44,  8'd47,  8'd64,  8'd74,  8'd79,  8'd85};
+      5'd15:   return '{8'd97,  8'd100, 8'd103, 8'd117, 8'd125, 8'd131, 8'd136, 8'd142};
+      5'd16:   return '{8'd12,  8'd17,  8'd23,  8'd37,  8'd48,  8'd75,  8'd80,  8'd86};
+      5'd17:   return '{8'd137, 8'd143, 8'd13,  8'd18,  8'd38,  8'd144, 8'd39,  8'd145};
+      5'd18:   return '{8'd40,  8'd146, 8'd41,  8'd147, 8'd148, 8'd149, 8'd150, 8'd151};
+      5'd19:   return '{8'd152, 8'd153, 8'd154, 8'd155, 8'd156, 8'd157, 8'd158, 8'd159};
+      5'd20:   return '{8'd160, 8'd161, 8'd162, 8'd163, 8'd0,   8'd0,   8'd0,   8'd0};
+      default: return '0;
+    endcase
+  endfunction
+
+  // Bit k of the decoding order moves to bit Pi(k) of words 32 up, all slots
+  // at once through the write mask. The walk takes one pattern entry of at
+  // least 164 - K a cycle and leaves a row when it has no more of them, so
+  // skipped entries cost no cycle of their own. The zeros that pad row 20
+  // are never taken, because at K = 164 the walk ends at entry 163.
+  logic [4:0]   permute_row;
+  logic [7:0]   permute_taken;
+  logic [7:0]   permute_count;
+  pattern_row_t permute_values;
+  logic [7:0]   permute_open;
+  logic [7:0]   permute_pick;
+  logic [7:0]   permute_value;
+  logic         permute_active;
+  logic         permute_emit;
+  logic         permute_write;
+  logic [2:0]   permute_bit;
+  logic [7:0]   permute_entry;
+  logic [7:0]   permute_target;
+  logic [63:0]  permute_data;
+  logic [63:0]  permute_mask;
+
+  always_comb begin
+    permute_values = pattern_row(permute_row);
+    permute_value  = 8'd0;
+    for (int entry = 0; entry < 8; entry++) begin
+      permute_open[entry] = !permute_taken[entry] && permute_values[entry] >= final_offset;
+    end
+    permute_pick = permute_open & (~permute_open + 8'd1);
+    for (int entry = 0; entry < 8; entry++) begin
+      permute_value = permute_value | (permute_values[entry] & {8{permute_pick[entry]}});
+    end
+  end
+
+  assign permute_emit = permute_active && permute_open != 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      permute_write <= 1'b0;
+    end else begin
+      permute_write <= permute_emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!permute_active) begin
+      permute_row   <= 5'd0;
+      permute_taken <= 8'd0;
+    end else if ((permute_open & ~permute_pick) == 8'd0) begin
+      permute_row   <= permute_row + 5'd1;
+      permute_taken <= 8'd0;
+    end else begin
+      permute_taken <= permute_taken | permute_pick;
+    end
+    if (decode_finish) begin
+      permute_count <= 8'd0;
+    end else if (permute_emit) begin
+      permute_count <= permute_count + 8'd1;
+    end
+    permute_bit   <= permute_count[2:0];
+    permute_entry <= permute_value;
+  end
+
+  // The write data carries the bit in every position, and the mask picks one.
+  assign permute_target = permute_entry - final_offset;
+
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      permute_data[slot*8 +: 8] = {8{decision_ram_rd[slot*8 + permute_bit]}};
+      permute_mask[slot*8 +: 8] = 8'd1 << permute_target[2:0];
     end
   end
 
@@ -848,6 +966,7 @@ module cdec_paths #(
   typedef enum logic [2:0] {
     RESULT_IDLE,
     RESULT_WAIT,
+    RESULT_PERMUTE,
     RESULT_CHECK,
     RESULT_SCAN,
     RESULT_ASSEMBLE,
@@ -931,7 +1050,17 @@ module cdec_paths #(
         end
         RESULT_WAIT: begin
           check_address <= 6'd0;
-          if (records_done) begin
+          if (records_done && final_interleave) begin
+            result_state <= RESULT_PERMUTE;
+          end else if (records_done) begin
+            result_state <= RESULT_CHECK;
+          end
+        end
+
+        // The pass is left in the cycle that writes its last bit, so the
+        // check reads every word after its last write.
+        RESULT_PERMUTE: begin
+          if (permute_count == final_k[7:0]) begin
             result_state <= RESULT_CHECK;
           end
         end
@@ -979,6 +1108,7 @@ module cdec_paths #(
     end
   end
 
+  assign permute_active = result_state == RESULT_PERMUTE && permute_count != final_k[7:0];
   assign result_pending = decode_finish || result_state == RESULT_WAIT && final_record;
   assign result_owner   = result_state != RESULT_IDLE && !(result_state == RESULT_WAIT && final_record);
   assign result_ready   = result_state == RESULT_DONE;
@@ -988,24 +1118,31 @@ module cdec_paths #(
   // Decision register file ports
   // ---------------------------------------------------------------------------
 
-  logic res_half;
-  logic res_read;
+  // A de-interleaved result is checked and assembled in words 32 up.
+  logic [5:0] result_base;
+  logic       res_half;
+  logic       res_read;
+
+  assign result_base = {final_interleave, 5'd0};
 
   always_comb begin
     decision_ram_ren   = 1'b0;
     decision_ram_raddr = 6'd0;
     if (res_rd_en) begin
       decision_ram_ren   = 1'b1;
-      decision_ram_raddr = {1'b0, res_rd_addr[5:1]};
+      decision_ram_raddr = {1'b0, res_rd_addr[5:1]} | result_base;
     end else if (record_state == RECORD_SWEEP) begin
       decision_ram_ren   = 1'b1;
       decision_ram_raddr = sweep_address;
+    end else if (result_state == RESULT_PERMUTE) begin
+      decision_ram_ren   = 1'b1;
+      decision_ram_raddr = {1'b0, permute_count[7:3]};
     end else if (result_state == RESULT_CHECK) begin
       decision_ram_ren   = 1'b1;
-      decision_ram_raddr = check_address;
+      decision_ram_raddr = check_address | result_base;
     end else if (result_state == RESULT_ASSEMBLE && assemble_address <= assemble_last) begin
       decision_ram_ren   = 1'b1;
-      decision_ram_raddr = assemble_address;
+      decision_ram_raddr = assemble_address | result_base;
     end
   end
 
@@ -1024,9 +1161,14 @@ module cdec_paths #(
       decision_ram_waddr = sweep_write_address;
       decision_ram_wd    = sweep_data;
       decision_ram_wmask = sweep_mask;
+    end else if (permute_write) begin
+      decision_ram_wen   = 1'b1;
+      decision_ram_waddr = {1'b1, permute_target[7:3]};
+      decision_ram_wd    = permute_data;
+      decision_ram_wmask = permute_mask;
     end else if (assemble_capture) begin
       decision_ram_wen   = 1'b1;
-      decision_ram_waddr = 6'(assemble_capture_address >> 3);
+      decision_ram_waddr = 6'(assemble_capture_address >> 3) | result_base;
       decision_ram_wd    = assemble_data;
       decision_ram_wmask = assemble_mask;
     end

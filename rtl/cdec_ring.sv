@@ -23,6 +23,7 @@ module cdec_ring #(
   output logic [3:0]  slot_valid,
   output logic [47:0] slot_k,
   output logic [15:0] slot_n_log2,
+  output logic [3:0]  slot_interleave,
   output logic [3:0]  slot_write,
   input  logic [3:0]  slot_lock,
 
@@ -536,6 +537,7 @@ module cdec_ring #(
   // Slot configuration, kept through both resets
   logic [3:0]  config_n_log2 [4];
   logic [11:0] config_k      [4];
+  logic [3:0]  config_interleave;
   logic [3:0]  config_valid;
 
   always_comb begin
@@ -547,9 +549,10 @@ module cdec_ring #(
 
   always_ff @(posedge clk) begin
     if (slot_write[slot_index] & ~slot_lock[slot_index]) begin
-      config_n_log2[slot_index] <= core_data[3:0];
-      config_k[slot_index]      <= core_data[15:4];
-      config_valid[slot_index]  <= core_data[31];
+      config_n_log2[slot_index]     <= core_data[3:0];
+      config_k[slot_index]          <= core_data[15:4];
+      config_interleave[slot_index] <= core_data[16];
+      config_valid[slot_index]      <= core_data[31];
     end
   end
 
@@ -558,6 +561,7 @@ module cdec_ring #(
       slot_valid[slot]           = config_valid[slot];
       slot_k[12 * slot +: 12]    = config_k[slot];
       slot_n_log2[4 * slot +: 4] = config_n_log2[slot];
+      slot_interleave[slot]      = config_interleave[slot];
     end
   end
 
@@ -578,7 +582,8 @@ module cdec_ring #(
           end else begin
             core_status <= STATUS_READ;
           end
-          core_result <= {config_valid[slot_index], 15'd0, config_k[slot_index], config_n_log2[slot_index]};
+          core_result <= {config_valid[slot_index], 14'd0, config_interleave[slot_index], config_k[slot_index],
+                          config_n_log2[slot_index]};
         end else begin
           core_status <= STATUS_READ;
           case (core_address[4:2])
