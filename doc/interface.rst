@@ -236,9 +236,9 @@ of the last payload beat are 0. Payload beats have ``dec_last`` = 0 and
 ``dec_crc_ok`` = 0. An error block has no payload beats.
 
 For polar, the payload bits are c_0 to c_A-1, where c_0 to c_K-1 are the K
-information bits of the selected path in decoding order. For turbo, they are
-b_0 to b_A-1, where b_0 to b_K-1 are the hard decisions of the last
-half-iteration in natural order.
+information bits of the selected path in their original order (section 4.4).
+For turbo, they are b_0 to b_A-1, where b_0 to b_K-1 are the hard decisions
+of the last half-iteration in natural order.
 
 4.3 Status Beat
 ~~~~~~~~~~~~~~~
@@ -267,9 +267,16 @@ A polar block passes the NR check (CRC24C, generator 0x1B2B117 including the
 x^24 term) when an LFSR that starts at 0 and is fed, in this order, 24 ones,
 the bits c_0 to c_K-25, and the 24 CRC bits c_K-24 to c_K-1 holds 0 at the
 end. Before they enter the LFSR, the last 16 CRC bits are XORed with the
-header's rnti field, rnti bit 15 with c_K-16 and rnti bit 0 with c_K-1. The
-K-bit interleaver of NR downlink control is not applied, so the block
-expects c_0 to c_K-1 in decoding order.
+header's rnti field, rnti bit 15 with c_K-16 and rnti bit 0 with c_K-1.
+
+The decoder finds the information bits of a path in decoding order, as
+c'_0 to c'_K-1. When the slot's IL bit (section 6.3) is 1 and K is at most
+164, the block undoes the K-bit interleaver of NR downlink control (TS 38.212,
+section 5.3.1.1, with I_IL = 1), under which the transmitter sent
+c'_k = c_Pi(k). Otherwise c_k = c'_k. The pattern Pi is Pi_IL_max of TS
+38.212, Table 5.3.1.1-1, shortened to K. Its entries of at least 164 - K are
+kept in table order, and 164 - K is subtracted from each (at K = 64, Pi(0) to
+Pi(3) are 1, 4, 6 and 8).
 
 A turbo block passes the LTE check (CRC24A, generator 0x1864CFB) when an LFSR
 that starts at 0 and is fed b_0 to b_K-1 holds 0 at the end. The check is made
@@ -396,13 +403,16 @@ Bits    Field       Meaning
 Each SLOT_CFG register describes the polar code of one slot with the fields
 below.
 
-=======  ======  =================================================
+=======  ======  ===========================================================================
 Bits     Field   Meaning
-=======  ======  =================================================
+=======  ======  ===========================================================================
 [3:0]    n_log2  log2 N of the slot's code
 [15:4]   K       K of the slot's code, payload plus 24 CRC bits
+[16]     IL      The code carries the K-bit interleaver (section 4.4), ignored when K is above 164
 [31]     VALID   The slot holds a complete configuration
-=======  ======  =================================================
+=======  ======  ===========================================================================
+
+A read returns IL as written, also when K is above 164.
 
 6.4 Schedule Words
 ~~~~~~~~~~~~~~~~~~

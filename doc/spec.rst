@@ -409,7 +409,9 @@ cycles per 2,048-bit turbo block at 8 iterations.
 The engine starts the next polar candidate 3 cycles after the last node of
 the previous one, while that result is sent. The new candidate records no
 bits until the previous payload has been read (Nahcolite-CDEC Ports and
-Registers, section 3.5).
+Registers, section 3.5). With the K-bit interleaver the result stage begins
+with the de-interleave pass of section 10.4, which the new candidate
+therefore also waits for once it has a node to record.
 
 A turbo block is its own working store, so back to back its period is its
 decode time (section 9.5) plus its 770 input beats. The workload run measures
@@ -455,8 +457,12 @@ K    Nodes  Steps  Root  LLR RAM  Register  List  Output  Total
 164  49     82     72    502      214       574   12      1374
 ===  =====  =====  ====  =======  ========  ====  ======  =====
 
-The model's workload mean (K = 64 and 88) is 854 cycles. At 8 elements the
-workload run measures a period of 848 cycles, against the limit of 1,000.
+The model's workload mean (K = 64 and 88) is 854 cycles, without the
+de-interleave pass. The workload's codes are DCIs with IL = 1. At 8 elements
+the workload run measures 885 cycles per candidate (``polar_cycles``), against
+the limit of 1,000. Without the interleaver it measured 848 cycles. The pass
+takes 74 and 94 cycles at K = 64 and 88, but it adds only 37 to the mean,
+because the next candidate decodes its first nodes while the pass runs.
 Every schedule fits in the 128 entries of a slot.
 
 9.5 Turbo Cycle Budget
@@ -543,14 +549,39 @@ no candidates.
 
 The information bits of a node are u = x F^(x)s over the node, taken at its
 information positions (all of R1, the last of REP, all but the first of SPC).
-F^(x)s is its own inverse. The K information bits c_0 to c_K-1 of a path are
-collected in decoding order.
+F^(x)s is its own inverse. The K information bits c'_0 to c'_K-1 of a path
+are collected in decoding order. When the slot's IL bit is 1 and K is at most
+164, they are put back in their original order c_0 to c_K-1, which undoes the
+K-bit interleaver of NR downlink control. Otherwise c_k = c'_k. The pattern
+and the CRC check of a path on c_0 to c_K-1 are specified in Nahcolite-CDEC
+Ports and Registers, section 4.4.
 
-The CRC check of a path is specified in Nahcolite-CDEC Ports and Registers,
-section 4.4. The result is the active path with the lowest (PM, slot) that
-passes the check. If none passes, it is the active path with the lowest
-(PM, slot), and crc_ok is 0. The K-bit interleaver of NR downlink control is
-not applied.
+The result is the active path with the lowest (PM, slot) that passes the
+check. If none passes, it is the active path with the lowest (PM, slot), and
+crc_ok is 0.
+
+The decision register file holds the bits of all eight slots in decoding
+order, with bits 8w to 8w + 7 of slot p in byte p of word w. With the
+interleaver, the result stage first makes a de-interleave pass, which reads
+words 0 to 20 and writes bit k of every slot to bit Pi(k) of words 32 to 52
+through the write mask. The CRC check, the path select and the payload
+assembly then work on words 32 up and are otherwise unchanged. The pass walks
+the 164 entries of Pi_IL_max in table order, eight to a row. In each cycle it
+takes the first entry of its row that is at least 164 - K and has not been
+taken, and it moves to the next row when none is left, so only a row without
+such an entry costs a cycle of its own. The pass lasts the cycles listed
+below.
+
+===  ============
+K    Pass cycles
+===  ============
+25   40
+40   53
+64   74
+88   94
+128  130
+164  165
+===  ============
 
 10.5 Schedule Construction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
