@@ -815,35 +815,34 @@ module cdec_paths #(
   // De-interleave pass
   // ---------------------------------------------------------------------------
 
-  // Pattern of TS 38.212, Table 5.3.1.1-1, eight entries a row
-  typedef logic [0:7][7:0] pattern_row_t;
+  // Pattern of TS 38.212, Table 5.3.1.1-1, eight entries a row. The rows and
+  // their entries are written in table order from the top bits down, so row
+  // r starts at bit 64 (20 - r) and holds entry e in its byte 7 - e.
+  typedef logic [7:0][7:0] pattern_row_t;
 
-  function automatic pattern_row_t pattern_row(input logic [4:0] row);
-    case (row)
-      5'd0:    return '{8'd0,   8'd2,   8'd4,   8'd7,   8'd9,   8'd14,  8'd19,  8'd20};
-      5'd1:    return '{8'd24,  8'd25,  8'd26,  8'd28,  8'd31,  8'd34,  8'd42,  8'd45};
-      5'd2:    return '{8'd49,  8'd50,  8'd51,  8'd53,  8'd54,  8'd56,  8'd58,  8'd59};
-      5'd3:    return '{8'd61,  8'd62,  8'd65,  8'd66,  8'd67,  8'd69,  8'd70,  8'd71};
-      5'd4:    return '{8'd72,  8'd76,  8'd77,  8'd81,  8'd82,  8'd83,  8'd87,  8'd88};
-      5'd5:    return '{8'd89,  8'd91,  8'd93,  8'd95,  8'd98,  8'd101, 8'd104, 8'd106};
-      5'd6:    return '{8'd108, 8'd110, 8'd111, 8'd113, 8'd115, 8'd118, 8'd119, 8'd120};
-      5'd7:    return '{8'd122, 8'd123, 8'd126, 8'd127, 8'd129, 8'd132, 8'd134, 8'd138};
-      5'd8:    return '{8'd139, 8'd140, 8'd1,   8'd3,   8'd5,   8'd8,   8'd10,  8'd15};
-      5'd9:    return '{8'd21,  8'd27,  8'd29,  8'd32,  8'd35,  8'd43,  8'd46,  8'd52};
-      5'd10:   return '{8'd55,  8'd57,  8'd60,  8'd63,  8'd68,  8'd73,  8'd78,  8'd84};
-      5'd11:   return '{8'd90,  8'd92,  8'd94,  8'd96,  8'd99,  8'd102, 8'd105, 8'd107};
-      5'd12:   return '{8'd109, 8'd112, 8'd114, 8'd116, 8'd121, 8'd124, 8'd128, 8'd130};
-      5'd13:   return '{8'd133, 8'd135, 8'd141, 8'd6,   8'd11,  8'd16,  8'd22,  8'd30};
-      5'd14:   return '{8'd33,  8'd36,  8'd44,  8'd47,  8'd64,  8'd74,  8'd79,  8'd85};
-      5'd15:   return '{8'd97,  8'd100, 8'd103, 8'd117, 8'd125, 8'd131, 8'd136, 8'd142};
-      5'd16:   return '{8'd12,  8'd17,  8'd23,  8'd37,  8'd48,  8'd75,  8'd80,  8'd86};
-      5'd17:   return '{8'd137, 8'd143, 8'd13,  8'd18,  8'd38,  8'd144, 8'd39,  8'd145};
-      5'd18:   return '{8'd40,  8'd146, 8'd41,  8'd147, 8'd148, 8'd149, 8'd150, 8'd151};
-      5'd19:   return '{8'd152, 8'd153, 8'd154, 8'd155, 8'd156, 8'd157, 8'd158, 8'd159};
-      5'd20:   return '{8'd160, 8'd161, 8'd162, 8'd163, 8'd0,   8'd0,   8'd0,   8'd0};
-      default: return '0;
-    endcase
-  endfunction
+  localparam logic [1343:0] PATTERN = {
+    {8'd0,   8'd2,   8'd4,   8'd7,   8'd9,   8'd14,  8'd19,  8'd20},
+    {8'd24,  8'd25,  8'd26,  8'd28,  8'd31,  8'd34,  8'd42,  8'd45},
+    {8'd49,  8'd50,  8'd51,  8'd53,  8'd54,  8'd56,  8'd58,  8'd59},
+    {8'd61,  8'd62,  8'd65,  8'd66,  8'd67,  8'd69,  8'd70,  8'd71},
+    {8'd72,  8'd76,  8'd77,  8'd81,  8'd82,  8'd83,  8'd87,  8'd88},
+    {8'd89,  8'd91,  8'd93,  8'd95,  8'd98,  8'd101, 8'd104, 8'd106},
+    {8'd108, 8'd110, 8'd111, 8'd113, 8'd115, 8'd118, 8'd119, 8'd120},
+    {8'd122, 8'd123, 8'd126, 8'd127, 8'd129, 8'd132, 8'd134, 8'd138},
+    {8'd139, 8'd140, 8'd1,   8'd3,   8'd5,   8'd8,   8'd10,  8'd15},
+    {8'd21,  8'd27,  8'd29,  8'd32,  8'd35,  8'd43,  8'd46,  8'd52},
+    {8'd55,  8'd57,  8'd60,  8'd63,  8'd68,  8'd73,  8'd78,  8'd84},
+    {8'd90,  8'd92,  8'd94,  8'd96,  8'd99,  8'd102, 8'd105, 8'd107},
+    {8'd109, 8'd112, 8'd114, 8'd116, 8'd121, 8'd124, 8'd128, 8'd130},
+    {8'd133, 8'd135, 8'd141, 8'd6,   8'd11,  8'd16,  8'd22,  8'd30},
+    {8'd33,  8'd36,  8'd44,  8'd47,  8'd64,  8'd74,  8'd79,  8'd85},
+    {8'd97,  8'd100, 8'd103, 8'd117, 8'd125, 8'd131, 8'd136, 8'd142},
+    {8'd12,  8'd17,  8'd23,  8'd37,  8'd48,  8'd75,  8'd80,  8'd86},
+    {8'd137, 8'd143, 8'd13,  8'd18,  8'd38,  8'd144, 8'd39,  8'd145},
+    {8'd40,  8'd146, 8'd41,  8'd147, 8'd148, 8'd149, 8'd150, 8'd151},
+    {8'd152, 8'd153, 8'd154, 8'd155, 8'd156, 8'd157, 8'd158, 8'd159},
+    {8'd160, 8'd161, 8'd162, 8'd163, 8'd0,   8'd0,   8'd0,   8'd0}
+  };
 
   // Bit k of the decoding order moves to bit Pi(k) of words 32 up, all slots
   // at once through the write mask. The walk takes one pattern entry of at
@@ -867,14 +866,14 @@ module cdec_paths #(
   logic [63:0]  permute_mask;
 
   always_comb begin
-    permute_values = pattern_row(permute_row);
+    permute_values = PATTERN[{5'd20 - permute_row, 6'd0} +: 64];
     permute_value  = 8'd0;
     for (int entry = 0; entry < 8; entry++) begin
-      permute_open[entry] = !permute_taken[entry] && permute_values[entry] >= final_offset;
+      permute_open[entry] = !permute_taken[entry] && permute_values[7 - entry] >= final_offset;
     end
     permute_pick = permute_open & (~permute_open + 8'd1);
     for (int entry = 0; entry < 8; entry++) begin
-      permute_value = permute_value | (permute_values[entry] & {8{permute_pick[entry]}});
+      permute_value = permute_value | (permute_values[7 - entry] & {8{permute_pick[entry]}});
     end
   end
 
@@ -912,7 +911,7 @@ module cdec_paths #(
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
-      permute_data[slot*8 +: 8] = {8{decision_ram_rd[slot*8 + permute_bit]}};
+      permute_data[slot*8 +: 8] = {8{decision_ram_rd[{3'(slot), permute_bit}]}};
       permute_mask[slot*8 +: 8] = 8'd1 << permute_target[2:0];
     end
   end
