@@ -47,7 +47,7 @@ def crc24c_attach(payload, rnti=0):
 
 
 def crc24c_check(bits, rnti=0):
-    """Check payload + masked CRC bits (c_0 .. c_{K-1} in decoding order)."""
+    """Check payload + masked CRC bits (c_0 .. c_{K-1} in original order)."""
     payload = bits[:len(bits) - CRC_LENGTH]
     parity = _unmask(bits[len(bits) - CRC_LENGTH:], rnti)
     return remainder(list(payload) + parity, CRC24C_POLY, _ONES_PREFIX) == 0

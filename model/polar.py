@@ -25,6 +25,18 @@ CRITICAL_FRACTION = 0.5
 LLR_SCALE = 4.0
 SCHEDULE_WORDS = 64
 
+# K-bit interleaver of NR downlink control, TS 38.212 table 5.3.1.1-1
+K_IL_MAX = 164
+PI_IL_MAX = (
+    0, 2, 4, 7, 9, 14, 19, 20, 24, 25, 26, 28, 31, 34, 42, 45, 49, 50, 51, 53, 54, 56, 58, 59,
+    61, 62, 65, 66, 67, 69, 70, 71, 72, 76, 77, 81, 82, 83, 87, 88, 89, 91, 93, 95, 98, 101, 104, 106,
+    108, 110, 111, 113, 115, 118, 119, 120, 122, 123, 126, 127, 129, 132, 134, 138, 139, 140, 1, 3, 5, 8,
+    10, 15, 21, 27, 29, 32, 35, 43, 46, 52, 55, 57, 60, 63, 68, 73, 78, 84, 90, 92, 94, 96,
+    99, 102, 105, 107, 109, 112, 114, 116, 121, 124, 128, 130, 133, 135, 141, 6, 11, 16, 22, 30, 33, 36,
+    44, 47, 64, 74, 79, 85, 97, 100, 103, 117, 125, 131, 136, 142, 12, 17, 23, 37, 48, 75, 80, 86,
+    137, 143, 13, 18, 38, 144, 39, 145, 40, 146, 41, 147, 148, 149, 150, 151, 152, 153, 154, 155, 156, 157,
+    158, 159, 160, 161, 162, 163)
+
 R0, REP, SPC, R1 = range(4)
 TYPE_NAMES = ('R0', 'REP', 'SPC', 'R1')
 R0_MAX_SIZE = 256
@@ -43,8 +55,27 @@ def polarisation_weight(index):
     return sum(PW_BETA ** j for j in range(index.bit_length()) if index >> j & 1)
 
 
+def interleaver_pattern(k):
+    """Pi(0) .. Pi(K-1): decoding position j carries bit c_Pi(j)."""
+    if not 0 < k <= K_IL_MAX:
+        raise ValueError(f'no K-bit interleaver for K {k}')
+    shift = K_IL_MAX - k
+    return [m - shift for m in PI_IL_MAX if m >= shift]
+
+
+def interleave(bits, pattern):
+    return [bits[p] for p in pattern]
+
+
+def deinterleave(bits, pattern):
+    original = [0] * len(pattern)
+    for position, p in enumerate(pattern):
+        original[p] = bits[position]
+    return original
+
+
 class PolarCode:
-    def __init__(self, n_log2, k, fraction=CRITICAL_FRACTION):
+    def __init__(self, n_log2, k, fraction=CRITICAL_FRACTION, interleaved=False):
         if not 5 <= n_log2 <= 9 or not CRC_LENGTH < k <= (1 << n_log2):
             raise ValueError(f'no polar code for n_log2 {n_log2}, K {k}')
         self.n_log2 = n_log2
@@ -52,6 +83,7 @@ class PolarCode:
         self.k = k
         self.payload_length = k - CRC_LENGTH
         self.fraction = fraction
+        self.interleaved = interleaved
 
         # Frozen set and critical set
         ascending = sorted(range(self.size), key=lambda i: (polarisation_weight(i), i))
@@ -86,6 +118,13 @@ class PolarCode:
             self._decompose(stage - 1, offset + size // 2)
             return
         self.nodes.append(node)
+
+    # The IL bit is ignored above K_IL_MAX, as in NR.
+    @property
+    def pattern(self):
+        if self.interleaved and self.k <= K_IL_MAX:
+            return interleaver_pattern(self.k)
+        return list(range(self.k))
 
     @property
     def list_steps(self):
@@ -122,7 +161,7 @@ def slot_schedule(code):
     entries = [node_entry(node, i == count - 1) for i, node in enumerate(code.nodes)]
     entries += [0] * (2 * SCHEDULE_WORDS - count)
     words = [entries[2 * i] | entries[2 * i + 1] << 16 for i in range(SCHEDULE_WORDS)]
-    slot_cfg = code.n_log2 | code.k << 4 | 1 << 31
+    slot_cfg = code.n_log2 | code.k << 4 | int(code.interleaved) << 16 | 1 << 31
     return words, slot_cfg
 
 
@@ -157,7 +196,7 @@ def encode(code, payload, rnti):
     if len(payload) != code.payload_length:
         raise ValueError(f'payload must have {code.payload_length} bits')
     u = np.zeros(code.size, dtype=np.uint8)
-    u[code.info] = crc24c_attach(payload, rnti)
+    u[code.info] = interleave(crc24c_attach(payload, rnti), code.pattern)
     return transform(u)
 
 
@@ -341,12 +380,14 @@ class Decoder:
     # -------------------------------------------------------------------------
 
     def _select(self):
+        pattern = self.code.pattern
         ranked = sorted((int(self.pm[p]), p) for p in self.paths if self.active[p])
-        passing = [(pm, p) for pm, p in ranked if crc24c_check(list(self.info[p]), self.rnti)]
+        bits = {p: deinterleave([int(b) for b in self.info[p]], pattern) for _, p in ranked}
+        passing = [(pm, p) for pm, p in ranked if crc24c_check(bits[p], self.rnti)]
         pm, slot = (passing or ranked)[0]
-        bits = [int(b) for b in self.info[slot]]
-        return {'payload': bits[:self.code.payload_length], 'crc_ok': bool(passing),
-                'slot': slot, 'pm': pm, 'info': bits, 'trace': self.trace}
+        return {'payload': bits[slot][:self.code.payload_length], 'crc_ok': bool(passing),
+                'slot': slot, 'pm': pm, 'info': [int(b) for b in self.info[slot]], 'bits': bits[slot],
+                'rank': ranked.index((pm, slot)), 'trace': self.trace}
 
 
 def decode(code, llrs, rnti, trace=False):
@@ -373,9 +414,9 @@ def format_trace(trace):
 # =============================================================================
 
 def make_polar_case(n_log2, k, rnti, payload_bits, llrs=None, ebn0_db=None,
-                    seed=0, scale=LLR_SCALE, trace=False):
+                    seed=0, scale=LLR_SCALE, trace=False, interleaved=False):
     """Encode one candidate, build or take its 8-bit LLRs and decode them."""
-    code = PolarCode(n_log2, k)
+    code = PolarCode(n_log2, k, interleaved=interleaved)
     codeword = encode(code, payload_bits, rnti)
     if llrs is None:
         if ebn0_db is None:
@@ -471,7 +512,72 @@ def selftest():
             words, slot_cfg = slot_schedule(code)
             require(parse_schedule(words) == [(n.type, n.stage, n.k) for n in code.nodes])
             require(slot_cfg == (n_log2 | k << 4 | 1 << 31))
+            code.interleaved = True
+            require(slot_schedule(code)[1] == slot_cfg | 1 << 16)
             checks += 1
+
+    # Interleaver table and patterns
+    require(sorted(PI_IL_MAX) == list(range(K_IL_MAX)), 'interleaver table is no permutation')
+    require(interleaver_pattern(K_IL_MAX) == list(PI_IL_MAX), 'pattern of K 164 differs from the table')
+    for k in range(CRC_LENGTH + 1, K_IL_MAX + 1):
+        pattern = interleaver_pattern(k)
+        require(sorted(pattern) == list(range(k)), f'K {k}: pattern is no permutation')
+        require(pattern[-16:] == list(range(k - 16, k)), f'K {k}: RNTI bits not last')
+        require(deinterleave(interleave(list(range(k)), pattern), pattern) == list(range(k)))
+    require(interleaver_pattern(40)[:14] == [2, 3, 5, 8, 10, 14, 15, 16, 0, 4, 6, 9, 11, 17], 'pattern of K 40')
+    checks += 1
+
+    # The table is the CRC24C parity equations in order: each CRC bit comes
+    # right after those payload bits of its equation that no earlier CRC bit
+    # took, in ascending order. Rebuilding it from the generator checks every
+    # entry and the direction.
+    def parity_equations(payload_length):
+        zero = crc24c_attach([0] * payload_length)[payload_length:]
+        equations = [[] for _ in range(CRC_LENGTH)]
+        for i in range(payload_length):
+            parity = crc24c_attach([int(i == j) for j in range(payload_length)])[payload_length:]
+            for j in range(CRC_LENGTH):
+                if parity[j] != zero[j]:
+                    equations[j].append(i)
+        return equations
+
+    order = []
+    for j, equation in enumerate(parity_equations(K_IL_MAX - CRC_LENGTH)):
+        order += [i for i in equation if i not in order] + [K_IL_MAX - CRC_LENGTH + j]
+    require(order == list(PI_IL_MAX), 'interleaver table differs from the CRC24C construction')
+
+    # Every shortened pattern keeps each CRC bit behind its payload bits.
+    for k in (25, 40, 64, 88, 100, 140, 163):
+        position = deinterleave(list(range(k)), interleaver_pattern(k))
+        for j, equation in enumerate(parity_equations(k - CRC_LENGTH)):
+            require(all(position[i] < position[k - CRC_LENGTH + j] for i in equation),
+                    f'K {k}: CRC bit {j} ahead of its payload bits')
+    checks += 1
+
+    # Interleaved round trips, the IL bit ignored above K 164
+    for n_log2, k in ((6, 40), (9, 64), (9, 88), (8, 140), (9, 164), (5, 28), (7, 56)):
+        payload = list(rng.randint(0, 2, k - CRC_LENGTH))
+        rnti = int(rng.randint(0, 1 << 16))
+        case = make_polar_case(n_log2, k, rnti, payload, interleaved=True)
+        require(case['crc_ok'] and case['payload'] == payload, f'interleaved N {1 << n_log2}, K {k}')
+        require(case['slot_cfg'] >> 16 & 1, 'IL bit missing from SLOT_CFG')
+        code = case['code']
+        u = transform(case['codeword'])
+        require(list(u[code.info]) == interleave(crc24c_attach(payload, rnti), interleaver_pattern(k)),
+                f'K {k}: encoder bit order')
+        plain = PolarCode(n_log2, k)
+        require(not decode(plain, case['llrs'], rnti)['crc_ok'], f'K {k}: IL = 1 code passes as IL = 0')
+        plain_llrs = [LLR_MAX if bit == 0 else -LLR_MAX for bit in encode(plain, payload, rnti)]
+        require(not decode(code, plain_llrs, rnti)['crc_ok'], f'K {k}: IL = 0 code passes as IL = 1')
+        checks += 1
+    for n_log2, k in ((8, 165), (9, 200)):
+        payload = list(rng.randint(0, 2, k - CRC_LENGTH))
+        rnti = int(rng.randint(0, 1 << 16))
+        require(np.array_equal(encode(PolarCode(n_log2, k, interleaved=True), payload, rnti),
+                               encode(PolarCode(n_log2, k), payload, rnti)), f'K {k}: IL not ignored')
+        case = make_polar_case(n_log2, k, rnti, payload, interleaved=True)
+        require(case['crc_ok'] and case['payload'] == payload and case['slot_cfg'] >> 16 & 1)
+        checks += 1
 
     # Deterministic noisy decode
     code = PolarCode(9, 88)
@@ -487,18 +593,20 @@ def selftest():
         check_trace(decode(code, llrs, 0x4321, trace=True)['trace'])
     checks += 1
 
-    # List decoding against successive cancellation
+    # List decoding against successive cancellation, with and without the
+    # interleaver
     failures = {}
-    for fraction in (0.0, CRITICAL_FRACTION):
-        code = PolarCode(9, 88, fraction)
-        failures[fraction] = 0
+    for fraction, interleaved in ((0.0, False), (CRITICAL_FRACTION, False), (CRITICAL_FRACTION, True)):
+        code = PolarCode(9, 88, fraction, interleaved)
+        failures[fraction, interleaved] = 0
         for frame in range(100):
             payload = list(np.random.RandomState(frame).randint(0, 2, 64))
             llrs = channel_llrs(encode(code, payload, 0x4321), 2.0, 64 / 512, seed=frame)
             result = decode(code, llrs, 0x4321)
-            failures[fraction] += not (result['crc_ok'] and result['payload'] == payload)
-    require(failures[CRITICAL_FRACTION] <= 8 and failures[0.0] >= 2 * failures[CRITICAL_FRACTION] + 5,
-            f'block errors {failures}')
+            failures[fraction, interleaved] += not (result['crc_ok'] and result['payload'] == payload)
+    list_failures = failures[CRITICAL_FRACTION, False]
+    require(list_failures <= 8 and failures[0.0, False] >= 2 * list_failures + 5, f'block errors {failures}')
+    require(failures[CRITICAL_FRACTION, True] <= 8, f'block errors {failures}')
     checks += 1
     print(f'selftest passed ({checks} checks)')
 
@@ -508,8 +616,8 @@ def selftest():
 # =============================================================================
 
 def _bler_point(arguments):
-    n_log2, k, fraction, ebn0_db, frames, seed = arguments
-    code = PolarCode(n_log2, k, fraction)
+    n_log2, k, fraction, interleaved, ebn0_db, frames, seed = arguments
+    code = PolarCode(n_log2, k, fraction, interleaved)
     rng = np.random.RandomState(seed)
     errors = 0
     for frame in range(frames):
@@ -521,9 +629,9 @@ def _bler_point(arguments):
     return errors
 
 
-def bler(n_log2, ks, fractions, points, frames, jobs):
+def bler(n_log2, ks, fractions, points, frames, jobs, interleaved=False):
     from multiprocessing import Pool
-    work = [(n_log2, k, fraction, ebn0, frames, 100 * k + int(round(ebn0 * 10)))
+    work = [(n_log2, k, fraction, interleaved, ebn0, frames, 100 * k + int(round(ebn0 * 10)))
             for k in ks for fraction in fractions for ebn0 in points]
     with Pool(jobs) as pool:
         errors = pool.map(_bler_point, work)
@@ -553,6 +661,7 @@ def main():
     parser.add_argument('--frames', type=int, default=2000)
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--il', action='store_true', help='K-bit interleaver on (IL = 1)')
     args = parser.parse_args()
 
     if args.selftest:
@@ -561,12 +670,12 @@ def main():
         code = PolarCode(args.n, args.k[0])
         payload = list(np.random.RandomState(args.seed).randint(0, 2, code.payload_length))
         case = make_polar_case(args.n, args.k[0], args.rnti, payload, ebn0_db=args.ebn0[0],
-                               seed=args.seed, trace=True)
+                               seed=args.seed, trace=True, interleaved=args.il)
         print(format_trace(case['trace']))
         print(f"crc_ok {int(case['crc_ok'])} slot {case['slot']} pm {case['pm']}"
               f" payload_ok {int(case['payload'] == payload)}")
     elif args.bler:
-        bler(args.n, args.k, args.fractions, args.ebn0, args.frames, args.jobs)
+        bler(args.n, args.k, args.fractions, args.ebn0, args.frames, args.jobs, args.il)
     else:
         parser.print_help()
         return 2

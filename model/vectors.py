@@ -119,6 +119,7 @@ def custom_code(n_log2, runs, critical, expected):
     code.info = [int(i) for i in np.flatnonzero(~frozen)]
     code.k = len(code.info)
     code.payload_length = code.k - CRC_LENGTH
+    code.interleaved = False
     code.frozen = frozen
     code.critical = np.zeros(code.size, dtype=bool)
     code.critical[critical] = True
