@@ -68,7 +68,8 @@
       "+test=errors",
       "+test=maxsize",
       "+test=sizes",
-      "+test=ties"
+      "+test=ties",
+      "+test=interleaver"
     ]
   },
   "spec": "doc/spec.rst",

@@ -40,13 +40,17 @@ TURBO_SWEEP = 13
 POLAR_CUSTOM = 14
 POLAR_GENERATED = 15
 POLAR_TIES = 16
+POLAR_IL_FIRST = 17
+POLAR_IL_SECOND = 18
+POLAR_IL_SHORTEST = 19
 
 # Kind field of a block descriptor: the kind in bits 7:0, and bit 8 set when
 # the data beats are generated from the seed in bits 31:16
 GENERATED = 1 << 8
 
-# Slot configurations (n_log2, K), as named CONFIG_* in tb/cdec_tb.sv
-CONFIGS = [(9, 64), (9, 88), (9, 512), (5, 28), (9, 164), (7, 56), (6, 40), (8, 100)]
+# Slot configurations (n_log2, K, IL), as named CONFIG_* in tb/cdec_tb.sv.
+# IL is ignored above K = 164, which the largest code shows.
+CONFIGS = [(9, 64, 1), (9, 88, 1), (9, 512, 1), (5, 28, 0), (9, 164, 0), (7, 56, 1), (6, 40, 0), (8, 100, 0)]
 
 # Schedules that the weight construction never gives but a slot accepts:
 # (n_log2, runs of (frozen, length), critical positions, expected nodes).
@@ -65,6 +69,11 @@ CUSTOM_CODES = [
      [1, 3, 6, 7, 8, 9, 10],
      [(REP, 1, 1), (REP, 1, 1), (R0, 1, 0), (R1, 1, 2), (R1, 3, 3), (SPC, 4, 0)]),
 ]
+
+
+# Interleaver codes, numbered after the custom codes
+INTERLEAVER_CONFIGS = [(7, 40, 1), (8, 140, 1), (9, 164, 1), (8, 200, 1), (5, 28, 1), (5, 25, 1)]
+CONFIG_INTERLEAVER = len(CONFIGS) + len(CUSTOM_CODES)
 
 
 # Tie candidates: (configuration, slot, blocks). Their LLRs are -2 to 2, so
@@ -174,18 +183,39 @@ class Library:
 # Polar candidates
 # =============================================================================
 
+def polar_add(library, kind, code, slot, llrs, rnti):
+    result = decode(code, llrs, rnti)
+    expected = payload_beats(result['payload']) + [status_beat(result['crc_ok'], 0, code.k, 0)]
+    library.add(kind, header_beat(0, slot, code.k, code.n_log2, 0, rnti), llr_beats(llrs), expected)
+    return result
+
+
 def polar_block(library, kind, code, slot, rng, ebn0_db, scale, rnti_error=0):
-    n_log2, k = code.n_log2, code.k
     payload = [int(b) for b in rng.randint(0, 2, code.payload_length)]
     rnti = int(rng.randint(1, 1 << 16))
     codeword = encode(code, payload, rnti)
     llrs = channel_llrs(codeword, ebn0_db, code.payload_length / code.size, scale,
                         int(rng.randint(1 << 30)))
     llrs = with_minimum(llrs, rng)
-    header_rnti = rnti ^ rnti_error
-    result = decode(code, llrs, header_rnti)
-    expected = payload_beats(result['payload']) + [status_beat(result['crc_ok'], 0, k, 0)]
-    library.add(kind, header_beat(0, slot, k, n_log2, 0, header_rnti), llr_beats(llrs), expected)
+    result = polar_add(library, kind, code, slot, llrs, rnti ^ rnti_error)
+    return result['crc_ok'], result['payload'] == payload
+
+
+# A candidate that passes the CRC on a path other than the one of the lowest
+# metric, found by trying channel seeds in turn
+def polar_list_pick(library, kind, code, slot, rng, ebn0_db, scale):
+    payload = [int(b) for b in rng.randint(0, 2, code.payload_length)]
+    rnti = int(rng.randint(1, 1 << 16))
+    codeword = encode(code, payload, rnti)
+    first = int(rng.randint(1 << 30))
+    for attempt in range(2000):
+        llrs = channel_llrs(codeword, ebn0_db, code.payload_length / code.size, scale, first + attempt)
+        result = decode(code, llrs, rnti)
+        if result['crc_ok'] and result['rank'] > 0:
+            break
+    else:
+        raise ValueError(f'N {code.size}, K {code.k}: no candidate decoded off the best metric')
+    result = polar_add(library, kind, code, slot, with_minimum(llrs, rng), rnti)
     return result['crc_ok'], result['payload'] == payload
 
 
@@ -260,13 +290,20 @@ def build(seed):
     library = Library()
     summary = []
 
-    codes = [PolarCode(n_log2, k) for n_log2, k in CONFIGS] + [custom_code(*custom) for custom in CUSTOM_CODES]
+    codes = [PolarCode(n_log2, k, interleaved=bool(il)) for n_log2, k, il in CONFIGS]
+    codes += [custom_code(*custom) for custom in CUSTOM_CODES]
+    codes += [PolarCode(n_log2, k, interleaved=bool(il)) for n_log2, k, il in INTERLEAVER_CONFIGS]
 
     def polar(kind, config, slot, settings, rnti_error=0):
         code = codes[config]
         for ebn0_db, scale in settings:
             summary.append((kind, (code.n_log2, code.k)) + polar_block(library, kind, code, slot, rng, ebn0_db,
                                                                        scale, rnti_error))
+
+    def list_pick(kind, config, slot, ebn0_db, scale):
+        code = codes[config]
+        summary.append((kind, (code.n_log2, code.k)) + polar_list_pick(library, kind, code, slot, rng, ebn0_db,
+                                                                         scale))
 
     def turbo_blocks(kind, k, settings):
         for iterations, ebn0_db, corrupt_bit in settings:
@@ -291,11 +328,39 @@ def build(seed):
     polar(POLAR_CUSTOM, 9, 2, [(14.0, 8), (2.0, 16)])
     polar(POLAR_CUSTOM, 10, 3, [(12.0, 8), (1.0, 16)])
     turbo_sweep(library)
-    for config, code in enumerate(codes):
+    for config, code in enumerate(codes[:CONFIG_INTERLEAVER]):
         for number in range(2):
             polar_generated(library, code, config % 4, 0x100 + 2 * config + number, rng)
     for config, slot, count in TIE_CODES:
         polar_ties(library, codes[config], slot, rng, count)
+
+    # Interleaver run, first group on slots 0 to 3: K = 64, 88, 40 and 140
+    polar(POLAR_IL_FIRST, 0, 0, [(8.0, 8)])
+    polar(POLAR_IL_FIRST, 1, 1, [(8.0, 8)])
+    polar(POLAR_IL_FIRST, CONFIG_INTERLEAVER, 2, [(10.0, 8)])
+    polar(POLAR_IL_FIRST, CONFIG_INTERLEAVER + 1, 3, [(8.0, 8)])
+    for config, slot in ((0, 0), (1, 1)):
+        list_pick(POLAR_IL_FIRST, config, slot, 1.5, 4)
+    for ebn0_db, scale in ((2.5, 4), (0.0, 8)):
+        for config, slot in ((0, 0), (1, 1), (CONFIG_INTERLEAVER, 2), (CONFIG_INTERLEAVER + 1, 3)):
+            polar(POLAR_IL_FIRST, config, slot, [(ebn0_db, scale)])
+    polar(POLAR_IL_FIRST, 0, 0, [(6.0, 8)], rnti_error=0x8001)
+    polar(POLAR_IL_FIRST, CONFIG_INTERLEAVER + 1, 3, [(6.0, 8)], rnti_error=0x0040)
+
+    # Second group: K = 164 with IL = 1, K = 200 with IL ignored, K = 164
+    # with IL = 0 from the NR_MAX blocks, and K = 28. Then K = 25, whose
+    # pattern is the identity. The short codes need a high Eb/N0, because it
+    # is counted per payload bit.
+    for ebn0_db, scale in ((8.0, 8), (2.0, 8), (0.0, 4)):
+        polar(POLAR_IL_SECOND, CONFIG_INTERLEAVER + 2, 0, [(ebn0_db, scale)])
+        polar(POLAR_IL_SECOND, CONFIG_INTERLEAVER + 3, 1, [(ebn0_db, scale)])
+        polar(POLAR_IL_SECOND, CONFIG_INTERLEAVER + 4, 3, [(ebn0_db + 6.0, scale)])
+        polar(POLAR_IL_SHORTEST, CONFIG_INTERLEAVER + 5, 3, [(ebn0_db + 14.0, scale)])
+    list_pick(POLAR_IL_SECOND, CONFIG_INTERLEAVER + 2, 0, 1.5, 4)
+    polar(POLAR_IL_SECOND, CONFIG_INTERLEAVER + 2, 0, [(6.0, 8)], rnti_error=0x1000)
+    for config, code in enumerate(codes[CONFIG_INTERLEAVER:], CONFIG_INTERLEAVER):
+        for number in range(2):
+            polar_generated(library, code, config % 4, 0x100 + 2 * config + number, rng)
 
     configs = []
     for code in codes:

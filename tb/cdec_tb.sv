@@ -47,28 +47,31 @@ module cdec_tb;
   localparam int CASE_BLOCKS    = 512;
   localparam int LLR_WORDS      = 12288;
   localparam int OUT_WORDS      = 8192;
-  localparam int CONFIG_COUNT   = 11;
+  localparam int CONFIG_COUNT   = 17;
   localparam int CONFIG_WORDS   = 65 * CONFIG_COUNT;
 
   // Block kinds written by model/vectors.py
-  localparam int KIND_POLAR_WORKLOAD = 1;
-  localparam int KIND_TURBO_LARGEST  = 2;
-  localparam int KIND_POLAR_LARGEST  = 3;
-  localparam int KIND_POLAR_SMALL    = 4;
-  localparam int KIND_TURBO_SMALL    = 5;
-  localparam int KIND_TURBO_MEDIUM   = 6;
-  localparam int KIND_POLAR_NR_MAX   = 7;
-  localparam int KIND_POLAR_MEDIUM   = 8;
-  localparam int KIND_POLAR_RNTI     = 9;
-  localparam int KIND_POLAR_N64      = 10;
-  localparam int KIND_POLAR_N256     = 11;
-  localparam int KIND_TURBO_VARIED   = 12;
-  localparam int KIND_TURBO_SWEEP    = 13;
-  localparam int KIND_POLAR_CUSTOM   = 14;
-  localparam int KIND_POLAR_RANDOM   = 15;
-  localparam int KIND_POLAR_TIES     = 16;
-  localparam int KINDS               = 32;
-  localparam int QPP_SIZES           = 124;
+  localparam int KIND_POLAR_WORKLOAD  = 1;
+  localparam int KIND_TURBO_LARGEST   = 2;
+  localparam int KIND_POLAR_LARGEST   = 3;
+  localparam int KIND_POLAR_SMALL     = 4;
+  localparam int KIND_TURBO_SMALL     = 5;
+  localparam int KIND_TURBO_MEDIUM    = 6;
+  localparam int KIND_POLAR_NR_MAX    = 7;
+  localparam int KIND_POLAR_MEDIUM    = 8;
+  localparam int KIND_POLAR_RNTI      = 9;
+  localparam int KIND_POLAR_N64       = 10;
+  localparam int KIND_POLAR_N256      = 11;
+  localparam int KIND_TURBO_VARIED    = 12;
+  localparam int KIND_TURBO_SWEEP     = 13;
+  localparam int KIND_POLAR_CUSTOM    = 14;
+  localparam int KIND_POLAR_RANDOM    = 15;
+  localparam int KIND_POLAR_TIES      = 16;
+  localparam int KIND_POLAR_IL_FIRST  = 17;
+  localparam int KIND_POLAR_IL_SECOND = 18;
+  localparam int KIND_POLAR_IL_K25    = 19;
+  localparam int KINDS                = 32;
+  localparam int QPP_SIZES            = 124;
 
   // Slot configurations written by model/vectors.py
   localparam int CONFIG_K64     = 0;
@@ -80,6 +83,12 @@ module cdec_tb;
   localparam int CONFIG_N64     = 6;
   localparam int CONFIG_N256    = 7;
   localparam int CONFIG_CUSTOM  = 8;
+  localparam int CONFIG_IL_K40  = 11;
+  localparam int CONFIG_IL_K140 = 12;
+  localparam int CONFIG_IL_K164 = 13;
+  localparam int CONFIG_IL_K200 = 14;
+  localparam int CONFIG_IL_K28  = 15;
+  localparam int CONFIG_IL_K25  = 16;
 
   localparam int POLAR_WORKLOAD = 12;
 
@@ -249,6 +258,11 @@ module cdec_tb;
   logic        block_done   [BLOCK_MAX];
   int          block_model  [BLOCK_MAX];
   logic        cycle_check      = 1'b0;
+  logic [63:0] block_header [BLOCK_MAX];
+
+  // Mismatching beats end the run at once, or at its end when this is set
+  logic        mismatch_continues = 1'b0;
+  int          mismatches         = 0;
 
   // Core reset tracking (edges P, Q and R of the reset section)
   logic        core_started      = 1'b0;
@@ -587,8 +601,10 @@ module cdec_tb;
   endfunction
 
   function automatic void core_output_edge();
-    beat_t expected;
-    logic  hold_rule;
+    beat_t       expected;
+    logic        hold_rule;
+    logic [63:0] header;
+    string       message;
 
     // A stalled beat stays until it is taken, except across a core reset.
     if (!core_started)
@@ -608,10 +624,18 @@ module cdec_tb;
     if (dec_valid && dec_ready) begin
       expected = expect_queue.pop_front();
       if (dec_data !== expected.data || dec_last !== expected.last || dec_crc_ok !== expected.crc_ok ||
-          dec_tag !== expected.tag)
-        fail($sformatf("block %0d beat: data %h last %b crc_ok %b tag %h, expected %h %b %b %h",
-                       expected.block, dec_data, dec_last, dec_crc_ok, dec_tag,
-                       expected.data, expected.last, expected.crc_ok, expected.tag));
+          dec_tag !== expected.tag) begin
+        mismatches++;
+        header  = expected.block >= 0 ? block_header[expected.block] : '0;
+        message = $sformatf("block %0d (K %0d, slot %0d) beat: data %h last %b crc_ok %b tag %h",
+                            expected.block, header[19:8], header[3:2], dec_data, dec_last, dec_crc_ok, dec_tag);
+        message = $sformatf("%s, expected %h %b %b %h", message, expected.data, expected.last, expected.crc_ok,
+                            expected.tag);
+        if (mismatch_continues)
+          fail_later(message);
+        else
+          fail(message);
+      end
       beats_out++;
       output_idle = 0;
       if (expected.last) begin
@@ -1084,7 +1108,8 @@ module cdec_tb;
     end
     request.block = request.expect_beats != 0 ? block_next : -1;
     if (request.expect_beats != 0) begin
-      block_model[block_next] = request.model_cycles;
+      block_model[block_next]  = request.model_cycles;
+      block_header[block_next] = request.header;
       block_next++;
     end
     request_queue.push_back(request);
@@ -1291,7 +1316,7 @@ module cdec_tb;
     // right R0 child under noise
     clear_slots();
     cycle_check = 1'b1;
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < (CONFIG_COUNT + 3) / 4; group++) begin
       for (int slot = 0; slot < 4; slot++) begin
         config_index = 4 * group + slot;
         if (config_index < CONFIG_COUNT) begin
@@ -1338,6 +1363,78 @@ module cdec_tb;
       fail("vector library has no tie candidates");
     wait_idle();
 
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // ==========================================================================
+  // Run: interleaver
+  // ==========================================================================
+
+  task automatic load_checked(input int slot, input int config_index);
+    logic [31:0] value;
+    load_slot(slot, config_index);
+    ring_read(REG_SLOT_CFG + 16'(4 * slot), value);
+    if (value !== config_word(config_index, 0))
+      fail_later($sformatf("SLOT_CFG[%0d] reads %h, written %h", slot, value, config_word(config_index, 0)));
+  endtask
+
+  task automatic send_kind(input int kind);
+    int count;
+    count = 0;
+    while (count < 128 && case_index[kind][count] >= 0) begin
+      send(case_request(kind, count, -1));
+      count++;
+    end
+    if (count == 0)
+      fail($sformatf("vector library has no blocks of kind %0d", kind));
+  endtask
+
+  // Candidates with IL = 1 at K = 25 to 164, IL = 1 at K = 200 where the bit
+  // is ignored, and K = 164 with IL = 0 between them. Every mismatching beat
+  // is reported before the run fails.
+  task automatic test_interleaver();
+    logic [31:0] slot_cfg;
+
+    mismatch_continues = 1'b1;
+    clear_slots();
+
+    // K = 64, 88, 40 and 140
+    load_checked(0, CONFIG_K64);
+    load_checked(1, CONFIG_K88);
+    load_checked(2, CONFIG_IL_K40);
+    load_checked(3, CONFIG_IL_K140);
+    send_kind(KIND_POLAR_IL_FIRST);
+    wait_idle();
+
+    // K = 164 with IL = 1 and 0, K = 200, K = 28
+    load_checked(0, CONFIG_IL_K164);
+    load_checked(1, CONFIG_IL_K200);
+    load_checked(2, CONFIG_NR_MAX);
+    load_checked(3, CONFIG_IL_K28);
+    send(case_request(KIND_POLAR_NR_MAX, 0, 2));
+    send_kind(KIND_POLAR_IL_SECOND);
+    send(case_request(KIND_POLAR_NR_MAX, 1, 2));
+    wait_idle();
+
+    // The IL bit alone switches slot 0 between the two K = 164 codes, whose
+    // schedules are the same.
+    slot_cfg = config_word(CONFIG_IL_K164, 0);
+    if (slot_cfg[16] !== 1'b1 || (slot_cfg ^ config_word(CONFIG_NR_MAX, 0)) !== 32'h0001_0000)
+      fail("bench: K = 164 configurations differ in more than IL");
+    ring_write(REG_SLOT_CFG, slot_cfg & ~32'h0001_0000, STATUS_WRITE);
+    send(case_request(KIND_POLAR_NR_MAX, 0, 0));
+    wait_idle();
+    ring_write(REG_SLOT_CFG, slot_cfg, STATUS_WRITE);
+    send(case_request(KIND_POLAR_IL_SECOND, 0, -1));
+    wait_idle();
+
+    // K = 25, the shortest pattern
+    load_checked(3, CONFIG_IL_K25);
+    send_kind(KIND_POLAR_IL_K25);
+    wait_idle();
+
+    note($sformatf("%0d blocks, %0d beats differ from the model", blocks_out, mismatches));
     check_counters();
     check_status_idle();
   endtask
@@ -1619,8 +1716,10 @@ module cdec_tb;
     ring_read_expect(REG_SCHED + 16'(4 * 191), config_word(CONFIG_NR_MAX, 64));
     ring_read_expect(REG_ID, ID_VALUE);
 
-    // Unused SLOT_CFG bits are ignored and read as 0.
+    // Unused SLOT_CFG bits are ignored and read as 0, and IL reads as written.
     ring_write(REG_SLOT_CFG + 16'd12, config_word(CONFIG_SMALL, 0) | 32'h7FFF_0000, STATUS_WRITE);
+    ring_read_expect(REG_SLOT_CFG + 16'd12, config_word(CONFIG_SMALL, 0) | 32'h0001_0000);
+    ring_write(REG_SLOT_CFG + 16'd12, config_word(CONFIG_SMALL, 0) | 32'h7FFE_0000, STATUS_WRITE);
     ring_read_expect(REG_SLOT_CFG + 16'd12, config_word(CONFIG_SMALL, 0));
 
     // The reloaded slot decodes.
@@ -1895,6 +1994,7 @@ module cdec_tb;
       block_output[i] = 0;
       block_done[i]   = 1'b0;
       block_model[i]  = 0;
+      block_header[i] = '0;
     end
     for (int i = 0; i < 32; i++) begin
       history_valid[i]   = 1'b0;
@@ -1945,6 +2045,7 @@ module cdec_tb;
       "sizes":        test_sizes();
       "reset":        test_reset();
       "ties":         test_ties();
+      "interleaver":  test_interleaver();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
