@@ -1327,6 +1327,8 @@ module cdec_tb;
       end
       wait_idle();
     end
+    for (int slot = 0; slot < 3; slot++)
+      load_slot(slot, CONFIG_CUSTOM + slot);
     for (int i = 0; i < 6; i++)
       send(case_request(KIND_POLAR_CUSTOM, i, i / 2));
     wait_idle();
