@@ -72,7 +72,7 @@ CUSTOM_CODES = [
 
 
 # Interleaver codes, numbered after the custom codes
-INTERLEAVER_CONFIGS = [(7, 40, 1), (8, 140, 1), (9, 164, 1), (8, 200, 1), (5, 28, 1), (5, 25, 1)]
+INTERLEAVER_CONFIGS = [(7, 40, 1), (8, 140, 1), (9, 164, 1), (8, 165, 1), (5, 28, 1), (5, 25, 1)]
 CONFIG_INTERLEAVER = len(CONFIGS) + len(CUSTOM_CODES)
 
 
@@ -347,7 +347,7 @@ def build(seed):
     polar(POLAR_IL_FIRST, 0, 0, [(6.0, 8)], rnti_error=0x8001)
     polar(POLAR_IL_FIRST, CONFIG_INTERLEAVER + 1, 3, [(6.0, 8)], rnti_error=0x0040)
 
-    # Second group: K = 164 with IL = 1, K = 200 with IL ignored, K = 164
+    # Second group: K = 164 with IL = 1, K = 165 with IL ignored, K = 164
     # with IL = 0 from the NR_MAX blocks, and K = 28. Then K = 25, whose
     # pattern is the identity. The short codes need a high Eb/N0, because it
     # is counted per payload bit.

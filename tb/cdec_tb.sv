@@ -86,7 +86,7 @@ module cdec_tb;
   localparam int CONFIG_IL_K40  = 11;
   localparam int CONFIG_IL_K140 = 12;
   localparam int CONFIG_IL_K164 = 13;
-  localparam int CONFIG_IL_K200 = 14;
+  localparam int CONFIG_IL_K165 = 14;
   localparam int CONFIG_IL_K28  = 15;
   localparam int CONFIG_IL_K25  = 16;
 
@@ -1392,7 +1392,7 @@ module cdec_tb;
       fail($sformatf("vector library has no blocks of kind %0d", kind));
   endtask
 
-  // Candidates with IL = 1 at K = 25 to 164, IL = 1 at K = 200 where the bit
+  // Candidates with IL = 1 at K = 25 to 164, IL = 1 at K = 165 where the bit
   // is ignored, and K = 164 with IL = 0 between them. Every mismatching beat
   // is reported before the run fails.
   task automatic test_interleaver();
@@ -1409,9 +1409,9 @@ module cdec_tb;
     send_kind(KIND_POLAR_IL_FIRST);
     wait_idle();
 
-    // K = 164 with IL = 1 and 0, K = 200, K = 28
+    // K = 164 with IL = 1 and 0, K = 165, K = 28
     load_checked(0, CONFIG_IL_K164);
-    load_checked(1, CONFIG_IL_K200);
+    load_checked(1, CONFIG_IL_K165);
     load_checked(2, CONFIG_NR_MAX);
     load_checked(3, CONFIG_IL_K28);
     send(case_request(KIND_POLAR_NR_MAX, 0, 2));
