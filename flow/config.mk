@@ -15,9 +15,8 @@ export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/cdec_func.sdc
 export SYNTH_HDL_FRONTEND  = slang
 
-# Register arrays stay registers rather than memories, whose write ports
-# synthesis merged into wider words under the RTL names.
-export SYNTH_SLANG_ARGS       = --no-implicit-memories
+# Register arrays are read as memories and mapped to flops at read-in
+# (canonicalize.tcl), so every flop is named by word and bit.
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/canonicalize.tcl
 
 # ----------------------------------------------------------------------------
