@@ -117,11 +117,13 @@ module cdec #(
   logic [5:0]          llr_ram_addr;
   logic                llr_ram_ce;
   logic                llr_ram_we;
-  logic [1:0]          crossbar_source;
+  logic [15:0]         crossbar_source;
   logic [1:0]          array_op;
-  logic                array_g_step;
+  logic [7:0]          array_g_step;
+  logic [7:0]          array_polar_mode;
+  logic [7:0]          array_turbo_mode;
   logic [4:0]          array_stage_write;
-  logic [1:0]          array_stage_read;
+  logic [15:0]         array_stage_read;
   logic                decode_start;
   logic [3:0]          code_n_log2;
   logic [11:0]         code_k;
@@ -158,6 +160,7 @@ module cdec #(
   logic [3:0]          turbo_iterations;
   logic                polar_mode;
   logic                turbo_mode;
+  logic [3:0]          llr_turbo_mode;
   logic                polar_clock_enable;
   logic                turbo_clock_enable;
 
@@ -416,6 +419,8 @@ module cdec #(
     .crossbar_source     (crossbar_source),
     .array_op            (array_op),
     .array_g_step        (array_g_step),
+    .array_polar_mode    (array_polar_mode),
+    .array_turbo_mode    (array_turbo_mode),
     .array_stage_write   (array_stage_write),
     .array_stage_read    (array_stage_read),
     .decode_start        (decode_start),
@@ -463,6 +468,7 @@ module cdec #(
     .result_held         (result_held),
     .polar_mode          (polar_mode),
     .turbo_mode          (turbo_mode),
+    .llr_turbo_mode      (llr_turbo_mode),
     .polar_clock_enable  (polar_clock_enable),
     .turbo_clock_enable  (turbo_clock_enable)
   );
@@ -484,9 +490,10 @@ module cdec #(
   // LLR RAMs, shared by the polar stages and the turbo forward metrics
   // ==========================================================================
 
+  // Each RAM port selects by its own copy of the turbo mode
   always_comb begin
     for (int ram = 0; ram < 4; ram++) begin
-      if (turbo_mode) begin
+      if (llr_turbo_mode[ram]) begin
         llr_enable[ram]                  = turbo_llr_ce[ram];
         llr_write[ram]                   = turbo_llr_we[ram];
         llr_address[6 * ram +: 6]        = turbo_llr_addr[6 * ram +: 6];
@@ -568,6 +575,8 @@ module cdec #(
     .turbo_mode        (turbo_mode),
     .array_op          (array_op),
     .array_g_step      (array_g_step),
+    .array_polar_mode  (array_polar_mode),
+    .array_turbo_mode  (array_turbo_mode),
     .array_stage_write (array_stage_write),
     .array_stage_read  (array_stage_read),
     .psum_bits         (psum_bits),

@@ -14,9 +14,11 @@ module cdec_array #(
   // Polar operation. Every f or g operation that array_op names in a cycle
   // is g exactly when array_g_step was set in the cycle before.
   input  logic [1:0]                       array_op,
-  input  logic                             array_g_step,
+  input  logic [7:0]                       array_g_step,
+  input  logic [7:0]                       array_polar_mode,
+  input  logic [7:0]                       array_turbo_mode,
   input  logic [4:0]                       array_stage_write,
-  input  logic [1:0]                       array_stage_read,
+  input  logic [15:0]                      array_stage_read,
   input  logic [8*PATH_ELEMENTS-1:0]       psum_bits,
   input  logic [16*PATH_ELEMENTS*8-1:0]    crossbar_row,
   output logic [16*PATH_ELEMENTS*8-1:0]    result_row,
@@ -49,18 +51,12 @@ module cdec_array #(
   // ---------------------------------------------------------------------------
 
   logic       polar_active;
-  logic       polar_f_next;
-  logic       polar_g_next;
   logic       result_enable;
   logic       result_clk;
   logic [4:0] bank_enable;
   logic [4:0] bank_clk;
 
-  // The two mode flops are separate inputs, so synthesis keeps the gated
-  // operands of the elements apart instead of folding them into multiplexers.
   assign polar_active  = polar_mode && array_op != OP_HOLD;
-  assign polar_f_next  = polar_mode && !array_g_step;
-  assign polar_g_next  = polar_mode && array_g_step;
   assign result_enable = turbo_mode ? acs_enable : polar_active;
   assign bank_enable   = {5{polar_active}} & array_stage_write;
 
@@ -88,6 +84,11 @@ module cdec_array #(
 
   for (genvar path = 0; path < 8; path++) begin : g_path
 
+    // The two mode flops are separate inputs, so synthesis keeps the gated
+    // operands of the elements apart instead of folding them into
+    // multiplexers. Each path has its own copies of the mode and step kind.
+    logic       polar_f_next;
+    logic       polar_g_next;
     logic [7:0] next      [PATH_ELEMENTS];
     logic [7:0] result    [PATH_ELEMENTS];
     logic [7:0] low_half  [PATH_ELEMENTS];
@@ -95,6 +96,9 @@ module cdec_array #(
     logic [7:0] eight     [PATH_ELEMENTS];
     logic [7:0] four      [4];
     logic [7:0] two       [2];
+
+    assign polar_f_next = array_polar_mode[path] && !array_g_step[path];
+    assign polar_g_next = array_polar_mode[path] && array_g_step[path];
 
     for (genvar element = 0; element < PATH_ELEMENTS; element++) begin : g_element
       localparam int LANE = path * PATH_ELEMENTS + element;
@@ -106,7 +110,7 @@ module cdec_array #(
       cdec_element u_element (
         .clk          (clk),
         .result_clk   (result_clk),
-        .turbo_next   (turbo_mode),
+        .turbo_next   (array_turbo_mode[path]),
         .polar_f_next (polar_f_next),
         .polar_g_next (polar_g_next),
         .polar_a      (crossbar_row[path*ROW_WIDTH + element*8 +: 8]),
@@ -159,7 +163,7 @@ module cdec_array #(
       always_comb begin
         low_lane  = low_half[element];
         high_lane = high_half[element];
-        case (array_stage_read)
+        case (array_stage_read[2*path +: 2])
           2'd2: begin
             if (element < 4) begin
               low_lane  = eight[element];

@@ -33,11 +33,13 @@ module cdec_control (
   output logic        llr_ram_we,
 
   // Crossbar and array
-  output logic [1:0]  crossbar_source,
+  output logic [15:0] crossbar_source,
   output logic [1:0]  array_op,
-  output logic        array_g_step,
+  output logic [7:0]  array_g_step,
+  output logic [7:0]  array_polar_mode,
+  output logic [7:0]  array_turbo_mode,
   output logic [4:0]  array_stage_write,
-  output logic [1:0]  array_stage_read,
+  output logic [15:0] array_stage_read,
 
   // Path manager
   output logic        decode_start,
@@ -93,6 +95,7 @@ module cdec_control (
   // Mode and clock enables
   output logic        polar_mode,
   output logic        turbo_mode,
+  output logic [3:0]  llr_turbo_mode,
   output logic        polar_clock_enable,
   output logic        turbo_clock_enable
 );
@@ -558,10 +561,6 @@ module cdec_control (
     end
   end
 
-  // Every operation of a step is g exactly when step_g is set, so the array
-  // registers a copy of it per element, one cycle ahead of array_op
-  assign array_g_step = step_g;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       pch_rd_en       <= 1'b0;
@@ -586,6 +585,31 @@ module cdec_control (
     end
   end
 
+  // Copies of the broadcast selects, one per crossbar row or array path,
+  // because single registers fanned out across the die to all eight. The
+  // keep attribute stops synthesis from merging the copies again.
+  for (genvar row = 0; row < 8; row++) begin : g_crossbar_source
+    logic [1:0] source;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      source <= next_crossbar_source;
+    end
+
+    assign crossbar_source[2*row +: 2] = source;
+  end
+
+  for (genvar path = 0; path < 8; path++) begin : g_stage_read
+    logic [1:0] stage_read;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage_read <= next_array_stage_read;
+    end
+
+    assign array_stage_read[2*path +: 2] = stage_read;
+  end
+
   // The path manager and the node decoder see the stage and position of the
   // node in flight, while the sequencing moves on to the next one.
   always_ff @(posedge clk) begin
@@ -598,10 +622,8 @@ module cdec_control (
   always_ff @(posedge clk) begin
     pch_rd_group        <= next_pch_rd_group;
     llr_ram_addr        <= next_llr_ram_addr;
-    crossbar_source     <= next_crossbar_source;
     pointer_stage       <= next_pointer_stage;
     array_stage_write   <= next_array_stage_write;
-    array_stage_read    <= next_array_stage_read;
     psum_stage          <= next_psum_stage;
     psum_octet          <= next_psum_octet;
     pointer_write_stage <= child;
@@ -641,8 +663,6 @@ module cdec_control (
       decode_finish      <= 1'b0;
       turbo_start        <= 1'b0;
       blk_release        <= 1'b0;
-      polar_mode         <= 1'b0;
-      turbo_mode         <= 1'b0;
       polar_engine_clock <= 1'b0;
       turbo_clock_enable <= 1'b0;
     end else begin
@@ -661,14 +681,11 @@ module cdec_control (
             end else if (blk_code == CODE_POLAR) begin
               if (!result_pending && !result_behind) begin
                 state              <= POLAR_PREPARE;
-                polar_mode         <= 1'b1;
                 polar_engine_clock <= 1'b1;
               end
             end else if (result_free) begin
               state              <= TURBO_PREPARE;
-              polar_mode         <= 1'b0;
               polar_engine_clock <= 1'b0;
-              turbo_mode         <= 1'b1;
               turbo_clock_enable <= 1'b1;
             end
           end
@@ -690,7 +707,6 @@ module cdec_control (
             split_q <= entry[8:6];
             last_q  <= entry[15];
             parent  <= n_q;
-            step_g  <= 1'b0;
           end
         end
 
@@ -704,7 +720,6 @@ module cdec_control (
               phase <= phase + 2'd1;
             end
             if (step_end) begin
-              step_g <= 1'b0;
               beat   <= 7'd0;
               chunk  <= 5'd0;
               phase  <= 2'd0;
@@ -736,12 +751,10 @@ module cdec_control (
             split_q  <= next_entry[8:6];
             last_q   <= next_entry[15];
             parent   <= common_stage + 4'd1;
-            step_g   <= 1'b1;
           end else if (node_done && last_q && hand_polar) begin
             state              <= IDLE;
             decode_finish      <= 1'b1;
             blk_release        <= 1'b1;
-            polar_mode         <= 1'b0;
             polar_engine_clock <= 1'b0;
           end else if (node_done && last_q) begin
             state <= POLAR_FINISH;
@@ -753,7 +766,6 @@ module cdec_control (
             state              <= IDLE;
             decode_finish      <= 1'b1;
             blk_release        <= 1'b1;
-            polar_mode         <= 1'b0;
             polar_engine_clock <= 1'b0;
           end
         end
@@ -778,13 +790,108 @@ module cdec_control (
         default: begin
           state              <= IDLE;
           blk_release        <= 1'b1;
-          polar_mode         <= 1'b0;
-          turbo_mode         <= 1'b0;
           polar_engine_clock <= 1'b0;
           turbo_clock_enable <= 1'b0;
         end
       endcase
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Mode and step kind
+  // ---------------------------------------------------------------------------
+
+  logic next_polar_mode;
+  logic next_turbo_mode;
+  logic next_step_g;
+
+  always_comb begin
+    next_polar_mode = polar_mode;
+    next_turbo_mode = turbo_mode;
+    next_step_g     = step_g;
+    case (state)
+      IDLE: begin
+        if (blk_valid && !blk_release && !blk_error) begin
+          if (blk_code == CODE_POLAR) begin
+            if (!result_pending && !result_behind) begin
+              next_polar_mode = 1'b1;
+            end
+          end else if (result_free) begin
+            next_polar_mode = 1'b0;
+            next_turbo_mode = 1'b1;
+          end
+        end
+      end
+      POLAR_SCHEDULE: begin
+        if (sched_pending && !sched_to_word) begin
+          next_step_g = 1'b0;
+        end
+      end
+      STEP: begin
+        if (step_go && step_end) begin
+          next_step_g = 1'b0;
+        end
+      end
+      NODE_WAIT: begin
+        if (node_ending && !last_q) begin
+          next_step_g = 1'b1;
+        end else if (node_done && last_q && hand_polar) begin
+          next_polar_mode = 1'b0;
+        end
+      end
+      POLAR_FINISH: begin
+        if (hand_polar) begin
+          next_polar_mode = 1'b0;
+        end
+      end
+      POLAR_PREPARE, NODE_BEGIN, TURBO_PREPARE, TURBO_WAIT, BLOCK_RESULT: ;
+      default: begin
+        next_polar_mode = 1'b0;
+        next_turbo_mode = 1'b0;
+      end
+    endcase
+    if (reset) begin
+      next_polar_mode = 1'b0;
+      next_turbo_mode = 1'b0;
+      next_step_g     = step_g;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    polar_mode <= next_polar_mode;
+    turbo_mode <= next_turbo_mode;
+    step_g     <= next_step_g;
+  end
+
+  // Copies for the array, one set per path, and for each LLR RAM port.
+  // Every operation of a step is g exactly when step_g is set, so the
+  // elements register the kind one cycle ahead of array_op.
+  for (genvar path = 0; path < 8; path++) begin : g_array_mode
+    logic polar;
+    logic turbo;
+    logic g_step;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      polar  <= next_polar_mode;
+      turbo  <= next_turbo_mode;
+      g_step <= next_step_g;
+    end
+
+    assign array_polar_mode[path] = polar;
+    assign array_turbo_mode[path] = turbo;
+    assign array_g_step[path]     = g_step;
+  end
+
+  for (genvar ram = 0; ram < 4; ram++) begin : g_ram_mode
+    logic turbo;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      turbo <= next_turbo_mode;
+    end
+
+    assign llr_turbo_mode[ram] = turbo;
   end
 
   // ---------------------------------------------------------------------------

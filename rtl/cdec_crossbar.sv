@@ -7,8 +7,8 @@ module cdec_crossbar #(
 ) (
   input  logic                         clk,
 
-  // Select
-  input  logic [1:0]                   crossbar_source,
+  // Select, one source copy per row
+  input  logic [15:0]                  crossbar_source,
   input  logic [23:0]                  row_pointer,
   input  logic                         node_view,
   input  logic [2:0]                   node_slot,
@@ -48,11 +48,10 @@ module cdec_crossbar #(
   // Channel pair: left octet in the low lanes, right octet in the high lanes
   assign channel_row = {pch_rd_right, pch_rd_left};
 
-  logic stage_source;
-
-  assign stage_source = crossbar_source == SOURCE_STAGE || node_view;
-
   for (genvar row = 0; row < 8; row++) begin : g_physical
+    logic stage_source;
+
+    assign stage_source      = crossbar_source[2*row +: 2] == SOURCE_STAGE || node_view;
     assign physical_row[row] = stage_source ? stage_row[row*ROW_WIDTH +: ROW_WIDTH] : ram_row[row];
   end
 
@@ -61,18 +60,21 @@ module cdec_crossbar #(
   // the stage rows of slots node_slot to node_slot + 3 on paths 0 to 3, so
   // path p takes row r when node_slot equals r - p.
   for (genvar path = 0; path < 8; path++) begin : g_path
+    logic [1:0]           source;
     logic [8:0]           select;
     logic [ROW_WIDTH-1:0] selected;
+
+    assign source = crossbar_source[2*path +: 2];
 
     always_comb begin
       for (int row = 0; row < 8; row++) begin
         if (path < 4 && node_view) begin
           select[row] = node_slot == 3'(row - path);
         end else begin
-          select[row] = (crossbar_source != SOURCE_CHANNEL || node_view) && row_pointer[path*3 +: 3] == 3'(row);
+          select[row] = (source != SOURCE_CHANNEL || node_view) && row_pointer[path*3 +: 3] == 3'(row);
         end
       end
-      select[8] = crossbar_source == SOURCE_CHANNEL && !node_view;
+      select[8] = source == SOURCE_CHANNEL && !node_view;
       selected  = {ROW_WIDTH{select[8]}} & channel_row;
       for (int row = 0; row < 8; row++) begin
         selected = selected | ({ROW_WIDTH{select[row]}} & physical_row[row]);

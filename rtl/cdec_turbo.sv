@@ -354,22 +354,32 @@ module cdec_turbo #(
   logic [1:0] back_source;
   logic       next_regular;
   logic       next_last;
+  logic       back_load;
+  logic       back_read_next;
   logic [5:0] back_address;
 
   assign next_regular = forward_phase && forward_step[4:0] == 5'd31 && !forward_last;
   assign next_last    = front_active && front_cycle == next_last_cycle;
+  assign back_load    = next_regular || next_last;
+
+  always_comb begin
+    if (back_load)
+      back_read_next = 1'b1;
+    else if (back_local == 5'd0)
+      back_read_next = 1'b0;
+    else
+      back_read_next = back_read;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
       back_read <= 1'b0;
-    else if (next_regular || next_last)
-      back_read <= 1'b1;
-    else if (back_local == 5'd0)
-      back_read <= 1'b0;
+    else
+      back_read <= back_read_next;
   end
 
   always_ff @(posedge clk) begin
-    if (next_regular || next_last) begin
+    if (back_load) begin
       back_local   <= next_last ? 5'(last_length - 6'd1) : 5'd31;
       back_sub     <= next_last ? 4'(sub_count - 5'd1) : forward_step[8:5];
       back_parity  <= next_last ? !sub_count[0] : forward_step[5];
@@ -389,7 +399,7 @@ module cdec_turbo #(
   // The windows keep their own copies of back_decoder
   logic back_decoder_next;
 
-  assign back_decoder_next = (next_regular || next_last) ? front_decoder : back_decoder;
+  assign back_decoder_next = back_load ? front_decoder : back_decoder;
 
   // Start metrics: boundary of this window stored two half-iterations ago,
   // boundary of the next window, or zero before any are stored
@@ -409,10 +419,6 @@ module cdec_turbo #(
 
   logic        stage_valid [4];
   logic        stage_bottom;
-  logic        stage_keep;
-  logic        stage_own;
-  logic        stage_next;
-  logic        stage_tail;
   logic [3:0]  stage_sub;
   logic [4:0]  stage_local;
   logic        boundary_write;
@@ -438,12 +444,6 @@ module cdec_turbo #(
     stage_local     <= back_local;
     boundary_sub    <= stage_sub;
   end
-
-  // Recursion selects of stage 0, registered in the windows
-  assign stage_keep = !(back_read && back_top);
-  assign stage_own  = back_read && back_top && back_source == 2'd1;
-  assign stage_next = back_read && back_top && back_source == 2'd2;
-  assign stage_tail = back_read && back_top && back_last;
 
   // Position of the step for the write-back: natural in decoder 1, and in
   // decoder 2 pi(k), which the forward pass stored in field A of windows 2
@@ -538,6 +538,50 @@ module cdec_turbo #(
     logic [7:0]   exchange_read;
     logic [7:0]   exchange_in;
     logic [127:0] stream_rd;
+    logic         window_read;
+    logic         window_top;
+    logic         window_last;
+    logic         window_first;
+    logic         window_single;
+    logic [1:0]   window_source;
+    logic         stage_keep;
+    logic         stage_own;
+    logic         stage_next;
+    logic         stage_tail;
+
+    // Copies of the backward flags, one set per window, because the stage
+    // selects from a single set crossed the die to all four windows. The
+    // keep attribute stops synthesis from merging the copies again.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        window_read <= 1'b0;
+      else
+        window_read <= back_read_next;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      window_top <= back_load;
+      if (back_load) begin
+        window_last   <= next_last;
+        window_first  <= front_first;
+        window_single <= sub_count == 5'd1;
+      end
+    end
+
+    always_comb begin
+      if (!window_last)
+        window_source = window_first ? 2'd0 : 2'd1;
+      else
+        window_source = (window_first && window_single) ? 2'd0 : 2'd2;
+    end
+
+    // Recursion selects of stage 0, registered in the window
+    assign stage_keep = !(window_read && window_top);
+    assign stage_own  = window_read && window_top && window_source == 2'd1;
+    assign stage_next = window_read && window_top && window_source == 2'd2;
+    assign stage_tail = window_read && window_top && window_last;
 
     always_comb begin
       exchange_read = 8'd0;
