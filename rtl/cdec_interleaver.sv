@@ -173,8 +173,10 @@ module cdec_interleaver (
   // of W, which also reduces them mod K = 4W
   // ==========================================================================
 
+  // Every f1 of the table is odd, so its bit 0 is not stored
   logic [11:0] size;
-  logic [7:0]  f1;
+  logic [17:0] entry;
+  logic [7:1]  f1;
   logic [9:0]  f2;
   logic [1:0]  setup_step;
   logic [11:0] gap_value;
@@ -184,6 +186,8 @@ module cdec_interleaver (
   logic [10:0] mixed_gap;
   logic [10:0] mixed_step;
 
+  assign entry = qpp_entry(size);
+
   always_ff @(posedge clk) begin
     if (setup) begin
       size       <= block_k;
@@ -192,10 +196,12 @@ module cdec_interleaver (
     end else if (setup_step != 2'd3) begin
       setup_step <= setup_step + 2'd1;
     end
-    if (setup_step == 2'd0)
-      {f1, f2} <= qpp_entry(size);
+    if (setup_step == 2'd0) begin
+      f1 <= entry[17:11];
+      f2 <= entry[9:0];
+    end
     if (setup_step == 2'd1) begin
-      gap_value   <= {4'd0, f1} + {2'd0, f2};
+      gap_value   <= {4'd0, f1, 1'b1} + {2'd0, f2};
       gap_window  <= 2'd0;
       step_value  <= {1'b0, f2, 1'b0};
       step_window <= 2'd0;
@@ -214,7 +220,7 @@ module cdec_interleaver (
   assign mixed_gap  = {gap_window, gap_value[8:0]};
   assign mixed_step = {step_window, step_value[8:0]};
 
-  assign lane_factor = f1[1:0];
+  assign lane_factor = {f1[1], 1'b1};
 
   // Natural order is the same recursion with f1 = 1 and f2 = 0
   logic [10:0] forward_gap_start;

@@ -692,6 +692,9 @@ module cdec_node #(
       high_next  = !stage_four || pass_count_next[0];
       lanes_next = lane_mask[7:0];
     end
+    if (reset) begin
+      lanes_next = 8'h00;
+    end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_pass_select
@@ -919,12 +922,22 @@ module cdec_node #(
     end
   end
 
+  // Lane 0 is in every node. The reset gives its mask bit, here and in the
+  // pass selects, a defined start, because synthesis ties off a flop that
+  // is only ever loaded with 1.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_mask <= 16'd0;
+    end else if (state == IDLE && node_start) begin
+      lane_mask <= start_mask;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == IDLE && node_start) begin
-      type_q    <= node_type;
-      stage_q   <= node_stage;
-      split_q   <= node_split;
-      lane_mask <= start_mask;
+      type_q  <= node_type;
+      stage_q <= node_stage;
+      split_q <= node_split;
       for (int slot = 0; slot < 8; slot++) begin
         decision[slot] <= (node_type == TYPE_R0) ? 16'd0 : hard[slot] & start_mask;
         origin[slot]   <= 3'(slot);

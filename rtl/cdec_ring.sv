@@ -223,13 +223,15 @@ module cdec_ring #(
 
   // A job lives from its byte 7 to its status byte, so at most two overlap.
   // The status byte takes the oldest job's result, or 0x86 if it has none.
+  // Every status code has bit 7 set, so the jobs and the core's response
+  // keep the low seven bits.
   logic [1:0]  job_valid;
   logic [1:0]  job_started;
   logic [1:0]  job_done;
   logic [1:0]  job_write;
   logic [15:0] job_address [2];
   logic [31:0] job_data    [2];
-  logic [7:0]  job_status  [2];
+  logic [6:0]  job_status  [2];
   logic [31:0] job_result  [2];
   logic        job_head;
   logic        job_tail;
@@ -245,14 +247,14 @@ module cdec_ring #(
 
   always_ff @(posedge ring_clk) begin
     if (serve_finish) begin
-      job_status[serve_slot] <= serve_status;
+      job_status[serve_slot] <= serve_status[6:0];
       job_result[serve_slot] <= serve_result;
     end
     if (frame_request) begin
       job_write[job_tail]   <= ~frame_read;
       job_address[job_tail] <= frame_address;
       job_data[job_tail]    <= {frame_data, line_data[0]};
-      job_status[job_tail]  <= local_status;
+      job_status[job_tail]  <= local_status[6:0];
       job_result[job_tail]  <= local_result;
     end
   end
@@ -298,8 +300,8 @@ module cdec_ring #(
 
   always_ff @(posedge ring_clk) begin
     if (job_pop) begin
-      ring_out_data <= job_done[job_head] ? job_status[job_head] : STATUS_TIMEOUT;
-      response_ok   <= job_done[job_head] & (job_status[job_head] == STATUS_READ);
+      ring_out_data <= job_done[job_head] ? {1'b1, job_status[job_head]} : STATUS_TIMEOUT;
+      response_ok   <= job_done[job_head] & ({1'b1, job_status[job_head]} == STATUS_READ);
       response_data <= job_result[job_head];
     end else if (line_read[14]) begin
       ring_out_data <= response_ok ? response_byte : 8'd0;
@@ -333,7 +335,7 @@ module cdec_ring #(
   logic [15:0]  request_address;
   logic [31:0]  request_data;
   logic         acknowledge;
-  logic [7:0]   core_status;
+  logic [6:0]   core_status;
   logic [31:0]  core_result;
 
   logic         pick_valid;
@@ -376,7 +378,7 @@ module cdec_ring #(
       SERVE_REQUEST: begin
         if (acknowledge) begin
           serve_finish = ~serve_orphan;
-          serve_status = core_status;
+          serve_status = {1'b1, core_status};
           serve_result = core_result;
         end else if (core_in_reset) begin
           serve_finish = ~serve_orphan;
@@ -567,20 +569,20 @@ module cdec_ring #(
       CORE_EXECUTE: begin
         if (target_sched) begin
           if (core_write) begin
-            core_status <= slot_lock[sched_slot] ? STATUS_BUSY : STATUS_WRITE;
+            core_status <= slot_lock[sched_slot] ? STATUS_BUSY[6:0] : STATUS_WRITE[6:0];
           end else begin
-            core_status <= STATUS_READ;
+            core_status <= STATUS_READ[6:0];
           end
           core_result <= 32'd0;
         end else if (target_slot) begin
           if (core_write) begin
-            core_status <= slot_lock[slot_index] ? STATUS_BUSY : STATUS_WRITE;
+            core_status <= slot_lock[slot_index] ? STATUS_BUSY[6:0] : STATUS_WRITE[6:0];
           end else begin
-            core_status <= STATUS_READ;
+            core_status <= STATUS_READ[6:0];
           end
           core_result <= {config_valid[slot_index], 15'd0, config_k[slot_index], config_n_log2[slot_index]};
         end else begin
-          core_status <= STATUS_READ;
+          core_status <= STATUS_READ[6:0];
           case (core_address[4:2])
             3'd1:    core_result <= {22'd0, queued_blocks, slot_lock, 3'd0, decoding};
             3'd2:    core_result <= block_count;

@@ -78,7 +78,7 @@ module cdec_turbo #(
   logic        front_active;
   logic [10:0] front_cycle;
   logic [3:0]  half_index;
-  logic [3:0]  half_last;
+  logic [2:0]  last_iteration;
   logic [9:0]  width;
   logic [9:0]  width_last;
   logic [1:0]  lane_factor;
@@ -113,7 +113,7 @@ module cdec_turbo #(
       turbo_k          <= blk_k;
       turbo_tag        <= blk_tag;
       turbo_iterations <= blk_iterations;
-      half_last        <= {blk_iterations[2:0], 1'b0} - 4'd1;
+      last_iteration   <= blk_iterations[2:0] - 3'd1;
     end
   end
 
@@ -149,7 +149,7 @@ module cdec_turbo #(
 
   assign front_decoder = half_index[0];
   assign front_first   = half_index[3:1] == 3'd0;
-  assign front_final   = half_index == half_last;
+  assign front_final   = half_index == {last_iteration, 1'b1};  // decoder 2 of the last iteration
   assign convert_go    = front_active && front_final && front_cycle == convert_cycle;
 
   always_ff @(posedge clk) begin
