@@ -19,6 +19,8 @@ VIEWS     := $(BUILD)/views
 RTL         ?= $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 OPENROAD    := openroad -no_init -exit -threads $(THREADS)
+# Wall time and peak memory of each stage, appended to the log folder
+TIMED       = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(notdir $@) %e s %M kB threads=$(THREADS)"
 SIGNOFF     := signoff run signoff/cdec.toml -D build=$(BUILD)
 
 # The scripts find the build folder here, so CI can build apart (BUILD=...).
@@ -56,7 +58,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(LOGS) $(REPORTS)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	$(TIMED) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 	    VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(THREADS) synth \
 	    2>&1 | tee $(LOGS)/synth.log > /dev/null
 	cp $(ORFS_WORK)/reports/asap7/cdec/base/synth_stat.txt $(REPORTS)/synth_stat.txt
@@ -92,14 +94,14 @@ $(STAMPS)/final: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
-	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log > /dev/null
+	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log > /dev/null
 $(BUILD)/placed.odb: $(STAMPS)/place
-	PLACE_REPAIR=$(PLACE_REPAIR) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
+	PLACE_REPAIR=$(PLACE_REPAIR) $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
 $(BUILD)/cts.odb: $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
-	$(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
+	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
+	$(TIMED) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
 $(BUILD)/grouted.odb: $(STAMPS)/groute
-	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null
+	$(TIMED) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null
 # The detailed router keeps a quarter of the die's workers alive at once,
 # 30 to 45 GB in the first iteration on this design. glibc's allocator kept
 # the memory of each ended batch, so that run went past 46 GB by 70% and was
@@ -112,11 +114,11 @@ $(BUILD)/routed.odb: $(STAMPS)/route
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) missing: install libjemalloc2"; exit 1; }
 	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {gb = total / 1048576; \
 	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
-	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/repaired.odb: $(STAMPS)/repair
-	$(ROUTER_ENV) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
+	$(ROUTER_ENV) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
 $(BUILD)/final.odb: $(STAMPS)/final
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
+	$(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 
 .PHONY: synth floorplan place cts groute route repair final
 synth:     $(BUILD)/synth.v
@@ -137,8 +139,8 @@ $(STAMPS)/views: $(BUILD)/final.odb always
 
 # One session a corner, so that each timing model holds its own corner only
 $(VIEWS)/cdec.gds: $(STAMPS)/views
-	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log > /dev/null
-	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log > /dev/null
+	CORNER=slow $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log > /dev/null
+	CORNER=fast $(TIMED) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log > /dev/null
 	python3 flow/stream.py 2>&1 | tee $(LOGS)/stream.log > /dev/null
 
 .PHONY: views gds lef lib netlist spef sdc

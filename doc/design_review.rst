@@ -109,11 +109,12 @@ outcomes listed below.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
 +=====+==============================================+==========+==========================================+======================================+
-| S1  | A DCI sent with a C-RNTI fails the check on  | High     | Adopted in part. The check feeds the 24  | errors run, where a wrong RNTI gives |
-|     | every path, because the check left out the   |          | ones and removes the RNTI from the last  | crc_ok = 0. The interleaver is       |
-|     | 24 leading ones of CRC24C, the RNTI mask on  |          | 16 CRC bits. The K-bit interleaver is    | untested and is listed as open in    |
-|     | the last 16 CRC bits and the K-bit           |          | still open, so interleaved DCIs fail the | signoff/pending.                     |
-|     | interleaver.                                 |          | check until it is added.                 |                                      |
+| S1  | A DCI sent with a C-RNTI fails the check on  | High     | Adopted. The check feeds the 24 ones and | errors run, where a wrong RNTI gives |
+|     | every path, because the check left out the   |          | removes the RNTI from the last 16 CRC    | crc_ok = 0. interleaver run: 34      |
+|     | 24 leading ones of CRC24C, the RNTI mask on  |          | bits. A slot with IL = 1 and K up to 164 | candidates at K = 25 to 165 built as |
+|     | the last 16 CRC bits and the K-bit           |          | de-interleaves the decided bits before   | TS 38.212 builds a DCI, wrong RNTIs  |
+|     | interleaver.                                 |          | the check, and the payload leaves in its | among them, and IL = 1 on the        |
+|     |                                              |          | original order.                          | workload's DCI slots.                |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | S2  | A turbo block with one wrong decision has no | High     | Adopted. A CRC24A checker in cdec_output | workload and maxsize runs with       |
 |     | defined crc_ok, because no unit computed the |          | runs in turbo mode over all K decisions. | corrupted turbo blocks (crc_ok = 0   |

@@ -42,7 +42,7 @@ gave it. Runs are described in `runs/README.rst`.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -723 ps, TNS -828.7 ns on extracted parasitics (open); -10 ps at placement, +0.2 ps after the clock tree, -474 ps on global-route parasitics | route-p8-4 |
 | Hold at FF | 0 ps, 8 ps uncertainty | -143 ps on extracted parasitics (open), after 8,096 hold buffers in func and 17 in shift at the clock-tree stage | route-p8-4 |
-| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 848 cycles | bench workload |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
 | Standard cells | about 50,000 | 160,694 synthesized, 162,199 routed (open) | route-p8-4 |
 | Outline | 1.5:1 at 52% | 289.0 x 192.2 um core, 52.9% starting and 54.1% routed utilization | route-p8-4 |
@@ -57,16 +57,23 @@ gave it. Runs are described in `runs/README.rst`.
 
 Every open item is listed with its figure in `signoff/pending`.
 
-RTL freeze is declared at commit 634e300, whose RTL placed within the trial
-target and whose bench meets the mutant and coverage bars. From then on an RTL
-change needs a reason from a report, a review or a failing test, given in its
-commit. The outline was fixed from that synthesis: core 289.008 x 192.240 um
-(1.503:1, 52.2% starting utilization), die 293.328 x 196.560 um.
+RTL freeze is declared again at commit 45330f5. Its RTL adds the K-bit
+interleaver of NR downlink control, copies of the broadcast control registers
+for each region of their sinks, and defined values for 14 register bits that
+synthesis had tied off, and synthesis now maps register arrays by word and
+bit and keeps every flop, so that the rtl check pairs each register. The
+bench meets its mutant and coverage bars at this commit (`signoff run
+--only lock,design,bench,mutants,coverage`: 27 of 30 and 19 of 20 mutants,
+workload polar period 885 cycles). From here an RTL change needs a reason
+from a report, a review or a failing test, given in its commit. The first
+freeze was at commit 634e300. The outline was fixed from that synthesis and
+does not move: core 289.008 x 192.240 um (1.503:1, 52.2% starting
+utilization), die 293.328 x 196.560 um.
 
 ## Verification
 
-The testbench has eight runs (workload, reset, backpressure, ring, errors,
-maxsize, sizes and ties) that compare every output beat with the reference
+The testbench has nine runs (workload, reset, backpressure, ring, errors,
+maxsize, sizes, ties and interleaver) that compare every output beat with the reference
 model. In the last mutant check (`signoff run --only design,bench,mutants`
 on the frozen RTL) they caught 27 of 30 mutants and 19 of 20 in control
 logic, and the coverage check meets its line and branch bars. Four mutants
@@ -78,6 +85,14 @@ survive, and each is a known weakness of the bench:
 | `chain_decide` in `cdec_paths` | one extra decision cycle per octet with the same data; polar_cycles moves from 848 to 850, and the specification gives no exact cycle count to test against |
 | group mask bit 1 in `cdec_node` | matters only with slot 6 or 7 active while slots 4 and 5 are not, and survivors always fill slots from 0 |
 | `armed` in `cdec_ring` | a request pending through a core reset may be carried out after it, which the register interface allows for a request answered 0x84 |
+
+Two more weaknesses were found by hand-made faults and a second mutant draw.
+A fault that leaves each row of the interleaver pattern one cycle late
+survives every run, because no run checks the length of the de-interleave
+pass; it costs 13 polar cycles. A draw with `--seed 2` on the interleaver's
+first RTL left five survivors in older logic. One of them, the last-byte mask
+in the payload assembly of `cdec_paths`, is masked again by the output unit,
+and the other four were not analysed.
 
 ## Running
 
