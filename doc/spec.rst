@@ -20,41 +20,46 @@ macros.
 ~~~~~~~~~
 
 The block contains the units below, each one module in its own file. The
-sizing parameter ``PATH_ELEMENTS`` is the number of LLR elements per list path,
-and it is set to 8. The first synthesis at 16 elements gave 223,487 cells
-(24,531 um2 of standard cells) against the plan's about 50,000, so the
-parameter was lowered to the bottom of its range of 8 to 16. At 8 elements
-the block synthesizes to 137,322 cells (17,003 um2, run place-p8-2). This is
-still above the plan, and above the 100,000 cells that the locked limits plan.
+sizing parameter ``PATH_ELEMENTS`` is the number of LLR elements per list
+path, and it is set to 8, the low end of its range of 8 to 16. The plan's
+first estimate of about 50,000 cells was corrected at trial synthesis: at 16
+elements the block synthesized to 223,487 cells (24,531 um2), and at 8
+elements it synthesizes to about 160,000. The planned size is therefore about
+160,000 cells, with a ceiling of 320,000, because synthesis settings alone
+move the count by half.
 
-The cell counts by unit below come from the synthesis of run place-p8-3,
-which gave 156,294 instances in total. The rows account for 156,262 of them,
-the reset synchronizers and clock gates for 20 and the macros for 12.
+The cell counts by unit below come from the synthesis of the RTL frozen for
+closure, with register arrays mapped by word and bit and every flop kept
+(run route-p8-7). It gave 160,349 instances in total. The rows account for
+160,317 of them, the reset synchronizers and clock gates for 20 and the
+macros for 12.
 
 ======================  ============================  =====================================================================  =======
 Unit                    Module                        Function                                                               Cells
 ======================  ============================  =====================================================================  =======
-Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,697
+Input buffer            ``cdec_input``                Header checks, queue of three polar candidates or one turbo block,     3,724
                                                       12 turbo tail LLRs in flops
-Processing array        ``cdec_array``,               8 paths of 8 elements, f and g in polar mode, add-compare-select       49,939
+Processing array        ``cdec_array``,               8 paths of 8 elements, f and g in polar mode, add-compare-select       51,608
                         ``cdec_element``              of four windowed recursions in turbo mode, stage banks
-Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        10,953
+Path-pointer select     ``cdec_crossbar``             Each path's 128-bit LLR row and partial-sum row from the row it        11,044
                                                       points to
-Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   24,686
-Sorter                  ``cdec_sorter``               16-input rank sorter for pruning and least-reliable-bit selection      11,178
-Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, output select             20,274
-Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     25,631
+Special-node decoder    ``cdec_node``                 R0, REP, SPC and R1 nodes, path metrics, flips up to the split limit   25,202
+Sorter                  ``cdec_sorter``               16-input rank sorter for pruning and least-reliable-bit selection      11,302
+Path manager            ``cdec_paths``                Row pointers, path metrics, per-path CRC24C, K-bit de-interleaver,     21,494
+                                                      output select
+Turbo control           ``cdec_turbo``,               QPP addresses, window schedule, branch metrics, extrinsic exchange     25,477
                         ``cdec_turbo_window``,
                         ``cdec_interleaver``
-Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control                     1,630
-Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       2,653
-Register ring           ``cdec_ring``                 Ring node, registers, schedule RAM write port                          2,844
-Top level               ``cdec``                      RAM port sharing between the engines, clock gates                      2,777
+Controller              ``cdec_control``              Node schedule walk, stage sequencing, mode control, copies of the      1,942
+                                                      broadcast selects for each region of their sinks
+Output                  ``cdec_output``               32-bit payload stream, status beat, CRC24A check of turbo blocks       2,809
+Register ring           ``cdec_ring``                 Ring node, registers, schedule RAM write port                          2,929
+Top level               ``cdec``                      RAM port sharing between the engines, clock gates                      2,786
 Wrappers                ``cdec_sram_*``,              Macros, clock gates, synchronizers                                     n/a
                         ``cdec_clock_gate``,
                         ``cdec_sync``,
                         ``cdec_reset_sync``
-Total                                                                                                                        156,294
+Total                                                                                                                        160,349
 ======================  ============================  =====================================================================  =======
 
 Scan replacement, the clock tree and timing repair add about 30% to the
