@@ -26,38 +26,14 @@ pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $reports/groute_congestion.rpt
 
-# ----------------------------------------------------------------------------
-# Electrical repair on global-route parasitics
-# ----------------------------------------------------------------------------
+# Repair on global-route parasitics is left to the stage after detailed
+# routing, which works on extracted parasitics. In run route-p8-6 it ran
+# 85 minutes here before it was stopped: repair_design inserted 2,111
+# buffers in about 50 minutes, and setup repair moved WNS from -610 to
+# -308 ps in 10 minutes and then stood there for 25 minutes and 3,000
+# iterations on one endpoint.
 
-# Routed nets that the placement estimate had held within limits reached
-# their far pins with slews up to 1 ns (a BUFx24 into 85 fF in run
-# route-p8-4), which cost the worst path about 600 ps. repair_design sees
-# them on the routes' own parasitics, and the nets it changes are routed
-# again incrementally, as in the platform's own flow.
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_design -max_wire_length 120 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
-
-# ----------------------------------------------------------------------------
-# Setup repair on global-route parasitics
-# ----------------------------------------------------------------------------
-
-# Setup is repaired on the routes' own parasitics, and the changed nets are
-# routed again once at the end. Hold stays with the clock-tree stage and the
-# repair on extracted parasitics after detailed routing, because each hold
-# buffer here needed an incremental route, and 300 rounds took 40 minutes
-# in run route-p8-3.
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-allow_slvt
-repair_timing -setup -repair_tns 20 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 
 # The estimate comes ahead of the save. After antenna repair and the save it
 # stopped with EST-0005 (no global routes) in runs route-p8-2 and route-p8-4.

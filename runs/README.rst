@@ -525,3 +525,72 @@ ended when the session had to stop, so this run has no global-route
 timing, no detailed route and no sign-off, and both changes are unproven
 beyond the figures above. The pending rows still give the figures of run
 route-p8-4.
+
+------------------------------------------------------------
+12 route-p8-6: spread placement, thinner M6 straps, repeaters
+------------------------------------------------------------
+
+Run route-p8-4 overflowed the horizontal layers across the middle of the die
+(M6 734, M4 198 of 1,003 in route-p8-5) while its vertical layers stayed
+light (M7 10%, M5 26%), and its placement left three corners nearly empty.
+Its routed nets reached their far pins at up to 1 ns. This run took the
+synthesis of run route-p8-4 (160,694 cells) through the changes below, on
+6 threads to global routing:
+
+- global placement at a target density of 0.50 in place of 0.60;
+- M6 supply straps 8.64 um apart in place of 4.32 um;
+- repair_design with repeaters every 120 um of wire and 20% slew and
+  capacitance margins at placement (Nahcolite-CDEC Specification, section
+  9.6), and with the same length at global route;
+- global-route layer adjustments of 0.30 on M2, 0.25 on M3, 0.20 on M4 and
+  0.15 on M5 to M7 in place of 0.25 on all, because nine tenths of the
+  router's last violations in run route-p8-4 were on M2 and M3 and none on
+  M6 or M7;
+- setup repair on global-route parasitics, followed by one incremental
+  route.
+
+Figures of the stages, against route-p8-4 and route-p8-5 (same synthesis)::
+
+   figure                          route-p8-4/5          route-p8-6
+   placed WNS / TNS (ps)           -10.4 / -252.9        -9.0 / -57.1
+   placed design area (um2)        29,021                29,457
+   buffers from repair_design      n/a                   2,603 (570 long wires)
+   clock-stage hold buffers        6,753 (p8-5)          7,992
+   global-route overflow           1,003 (p8-5)          23 (M6 10, M5 7, M4 3)
+   global-route wirelength (um)    1,930,227 (p8-5)      2,000,908
+   global-route repair             503 buffers (p8-5)    2,111 buffers, 1,795 long wires
+   WNS after that repair (ps)      -474 (p8-4)           -610
+
+The overflow fell by a factor of 40 for 3.7% more wire. Setup on
+global-route parasitics did not follow: after the electrical repair it was
+-610 ps on 3,356 endpoints (worst path into
+``u_array/g_path[5].eight[4]``), against -0.1 ps after the clock tree.
+
+The clock tree of this run used clusters of 16 sinks within 30 um,
+``-repair_clock_nets`` and clock gates moved to their sinks' centroid. It came
+out at 292 to 424.5 ps at SS with 132.5 ps skew on placement parasitics,
+worse than route-p8-5. Twelve trial trees were then built on this run's
+placement, each in a session of its own that stopped after the SRAM clock
+taps (figures at SS on placement parasitics)::
+
+   trial  settings                                             min    mean   max    skew
+   v1     default clusters, repair_clock_nets, gates moved     304.1  344.3  428.4  124.3
+   v2     as v1, gates where placed                            304.1  344.2  428.4  124.3
+   v3     16 sinks in 30 um, repair_clock_nets                 292.0  344.9  424.5  132.5
+   v4     as v1, -balance_levels                               304.1  344.3  428.4  124.3
+   v5     default clusters                                     280.2  328.3  387.2  107.0
+   v6     as v5, buffers every 80 um                           278.4  312.9  370.3   91.9
+   v7     24 sinks in 60 um                                    260.7  316.1  360.0   99.3
+   v8     as v5, branching buffers at 40 um                    280.2  328.3  387.2  107.0
+   v9     24 sinks in 60 um, buffers every 80 um               273.2  306.6  360.3   87.1
+   v10    30 sinks in 80 um, buffers every 80 um               267.9  304.8  371.0  103.2
+   v11    24 sinks in 60 um, buffers every 50 um               266.4  314.9  378.9  112.5
+   v12    32 sinks in 60 um                                    275.4  320.9  390.0  114.5
+
+Moving the clock gates changed nothing, because the tree builder gives each
+gate's branch its own tree wherever the gate stands, and the step was
+dropped. ``-repair_clock_nets`` put one LVT BUFx24 on the root net, ahead of
+every sink, and cost 41 ps (v1 against v5). The worst sink of the run's tree
+sat behind that buffer, three delay buffers that balance the free registers
+against the gated branches, and a leaf net whose fan-out of 10 leaf buffers
+took 110 ps. Setting v9 was taken into the flow.
