@@ -68,7 +68,16 @@ foreach net [$block getNets] {
         break
     }
 }
-puts [format "base %s: %d cells, %s" $base_odb $base_cells [expr {$routed ? "routed" : "not routed"}]]
+
+# Fill goes back in with the base's own filler cells.
+set fillers [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { dict set fillers [$master getName] 1 }
+}
+set fillers [dict keys $fillers]
+puts [format "base %s: %d cells, %s, %s" $base_odb $base_cells [expr {$routed ? "routed" : "not routed"}] \
+    [expr {[llength $fillers] ? "filled with $fillers" : "without fill"}]]
 
 # ----------------------------------------------------------------------------
 # Output interface
@@ -99,8 +108,8 @@ if {[llength $pin_order] != 40 || [lsort $pin_order] ne [lsort $dec_ports]} {
 }
 
 # Launch flop of each output, found through buffers and inverters, and the
-# repeaters next to the pin that serve that pin alone. Only those move, so
-# no other path changes.
+# port buffers that connect the pins. Only the port buffers move, so every
+# repeater behind them stays with the output unit and no other path changes.
 proc sinks {net} {
     set count 0
     foreach bterm [$net getBTerms] {
@@ -113,56 +122,38 @@ proc sinks {net} {
 }
 
 set output_flops {}
-set chains [dict create]
+set port_buffers [dict create]
 foreach name $pin_order {
     set bterm [$block findBTerm $name]
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
-    set movable {}
-    set source ""
-    set alone 1
+    set alone [expr {[sinks $net] == 1}]
     while {1} {
         set driver [net_driver $net]
         if {$driver eq ""} { error "$name has no driver" }
         set inst [$driver getInst]
         if {[[$inst getMaster] isSequential]} break
         if {![is_repeater $inst]} { error "$name is driven by [plain_name $inst], neither flop nor repeater" }
-        set alone [expr {$alone && [sinks $net] == 1}]
-        if {$alone} {
-            set movable [linsert $movable 0 $inst]
-        } elseif {$source eq ""} {
-            set source $inst
-        }
+        if {$alone && ![dict exists $port_buffers $name]} { dict set port_buffers $name $inst }
         set net [[$inst findITerm A] getNet]
     }
-    if {$source eq ""} { set source $inst }
     lappend output_flops $inst
-    dict set chains $name [list $source $movable]
 }
 
-# Repeaters from dec_ready that serve it alone, up to the first fork or gate
-set ready_buffers {}
 set net [[$block findBTerm dec_ready] getNet]
-while {1} {
-    set loads {}
-    foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} { lappend loads [$pin getInst] }
-    }
-    if {[llength $loads] != 1 || [sinks $net] != 1 || ![is_repeater [lindex $loads 0]]} break
-    lappend ready_buffers [lindex $loads 0]
-    set net [[[lindex $loads 0] findITerm Y] getNet]
+set loads {}
+foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} { lappend loads [$pin getInst] }
 }
-set ready_loads $loads
+if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} { dict set port_buffers dec_ready [lindex $loads 0] }
 
 set flop_x {}
 foreach inst $output_flops { lappend flop_x [microns [lindex [$inst getLocation] 0]] }
 set flop_left  [tcl::mathfunc::min {*}$flop_x]
 set flop_right [tcl::mathfunc::max {*}$flop_x]
 set flop_mean  [expr {[tcl::mathop::+ {*}$flop_x] / [llength $flop_x]}]
-set movable_count [llength $ready_buffers]
-dict for {name chain} $chains { incr movable_count [llength [lindex $chain 1]] }
-puts [format "output stage: %d launch flops from x %.1f to %.1f um, mean %.1f um; %d repeaters to move" \
-    [llength $output_flops] $flop_left $flop_right $flop_mean $movable_count]
+puts [format "output stage: %d launch flops from x %.1f to %.1f um, mean %.1f um; %d port buffers" \
+    [llength $output_flops] $flop_left $flop_right $flop_mean [dict size $port_buffers]]
 
 # ----------------------------------------------------------------------------
 # Pin row
@@ -235,12 +226,12 @@ set pin_width [microns [$pin_layer getWidth]]
 # Incremental routing start
 # ----------------------------------------------------------------------------
 
-# Global routing records every net that the edits below touch, so it must be
-# started ahead of them. Fill comes out to free the sites.
+# Fill comes out to free the sites. Global routing records every net that
+# the edits below touch, so it starts ahead of them.
+if {[llength $fillers]} { remove_fillers }
 if {$routed} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
-    remove_fillers
     global_route -start_incremental
 }
 
@@ -273,58 +264,26 @@ puts [format "pin row on M5 from x %.3f to %.3f um, pitch %.3f um" [microns $fir
 # Re-placement
 # ----------------------------------------------------------------------------
 
-# The movable repeaters of an output are spread along the line from their
-# driver to the pin, the last one at the pin, and those behind dec_ready
-# along the line from its pin to its loads. Flops stay where the clock tree
-# reaches them.
+# Each port buffer goes to the first row above its pin, where the legalizer
+# finds it a free site. Flops stay where the clock tree reaches them.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set first_row_y [expr {[$core yMin] + $row_height / 2}]
 set targets [dict create]
-
-proc spread {cells from_x from_y to_x to_y} {
-    global targets
-    set count [llength $cells]
-    set step 1
-    foreach inst $cells {
-        set fraction [expr {double($step) / $count}]
-        dict set targets [$inst getName] [list $inst \
-            [expr {round($from_x + $fraction * ($to_x - $from_x))}] \
-            [expr {round($from_y + $fraction * ($to_y - $from_y))}]]
-        incr step
-    }
-}
-
-dict for {name chain} $chains {
-    lassign $chain source movable
-    if {![llength $movable]} continue
-    lassign [$source getLocation] source_x source_y
-    spread $movable $source_x $source_y [dict get $pin_x $name] $first_row_y
-}
-if {[llength $ready_buffers]} {
-    set load_x 0
-    set load_y 0
-    foreach inst $ready_loads {
-        lassign [$inst getLocation] x y
-        set load_x [expr {$load_x + $x / double([llength $ready_loads])}]
-        set load_y [expr {$load_y + $y / double([llength $ready_loads])}]
-    }
-    spread [lreverse $ready_buffers] $load_x $load_y [dict get $pin_x dec_ready] $first_row_y
-}
-
-foreach {name target} $targets {
-    lassign $target inst x y
+dict for {name inst} $port_buffers {
     set master [$inst getMaster]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setLocation [expr {[dict get $pin_x $name] - [$master getWidth] / 2}] \
+        [expr {$first_row_y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
+    dict set targets [$inst getName] $inst
 }
 
 # ----------------------------------------------------------------------------
 # Sizing of the ECO paths
 # ----------------------------------------------------------------------------
 
-# Only the moved repeaters may change size, and only to LVT cells of their
-# own kind, so the repair stays on the ECO's own paths. The LLR inputs
-# move nothing and are only reported.
+# Only the port buffers may change size, and only to LVT buffers, so the
+# repair stays on the ECO's own paths. The LLR inputs move nothing and are
+# only reported.
 set dec_groups [list \
     [list -to [get_ports {dec_data[*] dec_valid dec_last dec_crc_ok dec_tag[*]}]] \
     [list -from [get_ports dec_ready]]]
@@ -362,8 +321,7 @@ proc size_choices {inst} {
     return [dict keys [lsort -real -stride 2 -index 1 $choices]]
 }
 
-set sizable [dict create]
-foreach {name target} $targets { dict set sizable $name 1 }
+set sizable $targets
 
 estimate_parasitics -placement
 set dec_before [worst_slack $dec_groups]
@@ -395,7 +353,7 @@ foreach inst $to_size {
     if {$best_cell ne $current} { incr resized }
 }
 set dec_after [worst_slack $dec_groups]
-puts [format "ECO paths at the slow corner: dec_ worst setup slack %.1f ps before sizing, %.1f ps after, %d repeaters resized; llr_ inputs %.1f ps" \
+puts [format "ECO paths at the slow corner: dec_ worst setup slack %.1f ps before sizing, %.1f ps after, %d port buffers resized; llr_ inputs %.1f ps" \
     $dec_before $dec_after $resized $llr_slack]
 
 # ----------------------------------------------------------------------------
@@ -417,8 +375,8 @@ detailed_placement
 dict for {name inst} $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-foreach {name target} $targets {
-    foreach pin [[lindex $target 0] getITerms] {
+dict for {name inst} $targets {
+    foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched_nets [$net getName] $net }
     }
@@ -468,19 +426,15 @@ if {$routed} {
             dict set touched_nets [$net getName] $net
         }
     }
-
-    set fillers {}
-    foreach flavour {L SL} {
-        foreach name {FILLERxp5 FILLER} { lappend fillers ${name}_ASAP7_75t_$flavour }
-    }
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
     set result $eco_dir/routed.odb
 } else {
-    global_connect
     set result $eco_dir/placed.odb
 }
+if {[llength $fillers]} {
+    filler_placement $fillers
+    check_placement -verbose
+}
+global_connect
 write_db $result
 
 # ----------------------------------------------------------------------------
