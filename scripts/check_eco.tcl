@@ -106,7 +106,7 @@ if {[setting ECO_CHECK_PART ""] eq "timing"} {
             set good [expr {[llength $values] > 0}]
             foreach entry $values {
                 lassign $entry value counted
-                if {abs($value - $budget) > 0.5 || $counted ne $expected_count} { set good 0 }
+                if {abs($value - $budget) > 0.05 || $counted ne $expected_count} { set good 0 }
             }
             if {!$good} { lappend wrong "$port {$values}" }
         }
