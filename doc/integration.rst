@@ -1,0 +1,276 @@
+===================================
+Nahcolite-CDEC Integration Notes
+===================================
+
+Nahcolite-CDEC (module ``cdec``) is a hard block of 293.328 x 196.560 um in
+ASAP7, with 12 SRAM macros, a core clock of 1,111 ps and a register ring
+clock of 10 ns. It is delivered in two revisions that share one netlist,
+one clock tree and one power grid. The base revision has its decoded output
+on the east edge. The ECO revision moves the 40 pins of the decoded output
+to the east part of the south edge and tightens two port budgets. Both are
+built by the same flow, and the ECO revision is made from the base's routed
+database by ``eco/eco.tcl`` (``make eco``).
+
+Ports, registers and the function are specified in Nahcolite-CDEC Ports and
+Registers. The block and its budgets are specified in the Nahcolite-CDEC
+Specification.
+
+
+----------
+1 Pin Map
+----------
+
+1.1 Base Revision
+~~~~~~~~~~~~~~~~~
+
+Signal pins sit on the die edge, M4 on the east and west edges and M5 on the
+north and south edges. The pin placer sets their order inside each span at
+least two tracks apart, so the order is read from the LEF view. The spans
+are given below as fractions of the edge, measured from the south-west
+corner.
+
+==========  =====  =====  ==============  ============================
+Pins        Edge   Layer  Span            Note
+==========  =====  =====  ==============  ============================
+``clk``     North  M5     x = 146.652 um  Middle of the edge
+``rst_n``   North  M5     n/a             1 to 5 um east of ``clk``
+``ring_*``  North  M5     0.15 to 0.40    Over the ring node
+``scan_*``  North  M5     0.55 to 0.90
+``llr_*``   West   M4     0.32 to 0.68    Between the channel RAMs
+``dec_*``   East   M4     0.03 to 0.28    Beside the output stage
+==========  =====  =====  ==============  ============================
+
+1.2 ECO Revision
+~~~~~~~~~~~~~~~~
+
+Every pin but the 40 of the decoded output keeps its base shape and place.
+The decoded-output pins form one row on the south edge, on M5, with a pitch
+of 0.432 um (9 M5 tracks). The pins are 0.024 um wide and as deep as the
+base's pins. The row is centred under the launch flops of the output stage,
+which sits in the south-east corner, and kept in the east half of the edge
+and 5 um from the corner. Its phase on the track grid clears the M5 supply
+straps, which repeat every 2.16 um. The order from west to east is listed
+below.
+
+=========  ==============================  =========================
+Positions  Pins                            Note
+=========  ==============================  =========================
+0 to 31    ``dec_data[0]`` to ``[31]``     Ascending bit order
+32 to 35   ``dec_tag[0]`` to ``[3]``       Ascending bit order
+36         ``dec_crc_ok``
+37         ``dec_last``
+38         ``dec_valid``
+39         ``dec_ready``                   Easternmost pin
+=========  ==============================  =========================
+
+Position n lies at x0 + n x 0.432 um. The script derives x0 from the
+launch flops of the database it edits and writes it to
+``build/flow/eco/reports/eco_summary.txt``. x0 for the delivered revision
+is open until the ECO has run on the final base. On the clock-tree database
+of a development build (section 7), x0 was 269.868 um, so the row ran to
+286.716 um under launch flops between x = 275.1 and 280.0 um.
+
+
+----------
+2 Clocks
+----------
+
+Both clocks enter on the north edge. Each has one tree of SLVT buffers,
+which the ECO does not change. Insertion delay is limited to 350 ps and skew
+to 80 ps at every corner, over every register and SRAM clock pin, without
+the OCV derates. The figures of each revision are taken by
+``scripts/check_clock.tcl`` on its extracted parasitics and are listed
+below. Every figure is open until the final runs of both revisions.
+
+=========  ======  ========  =================  =============  ============
+Clock      Corner  Revision  Insertion maximum  Mean arrival   Skew
+=========  ======  ========  =================  =============  ============
+clk        SS      base      open               open           open
+clk        SS      ECO       open               open           open
+clk        FF      base      open               open           open
+clk        FF      ECO       open               open           open
+ring_clk   SS      base      open               open           open
+ring_clk   SS      ECO       open               open           open
+ring_clk   FF      base      open               open           open
+ring_clk   FF      ECO       open               open           open
+=========  ======  ========  =================  =============  ============
+
+The neighbours balance their own trees to the block's mean arrival, because
+every port delay counts from it (section 3).
+
+
+---------------
+3 Port Budgets
+---------------
+
+Port delays are counted from the mean clock arrival at the block's
+registers. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output
+carries 10 fF. The minimum delay is 0 on every clocked port. The budgets of
+both revisions and the time they leave inside the block are given below.
+
+=============================================  ====  ========  ======  ======  =================
+Ports                                          Dir   Clock     Base    ECO     Inside (base/ECO)
+=============================================  ====  ========  ======  ======  =================
+``llr_data``, ``llr_header``, ``llr_valid``    in    clk       500 ps  555 ps  576 / 521 ps
+``llr_ready``                                  out   clk       500 ps  500 ps  576 ps
+``dec_data``, ``dec_tag``                      out   clk       500 ps  611 ps  576 / 465 ps
+``dec_valid``, ``dec_last``, ``dec_crc_ok``    out   clk       500 ps  611 ps  576 / 465 ps
+``dec_ready``                                  in    clk       500 ps  500 ps  576 ps
+``ring_*``                                     both  ring_clk  5 ns    5 ns    4,965 ps
+``scan_*``, ``rst_n``                          both  own       half    half    n/a
+=============================================  ====  ========  ======  ======  =================
+
+The time inside is the period less the delay and the 35 ps setup
+uncertainty, before the 5% OCV derate. Every output is driven by a flop
+through at most a buffer or an inverter, and every input except
+``dec_ready`` is captured in a flop. ``dec_ready`` drives the load enable of
+the 40 output and skid flops in the same cycle, so its 500 ps holds in both
+revisions, from the east pin in the base and from the south pin in the ECO.
+
+The sign-off of the ECO revision holds the ``llr_*`` and ``dec_*`` budgets
+only to no easier than 500 ps, because the locked limits bind first. The
+555 and 611 ps budgets are checked by ``scripts/check_eco.tcl`` at SS and
+FF.
+
+
+------------------------------------
+4 Reset and Ring Programming
+------------------------------------
+
+The register ring runs on ``ring_clk``, which must run for the core to leave
+reset. The sequence below brings the block up. Frames, status codes and
+registers are specified in Nahcolite-CDEC Ports and Registers, sections 5
+and 6.
+
+1. Start ``clk`` and ``ring_clk``.
+2. Hold ``rst_n`` and ``ring_rst_n`` low for at least 3 rising edges of
+   their own clocks, with the clocks running, and release them. Both may be
+   asserted asynchronously.
+3. Read STATUS (address 0x0004) until CORE_RESET is 0. A request whose last
+   byte arrives 4 or more ``ring_clk`` cycles after the core leaves reset is
+   served normally, and a request answered 0x84 (core in reset) is sent
+   again.
+4. Write all four SLOT_CFG registers (0x0020 to 0x002C), with VALID = 0 for
+   unused slots, and the schedule words of every used slot. Neither has a
+   reset, so both are undefined after power-up. A core reset keeps them.
+5. Send headers on the LLR stream.
+
+A write to a slot that a queued or active block uses is refused with 0x83.
+Firmware changes a code by loading a free slot and then switching its
+headers to that slot. ID (0x0000) reads 0x43444543 at any time, also while
+the core is in reset. The node address is 0x2C unless ``NODE_ADDRESS`` is
+set, and every byte passes the node with a latency of 16 ``ring_clk``
+cycles.
+
+
+----------
+5 Power
+----------
+
+The supply pins are the M9 straps of the block's mesh, 14 for VDD and 14 for
+VSS, each 1.6 um wide and running the full core height at a pitch of
+21.6 um. M8 and M9 carry power only, and signals route on M2 to M7. The
+static IR drop inside the block is limited to 3% of the supply on each rail,
+fed at those pins, with 2.5 mW counted for each SRAM. The drop of the chip
+grid above the block adds to it, so a chip that holds the whole path from
+its bumps to the cells to 3% has 3% less the block's figure left for its own
+grid. The ECO changes no supply shape. The figures are listed below.
+
+=====  =====  ================  ========================
+Rail   Limit  Block's own drop  Left to the levels above
+=====  =====  ================  ========================
+VDD    3%     open              open
+VSS    3%     open              open
+=====  =====  ================  ========================
+
+The last routed run with a drop analysis, route-p8-4, gave 1.87% on VDD and
+1.60% on VSS, which left 1.13% and 1.40%. That run used an older flow and is
+recorded in the Nahcolite-CDEC Run Record, so its figures stand only as a
+guide until the final run.
+
+
+-------------------
+6 Views and Corners
+-------------------
+
+Each revision is delivered as the views below, under ``build/flow/views/``
+for the base and ``build/flow/eco/views/`` for the ECO. The timing models
+are written one corner a session and without the port drivers, which would
+otherwise count into every arc.
+
+================  ==========================  ====================================
+View              File                        Content
+================  ==========================  ====================================
+Timing, slow      ``cdec_slow.lib``           SS, 0.63 V, 100 C
+Timing, fast      ``cdec_fast.lib``           FF, 0.77 V, 0 C
+Abstract          ``cdec.lef``                Pins and blockages of the used layers
+Netlist           ``cdec.v``                  Without fill, tap and decap cells
+Parasitics        ``cdec.spef``               One extraction, read at both corners
+Constraints       ``cdec.sdc``                Functional mode of the revision
+Layout            ``cdec.gds``, ``cdec.def``  Routed block with fill
+================  ==========================  ====================================
+
+The SRAMs have a typical view only, used at both corners with a 10% derate
+either way, so every figure that rests on them is an estimate. ASAP7 has one
+set of extraction rules, so the same parasitics serve both corners. The
+modes are ``func`` and ``shift``. The ECO revision changes only the
+budgets of ``func``.
+
+
+---------------------
+7 ECO Check Record
+---------------------
+
+The ECO and its check have run on two stand-ins for the routed base, since
+no routed database of the current flow existed yet. The placed database of
+a development build has no clock tree and no fill, so fill was added to a
+copy of it. The clock-tree database of a second build has its tree but no
+routing. The runs are listed below.
+
+==========================  ====================================  ============================================
+Base                        Run                                   Result
+==========================  ====================================  ============================================
+Placed, with fill added     ``eco/eco.tcl``                       40 port buffers moved of 152,407 cells (0.03%), none resized or added, fill put back
+Placed, with fill added     sign-off ``frozen``, ``placement``    frozen passes (40 pin and 40 cell changes excepted), touched share 0.026%
+Clock tree                  ``eco/eco.tcl``                       40 port buffers moved of 164,134 cells (0.02%), none resized or added
+Clock tree                  ``scripts/check_eco.tcl``             53 passed, 6 failed, all six the base's clock tree
+Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins off the south edge and out of order, row not under the output stage, touched count 0 against the reported 40
+Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
+==========================  ====================================  ============================================
+
+On the clock-tree stand-in both revisions share the clock miss, 434.1 ps of
+insertion at SS and 136.1 ps of skew, so the check fails there as it must.
+The port slacks of both revisions under the ECO's budgets are compared
+below. They rest on placement estimates with propagated clocks, and the
+base's pins are on the east edge.
+
+=========================  ======  =========  ============  ============
+Paths, setup               Corner  Base (ps)  ECO (ps)      Change (ps)
+=========================  ======  =========  ============  ============
+Output flop to ``dec_*``   SS      253.3      191.7         -61.6
+``dec_ready`` to enables   SS      183.4      132.5         -50.9
+``llr_*`` to input flops   SS      321.8      321.8         0
+Output flop to ``dec_*``   FF      366.2      331.7         -34.5
+``dec_ready`` to enables   FF      328.4      296.9         -31.5
+=========================  ======  =========  ============  ============
+
+Hold on the same paths is at least 6.0 ps in both revisions, on the LLR
+inputs at FF, which the ECO does not touch.
+
+
+------------
+8 Open Items
+------------
+
+The items below stand until the final runs of both revisions.
+
+- The ECO has not yet run on a routed database of this design. Its
+  incremental global and detailed routing ran only on a small test block
+  of the platform, and the retry on pins without access has never run.
+- Every clock figure of section 2, the x0 of section 1.2 and the drop of
+  section 5 are open.
+- ``scripts/check_eco.tcl`` and the sign-off of the ECO revision
+  (``make signoff-eco``) have not run on extracted parasitics, and the
+  sign-off has run only its ``frozen``, ``placement`` and ``goals`` checks.
+- The base has open timing, clock and routing items of its own, which the
+  ECO inherits.
