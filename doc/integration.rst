@@ -122,8 +122,9 @@ Ports                                          Dir   Clock     Base    ECO     I
 
 The time inside is the period less the delay and the 35 ps setup
 uncertainty, before the 5% OCV derate. Every output is driven by a flop
-through at most a buffer or an inverter, and every input except
-``dec_ready`` is captured in a flop. ``dec_ready`` drives the load enable of
+through its output inverter (the ASAP7 scan flops have only an inverted
+output) and a port buffer, and every input except ``dec_ready`` is
+captured in a flop behind its port buffer. ``dec_ready`` drives the load enable of
 the 40 output and skid flops in the same cycle, so its 500 ps holds in both
 revisions, from the east pin in the base and from the south pin in the ECO.
 
