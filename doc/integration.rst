@@ -235,6 +235,7 @@ Placed, with fill added     ``eco/eco.tcl``                       40 port buffer
 Placed, with fill added     sign-off ``frozen``, ``placement``    frozen passes (40 pin and 40 cell changes excepted), touched share 0.026%
 Clock tree                  ``eco/eco.tcl``                       40 port buffers moved of 164,134 cells (0.02%), none resized or added
 Clock tree                  ``scripts/check_eco.tcl``             53 passed, 6 failed, all six the base's clock tree
+Clock tree, after the ECO   sign-off ``--early``                  ``sdc``, ``constrained`` and ``exceptions`` pass on the ECO's constraints in both modes
 Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins off the south edge and out of order, row not under the output stage, touched count 0 against the reported 40
 Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
 ==========================  ====================================  ============================================
