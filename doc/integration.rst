@@ -222,11 +222,13 @@ budgets of ``func``.
 7 ECO Check Record
 ---------------------
 
-The ECO and its check have run on two stand-ins for the routed base, since
-no routed database of the current flow existed yet. The placed database of
-a development build has no clock tree and no fill, so fill was added to a
-copy of it. The clock-tree database of a second build has its tree but no
-routing. The runs are listed below.
+The ECO and its check have run on three stand-ins for the routed base,
+since no routed database of the current flow existed yet. The placed
+database of a development build has no clock tree and no fill, so fill was
+added to a copy of it. The clock-tree and global-route databases of a
+second build have the tree, and the second has guides but no wires. On the
+global-route database a copy of the script was taken through the routed
+branch with the detailed router left out. The runs are listed below.
 
 ==========================  ====================================  ============================================
 Base                        Run                                   Result
@@ -236,6 +238,7 @@ Placed, with fill added     sign-off ``frozen``, ``placement``    frozen passes 
 Clock tree                  ``eco/eco.tcl``                       40 port buffers moved of 164,134 cells (0.02%), none resized or added
 Clock tree                  ``scripts/check_eco.tcl``             53 passed, 6 failed, all six the base's clock tree
 Clock tree, after the ECO   sign-off ``--early``                  ``sdc``, ``constrained`` and ``exceptions`` pass on the ECO's constraints in both modes
+Global route                ``eco/eco.tcl``, no detailed route    40 port buffers moved of 166,776 cells, the 80 touched nets get new guides down to the south edge
 Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins off the south edge and out of order, row not under the output stage, touched count 0 against the reported 40
 Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
 ==========================  ====================================  ============================================
@@ -267,8 +270,10 @@ inputs at FF, which the ECO does not touch.
 The items below stand until the final runs of both revisions.
 
 - The ECO has not yet run on a routed database of this design. Its
-  incremental global and detailed routing ran only on a small test block
-  of the platform, and the retry on pins without access has never run.
+  incremental global route has run on a global-route database, and the
+  same command sequence with detailed routing and fill only on the
+  platform's small test design. Detailed routing of the ECO's nets on this
+  design and the retry on pins without access have never run.
 - Every clock figure of section 2, the x0 of section 1.2 and the drop of
   section 5 are open.
 - ``scripts/check_eco.tcl`` and the sign-off of the ECO revision
