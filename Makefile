@@ -217,6 +217,12 @@ signoff: $(VIEWS)/cdec.gds
 	$(MAKE) -k own-checks; own=$$?; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0
 
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)

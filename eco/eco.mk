@@ -33,7 +33,7 @@ $(ECO)/routed.odb: $(STAMPS)/eco
 # Extraction and views reuse the base stages, pointed at the ECO's folder.
 # The constraints view is written again from the ECO's own budgets.
 $(ECO)/final.odb: $(STAMPS)/eco_final
-	FLOW_BUILD=$(ECO) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/eco_final.log > /dev/null
+	FLOW_BUILD=$(ECO) FINAL_SOURCE=$(ECO)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/eco_final.log > /dev/null
 $(ECO)/views/cdec.gds: $(STAMPS)/eco_views
 	FLOW_BUILD=$(ECO) CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_slow.log > /dev/null
 	FLOW_BUILD=$(ECO) CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_fast.log > /dev/null

@@ -3,7 +3,10 @@
 # ============================================================================
 
 source flow/common.tcl
-read_db $build/repaired.odb
+# The ECO revision passes its own routed database.
+set source $build/repaired.odb
+if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
+read_db $source
 
 # ----------------------------------------------------------------------------
 # Clock port net name
