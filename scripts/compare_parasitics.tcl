@@ -75,7 +75,7 @@ set candidates [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" && ![string match *port* [get_property $pin object_type]]} continue
+        if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} continue
         dict set candidates [get_full_name $net] $net
