@@ -594,3 +594,40 @@ every sink, and cost 41 ps (v1 against v5). The worst sink of the run's tree
 sat behind that buffer, three delay buffers that balance the free registers
 against the gated branches, and a leaf net whose fan-out of 10 leaf buffers
 took 110 ps. Setting v9 was taken into the flow.
+
+--------------------------------------------------------------
+13 route-p8-7: RTL frozen for closure, repair after routing
+--------------------------------------------------------------
+
+This run takes the RTL frozen again at commit 45330f5 (K-bit interleaver,
+copies of the broadcast selects, defined values for the 14 tied-off bits)
+through the synthesis that maps register arrays by word and bit and keeps
+every flop, and through the flow of commit 43562a6 on 6 threads to the
+clock tree and 8 threads from global routing on. Global routing makes no
+repair (section 12), and the repair stage works on extracted parasitics
+after detailed routing, one round (``REPAIR_ROUNDS=1``).
+
+The synthesis has 160,349 instances (Nahcolite-CDEC Specification, section
+1.1). ``signoff run --only size,rtl`` on its floorplan found 142,113 of the
+320,000 cells planned and 0 differing registers among 11,970 compared, with
+5 of 37,938 compare points resting on random cycles (bits of the output
+unit's CRC). Figures of the stages::
+
+   figure                          route-p8-6           route-p8-7
+   placed WNS / TNS (ps)           -9.0 / -57.1         -4.8 / -28.3
+   placed design area (um2)        29,457               29,607
+   clk at SS, min / mean / max     292.0 / 345.0 / 424.5  269.1 / 306.5 / 348.8
+   clk skew at SS / FF             132.5 / 126.3        79.7 / 69.4
+   SRAM clock pins at SS           322.1 to 374.0       287.7 to 316.9
+   hold buffers, func / shift      7,992 / 26           4,291 / 4
+   WNS / hold after the tree       -0.1 / +4.5          -0.2 / +4.8
+   global-route overflow           23                   50 (M6 22, M4 19)
+   WNS / TNS at global route       -610 (after repair)  -556 / -512,846 (no repair)
+
+The clock tree of setting v9 met 350 ps and 80 ps at SS on placement
+parasitics, and its hold buffers fell to about half. On global-route
+parasitics, without repair, setup failed on 3,558 endpoints. The worst unit
+pairs were the crossbar row registers into the array (548 endpoints, worst
+-556 ps), the array's element pipeline (589, -427 ps), the control copies of
+the crossbar source select into the crossbar rows (918, -424 ps) and the
+LLR RAM reads into the array (332, -333 ps).

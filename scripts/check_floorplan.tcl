@@ -91,8 +91,15 @@ foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
 }
 odb::dbDatabase_destroy $floorplan_db
 set start_utilization [expr {$start_area / $core_area}]
-check starting_utilization [expr {abs($start_utilization - 0.52) < 0.01}] \
-    [format "%.1f%% of the core (cells with scan flops and macros)" [expr {100 * $start_utilization}]]
+# The outline was fixed at RTL freeze at 52.2%. The closure RTL added the
+# K-bit interleaver, the select copies and kept flops on that outline, and
+# the design is neither padded nor cut, so the share may rise a little above
+# its starting point but stays about 52%.
+check outline [expr {abs($core_width - 289.008) < 0.001 && abs($core_height - 192.240) < 0.001}] \
+    [format "core %.3f x %.3f um, fixed at RTL freeze as 289.008 x 192.240 um" $core_width $core_height]
+check starting_utilization [expr {$start_utilization > 0.51 && $start_utilization < 0.54}] \
+    [format "%.1f%% of the core (cells with scan flops and macros), 51%% to 54%% on the fixed outline" \
+    [expr {100 * $start_utilization}]]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {

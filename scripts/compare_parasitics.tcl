@@ -58,30 +58,36 @@ proc wire_delay {net} {
     return $worst
 }
 
-# Wire capacitance from report_net, in the constraints' unit (fF)
+# Wire capacitance from report_net, the larger of its corners, in fF
 proc wire_capacitance {net} {
     set text [report_net -digits 3 [get_full_name $net]]
-    if {![regexp {Wire capacitance:\s*([-0-9.e+]+)} $text match value]} {
+    if {![regexp {Wire capacitance:\s*([0-9.e+]+)(-([0-9.e+]+))?} $text match low - high]} {
         error "no wire capacitance for [get_full_name $net]"
     }
-    return $value
+    return [expr {$high eq "" ? $low : $high}]
 }
 
 # ----------------------------------------------------------------------------
 # Nets on the worst paths
 # ----------------------------------------------------------------------------
 
+# Points without a pin of their own (clock edges, ports) are left out.
 set candidates [dict create]
+set skipped 0
 foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
     foreach point [get_property $path_end points] {
-        set pin [get_property $point pin]
-        if {$pin eq "NULL" || $pin eq "" || [get_property $pin direction] ne "output"} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        dict set candidates [get_full_name $net] $net
+        if {[catch {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                set net [get_nets -quiet -of_objects $pin]
+                if {$net ne ""} { dict set candidates [get_full_name $net] $net }
+            }
+        }]} {
+            incr skipped
+        }
     }
 }
-puts "[dict size $candidates] nets on the 5,000 worst setup paths ($routed_source)"
+puts "[dict size $candidates] nets on the 5,000 worst setup paths ($routed_source), $skipped points without a pin"
 
 set routed [dict create]
 dict for {name net} $candidates {
