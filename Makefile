@@ -211,11 +211,13 @@ own-selftest: $(VIEWS)/cdec.gds
 	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb \
 	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
 
-# Every check runs, and make stops at the end on the first that failed.
+# Both revisions are signed off. Every check runs, and make stops at the end
+# on the first that failed.
 signoff: $(VIEWS)/cdec.gds
 	$(SIGNOFF) -j $(THREADS) --record 2>&1 | tee $(LOGS)/signoff.log; \
 	$(MAKE) -k own-checks; own=$$?; \
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0
+	$(MAKE) signoff-eco; eco=$$?; \
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0 && test $$eco -eq 0
 
 # ----------------------------------------------------------------------------
 # ECO revision

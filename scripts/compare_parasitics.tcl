@@ -60,7 +60,9 @@ proc wire_delay {net} {
 
 # Wire capacitance from report_net, the larger of its corners, in fF
 proc wire_capacitance {net} {
-    set text [report_net -digits 3 [get_full_name $net]]
+    sta::redirect_string_begin
+    report_net -digits 3 [get_full_name $net]
+    set text [sta::redirect_string_end]
     if {![regexp {Wire capacitance:\s*([0-9.e+]+)(-([0-9.e+]+))?} $text match low - high]} {
         error "no wire capacitance for [get_full_name $net]"
     }
@@ -89,10 +91,15 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
 }
 puts "[dict size $candidates] nets on the 5,000 worst setup paths ($routed_source), $skipped points without a pin"
 
+# report_net cannot find a few names with escaped brackets; those nets are
+# counted and left out, and the run stops if they are more than a tenth.
 set routed [dict create]
+set unnamed 0
 dict for {name net} $candidates {
-    dict set routed $name [list [wire_delay $net] [wire_capacitance $net]]
+    if {[catch {dict set routed $name [list [wire_delay $net] [wire_capacitance $net]]}]} { incr unnamed }
 }
+puts "$unnamed nets left out without a report"
+if {$unnamed > [dict size $candidates] / 10} { error "$unnamed of [dict size $candidates] nets have no report" }
 set chosen [lrange [lsort -real -decreasing -index 1 [lmap {name values} $routed {list $name [lindex $values 0]}]] \
     0 [expr {$net_count - 1}]]
 
@@ -106,11 +113,12 @@ puts $handle "net,driver,fanout,routed_delay_ps,estimate_delay_ps,routed_cap_ff,
 foreach entry $chosen {
     set name [lindex $entry 0]
     set net [dict get $candidates $name]
+    if {[catch {wire_capacitance $net} estimate_cap]} continue
     lassign [net_pins $net] driver loads
     set cell [expr {$driver eq "" ? "" : [get_property [get_property -quiet $driver instance] ref_name]}]
     lassign [dict get $routed $name] routed_delay routed_cap
     puts $handle [format "%s,%s,%d,%.2f,%.2f,%.3f,%.3f" $name $cell [llength $loads] \
-        $routed_delay [wire_delay $net] $routed_cap [wire_capacitance $net]]
+        $routed_delay [wire_delay $net] $routed_cap $estimate_cap]
 }
 close $handle
 
