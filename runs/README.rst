@@ -27,6 +27,8 @@ route-p8-2      634e300       detailed (3)   -0.5      -1           4.9        2
 route-p8-3      634e300       detailed (4)   n/a       n/a          n/a        290       106,990  19,897 (2)
 route-p8-4      634e300 (5)   routed         -723      -828,720     -143       992       658      20,365 (6)
 route-p8-5      634e300 (7)   global route   n/a       n/a          n/a        1,003     n/a      n/a
+route-p8-6      634e300 (8)   global route   -308      -246,007     n/a        23        n/a      n/a
+route-p8-7      45330f5 (9)   detailed (10)  -556      -512,846     4.8        50        25,876   20,669 (2)
 ==============  ============  =============  ========  ===========  =========  ========  =======  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -51,6 +53,15 @@ core with the macros.
 (7) Synthesis of run route-p8-4; the clock and global-route stages of this
 run's change. The overflow is before repair; the run stopped in the
 incremental route after repair.
+
+(8) Synthesis of run route-p8-4, flow of commit fc6a238. WNS and TNS are
+those of the setup repair on global-route parasitics when it was stopped.
+
+(9) Flow of commit 43562a6. WNS and TNS are on global-route parasitics
+without repair, hold after the clock tree on placement parasitics.
+
+(10) Detailed routing had not ended when these figures were written; the
+count is the router's after its last finished iteration.
 
 --------------------------------------
 2 synth-p16: first synthesis, 16 lanes
@@ -631,3 +642,57 @@ pairs were the crossbar row registers into the array (548 endpoints, worst
 -556 ps), the array's element pipeline (589, -427 ps), the control copies of
 the crossbar source select into the crossbar rows (918, -424 ps) and the
 LLR RAM reads into the array (332, -333 ps).
+
+The gap between the placement estimate and the routes was measured on this
+run's global-route database (``scripts/compare_parasitics.tcl`` without a
+SPEF, in ``runs/route-p8-7/parasitics_groute.txt``). Of the nets on the
+5,000 worst setup paths, the 1,000 with the longest global-route wire delay
+were compared; 78 had no length row and 522 of the 13,103 candidates, names
+with escaped brackets, had no report and were left out::
+
+   routed over estimated, per net     median   10th   90th percentile
+   wire delay                         1.71     0.88   3.94
+   wire capacitance                   1.59     1.05   2.27
+   routed capacitance per um          0.13 to 0.17 fF/um on M2 to M7, least squares
+
+The capacitance per um of the routes matches the platform's layer table
+(0.15 to 0.19 fF/um), so the gap is length: the critical nets route about
+1.6 times their Steiner estimate, and the longest (a BUFx16f into five
+loads) 412 um of wire and 233 ps against 56 ps estimated. The wire of the
+worst nets lies 10% on M2, 16% on M3, 19% on M4, 22% on M5, 22% on M6 and
+11% on M7. The next placement should therefore estimate signal wires about
+1.6 times longer, rather than with other layer values. That was not run.
+
+Global routing left 33 congested gcell edges (31 horizontal), all between
+x = 172 and 182 um, in front of the pin edges of the east LLR RAMs
+(``u_llr_ram2``, ``u_llr_ram3`` read data). The west column, mirrored, has
+none. The cell-free strip in front of the LLR pin edges is 4 um; the east
+column needs a wider one, which was not run either.
+
+Detailed routing ran on 8 threads to the router's own limit of 64
+iterations. Its first iteration left 88,255 violations after 30 minutes,
+with a peak of 47.7 GB, and its second 25,876. In route-p8-4 the first
+iteration peaked at 46.7 GB on 14 threads, so the router's memory does not
+follow the thread count. In both runs the peak came in the first
+iteration; what else it follows (violations, regions) was not measured.
+The run had not finished detailed routing when this record was written.
+
+------------------------------------
+14 How run route-p8-4 was made
+------------------------------------
+
+Run route-p8-4 was made with ``make BUILD=build/t5 signoff`` from the flow of
+commit c8a197b, on 6 threads to global routing and 14 after. Its first
+sign-off run was stopped when the structure check found the clock port's
+net misnamed in the netlist; the final stage was fixed (commit 908c21d) and
+``make`` ran final, views and the full sign-off again on the same routed
+database. The own checks were run by hand with ``make -k own-checks`` beside
+the sign-off, and again after two of them were fixed (the SLVT clock gate's
+simulation model, fill left out of utilization). The clock stage of commit
+dbd3c8d, which changes the SRAM clock taps, has run only to the taps on that
+run's placed database and has not been through routing.
+
+``scripts/selftest.sh`` has run on the routed block of route-p8-4: each own
+check failed on its bad input, and each passed on its good input except the
+clock check, whose good input misses its limits too. The scan shift
+simulation and the four-state run also pass in CI.

@@ -26,27 +26,25 @@ def read_nets(path):
     return {row['net']: row for row in rows}
 
 
-# report_wire_length -verbose writes one row a net, with the length on each
-# layer in a column named after the layer.
+# report_wire_length -verbose -file writes a header and one row a net, split
+# by blanks: tool, net, total length, pins, vias, then the length on each
+# layer in columns named M1_wl and so on.
 def read_lengths(path):
     with open(path) as handle:
-        reader = csv.reader(handle)
-        header = [field.strip() for field in next(reader)]
-        name_column = next((index for index, field in enumerate(header) if field.lower().startswith('net')), None)
-        if name_column is None:
-            fail(f'{path} has no net column: {header}')
-        layer_columns = {}
-        for index, field in enumerate(header):
-            match = re.fullmatch(r'(?:[a-z_]*\s*)?(M[1-9])(?:\s*\(um\))?', field)
-            if match:
-                layer_columns[match.group(1)] = index
-        if len(layer_columns) < 6:
-            fail(f'{path} has layer columns {sorted(layer_columns)} in {header}')
+        header = handle.readline().split()
+        if len(header) < 8 or header[1] != 'net':
+            fail(f'{path} has an unknown header: {header}')
+        layer_columns = {field[:-3]: index for index, field in enumerate(header) if re.fullmatch(r'M[1-9]_wl', field)}
+        if len(layer_columns) < 7:
+            fail(f'{path} has layer columns {sorted(layer_columns)}')
         lengths = {}
-        for row in reader:
-            if not row:
+        for line in handle:
+            fields = line.split()
+            if not fields:
                 continue
-            lengths[row[name_column].strip()] = {layer: float(row[index] or 0) for layer, index in layer_columns.items()}
+            if len(fields) != len(header):
+                fail(f'{path}: a row of {len(fields)} fields under {len(header)} headings: {line.strip()}')
+            lengths[fields[1]] = {layer: float(fields[index]) for layer, index in layer_columns.items()}
     return lengths
 
 

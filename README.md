@@ -9,53 +9,63 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed layout](doc/routed.png)
+![Routed block of run route-p8-4, signal metal](doc/routed.png)
 
 The picture shows the signal metal of the routed block of run route-p8-4
 (M3 blue, M4 red, M5 green, M6 orange, M7 purple), drawn from its GDS by
-`flow/routed_picture.py` (`make routed-picture`). The long nets between the
-array, the crossbar and the two columns of LLR RAMs fill M6 and M7 across
-the middle of the die. The placed cell density of run place-p8-3 is in
-`doc/layout.png`.
+`flow/routed_picture.py`. It is the last routed run that reached a GDS. The
+long nets between the array, the crossbar and the two columns of LLR RAMs
+fill M6 and M7 across the middle of the die, which the spread placement and
+thinner M6 straps of runs route-p8-6 and route-p8-7 relieve. A smaller
+picture with the macros labelled has not been made.
 
-The design is **not signed off**. The RTL is frozen and passes its testbench,
-mutant and coverage checks. Run route-p8-4 carried it from synthesis to a
-routed database, GDS and a full sign-off report with `make signoff`, and
-the report is far from clean: on extracted parasitics setup misses by
-723 ps and hold by 143 ps, the clock tree spreads its sinks over 284 ps,
-and the router left 658 violations after its five iterations. Each miss is
-listed with its figure in `signoff/pending`, and `runs/signoff.csv` holds the
-figures that the sign-off command wrote with `--record`.
-
-The clock stage now builds the tree with repeaters on long clock nets, and
-the global-route stage repairs slew and capacitance on the routes' own
-parasitics (run route-p8-5). That run stopped at global routing, so these
-changes have not been through detailed routing or sign-off, and every
-routed figure below is still that of run route-p8-4.
+The design is **not signed off**. Two revisions are planned: the base
+revision with today's pins, and an ECO revision that moves the 40
+decoded-output pins to the south edge and tightens two port budgets
+(doc/integration.rst). The ECO revision has not been built on a routed base
+yet, and release 1.0 has not been made.
 
 ## Targets
 
-The table compares each target with its measured figure and the run that
-gave it. Runs are described in `runs/README.rst`.
+The table compares each target with its figure and names the run and the
+commit of its flow. Runs are described in `runs/README.rst`. The ECO
+revision has no figures yet.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base revision | Run, flow commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -723 ps, TNS -828.7 ns on extracted parasitics (open); -10 ps at placement, +0.2 ps after the clock tree, -474 ps on global-route parasitics | route-p8-4 |
-| Hold at FF | 0 ps, 8 ps uncertainty | -143 ps on extracted parasitics (open), after 8,096 hold buffers in func and 17 in shift at the clock-tree stage | route-p8-4 |
-| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload |
-| Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload |
-| Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check passes (142,113 counted) | route-p8-7 synthesis |
-| Outline | 1.5:1 at 52% | 289.0 x 192.2 um core, 52.9% starting and 54.1% routed utilization | route-p8-4 |
-| Clock insertion delay | 350 ps | clk 552.9 ps at SS and 452.8 ps at FF on extracted parasitics (open); ring_clk 120.3 ps | route-p8-4 |
-| Clock skew | 80 ps | clk 283.6 ps at SS and 265.4 ps at FF on extracted parasitics (open); ring_clk 15.6 ps | route-p8-4 |
-| SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4 |
-| Static IR drop | 3% per rail | 1.87% on VDD and 1.60% on VSS, static, fed at the 14 M9 pin shapes of each rail | route-p8-4 |
-| Detailed routing | no violations | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4 |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-4 |
-| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl on the routed block | route-p8-4 |
-| Port budgets | 500 ps LLR and output, 5 ns ring | timed in the sign-off's slack check; the worst setup paths are internal | route-p8-4 |
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -4.8 ps placed, -0.2 ps after the clock tree, -556 ps (TNS -512.8 ns) on global-route parasitics without repair | route-p8-7, 43562a6 |
+| | | WNS -723 ps, TNS -828.7 ns on extracted parasitics (open) | route-p8-4, c8a197b |
+| Hold at FF | 0 ps, 8 ps uncertainty | +4.8 ps after the clock tree, on placement parasitics, with 4,291 hold buffers in func and 4 in shift | route-p8-7, 43562a6 |
+| | | -143 ps on extracted parasitics (open) | route-p8-4, c8a197b |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload, 45330f5 |
+| Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 |
+| Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
+| Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 |
+| Clock insertion delay | 350 ps | clk 348.8 ps at SS and 258.8 ps at FF on placement parasitics; ring_clk 134.7 ps | route-p8-7, 43562a6 |
+| | | clk 552.9 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
+| Clock skew | 80 ps | clk 79.7 ps at SS and 69.4 ps at FF on placement parasitics; ring_clk 11.8 ps | route-p8-7, 43562a6 |
+| | | clk 283.6 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
+| Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
+| Detailed routing | no violations | under way: 88,255 violations after the first iteration and 25,876 after the second, of up to 64 (open) | route-p8-7, 43562a6 |
+| | | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4, c8a197b |
+| SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4, c8a197b |
+| Static IR drop | 3% per rail | 1.87% on VDD and 1.60% on VSS with M6 straps at 4.32 um; not measured at 8.64 um | route-p8-4, c8a197b |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-7, 43562a6 |
+| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl in CI | 57d88d3 |
+| Port budgets | 500 ps LLR and output, 5 ns ring | timed in the sign-off's slack check; the worst setup paths are internal | route-p8-4, c8a197b |
 
 Every open item is listed with its figure in `signoff/pending`.
+
+## Closed and open
+
+Closed: the K-bit interleaver of NR downlink control (interleaver run), the
+rtl check (0 of 11,970 registers differ), the planned size (about 160,000
+cells against 320,000), global-route overflow down from 1,003 to 50, the
+clock tree within 350 ps and 80 ps at SS on placement parasitics.
+
+Open, each in `signoff/pending` with its figure: setup, hold, electrical and
+clock figures on extracted parasitics, detailed routing and its deck and
+layout checks, the ECO revision and the release.
 
 RTL freeze is declared again at commit 45330f5. Its RTL adds the K-bit
 interleaver of NR downlink control, copies of the broadcast control registers
@@ -115,9 +125,12 @@ took 23 minutes on a clean clone. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | one flow stage, each saving its database under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `repair`, `final` | one flow stage, each saving its database under `build/flow/` |
+| `make eco`, `eco-final`, `eco-views` | the ECO revision from the base's final database, under `build/flow/eco/` |
+| `make check-eco`, `signoff-eco` | the ECO's own targets (`scripts/check_eco.tcl`) and its sign-off (`signoff/cdec_eco.toml`) |
+| `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
-| `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks |
+| `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks, and the ECO revision's sign-off |
 | `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
 | `make routed-picture` | picture of the routed block's signal metal |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
@@ -128,24 +141,10 @@ took 23 minutes on a clean clone. Other targets:
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
-to a cache folder. `ROUTE_ITERATIONS` bounds the detailed router (4, that is
-five iterations from 0, which took 1 h 39 min on 14 threads).
-
-Run route-p8-4 was made with `make BUILD=build/t5 signoff` from the flow of
-commit c8a197b, on 6 threads to global routing and 14 after. Its first
-sign-off run was stopped when the structure check found the clock port's
-net misnamed in the netlist; the final stage was fixed (commit 908c21d) and
-`make` ran final, views and the full sign-off again on the same routed
-database. The own checks were run by hand with `make -k own-checks` beside
-the sign-off, and again after two of them were fixed (the SLVT clock gate's
-simulation model, fill left out of utilization). The clock stage of commit
-dbd3c8d, which changes the SRAM clock taps, has run only to the taps on that
-run's placed database and has not been through routing.
-
-`scripts/selftest.sh` has run on the routed block of route-p8-4: each own
-check failed on its bad input, and each passed on its good input except the
-clock check, whose good input misses its limits too. The scan shift
-simulation and the four-state run also pass in CI.
+to a cache folder. `ROUTE_ITERATIONS` bounds the detailed router (64 by
+default, the router's own limit), and `REPAIR_ROUNDS` (3) and `REPAIR_TNS`
+(20%) set the repair stage on extracted parasitics. Each stage's wall time
+and peak memory are appended to `build/flow/logs/stage_times.txt`.
 
 ## Contents
 
