@@ -635,8 +635,11 @@ unit's CRC). Figures of the stages::
    global-route overflow           23                   50 (M6 22, M4 19)
    WNS / TNS at global route       -610 (after repair)  -556 / -512,846 (no repair)
 
-The clock tree of setting v9 met 350 ps and 80 ps at SS on placement
-parasitics, and its hold buffers fell to about half. On global-route
+The clock tree of setting v9 came to 348.8 ps and 79.7 ps at SS on
+placement parasitics in the clock stage's report, and its hold buffers fell
+to about half. ``scripts/check_clock.tcl`` on the same database, which takes
+every register and SRAM clock pin at its own rise arrival, read 356.0 ps and
+81.0 ps, just over both limits. On global-route
 parasitics, without repair, setup failed on 3,558 endpoints. The worst unit
 pairs were the crossbar row registers into the array (548 endpoints, worst
 -556 ps), the array's element pipeline (589, -427 ps), the control copies of

@@ -45,19 +45,7 @@ if {[catch {
     exit 1
 }
 
-set passed 0
-set failed 0
-
-proc check {name condition detail} {
-    global passed failed
-    if {$condition} {
-        incr passed
-        puts "PASS $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL $name: $detail"
-    }
-}
+source scripts/check_common.tcl
 
 # ----------------------------------------------------------------------------
 # Sinks

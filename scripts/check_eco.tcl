@@ -22,19 +22,7 @@ set target_llr_delay    555.0
 set target_base_delay   500.0
 set touched_limit 0.03
 
-set passed 0
-set failed 0
-
-proc check {name condition detail} {
-    global passed failed
-    if {$condition} {
-        incr passed
-        puts "PASS $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL $name: $detail"
-    }
-}
+source scripts/check_common.tcl
 
 proc verdict {} {
     global passed failed

@@ -16,19 +16,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
-set passed 0
-set failed 0
-
-proc check {name condition detail} {
-    global passed failed
-    if {$condition} {
-        incr passed
-        puts "PASS $name: $detail"
-    } else {
-        incr failed
-        puts "FAIL $name: $detail"
-    }
-}
+source scripts/check_common.tcl
 
 proc microns {value} {
     global dbu

@@ -61,8 +61,9 @@ proc wire_delay {net} {
 # Wire capacitance from report_net, the larger of its corners, in fF
 proc wire_capacitance {net} {
     sta::redirect_string_begin
-    report_net -digits 3 [get_full_name $net]
+    set failed [catch {report_net -digits 3 [string map {[ \\[ ] \\]} [get_full_name $net]]} message]
     set text [sta::redirect_string_end]
+    if {$failed} { error $message }
     if {![regexp {Wire capacitance:\s*([0-9.e+]+)(-([0-9.e+]+))?} $text match low - high]} {
         error "no wire capacitance for [get_full_name $net]"
     }
@@ -96,7 +97,10 @@ puts "[dict size $candidates] nets on the 5,000 worst setup paths ($routed_sourc
 set routed [dict create]
 set unnamed 0
 dict for {name net} $candidates {
-    if {[catch {dict set routed $name [list [wire_delay $net] [wire_capacitance $net]]}]} { incr unnamed }
+    if {[catch {dict set routed $name [list [wire_delay $net] [wire_capacitance $net]]} message]} {
+        if {$unnamed < 3} { puts "left out $name: $message" }
+        incr unnamed
+    }
 }
 puts "$unnamed nets left out without a report"
 if {$unnamed > [dict size $candidates] / 10} { error "$unnamed of [dict size $candidates] nets have no report" }
@@ -115,7 +119,7 @@ foreach entry $chosen {
     set net [dict get $candidates $name]
     if {[catch {wire_capacitance $net} estimate_cap]} continue
     lassign [net_pins $net] driver loads
-    set cell [expr {$driver eq "" ? "" : [get_property [get_property -quiet $driver instance] ref_name]}]
+    set cell [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
     lassign [dict get $routed $name] routed_delay routed_cap
     puts $handle [format "%s,%s,%d,%.2f,%.2f,%.3f,%.3f" $name $cell [llength $loads] \
         $routed_delay [wire_delay $net] $routed_cap $estimate_cap]

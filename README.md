@@ -41,9 +41,9 @@ revision has no figures yet.
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 |
 | Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
 | Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 |
-| Clock insertion delay | 350 ps | clk 348.8 ps at SS and 258.8 ps at FF on placement parasitics; ring_clk 134.7 ps | route-p8-7, 43562a6 |
+| Clock insertion delay | 350 ps | clk 356.0 ps at SS by scripts/check_clock.tcl on placement parasitics (348.8 ps in the clock stage's report, 258.8 ps at FF); ring_clk 138.9 ps | route-p8-7, 43562a6 |
 | | | clk 552.9 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
-| Clock skew | 80 ps | clk 79.7 ps at SS and 69.4 ps at FF on placement parasitics; ring_clk 11.8 ps | route-p8-7, 43562a6 |
+| Clock skew | 80 ps | clk 81.0 ps at SS by scripts/check_clock.tcl on placement parasitics (79.7 ps in the clock stage's report, 69.4 ps at FF); ring_clk 13.2 ps | route-p8-7, 43562a6 |
 | | | clk 283.6 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
 | Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
 | Detailed routing | no violations | under way: 88,255 violations after the first iteration and 25,876 after the second, of up to 64 (open) | route-p8-7, 43562a6 |
@@ -59,13 +59,18 @@ Every open item is listed with its figure in `signoff/pending`.
 ## Closed and open
 
 Closed: the K-bit interleaver of NR downlink control (interleaver run), the
-rtl check (0 of 11,970 registers differ), the planned size (about 160,000
-cells against 320,000), global-route overflow down from 1,003 to 50, the
-clock tree within 350 ps and 80 ps at SS on placement parasitics.
+rtl check (0 of 11,970 registers differ) and the planned size (about
+160,000 cells against 320,000).
 
-Open, each in `signoff/pending` with its figure: setup, hold, electrical and
-clock figures on extracted parasitics, detailed routing and its deck and
-layout checks, the ECO revision and the release.
+Improved but open: global-route overflow fell from 1,003 (route-p8-5) to
+50, the clock tree on placement parasitics from 392.3 ps with 99.3 ps skew
+(route-p8-5) to 356.0 ps with 81.0 ps, and the clock stage's hold buffers
+from 6,753 to 4,291. Setup,
+hold, electrical and clock figures on extracted parasitics, detailed
+routing and its deck and layout checks, the ECO revision and the release
+are open, each in `signoff/pending` with its figure.
+
+## RTL freeze
 
 RTL freeze is declared again at commit 45330f5. Its RTL adds the K-bit
 interleaver of NR downlink control, copies of the broadcast control registers
