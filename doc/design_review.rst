@@ -156,3 +156,35 @@ through the same cases as the findings above and is listed below.
 |     | and a worst path before repair of -1,960 ps  |          |                                          |                                      |
 |     | against -49 ps.                              |          |                                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+
+--------------------------------------------
+4 Changes to the Floorplan and Clock Tree
+--------------------------------------------
+
+The closure runs changed the placement density, the supply straps and the
+clock tree settings. Each change was worked through the concrete cases
+below before it went into the flow. Where a case is still open, the table
+says so.
+
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
++=====+==============================================+==========+==========================================+======================================+
+| F1  | M6 straps at twice the pitch carry twice the | Medium   | The straps stand 8.64 um apart. The drop | Not yet covered. The ir check has    |
+|     | current each, so the static drop could pass  |          | was 1.87% of the 3% limit with them at   | not run on a layout with the new     |
+|     | the 3% limit on the rail farthest from the   |          | 4.32 um, and the M6 share of the grid's  | straps (open).                       |
+|     | M9 pins.                                     |          | resistance is small beside the M2 rails. |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F2  | At a density of 0.50 the cells spread into   | Medium   | Repeaters every 120 um and 20% slew and  | Runs route-p8-6 and route-p8-7:      |
+|     | the margins, which lengthens the buses from  |          | capacitance margins at placement         | wire +3.7%, placed WNS -9.0 and      |
+|     | the LLR RAMs to the spine and the control    |          | (Specification, section 9.6), and copies | -4.8 ps against -10.4 ps, overflow   |
+|     | broadcasts.                                  |          | of the broadcast selects in the RTL.     | 23 and 50 against 1,003.             |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F3  | Clusters of 24 sinks within 60 um give leaf  | Medium   | Kept, because smaller clusters gave a    | Twelve trial trees of run            |
+|     | nets of about 220 um, whose wire adds about  |          | deeper tree with more skew (424.5 ps and | route-p8-6; the routed leaf delay is |
+|     | 30 ps at the farthest sink against the 20 ps |          | 132.5 ps). The routed leaf nets are to   | not yet measured (open).             |
+|     | aim.                                         |          | be measured before the clusters change.  |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F4  | Repeaters on long clock nets put an LVT      | Medium   | The tree is built without                | Trials v1 and v5 of run route-p8-6:  |
+|     | buffer on the root net, ahead of every sink. |          | ``-repair_clock_nets``.                  | 428.4 against 387.2 ps.              |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
