@@ -170,10 +170,15 @@ says so.
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
 +=====+==============================================+==========+==========================================+======================================+
-| F1  | M6 straps at twice the pitch carry twice the | Medium   | The straps stand 8.64 um apart. The drop | Not yet covered. The ir check has    |
-|     | current each, so the static drop could pass  |          | was 1.87% of the 3% limit with them at   | not run on a layout with the new     |
-|     | the 3% limit on the rail farthest from the   |          | 4.32 um, and the M6 share of the grid's  | straps (open).                       |
-|     | M9 pins.                                     |          | resistance is small beside the M2 rails. |                                      |
+| F1  | M6 straps at twice the pitch carry twice the | Medium   | The straps stand 8.64 um apart. The drop | Open. The flow's own static analysis |
+|     | current each, so the static drop could pass  |          | was 1.87% of the 3% limit with them at   | at SS, before routing, gave an       |
+|     | the 3% limit on the rail farthest from the   |          | 4.32 um.                                 | average VDD drop of 5.05 mV at 225   |
+|     | M9 pins.                                     |          |                                          | mW with the old straps (route-p8-5)  |
+|     |                                              |          |                                          | and 9.87 mV at 305 mW with the new   |
+|     |                                              |          |                                          | ones (route-p8-7), 45% more per      |
+|     |                                              |          |                                          | watt. Scaled alike, the sign-off's   |
+|     |                                              |          |                                          | 1.87% would be about 2.7%. The ir    |
+|     |                                              |          |                                          | check has not run on the new straps. |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F2  | At a density of 0.50 the cells spread into   | Medium   | Repeaters every 120 um and 20% slew and  | Runs route-p8-6 and route-p8-7:      |
 |     | the margins, which lengthens the buses from  |          | capacitance margins at placement         | wire +3.7%, placed WNS -9.0 and      |

@@ -672,6 +672,21 @@ x = 172 and 182 um, in front of the pin edges of the east LLR RAMs
 none. The cell-free strip in front of the LLR pin edges is 4 um; the east
 column needs a wider one, which was not run either.
 
+The thinner M6 straps were judged only by the flow's own static analysis
+(``analyze_power_grid`` at SS, default activity, M9 pins as sources, before
+routing), on the placed database of route-p8-5 with the old straps and the
+clock-tree database of this run with the new ones. The placements and the
+clock tree differ, so the figures only indicate the trend::
+
+   database                     power    VDD average  VDD worst    VSS worst
+   route-p8-5 placed, 4.32 um   225 mW   5.05 mV      4.15%        3.81%
+   route-p8-7 clock tree, 8.64  305 mW   9.87 mV      4.13%        4.21%
+
+The average drop per watt rose by 45%. Scaled alike, the sign-off's 1.87%
+of route-p8-4 would be about 2.7% of the 3% limit, so the ir check must run
+on the new straps before they are kept (Nahcolite-CDEC Design Review,
+change F1).
+
 Detailed routing ran on 8 threads to the router's own limit of 64
 iterations. Its first iteration left 88,255 violations after 30 minutes,
 with a peak of 47.7 GB, and its second 25,876. In route-p8-4 the first
