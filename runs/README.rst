@@ -28,7 +28,7 @@ route-p8-3      634e300       detailed (4)   n/a       n/a          n/a        2
 route-p8-4      634e300 (5)   routed         -723      -828,720     -143       992       658      20,365 (6)
 route-p8-5      634e300 (7)   global route   n/a       n/a          n/a        1,003     n/a      n/a
 route-p8-6      634e300 (8)   global route   -308      -246,007     n/a        23        n/a      n/a
-route-p8-7      45330f5 (9)   detailed (10)  -556      -512,846     4.8        50        25,876   20,669 (2)
+route-p8-7      45330f5 (9)   routed         -556      -512,846     4.8        50        1        20,669 (2)
 ==============  ============  =============  ========  ===========  =========  ========  =======  ========================
 
 (1) The working copy that became this commit, before the throughput changes.
@@ -58,10 +58,9 @@ incremental route after repair.
 those of the setup repair on global-route parasitics when it was stopped.
 
 (9) Flow of commit 43562a6. WNS and TNS are on global-route parasitics
-without repair, hold after the clock tree on placement parasitics.
+without repair, hold after the clock tree on placement parasitics, and the
+count is the router's at its end.
 
-(10) Detailed routing had not ended when these figures were written; the
-count is the router's after its last finished iteration.
 
 --------------------------------------
 2 synth-p16: first synthesis, 16 lanes
@@ -693,7 +692,27 @@ with a peak of 47.7 GB, and its second 25,876. In route-p8-4 the first
 iteration peaked at 46.7 GB on 14 threads, so the router's memory does not
 follow the thread count. In both runs the peak came in the first
 iteration; what else it follows (violations, regions) was not measured.
-The run had not finished detailed routing when this record was written.
+Detailed routing ended after 2 h 29 min with one violation left, an M3
+spacing between ``u_array/stage_row[879]`` and the obstruction of
+``u_llr_ram3`` at (197.03, 96.48) um, which stood from the eleventh
+iteration to the router's end. The counts after each iteration were::
+
+   88,255  25,876  21,742  1,625  202  42  22  17  17  2  2  1 ...
+
+The stage took 9,238 s and a peak of 46.6 GiB (``/usr/bin/time``), global
+routing 950 s and 4.6 GiB. With one violation and 831,414 filler cells
+placed, this is the first run whose router converged. The repair stage ran
+with ``REPAIR_ROUNDS=0``, that is extraction and its timing only, so that
+the final views could follow in the session; its timing on the extracted
+parasitics, with both corners loaded in one session (so not a sign-off
+figure), was::
+
+   routed     setup -608.5 ps  TNS -660,816.8 ps  hold -432.8 ps  slew 1,939  cap 27
+
+Setup is 114 ps better than route-p8-4's sign-off figure and the slew
+violations a third fewer, but hold is far worse, and no repair round has run
+on it. The final stage, the views, the sign-off and the ECO had not run
+when the session ended.
 
 ------------------------------------
 14 How run route-p8-4 was made

@@ -34,9 +34,11 @@ revision has no figures yet.
 | Target | Limit | Base revision | Run, flow commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -4.8 ps placed, -0.2 ps after the clock tree, -556 ps (TNS -512.8 ns) on global-route parasitics without repair | route-p8-7, 43562a6 |
-| | | WNS -723 ps, TNS -828.7 ns on extracted parasitics (open) | route-p8-4, c8a197b |
+| | | WNS -608.5 ps, TNS -660.8 ns on extracted parasitics in the flow's own timing, both corners in one session, no repair (open) | route-p8-7, 43562a6 |
+| | | WNS -723 ps, TNS -828.7 ns in the sign-off (open) | route-p8-4, c8a197b |
 | Hold at FF | 0 ps, 8 ps uncertainty | +4.8 ps after the clock tree, on placement parasitics, with 4,291 hold buffers in func and 4 in shift | route-p8-7, 43562a6 |
-| | | -143 ps on extracted parasitics (open) | route-p8-4, c8a197b |
+| | | -432.8 ps on extracted parasitics in the flow's own timing, no repair (open) | route-p8-7, 43562a6 |
+| | | -143 ps in the sign-off (open) | route-p8-4, c8a197b |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload, 45330f5 |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 |
 | Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
@@ -46,7 +48,7 @@ revision has no figures yet.
 | Clock skew | 80 ps | clk 81.0 ps at SS by scripts/check_clock.tcl on placement parasitics (79.7 ps in the clock stage's report, 69.4 ps at FF); ring_clk 13.2 ps | route-p8-7, 43562a6 |
 | | | clk 283.6 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
 | Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
-| Detailed routing | no violations | under way: 88,255 violations after the first iteration and 25,876 after the second, of up to 64 (open) | route-p8-7, 43562a6 |
+| Detailed routing | no violations | 1 router violation at its end (an M3 spacing to the u_llr_ram3 obstruction), 2 h 29 min on 8 threads, 46.6 GiB peak; the deck and layout checks have not run on it (open) | route-p8-7, 43562a6 |
 | | | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4, c8a197b |
 | SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4, c8a197b |
 | Static IR drop | 3% per rail | 1.87% on VDD and 1.60% on VSS with M6 straps at 4.32 um; not measured at 8.64 um | route-p8-4, c8a197b |
@@ -115,8 +117,12 @@ The tools are those of the machine image: `signoff` (the project's sign-off
 command, required), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
 with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The route
 stage also needs Debian's `libjemalloc2` and at least 64 GB of memory and
-swap together: the detailed router peaked at 46.7 GB on this design, so a
-47 GB machine needs a swap file (40 GB was used).
+swap together: the detailed router peaked at 46.6 GiB on 8 threads (run
+route-p8-7) as on 14 (route-p8-4), so a 47 GB machine needs a swap file
+(40 GB was used). On this 15-core machine the route took 2 h 34 min, global
+routing 16 min, and placement and the clock tree about 15 minutes each. A
+full `make signoff` from a clean checkout has not been timed with this
+flow.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -126,7 +132,7 @@ It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants,coverage
 flow from synthesis through global placement, `signoff run --early` on the
 placed database, `scripts/check_floorplan.tcl`, the scan shift simulation of
 the placed netlist (`tests/scan/run.sh`) and the four-state Icarus run. It
-took 23 minutes on a clean clone. Other targets:
+took about 30 minutes on a clean clone. Other targets:
 
 | Target | Does |
 |---|---|
