@@ -703,7 +703,7 @@ The stage took 9,238 s and a peak of 46.6 GiB (``/usr/bin/time``), global
 routing 950 s and 4.6 GiB. With one violation and 831,414 filler cells
 placed, this is the first run whose router converged. The repair stage ran
 with ``REPAIR_ROUNDS=0``, that is extraction and its timing only, so that
-the final views could follow in the session; its timing on the extracted
+the final views could follow at once; its timing on the extracted
 parasitics, with both corners loaded in one session (so not a sign-off
 figure), was::
 
@@ -711,8 +711,8 @@ figure), was::
 
 Setup is 114 ps better than route-p8-4's sign-off figure and the slew
 violations a third fewer, but hold is far worse, and no repair round has run
-on it. The final stage, the views, the sign-off and the ECO had not run
-when the session ended.
+on it. The final stage, the views, the sign-off and the ECO have not run on
+it yet.
 
 ------------------------------------
 14 How run route-p8-4 was made
