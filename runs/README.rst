@@ -711,8 +711,20 @@ figure), was::
 
 Setup is 114 ps better than route-p8-4's sign-off figure and the slew
 violations a third fewer, but hold is far worse, and no repair round has run
-on it. The final stage, the views, the sign-off and the ECO have not run on
-it yet.
+on it. The final stage and the SPEF were then written, and
+``scripts/check_clock.tcl`` read the routed clock at each corner
+(``runs/route-p8-7/clock_slow.txt``)::
+
+   corner  minimum  mean    maximum  skew
+   SS      268.5    337.5   810.3    541.8
+   FF      192.3    252.7   715.6    523.2
+
+The mean stayed at the placement estimate, but one group of sinks, crossbar
+row registers and a copy of the crossbar source select, arrives at 810 ps.
+That group sets the skew, and most likely the hold figure above, and its
+cause (a leaf net or tree buffer of that group) has not been traced yet.
+ring_clk passes (129.2 ps, skew 14.8 ps). The views, the sign-off and the
+ECO have not run on this database yet.
 
 ------------------------------------
 14 How run route-p8-4 was made

@@ -44,9 +44,9 @@ revision has no figures yet.
 | Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
 | Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 |
 | Clock insertion delay | 350 ps | clk 356.0 ps at SS by scripts/check_clock.tcl on placement parasitics (348.8 ps in the clock stage's report, 258.8 ps at FF); ring_clk 138.9 ps | route-p8-7, 43562a6 |
-| | | clk 552.9 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
+| | | clk 810.3 ps at SS and 715.6 ps at FF on extracted parasitics, mean 337.5 ps, set by one group of crossbar sinks (open) | route-p8-7, 43562a6 |
 | Clock skew | 80 ps | clk 81.0 ps at SS by scripts/check_clock.tcl on placement parasitics (79.7 ps in the clock stage's report, 69.4 ps at FF); ring_clk 13.2 ps | route-p8-7, 43562a6 |
-| | | clk 283.6 ps at SS on extracted parasitics (open) | route-p8-4, c8a197b |
+| | | clk 541.8 ps at SS and 523.2 ps at FF on extracted parasitics (open) | route-p8-7, 43562a6 |
 | Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
 | Detailed routing | no violations | 1 router violation at its end (an M3 spacing to the u_llr_ram3 obstruction), 2 h 29 min on 8 threads, 46.6 GiB peak; the deck and layout checks have not run on it (open) | route-p8-7, 43562a6 |
 | | | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4, c8a197b |
