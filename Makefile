@@ -90,10 +90,15 @@ $(STAMPS)/route: $(BUILD)/grouted.odb always
 	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 # Repair rounds on extracted parasitics, and the share of failing setup
 # endpoints that each round works on
-REPAIR_ROUNDS ?= 3
+REPAIR_ROUNDS ?= 2
 REPAIR_TNS    ?= 20
+# Clock rounds ahead of them split clock nets whose routed wire adds more
+# than CLOCK_WIRE_PS to any load (flow/route_repair.tcl)
+CLOCK_ROUNDS  ?= 1
+CLOCK_WIRE_PS ?= 40
+REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
-	$(call stamp,$< flow/common.tcl flow/route_repair.tcl $(CONSTRAINTS),REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS))
+	$(call stamp,$< flow/common.tcl flow/route_repair.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 $(STAMPS)/final: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
@@ -120,7 +125,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route
 	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
 	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/repaired.odb: $(STAMPS)/repair
-	$(ROUTER_ENV) REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
+	$(ROUTER_ENV) $(REPAIR_VARS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 

@@ -53,29 +53,140 @@ proc extract {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock nets split at their far loads
+# ----------------------------------------------------------------------------
+
+# Routed clock nets of run route-p8-7 carried up to 280 ps of wire delay at
+# SS where the global router took a branch round the busy middle of the die
+# (clknet_3_4__leaf_clk_regs ran from x 208 to y 148 and back to x 146 for
+# loads 60 um west of its driver); 33 clock nets had more than 50 ps. Each
+# such net gets a repeater, of the tree's own buffer, at the centroid of
+# each group of its slow loads, driven from the same net: the new branch is
+# a short net of its own, routed again from scratch. A load is slow when the
+# wire from the driver adds more than half the net threshold; groups are at
+# most CLOCK_GROUP_UM across, the leaf cluster diameter of the tree.
+set clock_wire_ps 40.0
+if {[info exists ::env(CLOCK_WIRE_PS)]} { set clock_wire_ps $::env(CLOCK_WIRE_PS) }
+set clock_group_um 60.0
+set clock_buffer BUFx16f_ASAP7_75t_SL
+
+proc pin_location {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return "" }
+    return $arrival
+}
+
+# Lists {net driver worst_ps {slow loads}} for every clock net over the threshold
+proc slow_clock_nets {threshold} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set driver_arrival [pin_arrival [$driver getName /]]
+        if {$driver_arrival eq ""} continue
+        set worst 0.0
+        set slow {}
+        foreach load $loads {
+            set arrival [pin_arrival [$load getName /]]
+            if {$arrival eq ""} continue
+            set wire [expr {$arrival - $driver_arrival}]
+            if {$wire > $worst} { set worst $wire }
+            if {$wire > $threshold / 2.0} { lappend slow [list $load $wire] }
+        }
+        if {$worst > $threshold} { lappend found [list $net $driver $worst $slow] }
+    }
+    return [lsort -real -decreasing -index 2 $found]
+}
+
+proc split_clock_nets {threshold group_um buffer_cell} {
+    set count 0
+    foreach entry [slow_clock_nets $threshold] {
+        lassign $entry net driver worst slow
+        set slow [lsort -real -decreasing -index 1 $slow]
+        set left [lmap item $slow {lindex $item 0}]
+        set group_index 0
+        while {[llength $left]} {
+            set seed [pin_location [lindex $left 0]]
+            set group {}
+            set rest {}
+            foreach load $left {
+                lassign [pin_location $load] x y
+                if {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1]) <= $group_um} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            set left $rest
+            set sx 0.0
+            set sy 0.0
+            foreach load $group {
+                lassign [pin_location $load] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            set n [llength $group]
+            set name "clock_split_[incr count]"
+            insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+                -load_pins [lmap load $group {get_pins [$load getName /]}] \
+                -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+                -buffer_name $name -net_name ${name}_net
+            puts [format "clock split %s: net %s, worst wire %.1f ps, %d of its loads moved" $name \
+                [$net getName] $worst $n]
+        }
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
 
-# Each round extracts the routed block, repairs slew, capacitance, setup and
-# hold on those parasitics, legalizes the new and resized cells only, and
-# routes again every net whose pins were added, resized or moved. Rounds stop
-# when a repair changes no cell, or after REPAIR_ROUNDS.
+# Each round extracts the routed block and edits it on those parasitics:
+# a clock round splits slow clock nets (above); a timing round repairs slew,
+# capacitance, setup and hold. The round then legalizes the new and resized
+# cells only, and routes again every net whose pins were added, resized or
+# moved. Timing rounds stop when a repair changes no cell, or after
+# REPAIR_ROUNDS; clock rounds run CLOCK_ROUNDS times at most, first.
 set rounds 3
 if {[info exists ::env(REPAIR_ROUNDS)]} { set rounds $::env(REPAIR_ROUNDS) }
+set clock_rounds 1
+if {[info exists ::env(CLOCK_ROUNDS)]} { set clock_rounds $::env(CLOCK_ROUNDS) }
 set setup_share 20
 if {[info exists ::env(REPAIR_TNS)]} { set setup_share $::env(REPAIR_TNS) }
+set plan {}
+for {set round 1} {$round <= $clock_rounds} {incr round} { lappend plan "clock $round" }
+for {set round 1} {$round <= $rounds} {incr round} { lappend plan "round $round" }
+
 extract
 timing_line "routed"
 set routed_again 0
-for {set round 1} {$round <= $rounds} {incr round} {
+foreach label $plan {
+    lassign $label kind
     remove_fillers
     set before [cell_states]
     global_route -start_incremental
 
-    allow_slvt
-    repair_design -verbose
-    repair_timing -setup -repair_tns $setup_share -verbose
-    repair_timing -hold -hold_margin 5 -verbose
+    if {$kind eq "clock"} {
+        set splits [split_clock_nets $clock_wire_ps $clock_group_um $clock_buffer]
+        append_summary [format "%s: %d clock repeaters added" $label $splits]
+    } else {
+        allow_slvt
+        repair_design -verbose
+        repair_timing -setup -repair_tns $setup_share -verbose
+        repair_timing -hold -hold_margin 5 -verbose
+    }
 
     # Unchanged cells are locked, so that legalization moves only the new
     # and resized ones.
@@ -107,7 +218,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
         }
     }
-    append_summary [format "round %d: %d cells added, resized or moved, %d nets routed again" $round \
+    append_summary [format "%s: %d cells added, resized or moved, %d nets routed again" $label \
         [llength $changed] [dict size $nets]]
 
     # Nets whose pins changed lose their wires and are routed again.
@@ -117,7 +228,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     global_route -end_incremental
     if {![llength $changed]} {
-        filler_placement $fillers
+        if {$kind eq "clock"} continue
         break
     }
     set_routing_layers -signal M2-M7 -clock M4-M7
@@ -127,11 +238,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_connect
 
     extract
-    timing_line "round $round"
+    timing_line $label
+    append_summary "$label: detailed route violations [detailed_route_num_drvs]"
+    # Each round's database is kept, written aside and then renamed, so that
+    # a stopped run leaves the last whole round.
+    save_stage repaired_round
+    file rename -force $build/repaired_round.odb $build/repaired.odb
 }
-
+if {!$routed_again} {
+    filler_placement $fillers
+    global_connect
+    save_stage repaired
+}
 check_placement -verbose
-if {$routed_again} {
-    append_summary "detailed route violations [detailed_route_num_drvs]"
-}
-save_stage repaired
