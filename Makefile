@@ -90,7 +90,7 @@ $(STAMPS)/route: $(BUILD)/grouted.odb always
 	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 # Repair rounds on extracted parasitics, and the share of failing setup
 # endpoints that each round works on
-REPAIR_ROUNDS ?= 2
+REPAIR_ROUNDS ?= 1
 REPAIR_TNS    ?= 20
 # Clock rounds ahead of them split clock nets whose routed wire adds more
 # than CLOCK_WIRE_PS to any load (flow/route_repair.tcl)
@@ -98,7 +98,7 @@ CLOCK_ROUNDS  ?= 1
 CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
-	$(call stamp,$< flow/common.tcl flow/route_repair.tcl $(CONSTRAINTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 $(STAMPS)/final: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 

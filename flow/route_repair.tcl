@@ -42,11 +42,13 @@ proc timing_line {label} {
         [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
 }
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    global platform corners build
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/route_repair.spef
+# Extraction runs in a session of its own on the database as written
+# (flow/extract.tcl), because it drops the router's patches from the
+# database in memory, which the next detailed route would then rebuild.
+proc extract {database} {
+    global corners build
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$build/route_repair.spef \
+        openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
     foreach corner $corners {
         read_spef -corner $corner $build/route_repair.spef
     }
@@ -150,6 +152,39 @@ proc split_clock_nets {threshold group_um buffer_cell} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing of a round
+# ----------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 on a pin beside a new cell that lost its
+# access point, on a net that the round did not touch (run route-p8-7, the
+# SE pin of a scan flop beside a new clock repeater). That net's wires are
+# destroyed too and the route runs again, at most four times.
+proc route_with_access_retries {} {
+    global reports
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt >= 4} { error "detailed route failed: $message" }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the block" }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            puts "route retry $attempt: $pin has no access point, net [$net getName] routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
 
@@ -169,7 +204,7 @@ set plan {}
 for {set round 1} {$round <= $clock_rounds} {incr round} { lappend plan "clock $round" }
 for {set round 1} {$round <= $rounds} {incr round} { lappend plan "round $round" }
 
-extract
+extract $build/routed.odb
 timing_line "routed"
 set routed_again 0
 foreach label $plan {
@@ -232,17 +267,17 @@ foreach label $plan {
         break
     }
     set_routing_layers -signal M2-M7 -clock M4-M7
-    detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+    route_with_access_retries
     set routed_again 1
     filler_placement $fillers
     global_connect
-
-    extract
-    timing_line $label
     append_summary "$label: detailed route violations [detailed_route_num_drvs]"
+
     # Each round's database is kept, written aside and then renamed, so that
     # a stopped run leaves the last whole round.
     save_stage repaired_round
+    extract $build/repaired_round.odb
+    timing_line $label
     file rename -force $build/repaired_round.odb $build/repaired.odb
 }
 if {!$routed_again} {

@@ -726,8 +726,51 @@ cause (a leaf net or tree buffer of that group) has not been traced yet.
 ring_clk passes (129.2 ps, skew 14.8 ps). The views, the sign-off and the
 ECO have not run on this database yet.
 
+-------------------------------------------------------------
+14 route-p8-7 repaired: the late clock group and the repair
+-------------------------------------------------------------
+
+The 810 ps group of section 13 was traced on the final database and SPEF of
+route-p8-7 with ``scripts/report_clock_wires.tcl``, which gives for each
+clock net the largest rise-arrival difference between its driver's output
+and one of its loads at SS (``runs/route-p8-7/clock_wires.txt``). Of 650
+clock nets, 33 add more than 50 ps of wire; the worst five are upper-level
+nets of the tree, not leaf nets::
+
+   net                                         fan-out  wire (ps)  load slew (ps)
+   clknet_3_4__leaf_clk_regs                        11      280.2           840.4
+   clknet_2_0_0_u_array/u_result_gate/gated_clk     10      227.7           683.6
+   clknet_1_1__leaf_u_array/g_bank_gate[0]...       12      226.8           680.3
+   clknet_leaf_87_clk_regs                          23      222.9           670.2
+   clknet_1_1__leaf_u_array/g_bank_gate[3]...        6      220.4           661.3
+
+``clknet_3_4__leaf_clk_regs`` is driven from (207.6, 51.3) um, just east of
+``u_llr_ram3``, and five of its leaf buffers stand 40 to 60 um west of that
+macro. Its routed wire climbs from (214, 88) to y = 148 um on an M4/M5
+staircase, turns west along the top of the middle band and comes down at
+x = 147 to 154 um: about 300 um of wire where the loads lie within 90 um.
+The guides of the global-route database already reach y = 148.8 um, so the
+detour is the global router's; the detailed router only follows it. The
+global-route timing of that database already shows the same hold figure
+(-432.3 ps against -432.8 ps extracted). The net has 8.9 kOhm of segment
+resistance and 86 fF, and the five far leaf buffers see 790 to 840 ps of
+slew, so the whole group below them arrives about 500 ps late. The same
+holds for the bank-gate and result-gate branches of the array. The worst
+setup path of the run (``u_crossbar/crossbar_row[674]`` launched at
+850.7 ps) and the worst hold path both start or end in these groups.
+
+Fix on the routed database: the repair stage (``flow/route_repair.tcl``)
+now opens with a clock round. Each clock net whose wire adds more than
+``CLOCK_WIRE_PS`` (40 ps) to a load gets a BUFx16f, the tree's own buffer,
+at the centroid of each group of its slow loads (loads whose wire adds more
+than half the threshold, groups at most 60 um across, the tree's cluster
+diameter), driven from the same net. Only the new buffers are legalized,
+and the nets whose pins changed are routed again incrementally. The new
+branch is then a short net of its own, routed from scratch. The cost is one
+buffer stage (about 25 ps at SS) on each split branch.
+
 ------------------------------------
-14 How run route-p8-4 was made
+15 How run route-p8-4 was made
 ------------------------------------
 
 Run route-p8-4 was made with ``make BUILD=build/t5 signoff`` from the flow of
