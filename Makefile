@@ -169,7 +169,7 @@ pictures: $(BUILD)/placed.odb
 # Picture of the routed block, drawn from its GDS
 .PHONY: routed-picture
 routed-picture: $(VIEWS)/cdec.gds
-	klayout -zz -rd input=$(VIEWS)/cdec.gds -rd output=$(REPORTS)/routed_layout.png -r flow/routed_picture.py
+	klayout -zz -rd input=$(VIEWS)/cdec.gds -rd def=$(VIEWS)/cdec.def -rd output=$(REPORTS)/routed_layout.png -r flow/routed_picture.py
 
 .PHONY: ci-flow flow-checks ci signoff
 

@@ -373,6 +373,17 @@ balanced with the register tree and not on a separate macro tree: each pin is
 fed by a buffer of its own from the level of its tree whose arrival comes
 nearest to the registers' mean.
 
+On routed parasitics the budget also depends on the global router keeping
+each tree net short. In run route-p8-7 it did not: 33 of 650 clock nets
+added more than 50 ps of wire at SS, the worst 280 ps on a branch routed
+round the middle of the die, which put 23 sinks at 810 ps. The repair stage
+therefore opens with a clock round on the routed block: a clock net whose
+wire adds more than 40 ps to a load (twice the 20 ps leaf aim) gets a
+BUFx16f at the centroid of each group of its slow loads, at most 60 um
+across, driven from the same net, so that the group hangs on a short net
+of its own. One such stage costs about 25 ps at SS, against 100 to 280 ps
+of wire on the nets it splits.
+
 
 -----------
 8 Vt Mix

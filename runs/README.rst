@@ -769,6 +769,30 @@ and the nets whose pins changed are routed again incrementally. The new
 branch is then a short net of its own, routed from scratch. The cost is one
 buffer stage (about 25 ps at SS) on each split branch.
 
+On route-p8-7 the round found 43 such nets and added 80 repeaters (24 of
+them for a single load, 10 for four). The legalizer moved them by at most
+19 um. Two attempts at routing the round failed before the third ran:
+
+- With extraction in the same session, as the stage first had it, the
+  router's first iteration grew to 3.7 million violations at 30% of the
+  die and 5.9 million at 60%. Extraction drops the router's patches from
+  the database in memory (``flow/final.tcl`` writes its database first for
+  that reason). Extraction now runs in a session of its own on the
+  database as written (``flow/extract.tcl``). That attempt was stopped.
+- The next route stopped 20% into its first iteration with ``DRT-1231``:
+  the SE pin of ``u_array/g_path[2].high_half[6][6]``, on the scan enable
+  net, which the round had not touched, had no access point. The stage now
+  routes the named pin's net again and repeats the route, at most four
+  times (the trap described in ``signoff help closing``). One retry was
+  needed.
+
+The route that then ran is a full route in all but name: its first
+iteration ended at 87,633 violations, against 88,255 in the first
+iteration of the run's own detailed route, and took 30 minutes at a peak
+of 46.5 GB. A repair round on the routed block therefore costs about as
+much as the detailed route itself, about 2.5 hours at 8 threads on this
+design.
+
 ------------------------------------
 15 How run route-p8-4 was made
 ------------------------------------
