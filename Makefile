@@ -89,8 +89,10 @@ ROUTE_ITERATIONS ?= 64
 $(STAMPS)/route: $(BUILD)/grouted.odb always
 	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 # Repair rounds on extracted parasitics, and the share of failing setup
-# endpoints that each round works on
-REPAIR_ROUNDS ?= 1
+# endpoints that each round works on. Each round's detailed route costs
+# about as much as the first route (run route-p8-7: 2 h 25 min for the
+# clock round), so timing rounds are off until the flow before them holds.
+REPAIR_ROUNDS ?= 0
 REPAIR_TNS    ?= 20
 # Clock rounds ahead of them split clock nets whose routed wire adds more
 # than CLOCK_WIRE_PS to any load (flow/route_repair.tcl)

@@ -197,13 +197,13 @@ says so.
 |     | the die. In route-p8-7 the global router     |          | round on the routed block. A clock net   | runs/route-p8-7/clock_wires.txt      |
 |     | took ``clknet_3_4__leaf_clk_regs`` from      |          | whose wire adds more than 40 ps to a     | (scripts/report_clock_wires.tcl).    |
 |     | (214, 88) up to y = 148 um and back down to  |          | load gets a BUFx16f at the centroid of   | The round added 80 repeaters on 43   |
-|     | five leaf buffers 40 to 60 um west of its    |          | each group of its slow loads (at most    | nets. Its routed result is recorded  |
-|     | driver: 280 ps of wire and 840 ps of slew,   |          | 60 um across), driven from the same net, | in runs/README.rst, section 14.      |
-|     | so 23 crossbar sinks arrived at 810 ps and   |          | and only the new nets are routed again.  | Cases still open: a group of one     |
-|     | set 542 ps of skew, the worst setup path     |          | Each split branch gains one buffer stage | load gains a stage that its siblings |
-|     | and most of the hold misses. 33 clock nets   |          | (about 25 ps at SS). The cause, the      | lack (clock_split_6, one leaf buffer |
-|     | had more than 50 ps of wire.                 |          | global router's detour, stays in the     | of the result gate), and the tree    |
-|     |                                              |          | flow before it and is open.              | is not rebalanced after the round.   |
+|     | five leaf buffers 40 to 60 um west of its    |          | each group of its slow loads (at most    | nets, and 27 of the 33 were mended,  |
+|     | driver: 280 ps of wire and 840 ps of slew,   |          | 60 um across), driven from the same net, | but the new net to clock_split_13    |
+|     | so 23 crossbar sinks arrived at 810 ps and   |          | and only the new nets are routed again.  | (one leaf buffer of bank gate 3) was |
+|     | set 542 ps of skew, the worst setup path     |          | Each split branch gains one buffer stage | routed the long way again: 490 ps of |
+|     | and most of the hold misses. 33 clock nets   |          | (about 25 ps at SS). The cause, the      | wire, 822 ps at its 24 registers,    |
+|     | had more than 50 ps of wire.                 |          | global router's detour, stays in the     | skew 553.6 ps (runs/README.rst,      |
+|     |                                              |          | flow before it and is open.              | section 14). Open.                   |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F6  | A new repeater beside a flop took the access | Medium   | The route is repeated with the named     | Run route-p8-7's clock round: one    |
 |     | point of a pin on a net that the round had   |          | pin's net routed again, at most four     | retry, for the SE pin of             |

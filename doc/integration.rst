@@ -80,18 +80,22 @@ which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
 the OCV derates. The figures of each revision are taken by
 ``scripts/check_clock.tcl`` on its extracted parasitics and are listed
-below. Every figure is open until the final runs of both revisions.
+below. The base figures are those of its best routed database so far, run
+route-p8-7 after the clock round of the repair stage (flow of commit
+def4e74); the clk figures miss both limits, because some clock nets are
+routed round the middle of the die, and are open. The ECO figures are open
+until the ECO has run on a routed base.
 
 =========  ======  ========  =================  =============  ============
 Clock      Corner  Revision  Insertion maximum  Mean arrival   Skew
 =========  ======  ========  =================  =============  ============
-clk        SS      base      open               open           open
+clk        SS      base      821.9 ps           324.2 ps       553.6 ps
 clk        SS      ECO       open               open           open
-clk        FF      base      open               open           open
+clk        FF      base      702.0 ps           236.4 ps       510.0 ps
 clk        FF      ECO       open               open           open
-ring_clk   SS      base      open               open           open
+ring_clk   SS      base      129.4 ps           124.3 ps       15.1 ps
 ring_clk   SS      ECO       open               open           open
-ring_clk   FF      base      open               open           open
+ring_clk   FF      base      92.6 ps            86.0 ps        18.0 ps
 ring_clk   FF      ECO       open               open           open
 =========  ======  ========  =================  =============  ============
 
@@ -180,14 +184,14 @@ grid. The ECO changes no supply shape. The figures are listed below.
 =====  =====  ================  ========================
 Rail   Limit  Block's own drop  Left to the levels above
 =====  =====  ================  ========================
-VDD    3%     open              open
-VSS    3%     open              open
+VDD    3%     2.62%             0.38%
+VSS    3%     2.50%             0.50%
 =====  =====  ================  ========================
 
-The last routed run with a drop analysis, route-p8-4, gave 1.87% on VDD and
-1.60% on VSS, which left 1.13% and 1.40%. That run used an older flow and is
-recorded in the Nahcolite-CDEC Run Record, so its figures stand only as a
-guide until the final run.
+The figures are the sign-off's static analysis of run route-p8-7, with the
+M6 straps at 8.64 um and the M9 pins as ideal sources. The clock round that
+followed added 80 buffers and changed no supply shape. An earlier run with
+the straps at 4.32 um, route-p8-4, gave 1.87% and 1.60%.
 
 
 -------------------
@@ -274,8 +278,8 @@ The items below stand until the final runs of both revisions.
   same command sequence with detailed routing and fill only on the
   platform's small test design. Detailed routing of the ECO's nets on this
   design and the retry on pins without access have never run.
-- Every clock figure of section 2, the x0 of section 1.2 and the drop of
-  section 5 are open.
+- The base's clk figures of section 2 miss their limits, and the ECO's
+  clock figures and the x0 of section 1.2 are open.
 - ``scripts/check_eco.tcl`` and the sign-off of the ECO revision
   (``make signoff-eco``) have not run on extracted parasitics, and the
   sign-off has run only its ``frozen``, ``placement`` and ``goals`` checks.

@@ -536,9 +536,9 @@ timing, no detailed route and no sign-off, and both changes are unproven
 beyond the figures above. The pending rows still give the figures of run
 route-p8-4.
 
-------------------------------------------------------------
+-------------------------------------------------------------
 12 route-p8-6: spread placement, thinner M6 straps, repeaters
-------------------------------------------------------------
+-------------------------------------------------------------
 
 Run route-p8-4 overflowed the horizontal layers across the middle of the die
 (M6 734, M4 198 of 1,003 in route-p8-5) while its vertical layers stayed
@@ -792,6 +792,58 @@ iteration of the run's own detailed route, and took 30 minutes at a peak
 of 46.5 GB. A repair round on the routed block therefore costs about as
 much as the detailed route itself, about 2.5 hours at 8 threads on this
 design.
+
+The route of the round converged like the run's own (87,633, 25,525,
+21,087, then 1,389 at the fourth iteration) and ended with no violation,
+after 2 h 25 min. Its extracted timing, in the flow's own session with both
+corners loaded, and ``scripts/check_clock.tcl`` and
+``scripts/report_clock_wires.tcl`` on the final SPEF
+(``runs/route-p8-7/clock_*_repaired.txt``, ``clock_wires_repaired.txt``)
+gave::
+
+   figure                          route-p8-7 routed    after the clock round
+   router violations               1                    0
+   setup WNS / TNS at SS (ps)      -608.5 / -660,817    -556.6 / -488,823
+   hold WNS (ps)                   -432.8               -496.2
+   slew / capacitance pins         1,939 / 27           1,849 / 27
+   clock nets over 50 ps of wire   33 of 650            6 of 730
+   clk at SS, min / mean / max     268.5/337.5/810.3    268.3/324.2/821.9
+   clk skew at SS / FF             541.8 / 523.2        553.6 / 510.0
+
+The round mended 27 of the 33 nets, and the crossbar group of section 13
+now arrives with the rest. But the 2-pin net from the bank gate 3 branch
+driver to its new repeater (``clock_split_13``, one leaf buffer) was routed
+round the middle again, with 490 ps of wire and 1.47 ns of slew, so that
+branch's 24 registers of ``u_array/g_path[7].four`` now arrive at 822 ps and
+set the skew, and hold got worse. Splitting on the routed block does not
+stop the global router from sending a new clock net the long way, so this
+attempt did not meet the clock targets. The cause lies in global routing:
+clock nets are routed with the signals, through the busy middle band, and
+a clock net pays nothing for its length there. The next fix belongs before
+detailed routing, so that clock nets are routed first and then held
+(Nahcolite-CDEC Design Review, F5). A trial
+of the split on the global-route database stopped in ``insert_buffer``
+(a crash in the legalizer's macro check, twice), so it was not judged there.
+
+The timing round that would follow was stopped after the clock round had
+been written: it would have cost another full detailed route, which did
+not fit before the sign-off runs. ``REPAIR_ROUNDS`` is
+therefore 0 in the Makefile, and the clock round's database is the base's
+best routed database.
+
+The drop was measured by the sign-off on route-p8-7 (``ir``, static, the
+M9 pins as ideal sources): 2.62% on VDD and 2.50% on VSS, under the 3%
+limit, with the M6 straps at 8.64 um (2.7% was estimated in section 13).
+
+The sign-off of route-p8-7 (before the clock round, commit 8dd0c94's
+pending list, ``signoff run ... -j 2 --record``) found the deck classes
+V1.M2.EN.2 (34,951 in 120 of 600 windows), M3.S.6 (4,849), M2.S.6 (1,011)
+and 10 database wires missing from the GDS. Its DEF held 9 patch shapes in
+all; the DEF written from the clock round's database holds 328,825. The
+repair stage of route-p8-7 had extracted in the same session before writing
+its database, which drops the router's patches, so the GDS lost them. The
+new repair stage extracts elsewhere; the deck's run on the new GDS is
+recorded below.
 
 ------------------------------------
 15 How run route-p8-4 was made

@@ -9,21 +9,24 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run route-p8-4, signal metal](doc/routed.png)
+![Routed block of run route-p8-7, signal metal, macros labelled](doc/routed.png)
 
-The picture shows the signal metal of the routed block of run route-p8-4
-(M3 blue, M4 red, M5 green, M6 orange, M7 purple), drawn from its GDS by
-`flow/routed_picture.py`. It is the last routed run that reached a GDS. The
-long nets between the array, the crossbar and the two columns of LLR RAMs
-fill M6 and M7 across the middle of the die, which the spread placement and
-thinner M6 straps of runs route-p8-6 and route-p8-7 relieve. A smaller
-picture with the macros labelled has not been made.
+The picture shows the signal metal of the routed block of run route-p8-7
+(M3 blue, M4 red, M5 green, M6 orange, M7 purple), with each SRAM macro
+outlined and labelled (CH channel RAMs, LLR LLR RAMs, EXT extrinsic RAMs,
+SCHED schedule RAM, PSUM and DEC register files). It is drawn from the
+run's GDS by `flow/routed_picture.py` (`make routed-picture`). M7 and M6
+carry the long nets between the array in the middle, the crossbar and the
+two LLR RAM columns.
 
 The design is **not signed off**. Two revisions are planned: the base
 revision with today's pins, and an ECO revision that moves the 40
 decoded-output pins to the south edge and tightens two port budgets
 (doc/integration.rst). The ECO revision has not been built on a routed base
-yet, and release 1.0 has not been made.
+yet, and release 1.0 has not been made (see Release below). The routed
+clock is the first open item: the global router sends some clock nets
+round the middle of the die, which sets the skew, the worst setup path
+and most hold misses (runs/README.rst, section 14).
 
 ## Targets
 
@@ -34,35 +37,37 @@ revision has no figures yet.
 | Target | Limit | Base revision | Run, flow commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -4.8 ps placed, -0.2 ps after the clock tree, -556 ps (TNS -512.8 ns) on global-route parasitics without repair | route-p8-7, 43562a6 |
-| | | WNS -608.5 ps, TNS -660.8 ns on extracted parasitics in the flow's own timing, both corners in one session, no repair (open) | route-p8-7, 43562a6 |
-| | | WNS -723 ps, TNS -828.7 ns in the sign-off (open) | route-p8-4, c8a197b |
+| | | sign-off: WNS -608 ps at SS (3,893 endpoints, TNS -660.8 ns), -339 ps at TT, -224 ps at FF; no timing round (open) | route-p8-7, 43562a6 |
+| | | flow's own timing after the clock round on the routed block: WNS -556.6 ps, TNS -488.8 ns (open) | route-p8-7 clock round, def4e74 |
 | Hold at FF | 0 ps, 8 ps uncertainty | +4.8 ps after the clock tree, on placement parasitics, with 4,291 hold buffers in func and 4 in shift | route-p8-7, 43562a6 |
-| | | -432.8 ps on extracted parasitics in the flow's own timing, no repair (open) | route-p8-7, 43562a6 |
-| | | -143 ps in the sign-off (open) | route-p8-4, c8a197b |
+| | | sign-off: -420 ps at FF (3,069 endpoints), -433 ps at SS; -496.2 ps after the clock round, flow's own timing (open) | route-p8-7, 43562a6 |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload, 45330f5 |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 |
 | Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
 | Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 |
-| Clock insertion delay | 350 ps | clk 356.0 ps at SS by scripts/check_clock.tcl on placement parasitics (348.8 ps in the clock stage's report, 258.8 ps at FF); ring_clk 138.9 ps | route-p8-7, 43562a6 |
-| | | clk 810.3 ps at SS and 715.6 ps at FF on extracted parasitics, mean 337.5 ps, set by one group of crossbar sinks (open) | route-p8-7, 43562a6 |
-| Clock skew | 80 ps | clk 81.0 ps at SS by scripts/check_clock.tcl on placement parasitics (79.7 ps in the clock stage's report, 69.4 ps at FF); ring_clk 13.2 ps | route-p8-7, 43562a6 |
-| | | clk 541.8 ps at SS and 523.2 ps at FF on extracted parasitics (open) | route-p8-7, 43562a6 |
+| Clock insertion delay | 350 ps | clk 356.0 ps at SS on placement parasitics (scripts/check_clock.tcl); ring_clk 129.4 ps routed | route-p8-7, 43562a6 |
+| | | clk routed: 810.3 ps at SS and 715.6 ps at FF, mean 337.5 ps; after the clock round 821.9 and 702.0 ps, mean 324.2 ps, set by detoured clock nets (open) | route-p8-7, 43562a6; clock round, def4e74 |
+| Clock skew | 80 ps | clk 81.0 ps at SS on placement parasitics; ring_clk 15.1 ps routed | route-p8-7, 43562a6 |
+| | | clk routed: 541.8 ps at SS and 523.2 ps at FF; after the clock round 553.6 and 510.0 ps (open) | route-p8-7, 43562a6; clock round, def4e74 |
 | Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
-| Detailed routing | no violations | 1 router violation at its end (an M3 spacing to the u_llr_ram3 obstruction), 2 h 29 min on 8 threads, 46.6 GiB peak; the deck and layout checks have not run on it (open) | route-p8-7, 43562a6 |
-| | | 658 router violations after five iterations, 7 in the DRC deck (open) | route-p8-4, c8a197b |
+| Detailed routing | no violations | 1 router violation after 2 h 29 min on 8 threads, 46.6 GiB peak; 0 after the clock round's route | route-p8-7, 43562a6; clock round, def4e74 |
+| DRC deck and LVS | clean | V1.M2.EN.2 34,951, M3.S.6 4,849, M2.S.6 1,011 and 10 wires missing from the GDS, from router patches lost in the repair stage (fixed, see runs/README.rst section 14); no short or open net (open) | route-p8-7, 43562a6 |
+| Static IR drop | 3% per rail | 2.62% on VDD and 2.50% on VSS with M6 straps at 8.64 um (sign-off ir check) | route-p8-7, 43562a6 |
 | SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4, c8a197b |
-| Static IR drop | 3% per rail | 1.87% on VDD and 1.60% on VSS with M6 straps at 4.32 um; not measured at 8.64 um | route-p8-4, c8a197b |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-7, 43562a6 |
 | Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl in CI | 57d88d3 |
-| Port budgets | 500 ps LLR and output, 5 ns ring | timed in the sign-off's slack check; the worst setup paths are internal | route-p8-4, c8a197b |
+| Port budgets | 500 ps LLR and output, 5 ns ring | port skew passes in the sign-off's clocks check; the worst setup paths are internal | route-p8-7, 43562a6 |
 
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Closed and open
 
 Closed: the K-bit interleaver of NR downlink control (interleaver run), the
-rtl check (0 of 11,970 registers differ) and the planned size (about
-160,000 cells against 320,000).
+rtl check (0 of 11,970 registers differ), the planned size (about
+160,000 cells against 320,000), and the static drop with the thinner M6
+straps (2.62% of 3%, route-p8-7). The sign-off of route-p8-7 passes every
+check but lvs, drc, slack, clocks and electrical, all listed in
+`signoff/pending`, and its port skew now passes.
 
 Improved but open: global-route overflow fell from 1,003 (route-p8-5) to
 50, the clock tree on placement parasitics from 392.3 ps with 99.3 ps skew
@@ -71,6 +76,17 @@ from 6,753 to 4,291. Setup,
 hold, electrical and clock figures on extracted parasitics, detailed
 routing and its deck and layout checks, the ECO revision and the release
 are open, each in `signoff/pending` with its figure.
+
+## Release
+
+Release 1.0 has **not** been made. Neither revision is signed off: the
+base's best routed database (run route-p8-7 with its clock round) misses
+setup, hold, clock, electrical and deck targets, and the ECO revision has
+not been built on a routed base, because each incremental detailed route
+on this design costs a full route (about 2.5 hours). `make signoff` has not
+run from a clean checkout on a release commit, and `signoff run --release`
+has not run, since the pending list is not empty. Every open item is in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -139,6 +155,7 @@ took about 30 minutes on a clean clone. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `repair`, `final` | one flow stage, each saving its database under `build/flow/` |
 | `make eco`, `eco-final`, `eco-views` | the ECO revision from the base's final database, under `build/flow/eco/` |
 | `make check-eco`, `signoff-eco` | the ECO's own targets (`scripts/check_eco.tcl`) and its sign-off (`signoff/cdec_eco.toml`) |
+| `scripts/report_clock_wires.tcl` | the wire delay of every clock net on extracted parasitics, worst first |
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
 | `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks, and the ECO revision's sign-off |
@@ -153,8 +170,12 @@ took about 30 minutes on a clean clone. Other targets:
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder. `ROUTE_ITERATIONS` bounds the detailed router (64 by
-default, the router's own limit), and `REPAIR_ROUNDS` (3) and `REPAIR_TNS`
-(20%) set the repair stage on extracted parasitics. Each stage's wall time
+default, the router's own limit). The repair stage on the routed block runs
+`CLOCK_ROUNDS` (1) clock rounds, which split clock nets whose wire adds more
+than `CLOCK_WIRE_PS` (40 ps), and then `REPAIR_ROUNDS` (0) timing rounds on
+`REPAIR_TNS` (20%) of the failing endpoints. Each round's detailed route
+costs about as much as the first route (2 h 25 min on 8 threads in run
+route-p8-7), which is why timing rounds are off by default. Each stage's wall time
 and peak memory are appended to `build/flow/logs/stage_times.txt`.
 
 ## Contents
