@@ -821,7 +821,20 @@ attempt did not meet the clock targets. The cause lies in global routing:
 clock nets are routed with the signals, through the busy middle band, and
 a clock net pays nothing for its length there. The next fix belongs before
 detailed routing, so that clock nets are routed first and then held
-(Nahcolite-CDEC Design Review, F5). A trial
+(Nahcolite-CDEC Design Review, F5).
+
+That cause was then tested on the clock-tree database of route-p8-7 with
+``scripts/gr_clock_alone.tcl``, which routes the clock nets alone (every
+signal net made special, which the global router skips) with the flow's
+layer settings. Alone, the three worst nets keep to their loads' extent::
+
+   net                                      guides, with signals   guides, alone
+   clknet_3_4__leaf_clk_regs                222, y 17.1 to 148.8   78, y 17.1 to 98.6
+   clknet_1_1__leaf ... g_bank_gate[3] ...  212, x 131.7 to 231.4  42, x 157.9 to 231.4
+   clknet_2_0_0 ... u_result_gate ...       86, y 1.7 to 78.7      51, y 6.3 to 79.2
+
+So the detours come from the signals' congestion, and routing the clock
+nets first and holding their routes is the fix to try next. A trial
 of the split on the global-route database stopped in ``insert_buffer``
 (a crash in the legalizer's macro check, twice), so it was not judged there.
 

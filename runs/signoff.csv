@@ -1,16 +1,16 @@
 name,figure,value
-cdec,bench_polar_cycles,848
+cdec,bench_polar_cycles,885
 cdec,bench_turbo_cycles,9079
-cdec,cell_area_um2,20162.9
+cdec,cell_area_um2,20466.5
 cdec,core_area_um2,55558.9
 cdec,die_area_um2,57656.6
-cdec,excepted_endpoints,456
+cdec,excepted_endpoints,472
 cdec,exceptions,8
-cdec,hold_slack_ns,-0.142803
+cdec,hold_slack_ns,-0.432781
 cdec,max_delays_ns,11.111
 cdec,period_ns,1.111
-cdec,power_mw,95.7051
-cdec,setup_slack_ns,-0.722872
-cdec,synth_cells,160682
-cdec,timed_endpoints,51266
-cdec,wire_length_um,1.5998e+06
+cdec,power_mw,94.4971
+cdec,setup_slack_ns,-0.60848
+cdec,synth_cells,160337
+cdec,timed_endpoints,52086
+cdec,wire_length_um,1.71957e+06
