@@ -855,8 +855,11 @@ and 10 database wires missing from the GDS. Its DEF held 9 patch shapes in
 all; the DEF written from the clock round's database holds 328,825. The
 repair stage of route-p8-7 had extracted in the same session before writing
 its database, which drops the router's patches, so the GDS lost them. The
-new repair stage extracts elsewhere; the deck's run on the new GDS is
-recorded below.
+new repair stage extracts elsewhere. On the GDS of the clock round's
+database, ``signoff run ... --only drc,lvs -j 8`` found every lvs item
+clean (no wire missing, no short, no open net) and no deck rule broken
+beyond those that stock blocks break too, in the 120 of 600 windows that
+the deck draws; both pending rows were then removed.
 
 ------------------------------------
 15 How run route-p8-4 was made
