@@ -50,7 +50,7 @@ revision has no figures yet.
 | Clock skew | 80 ps | clk 81.0 ps at SS on placement parasitics; ring_clk 15.1 ps routed | route-p8-7, 43562a6 |
 | | | clk routed: 541.8 ps at SS and 523.2 ps at FF; after the clock round 553.6 and 510.0 ps (open) | route-p8-7, 43562a6; clock round, def4e74 |
 | Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
-| Detailed routing | no violations | 1 router violation after 2 h 29 min on 8 threads, 46.6 GiB peak; 0 after the clock round's route | route-p8-7, 43562a6; clock round, def4e74 |
+| Detailed routing | no violations | 1 router violation after 2 h 29 min on 8 threads, 46.6 GiB peak; after the clock round's route 0, and the sign-off's routing check passes every item | route-p8-7, 43562a6; clock round, def4e74 |
 | DRC deck and LVS | clean | route-p8-7: V1.M2.EN.2 34,951, M3.S.6 4,849, M2.S.6 1,011 and 10 wires missing from the GDS, from router patches lost in its repair stage (open) | route-p8-7, 43562a6 |
 | | | after the clock round, whose stage keeps the patches: LVS clean and no deck rule beyond a stock block's (sign-off lvs and drc checks, 120 of 600 windows) | route-p8-7, 43562a6; clock round, def4e74 |
 | Static IR drop | 3% per rail | 2.62% on VDD and 2.50% on VSS with M6 straps at 8.64 um (sign-off ir check) | route-p8-7, 43562a6 |
@@ -67,7 +67,7 @@ Closed: the K-bit interleaver of NR downlink control (interleaver run), the
 rtl check (0 of 11,970 registers differ), the planned size (about
 160,000 cells against 320,000), and the static drop with the thinner M6
 straps (2.62% of 3%, route-p8-7), and LVS and the DRC deck on the clock
-round's GDS. The
+round's GDS and the sign-off's routing check on its database. The
 sign-off of route-p8-7 (`runs/route-p8-7/signoff.txt`) gave SIGNOFF OPEN:
 22 checks pass, mutants and goals among them, and routing, drc, lvs,
 slack, clocks and electrical are open, each in `signoff/pending`; its port
