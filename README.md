@@ -159,6 +159,7 @@ took about 30 minutes on a clean clone. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `repair`, `final` | one flow stage, each saving its database under `build/flow/` |
 | `make eco`, `eco-final`, `eco-views` | the ECO revision from the base's final database, under `build/flow/eco/` |
 | `make check-eco`, `signoff-eco` | the ECO's own targets (`scripts/check_eco.tcl`) and its sign-off (`signoff/cdec_eco.toml`) |
+| `scripts/gr_clock_alone.tcl` | global route of the clock nets alone on a clock-tree database, to tell their own detours from those the signals cause |
 | `scripts/report_clock_wires.tcl` | the wire delay of every clock net on extracted parasitics, worst first |
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
