@@ -199,25 +199,35 @@ the straps at 4.32 um, route-p8-4, gave 1.87% and 1.60%.
 -------------------
 
 Each revision is delivered as the views below, under ``build/flow/views/``
-for the base and ``build/flow/eco/views/`` for the ECO. The timing models
-are written one corner a session and without the port drivers, which would
-otherwise count into every arc.
+for the base and ``build/flow/eco/views/`` for the ECO, all written by
+``make views`` (``make eco-views`` for the ECO). The timing models are
+written one corner a session, so that no other corner's delays leak into
+them, and from the revision's constraints without their input driver:
+``write_timing_model`` counts a port's driving cell into every arc, and
+``set_drive 0`` does not take a driving cell off (an OpenSTA trial on a
+one-buffer netlist kept the driver's 11 ps of slew at the port after it),
+so ``flow/views.tcl`` and ``flow/views_extra.tcl`` read the SDC's
+``set_driving_cell`` as nothing. The constraints views keep the driver, as
+the block is signed off with it.
 
 ================  ==========================  ====================================
 View              File                        Content
 ================  ==========================  ====================================
 Timing, slow      ``cdec_slow.lib``           SS, 0.63 V, 100 C
+Timing, typical   ``cdec_typical.lib``        TT, 0.70 V, 25 C
 Timing, fast      ``cdec_fast.lib``           FF, 0.77 V, 0 C
 Abstract          ``cdec.lef``                Pins and blockages of the used layers
 Netlist           ``cdec.v``                  Without fill, tap and decap cells
-Parasitics        ``cdec.spef``               One extraction, read at both corners
-Constraints       ``cdec.sdc``                Functional mode of the revision
+Parasitics        ``cdec.spef``               One extraction, read at every corner
+Constraints       ``cdec.sdc``                ``func`` mode of the revision
+Constraints       ``cdec_shift.sdc``          ``shift`` mode
 Layout            ``cdec.gds``, ``cdec.def``  Routed block with fill
 ================  ==========================  ====================================
 
-The SRAMs have a typical view only, used at both corners with a 10% derate
+The SRAMs have a typical view only, used at every corner with a 10% derate
 either way, so every figure that rests on them is an estimate. ASAP7 has one
-set of extraction rules, so the same parasitics serve both corners. The
+set of extraction rules, so one SPEF serves all three corners; no separate
+file is written for each corner, since the three would be the same. The
 modes are ``func`` and ``shift``. The ECO revision changes only the
 budgets of ``func``.
 

@@ -8,7 +8,7 @@
 ECO          := $(BUILD)/eco
 ECO_BASE     ?= $(BUILD)/final.odb
 ECO_SPEF     := $(BUILD)/views/cdec.spef
-ECO_SCRIPTS  := eco/eco.tcl eco/cdec_eco_func.sdc flow/common.tcl
+ECO_SCRIPTS  := eco/eco.tcl eco/cdec_eco_func.sdc flow/common.tcl flow/held_route.tcl
 ECO_SIGNOFF  := signoff run signoff/cdec_eco.toml -D build=$(ECO) -D base=$(BUILD)
 
 # ----------------------------------------------------------------------------
@@ -20,7 +20,7 @@ $(STAMPS)/eco: $(ECO_BASE) always
 $(STAMPS)/eco_final: $(ECO)/routed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 $(STAMPS)/eco_views: $(ECO)/final.odb always
-	$(call stamp,$< flow/common.tcl flow/views.tcl flow/stream.py eco/write_sdc.tcl eco/cdec_eco_func.sdc $(CONSTRAINTS))
+	$(call stamp,$< flow/common.tcl flow/views.tcl flow/views_extra.tcl flow/stream.py eco/cdec_eco_func.sdc $(CONSTRAINTS))
 
 # The pins move on the routed base, and the ECO's nets are routed again
 # incrementally under the router's memory settings.
@@ -35,9 +35,11 @@ $(ECO)/routed.odb: $(STAMPS)/eco
 $(ECO)/final.odb: $(STAMPS)/eco_final
 	FLOW_BUILD=$(ECO) FINAL_SOURCE=$(ECO)/routed.odb $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/eco_final.log > /dev/null
 $(ECO)/views/cdec.gds: $(STAMPS)/eco_views
-	FLOW_BUILD=$(ECO) CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_slow.log > /dev/null
-	FLOW_BUILD=$(ECO) CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_fast.log > /dev/null
-	FLOW_BUILD=$(ECO) CORNER=slow $(OPENROAD) eco/write_sdc.tcl 2>&1 | tee $(LOGS)/eco_sdc.log > /dev/null
+	FLOW_BUILD=$(ECO) SDC=eco/cdec_eco_func.sdc CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_slow.log > /dev/null
+	FLOW_BUILD=$(ECO) SDC=eco/cdec_eco_func.sdc CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/eco_views_fast.log > /dev/null
+	FLOW_BUILD=$(ECO) SDC=eco/cdec_eco_func.sdc VIEW=typical $(OPENROAD) flow/views_extra.tcl 2>&1 | tee $(LOGS)/eco_views_typical.log > /dev/null
+	FLOW_BUILD=$(ECO) SDC=eco/cdec_eco_func.sdc VIEW=func $(OPENROAD) flow/views_extra.tcl 2>&1 | tee $(LOGS)/eco_views_func.log > /dev/null
+	FLOW_BUILD=$(ECO) VIEW=shift $(OPENROAD) flow/views_extra.tcl 2>&1 | tee $(LOGS)/eco_views_shift.log > /dev/null
 	FLOW_BUILD=$(ECO) python3 flow/stream.py 2>&1 | tee $(LOGS)/eco_stream.log > /dev/null
 
 .PHONY: eco eco-final eco-views

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/held_route.tcl
 
 set base_odb $build/final.odb
 if {[info exists ::env(ECO_BASE)]} { set base_odb $::env(ECO_BASE) }
@@ -386,46 +387,13 @@ dict for {name inst} $targets {
 # Incremental routing
 # ----------------------------------------------------------------------------
 
-# A net whose pins moved loses its wire and is routed again from new guides.
-# The detailed router can stop on a pin without access on a net that the ECO
-# did not touch (DRT-1231), so those nets lose their wires too and it runs
-# again.
-proc nets_in_message {message} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach {match name} [regexp -all -inline {on net (\S+?)\.?(?:\s|$)} $message] {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { lappend found $net }
-    }
-    foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/([A-Za-z0-9_]+)} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        set pin [$inst findITerm $pin_name]
-        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { lappend found [$pin getNet] }
-    }
-    return $found
-}
-
+# A net whose pins moved loses its wire and is routed again from new guides,
+# with every other net's wires held (flow/held_route.tcl). The router can
+# stop on a pin without access on a net that the ECO did not touch
+# (DRT-1231); route_nets then routes that net again too.
 if {$routed} {
-    dict for {name net} $touched_nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -congestion_report_file $eco_reports/eco_groute_congestion.rpt
-
-    set attempts 0
-    while {1} {
-        incr attempts
-        if {![catch {
-            detailed_route -droute_end_iter $iterations -output_drc $eco_reports/eco_route_drc.rpt -verbose 1
-        } message]} break
-        set stuck [nets_in_message $message]
-        if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempts >= 3} { error $message }
-        puts "detailed routing stopped on [llength $stuck] nets without pin access, their wires are removed"
-        foreach net $stuck {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            dict set touched_nets [$net getName] $net
-        }
-    }
+    set rerouted [route_nets [dict values $touched_nets] incremental $iterations $eco_reports/eco_route_drc.rpt]
+    foreach net $rerouted { dict set touched_nets [$net getName] $net }
     set result $eco_dir/routed.odb
 } else {
     set result $eco_dir/placed.odb

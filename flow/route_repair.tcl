@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/held_route.tcl
 read_db $build/routed.odb
 prepare_design 1
 set_propagated_clock [all_clocks]
@@ -152,39 +153,6 @@ proc split_clock_nets {threshold group_um buffer_cell} {
 }
 
 # ----------------------------------------------------------------------------
-# Detailed routing of a round
-# ----------------------------------------------------------------------------
-
-# The router can stop with DRT-1231 on a pin beside a new cell that lost its
-# access point, on a net that the round did not touch (run route-p8-7, the
-# SE pin of a scan flop beside a new clock repeater). That net's wires are
-# destroyed too and the route runs again, at most four times.
-proc route_with_access_retries {} {
-    global reports
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {![llength $pins] || $attempt >= 4} { error "detailed route failed: $message" }
-        global_route -start_incremental
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the block" }
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            set net [$iterm getNet]
-            puts "route retry $attempt: $pin has no access point, net [$net getName] routed again"
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        }
-        global_route -end_incremental
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
 
@@ -256,18 +224,15 @@ foreach label $plan {
     append_summary [format "%s: %d cells added, resized or moved, %d nets routed again" $label \
         [llength $changed] [dict size $nets]]
 
-    # Nets whose pins changed lose their wires and are routed again.
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    global_route -end_incremental
     if {![llength $changed]} {
+        global_route -end_incremental
         if {$kind eq "clock"} continue
         break
     }
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    route_with_access_retries
+    # Nets whose pins changed lose their wires and are routed again, with
+    # every other net's wires held (flow/held_route.tcl), which also routes
+    # again a net that the router finds with a pin without access point.
+    route_nets [dict values $nets] incremental 64 $reports/route_repair_drc.rpt
     set routed_again 1
     filler_placement $fillers
     global_connect

@@ -1,0 +1,154 @@
+# ============================================================================
+# held_route.tcl: detailed routing of some nets with every other wire held
+# ============================================================================
+
+# The detailed router routes every net of a routed block again from its
+# guides, however few nets have changed: the clock round of run route-p8-7
+# re-routed 80 repeaters' nets in 2 h 25 min at a 46.5 GB peak, with 87,633
+# violations after the first iteration. A net that is special is not routed
+# and its wires are fixed shapes to the router. So the held nets, those
+# that keep their wires, are made special for the route, their guides are
+# set aside (the router checks a special net's guides against its pins and
+# stops with DRT-0218), and the router runs on the access points that
+# pin_access computed with every net normal (its own pin access skips the
+# special nets' pins and then stops with DRT-0300 when it writes them back).
+# A trial on the clock round's block routed 42 nets in 4 minutes at 13 GB
+# and ended with no violation. Memory follows the router's workers that hold
+# a net to route, not the count of nets: the same trial with all 652 clock
+# nets, which reach every worker, passed 46 GB in its first iteration.
+#
+# route_nets NETS MODE ITERATIONS DRC_REPORT
+#   NETS: the nets to route; each loses its wire here.
+#   MODE: "incremental" when the caller has run global_route
+#         -start_incremental before its edits: the nets then get guides from
+#         -end_incremental, with every other net's usage counted.
+#         "alone": the nets get guides from a global route in which every
+#         held net is left out, so that no other net's usage turns them
+#         aside (the clock nets' case, ahead of the signals).
+#         "guides": the nets keep the guides they have.
+#   Returns the nets that were routed, with any that the retries added.
+
+# Layers and capacity adjustments of the global route stage (groute.tcl)
+proc held_route_layers {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.30
+    set_global_routing_layer_adjustment M3 0.25
+    set_global_routing_layer_adjustment M4 0.20
+    set_global_routing_layer_adjustment M5-M7 0.15
+}
+
+proc held_guides_save {nets} {
+    set saved [dict create]
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set saved [$net getId] $guides
+        $net clearGuides
+    }
+    return $saved
+}
+
+proc held_guides_restore {nets saved} {
+    foreach net $nets {
+        $net clearGuides
+        foreach guide [dict get $saved [$net getId]] {
+            lassign $guide layer via_layer box congested jumper to_term
+            set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            if {$jumper} { $restored setIsJumper 1 }
+            if {$to_term} { $restored setIsConnectedToTerm 1 }
+        }
+    }
+}
+
+# Pins that the router found without an access point (DRT-1231), from its log
+proc held_stuck_nets {log} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the block" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 names $pin, which has no net" }
+        lappend found [$iterm getNet]
+    }
+    return $found
+}
+
+# The incremental global router follows connection changes: one pin is
+# connected again, which marks the net.
+proc held_mark_changed {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms]} {
+        set pin [lindex $iterms 0]
+    } else {
+        set pin [lindex [$net getBTerms] 0]
+    }
+    $pin disconnect
+    $pin connect $net
+}
+
+proc route_nets {nets mode iterations drc_report} {
+    set block [ord::get_db_block]
+    if {$mode ni {incremental alone guides}} { error "route_nets: mode $mode" }
+    held_route_layers
+    set routing [dict create]
+    foreach net $nets { dict set routing [$net getId] $net }
+
+    for {set attempt 1} {1} {incr attempt} {
+        # Wires of the routed nets go; in the incremental mode the global
+        # router has them marked already, and routes them now.
+        dict for {id net} $routing {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            if {$mode eq "incremental"} { held_mark_changed $net }
+        }
+        if {$mode eq "incremental"} { global_route -end_incremental }
+
+        # Access points with every net normal, for new and moved cells too
+        pin_access
+
+        # Every other net is held, with or without a wire.
+        set held {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [dict exists $routing [$net getId]]} continue
+            if {[$net getSigType] in {POWER GROUND}} continue
+            lappend held $net
+        }
+        set saved [held_guides_save $held]
+        foreach net $held { $net setSpecial }
+        if {$mode eq "alone"} {
+            global_route -congestion_iterations 10 -allow_congestion
+        }
+        puts [format "held route %d: %d nets routed, %d held" $attempt [dict size $routing] [llength $held]]
+
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -no_pin_access -droute_end_iter $iterations -output_drc $drc_report -verbose 1
+        } message]
+        set log [utl::teeStringEnd]
+
+        foreach net $held { $net clearSpecial }
+        held_guides_restore $held $saved
+        if {!$failed} break
+
+        set stuck [held_stuck_nets $log]
+        if {![llength $stuck] || $attempt >= 4} { error "held route: detailed route failed: $message" }
+        if {$mode eq "incremental"} { global_route -start_incremental }
+        foreach net $stuck {
+            puts "held route $attempt: net [$net getName] has a pin without access point, routed again"
+            dict set routing [$net getId] $net
+        }
+    }
+
+    # A net of one terminal has nothing to route.
+    set unrouted 0
+    dict for {id net} $routing {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+    if {$unrouted} { error "held route: $unrouted of [dict size $routing] nets left without a wire" }
+    return [dict values $routing]
+}
