@@ -8,7 +8,7 @@
 ECO          := $(BUILD)/eco
 ECO_BASE     ?= $(BUILD)/final.odb
 ECO_SPEF     := $(BUILD)/views/cdec.spef
-ECO_SCRIPTS  := eco/eco.tcl eco/cdec_eco_func.sdc flow/common.tcl flow/held_route.tcl
+ECO_SCRIPTS  := eco/eco.tcl eco/cdec_eco_func.sdc flow/common.tcl flow/held_route.tcl flow/held_route_session.tcl
 ECO_SIGNOFF  := signoff run signoff/cdec_eco.toml -D build=$(ECO) -D base=$(BUILD)
 
 # ----------------------------------------------------------------------------

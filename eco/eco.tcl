@@ -388,22 +388,26 @@ dict for {name inst} $targets {
 # ----------------------------------------------------------------------------
 
 # A net whose pins moved loses its wire and is routed again from new guides,
-# with every other net's wires held (flow/held_route.tcl). The router can
-# stop on a pin without access on a net that the ECO did not touch
-# (DRT-1231); route_nets then routes that net again too.
+# with every other net's wires held. The pins and buffers moved, so their
+# access points are computed again in a session of their own, and the
+# route, fill and save run in a third (route_nets_apart,
+# flow/held_route.tcl). The router can stop on a pin without access on a
+# net that the ECO did not touch (DRT-1231); that net is then routed again
+# too.
 if {$routed} {
-    set rerouted [route_nets [dict values $touched_nets] incremental $iterations $eco_reports/eco_route_drc.rpt]
-    foreach net $rerouted { dict set touched_nets [$net getName] $net }
     set result $eco_dir/routed.odb
+    set rerouted [route_nets_apart [dict values $touched_nets] $iterations $eco_reports/eco_route_drc.rpt \
+        $result $fillers]
 } else {
     set result $eco_dir/placed.odb
+    if {[llength $fillers]} {
+        filler_placement $fillers
+        check_placement -verbose
+    }
+    global_connect
+    write_db $result
+    set rerouted 0
 }
-if {[llength $fillers]} {
-    filler_placement $fillers
-    check_placement -verbose
-}
-global_connect
-write_db $result
 
 # ----------------------------------------------------------------------------
 # Touched cells
@@ -431,7 +435,7 @@ puts $handle "moved      $moved"
 puts $handle "resized    $resized_total"
 puts $handle "touched    $touched"
 puts $handle [format "share      %.3f%%" [expr {100.0 * $touched / $base_cells}]]
-puts $handle "nets       [dict size $touched_nets]"
+puts $handle "nets       $rerouted routed again"
 puts $handle "database   $result"
 close $handle
 
@@ -442,6 +446,6 @@ puts $handle "  $pin_order"
 puts $handle [format "launch flops from x %.1f to %.1f um" $flop_left $flop_right]
 puts $handle [format "worst setup slack on placement estimates: dec_ paths %.1f ps before sizing, %.1f ps after, llr_ inputs %.1f ps" \
     $dec_before $dec_after $llr_slack]
-puts $handle "touched cells $touched of $base_cells ($added added, $moved moved), $resized_total resized, [dict size $touched_nets] nets rerouted"
+puts $handle "touched cells $touched of $base_cells ($added added, $moved moved), $resized_total resized, $rerouted nets routed again"
 close $handle
 puts "touched cells $touched of $base_cells ($added added, $moved moved), written to $result"

@@ -9,9 +9,10 @@
 # and its wires are fixed shapes to the router. So the held nets, those
 # that keep their wires, are made special for the route, their guides are
 # set aside (the router checks a special net's guides against its pins and
-# stops with DRT-0218), and the router runs on the access points that
-# pin_access computed with every net normal (its own pin access skips the
-# special nets' pins and then stops with DRT-0300 when it writes them back).
+# stops with DRT-0218), and the router runs on the access points in the
+# database, from the last pin access with every net normal (its own pin
+# access skips the special nets' pins and then stops with DRT-0300 when it
+# writes them back).
 # A trial on the clock round's block routed 42 nets in 4 minutes at 13 GB
 # and ended with no violation. Memory follows the router's workers that hold
 # a net to route, not the count of nets: the same trial with all 652 clock
@@ -107,8 +108,12 @@ proc route_nets {nets mode iterations drc_report} {
         }
         if {$mode eq "incremental"} { global_route -end_incremental }
 
-        # Access points with every net normal, for new and moved cells too
-        pin_access
+        # The access points are those in the database, from the last pin
+        # access with every net normal. pin_access in this session would
+        # leave the router's view of the design built with every net
+        # normal: with it, 42 nets took 17 minutes an iteration at 32 GB,
+        # a full re-route of every wire, against 45 seconds at 13 GB
+        # without it.
 
         # Every other net is held, with or without a wire.
         set held {}
@@ -151,4 +156,37 @@ proc route_nets {nets mode iterations drc_report} {
     }
     if {$unrouted} { error "held route: $unrouted of [dict size $routing] nets left without a wire" }
     return [dict values $routing]
+}
+
+# route_nets_apart NETS ITERATIONS DRC_REPORT RESULT FILLERS
+# For edits that move pins or cells, whose access points must be computed
+# again: pin access then runs in a session of its own with every net
+# normal, and the held route in a third session on its database
+# (flow/held_route_session.tcl), which also puts the fill back and writes
+# RESULT. The caller has run global_route -start_incremental before its
+# edits. This session's database keeps the edits but not the new wires, so
+# the caller writes no database after it. Returns the count of nets routed.
+proc route_nets_apart {nets iterations drc_report result fillers} {
+    held_route_layers
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        held_mark_changed $net
+    }
+    global_route -end_incremental
+    set stem [file rootname $result]
+    write_db $stem.edit.odb
+    set handle [open $stem.nets w]
+    foreach net $nets { puts $handle [$net getName] }
+    close $handle
+    set threads [ord::thread_count]
+    foreach {step in out} [list access $stem.edit.odb $stem.access.odb route $stem.access.odb $result] {
+        exec env HELD_STEP=$step HELD_IN=$in HELD_OUT=$out HELD_NETS=$stem.nets HELD_ITERATIONS=$iterations \
+            HELD_DRC=$drc_report HELD_FILLERS=$fillers \
+            openroad -no_init -exit -threads $threads flow/held_route_session.tcl >@ stdout 2>@ stderr
+    }
+    set handle [open $stem.nets.routed]
+    set count [llength [split [string trim [read $handle]] \n]]
+    close $handle
+    file delete $stem.edit.odb $stem.access.odb
+    return $count
 }

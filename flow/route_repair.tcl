@@ -4,13 +4,21 @@
 
 source flow/common.tcl
 source flow/held_route.tcl
-read_db $build/routed.odb
+# A routed round is routed in sessions of its own (route_nets_apart), after
+# which this session's database lacks the new wires, so the rounds after it
+# continue in a new session of this script on the round's database:
+# REPAIR_SOURCE names it and REPAIR_DONE counts the rounds already done.
+set source $build/routed.odb
+if {[info exists ::env(REPAIR_SOURCE)]} { set source $::env(REPAIR_SOURCE) }
+set done 0
+if {[info exists ::env(REPAIR_DONE)]} { set done $::env(REPAIR_DONE) }
+read_db $source
 prepare_design 1
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set summary $reports/route_repair_summary.txt
-file delete $summary
+if {!$done} { file delete $summary }
 
 set fillers {}
 foreach flavour {L SL} {
@@ -172,10 +180,11 @@ set plan {}
 for {set round 1} {$round <= $clock_rounds} {incr round} { lappend plan "clock $round" }
 for {set round 1} {$round <= $rounds} {incr round} { lappend plan "round $round" }
 
-extract $build/routed.odb
-timing_line "routed"
+extract $source
+if {!$done} { timing_line "routed" }
 set routed_again 0
-foreach label $plan {
+foreach label [lrange $plan $done end] {
+    incr done
     lassign $label kind
     remove_fillers
     set before [cell_states]
@@ -230,20 +239,26 @@ foreach label $plan {
         break
     }
     # Nets whose pins changed lose their wires and are routed again, with
-    # every other net's wires held (flow/held_route.tcl), which also routes
-    # again a net that the router finds with a pin without access point.
-    route_nets [dict values $nets] incremental 64 $reports/route_repair_drc.rpt
+    # every other net's wires held, after pin access in a session of its
+    # own, since new and moved cells need access points (route_nets_apart,
+    # flow/held_route.tcl), which also routes again a net that the router
+    # finds with a pin without access point. The route session puts the
+    # fill back and writes the round's database, aside and then renamed,
+    # so that a stopped run leaves the last whole round.
+    set routed [route_nets_apart [dict values $nets] 64 $reports/route_repair_drc.rpt \
+        $build/repaired_round.odb $fillers]
     set routed_again 1
-    filler_placement $fillers
-    global_connect
-    append_summary "$label: detailed route violations [detailed_route_num_drvs]"
-
-    # Each round's database is kept, written aside and then renamed, so that
-    # a stopped run leaves the last whole round.
-    save_stage repaired_round
+    append_summary "$label: $routed nets routed, with every other wire held"
+    # The netlist here is the round's, so its timing is read on the
+    # round's extraction.
     extract $build/repaired_round.odb
     timing_line $label
     file rename -force $build/repaired_round.odb $build/repaired.odb
+    if {$done < [llength $plan]} {
+        exec env REPAIR_SOURCE=$build/repaired.odb REPAIR_DONE=$done \
+            openroad -no_init -exit -threads [ord::thread_count] flow/route_repair.tcl >@ stdout 2>@ stderr
+    }
+    break
 }
 if {!$routed_again} {
     filler_placement $fillers
