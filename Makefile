@@ -87,7 +87,7 @@ $(STAMPS)/groute: $(BUILD)/cts.odb always
 # after five with 658 violations open, which left shorts in the layout.
 ROUTE_ITERATIONS ?= 64
 $(STAMPS)/route: $(BUILD)/grouted.odb always
-	$(call stamp,$< flow/common.tcl flow/route.tcl flow/held_route.tcl flow/held_route_session.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
+	$(call stamp,$< flow/common.tcl flow/route.tcl $(CONSTRAINTS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS))
 # Repair rounds on extracted parasitics, and the share of failing setup
 # endpoints that each round works on. Each round's detailed route costs
 # about as much as the first route (run route-p8-7: 2 h 25 min for the
@@ -100,7 +100,7 @@ CLOCK_ROUNDS  ?= 1
 CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
-	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl flow/held_route.tcl flow/held_route_session.tcl $(CONSTRAINTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 $(STAMPS)/final: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 

@@ -210,3 +210,12 @@ says so.
 |     | not touched, and detailed routing stopped    |          | times.                                   | ``u_array/g_path[2].high_half[6][6]``|
 |     | with DRT-1231.                               |          |                                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F7  | A clock net routed with the signals pays     | High     | Route the clock nets first, from a       | Run route-p8-8: the clock pass alone |
+|     | nothing for its length in the busy middle    |          | global route of their own with the       | routed the 652 clock nets with no    |
+|     | band, so the global router turns it aside    |          | signals left out, and hold their wires   | violation in 17 min 40 s (37.9 mm).  |
+|     | (F5). Routed alone on route-p8-7's clock     |          | while the signals are routed round them. | Holding them failed: the router does |
+|     | tree, clknet_3_4__leaf_clk_regs kept to      |          | Not in the flow: the router reads only   | not see a special net's regular      |
+|     | y <= 98.6 um against 148.8 um.               |          | special wiring of a special net, so the  | wires and removes them. Open         |
+|     |                                              |          | clock wires must be copied into special  | (runs/README.rst, section 15).       |
+|     |                                              |          | wiring for the signal route.             |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

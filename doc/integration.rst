@@ -232,6 +232,41 @@ modes are ``func`` and ``shift``. The ECO revision changes only the
 budgets of ``func``.
 
 
+The timing models were compared with the block's own timing at the same
+corner by ``scripts/compare_liberty.tcl``: the block is timed on its
+extracted parasitics with the same constraints, without the input driver,
+and with each port's delay set to 0 from the clock edge at the clock pin,
+so that the setup constraint is the period less the setup slack, the hold
+constraint is the hold slack negated, and clock to output is the arrival
+at the port at the constraints' 10 fF load. The figures below are the
+worst port of each group, for the base's best routed database (run
+route-p8-7 after its clock round, views of commit 2748b1d's scripts)::
+
+   ports                     arc              SS model  SS block  FF model  FF block
+   llr_data                  setup            -135.4    -72.4     -146.3    -93.1
+   llr_data                  hold             223.7     257.4     198.0     223.6
+   llr_header, llr_valid     setup            -172.4    -111.6    -161.9    -109.6
+   llr_header, llr_valid     hold             218.2     252.6     195.1     220.8
+   dec_ready                 setup            66.3      131.6     5.1       60.1
+   dec_ready                 hold             209.2     239.7     167.2     190.7
+   ring_in                   setup            45.7      91.5      3.3       45.3
+   ring_in                   hold             60.8      76.2      56.1      69.4
+   dec_data, dec_tag         clock to output  613.6     645.4     388.8     409.0
+   dec_valid, last, crc_ok   clock to output  560.5     590.1     360.8     379.8
+   llr_ready                 clock to output  545.0     578.6     361.5     383.4
+   ring_out                  clock to output  326.6     347.6     183.8     195.3
+
+Every model figure is the easier one, by 5.0% to 5.2% of clock to output
+(for example 645.4 / 613.6 = 1.052 at SS and 409.0 / 388.8 = 1.052 at FF),
+and at the inputs by that share plus the clock uncertainty (35 ps setup,
+8 ps hold). So the models are written without the constraints' 5% OCV
+derate and clock uncertainty, and the level above must apply its own. The
+large hold constraints at the inputs (about 220 ps at SS) come from the
+base's late clock (mean arrival 324.2 ps, section 2). The TT model was
+written but not compared, since the comparison script loads the slow and
+fast corners only.
+
+
 ---------------------
 7 ECO Check Record
 ---------------------
@@ -256,6 +291,22 @@ Global route                ``eco/eco.tcl``, no detailed route    40 port buffer
 Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins off the south edge and out of order, row not under the output stage, touched count 0 against the reported 40
 Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
 ==========================  ====================================  ============================================
+
+The ECO was then run on the base's best routed database (run route-p8-7
+after its clock round). Its placement part did what the stand-ins showed:
+40 port buffers moved, none added or resized, 0.025% of 163,075 cells, and
+the pin row on M5 from x = 271.404 to 288.252 um. Its detailed route
+failed twice. With the full router (the script as committed), a route on
+this block re-routes every net and takes about 2.5 hours, which did not
+fit. A held route of only its 80 nets (every other net made special)
+ended with no violation in about 15 minutes, but the router had not seen
+the other nets' wires and removed them (runs/README.rst, section 15), so
+that database was deleted. With the held wires copied into special wiring
+for the route (the script as committed), the 80 nets routed to 0 router
+violations and every other wire was kept, but on a 42-net trial the same
+method left 27 corner-spacing and end-of-line errors that the sign-off's
+routing check finds. That ECO database has not been extracted, and
+``scripts/check_eco.tcl`` and the ECO's sign-off have not run on it.
 
 On the clock-tree stand-in both revisions share the clock miss, 434.1 ps of
 insertion at SS and 136.1 ps of skew, so the check fails there as it must.
@@ -283,15 +334,15 @@ inputs at FF, which the ECO does not touch.
 
 The items below stand until the final runs of both revisions.
 
-- The ECO has not yet run on a routed database of this design. Its
-  incremental global route has run on a global-route database, and the
-  same command sequence with detailed routing and fill only on the
-  platform's small test design. Detailed routing of the ECO's nets on this
-  design and the retry on pins without access have never run.
+- The ECO has been routed on a routed base only by the held route,
+  which leaves spacing errors, and has not been extracted or signed off
+  (section 7). Its pin, placement and touched-cell figures come from the
+  run on the routed base; its timing and clock figures are open.
 - The base's clk figures of section 2 miss their limits, and the ECO's
   clock figures and the x0 of section 1.2 are open.
 - ``scripts/check_eco.tcl`` and the sign-off of the ECO revision
-  (``make signoff-eco``) have not run on extracted parasitics, and the
-  sign-off has run only its ``frozen``, ``placement`` and ``goals`` checks.
-- The base has open timing, clock and routing items of its own, which the
-  ECO inherits.
+  (``make signoff-eco``) have not run on extracted parasitics of a routed
+  ECO, and the sign-off has run only its ``frozen``, ``placement`` and
+  ``goals`` checks on a stand-in.
+- The base has open timing, clock and electrical items of its own, which
+  the ECO inherits (``signoff/pending``).

@@ -5,18 +5,21 @@
 # The detailed router routes every net of a routed block again from its
 # guides, however few nets have changed: the clock round of run route-p8-7
 # re-routed 80 repeaters' nets in 2 h 25 min at a 46.5 GB peak, with 87,633
-# violations after the first iteration. A net that is special is not routed
-# and its wires are fixed shapes to the router. So the held nets, those
-# that keep their wires, are made special for the route, their guides are
-# set aside (the router checks a special net's guides against its pins and
-# stops with DRT-0218), and the router runs on the access points in the
-# database, from the last pin access with every net normal (its own pin
-# access skips the special nets' pins and then stops with DRT-0300 when it
-# writes them back).
-# A trial on the clock round's block routed 42 nets in 4 minutes at 13 GB
-# and ended with no violation. Memory follows the router's workers that hold
-# a net to route, not the count of nets: the same trial with all 652 clock
-# nets, which reach every worker, passed 46 GB in its first iteration.
+# violations after the first iteration. A special net is not routed, and
+# its special wiring is a fixed shape to the router; its regular wires the
+# router neither sees nor keeps (a first version that only made the held
+# nets special routed through an empty die and left them without wires,
+# runs/README.rst, section 15). So each held net's wires are copied into
+# special wiring for the route and kept in a global wire of the net, the
+# net is made special and its guides set aside (the router checks a special
+# net's guides against its pins, DRT-0218), and after the route the special
+# wiring goes and the regular wire comes back from the copy. The router
+# runs on the access points in the database (-no_pin_access): its own pin
+# access skips the special nets' pins and stops with DRT-0300, and
+# pin_access in the same session leaves its view of the design with every
+# net normal, a re-route of every wire (32 GB, 17 minutes an iteration for
+# 42 nets). Edits that move pins or add cells need new access points: for
+# them route_nets_apart runs pin access in a session of its own.
 #
 # route_nets NETS MODE ITERATIONS DRC_REPORT
 #   NETS: the nets to route; each loses its wire here.
@@ -92,6 +95,54 @@ proc held_mark_changed {net} {
     $pin connect $net
 }
 
+# Copies a held net's regular wire into special wiring and into a global
+# wire of the net; returns {special_wire global_wire} or {} without a wire.
+proc held_wire_hold {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set copy [odb::dbWire_create $net 1]
+    $copy append $wire
+    set special [odb::dbSWire_create $net ROUTED]
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set path [odb::dbWirePath]
+    set step [odb::dbWirePathShape]
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {[$shape isVia]} {
+                set point [$step cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
+                    [$shape yMax] NONE
+            }
+        }
+    }
+    return [list $special $copy]
+}
+
+# Puts the regular wire back from its copy and removes the special wiring.
+proc held_wire_release {net kept} {
+    lassign $kept special copy
+    odb::dbSWire_destroy $special
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set wire [odb::dbWire_create $net]
+    $wire append $copy
+    odb::dbWire_destroy $copy
+}
+
+proc held_wired_count {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr count }
+    }
+    return $count
+}
+
 proc route_nets {nets mode iterations drc_report} {
     set block [ord::get_db_block]
     if {$mode ni {incremental alone guides}} { error "route_nets: mode $mode" }
@@ -123,7 +174,12 @@ proc route_nets {nets mode iterations drc_report} {
             lappend held $net
         }
         set saved [held_guides_save $held]
-        foreach net $held { $net setSpecial }
+        set kept [dict create]
+        foreach net $held {
+            set copy [held_wire_hold $net]
+            if {[llength $copy]} { dict set kept [$net getId] $copy }
+            $net setSpecial
+        }
         if {$mode eq "alone"} {
             global_route -congestion_iterations 10 -allow_congestion
         }
@@ -135,8 +191,12 @@ proc route_nets {nets mode iterations drc_report} {
         } message]
         set log [utl::teeStringEnd]
 
-        foreach net $held { $net clearSpecial }
+        foreach net $held {
+            $net clearSpecial
+            if {[dict exists $kept [$net getId]]} { held_wire_release $net [dict get $kept [$net getId]] }
+        }
         held_guides_restore $held $saved
+        puts [format "held route %d: %d held nets with their wires back" $attempt [dict size $kept]]
         if {!$failed} break
 
         set stuck [held_stuck_nets $log]

@@ -3,22 +3,13 @@
 # ============================================================================
 
 source flow/common.tcl
-source flow/held_route.tcl
-# A routed round is routed in sessions of its own (route_nets_apart), after
-# which this session's database lacks the new wires, so the rounds after it
-# continue in a new session of this script on the round's database:
-# REPAIR_SOURCE names it and REPAIR_DONE counts the rounds already done.
-set source $build/routed.odb
-if {[info exists ::env(REPAIR_SOURCE)]} { set source $::env(REPAIR_SOURCE) }
-set done 0
-if {[info exists ::env(REPAIR_DONE)]} { set done $::env(REPAIR_DONE) }
-read_db $source
+read_db $build/routed.odb
 prepare_design 1
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set summary $reports/route_repair_summary.txt
-if {!$done} { file delete $summary }
+file delete $summary
 
 set fillers {}
 foreach flavour {L SL} {
@@ -161,6 +152,39 @@ proc split_clock_nets {threshold group_um buffer_cell} {
 }
 
 # ----------------------------------------------------------------------------
+# Detailed routing of a round
+# ----------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 on a pin beside a new cell that lost its
+# access point, on a net that the round did not touch (run route-p8-7, the
+# SE pin of a scan flop beside a new clock repeater). That net's wires are
+# destroyed too and the route runs again, at most four times.
+proc route_with_access_retries {} {
+    global reports
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} return
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {![llength $pins] || $attempt >= 4} { error "detailed route failed: $message" }
+        global_route -start_incremental
+        foreach {match pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not in the block" }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            set net [$iterm getNet]
+            puts "route retry $attempt: $pin has no access point, net [$net getName] routed again"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair rounds
 # ----------------------------------------------------------------------------
 
@@ -180,11 +204,10 @@ set plan {}
 for {set round 1} {$round <= $clock_rounds} {incr round} { lappend plan "clock $round" }
 for {set round 1} {$round <= $rounds} {incr round} { lappend plan "round $round" }
 
-extract $source
-if {!$done} { timing_line "routed" }
+extract $build/routed.odb
+timing_line "routed"
 set routed_again 0
-foreach label [lrange $plan $done end] {
-    incr done
+foreach label $plan {
     lassign $label kind
     remove_fillers
     set before [cell_states]
@@ -233,32 +256,29 @@ foreach label [lrange $plan $done end] {
     append_summary [format "%s: %d cells added, resized or moved, %d nets routed again" $label \
         [llength $changed] [dict size $nets]]
 
+    # Nets whose pins changed lose their wires and are routed again.
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
     if {![llength $changed]} {
-        global_route -end_incremental
         if {$kind eq "clock"} continue
         break
     }
-    # Nets whose pins changed lose their wires and are routed again, with
-    # every other net's wires held, after pin access in a session of its
-    # own, since new and moved cells need access points (route_nets_apart,
-    # flow/held_route.tcl), which also routes again a net that the router
-    # finds with a pin without access point. The route session puts the
-    # fill back and writes the round's database, aside and then renamed,
-    # so that a stopped run leaves the last whole round.
-    set routed [route_nets_apart [dict values $nets] 64 $reports/route_repair_drc.rpt \
-        $build/repaired_round.odb $fillers]
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    route_with_access_retries
     set routed_again 1
-    append_summary "$label: $routed nets routed, with every other wire held"
-    # The netlist here is the round's, so its timing is read on the
-    # round's extraction.
+    filler_placement $fillers
+    global_connect
+    append_summary "$label: detailed route violations [detailed_route_num_drvs]"
+
+    # Each round's database is kept, written aside and then renamed, so that
+    # a stopped run leaves the last whole round.
+    save_stage repaired_round
     extract $build/repaired_round.odb
     timing_line $label
     file rename -force $build/repaired_round.odb $build/repaired.odb
-    if {$done < [llength $plan]} {
-        exec env REPAIR_SOURCE=$build/repaired.odb REPAIR_DONE=$done \
-            openroad -no_init -exit -threads [ord::thread_count] flow/route_repair.tcl >@ stdout 2>@ stderr
-    }
-    break
 }
 if {!$routed_again} {
     filler_placement $fillers

@@ -59,6 +59,8 @@ revision has no figures yet.
 | Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl in CI | 57d88d3 |
 | Port budgets | 500 ps LLR and output, 5 ns ring | port skew passes in the sign-off's clocks check; the worst setup paths are internal | route-p8-7, 43562a6 |
 
+A full sign-off of the clock round's database (route-p8-7 after the repair stage of def4e74, views of 2748b1d, `signoff run signoff/cdec.toml -j 4 --record`) gave SIGNOFF OPEN: 25 checks pass, lvs, drc, routing and ir among them; slack, clocks (clock slew 121.9 ps at TT on 96 pins, port skew 63.5 ps against 55.6 ps) and electrical are open. The ECO revision has been placed and routed on that database only by a held route, which the sign-off's routing check shows leaves spacing errors, and is not signed off (runs/README.rst, section 15).
+
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Closed and open
@@ -162,7 +164,8 @@ took about 30 minutes on a clean clone. Other targets:
 | `scripts/gr_clock_alone.tcl` | global route of the clock nets alone on a clock-tree database, to tell their own detours from those the signals cause |
 | `scripts/report_clock_wires.tcl` | the wire delay of every clock net on extracted parasitics, worst first |
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of the block |
+| `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
+| `scripts/compare_liberty.tcl` | the timing model's port arcs against the block's own timing at a corner |
 | `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks, and the ECO revision's sign-off |
 | `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
 | `make routed-picture` | picture of the routed block's signal metal |
