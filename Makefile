@@ -101,7 +101,14 @@ CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
 	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
-$(STAMPS)/final: $(BUILD)/repaired.odb always
+# Detoured clock nets, then one timing round, each routed with every other
+# wire held (flow/retime.tcl, flow/held_route.tcl)
+CLOCK_DETOUR  ?= 3.0
+RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
+$(STAMPS)/retime: $(BUILD)/repaired.odb always
+	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
+$(STAMPS)/final: $(BUILD)/retimed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
@@ -128,10 +135,16 @@ $(BUILD)/routed.odb: $(STAMPS)/route
 	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/repaired.odb: $(STAMPS)/repair
 	$(ROUTER_ENV) $(REPAIR_VARS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
+$(BUILD)/retimed.odb: $(STAMPS)/retime
+	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=clock $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
+	    | tee $(LOGS)/retime_clock.log > /dev/null
+	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=timing $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
+	    | tee $(LOGS)/retime_timing.log > /dev/null
+	@test -f $@ || { echo "the timing round left no database, see $(LOGS)/retime_timing.log"; exit 1; }
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(TIMED) $(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log > /dev/null
 
-.PHONY: synth floorplan place cts groute route repair final
+.PHONY: synth floorplan place cts groute route repair retime final
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/placed.odb
@@ -139,6 +152,7 @@ cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/grouted.odb
 route:     $(BUILD)/routed.odb
 repair:    $(BUILD)/repaired.odb
+retime:    $(BUILD)/retimed.odb
 final:     $(BUILD)/final.odb
 
 # ----------------------------------------------------------------------------
@@ -222,13 +236,17 @@ own-selftest: $(VIEWS)/cdec.gds
 	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb \
 	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
 
-# Both revisions are signed off. Every check runs, and make stops at the end
-# on the first that failed.
-signoff: $(VIEWS)/cdec.gds
-	$(SIGNOFF) -j $(THREADS) --record 2>&1 | tee $(LOGS)/signoff.log; \
-	$(MAKE) -k own-checks; own=$$?; \
-	$(MAKE) signoff-eco; eco=$$?; \
-	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log && test $$own -eq 0 && test $$eco -eq 0
+# Both revisions are signed off, with the own checks. `make -k -j 3 signoff`
+# runs the base's sign-off at once, beside the ECO revision's build and then
+# its sign-off, and every check to its end; make then fails if any failed.
+# One full sign-off took 77 minutes at 4 jobs on this 15-core machine.
+SIGNOFF_JOBS ?= 3
+.PHONY: signoff signoff-base
+signoff: signoff-base own-checks signoff-eco
+signoff-base: $(VIEWS)/cdec.gds
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(LOGS)/signoff.log > /dev/null
+	grep '^SIGNOFF' $(LOGS)/signoff.log
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff.log
 
 # ----------------------------------------------------------------------------
 # ECO revision

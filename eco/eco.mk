@@ -61,6 +61,6 @@ check-eco: $(ECO)/views/cdec.gds
 # Both run, and make stops at the end on the first that failed.
 .PHONY: signoff-eco
 signoff-eco: $(ECO)/views/cdec.gds
-	$(ECO_SIGNOFF) -j $(THREADS) 2>&1 | tee $(LOGS)/signoff_eco.log; \
+	$(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) 2>&1 | tee $(LOGS)/signoff_eco.log; \
 	$(MAKE) check-eco; own=$$?; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(LOGS)/signoff_eco.log && test $$own -eq 0

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 # The ECO revision passes its own routed database.
-set source $build/repaired.odb
+set source $build/retimed.odb
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $source
 

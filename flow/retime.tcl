@@ -1,0 +1,194 @@
+# ============================================================================
+# retime.tcl: detoured clock nets and a timing round on the routed block,
+# each routed with every other wire held
+# ============================================================================
+
+# Each of these used to cost a full detailed route (run route-p8-7's clock
+# round: 2 h 25 min at a 46.5 GB peak). Here only the nets that a step
+# changes are routed; every other wire is held (flow/held_route.tcl), and the
+# router's checker then looks at boxes round the new wires.
+#
+# RETIME_STEP=clock: repaired.odb to retime_clock.odb. Clock nets that the
+#   global router took round the busy middle of the die are routed again
+#   from guides of a global route of their own. The clock round of run
+#   route-p8-7 left clknet_1_1__leaf_u_array/g_bank_gate[3].u_gate/gated_clk
+#   at 642.5 um of wire for a 138.8 um half perimeter: its guides ran from
+#   y 100 um to the north edge (y 194 um) and back, and the sign-off of that
+#   block read a 1.47 ns slew behind it and hold misses of -496 ps at the
+#   registers of bank gate 3. A clock net is taken when its wire is more
+#   than CLOCK_DETOUR times its half perimeter and longer than 60 um; a leaf
+#   net of 25 sinks has about 2.3 times its half perimeter.
+# RETIME_STEP=timing: retime_clock.odb to retimed.odb. One round of slew,
+#   capacitance, setup and hold repair on the extracted parasitics of the
+#   routed block, then legalization of the new and resized cells alone, and
+#   a held route of every net whose pins changed (route_nets_apart).
+
+source flow/common.tcl
+source flow/held_route.tcl
+if {![info exists ::env(RETIME_STEP)]} { error "retime.tcl: RETIME_STEP not set" }
+set step $::env(RETIME_STEP)
+set iterations 64
+if {[info exists ::env(ROUTE_ITERATIONS)]} { set iterations $::env(ROUTE_ITERATIONS) }
+set summary $reports/retime_summary.txt
+
+set fillers {}
+foreach flavour {L SL} {
+    foreach name {FILLERxp5 FILLER} {
+        lappend fillers ${name}_ASAP7_75t_$flavour
+    }
+}
+
+proc append_summary {text} {
+    global summary
+    set handle [open $summary a]
+    puts $handle $text
+    close $handle
+    puts $text
+}
+
+# Routed length in um and half perimeter of a net's pins
+proc net_lengths {net} {
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} { return {0 0} }
+    set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+    set length 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set walk [odb::dbWirePathItr]
+        $walk begin $wire
+        set path [odb::dbWirePath]
+        set shape_step [odb::dbWirePathShape]
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $shape_step]} {
+                set shape [$shape_step cget -shape]
+                if {![$shape isVia]} { incr length [expr {max([$shape getDX], [$shape getDY])}] }
+            }
+        }
+    }
+    return [list [expr {double($length) / $unit}] $hpwl]
+}
+
+if {$step eq "clock"} {
+    file delete $summary
+    read_db $build/repaired.odb
+    set block [ord::get_db_block]
+    set detour 3.0
+    if {[info exists ::env(CLOCK_DETOUR)]} { set detour $::env(CLOCK_DETOUR) }
+    remove_fillers
+    set detoured {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        lassign [net_lengths $net] length hpwl
+        if {$length > 60.0 && $length > $detour * $hpwl} {
+            append_summary [format "clock: %s, %.1f um of wire for a half perimeter of %.1f um" \
+                [$net getName] $length $hpwl]
+            lappend detoured $net
+        }
+    }
+    append_summary "clock: [llength $detoured] detoured clock nets routed again"
+    if {![llength $detoured]} {
+        filler_placement $fillers
+        global_connect
+        save_stage retime_clock
+        exit 0
+    }
+    set routed [route_nets_apart $detoured $iterations $reports/retime_clock_drc.rpt $build/retime_clock.odb \
+        $fillers alone]
+    append_summary "clock: $routed nets routed, with those that the checks added"
+    exit 0
+}
+
+if {$step ne "timing"} { error "retime.tcl: RETIME_STEP $step" }
+read_db $build/retime_clock.odb
+set block [ord::get_db_block]
+set handle [open $summary]
+set earlier [read $handle]
+close $handle
+foreach {all name} [regexp -all -inline {clock: (\S+), [0-9.]+ um of wire} $earlier] {
+    lassign [net_lengths [$block findNet $name]] length hpwl
+    append_summary [format "clock: %s now %.1f um of wire" $name $length]
+}
+prepare_design 1
+set_propagated_clock [all_clocks]
+
+# Extraction in a session of its own, on the database as written
+# (flow/extract.tcl says why).
+exec env EXTRACT_DB=$build/retime_clock.odb EXTRACT_SPEF=$build/retime.spef \
+    openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $build/retime.spef }
+
+proc timing_line {label} {
+    append_summary [format "%-10s setup %8.1f ps  TNS %11.1f ps  hold %7.1f ps  slew %5d  cap %3d  cells %d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+set setup_share 20
+if {[info exists ::env(REPAIR_TNS)]} { set setup_share $::env(REPAIR_TNS) }
+timing_line "extracted"
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+allow_slvt
+repair_design -verbose
+repair_timing -setup -repair_tns $setup_share -verbose
+repair_timing -hold -hold_margin 5 -verbose
+timing_line "repaired"
+
+# Unchanged cells are locked, so that legalization moves only the new and
+# resized ones.
+set after_repair [cell_states]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after_repair $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set after [cell_states]
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+        lappend changed $inst
+    }
+}
+set nets [dict create]
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+}
+append_summary [format "timing: %d cells added, resized or moved, %d nets routed again" \
+    [llength $changed] [dict size $nets]]
+if {![dict size $nets]} {
+    global_route -end_incremental
+    filler_placement $fillers
+    global_connect
+    save_stage retimed
+    exit 0
+}
+set routed [route_nets_apart [dict values $nets] $iterations $reports/retime_drc.rpt $build/retimed.odb $fillers]
+append_summary "timing: $routed nets routed, with those that the checks added"
