@@ -104,7 +104,9 @@ $(STAMPS)/repair: $(BUILD)/routed.odb always
 # Detoured clock nets, then one timing round, each routed with every other
 # wire held (flow/retime.tcl, flow/held_route.tcl)
 CLOCK_DETOUR  ?= 3.0
-RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+TIMING_ROUNDS ?= 0
+RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) TIMING_ROUNDS=$(TIMING_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) \
+                 ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))

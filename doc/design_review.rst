@@ -219,3 +219,12 @@ says so.
 |     |                                              |          | clock wires must be copied into special  | (runs/README.rst, section 15).       |
 |     |                                              |          | wiring for the signal route.             |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F8  | After the clock round, the repeaters of bank | High     | The retime stage routes each clock net   | retime stage, clock step: 642.5 to   |
+|     | gate 3 hung on its clknet_1_1 leaf net,      |          | with more than 60 um of wire and more    | 154.0 um, and the clknet_4_13 net of |
+|     | whose guides ran from y = 100 um to the      |          | than three times its half perimeter      | bank gate 4 107.6 to 48.4 um;        |
+|     | north edge and back: 642.5 um of wire for a  |          | again, from a global route of its own,   | markers 8, 1, then 0. Hold on the    |
+|     | 138.8 um half perimeter. The sign-off read a |          | with every other wire held; the router's | extracted block -496 to -140.3 ps    |
+|     | 1.47 ns slew behind it and hold misses of    |          | checker then looks at the new wires, and | (flow's own timing). Not signed off. |
+|     | -496 ps at its registers.                    |          | the nets it names are routed again round | Open (runs/README.rst, section 16).  |
+|     |                                              |          | obstructions over its markers.           |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -305,8 +305,15 @@ that database was deleted. With the held wires copied into special wiring
 for the route (the script as committed), the 80 nets routed to 0 router
 violations and every other wire was kept, but on a 42-net trial the same
 method left 27 corner-spacing and end-of-line errors that the sign-off's
-routing check finds. That ECO database has not been extracted, and
-``scripts/check_eco.tcl`` and the ECO's sign-off have not run on it.
+routing check finds. The held route now runs the router's checker over its
+new wires after each route and routes the nets it names again
+(Nahcolite-CDEC Run Record, section 16). Run once more with that check on the same base, the
+ECO's 80 nets routed to 0 router violations and the checker found 8
+markers between them and held wires; the re-route of those nets stopped
+with DRT-0053, since it ran in the same session, and the database was not
+kept. The fix (each route in a session of its own) has not been run on the
+ECO. There is no routed ECO database, and ``scripts/check_eco.tcl`` and
+the ECO's sign-off have not run on a routed ECO.
 
 On the clock-tree stand-in both revisions share the clock miss, 434.1 ps of
 insertion at SS and 136.1 ps of skew, so the check fails there as it must.
@@ -334,10 +341,9 @@ inputs at FF, which the ECO does not touch.
 
 The items below stand until the final runs of both revisions.
 
-- The ECO has been routed on a routed base only by the held route,
-  which leaves spacing errors, and has not been extracted or signed off
-  (section 7). Its pin, placement and touched-cell figures come from the
-  run on the routed base; its timing and clock figures are open.
+- The ECO has no routed database at the last commit (section 7). Its
+  pin, placement and touched-cell figures come from its runs on the routed
+  base; its timing and clock figures are open.
 - The base's clk figures of section 2 miss their limits, and the ECO's
   clock figures and the x0 of section 1.2 are open.
 - ``scripts/check_eco.tcl`` and the sign-off of the ECO revision

@@ -18,7 +18,8 @@
 #   registers of bank gate 3. A clock net is taken when its wire is more
 #   than CLOCK_DETOUR times its half perimeter and longer than 60 um; a leaf
 #   net of 25 sinks has about 2.3 times its half perimeter.
-# RETIME_STEP=timing: retime_clock.odb to retimed.odb. One round of slew,
+# RETIME_STEP=timing: retime_clock.odb to retimed.odb. With TIMING_ROUNDS
+#   at 1 (0 by default, see below), one round of slew,
 #   capacitance, setup and hold repair on the extracted parasitics of the
 #   routed block, then legalization of the new and resized cells alone, and
 #   a held route of every net whose pins changed (route_nets_apart).
@@ -108,6 +109,19 @@ if {$step eq "clock"} {
 if {$step ne "timing"} { error "retime.tcl: RETIME_STEP $step" }
 read_db $build/retime_clock.odb
 set block [ord::get_db_block]
+
+# The timing round is off by default (TIMING_ROUNDS 0): on the clock
+# round's block it changed 13,677 cells, and the held route of its 25,090
+# nets did not converge. The router went from 38,520 violations after its
+# first iteration to 697 after its seventeenth and 1,271 after its
+# eighteenth, at up to 42 GB, and was stopped (runs/README.rst, section 16).
+set timing_rounds 0
+if {[info exists ::env(TIMING_ROUNDS)]} { set timing_rounds $::env(TIMING_ROUNDS) }
+if {$timing_rounds < 1} {
+    append_summary "timing: no timing round (TIMING_ROUNDS 0)"
+    save_stage retimed
+    exit 0
+}
 set handle [open $summary]
 set earlier [read $handle]
 close $handle

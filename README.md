@@ -22,44 +22,53 @@ two LLR RAM columns.
 The design is **not signed off**. Two revisions are planned: the base
 revision with today's pins, and an ECO revision that moves the 40
 decoded-output pins to the south edge and tightens two port budgets
-(doc/integration.rst). The ECO revision has not been built on a routed base
-yet, and release 1.0 has not been made (see Release below). The routed
-clock is the first open item: the global router sends some clock nets
-round the middle of the die, which sets the skew, the worst setup path
-and most hold misses (runs/README.rst, section 14).
+(doc/integration.rst). Neither has a signed-off database, and release 1.0
+has not been made (see Release below). The best signed-off figures are
+those of the base's clock round (run route-p8-7), which misses setup, hold,
+clock and electrical targets. A new stage, retime, re-routes detoured clock
+nets and runs a timing round on the routed block, routing only the nets it
+changes (runs/README.rst, section 16); its timing round had not finished
+routing when this record was written.
 
 ## Targets
 
 The table compares each target with its figure and names the run and the
 commit of its flow. Runs are described in `runs/README.rst`. The ECO
-revision has no figures yet.
+revision has figures only from the placement part of its run on the clock
+round's block; it has no routed database.
 
-| Target | Limit | Base revision | Run, flow commit |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -4.8 ps placed, -0.2 ps after the clock tree, -556 ps (TNS -512.8 ns) on global-route parasitics without repair | route-p8-7, 43562a6 |
-| | | sign-off: WNS -608 ps at SS (3,893 endpoints, TNS -660.8 ns), -339 ps at TT, -224 ps at FF; no timing round (open) | route-p8-7, 43562a6 |
-| | | flow's own timing after the clock round on the routed block: WNS -556.6 ps, TNS -488.8 ns (open) | route-p8-7 clock round, def4e74 |
-| Hold at FF | 0 ps, 8 ps uncertainty | +4.8 ps after the clock tree, on placement parasitics, with 4,291 hold buffers in func and 4 in shift | route-p8-7, 43562a6 |
-| | | sign-off: -420 ps at FF (3,069 endpoints), -433 ps at SS; -496.2 ps after the clock round, flow's own timing (open) | route-p8-7, 43562a6 |
-| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload, 45330f5 |
-| Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 |
-| Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 |
-| Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 |
-| Clock insertion delay | 350 ps | clk 356.0 ps at SS on placement parasitics (scripts/check_clock.tcl); ring_clk 129.4 ps routed | route-p8-7, 43562a6 |
-| | | clk routed: 810.3 ps at SS and 715.6 ps at FF, mean 337.5 ps; after the clock round 821.9 and 702.0 ps, mean 324.2 ps, set by detoured clock nets (open) | route-p8-7, 43562a6; clock round, def4e74 |
-| Clock skew | 80 ps | clk 81.0 ps at SS on placement parasitics; ring_clk 15.1 ps routed | route-p8-7, 43562a6 |
-| | | clk routed: 541.8 ps at SS and 523.2 ps at FF; after the clock round 553.6 and 510.0 ps (open) | route-p8-7, 43562a6; clock round, def4e74 |
-| Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 |
-| Detailed routing | no violations | 1 router violation after 2 h 29 min on 8 threads, 46.6 GiB peak; after the clock round's route 0, and the sign-off's routing check passes every item | route-p8-7, 43562a6; clock round, def4e74 |
-| DRC deck and LVS | clean | route-p8-7: V1.M2.EN.2 34,951, M3.S.6 4,849, M2.S.6 1,011 and 10 wires missing from the GDS, from router patches lost in its repair stage (open) | route-p8-7, 43562a6 |
-| | | after the clock round, whose stage keeps the patches: LVS clean and no deck rule beyond a stock block's (sign-off lvs and drc checks, 120 of 600 windows) | route-p8-7, 43562a6; clock round, def4e74 |
-| Static IR drop | 3% per rail | 2.62% on VDD and 2.50% on VSS with M6 straps at 8.64 um (sign-off ir check) | route-p8-7, 43562a6 |
-| SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4, c8a197b |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-7, 43562a6 |
-| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl in CI | 57d88d3 |
-| Port budgets | 500 ps LLR and output, 5 ns ring | port skew passes in the sign-off's clocks check; the worst setup paths are internal | route-p8-7, 43562a6 |
+| Target | Limit | Base revision | Run, flow commit | ECO revision |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1,111 ps | WNS -4.8 ps placed, -0.2 ps after the clock tree, -556 ps (TNS -512.8 ns) on global-route parasitics without repair | route-p8-7, 43562a6 | no routed ECO database (open) |
+| | | sign-off: WNS -608 ps at SS (3,893 endpoints, TNS -660.8 ns), -339 ps at TT, -224 ps at FF; no timing round (open) | route-p8-7, 43562a6 |  |
+| | | retime clock step, sign-off: WNS -556 ps at SS (3,749 endpoints, TNS -499.9 ns), -282 ps at TT, -124 ps at FF (open) | retime-p8-7 | no routed ECO database (open) |
+| | | flow's own timing after the clock round on the routed block: WNS -556.6 ps, TNS -488.8 ns (open) | route-p8-7 clock round, def4e74 |  |
+| Hold at FF | 0 ps, 8 ps uncertainty | +4.8 ps after the clock tree, on placement parasitics, with 4,291 hold buffers in func and 4 in shift | route-p8-7, 43562a6 | no routed ECO database (open) |
+| | | sign-off: -420 ps at FF (3,069 endpoints), -433 ps at SS; -496.2 ps after the clock round, flow's own timing (open) | route-p8-7, 43562a6 |  |
+| | | retime clock step, sign-off: -139 ps at FF (2,055 endpoints), -140 ps at SS (open) | retime-p8-7 | no routed ECO database (open) |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles with the K-bit interleaver | bench workload, 45330f5 | the same RTL as the base |
+| Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles | bench workload, 45330f5 | the same RTL as the base |
+| Standard cells | about 160,000 planned, 320,000 at most | 160,349 synthesized; the size check counts 142,113 | route-p8-7, 43562a6 | 40 port buffers moved, none added (0.025% of 163,075 cells) (ECO on the clock round's block) |
+| Outline | 1.5:1 at 52%, fixed at RTL freeze | core 289.008 x 192.240 um; 53.3% starting and 54.7% after the clock tree | route-p8-7, 43562a6 | no routed ECO database (open) |
+| Clock insertion delay | 350 ps | clk 356.0 ps at SS on placement parasitics (scripts/check_clock.tcl); ring_clk 129.4 ps routed | route-p8-7, 43562a6 | no routed ECO database (open) |
+| | | clk routed: 810.3 ps at SS and 715.6 ps at FF, mean 337.5 ps; after the clock round 821.9 and 702.0 ps, mean 324.2 ps, set by detoured clock nets (open) | route-p8-7, 43562a6; clock round, def4e74 |  |
+| | | retime clock step: clk 473.1 ps at SS and 371.9 ps at FF, mean 321.9 ps (open) | retime-p8-7 | no routed ECO database (open) |
+| Clock skew | 80 ps | clk 81.0 ps at SS on placement parasitics; ring_clk 15.1 ps routed | route-p8-7, 43562a6 | no routed ECO database (open) |
+| | | clk routed: 541.8 ps at SS and 523.2 ps at FF; after the clock round 553.6 and 510.0 ps (open) | route-p8-7, 43562a6; clock round, def4e74 |  |
+| | | retime clock step: clk 204.8 ps at SS and 179.9 ps at FF (open) | retime-p8-7 | no routed ECO database (open) |
+| Global-route overflow | 0 | 50, all in front of the east LLR RAMs' pin edges (open) | route-p8-7, 43562a6 | no routed ECO database (open) |
+| Detailed routing | no violations | 1 router violation after 2 h 29 min on 8 threads, 46.6 GiB peak; after the clock round's route 0, and the sign-off's routing check passes every item | route-p8-7, 43562a6; clock round, def4e74 | no routed ECO database (open) |
+| DRC deck and LVS | clean | route-p8-7: V1.M2.EN.2 34,951, M3.S.6 4,849, M2.S.6 1,011 and 10 wires missing from the GDS, from router patches lost in its repair stage (open) | route-p8-7, 43562a6 | no routed ECO database (open) |
+| | | after the clock round, whose stage keeps the patches: LVS clean and no deck rule beyond a stock block's (sign-off lvs and drc checks, 120 of 600 windows) | route-p8-7, 43562a6; clock round, def4e74 |  |
+| Static IR drop | 3% per rail | 2.62% on VDD and 2.50% on VSS with M6 straps at 8.64 um (sign-off ir check) | route-p8-7, 43562a6 | no routed ECO database (open) |
+| SLVT share | 28% of cells | 0.9% (1,417 of 162,199 cells) | route-p8-4, c8a197b | no routed ECO database (open) |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M4 to M7 for clocks | route-p8-7, 43562a6 | no routed ECO database (open) |
+| Pins | LLR west, output east, ring and scan north | held by scripts/check_floorplan.tcl in CI | 57d88d3 | dec_* pins on the south edge, M5, 0.432 um pitch, x 271.404 to 288.252 um (ECO on the clock round's block, placement part) |
+| Port budgets | 500 ps LLR and output, 5 ns ring | port skew passes in the sign-off's clocks check; the worst setup paths are internal | route-p8-7, 43562a6 | 611 ps output and 555 ps LLR set in the ECO constraints; not measured on a routed ECO (open) |
 
-A full sign-off of the clock round's database (route-p8-7 after the repair stage of def4e74, views of 2748b1d, `signoff run signoff/cdec.toml -j 4 --record`) gave SIGNOFF OPEN: 25 checks pass, lvs, drc, routing and ir among them; slack, clocks (clock slew 121.9 ps at TT on 96 pins, port skew 63.5 ps against 55.6 ps) and electrical are open. The ECO revision has been placed and routed on that database only by a held route, which the sign-off's routing check shows leaves spacing errors, and is not signed off (runs/README.rst, section 15).
+A full sign-off of the clock round's database (route-p8-7 after the repair stage of def4e74, views of 2748b1d, `signoff run signoff/cdec.toml -j 4 --record`) gave SIGNOFF OPEN: 25 checks pass, lvs, drc, routing and ir among them; slack, clocks (clock slew 121.9 ps at TT on 96 pins, port skew 63.5 ps against 55.6 ps) and electrical are open. The ECO revision has no routed database at commit d2b09f4: its last held route on the clock round's block stopped with DRT-0053 in a second route of one session, a fault since mended, and was not run again (runs/README.rst, section 16).
+
+The retime stage's clock step (run retime-p8-7, section 16 of `runs/README.rst`) routed the two detoured clock nets of that database again with every other wire held, and the sign-off's routing check passes on its result (all 6 items). On the extracted block clk insertion fell from 821.9 to 473.1 ps at SS and from 702.0 to 371.9 ps at FF, and skew from 553.6 to 204.8 ps and from 510.0 to 179.9 ps (`scripts/check_clock.tcl`). Its sign-off slack and electrical checks (`--only slack,clocks,electrical`) give hold -140 ps at SS, -137 ps at TT and -139 ps at FF (was -496, -490 and -487 ps); setup stays at -556 ps at SS, and 1,847 pins miss the slew limit at SS. The timing round after it changed 13,677 cells, but the held route of its 25,090 nets did not converge (about 700 violations from the ninth iteration on) and was stopped, so it is off by default (`TIMING_ROUNDS`).
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -85,14 +94,16 @@ are open, each in `signoff/pending` with its figure.
 
 ## Release
 
-Release 1.0 has **not** been made. Neither revision is signed off: the
-base's best routed database (run route-p8-7 with its clock round) misses
-setup, hold, clock, electrical and deck targets, and the ECO revision has
-not been built on a routed base, because each incremental detailed route
-on this design costs a full route (about 2.5 hours). `make signoff` has not
-run from a clean checkout on a release commit, and `signoff run --release`
-has not run, since the pending list is not empty. Every open item is in
-`signoff/pending`.
+Release 1.0 has **not** been made, and the block is **not signed off**.
+Neither revision has a database that passes: the base's best signed-off
+database (run route-p8-7 with its clock round) misses setup, hold, clock
+and electrical targets, and the ECO revision has no routed database at the
+last commit. `make signoff` has not run from a clean checkout on a release
+commit: a clean clone of commit d2b09f4 was made for it, and its run was
+given up when the retime stage's timing round (about 25,000 nets routed
+again) left too little of the session for both sign-offs. `signoff run
+--release` has not run, since the pending list is not empty. Every open
+item is in `signoff/pending`.
 
 ## RTL freeze
 
@@ -144,7 +155,10 @@ route-p8-7) as on 14 (route-p8-4), so a 47 GB machine needs a swap file
 (40 GB was used). On this 15-core machine the route took 2 h 34 min, global
 routing 16 min, and placement and the clock tree about 15 minutes each. A
 full `make signoff` from a clean checkout has not been timed with this
-flow.
+flow; one full sign-off run took 77 minutes at 4 jobs, and `make -k -j 3
+signoff` runs the base's beside the ECO revision's build and sign-off. The
+retime stage's held routes peaked at 42 GB of memory with 12 GB of swap in
+use on 8 threads (its timing round).
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -158,7 +172,7 @@ took about 30 minutes on a clean clone. Other targets:
 
 | Target | Does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `repair`, `final` | one flow stage, each saving its database under `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `repair`, `retime`, `final` | one flow stage, each saving its database under `build/flow/` |
 | `make eco`, `eco-final`, `eco-views` | the ECO revision from the base's final database, under `build/flow/eco/` |
 | `make check-eco`, `signoff-eco` | the ECO's own targets (`scripts/check_eco.tcl`) and its sign-off (`signoff/cdec_eco.toml`) |
 | `scripts/gr_clock_alone.tcl` | global route of the clock nets alone on a clock-tree database, to tell their own detours from those the signals cause |
@@ -166,7 +180,7 @@ took about 30 minutes on a clean clone. Other targets:
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
 | `scripts/compare_liberty.tcl` | the timing model's port arcs against the block's own timing at a corner |
-| `make signoff` | every stage from a clean checkout, then the full sign-off and the own checks, and the ECO revision's sign-off |
+| `make -k -j 3 signoff` | every stage from a clean checkout, then the full sign-off of both revisions and the own checks, side by side (`SIGNOFF_JOBS` jobs each, 3 by default) |
 | `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
 | `make routed-picture` | picture of the routed block's signal metal |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
@@ -183,7 +197,12 @@ default, the router's own limit). The repair stage on the routed block runs
 than `CLOCK_WIRE_PS` (40 ps), and then `REPAIR_ROUNDS` (0) timing rounds on
 `REPAIR_TNS` (20%) of the failing endpoints. Each round's detailed route
 costs about as much as the first route (2 h 25 min on 8 threads in run
-route-p8-7), which is why timing rounds are off by default. Each stage's wall time
+route-p8-7), which is why timing rounds are off by default. The retime
+stage then routes again, with every other wire held (`flow/held_route.tcl`),
+the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
+perimeter, and runs one timing round on `REPAIR_TNS` of the failing
+endpoints; after each held route the router's checker looks at the new
+wires and the nets it names are routed again. Each stage's wall time
 and peak memory are appended to `build/flow/logs/stage_times.txt`.
 
 ## Contents
