@@ -99,9 +99,9 @@ Neither revision has a database that passes: the base's best signed-off
 database (run route-p8-7 with its clock round) misses setup, hold, clock
 and electrical targets, and the ECO revision has no routed database at the
 last commit. `make signoff` has not run from a clean checkout on a release
-commit: a clean clone of commit d2b09f4 was made for it, and its run was
-given up when the retime stage's timing round (about 25,000 nets routed
-again) left too little of the session for both sign-offs. `signoff run
+commit: a clean clone of commit d2b09f4 was made for it, but the run was
+not started, since the retime stage's timing round (25,090 nets routed
+again) took the time that both sign-offs needed, and then did not converge. `signoff run
 --release` has not run, since the pending list is not empty. Every open
 item is in `signoff/pending`.
 
