@@ -202,7 +202,7 @@ says so.
 |     | so 23 crossbar sinks arrived at 810 ps and   |          | and only the new nets are routed again.  | (one leaf buffer of bank gate 3) was |
 |     | set 542 ps of skew, the worst setup path     |          | Each split branch gains one buffer stage | routed the long way again: 490 ps of |
 |     | and most of the hold misses. 33 clock nets   |          | (about 25 ps at SS). The cause, the      | wire, 822 ps at its 24 registers,    |
-|     | had more than 50 ps of wire.                 |          | global router's detour, stays in the     | skew 553.6 ps (runs/README.rst,      |
+|     | had more than 50 ps of wire.                 |          | global router's detour, stays in the     | skew 553.6 ps (Run Record,           |
 |     |                                              |          | flow before it and is open.              | section 14). Open.                   |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F6  | A new repeater beside a flop took the access | Medium   | The route is repeated with the named     | Run route-p8-7's clock round: one    |
@@ -216,7 +216,7 @@ says so.
 |     | (F5). Routed alone on route-p8-7's clock     |          | while the signals are routed round them. | Holding them failed: the router does |
 |     | tree, clknet_3_4__leaf_clk_regs kept to      |          | Not in the flow: the router reads only   | not see a special net's regular      |
 |     | y <= 98.6 um against 148.8 um.               |          | special wiring of a special net, so the  | wires and removes them. Open         |
-|     |                                              |          | clock wires must be copied into special  | (runs/README.rst, section 15).       |
+|     |                                              |          | clock wires must be copied into special  | (Run Record,      section 15).       |
 |     |                                              |          | wiring for the signal route.             |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | F8  | After the clock round, the repeaters of bank | High     | The retime stage routes each clock net   | retime stage, clock step: 642.5 to   |
@@ -225,6 +225,6 @@ says so.
 |     | north edge and back: 642.5 um of wire for a  |          | again, from a global route of its own,   | markers 8, 1, then 0. Hold on the    |
 |     | 138.8 um half perimeter. The sign-off read a |          | with every other wire held; the router's | extracted block -496 to -140.3 ps    |
 |     | 1.47 ns slew behind it and hold misses of    |          | checker then looks at the new wires, and | (flow's own timing). Not signed off. |
-|     | -496 ps at its registers.                    |          | the nets it names are routed again round | Open (runs/README.rst, section 16).  |
+|     | -496 ps at its registers.                    |          | the nets it names are routed again round | Open (Run Record, section 16).       |
 |     |                                              |          | obstructions over its markers.           |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -300,7 +300,7 @@ failed twice. With the full router (the script as committed), a route on
 this block re-routes every net and takes about 2.5 hours, which did not
 fit. A held route of only its 80 nets (every other net made special)
 ended with no violation in about 15 minutes, but the router had not seen
-the other nets' wires and removed them (runs/README.rst, section 15), so
+the other nets' wires and removed them (Nahcolite-CDEC Run Record, section 15), so
 that database was deleted. With the held wires copied into special wiring
 for the route (the script as committed), the 80 nets routed to 0 router
 violations and every other wire was kept, but on a 42-net trial the same
