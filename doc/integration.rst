@@ -65,10 +65,10 @@ Positions  Pins                            Note
 
 Position n lies at x0 + n x 0.432 um. The script derives x0 from the
 launch flops of the database it edits and writes it to
-``build/flow/eco/reports/eco_summary.txt``. x0 for the delivered revision
-is open until the ECO has run on the final base. On the clock-tree database
-of a development build (section 7), x0 was 269.868 um, so the row ran to
-286.716 um under launch flops between x = 275.1 and 280.0 um.
+``build/flow/eco/reports/eco_summary.txt``. In the delivered ECO revision
+(run eco-rt-7 on the base database of run retime-p8-7) x0 is 271.404 um, so
+the row runs to 288.252 um, under launch flops between x = 272.1 and
+289.4 um.
 
 
 ----------
@@ -80,23 +80,24 @@ which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
 the OCV derates. The figures of each revision are taken by
 ``scripts/check_clock.tcl`` on its extracted parasitics and are listed
-below. The base figures are those of its best routed database so far, run
-route-p8-7 after the clock round of the repair stage (flow of commit
-def4e74); the clk figures miss both limits, because some clock nets are
-routed round the middle of the die, and are open. The ECO figures are open
-until the ECO has run on a routed base.
+below, from run retime-p8-7 (base) and run eco-rt-7 (ECO), flow of commit
+4d8d408. The clk figures miss both limits and are open: the upper levels
+of the tree are long nets (up to 448 um of wire for five loads, 100 to
+131 ps of wire delay and 300 to 390 ps of slew at SS), and the latest
+registers sit behind them. The ECO does not touch the tree, so both
+revisions give the same figures.
 
 =========  ======  ========  =================  =============  ============
 Clock      Corner  Revision  Insertion maximum  Mean arrival   Skew
 =========  ======  ========  =================  =============  ============
-clk        SS      base      821.9 ps           324.2 ps       553.6 ps
-clk        SS      ECO       open               open           open
-clk        FF      base      702.0 ps           236.4 ps       510.0 ps
-clk        FF      ECO       open               open           open
+clk        SS      base      473.1 ps           321.9 ps       204.8 ps
+clk        SS      ECO       473.1 ps           321.9 ps       204.8 ps
+clk        FF      base      371.9 ps           234.2 ps       179.9 ps
+clk        FF      ECO       371.9 ps           234.2 ps       179.9 ps
 ring_clk   SS      base      129.4 ps           124.3 ps       15.1 ps
-ring_clk   SS      ECO       open               open           open
+ring_clk   SS      ECO       129.4 ps           124.3 ps       15.1 ps
 ring_clk   FF      base      92.6 ps            86.0 ps        18.0 ps
-ring_clk   FF      ECO       open               open           open
+ring_clk   FF      ECO       92.6 ps            86.0 ps        18.0 ps
 =========  ======  ========  =================  =============  ============
 
 The neighbours balance their own trees to the block's mean arrival, because

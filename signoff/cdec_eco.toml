@@ -108,7 +108,12 @@ reason = "each reset pin is asserted asynchronously and released through its own
 [frozen]
 start  = "$base/final.odb"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["dec_*", "input*", "output*"]
+# The port buffers of the 39 decoded outputs keep their flow names
+# (output*). The repair stage of the routed base replaced the input buffer
+# of dec_ready by its own BUFx16f, wire15279, which the ECO moves as that
+# pin's port buffer (run eco-rt-7); a base rebuilt from other inputs may
+# name it otherwise, and this check then names it.
+except = ["dec_*", "output*", "wire15279"]
 reason = "the decoded-output pins move to the south edge, and only their port buffers follow them"
 
 # ----------------------------------------------------------------------------
