@@ -293,28 +293,41 @@ Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins of
 Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
 ==========================  ====================================  ============================================
 
-The ECO was then run on the base's best routed database (run route-p8-7
-after its clock round). Its placement part did what the stand-ins showed:
-40 port buffers moved, none added or resized, 0.025% of 163,075 cells, and
-the pin row on M5 from x = 271.404 to 288.252 um. Its detailed route
-failed twice. With the full router (the script as committed), a route on
-this block re-routes every net and takes about 2.5 hours, which did not
-fit. A held route of only its 80 nets (every other net made special)
-ended with no violation in about 15 minutes, but the router had not seen
-the other nets' wires and removed them (Nahcolite-CDEC Run Record, section 15), so
-that database was deleted. With the held wires copied into special wiring
-for the route (the script as committed), the 80 nets routed to 0 router
-violations and every other wire was kept, but on a 42-net trial the same
-method left 27 corner-spacing and end-of-line errors that the sign-off's
-routing check finds. The held route now runs the router's checker over its
-new wires after each route and routes the nets it names again
-(Nahcolite-CDEC Run Record, section 16). Run once more with that check on the same base, the
-ECO's 80 nets routed to 0 router violations and the checker found 8
-markers between them and held wires; the re-route of those nets stopped
-with DRT-0053, since it ran in the same session, and the database was not
-kept. The fix (each route in a session of its own) has not been run on the
-ECO. There is no routed ECO database, and ``scripts/check_eco.tcl`` and
-the ECO's sign-off have not run on a routed ECO.
+The ECO was then run on routed bases. On the clock round's database of
+run route-p8-7 its placement part moved the 40 port buffers, but its
+detailed route failed twice: the full router re-routes every net (about
+2.5 hours), and the first held routes either lost the held wires or left
+corner-spacing and end-of-line errors against them (Nahcolite-CDEC Run
+Record, sections 15 and 16). The held route now copies the held wires into
+special wiring, checks its new wires in a session of its own and routes
+the nets that the checker names again, each route in a session of its own.
+
+The delivered ECO revision (run eco-rt-7) was made by ``make eco`` on the
+final database of run retime-p8-7, the best routed base database, since
+the base still has open sign-off items (section 8). It moved 40 port
+buffers of 163,075 cells (0.02%), added and resized none, and routed 80
+nets again with every other wire held, in three rounds to no router
+violation and no checker marker between a new wire and another net (17
+minutes, about 14 GB, 8 threads). ``scripts/check_eco.tcl`` on both
+revisions' extracted parasitics passes 50 of its 59 items: the pins, their
+order and row, the other pins, the macros, the flops, the touched-cell
+count and both budgets' setup at SS and FF. It fails hold on
+``llr_data[3]`` at FF (-13.0 ps), a path that the ECO does not touch and
+that the base misses too, and clk insertion and skew on both revisions.
+The port slacks of the delivered revisions, on extracted parasitics:
+
+=========================  ======  ===========  ===========
+Paths                      Corner  Setup (ps)   Hold (ps)
+=========================  ======  ===========  ===========
+Output flop to ``dec_*``   SS      +132.3       +134.4
+``dec_ready`` to enables   SS      +47.3        +115.3
+``llr_*`` to input flops   SS      +290.3       +30.6
+Output flop to ``dec_*``   FF      +291.3       +60.6
+``dec_ready`` to enables   FF      +222.2       +76.9
+``llr_*`` to input flops   FF      +403.2       -13.0
+=========================  ======  ===========  ===========
+
+The figures below, from the stand-ins, are kept for the record.
 
 On the clock-tree stand-in both revisions share the clock miss, 434.1 ps of
 insertion at SS and 136.1 ps of skew, so the check fails there as it must.

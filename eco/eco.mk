@@ -9,7 +9,9 @@ ECO          := $(BUILD)/eco
 ECO_BASE     ?= $(BUILD)/final.odb
 ECO_SPEF     := $(BUILD)/views/cdec.spef
 ECO_SCRIPTS  := eco/eco.tcl eco/cdec_eco_func.sdc flow/common.tcl flow/held_route.tcl flow/held_route_session.tcl
-ECO_SIGNOFF  := signoff run signoff/cdec_eco.toml -D build=$(ECO) -D base=$(BUILD)
+# --record writes the revision's figures to runs/signoff.csv, as the
+# base's sign-off does; without a row there the record check fails.
+ECO_SIGNOFF  := signoff run signoff/cdec_eco.toml -D build=$(ECO) -D base=$(BUILD) --record
 
 # ----------------------------------------------------------------------------
 # ECO stages

@@ -6,11 +6,11 @@ cdec,core_area_um2,55558.9
 cdec,die_area_um2,57656.6
 cdec,excepted_endpoints,472
 cdec,exceptions,8
-cdec,hold_slack_ns,-0.496154
+cdec,hold_slack_ns,-0.140342
 cdec,max_delays_ns,11.111
 cdec,period_ns,1.111
-cdec,power_mw,93.7984
-cdec,setup_slack_ns,-0.556584
+cdec,power_mw,93.7972
+cdec,setup_slack_ns,-0.556355
 cdec,synth_cells,160337
 cdec,timed_endpoints,52086
-cdec,wire_length_um,1.7169e+06
+cdec,wire_length_um,1.71635e+06
