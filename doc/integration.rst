@@ -353,16 +353,19 @@ inputs at FF, which the ECO does not touch.
 8 Open Items
 ------------
 
-The items below stand until the final runs of both revisions.
+Both revisions were signed off in release 1.0 (commit df68b48) with open
+items; neither is signed off. The items below are open in both, and each
+has a row with its figure in ``signoff/pending``.
 
-- The ECO has no routed database at the last commit (section 7). Its
-  pin, placement and touched-cell figures come from its runs on the routed
-  base; its timing and clock figures are open.
-- The base's clk figures of section 2 miss their limits, and the ECO's
-  clock figures and the x0 of section 1.2 are open.
-- ``scripts/check_eco.tcl`` and the sign-off of the ECO revision
-  (``make signoff-eco``) have not run on extracted parasitics of a routed
-  ECO, and the sign-off has run only its ``frozen``, ``placement`` and
-  ``goals`` checks on a stand-in.
-- The base has open timing, clock and electrical items of its own, which
-  the ECO inherits (``signoff/pending``).
+- Setup (-556 ps at SS), hold (-140 ps at SS, -139 ps at FF), slew (1,847
+  pins at SS) and capacitance (27 pins) on the routed parasitics. A
+  neighbour balanced to the block should allow for the hold misses at the
+  block's port registers until they are mended.
+- The clk tree: insertion 473.1 ps at SS and 371.9 ps at FF, skew 204.8
+  and 179.9 ps (section 2), clock slew 121.9 ps at TT on 90 clock pins, and
+  port skew 66.0 ps at SS against 55.6 ps. The port budgets of section 3
+  count from the mean arrival, 321.9 ps at SS and 234.2 ps at FF.
+- In the ECO revision, hold on ``llr_data[3]`` at FF (-13.0 ps), a base
+  path that the ECO does not touch.
+- The fake SRAMs have typical timing views only, so every path through
+  them is an estimate.
