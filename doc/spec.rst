@@ -324,7 +324,13 @@ schedule RAM and the ring node sit along the north edge with the ring pins.
 Macros are placed by a script that finds them by name pattern, with halos and
 soft blockages over the channels between them. The pin edge of each LLR RAM
 carries 512 data pins on M4, so the channel in front of it is kept free of
-standard cells for the first few microns. Global placement targets a density
+standard cells: 4 um in front of the west column and 8 um in front of the
+east one, whose gcells held all of the global-route overflow of run
+route-p8-7. The wider strip did not clear that overflow (Run Record, section
+20): of its 25 gcells, 13 straddle the pin edge itself (x = 172.1 to
+174.0 um, the column's edge at 173.2 um) and 12 lie over the column
+(x = 174 to 201 um), so it comes from the pin edge and the wires over the
+macro, not from the cells in front of it. Global placement targets a density
 of 0.50, against the 43% that the synthesized cells fill outside the macros,
 so that the cells spread over the height of the die and the horizontal
 layers share the west-to-east traffic. The placer also inflates cells where
@@ -552,6 +558,41 @@ weaker drivers. The resizer puts the delay-optimal spacing of its buffers at
 which timing repair takes back on failing paths. Placement repair also holds
 each net to 80% of its slew and capacitance limits, because routed nets are
 longer than the placement's Steiner estimate.
+
+9.7 Signal Wire Estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement and the clock-tree stage time signal nets on an estimate per um of
+Steiner length. The platform's blended estimate is 32.3 ohm/um and
+0.173 fF/um. The routes of the critical nets differ from it in two ways,
+measured on the global-route database of run route-p8-7 (the 922 nets of the
+5,000 worst setup endpoints with the longest wire delay,
+``scripts/compare_parasitics.tcl``):
+
+- they run on all six routing layers, so their resistance per um is lower
+  than the blend's;
+- they are longer than their Steiner trees: the routed capacitance was 1.59
+  times the estimate at the median (1.05 at the 10th and 2.27 at the 90th
+  percentile), and the capacitance per um matched the layer table.
+
+=====  ===========  ============  =========
+Layer  Length       R (ohm/um)    C (fF/um)
+=====  ===========  ============  =========
+M2     9.7%         46.2          0.185
+M3     16.5%        36.3          0.154
+M4     19.0%        20.3          0.189
+M5     21.6%        19.3          0.172
+M6     22.5%        11.9          0.176
+M7     10.6%        12.5          0.147
+Mean                22.5          0.172
+=====  ===========  ============  =========
+
+The estimate is the length-weighted mean times the detour of 1.59:
+35.8 ohm/um and 0.273 fF/um. Capacitance per um of Steiner length then
+matches the median routed net, and the wire's own RC term rises
+against the platform's blend by 1.75, near the median wire-delay ratio of 1.71 of
+the same nets. The repeater spacing of section 9.6 is a geometric length and
+stays 120 um.
 
 
 ---------------------

@@ -41,16 +41,31 @@ foreach corner $corners {
 # Shared checks
 # ----------------------------------------------------------------------------
 
+# Signal wires are estimated per um of Steiner length as they route, not at
+# the platform's blended 32.3 ohm/um and 0.173 fF/um. The 922 nets of the
+# 5,000 worst setup endpoints with the longest wire delay at global route of
+# run route-p8-7 ran 10, 16, 19, 22, 23 and 11% of their length on M2 to M7;
+# the platform's layer table weighted by those shares gives 22.5 ohm/um and
+# 0.172 fF/um. Their routed capacitance was 1.59 times the estimate (the
+# median; the routes are longer than the Steiner trees), so the estimate is
+# 1.59 times the weighted layer values (Nahcolite-CDEC Specification, section
+# 9.7).
+set signal_wire_detour 1.59
+set signal_wire_ohm_per_um 22.5
+set signal_wire_ff_per_um 0.1717
+
 # Cells the repair steps may not use, wire estimates and one mode's
 # constraints, functional unless named. Clock wires are estimated on M5, which the tree uses, and not
 # at the platform's blended 51 ohm/um. Once the tree is built, port delays
 # count from the registers' mean clock arrival.
 proc prepare_design {{tree_built 0} {constraints constraints/cdec_func.sdc}} {
-    global platform
+    global platform signal_wire_detour signal_wire_ohm_per_um signal_wire_ff_per_um
     set ::clock_tree_built $tree_built
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L *_ASAP7_75t_SL}
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    set_wire_rc -signal -resistance [expr {$signal_wire_detour * $signal_wire_ohm_per_um / 1000.0}] \
+        -capacitance [expr {$signal_wire_detour * $signal_wire_ff_per_um}]
     read_constraints $constraints
 }
 

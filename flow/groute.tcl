@@ -22,8 +22,16 @@ set_global_routing_layer_adjustment M5-M7 0.15
 # Rounds of overflow repair took over three minutes each past the twentieth
 # on this design without a visible end, so they are capped and the detailed
 # router clears what is left at the LLR RAM pin edges.
+# The critical nets route ahead of the rest and on the layers of least
+# resistance: on run route-p8-7 the nets of the worst setup paths routed 1.6
+# times their Steiner length (median capacitance ratio) and 10% on M2, where
+# the resistance per um is four times M6's. The nets are ranked by their
+# slack on placement parasitics with the built tree.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 pin_access
 global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -critical_nets_percentage 10 -resistance_aware \
     -congestion_report_file $reports/groute_congestion.rpt
 
 # Repair on global-route parasitics is left to the stage after detailed

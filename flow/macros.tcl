@@ -18,8 +18,13 @@ set y_grid 2.160
 # Channel in front of a pin edge that faces another macro
 set pin_channel 10.0
 
-# Cell-free strip in front of each LLR RAM pin edge, for its 512 data pins
+# Cell-free strip in front of each LLR RAM pin edge, for its 512 data pins.
+# The east column's is twice as wide: global routing of run route-p8-7 left
+# its 50 overflow (M6 22, M4 19) on gcell edges between x = 172 and 182 um,
+# in front of the read-data pins of u_llr_ram2 and u_llr_ram3, and none in
+# front of the mirrored west column.
 set llr_keepout 4.0
+set llr_keepout_east 8.0
 
 proc macro_instance {name} {
     set inst [find_instance $name/u_macro]
@@ -82,7 +87,7 @@ set spine_area [unit_area {^u_(array|crossbar)/}]
 set east_area  [unit_area {^u_(node|sorter|paths|output|psum_ram|dec_ram)/}]
 set shared_width [expr {$core_right - $west_band_right - 2 * $llr_width}]
 set spine_width  [expr {$shared_width * $spine_area / ($spine_area + $east_area)}]
-if {$spine_width < 2 * $llr_keepout + 20 || $shared_width - $spine_width < $regfile_width + 10} {
+if {$spine_width < $llr_keepout + $llr_keepout_east + 20 || $shared_width - $spine_width < $regfile_width + 10} {
     error [format "spine of %.1f um and east band of %.1f um do not fit" $spine_width [expr {$shared_width - $spine_width}]]
 }
 
@@ -177,7 +182,7 @@ foreach {name side} {u_llr_ram0 east u_llr_ram1 east u_llr_ram2 west u_llr_ram3 
     if {$side eq "east"} {
         cut_rows_under $right $bottom [expr {$right + $llr_keepout}] $top
     } else {
-        cut_rows_under [expr {$left - $llr_keepout}] $bottom $left $top
+        cut_rows_under [expr {$left - $llr_keepout_east}] $bottom $left $top
     }
 }
 

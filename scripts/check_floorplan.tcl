@@ -152,16 +152,18 @@ check north_edge:u_sched_ram [expr {$core_top - $top < 2.16}] "top [format %.2f 
 # ----------------------------------------------------------------------------
 
 # No cell in the strip in front of an LLR pin edge, none but the end caps
-# inside a macro halo
+# inside a macro halo. The strip is 4 um in front of the west column and
+# 8 um in front of the east one (Nahcolite-CDEC Specification, section 5).
 set halo 1.0
 set keepout 4.0
+set keepout_east 8.0
 set strips {}
 foreach {name side} {u_llr_ram0 east u_llr_ram1 east u_llr_ram2 west u_llr_ram3 west} {
     lassign [box_of $name] left bottom right top
     if {$side eq "east"} {
         lappend strips $name [list $right $bottom [expr {$right + $keepout}] $top]
     } else {
-        lappend strips $name [list [expr {$left - $keepout}] $bottom $left $top]
+        lappend strips $name [list [expr {$left - $keepout_east}] $bottom $left $top]
     }
 }
 set macro_boxes {}
@@ -184,7 +186,7 @@ foreach inst [$block getInsts] {
             $bottom < $macro_top + $halo - 0.001 && $top > $macro_bottom - $halo + 0.001} { incr in_halo }
     }
 }
-check llr_pin_keepout [expr {$in_strip == 0}] "$in_strip cells within $keepout um of an LLR pin edge"
+check llr_pin_keepout [expr {$in_strip == 0}] "$in_strip cells within $keepout um (east column $keepout_east um) of an LLR pin edge"
 check macro_halo [expr {$in_halo == 0}] "$in_halo cells within $halo um of a macro"
 
 set soft 0
