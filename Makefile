@@ -95,8 +95,11 @@ $(STAMPS)/route: $(BUILD)/grouted.odb always
 REPAIR_ROUNDS ?= 0
 REPAIR_TNS    ?= 20
 # Clock rounds ahead of them split clock nets whose routed wire adds more
-# than CLOCK_WIRE_PS to any load (flow/route_repair.tcl)
-CLOCK_ROUNDS  ?= 1
+# than CLOCK_WIRE_PS to any load (flow/route_repair.tcl). A clock round also
+# costs a full detailed route (2 h 25 min in run route-p8-7), so it is off:
+# the retime stage's clock step routes the detoured clock nets again with
+# every other wire held, in about 15 minutes.
+CLOCK_ROUNDS  ?= 0
 CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always

@@ -109,11 +109,12 @@ reason = "each reset pin is asserted asynchronously and released through its own
 start  = "$base/final.odb"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # The port buffers of the 39 decoded outputs keep their flow names
-# (output*). The repair stage of the routed base replaced the input buffer
-# of dec_ready by its own BUFx16f, wire15279, which the ECO moves as that
-# pin's port buffer (run eco-rt-7); a base rebuilt from other inputs may
+# (output*). Repair of the base replaces the input buffer of dec_ready by
+# one of its own, which the ECO moves as that pin's port buffer: wire15279
+# (a BUFx16f) in run retime-p8-7, wire28107 (a BUFx12f) in run route-p8-9,
+# whose final database this names. A base rebuilt from other inputs may
 # name it otherwise, and this check then names it.
-except = ["dec_*", "output*", "wire15279"]
+except = ["dec_*", "output*", "wire28107"]
 reason = "the decoded-output pins move to the south edge, and only their port buffers follow them"
 
 # ----------------------------------------------------------------------------
