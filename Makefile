@@ -133,11 +133,17 @@ $(BUILD)/grouted.odb: $(STAMPS)/groute
 JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER_ENV    := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
 ROUTER_MEMORY := 64
+# The router needs the machine to itself for its memory, so it takes 14 of
+# the 15 cores: the detailed route of run route-p8-9 took 1 h 25 min at 14
+# threads, route-p8-7's 2 h 34 min at 8, both at a peak of about 48 GB.
+ROUTE_THREADS ?= 14
+ROUTE_TIMED   = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(notdir $@) %e s %M kB threads=$(ROUTE_THREADS)"
 $(BUILD)/routed.odb: $(STAMPS)/route
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) missing: install libjemalloc2"; exit 1; }
 	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {gb = total / 1048576; \
 	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
-	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(TIMED) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) \
+	    flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/repaired.odb: $(STAMPS)/repair
 	$(ROUTER_ENV) $(REPAIR_VARS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
 $(BUILD)/retimed.odb: $(STAMPS)/retime

@@ -164,8 +164,9 @@ through the same cases as the findings above and is listed below.
 
 The closure runs changed the placement density, the supply straps and the
 clock tree settings. Each change was worked through the concrete cases
-below before it went into the flow. Where a case is still open, the table
-says so.
+below before it went into the flow, except F9 and F10, which were worked
+through after run route-p8-9 had already used both changes. Where a case is
+still open, the table says so.
 
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | ID  | Failing case                                 | Severity | Fix                                      | Covered by                           |
@@ -227,4 +228,19 @@ says so.
 |     | 1.47 ns slew behind it and hold misses of    |          | checker then looks at the new wires, and | (flow's own timing). Not signed off. |
 |     | -496 ps at its registers.                    |          | the nets it names are routed again round | Open (Run Record, section 16).       |
 |     |                                              |          | obstructions over its markers.           |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F9  | The east LLR column held all of route-p8-7's | Low      | The strip is 8 um; 4 um of wire at 0.27  | Run route-p8-9: the overflow stayed  |
+|     | global-route overflow, so its cell-free      |          | fF/um is about 1 fF and 1 to 2 ps on a   | (32 edges, all at the pin edge or    |
+|     | strip is widened from 4 to 8 um. Case: the   |          | read path. The west column keeps 4 um.   | over the column), so the strip is    |
+|     | worst setup paths start at the LLR read data |          |                                          | not its cause (Run Record, section   |
+|     | (u_llr_ram3 into the array), and their first |          |                                          | 20). Open.                           |
+|     | cells now stand up to 4 um further from the  |          |                                          |                                      |
+|     | pins.                                        |          |                                          |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F10 | The clock round is off, so a routed clock    | High     | None in the flow yet. The retime stage's | Run route-p8-9: clknet_1_1 of bank   |
+|     | net that is long but no detour (under three  |          | clock step still routes detours again;   | gate 3 adds 165.7 ps of wire (497 ps |
+|     | times its half perimeter) is split by        |          | the cure for long branch nets is a clone | slew); clk insertion 470.8 ps and    |
+|     | nothing. Case: the bank gates' first-level   |          | of each bank gate per region, which      | skew 221.9 ps at SS                  |
+|     | branch nets, 6 to 11 leaf buffers over the   |          | needs a new tree.                        | (scripts/check_clock.tcl). Open.     |
+|     | spine.                                       |          |                                          |                                      |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

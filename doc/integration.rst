@@ -80,25 +80,27 @@ which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
 the OCV derates. The figures of each revision are taken by
 ``scripts/check_clock.tcl`` on its extracted parasitics and are listed
-below, from run retime-p8-7 (base) and run eco-rt-7 (ECO), flow of commit
-4d8d408. The clk figures miss both limits and are open: the upper levels
-of the tree are long nets (up to 448 um of wire for five loads, 100 to
-131 ps of wire delay and 300 to 390 ps of slew at SS), and the latest
-registers sit behind them. The ECO does not touch the tree, so both
-revisions give the same figures.
+below: the base from run route-p8-9 (flow of commit 511912a), the ECO from
+run eco-rt-7, which was made on the older base of run retime-p8-7 (flow of
+commit 4d8d408) and has not been made again on route-p8-9. The clk figures
+miss both limits and are open: the first-level branch nets of the array's
+bank gates are long nets (6 to 11 leaf buffers across the spine, up to
+165.7 ps of wire delay and 497 ps of slew at SS in route-p8-9), and the
+latest registers sit behind them. The ECO does not touch the tree, so an
+ECO made on route-p8-9 would give the base's figures.
 
-=========  ======  ========  =================  =============  ============
-Clock      Corner  Revision  Insertion maximum  Mean arrival   Skew
-=========  ======  ========  =================  =============  ============
-clk        SS      base      473.1 ps           321.9 ps       204.8 ps
-clk        SS      ECO       473.1 ps           321.9 ps       204.8 ps
-clk        FF      base      371.9 ps           234.2 ps       179.9 ps
-clk        FF      ECO       371.9 ps           234.2 ps       179.9 ps
-ring_clk   SS      base      129.4 ps           124.3 ps       15.1 ps
-ring_clk   SS      ECO       129.4 ps           124.3 ps       15.1 ps
-ring_clk   FF      base      92.6 ps            86.0 ps        18.0 ps
-ring_clk   FF      ECO       92.6 ps            86.0 ps        18.0 ps
-=========  ======  ========  =================  =============  ============
+=========  ======  ===============  =================  =============  ============
+Clock      Corner  Revision         Insertion maximum  Mean arrival   Skew
+=========  ======  ===============  =================  =============  ============
+clk        SS      base             470.8 ps           311.2 ps       221.9 ps
+clk        SS      ECO (eco-rt-7)   473.1 ps           321.9 ps       204.8 ps
+clk        FF      base             368.8 ps           227.3 ps       194.6 ps
+clk        FF      ECO (eco-rt-7)   371.9 ps           234.2 ps       179.9 ps
+ring_clk   SS      base             125.3 ps           120.4 ps       10.9 ps
+ring_clk   SS      ECO (eco-rt-7)   129.4 ps           124.3 ps       15.1 ps
+ring_clk   FF      base             86.0 ps            79.8 ps        13.9 ps
+ring_clk   FF      ECO (eco-rt-7)   92.6 ps            86.0 ps        18.0 ps
+=========  ======  ===============  =================  =============  ============
 
 The neighbours balance their own trees to the block's mean arrival, because
 every port delay counts from it (section 3).

@@ -9,53 +9,56 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run retime-p8-7, signal metal, macros labelled](doc/routed.png)
+![Routed block of run route-p8-9, signal metal, macros labelled](doc/routed.png)
 
 The picture shows the signal metal of the base revision's routed block
-(run retime-p8-7, flow of commit 4d8d408): M3 blue, M4 red, M5 green, M6
+(run route-p8-9, flow of commit 511912a): M3 blue, M4 red, M5 green, M6
 orange and M7 purple, with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs, EXT extrinsic RAMs,
 SCHED schedule RAM, PSUM and DEC register files). It is drawn from the
-run's GDS by `flow/routed_picture.py` (`make routed-picture`). M7 and M6
-carry the long nets between the array in the middle, the crossbar and the
-two LLR RAM columns.
+run's GDS by `flow/routed_picture.py` (`make routed-picture`). Global
+routing now sends the critical nets to the layers of least resistance, so
+M7 is dense over the spine between the two LLR RAM columns, and M6 carries
+the west-to-east traffic.
 
-The design is **not signed off**. Release 1.0 was made at commit df68b48
-with open items: the base revision's sign-off is SIGNOFF OPEN, and so is the
-ECO revision's (see Release). Two revisions are delivered: the
-base revision with today's pins (run retime-p8-7), and the ECO revision (run
-eco-rt-7), which moves the 40 decoded-output pins to the south edge and
-tightens two port budgets (Integration Notes, sections 1.2 and 3). Both
-miss setup, hold, the clock tree and the electrical limits. The history of
-every run is in the Run Record (`runs/README.rst`).
+The design is **not signed off**. Two revisions are delivered: the base
+revision with today's pins (run route-p8-9), and the ECO revision (run
+eco-p8-9, made on route-p8-9's final database), which moves the 40
+decoded-output pins to the south edge and tightens two port budgets
+(Integration Notes, sections 1.2 and 3). The base's full sign-off at
+commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 is given under Targets. Both miss setup,
+hold, the clock tree and the electrical limits. Release 1.0 (commit
+df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
+described under Release. The history of every run is in the Run Record
+(`runs/README.rst`).
 
 ## Targets
 
-Figures come from the release run (`make -k -j 3 signoff` in a clean clone
-of the release commit, on the databases of runs retime-p8-7 and eco-rt-7,
-whose flow is that of commit 4d8d408), unless the row names another run.
-Timing is in the `func` mode at SS (0.63 V, 100 C) unless a corner is
-named.
+Figures of the base come from its full sign-off (`make signoff-base` in the
+checkout at commit 511912a, on the stages of run route-p8-9, Run Record,
+section 20), those of the ECO revision from its sign-off on run eco-p8-9,
+unless the row names another run. Timing is in the `func` mode at SS
+(0.63 V, 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (retime-p8-7) | ECO revision (eco-rt-7) |
+| Target | Limit | Base revision (route-p8-9) | ECO revision (eco-p8-9) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -556 ps (3,749 endpoints, TNS -499.9 ns), -282 ps at TT, -124 ps at FF (open) | -556 ps (3,750), -281 ps at TT, -123 ps at FF (open) |
-| Hold | 0 ps | -140 ps at SS, -137 ps at TT, -139 ps at FF (2,055 endpoints) (open) | the same (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 1,847 pins over 320 ps at SS (worst 893 ps), 27 over capacitance (worst 39.2 fF) (open) | the same (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 121.9 ps on 90 pins; port skew 66.0 ps at SS on 33 of 141 port registers (open) | the same (open) |
-| Clock insertion delay | 350 ps | clk 473.1 ps at SS, 371.9 ps at FF; ring_clk 129.4 ps (`scripts/check_clock.tcl`) (open) | the same: the tree is not touched (open) |
-| Clock skew | 80 ps | clk 204.8 ps at SS, 179.9 ps at FF; ring_clk 15.1 ps (open) | the same (open) |
+| Core clock | 1,111 ps at SS | setup -378 ps (2,250 endpoints, TNS -220.4 ns), -183 ps at TT, -74 ps at FF (open; -556 ps in retime-p8-7) | sign-off running |
+| Hold | 0 ps | -147 ps at SS, -145 ps at TT, -150 ps at FF (2,161 endpoints at FF) (open) | sign-off running |
+| Slew and capacitance | 320 ps; the cells' limits | 675 pins over 320 ps at SS (worst 986 ps), 1 over capacitance (31.6 fF) (open; 1,847 and 27 in retime-p8-7) | sign-off running |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 186.0 ps on 204 pins (open); port skew passes | sign-off running |
+| Clock insertion delay | 350 ps | clk 470.8 ps at SS, 368.8 ps at FF; ring_clk 125.3 ps (`scripts/check_clock.tcl`) (open) | the same: the tree is not touched (open) |
+| Clock skew | 80 ps | clk 221.9 ps at SS, 194.6 ps at FF; ring_clk 10.9 ps (open) | the same (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
-| Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 163,075; at most 3%) |
-| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 54.7% of the core used | unchanged |
-| Global-route overflow | 0 | 50, in front of the east LLR RAMs' pin edges (run route-p8-7, on whose routed block retime works) (open) | incremental route of its 80 nets |
-| Detailed routing | no violations | the sign-off's routing check passes | the router and its checker end clean; routing check passes |
-| DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
-| Static IR drop | 3% per rail | ir check passes; 2.62% on VDD and 2.50% on VSS in run route-p8-7, whose grid this is | ir check passes |
-| SLVT share | 28% of cells at most | 0.6% (946 of 163,063 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | see port skew above | 611 and 555 ps set and met for setup at SS and FF; hold on `llr_data[3]` -13.0 ps at FF, a base path (`scripts/check_eco.tcl`) (open) |
-| Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6) and rtl (7 of 7) checks pass on the ECO configuration |
-| `make signoff` from a clean checkout | 6 hours | sign-off of both revisions and the own checks on built stages: 5,663 s (1 h 34 min); from an empty build not timed, about 6.3 hours from the stage times below (open) | |
+| Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
+| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
+| Global-route overflow | 0 | 32, at the east LLR column's pin edge and over it (open; 50 in route-p8-7) | incremental route of its 80 nets |
+| Detailed routing | no violations | 0 after 9 iterations; the sign-off's routing check passes (6 of 6) | incremental route of its 80 nets; routing check running |
+| DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | drc passes; lvs running |
+| Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | running |
+| SLVT share | 28% of cells at most | 2.4% (4,048 of 171,598 cells, `scripts/check_floorplan.tcl`) | the same cells |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | `scripts/check_eco.tcl` running |
+| Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
+| `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -63,16 +66,21 @@ Every open item is listed with its figure in `signoff/pending`.
 
 Closed: the NR K-bit interleaver and its CRC order; the rtl check (every
 register paired); the planned size; the outline; the static drop; the
-sign-off's routing, DRC deck and LVS checks on both revisions; the ECO
-revision's pins, frozen objects, touched-cell count and equivalence; the
-hand-off views of both revisions (`make views`, `make eco-views`).
+sign-off's DRC deck and LVS checks and its routing check on the base; the
+port skew of the clocks check; the ECO revision's pins, frozen objects,
+touched-cell count and equivalence; the hand-off views of both revisions
+(`make views`, `make eco-views`).
 
 Open, each in `signoff/pending` with its figure: setup, hold, slew and
 capacitance on routed parasitics; the clock tree (insertion, skew, clock
-slew, port skew); global-route overflow (50); the ECO's LLR input hold at FF,
-which is the base's; and the time of `make signoff` from an empty build.
-The retime stage's timing round, which would repair setup, hold and slew
-on the routed block, has twice failed to route (Run Record, section 16).
+slew); global-route overflow (32); the ECO's own check; and the time of
+`make signoff` from an empty build. Run route-p8-9 took setup at SS from
+-556 to -378 ps and the slew misses from 1,847 to 675 pins by estimating
+wires as they route and routing the critical nets first (Run Record,
+section 20); the clock tree is unchanged, and its cause now lies in the
+bank gates' branch nets across the spine. The retime stage's timing round,
+which would repair setup, hold and slew on the routed block, has twice
+failed to route (Run Record, section 16).
 
 ## Release
 
@@ -86,6 +94,10 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | Base (`signoff/cdec.toml`) | SIGNOFF OPEN | 25 checks | slack, clocks, electrical |
 | ECO (`signoff/cdec_eco.toml`) | SIGNOFF OPEN | 26 checks, frozen, equiv and rtl among them | slack, clocks, electrical |
 | Own checks | scan shift (17 chains), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
+
+Release 1.0 predates run route-p8-9. The landed commit's base revision is
+route-p8-9, whose full sign-off is in the Targets table; no release run has
+been made of it.
 
 **The block is not signed off.** `signoff run --release` was not run,
 since the pending list is not empty. Every item still open is in
@@ -101,15 +113,18 @@ Icarus Verilog, KLayout and Python 3, as on the machine image, and Debian's
 `libjemalloc2` for the router.
 
 Host: 15 cores, and at least 64 GB of memory and swap together (the route
-target checks it): the detailed router peaked at 46.6 GiB on 8 threads, so
-a 47 GB machine needs a swap file (40 GB was used). Stage times on this
-machine at 8 threads: synthesis to global placement within the 25 minutes
-of the CI run, clock tree 10 minutes, global route 16, detailed route 2 h 34 min,
-repair (clock round) 17, retime 10, final 5, views about 8, ECO 17 and its
-final stage and views about 20 minutes. The sign-off of both revisions
-with the own checks took 5,663 s (1 h 34 min) on built stages (release run), so `make
-signoff` from an empty build would take about 6.3 hours; that has not been
-timed.
+target checks it): the detailed router peaked at 48.9 GB on 14 threads in
+run route-p8-9 (46.6 GiB on 8 in route-p8-7), so a 47 GB machine needs a
+swap file (a 40 GB one served). Stage times of run route-p8-9 on this
+machine (`runs/route-p8-9/route.txt`), 7 threads to global routing, 14 for
+detailed routing and 8 after: synthesis 6 minutes, floorplan 0.5,
+placement 26, clock tree 19, global route 13, detailed route 1 h 25 min,
+repair (extraction) 5, retime 15, final 4, views 5; about 3 hours in all.
+The ECO and its final stage and views took about 37 minutes on the older
+base (run eco-rt-7). The sign-off of both revisions with the own checks
+took 5,663 s (1 h 34 min) on built stages in the release run, beside the
+ECO's build, so `make signoff` from an empty build should take about 5.2
+hours; it has not been timed from an empty build.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -143,12 +158,13 @@ simulation of the placed netlist and the four-state Icarus run, in about
 
 A stage reruns when the content of its inputs changes. `build/` may be a link
 to a cache folder. `ROUTE_ITERATIONS` bounds the detailed router (64 by
-default, the router's own limit). The repair stage on the routed block runs
-`CLOCK_ROUNDS` (1) clock rounds, which split clock nets whose wire adds more
+default, the router's own limit), and `ROUTE_THREADS` (14) gives its thread
+count. The repair stage on the routed block runs
+`CLOCK_ROUNDS` (0) clock rounds, which split clock nets whose wire adds more
 than `CLOCK_WIRE_PS` (40 ps), and then `REPAIR_ROUNDS` (0) timing rounds on
 `REPAIR_TNS` (20%) of the failing endpoints. Each round's detailed route
 costs about as much as the first route (2 h 25 min on 8 threads in run
-route-p8-7), which is why timing rounds are off by default. The retime
+route-p8-7), which is why clock and timing rounds are off by default. The retime
 stage then routes again, with every other wire held (`flow/held_route.tcl`),
 the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
 perimeter, and, with `TIMING_ROUNDS` at 1, runs one timing round on
