@@ -66,9 +66,11 @@ Positions  Pins                            Note
 Position n lies at x0 + n x 0.432 um. The script derives x0 from the
 launch flops of the database it edits and writes it to
 ``build/flow/eco/reports/eco_summary.txt``. In the delivered ECO revision
-(run eco-rt-7 on the base database of run retime-p8-7) x0 is 271.404 um, so
-the row runs to 288.252 um, under launch flops between x = 272.1 and
-289.4 um.
+(run eco-p8-9 on the base database of run route-p8-9) x0 is 268.572 um, so
+the row runs to 285.420 um, under launch flops between x = 269.3 and
+279.9 um. Run eco-rt-7, on the older base of run retime-p8-7, had x0 at
+271.404 um: a neighbour that places against these pins takes them from the
+ECO's LEF of the same build.
 
 
 ----------
@@ -304,30 +306,34 @@ Record, sections 15 and 16). The held route now copies the held wires into
 special wiring, checks its new wires in a session of its own and routes
 the nets that the checker names again, each route in a session of its own.
 
-The delivered ECO revision (run eco-rt-7) was made by ``make eco`` on the
-final database of run retime-p8-7, the best routed base database, since
+The delivered ECO revision (run eco-p8-9) was made by ``make eco`` on the
+final database of run route-p8-9, the base of the landed commit, although
 the base still has open sign-off items (section 8). It moved 40 port
-buffers of 163,075 cells (0.02%), added and resized none, and routed 80
-nets again with every other wire held, in three rounds to no router
-violation and no checker marker between a new wire and another net (17
-minutes, about 14 GB, 8 threads). ``scripts/check_eco.tcl`` on both
-revisions' extracted parasitics passes 50 of its 59 items: the pins, their
-order and row, the other pins, the macros, the flops, the touched-cell
-count and both budgets' setup at SS and FF. It fails hold on
-``llr_data[3]`` at FF (-13.0 ps), a path that the ECO does not touch and
-that the base misses too, and clk insertion and skew on both revisions.
-The port slacks of the delivered revisions, on extracted parasitics:
+buffers of 171,610 cells (0.02%), added none and resized one, and routed 80
+nets again with every other wire held, in about 17 minutes (6 threads).
+``scripts/check_eco.tcl`` on both revisions' extracted parasitics passes 51
+of its 59 items: the pins, their order and row, the other pins, the
+macros, the flops, the touched-cell count and both budgets' setup and hold
+at SS and FF. It fails only clk insertion and skew, on both revisions,
+since the ECO does not touch the tree (``runs/eco-p8-9/check_eco.txt``).
+The LLR input hold at FF, -13.0 ps on run eco-rt-7, is +37.4 ps here. The
+port slacks of the delivered ECO revision, on extracted parasitics:
 
 =========================  ======  ===========  ===========
 Paths                      Corner  Setup (ps)   Hold (ps)
 =========================  ======  ===========  ===========
-Output flop to ``dec_*``   SS      +132.3       +134.4
-``dec_ready`` to enables   SS      +47.3        +115.3
-``llr_*`` to input flops   SS      +290.3       +30.6
-Output flop to ``dec_*``   FF      +291.3       +60.6
-``dec_ready`` to enables   FF      +222.2       +76.9
-``llr_*`` to input flops   FF      +403.2       -13.0
+Output flop to ``dec_*``   SS      +132.6       +156.1
+``dec_ready`` to enables   SS      +175.4       +76.8
+``llr_*`` to input flops   SS      +261.6       +80.6
+Output flop to ``dec_*``   FF      +267.2       +77.8
+``dec_ready`` to enables   FF      +310.8       +49.0
+``llr_*`` to input flops   FF      +371.1       +37.4
 =========================  ======  ===========  ===========
+
+The earlier ECO revision, run eco-rt-7 on the base of run retime-p8-7, moved
+the same 40 port buffers of 163,075 cells in 17 minutes and passed 50 of the
+59 items; it failed the LLR input hold at FF (-13.0 ps) besides the clock
+items.
 
 The figures below, from the stand-ins, are kept for the record.
 

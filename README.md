@@ -25,7 +25,7 @@ revision with today's pins (run route-p8-9), and the ECO revision (run
 eco-p8-9, made on route-p8-9's final database), which moves the 40
 decoded-output pins to the south edge and tightens two port budgets
 (Integration Notes, sections 1.2 and 3). The base's full sign-off at
-commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 is given under Targets. Both miss setup,
+commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen, equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical open, the base's misses, when its routing check was cut off by the end of the session, so it has no verdict. Both miss setup,
 hold, the clock tree and the electrical limits. Release 1.0 (commit
 df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
 described under Release. The history of every run is in the Run Record
@@ -41,10 +41,10 @@ unless the row names another run. Timing is in the `func` mode at SS
 
 | Target | Limit | Base revision (route-p8-9) | ECO revision (eco-p8-9) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -378 ps (2,250 endpoints, TNS -220.4 ns), -183 ps at TT, -74 ps at FF (open; -556 ps in retime-p8-7) | sign-off running |
-| Hold | 0 ps | -147 ps at SS, -145 ps at TT, -150 ps at FF (2,161 endpoints at FF) (open) | sign-off running |
-| Slew and capacitance | 320 ps; the cells' limits | 675 pins over 320 ps at SS (worst 986 ps), 1 over capacitance (31.6 fF) (open; 1,847 and 27 in retime-p8-7) | sign-off running |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 186.0 ps on 204 pins (open); port skew passes | sign-off running |
+| Core clock | 1,111 ps at SS | setup -378 ps (2,250 endpoints, TNS -220.4 ns), -183 ps at TT, -74 ps at FF (open; -556 ps in retime-p8-7) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -147 ps at SS, -145 ps at TT, -150 ps at FF (2,161 endpoints at FF) (open) | the same (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 675 pins over 320 ps at SS (worst 986 ps), 1 over capacitance (31.6 fF) (open; 1,847 and 27 in retime-p8-7) | the same (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 186.0 ps on 204 pins (open); port skew passes | the same; port skew passes under the ECO's budgets (open) |
 | Clock insertion delay | 350 ps | clk 470.8 ps at SS, 368.8 ps at FF; ring_clk 125.3 ps (`scripts/check_clock.tcl`) (open) | the same: the tree is not touched (open) |
 | Clock skew | 80 ps | clk 221.9 ps at SS, 194.6 ps at FF; ring_clk 10.9 ps (open) | the same (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
@@ -52,11 +52,11 @@ unless the row names another run. Timing is in the `func` mode at SS
 | Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
 | Global-route overflow | 0 | 32, at the east LLR column's pin edge and over it (open; 50 in route-p8-7) | incremental route of its 80 nets |
-| Detailed routing | no violations | 0 after 9 iterations; the sign-off's routing check passes (6 of 6) | incremental route of its 80 nets; routing check running |
-| DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | drc passes; lvs running |
-| Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | running |
+| Detailed routing | no violations | 0 after 9 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
+| DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
+| Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
 | SLVT share | 28% of cells at most | 2.4% (4,048 of 171,598 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | `scripts/check_eco.tcl` running |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +37.4 ps at FF (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
 | `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours (open) | |
 
