@@ -25,7 +25,7 @@ revision with today's pins (run route-p8-9), and the ECO revision (run
 eco-p8-9, made on route-p8-9's final database), which moves the 40
 decoded-output pins to the south edge and tightens two port budgets
 (Integration Notes, sections 1.2 and 3). The base's full sign-off at
-commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen, equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical open, the base's misses, when its routing check was cut off by the end of the session, so it has no verdict. Both miss setup,
+commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen, equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical open, the base's misses, when it was stopped in its routing check, so it has no verdict. Both miss setup,
 hold, the clock tree and the electrical limits. Release 1.0 (commit
 df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
 described under Release. The history of every run is in the Run Record
