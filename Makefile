@@ -79,8 +79,15 @@ PLACE_REPAIR ?= 1
 
 $(STAMPS)/place: $(BUILD)/floorplan.odb always
 	$(call stamp,$< flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR))
+# Each clock gate is copied once for each region of its sinks, at most
+# CLOCK_GATE_REGION um across and never below CLOCK_GATE_MIN_SINKS sinks
+# (flow/cts.tcl). Of regions of 50, 70 and 90 um, 50 um gave the best slack
+# and the least skew at global route (run route-p8-10).
+CLOCK_GATE_REGION    ?= 50
+CLOCK_GATE_MIN_SINKS ?= 32
+CTS_VARS := CLOCK_GATE_REGION=$(CLOCK_GATE_REGION) CLOCK_GATE_MIN_SINKS=$(CLOCK_GATE_MIN_SINKS)
 $(STAMPS)/cts: $(BUILD)/placed.odb always
-	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS))
+	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS),$(CTS_VARS))
 $(STAMPS)/groute: $(BUILD)/cts.odb always
 	$(call stamp,$< flow/common.tcl flow/groute.tcl $(CONSTRAINTS))
 # Detailed-route iterations: the router's own limit. Run route-p8-4 stopped
@@ -121,7 +128,7 @@ $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 $(BUILD)/placed.odb: $(STAMPS)/place
 	PLACE_REPAIR=$(PLACE_REPAIR) $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
 $(BUILD)/cts.odb: $(STAMPS)/cts
-	$(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
+	$(CTS_VARS) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
 	$(TIMED) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
 $(BUILD)/grouted.odb: $(STAMPS)/groute
 	$(TIMED) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null

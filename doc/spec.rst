@@ -365,6 +365,39 @@ gate. The tree is built of SLVT buffers and the clock gates are swapped to
 their SLVT versions, which takes about a fifth off an LVT tree. Clock wiring is
 estimated on M5 and routed with a non-default rule.
 
+Synthesis gives each enable one clock gate, and the placer puts it next to
+its enable logic, so a gate can serve registers across the die: the array's
+bank gates stood at x = 225 um with their registers from x = 38 to 241 um,
+and their first-level branch nets crossed the spine (166 ps of routed wire
+on one of them in run route-p8-9). The clock-tree stage therefore copies
+each gate once for each region of its sinks before the tree is built. The
+sinks are halved at the median of the longer side until a region is at most
+50 um across or holds fewer than 64 sinks, and each region gets a copy at
+its sinks' centroid, on the same clock, enable and test-enable nets. The 9
+gates of the RTL become 120 (111 copies), each with 32 to 509 sinks.
+
+The insertion budget at SS follows from the levels of such a tree and the
+stage delays measured on the placed tree of run route-p8-10 (5% late OCV
+derate included):
+
+.. code-block:: text
+
+   level                             cell                stage delay at SS
+   port buffer at the north pin      BUFx16f, SLVT       22 ps, and 6 ps of pin wire
+   trunk, three levels               BUFx16f, SLVT       3 x (25 ps + up to 20 ps of wire) = 135 ps
+   clock gate copy                   ICGx4, SLVT         21 ps
+   below the gate, two levels        BUFx16f, SLVT       2 x 25 ps + 15 ps of leaf wire   =  65 ps
+   total, gated registers                                                                  249 ps
+   registers without a gate          trunk and two levels, one stage of padding for the gate
+
+That leaves about 100 ps under the 350 ps limit for routed wire above the
+estimate, which holds only if the global route keeps each trunk net near its
+half perimeter. The tree builder does not build this tree: it puts the gates
+on a tree of their own and the free registers on another, and pads the
+earlier one with delay buffers, three in series on some gate branches and
+five at the root of the register tree in run route-p8-10, so its insertion
+is about 100 ps over the budget (Run Record, section 21).
+
 The tree builder clusters the leaves in groups of up to 24 sinks within
 60 um and places repeaters every 80 um of tree wire. Of twelve trial trees on
 the placement of run route-p8-6, this one had the lowest insertion delay

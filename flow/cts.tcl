@@ -9,6 +9,116 @@ prepare_design
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates by region
+# ----------------------------------------------------------------------------
+
+# Synthesis gives each enable one clock gate, and the placer puts it near its
+# enable logic: the array's bank gates stood at x = 225 um with their sinks
+# from x = 38 to 241 um, so their first-level branch nets crossed the spine
+# and added up to 166 ps of routed wire (run route-p8-9). Each gate's sinks
+# are therefore split into regions at most clock_gate_region um across, by
+# halving at the median along the longer side, never below
+# clock_gate_min_sinks sinks; each region gets a copy of the gate at its
+# sinks' centroid, on the same clock, enable and test enable, so that the
+# tree below a gate stays inside its region.
+set clock_gate_region 70.0
+set clock_gate_min_sinks 32
+if {[info exists ::env(CLOCK_GATE_REGION)]} { set clock_gate_region $::env(CLOCK_GATE_REGION) }
+if {[info exists ::env(CLOCK_GATE_MIN_SINKS)]} { set clock_gate_min_sinks $::env(CLOCK_GATE_MIN_SINKS) }
+
+proc split_region {sinks size min_sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {($width <= $size && $height <= $size) || [llength $sinks] < 2 * $min_sinks} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $size $min_sinks] \
+        [split_region [lrange $sorted $half end] $size $min_sinks]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set gate_report $reports/clock_gates.txt
+set handle [open $gate_report w]
+puts $handle "# clock gates by region (flow/cts.tcl): at most $clock_gate_region um across, at least $clock_gate_min_sinks sinks"
+puts $handle "# gate, sinks, centroid x and y, region width and height (um)"
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach gate $gates {
+    set master [$gate getMaster]
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach pin [$output getITerms] {
+        if {[$pin getInst] eq $gate} continue
+        lassign [$pin getAvgXY] found x y
+        lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set regions [split_region $sinks $clock_gate_region $clock_gate_min_sinks]
+    set index 0
+    foreach region $regions {
+        set sum_x 0.0
+        set sum_y 0.0
+        set xs {}
+        set ys {}
+        foreach sink $region {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+            lappend xs [lindex $sink 1]
+            lappend ys [lindex $sink 2]
+        }
+        set xs [lsort -real $xs]
+        set ys [lsort -real $ys]
+        set centre_x [expr {$sum_x / [llength $region]}]
+        set centre_y [expr {$sum_y / [llength $region]}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $master "[$gate getName]_region$index"]
+            set net [odb::dbNet_create $block "[$output getName]_region$index"]
+            $net setSigType CLOCK
+            foreach pin [$gate getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                    [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+                }
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $region {
+                set pin [lindex $sink 0]
+                $pin disconnect
+                $pin connect $net
+            }
+            incr copies
+        }
+        $copy setLocation [expr {round($centre_x * $dbu - [$master getWidth] / 2)}] \
+            [expr {round($centre_y * $dbu - [$master getHeight] / 2)}]
+        $copy setPlacementStatus PLACED
+        puts $handle [format "%-60s %5d %7.1f %7.1f %6.1f %6.1f" [plain_name $copy] [llength $region] \
+            $centre_x $centre_y [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+        incr index
+    }
+}
+puts $handle "[llength $gates] gates, $copies copies"
+close $handle
+puts "Clock gates by region: [llength $gates] gates, $copies copies"
+global_connect
+detailed_placement
+# The enables now reach gates across the die.
+repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
