@@ -165,7 +165,8 @@ through the same cases as the findings above and is listed below.
 The closure runs changed the placement density, the supply straps and the
 clock tree settings. Each change was worked through the concrete cases
 below before it went into the flow, except F9 and F10, which were worked
-through after run route-p8-9 had already used both changes. Where a case is
+through after run route-p8-9 had already used both changes. F11 was worked
+through on the trial trees at global route, before the route. Where a case is
 still open, the table says so.
 
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
@@ -243,4 +244,22 @@ still open, the table says so.
 |     | nothing. Case: the bank gates' first-level   |          | of each bank gate per region, which      | skew 221.9 ps at SS                  |
 |     | branch nets, 6 to 11 leaf buffers over the   |          | needs a new tree.                        | (scripts/check_clock.tcl). Open.     |
 |     | spine.                                       |          |                                          |                                      |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F11 | Each clock gate serves registers across the  | High     | Each gate is copied once for each region | Trials c50, c70, c90 at global route |
+|     | die (F10). Cases worked through the copies   |          | of its sinks, at most 50 um across and   | (runs/route-p8-10/clock_trials.txt): |
+|     | per region: (a) an enable now reaches up to  |          | never below 32 sinks, at the sinks'      | c50 took WNS from -309 to -236 ps,   |
+|     | 31 copies of its gate (the polar gate)       |          | centroid, on the same clock, enable and  | hold from -164 to -123 ps and the    |
+|     | across the die; (b) a copy's test enable     |          | test-enable nets (flow/cts.tcl): 9 gates | register spread from 246 to 204 ps.  |
+|     | must stay on scan_mode; (c) sign-off must    |          | become 120. Regions of 70 and 90 um were | (a) at global route of c50: enable   |
+|     | prove a copy equal to its gate; (d) the tree |          | worse at global route. repair_design     | setup +106.8 ps and hold +87.7 ps at |
+|     | builder balances the gates' tree against the |          | runs on the enables before the tree is   | worst, but a 560 ps slew at one      |
+|     | free registers' tree with delay buffers,     |          | built. (d) stays open.                   | copy's enable (wire49000, 7 loads,   |
+|     | which the copies do not remove.              |          |                                          | 71 fF). Run route-p8-10 routed: clk  |
+|     |                                              |          |                                          | 460.6 ps, skew 215.5 ps at SS (470.8 |
+|     |                                              |          |                                          | and 221.9 ps on route-p8-9), latest  |
+|     |                                              |          |                                          | registers now behind the register    |
+|     |                                              |          |                                          | tree, not the bank gates; (b) and    |
+|     |                                              |          |                                          | (c) are judged by the floorplan      |
+|     |                                              |          |                                          | check and the sign-off's equiv and   |
+|     |                                              |          |                                          | rtl, not yet run on it. (d) open.    |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -31,6 +31,13 @@ df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
 described under Release. The history of every run is in the Run Record
 (`runs/README.rst`).
 
+The landed flow copies each clock gate once for each region of its sinks
+(commit 0e3635a). Its run, route-p8-10, is routed to zero violations from
+route-p8-9's placement, but it has not been signed off: its final stage,
+views, sign-off and ECO revision were not run (Run Record, section 21). The
+sign-off figures below are therefore route-p8-9's, made by the flow before
+that change; route-p8-10's own figures are named where they exist.
+
 ## Targets
 
 Figures of the base come from its full sign-off (`make signoff-base` in the
@@ -45,13 +52,13 @@ unless the row names another run. Timing is in the `func` mode at SS
 | Hold | 0 ps | -147 ps at SS, -145 ps at TT, -150 ps at FF (2,161 endpoints at FF) (open) | the same (open) |
 | Slew and capacitance | 320 ps; the cells' limits | 675 pins over 320 ps at SS (worst 986 ps), 1 over capacitance (31.6 fF) (open; 1,847 and 27 in retime-p8-7) | the same (open) |
 | Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 186.0 ps on 204 pins (open); port skew passes | the same; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 470.8 ps at SS, 368.8 ps at FF; ring_clk 125.3 ps (`scripts/check_clock.tcl`) (open) | the same: the tree is not touched (open) |
-| Clock skew | 80 ps | clk 221.9 ps at SS, 194.6 ps at FF; ring_clk 10.9 ps (open) | the same (open) |
+| Clock insertion delay | 350 ps | clk 470.8 ps at SS, 368.8 ps at FF; ring_clk 125.3 ps (`scripts/check_clock.tcl`) (open); route-p8-10 routed, before its clock step: 460.6 and 364.6 ps | the same: the tree is not touched (open) |
+| Clock skew | 80 ps | clk 221.9 ps at SS, 194.6 ps at FF; ring_clk 10.9 ps (open); route-p8-10 routed: 215.5 and 194.3 ps | the same (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
 | Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
-| Global-route overflow | 0 | 32, at the east LLR column's pin edge and over it (open; 50 in route-p8-7) | incremental route of its 80 nets |
+| Global-route overflow | 0 | 32, at the east LLR column's pin edge and over it (open; 50 in route-p8-7); 28 in route-p8-10 | incremental route of its 80 nets |
 | Detailed routing | no violations | 0 after 9 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
 | Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
@@ -78,7 +85,11 @@ slew); global-route overflow (32); the ECO's own check; and the time of
 -556 to -378 ps and the slew misses from 1,847 to 675 pins by estimating
 wires as they route and routing the critical nets first (Run Record,
 section 20); the clock tree is unchanged, and its cause now lies in the
-bank gates' branch nets across the spine. The retime stage's timing round,
+bank gates' branch nets across the spine. Run route-p8-10 copied the
+gates per region, which took the bank gates out of the latest arrivals but
+only 10 ps off the insertion: the tree builder now pads the register tree
+with five delay buffers to wait for the gates' tree (Run Record, section
+21). The retime stage's timing round,
 which would repair setup, hold and slew on the routed block, has twice
 failed to route (Run Record, section 16).
 
@@ -118,7 +129,8 @@ run route-p8-9 (46.6 GiB on 8 in route-p8-7), so a 47 GB machine needs a
 swap file (a 40 GB one served). Stage times of run route-p8-9 on this
 machine (`runs/route-p8-9/route.txt`), 7 threads to global routing, 14 for
 detailed routing and 8 after: synthesis 6 minutes, floorplan 0.5,
-placement 26, clock tree 19, global route 13, detailed route 1 h 25 min,
+placement 26, clock tree 19, global route 13, detailed route 1 h 25 min
+(2 h 55 min on 10 threads in route-p8-10, at the same 49 GB peak),
 repair (extraction) 5, retime 15, final 4, views 5; about 3 hours in all.
 The ECO and its final stage and views took about 37 minutes on the older
 base (run eco-rt-7). The sign-off of both revisions with the own checks
