@@ -254,12 +254,13 @@ still open, the table says so.
 |     | prove a copy equal to its gate; (d) the tree |          | worse at global route. repair_design     | setup +106.8 ps and hold +87.7 ps at |
 |     | builder balances the gates' tree against the |          | runs on the enables before the tree is   | worst, but a 560 ps slew at one      |
 |     | free registers' tree with delay buffers,     |          | built. (d) stays open.                   | copy's enable (wire49000, 7 loads,   |
-|     | which the copies do not remove.              |          |                                          | 71 fF). Run route-p8-10 routed: clk  |
-|     |                                              |          |                                          | 460.6 ps, skew 215.5 ps at SS (470.8 |
-|     |                                              |          |                                          | and 221.9 ps on route-p8-9), latest  |
-|     |                                              |          |                                          | registers now behind the register    |
-|     |                                              |          |                                          | tree, not the bank gates; (b) and    |
-|     |                                              |          |                                          | (c) are judged by the floorplan      |
-|     |                                              |          |                                          | check and the sign-off's equiv and   |
-|     |                                              |          |                                          | rtl, not yet run on it. (d) open.    |
+|     | which the copies do not remove.              |          |                                          | 71 fF). Run route-p8-10, final       |
+|     |                                              |          |                                          | database: clk 460.4 ps, skew 215.1   |
+|     |                                              |          |                                          | ps at SS (470.8 and 221.9 ps on      |
+|     |                                              |          |                                          | route-p8-9), latest registers now    |
+|     |                                              |          |                                          | behind the register tree, not the    |
+|     |                                              |          |                                          | bank gates. (b) floorplan check: 120 |
+|     |                                              |          |                                          | gates, none with SE off scan_mode.   |
+|     |                                              |          |                                          | (c) the sign-off's equiv passes (6   |
+|     |                                              |          |                                          | of 6); rtl not run on it. (d) open.  |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
