@@ -82,9 +82,11 @@ $(STAMPS)/place: $(BUILD)/floorplan.odb always
 # Each clock gate is copied once for each region of its sinks, at most
 # CLOCK_GATE_REGION um across and never below CLOCK_GATE_MIN_SINKS sinks
 # (flow/cts.tcl). Of regions of 50, 70 and 90 um, 50 um gave the best slack
-# and the least skew at global route (run route-p8-10).
-CLOCK_GATE_REGION    ?= 50
-CLOCK_GATE_MIN_SINKS ?= 32
+# and the least skew at global route (run route-p8-10). Copies of leaf size,
+# 25 um and 12 sinks, took the latest register 79 ps earlier and the
+# register spread from 204 to 132 ps at global route (run route-p8-11).
+CLOCK_GATE_REGION    ?= 25
+CLOCK_GATE_MIN_SINKS ?= 12
 CTS_VARS := CLOCK_GATE_REGION=$(CLOCK_GATE_REGION) CLOCK_GATE_MIN_SINKS=$(CLOCK_GATE_MIN_SINKS)
 $(STAMPS)/cts: $(BUILD)/placed.odb always
 	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS),$(CTS_VARS))

@@ -165,8 +165,8 @@ through the same cases as the findings above and is listed below.
 The closure runs changed the placement density, the supply straps and the
 clock tree settings. Each change was worked through the concrete cases
 below before it went into the flow, except F9 and F10, which were worked
-through after run route-p8-9 had already used both changes. F11 was worked
-through on the trial trees at global route, before the route. Where a case is
+through after run route-p8-9 had already used both changes. F11 and F12 were
+worked through on the trial trees at global route, before the route. Where a case is
 still open, the table says so.
 
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
@@ -263,4 +263,23 @@ still open, the table says so.
 |     |                                              |          |                                          | gates, none with SE off scan_mode.   |
 |     |                                              |          |                                          | (c) the sign-off's equiv passes (6   |
 |     |                                              |          |                                          | of 6); rtl not run on it. (d) open.  |
++-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| F12 | Copies of 50 um still sit one tree level     | High     | Regions of at most 25 um and at least 12 | Trials l1 and l3 at global route     |
+|     | above their registers, and the tree builder  |          | sinks (CLOCK_GATE_REGION,                | (runs/route-p8-11/clock_trials.txt): |
+|     | pads the free registers to wait for them     |          | CLOCK_GATE_MIN_SINKS): 9 gates become    | l1 took the latest register from     |
+|     | (F11 d). Cases worked through copies of leaf |          | 301, 16 sinks at the median. The enables | 463.2 to 383.9 ps, the register      |
+|     | size: (a) an enable now reaches up to 79     |          | and scan_mode get their repeaters after  | spread from 203.7 to 132.0 ps and    |
+|     | copies of its gate (the polar gate); (b)     |          | the copies, with the test pins released  | hold from -123 to -63 ps; setup -271 |
+|     | scan_mode now reaches 301 test-enable pins,  |          | from case analysis for that repair       | against -236 ps. (a) enable setup    |
+|     | and repair skips it under case analysis,     |          | (flow/cts.tcl). (c), (d) and (e) stay    | +115.2 ps and hold +90.5 ps at       |
+|     | which left route-p8-10's 120 copies at 2.7   |          | open.                                    | worst, worst enable slew 255.0 ps    |
+|     | ns of slew; (c) sign-off must prove 301      |          |                                          | (592.4 on c50). (b) worst            |
+|     | gates equal to their 9 originals; (d) the    |          |                                          | test-enable slew 540.8 ps (1,998.5   |
+|     | tree builder still puts buffers below a copy |          |                                          | on c50), still over 320 ps: open     |
+|     | of 16 sinks; (e) 292 more ICGx4 cells add    |          |                                          | until routed. (c) not run. (d) two   |
+|     | area and clock power.                        |          |                                          | levels below every copy, 59 delay    |
+|     |                                              |          |                                          | buffers, 3 at the register tree's    |
+|     |                                              |          |                                          | root (open). (e) area after the tree |
+|     |                                              |          |                                          | 31,692 against 31,540 um2; power not |
+|     |                                              |          |                                          | run.                                 |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

@@ -372,9 +372,16 @@ and their first-level branch nets crossed the spine (166 ps of routed wire
 on one of them in run route-p8-9). The clock-tree stage therefore copies
 each gate once for each region of its sinks before the tree is built. The
 sinks are halved at the median of the longer side until a region is at most
-50 um across or holds fewer than 64 sinks, and each region gets a copy at
+25 um across or holds fewer than 24 sinks, and each region gets a copy at
 its sinks' centroid, on the same clock, enable and test-enable nets. The 9
-gates of the RTL become 120 (111 copies), each with 32 to 509 sinks.
+gates of the RTL become 301 (292 copies), each with 12 to 254 sinks and 16
+at the median, about one leaf cluster, so that a copy stands where a leaf
+buffer of the free registers stands. Run route-p8-10 cut at 50 um and 64
+sinks (120 gates); the leaf-size copies took the latest register 79 ps
+earlier and the register spread from 204 to 132 ps at global route (Run
+Record, section 22). The copies' enables and the test enable (scan_mode)
+get their repeaters after the copies are placed, with the test pins
+released from case analysis for that repair.
 
 The insertion budget at SS follows from the levels of such a tree and the
 stage delays measured on the placed tree of run route-p8-10 (5% late OCV
@@ -396,7 +403,10 @@ half perimeter. The tree builder does not build this tree: it puts the gates
 on a tree of their own and the free registers on another, and pads the
 earlier one with delay buffers, three in series on some gate branches and
 five at the root of the register tree in run route-p8-10, so its insertion
-is about 100 ps over the budget (Run Record, section 21).
+is about 100 ps over the budget (Run Record, section 21). With the
+leaf-size copies it still puts two levels of buffers below every copy and
+three delay buffers at the root of the register tree (59 in all), and the
+latest register reads 383.9 ps at global route (Run Record, section 22).
 
 The tree builder clusters the leaves in groups of up to 24 sinks within
 60 um and places repeaters every 80 um of tree wire. Of twelve trial trees on

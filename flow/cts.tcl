@@ -114,8 +114,15 @@ close $handle
 puts "Clock gates by region: [llength $gates] gates, $copies copies"
 global_connect
 detailed_placement
-# The enables now reach gates across the die.
+# The enables and the test enable now reach gates across the die. repair_design
+# skips a net held by case analysis, and left scan_mode to the 120 copies of
+# run route-p8-10 unbuffered (2.7 ns of slew at their SE pins at sign-off), so
+# the test pins are released for this repair as at placement.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_fanout 32 [current_design]
 repair_design -max_wire_length 120 -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # ----------------------------------------------------------------------------

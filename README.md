@@ -21,48 +21,54 @@ M7 is dense over the spine between the two LLR RAM columns, and M6 carries
 the west-to-east traffic.
 
 The design is **not signed off**. Two revisions are delivered: the base
-revision with today's pins (run route-p8-9), and the ECO revision (run
-eco-p8-9, made on route-p8-9's final database), which moves the 40
-decoded-output pins to the south edge and tightens two port budgets
-(Integration Notes, sections 1.2 and 3). The base's full sign-off at
-commit 511912a is SIGNOFF OPEN; the ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen, equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical open, the base's misses, when it was stopped in its routing check, so it has no verdict. Both miss setup,
-hold, the clock tree and the electrical limits. Release 1.0 (commit
+revision with today's pins (run route-p8-10), and the ECO revision (run
+eco-p8-9, made on the final database of the earlier base, route-p8-9),
+which moves the 40 decoded-output pins to the south edge and tightens two
+port budgets (Integration Notes, sections 1.2 and 3). The base's full
+sign-off of route-p8-10 (`make signoff-base`, flow of commit 0e3635a) is
+SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open.
+The ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen,
+equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical
+open, the base's misses, when it was stopped in its routing check, so it
+has no verdict; the ECO has not been made again on route-p8-10. Both miss
+setup, hold, the clock tree and the electrical limits. Release 1.0 (commit
 df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
 described under Release. The history of every run is in the Run Record
 (`runs/README.rst`).
 
-The landed flow copies each clock gate once for each region of its sinks
-(commit 0e3635a). Its run, route-p8-10, is routed to zero violations from
-route-p8-9's placement, but it has not been signed off: its final stage,
-views, sign-off and ECO revision were not run (Run Record, section 21). The
-sign-off figures below are therefore route-p8-9's, made by the flow before
-that change; route-p8-10's own figures are named where they exist.
+Run route-p8-10 copied each clock gate once for each region of its sinks
+(commit 0e3635a), from route-p8-9's placement (Run Record, section 21).
+The landed flow copies the gates down to leaf size (regions of 25 um and
+12 sinks, 301 gates) and gives the copies' test enable its repeaters (Run
+Record, section 22). Its run, route-p8-11, was judged at global route
+only; where it has routed figures, the row names them.
 
 ## Targets
 
 Figures of the base come from its full sign-off (`make signoff-base` in the
-checkout at commit 511912a, on the stages of run route-p8-9, Run Record,
-section 20), those of the ECO revision from its sign-off on run eco-p8-9,
-unless the row names another run. Timing is in the `func` mode at SS
+checkout at commit 29efa09, on the stages of run route-p8-10, Run Record,
+section 21; `runs/route-p8-10/signoff.txt`), those of the ECO revision
+from its sign-off on run eco-p8-9 (on route-p8-9's database), unless the
+row names another run. Timing is in the `func` mode at SS
 (0.63 V, 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (route-p8-9) | ECO revision (eco-p8-9) |
+| Target | Limit | Base revision (route-p8-10) | ECO revision (eco-p8-9, on route-p8-9) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -378 ps (2,250 endpoints, TNS -220.4 ns), -183 ps at TT, -74 ps at FF (open; -556 ps in retime-p8-7) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
-| Hold | 0 ps | -147 ps at SS, -145 ps at TT, -150 ps at FF (2,161 endpoints at FF) (open) | the same (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 675 pins over 320 ps at SS (worst 986 ps), 1 over capacitance (31.6 fF) (open; 1,847 and 27 in retime-p8-7) | the same (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 186.0 ps on 204 pins (open); port skew passes | the same; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 470.8 ps at SS, 368.8 ps at FF; ring_clk 125.3 ps (`scripts/check_clock.tcl`) (open); route-p8-10 routed, before its clock step: 460.6 and 364.6 ps | the same: the tree is not touched (open) |
-| Clock skew | 80 ps | clk 221.9 ps at SS, 194.6 ps at FF; ring_clk 10.9 ps (open); route-p8-10 routed: 215.5 and 194.3 ps | the same (open) |
+| Core clock | 1,111 ps at SS | setup -392 ps (2,345 endpoints, TNS -252.1 ns), -135 ps at TT, -18 ps at FF (open; -378 ps in route-p8-9, -556 ps in retime-p8-7) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -134 ps at SS, -140 ps at TT, -147 ps at FF (1,515 endpoints at FF; 2,161 in route-p8-9) (open) | -147, -145 and -150 ps, route-p8-9's paths (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 966 pins over 320 ps at SS, the worst 2.7 ns at the gate copies' test enable (scan_mode left without repeaters), 1 over capacitance (29.7 fF) (open; 675 and 1 in route-p8-9) | 675 pins and 1, route-p8-9's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 420.7 ps on 210 of 12,090 pins (open; 186.0 ps on 204 in route-p8-9); port skew passes | 186.0 ps on 204 pins, route-p8-9's tree; port skew passes under the ECO's budgets (open) |
+| Clock insertion delay | 350 ps | clk 460.4 ps at SS, 364.4 ps at FF; ring_clk 125.8 ps (`scripts/check_clock.tcl`) (open; 470.8 ps in route-p8-9) | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 215.1 ps at SS, 193.9 ps at FF; ring_clk 10.9 ps (open; 221.9 ps in route-p8-9) | 221.9 and 194.6 ps (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
 | Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
-| Global-route overflow | 0 | 32, at the east LLR column's pin edge and over it (open; 50 in route-p8-7); 28 in route-p8-10 | incremental route of its 80 nets |
-| Detailed routing | no violations | 0 after 9 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
+| Global-route overflow | 0 | 28 (open; 32 in route-p8-9, 50 in route-p8-7) | incremental route of its 80 nets |
+| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
 | Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
-| SLVT share | 28% of cells at most | 2.4% (4,048 of 171,598 cells, `scripts/check_floorplan.tcl`) | the same cells |
+| SLVT share | 28% of cells at most | 3.0% (5,077 of 170,596 cells, `scripts/check_floorplan.tcl`) | the same cells |
 | Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +37.4 ps at FF (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
 | `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours (open) | |
@@ -80,7 +86,7 @@ touched-cell count and equivalence; the hand-off views of both revisions
 
 Open, each in `signoff/pending` with its figure: setup, hold, slew and
 capacitance on routed parasitics; the clock tree (insertion, skew, clock
-slew); global-route overflow (32); the ECO's own check; and the time of
+slew); global-route overflow (28); the ECO's own check; and the time of
 `make signoff` from an empty build. Run route-p8-9 took setup at SS from
 -556 to -378 ps and the slew misses from 1,847 to 675 pins by estimating
 wires as they route and routing the critical nets first (Run Record,
@@ -89,7 +95,11 @@ bank gates' branch nets across the spine. Run route-p8-10 copied the
 gates per region, which took the bank gates out of the latest arrivals but
 only 10 ps off the insertion: the tree builder now pads the register tree
 with five delay buffers to wait for the gates' tree (Run Record, section
-21). The retime stage's timing round,
+21), and its full sign-off found the copies' test enable without
+repeaters (2.7 ns of slew). The landed flow copies the gates down to leaf
+size and repairs that net, which at global route took the latest register
+from 463 to 384 ps and the register spread from 204 to 132 ps (Run Record,
+section 22); it has not been routed and signed off. The retime stage's timing round,
 which would repair setup, hold and slew on the routed block, has twice
 failed to route (Run Record, section 16).
 
@@ -107,8 +117,8 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | Own checks | scan shift (17 chains), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
 Release 1.0 predates run route-p8-9. The landed commit's base revision is
-route-p8-9, whose full sign-off is in the Targets table; no release run has
-been made of it.
+route-p8-10, whose full sign-off is in the Targets table; no release run
+has been made of it.
 
 **The block is not signed off.** `signoff run --release` was not run,
 since the pending list is not empty. Every item still open is in
