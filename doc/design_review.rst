@@ -281,5 +281,11 @@ still open, the table says so.
 |     |                                              |          |                                          | buffers, 3 at the register tree's    |
 |     |                                              |          |                                          | root (open). (e) area after the tree |
 |     |                                              |          |                                          | 31,692 against 31,540 um2; power not |
-|     |                                              |          |                                          | run.                                 |
+|     |                                              |          |                                          | run. Run route-p8-11, routed and     |
+|     |                                              |          |                                          | extracted (before its retime stage): |
+|     |                                              |          |                                          | clk 376.2 ps at SS and 285.7 ps at   |
+|     |                                              |          |                                          | FF, skew 140.9 and 124.0 ps          |
+|     |                                              |          |                                          | (route-p8-10: 460.6 and 215.5 ps at  |
+|     |                                              |          |                                          | SS); hold -85.9 ps by the flow's own |
+|     |                                              |          |                                          | timing.                              |
 +-----+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

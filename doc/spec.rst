@@ -406,7 +406,9 @@ five at the root of the register tree in run route-p8-10, so its insertion
 is about 100 ps over the budget (Run Record, section 21). With the
 leaf-size copies it still puts two levels of buffers below every copy and
 three delay buffers at the root of the register tree (59 in all), and the
-latest register reads 383.9 ps at global route (Run Record, section 22).
+latest register reads 383.9 ps at global route, and 376.2 ps at SS (285.7
+ps at FF) on the routed and extracted block of run route-p8-11 (Run
+Record, section 22).
 
 The tree builder clusters the leaves in groups of up to 24 sinks within
 60 um and places repeaters every 80 um of tree wire. Of twelve trial trees on

@@ -40,8 +40,9 @@ Run route-p8-10 copied each clock gate once for each region of its sinks
 (commit 0e3635a), from route-p8-9's placement (Run Record, section 21).
 The landed flow copies the gates down to leaf size (regions of 25 um and
 12 sinks, 301 gates) and gives the copies' test enable its repeaters (Run
-Record, section 22). Its run, route-p8-11, was judged at global route
-only; where it has routed figures, the row names them.
+Record, section 22). Its run, route-p8-11, is routed (one router
+violation left) but not signed off; where it has routed figures, the row
+names them.
 
 ## Targets
 
@@ -58,14 +59,14 @@ row names another run. Timing is in the `func` mode at SS
 | Hold | 0 ps | -134 ps at SS, -140 ps at TT, -147 ps at FF (1,515 endpoints at FF; 2,161 in route-p8-9) (open) | -147, -145 and -150 ps, route-p8-9's paths (open) |
 | Slew and capacitance | 320 ps; the cells' limits | 966 pins over 320 ps at SS, the worst 2.7 ns at the gate copies' test enable (scan_mode left without repeaters), 1 over capacitance (29.7 fF) (open; 675 and 1 in route-p8-9) | 675 pins and 1, route-p8-9's nets (open) |
 | Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 420.7 ps on 210 of 12,090 pins (open; 186.0 ps on 204 in route-p8-9); port skew passes | 186.0 ps on 204 pins, route-p8-9's tree; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 460.4 ps at SS, 364.4 ps at FF; ring_clk 125.8 ps (`scripts/check_clock.tcl`) (open; 470.8 ps in route-p8-9) | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
-| Clock skew | 80 ps | clk 215.1 ps at SS, 193.9 ps at FF; ring_clk 10.9 ps (open; 221.9 ps in route-p8-9) | 221.9 and 194.6 ps (open) |
+| Clock insertion delay | 350 ps | clk 460.4 ps at SS, 364.4 ps at FF; ring_clk 125.8 ps (`scripts/check_clock.tcl`) (open; 470.8 ps in route-p8-9); route-p8-11 routed, before its retime stage: 376.2 and 285.7 ps | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 215.1 ps at SS, 193.9 ps at FF; ring_clk 10.9 ps (open; 221.9 ps in route-p8-9); route-p8-11 routed: 140.9 and 124.0 ps | 221.9 and 194.6 ps (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
 | Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
 | Global-route overflow | 0 | 28 (open; 32 in route-p8-9, 50 in route-p8-7) | incremental route of its 80 nets |
-| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
+| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6); route-p8-11: 1 (M2 spacing at the east LLR RAM's pin edge) after 64 | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
 | Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
 | SLVT share | 28% of cells at most | 3.0% (5,077 of 170,596 cells, `scripts/check_floorplan.tcl`) | the same cells |
@@ -99,7 +100,9 @@ with five delay buffers to wait for the gates' tree (Run Record, section
 repeaters (2.7 ns of slew). The landed flow copies the gates down to leaf
 size and repairs that net, which at global route took the latest register
 from 463 to 384 ps and the register spread from 204 to 132 ps (Run Record,
-section 22); it has not been routed and signed off. The retime stage's timing round,
+section 22). Routed as run route-p8-11, clk reads 376.2 ps at SS and
+285.7 ps at FF with 140.9 and 124.0 ps of skew, and hold -85.9 ps by the
+flow's own timing; it has not been signed off. The retime stage's timing round,
 which would repair setup, hold and slew on the routed block, has twice
 failed to route (Run Record, section 16).
 
