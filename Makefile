@@ -114,11 +114,13 @@ REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_R
 $(STAMPS)/repair: $(BUILD)/routed.odb always
 	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 # Detoured clock nets, then one timing round, each routed with every other
-# wire held (flow/retime.tcl, flow/held_route.tcl)
-CLOCK_DETOUR  ?= 3.0
-TIMING_ROUNDS ?= 0
-RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) TIMING_ROUNDS=$(TIMING_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) \
-                 ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+# wire held (flow/retime.tcl, flow/held_route.tcl; flow/retime.tcl says why
+# CLOCK_DETOUR_UM is 250 um)
+CLOCK_DETOUR    ?= 3.0
+CLOCK_DETOUR_UM ?= 250
+TIMING_ROUNDS   ?= 0
+RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) TIMING_ROUNDS=$(TIMING_ROUNDS) \
+                 REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
 	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))

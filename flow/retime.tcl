@@ -16,8 +16,13 @@
 #   y 100 um to the north edge (y 194 um) and back, and the sign-off of that
 #   block read a 1.47 ns slew behind it and hold misses of -496 ps at the
 #   registers of bank gate 3. A clock net is taken when its wire is more
-#   than CLOCK_DETOUR times its half perimeter and longer than 60 um; a leaf
-#   net of 25 sinks has about 2.3 times its half perimeter.
+#   than CLOCK_DETOUR times its half perimeter and longer than
+#   CLOCK_DETOUR_UM; a leaf net of 25 sinks has about 2.3 times its half
+#   perimeter. CLOCK_DETOUR_UM is 250 um: run route-p8-11's ten nets over
+#   three times their half perimeter had 60 to 200 um of wire, already in
+#   its routed clock figures, and their held route had not converged after
+#   50 iterations and 72 minutes (43 violations); route-p8-7's detour, which
+#   the step is for, had 642.5 um.
 # RETIME_STEP=timing: retime_clock.odb to retimed.odb. With TIMING_ROUNDS
 #   at 1 (0 by default, see below), one round of slew,
 #   capacitance, setup and hold repair on the extracted parasitics of the
@@ -82,12 +87,14 @@ if {$step eq "clock"} {
     set block [ord::get_db_block]
     set detour 3.0
     if {[info exists ::env(CLOCK_DETOUR)]} { set detour $::env(CLOCK_DETOUR) }
+    set detour_um 250.0
+    if {[info exists ::env(CLOCK_DETOUR_UM)]} { set detour_um $::env(CLOCK_DETOUR_UM) }
     remove_fillers
     set detoured {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
         lassign [net_lengths $net] length hpwl
-        if {$length > 60.0 && $length > $detour * $hpwl} {
+        if {$length > $detour_um && $length > $detour * $hpwl} {
             append_summary [format "clock: %s, %.1f um of wire for a half perimeter of %.1f um" \
                 [$net getName] $length $hpwl]
             lappend detoured $net
@@ -160,7 +167,12 @@ remove_fillers
 set before [cell_states]
 global_route -start_incremental
 allow_slvt
+# repair_design skips nets held by case analysis, which left the test
+# enables unbuffered in earlier runs: they are released for it, as at
+# placement and in the clock stage (flow/place.tcl, flow/cts.tcl).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns $setup_share -verbose
 repair_timing -hold -hold_margin 5 -verbose
 timing_line "repaired"

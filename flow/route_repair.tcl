@@ -218,7 +218,12 @@ foreach label $plan {
         append_summary [format "%s: %d clock repeaters added" $label $splits]
     } else {
         allow_slvt
+        # repair_design skips nets held by case analysis, which left the test
+        # enables unbuffered in earlier runs: they are released for it, as at
+        # placement and in the clock stage (flow/place.tcl, flow/cts.tcl).
+        unset_case_analysis [get_ports {scan_en scan_mode}]
         repair_design -verbose
+        set_case_analysis 0 [get_ports {scan_en scan_mode}]
         repair_timing -setup -repair_tns $setup_share -verbose
         repair_timing -hold -hold_margin 5 -verbose
     }
