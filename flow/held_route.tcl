@@ -379,9 +379,20 @@ proc held_check {boxes report} {
         set parsed 0
         foreach {all type srcs box layer} [regexp -all -inline \
                 {violation type: ([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text] {
+            # A macro's obstruction counts as the other party of a marker
+            # (the router of run route-p8-11 left an M2 spacing error between
+            # a net and an LLR RAM's obstruction); standard cells' own pin
+            # shapes do not, as the sign-off does not count those markers.
             set names {}
             foreach src $srcs {
                 if {[string match net:* $src]} { lappend names [string map {\\ {}} [string range $src 4 end]] }
+                if {[string match inst:* $src]} {
+                    set inst [$block findInst [string range $src 5 end]]
+                    if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/} [string range $src 5 end]]] }
+                    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                        lappend names "inst:[string map {\\ {}} [string range $src 5 end]]"
+                    }
+                }
             }
             set coordinates [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} $box]
             if {[llength $coordinates] != 4} { error "held check: bbox $box not read" }

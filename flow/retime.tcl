@@ -101,6 +101,44 @@ if {$step eq "clock"} {
         }
     }
     append_summary "clock: [llength $detoured] detoured clock nets routed again"
+
+    # The nets that the router's last violations name are routed again the
+    # same way: run route-p8-11's router ended its 64 iterations at one M2
+    # spacing error between u_llr_ram3/read_data[127] and the RAM's
+    # obstruction, which the sign-off's routing check then failed. The held
+    # route's checker blocks each marker's box for the next round, so the
+    # new wire keeps clear of the spot where the router had stuck.
+    set router_drc $reports/route_drc.rpt
+    if {[file exists $reports/route_repair_drc.rpt]
+        && [file mtime $reports/route_repair_drc.rpt] > [file mtime $router_drc]} {
+        set router_drc $reports/route_repair_drc.rpt
+    }
+    if {![file exists $router_drc]} { error "retime.tcl: no router report $router_drc" }
+    set handle [open $router_drc]
+    set text [read $handle]
+    close $handle
+    set named [dict create]
+    set parsed 0
+    foreach {all srcs} [regexp -all -inline {violation type: [^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = [^\n]* on Layer \S+} $text] {
+        incr parsed
+        foreach src $srcs {
+            if {![string match net:* $src]} continue
+            set net [$block findNet [string range $src 4 end]]
+            if {$net eq "NULL"} { set net [held_find_net [string map {\\ {}} [string range $src 4 end]]] }
+            if {$net eq "NULL"} { error "retime.tcl: $router_drc names net [string range $src 4 end], not in the block" }
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set named [$net getName] $net
+        }
+    }
+    if {$parsed != [regexp -all {violation type:} $text]} {
+        error "retime.tcl: $parsed of [regexp -all {violation type:} $text] markers of $router_drc read"
+    }
+    foreach net $detoured { dict unset named [$net getName] }
+    dict for {name net} $named {
+        append_summary "router: $name, named by a violation that the router left ([file tail $router_drc])"
+        lappend detoured $net
+    }
+    append_summary "router: [dict size $named] nets that the router's violations name routed again"
     if {![llength $detoured]} {
         filler_placement $fillers
         global_connect

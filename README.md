@@ -192,7 +192,7 @@ costs about as much as the first route (2 h 25 min on 8 threads in run
 route-p8-7), which is why clock and timing rounds are off by default. The retime
 stage then routes again, with every other wire held (`flow/held_route.tcl`),
 the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
-perimeter, and, with `TIMING_ROUNDS` at 1, runs one timing round on
+perimeter and `CLOCK_DETOUR_UM` (250 um), and, with `TIMING_ROUNDS` at 1, runs one timing round on
 `REPAIR_TNS` of the failing endpoints (0 by default, since its route has
 not converged); after each held route the router's checker looks at the
 new wires and the nets it names are routed again. Each stage's wall time
