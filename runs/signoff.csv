@@ -6,14 +6,14 @@ cdec,core_area_um2,55558.9
 cdec,die_area_um2,57656.6
 cdec,excepted_endpoints,472
 cdec,exceptions,8
-cdec,hold_slack_ns,-0.085889
+cdec,hold_slack_ns,-0.08589
 cdec,max_delays_ns,11.111
 cdec,period_ns,1.111
 cdec,power_mw,100.222
-cdec,setup_slack_ns,-0.416493
+cdec,setup_slack_ns,-0.416494
 cdec,synth_cells,160337
 cdec,timed_endpoints,52670
-cdec,wire_length_um,1.75246e+06
+cdec,wire_length_um,1.7524e+06
 cdec_eco,bench_polar_cycles,885
 cdec_eco,bench_turbo_cycles,9079
 cdec_eco,cell_area_um2,20492.2

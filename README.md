@@ -9,70 +9,62 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run route-p8-9, signal metal, macros labelled](doc/routed.png)
+![Routed block of run route-p8-11, signal metal, macros labelled](doc/routed.png)
 
 The picture shows the signal metal of the base revision's routed block
-(run route-p8-9, flow of commit 511912a): M3 blue, M4 red, M5 green, M6
+(run route-p8-11, flow of commit ec3779b): M3 blue, M4 red, M5 green, M6
 orange and M7 purple, with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs, EXT extrinsic RAMs,
 SCHED schedule RAM, PSUM and DEC register files). It is drawn from the
 run's GDS by `flow/routed_picture.py` (`make routed-picture`). Global
-routing now sends the critical nets to the layers of least resistance, so
+routing sends the critical nets to the layers of least resistance, so
 M7 is dense over the spine between the two LLR RAM columns, and M6 carries
 the west-to-east traffic.
 
 The design is **not signed off**. Two revisions are delivered: the base
-revision with today's pins (run route-p8-10), and the ECO revision (run
-eco-p8-9, made on the final database of the earlier base, route-p8-9),
-which moves the 40 decoded-output pins to the south edge and tightens two
-port budgets (Integration Notes, sections 1.2 and 3). The base's full
-sign-off of route-p8-10 (`make signoff-base`, flow of commit 0e3635a) is
-SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical are open.
-The ECO revision's sign-off on eco-p8-9 had 24 checks passed (frozen,
-equiv, rtl, drc, lvs, ir among them) and slack, clocks and electrical
-open, the base's misses, when it was stopped in its routing check, so it
-has no verdict; the ECO has not been made again on route-p8-10. Both miss
-setup, hold, the clock tree and the electrical limits. Release 1.0 (commit
-df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
-described under Release. The history of every run is in the Run Record
-(`runs/README.rst`).
-
-Run route-p8-10 copied each clock gate once for each region of its sinks
-(commit 0e3635a), from route-p8-9's placement (Run Record, section 21).
-The landed flow copies the gates down to leaf size (regions of 25 um and
-12 sinks, 301 gates) and gives the copies' test enable its repeaters (Run
-Record, section 22). Its run, route-p8-11, is routed (one router
-violation left) but not signed off; where it has routed figures, the row
-names them.
+revision with today's pins (run route-p8-11), and the ECO revision, which
+moves the 40 decoded-output pins to the south edge and tightens two port
+budgets (Integration Notes, sections 1.2 and 3); it was last signed off on
+run eco-p8-9, made on the final database of an earlier base, route-p8-9.
+Run route-p8-11 copies each clock gate down to leaf size (regions of 25
+um and 12 sinks, 301 gates) and gives the copies' test enable its
+repeaters (Run Record, section 22). Its full sign-off found slack, clocks
+and electrical open and the router's one remaining error; the retime
+stage now routes that net again, and the sign-off of the mended database
+is given in the Targets table (Run Record, section 23). Both revisions
+miss setup, hold, the clock tree and the electrical limits. Release 1.0
+(commit df68b48, runs retime-p8-7 and eco-rt-7) was made before
+route-p8-9 and is described under Release. The history of every run is
+in the Run Record (`runs/README.rst`).
 
 ## Targets
 
 Figures of the base come from its full sign-off (`make signoff-base` in the
-checkout at commit 29efa09, on the stages of run route-p8-10, Run Record,
-section 21; `runs/route-p8-10/signoff.txt`), those of the ECO revision
-from its sign-off on run eco-p8-9 (on route-p8-9's database), unless the
-row names another run. Timing is in the `func` mode at SS
-(0.63 V, 100 C) unless a corner is named.
+checkout at commit ec3779b, on the stages of run route-p8-11 with its
+router error mended, Run Record, section 23; `runs/route-p8-11/signoff.txt`),
+those of the ECO revision from its sign-off on run eco-p8-9 (on route-p8-9's
+database), unless the row names another run. Timing is in the `func` mode
+at SS (0.63 V, 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (route-p8-10) | ECO revision (eco-p8-9, on route-p8-9) |
+| Target | Limit | Base revision (route-p8-11) | ECO revision (eco-p8-9, on route-p8-9) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -392 ps (2,345 endpoints, TNS -252.1 ns), -135 ps at TT, -18 ps at FF (open; -378 ps in route-p8-9, -556 ps in retime-p8-7) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
-| Hold | 0 ps | -134 ps at SS, -140 ps at TT, -147 ps at FF (1,515 endpoints at FF; 2,161 in route-p8-9) (open) | -147, -145 and -150 ps, route-p8-9's paths (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 966 pins over 320 ps at SS, the worst 2.7 ns at the gate copies' test enable (scan_mode left without repeaters), 1 over capacitance (29.7 fF) (open; 675 and 1 in route-p8-9) | 675 pins and 1, route-p8-9's nets (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 420.7 ps on 210 of 12,090 pins (open; 186.0 ps on 204 in route-p8-9); port skew passes | 186.0 ps on 204 pins, route-p8-9's tree; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 460.4 ps at SS, 364.4 ps at FF; ring_clk 125.8 ps (`scripts/check_clock.tcl`) (open; 470.8 ps in route-p8-9); route-p8-11 routed, before its retime stage: 376.2 and 285.7 ps | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
-| Clock skew | 80 ps | clk 215.1 ps at SS, 193.9 ps at FF; ring_clk 10.9 ps (open; 221.9 ps in route-p8-9); route-p8-11 routed: 140.9 and 124.0 ps | 221.9 and 194.6 ps (open) |
+| Core clock | 1,111 ps at SS | setup -416 ps (1,970 endpoints, TNS -247.3 ns), -203 ps at TT, -94 ps at FF (open; -392 ps in route-p8-10, -378 ps in route-p8-9) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -55 ps at SS, -69 ps at TT, -86 ps at FF (781 endpoints at FF; 1,515 in route-p8-10) (open) | -147, -145 and -150 ps, route-p8-9's paths (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 1,021 pins over 320 ps at SS, the worst 1.13 ns at buffers of an LLR write-data select net; no capacitance miss (open; 966 and 1 in route-p8-10) | 675 pins and 1, route-p8-9's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 204.4 ps on 108 of 12,090 pins (open; 420.7 ps on 210 in route-p8-10); port skew passes | 186.0 ps on 204 pins, route-p8-9's tree; port skew passes under the ECO's budgets (open) |
+| Clock insertion delay | 350 ps | clk 376.2 ps at SS, 285.7 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 460.4 ps in route-p8-10) | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 140.9 ps at SS, 124.0 ps at FF; ring_clk 10.8 ps (open; 215.1 ps in route-p8-10) | 221.9 and 194.6 ps (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
 | Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
-| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.5% of the core used | unchanged |
-| Global-route overflow | 0 | 28 (open; 32 in route-p8-9, 50 in route-p8-7) | incremental route of its 80 nets |
-| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6); route-p8-11: 1 (M2 spacing at the east LLR RAM's pin edge) after 64 | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
+| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.8% of the core used (cell area 21,784 um2 and the macros) | unchanged |
+| Global-route overflow | 0 | 23 (open; 28 in route-p8-10, 50 in route-p8-7) | incremental route of its 80 nets |
+| Detailed routing | no violations | 1 M2 spacing error left by the router after 64 iterations, at the east LLR RAM's pin edge; the retime stage's held route of that net cleared it, and the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
 | Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
-| SLVT share | 28% of cells at most | 3.0% (5,077 of 170,596 cells, `scripts/check_floorplan.tcl`) | the same cells |
+| SLVT share | 28% of cells at most | 3.4% (5,801 of 170,293 cells, `scripts/check_floorplan.tcl`) | the same cells |
 | Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +37.4 ps at FF (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours (open) | |
+| `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours; route-p8-11's base sign-off alone took 1 h 37 min to 1 h 46 min at 8 jobs (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -80,31 +72,24 @@ Every open item is listed with its figure in `signoff/pending`.
 
 Closed: the NR K-bit interleaver and its CRC order; the rtl check (every
 register paired); the planned size; the outline; the static drop; the
-sign-off's DRC deck and LVS checks and its routing check on the base; the
-port skew of the clocks check; the ECO revision's pins, frozen objects,
+sign-off's DRC deck and LVS checks; the port skew of the clocks check; the
+capacitance limit on the base; the ECO revision's pins, frozen objects,
 touched-cell count and equivalence; the hand-off views of both revisions
 (`make views`, `make eco-views`).
 
-Open, each in `signoff/pending` with its figure: setup, hold, slew and
-capacitance on routed parasitics; the clock tree (insertion, skew, clock
-slew); global-route overflow (28); the ECO's own check; and the time of
-`make signoff` from an empty build. Run route-p8-9 took setup at SS from
--556 to -378 ps and the slew misses from 1,847 to 675 pins by estimating
-wires as they route and routing the critical nets first (Run Record,
-section 20); the clock tree is unchanged, and its cause now lies in the
-bank gates' branch nets across the spine. Run route-p8-10 copied the
-gates per region, which took the bank gates out of the latest arrivals but
-only 10 ps off the insertion: the tree builder now pads the register tree
-with five delay buffers to wait for the gates' tree (Run Record, section
-21), and its full sign-off found the copies' test enable without
-repeaters (2.7 ns of slew). The landed flow copies the gates down to leaf
-size and repairs that net, which at global route took the latest register
-from 463 to 384 ps and the register spread from 204 to 132 ps (Run Record,
-section 22). Routed as run route-p8-11, clk reads 376.2 ps at SS and
-285.7 ps at FF with 140.9 and 124.0 ps of skew, and hold -85.9 ps by the
-flow's own timing; it has not been signed off. The retime stage's timing round,
-which would repair setup, hold and slew on the routed block, has twice
-failed to route (Run Record, section 16).
+Open, each in `signoff/pending` with its figure: setup, hold and slew on
+routed parasitics; the clock tree (insertion at SS, skew, clock slew);
+global-route overflow (23); the ECO's own check; and the time of `make
+signoff` from an empty build. The gate copies of leaf size (route-p8-11)
+halved the hold misses and the clock slew of route-p8-10 and took clk
+insertion at FF under its limit, while setup got 24 ps worse on the LLR
+RAMs' read paths, which the later capture clock had partly hidden (Run
+Record, sections 22 and 23). The tree builder still puts two buffer
+levels below each copy and three delay buffers at the register tree's
+root. Repair on the routed block has now failed three times: twice with
+only the changed nets routed (Run Record, section 16), and once as the
+repair stage's own round, whose incremental global route of 9,200 nets had
+not ended after 1 h 50 min (section 23).
 
 ## Release
 
@@ -120,7 +105,7 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | Own checks | scan shift (17 chains), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
 Release 1.0 predates run route-p8-9. The landed commit's base revision is
-route-p8-10, whose full sign-off is in the Targets table; no release run
+route-p8-11, whose full sign-off is in the Targets table; no release run
 has been made of it.
 
 **The block is not signed off.** `signoff run --release` was not run,
@@ -143,8 +128,9 @@ swap file (a 40 GB one served). Stage times of run route-p8-9 on this
 machine (`runs/route-p8-9/route.txt`), 7 threads to global routing, 14 for
 detailed routing and 8 after: synthesis 6 minutes, floorplan 0.5,
 placement 26, clock tree 19, global route 13, detailed route 1 h 25 min
-(2 h 55 min on 10 threads in route-p8-10, at the same 49 GB peak),
-repair (extraction) 5, retime 15, final 4, views 5; about 3 hours in all.
+(2 h 55 min on 10 threads in route-p8-10 and on 14 in route-p8-11, at the
+same 49 GB peak), repair (extraction) 6, retime 15 (9 in route-p8-11, one
+net routed again), final 6, views 12; about 3 hours in all.
 The ECO and its final stage and views took about 37 minutes on the older
 base (run eco-rt-7). The sign-off of both revisions with the own checks
 took 5,663 s (1 h 34 min) on built stages in the release run, beside the
