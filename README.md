@@ -23,14 +23,14 @@ the west-to-east traffic.
 The design is **not signed off**. Two revisions are delivered: the base
 revision with today's pins (run route-p8-11), and the ECO revision, which
 moves the 40 decoded-output pins to the south edge and tightens two port
-budgets (Integration Notes, sections 1.2 and 3); it was last signed off on
-run eco-p8-9, made on the final database of an earlier base, route-p8-9.
-Run route-p8-11 copies each clock gate down to leaf size (regions of 25
+budgets (Integration Notes, sections 1.2 and 3), made as run eco-p8-11
+on route-p8-11's final database. Run route-p8-11 copies each clock gate down to leaf size (regions of 25
 um and 12 sinks, 301 gates) and gives the copies' test enable its
 repeaters (Run Record, section 22). Its full sign-off found slack, clocks
 and electrical open and the router's one remaining error; the retime
 stage now routes that net again, and the sign-off of the mended database
-is given in the Targets table (Run Record, section 23). Both revisions
+is SIGNOFF OPEN with 25 checks passed; the ECO revision's is SIGNOFF
+OPEN with 26 (Targets; Run Record, section 23). Both revisions
 miss setup, hold, the clock tree and the electrical limits. Release 1.0
 (commit df68b48, runs retime-p8-7 and eco-rt-7) was made before
 route-p8-9 and is described under Release. The history of every run is
@@ -41,28 +41,28 @@ in the Run Record (`runs/README.rst`).
 Figures of the base come from its full sign-off (`make signoff-base` in the
 checkout at commit ec3779b, on the stages of run route-p8-11 with its
 router error mended, Run Record, section 23; `runs/route-p8-11/signoff.txt`),
-those of the ECO revision from its sign-off on run eco-p8-9 (on route-p8-9's
-database), unless the row names another run. Timing is in the `func` mode
+those of the ECO revision from its sign-off on run eco-p8-11 (on the same
+database, `runs/eco-p8-11/signoff.txt`), unless the row names another run. Timing is in the `func` mode
 at SS (0.63 V, 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (route-p8-11) | ECO revision (eco-p8-9, on route-p8-9) |
+| Target | Limit | Base revision (route-p8-11) | ECO revision (eco-p8-11, on route-p8-11) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -416 ps (1,970 endpoints, TNS -247.3 ns), -203 ps at TT, -94 ps at FF (open; -392 ps in route-p8-10, -378 ps in route-p8-9) | -378 ps (2,249), -183 ps at TT, -74 ps at FF, the base's paths (open) |
-| Hold | 0 ps | -55 ps at SS, -69 ps at TT, -86 ps at FF (781 endpoints at FF; 1,515 in route-p8-10) (open) | -147, -145 and -150 ps, route-p8-9's paths (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 1,021 pins over 320 ps at SS, the worst 1.13 ns at buffers of an LLR write-data select net; no capacitance miss (open; 966 and 1 in route-p8-10) | 675 pins and 1, route-p8-9's nets (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 204.4 ps on 108 of 12,090 pins (open; 420.7 ps on 210 in route-p8-10); port skew passes | 186.0 ps on 204 pins, route-p8-9's tree; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 376.2 ps at SS, 285.7 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 460.4 ps in route-p8-10) | 470.8 and 368.8 ps, route-p8-9's tree, which the ECO does not touch (open) |
-| Clock skew | 80 ps | clk 140.9 ps at SS, 124.0 ps at FF; ring_clk 10.8 ps (open; 215.1 ps in route-p8-10) | 221.9 and 194.6 ps (open) |
+| Core clock | 1,111 ps at SS | setup -416 ps (1,970 endpoints, TNS -247.3 ns), -203 ps at TT, -94 ps at FF (open; -392 ps in route-p8-10, -378 ps in route-p8-9) | the base's figures and paths (open) |
+| Hold | 0 ps | -55 ps at SS, -69 ps at TT, -86 ps at FF (781 endpoints at FF; 1,515 in route-p8-10) (open) | the base's figures and paths (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 1,021 pins over 320 ps at SS, the worst 1.13 ns at buffers of an LLR write-data select net; no capacitance miss (open; 966 and 1 in route-p8-10) | the base's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 204.4 ps on 108 of 12,090 pins (open; 420.7 ps on 210 in route-p8-10); port skew passes | 204.4 ps on 108 pins, the base's tree; port skew passes under the ECO's budgets (open) |
+| Clock insertion delay | 350 ps | clk 376.2 ps at SS, 285.7 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 460.4 ps in route-p8-10) | 376.2 and 285.7 ps, the base's tree, which the ECO does not touch (open at SS) |
+| Clock skew | 80 ps | clk 140.9 ps at SS, 124.0 ps at FF; ring_clk 10.8 ps (open; 215.1 ps in route-p8-10) | 140.9 and 124.0 ps (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
-| Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 171,610; at most 3%) |
+| Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 170,305; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.8% of the core used (cell area 21,784 um2 and the macros) | unchanged |
 | Global-route overflow | 0 | 23 (open; 28 in route-p8-10, 50 in route-p8-7) | incremental route of its 80 nets |
-| Detailed routing | no violations | 1 M2 spacing error left by the router after 64 iterations, at the east LLR RAM's pin edge; the retime stage's held route of that net cleared it, and the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no router or checker marker; the sign-off's routing check had not ended (not run to its end) |
+| Detailed routing | no violations | 1 M2 spacing error left by the router after 64 iterations, at the east LLR RAM's pin edge; the retime stage's held route of that net cleared it, and the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after three rounds; the sign-off's routing check passes (6 of 6) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
 | Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
 | SLVT share | 28% of cells at most | 3.4% (5,801 of 170,293 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +37.4 ps at FF (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's) |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +17.4 ps at FF (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
 | `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours; route-p8-11's base sign-off alone took 1 h 37 min to 1 h 46 min at 8 jobs (open) | |
 
@@ -72,7 +72,7 @@ Every open item is listed with its figure in `signoff/pending`.
 
 Closed: the NR K-bit interleaver and its CRC order; the rtl check (every
 register paired); the planned size; the outline; the static drop; the
-sign-off's DRC deck and LVS checks; the port skew of the clocks check; the
+sign-off's DRC deck, LVS and routing checks on both revisions; the port skew of the clocks check; the
 capacitance limit on the base; the ECO revision's pins, frozen objects,
 touched-cell count and equivalence; the hand-off views of both revisions
 (`make views`, `make eco-views`).
