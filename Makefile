@@ -77,17 +77,18 @@ $(STAMPS)/floorplan: $(BUILD)/synth.v always
 # Timing repair after placement, which CI leaves out
 PLACE_REPAIR ?= 1
 
-$(STAMPS)/place: $(BUILD)/floorplan.odb always
-	$(call stamp,$< flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR))
 # Each clock gate is copied once for each region of its sinks, at most
 # CLOCK_GATE_REGION um across and never below CLOCK_GATE_MIN_SINKS sinks
-# (flow/cts.tcl). Of regions of 50, 70 and 90 um, 50 um gave the best slack
-# and the least skew at global route (run route-p8-10). Copies of leaf size,
-# 25 um and 12 sinks, took the latest register 79 ps earlier and the
+# (flow/cts.tcl). The scan stitch at placement keeps each region's flops
+# together in a chain. Of regions of 50, 70 and 90 um, 50 um gave the best
+# slack and the least skew at global route (run route-p8-10). Copies of leaf
+# size, 25 um and 12 sinks, took the latest register 79 ps earlier and the
 # register spread from 204 to 132 ps at global route (run route-p8-11).
 CLOCK_GATE_REGION    ?= 25
 CLOCK_GATE_MIN_SINKS ?= 12
 CTS_VARS := CLOCK_GATE_REGION=$(CLOCK_GATE_REGION) CLOCK_GATE_MIN_SINKS=$(CLOCK_GATE_MIN_SINKS)
+$(STAMPS)/place: $(BUILD)/floorplan.odb always
+	$(call stamp,$< flow/common.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS),PLACE_REPAIR=$(PLACE_REPAIR) $(CTS_VARS))
 $(STAMPS)/cts: $(BUILD)/placed.odb always
 	$(call stamp,$< flow/common.tcl flow/cts.tcl flow/shift_hold.tcl $(CONSTRAINTS),$(CTS_VARS))
 $(STAMPS)/groute: $(BUILD)/cts.odb always
@@ -113,13 +114,15 @@ CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
 	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
-# Detoured clock nets, then one timing round, each routed with every other
-# wire held (flow/retime.tcl, flow/held_route.tcl; flow/retime.tcl says why
-# CLOCK_DETOUR_UM is 250 um)
+# Detoured clock nets, a shift-mode hold round and one timing round, each
+# routed with every other wire held (flow/retime.tcl, flow/held_route.tcl;
+# flow/retime.tcl says why CLOCK_DETOUR_UM is 250 um)
 CLOCK_DETOUR    ?= 3.0
 CLOCK_DETOUR_UM ?= 250
 TIMING_ROUNDS   ?= 0
+SHIFT_HOLD_ROUNDS ?= 1
 RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) TIMING_ROUNDS=$(TIMING_ROUNDS) \
+                 SHIFT_HOLD_ROUNDS=$(SHIFT_HOLD_ROUNDS) \
                  REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
@@ -130,7 +133,7 @@ $(STAMPS)/final: $(BUILD)/retimed.odb always
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(TIMED) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log > /dev/null
 $(BUILD)/placed.odb: $(STAMPS)/place
-	PLACE_REPAIR=$(PLACE_REPAIR) $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
+	PLACE_REPAIR=$(PLACE_REPAIR) $(CTS_VARS) $(TIMED) $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log > /dev/null
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(CTS_VARS) $(TIMED) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log > /dev/null
 	$(TIMED) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
@@ -160,6 +163,9 @@ $(BUILD)/repaired.odb: $(STAMPS)/repair
 $(BUILD)/retimed.odb: $(STAMPS)/retime
 	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=clock $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
 	    | tee $(LOGS)/retime_clock.log > /dev/null
+	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=shift $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
+	    | tee $(LOGS)/retime_shift.log > /dev/null
+	@test -f $(BUILD)/retime_shift.odb || { echo "the shift hold round left no database, see $(LOGS)/retime_shift.log"; exit 1; }
 	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=timing $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
 	    | tee $(LOGS)/retime_timing.log > /dev/null
 	@test -f $@ || { echo "the timing round left no database, see $(LOGS)/retime_timing.log"; exit 1; }

@@ -164,6 +164,39 @@ proc check_supplies {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate regions
+# ----------------------------------------------------------------------------
+
+# A clock gate's sinks, each {pin x y} in um, split into regions at most
+# size um across by halving at the median along the longer side, never below
+# min_sinks sinks. The clock stage gives each region a copy of the gate, and
+# the scan stitch keeps each region's flops together in a chain.
+set clock_gate_region 70.0
+set clock_gate_min_sinks 32
+if {[info exists ::env(CLOCK_GATE_REGION)]} { set clock_gate_region $::env(CLOCK_GATE_REGION) }
+if {[info exists ::env(CLOCK_GATE_MIN_SINKS)]} { set clock_gate_min_sinks $::env(CLOCK_GATE_MIN_SINKS) }
+
+proc split_region {sinks size min_sinks} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {($width <= $size && $height <= $size) || [llength $sinks] < 2 * $min_sinks} {
+        return [list $sinks]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $size $min_sinks] \
+        [split_region [lrange $sorted $half end] $size $min_sinks]]
+}
+
+# ----------------------------------------------------------------------------
 # Path reports by unit
 # ----------------------------------------------------------------------------
 

@@ -21,30 +21,6 @@ set block [ord::get_db_block]
 # clock_gate_min_sinks sinks; each region gets a copy of the gate at its
 # sinks' centroid, on the same clock, enable and test enable, so that the
 # tree below a gate stays inside its region.
-set clock_gate_region 70.0
-set clock_gate_min_sinks 32
-if {[info exists ::env(CLOCK_GATE_REGION)]} { set clock_gate_region $::env(CLOCK_GATE_REGION) }
-if {[info exists ::env(CLOCK_GATE_MIN_SINKS)]} { set clock_gate_min_sinks $::env(CLOCK_GATE_MIN_SINKS) }
-
-proc split_region {sinks size min_sinks} {
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lappend xs [lindex $sink 1]
-        lappend ys [lindex $sink 2]
-    }
-    set xs [lsort -real $xs]
-    set ys [lsort -real $ys]
-    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {($width <= $size && $height <= $size) || [llength $sinks] < 2 * $min_sinks} {
-        return [list $sinks]
-    }
-    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $size $min_sinks] \
-        [split_region [lrange $sorted $half end] $size $min_sinks]]
-}
 
 set dbu [$block getDbUnitsPerMicron]
 set gate_report $reports/clock_gates.txt

@@ -1,6 +1,5 @@
 # ============================================================================
-# retime.tcl: detoured clock nets and a timing round on the routed block,
-# each routed with every other wire held
+# retime.tcl: clock, shift-hold and timing rounds on the routed block
 # ============================================================================
 
 # Each of these used to cost a full detailed route (run route-p8-7's clock
@@ -23,7 +22,10 @@
 #   its routed clock figures, and their held route had not converged after
 #   50 iterations and 72 minutes (43 violations); route-p8-7's detour, which
 #   the step is for, had 642.5 um.
-# RETIME_STEP=timing: retime_clock.odb to retimed.odb. With TIMING_ROUNDS
+# RETIME_STEP=shift: retime_clock.odb to retime_shift.odb. With
+#   SHIFT_HOLD_ROUNDS at 1 (the default), one round of shift-mode hold repair
+#   on the extracted parasitics, and a held route of the nets it changed.
+# RETIME_STEP=timing: retime_shift.odb to retimed.odb. With TIMING_ROUNDS
 #   at 1 (0 by default, see below), one round of slew,
 #   capacitance, setup and hold repair on the extracted parasitics of the
 #   routed block, then legalization of the new and resized cells alone, and
@@ -151,8 +153,118 @@ if {$step eq "clock"} {
     exit 0
 }
 
+proc timing_line {label} {
+    append_summary [format "%-10s setup %8.1f ps  TNS %11.1f ps  hold %7.1f ps  slew %5d  cap %3d  cells %d" $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
+        [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+# Legalizes the new and resized cells alone, with every unchanged cell
+# locked, and returns the nets of every cell that changed.
+proc legalize_changed {before} {
+    set block [ord::get_db_block]
+    set after_repair [cell_states]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after_repair $name]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set after [cell_states]
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+        incr changed
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+    }
+    append_summary [format "%d cells added, resized or moved, %d nets to route again" $changed [dict size $nets]]
+    return [dict values $nets]
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold
+# ----------------------------------------------------------------------------
+
+# The clock stage repairs shift hold on placement parasitics only. After
+# routing, scan hops between flops on different leaf clock nets missed hold
+# by up to 86 ps at FF (run route-p8-11), so shift hold is repaired again
+# here on the routed block's extracted parasitics, and the new buffers are
+# routed with every other wire held.
+if {$step eq "shift"} {
+    read_db $build/retime_clock.odb
+    set block [ord::get_db_block]
+    set shift_rounds 1
+    if {[info exists ::env(SHIFT_HOLD_ROUNDS)]} { set shift_rounds $::env(SHIFT_HOLD_ROUNDS) }
+    if {$shift_rounds < 1} {
+        append_summary "shift: no shift hold round (SHIFT_HOLD_ROUNDS 0)"
+        write_db $build/retime_shift.odb
+        exit 0
+    }
+
+    # As in the clock stage's shift repair (flow/shift_hold.tcl), scan_mode
+    # is freed so that the gated chains are timed.
+    prepare_design 1 constraints/cdec_shift.sdc
+    unset_case_analysis [get_ports scan_mode]
+    set_propagated_clock [all_clocks]
+    exec env EXTRACT_DB=$build/retime_clock.odb EXTRACT_SPEF=$build/retime_shift.spef \
+        openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner $corners { read_spef -corner $corner $build/retime_shift.spef }
+
+    # The flops' data pins carry functional paths, which this mode times at
+    # 10 ns and so could pad past the functional period. This session's
+    # repair leaves them out, so that it buffers only the scan inputs and
+    # the other shift paths.
+    set data_pins {}
+    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+        lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+    if {![llength $data_pins]} { error "retime.tcl: no scan flop data pins found" }
+    set_false_path -hold -to $data_pins
+    timing_line "shift"
+    remove_fillers
+    set before [cell_states]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 5 -verbose
+    timing_line "shift hold"
+    set nets [legalize_changed $before]
+    if {![llength $nets]} {
+        global_route -end_incremental
+        filler_placement $fillers
+        global_connect
+        write_db $build/retime_shift.odb
+        exit 0
+    }
+    set routed [route_nets_apart $nets $iterations $reports/retime_shift_drc.rpt $build/retime_shift.odb $fillers]
+    append_summary "shift: $routed nets routed, with those that the checks added"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Functional timing round
+# ----------------------------------------------------------------------------
+
 if {$step ne "timing"} { error "retime.tcl: RETIME_STEP $step" }
-read_db $build/retime_clock.odb
+read_db $build/retime_shift.odb
 set block [ord::get_db_block]
 
 # The timing round is off by default (TIMING_ROUNDS 0): on the clock
@@ -179,24 +291,9 @@ set_propagated_clock [all_clocks]
 
 # Extraction in a session of its own, on the database as written
 # (flow/extract.tcl says why).
-exec env EXTRACT_DB=$build/retime_clock.odb EXTRACT_SPEF=$build/retime.spef \
+exec env EXTRACT_DB=$build/retime_shift.odb EXTRACT_SPEF=$build/retime.spef \
     openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $corners { read_spef -corner $corner $build/retime.spef }
-
-proc timing_line {label} {
-    append_summary [format "%-10s setup %8.1f ps  TNS %11.1f ps  hold %7.1f ps  slew %5d  cap %3d  cells %d" $label \
-        [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
-        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
-}
-
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $states
-}
 
 set setup_share 20
 if {[info exists ::env(REPAIR_TNS)]} { set setup_share $::env(REPAIR_TNS) }
@@ -215,44 +312,13 @@ repair_timing -setup -repair_tns $setup_share -verbose
 repair_timing -hold -hold_margin 5 -verbose
 timing_line "repaired"
 
-# Unchanged cells are locked, so that legalization moves only the new and
-# resized ones.
-set after_repair [cell_states]
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after_repair $name]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-set after [cell_states]
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
-        lappend changed $inst
-    }
-}
-set nets [dict create]
-foreach inst $changed {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-    }
-}
-append_summary [format "timing: %d cells added, resized or moved, %d nets routed again" \
-    [llength $changed] [dict size $nets]]
-if {![dict size $nets]} {
+set nets [legalize_changed $before]
+if {![llength $nets]} {
     global_route -end_incremental
     filler_placement $fillers
     global_connect
     save_stage retimed
     exit 0
 }
-set routed [route_nets_apart [dict values $nets] $iterations $reports/retime_drc.rpt $build/retimed.odb $fillers]
+set routed [route_nets_apart $nets $iterations $reports/retime_drc.rpt $build/retimed.odb $fillers]
 append_summary "timing: $routed nets routed, with those that the checks added"

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl: scan chains ordered by placed location
+# scan_stitch.tcl: scan chains ordered by clock branch and location
 # ============================================================================
 
 # Sixteen chains on clk and one on ring_clk, so no chain mixes clocks. Each
@@ -78,6 +78,59 @@ proc serpentine {flops} {
     return [lmap entry [concat $down $up] {lindex $entry 0}]
 }
 
+# Clock branch of each gated flop: its gate and region, as the clock stage
+# will copy them (split_region in flow/common.tcl). Flops on no gate are
+# branches of their own.
+set branch_of [dict create]
+set dbu [$block getDbUnitsPerMicron]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sinks {}
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$pin getInst] eq $gate} continue
+        lassign [$pin getAvgXY] found x y
+        lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set index 0
+    foreach region [split_region $sinks $clock_gate_region $clock_gate_min_sinks] {
+        foreach sink $region {
+            dict set branch_of [[lindex $sink 0] getInst] "[$gate getName]:$index"
+        }
+        incr index
+    }
+}
+
+proc branch {flop} {
+    global branch_of
+    if {[dict exists $branch_of $flop]} { return [dict get $branch_of $flop] }
+    return $flop
+}
+
+# Each branch's flops follow each other where the branch first comes up in
+# the serpentine. A hop between two gate copies sees the difference of their
+# arrivals, which grew after routing and missed shift hold by up to 86 ps at
+# FF on 781 hops in run route-p8-11, so the chain leaves a branch only once.
+proc branch_order {flops} {
+    set members [dict create]
+    foreach flop $flops { dict lappend members [branch $flop] $flop }
+    set order {}
+    foreach flop $flops {
+        set key [branch $flop]
+        if {![dict exists $members $key]} continue
+        lappend order {*}[dict get $members $key]
+        dict unset members $key
+    }
+    return $order
+}
+
+proc branch_hops {flops} {
+    set hops 0
+    foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+        if {[branch $previous] ne [branch $flop]} { incr hops }
+    }
+    return $hops
+}
+
 proc scan_flops {clock} {
     set flops {}
     foreach cell [all_registers -clock [get_clocks $clock] -cells] {
@@ -94,11 +147,18 @@ proc scan_flops {clock} {
 set core_chains 16
 set core_flops [lsort -integer -index 1 [lmap flop [scan_flops clk] {list $flop {*}[center $flop]}]]
 set core_count [llength $core_flops]
+set serpentine_hops 0
+set core_hops 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * $core_count / $core_chains}]
     set last  [expr {($chain + 1) * $core_count / $core_chains - 1}]
-    stitch $chain [serpentine [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+    set flops [serpentine [lmap entry [lrange $core_flops $first $last] {lindex $entry 0}]]
+    incr serpentine_hops [branch_hops $flops]
+    set flops [branch_order $flops]
+    incr core_hops [branch_hops $flops]
+    stitch $chain $flops
 }
+puts "scan chains: $core_hops hops between clock branches ($serpentine_hops in location order alone)"
 
 # ----------------------------------------------------------------------------
 # Ring chain
