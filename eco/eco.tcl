@@ -148,6 +148,15 @@ foreach pin [$net getITerms] {
 }
 if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} { dict set port_buffers dec_ready [lindex $loads 0] }
 
+# The frozen check excepts the port buffers by the names that the base's
+# final stage gave them, so the ECO moves no other cell.
+dict for {port inst} $port_buffers {
+    if {[$inst getName] ne "port_buffer_[string map {[ _ ] {}} $port]"} {
+        error "port buffer of $port is [plain_name $inst], not named by the base's final stage"
+    }
+}
+if {[dict size $port_buffers] != 40} { error "[dict size $port_buffers] port buffers found, not 40" }
+
 set flop_x {}
 foreach inst $output_flops { lappend flop_x [microns [lindex [$inst getLocation] 0]] }
 set flop_left  [tcl::mathfunc::min {*}$flop_x]

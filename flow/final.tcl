@@ -24,6 +24,40 @@ if {[$port_net getName] ne "clk"} {
     [$block findNet clk] rename clk_tree
     $port_net rename clk
 }
+
+# ----------------------------------------------------------------------------
+# Decoded-output port buffers
+# ----------------------------------------------------------------------------
+
+# The ECO revision moves the 40 decoded-output pins and their port buffers.
+# The buffers are named after their ports here, found by the nets they
+# drive (dec_ready's by the port net it loads), so that the ECO's frozen
+# check can except exactly these cells.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![string match dec_* $port]} continue
+    set net [$bterm getNet]
+    set buffer ""
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set loads [llength [$net getBTerms]]
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} { incr loads }
+            if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
+        }
+        if {$loads != 1} { set buffer "" }
+    } else {
+        set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? [$pin getInst] : [continue]}}]
+        if {[llength $loads] == 1} { set buffer [lindex $loads 0] }
+    }
+    if {$buffer eq "" || ![regexp {^BUFx} [[$buffer getMaster] getName]]} continue
+    set name "port_buffer_[string map {[ _ ] {}} $port]"
+    if {[$buffer getName] ne $name && ![$buffer rename $name]} {
+        error "final.tcl: cannot name the port buffer of $port $name"
+    }
+    incr port_buffers
+}
+puts "decoded-output port buffers: $port_buffers of 40 ports"
 prepare_design 1
 
 # The platform gives M8 and M9 no resistance, which stops any drop analysis.

@@ -108,13 +108,10 @@ reason = "each reset pin is asserted asynchronously and released through its own
 [frozen]
 start  = "$base/final.odb"
 keep   = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-# The port buffers of the 39 decoded outputs keep their flow names
-# (output*). Repair of the base replaces the input buffer of dec_ready by
-# one of its own, which the ECO moves as that pin's port buffer: wire15279
-# (a BUFx16f) in run retime-p8-7, wire28107 (a BUFx12f) in run route-p8-9,
-# whose final database this names. A base rebuilt from other inputs may
-# name it otherwise, and this check then names it.
-except = ["dec_*", "output*", "wire28107"]
+# The base's final stage names the port buffer of each of the 40 decoded-
+# output ports port_buffer_PORT, found by the net it drives (flow/final.tcl),
+# and the ECO moves only these (eco/eco.tcl stops on any other).
+except = ["dec_*", "port_buffer_dec_*"]
 reason = "the decoded-output pins move to the south edge, and only their port buffers follow them"
 
 # ----------------------------------------------------------------------------
