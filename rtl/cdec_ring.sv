@@ -240,6 +240,7 @@ module cdec_ring #(
 
   logic        serve_start;
   logic        serve_slot;
+  logic        active_slot;
   logic        serve_finish;
   logic [7:0]  serve_status;
   logic [31:0] serve_result;
@@ -248,8 +249,8 @@ module cdec_ring #(
 
   always_ff @(posedge ring_clk) begin
     if (serve_finish) begin
-      job_status[serve_slot] <= serve_status[6:0];
-      job_result[serve_slot] <= serve_result;
+      job_status[active_slot] <= serve_status[6:0];
+      job_result[active_slot] <= serve_result;
     end
     if (frame_request) begin
       job_write[job_tail]   <= ~frame_read;
@@ -269,10 +270,10 @@ module cdec_ring #(
       job_tail    <= 1'b0;
     end else begin
       if (serve_start) begin
-        job_started[serve_slot] <= 1'b1;
+        job_started[active_slot] <= 1'b1;
       end
       if (serve_finish) begin
-        job_done[serve_slot] <= 1'b1;
+        job_done[active_slot] <= 1'b1;
       end
       if (job_pop) begin
         job_valid[job_head]   <= 1'b0;
@@ -359,6 +360,11 @@ module cdec_ring #(
 
   assign pick_write   = job_write[pick_slot];
   assign pick_address = job_address[pick_slot];
+
+  // serve_slot loads from pick_slot at the edge that starts a job, so the
+  // marks made in SERVE_IDLE go to pick_slot; a stale slot would leave the
+  // picked job unstarted and serve it a second time.
+  assign active_slot = serve_state == SERVE_IDLE ? pick_slot : serve_slot;
 
   always_comb begin
     serve_start  = 1'b0;
