@@ -181,6 +181,7 @@ module cdec #(
   logic [5:0]          res_rd_addr;
   logic [31:0]         res_rd_data;
   logic                result_busy;
+  logic                beats_pending;
   logic                result_turbo;
   logic                polar_res_rd_en;
   logic [31:0]         polar_res_rd_data;
@@ -852,6 +853,7 @@ module cdec #(
     .result_busy        (result_busy),
     .result_turbo       (result_turbo),
     .block_started      (block_started),
+    .beats_pending      (beats_pending),
     .dec_data           (dec_data),
     .dec_valid          (dec_valid),
     .dec_last           (dec_last),
@@ -867,7 +869,9 @@ module cdec #(
   // Register ring
   // ==========================================================================
 
-  assign decoding = input_decoding | result_held | res_valid | result_busy;
+  // The output unit's busy flag falls as the status beat enters the output
+  // stage, so the beats still held there are counted as well.
+  assign decoding = input_decoding | result_held | res_valid | result_busy | beats_pending;
 
   cdec_ring #(
     .NODE_ADDRESS (NODE_ADDRESS)

@@ -25,6 +25,7 @@ module cdec_output (
   output logic        result_busy,
   output logic        result_turbo,
   output logic        block_started,
+  output logic        beats_pending,
 
   // Decoded stream
   output logic [31:0] dec_data,
@@ -398,6 +399,9 @@ module cdec_output (
       dec_tag  <= skid_full ? skid_tag : tag;
     end
   end
+
+  // Beats not yet taken
+  assign beats_pending = busy | skid_full | dec_valid;
 
   // ==========================================================================
   // Counters
