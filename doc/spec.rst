@@ -21,12 +21,13 @@ macros.
 
 The block contains the units below, each one module in its own file. The
 sizing parameter ``PATH_ELEMENTS`` is the number of LLR elements per list
-path, and it is set to 8, the low end of its range of 8 to 16. The plan's
-first estimate of about 50,000 cells was corrected at trial synthesis: at 16
-elements the block synthesized to 223,487 cells (24,531 um2), and at 8
-elements it synthesizes to about 160,000. The planned size is therefore about
-160,000 cells, with a ceiling of 320,000, because synthesis settings alone
-move the count by half.
+path. Its one allowed value is 8, the row width that the 256-bit LLR RAM words
+carry (section 1.2), and ``cdec`` stops at elaboration for any other value.
+The plan's first estimate of about 50,000 cells was corrected at trial
+synthesis: at 16 elements the block synthesized to 223,487 cells (24,531 um2),
+and at 8 elements it synthesizes to about 160,000. The planned size is
+therefore about 160,000 cells, with a ceiling of 320,000, because synthesis
+settings alone move the count by half.
 
 The cell counts by unit below come from the synthesis of the RTL frozen for
 closure, with register arrays mapped by word and bit and every flop kept
@@ -971,13 +972,12 @@ Port                                                          Dir    Use
 ============================================================  =====  ============================================
 
 Window j uses elements 16j to 16j + 7 for the forward recursion and 16j + 8 to
-16j + 15 for the backward recursion, so the engine uses elements 0 to 63. At 8
-elements per path these are the whole array. A larger array is allowed, and
-the engine drives zero on the inputs of its other elements. The maxima of the
-extrinsic (16 sums of alpha and beta, Lp added to the parity-0 maxima, then
-the two maxima by input) are formed in the window's own logic in the two
-cycles after the backward step, and the termination metrics are a sum of the
-tail branch metrics (section 11.8).
+16j + 15 for the backward recursion, so the engine uses elements 0 to 63.
+These are the whole array, since the block has 8 elements per path (section
+1.1). The maxima of the extrinsic (16 sums of alpha and beta, Lp added to the
+parity-0 maxima, then the two maxima by input) are formed in the window's own
+logic in the two cycles after the backward step, and the termination metrics
+are a sum of the tail branch metrics (section 11.8).
 
 
 --------------------

@@ -43,6 +43,12 @@ module cdec #(
   localparam int ARRAY_ELEMENTS = 8 * PATH_ELEMENTS;
   localparam int ACS_BITS       = ARRAY_ELEMENTS * 12;
 
+  // The LLR RAM words and their packing are built for 8 elements per path,
+  // so any other value stops elaboration rather than build a wrong array.
+  if (PATH_ELEMENTS != 8) begin : g_path_elements
+    $fatal(1, "cdec: PATH_ELEMENTS must be 8, the width of the LLR RAM words");
+  end
+
   assign scan_out = 17'd0;
 
   // ==========================================================================
