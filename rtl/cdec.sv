@@ -330,7 +330,6 @@ module cdec #(
     .slot_valid          (slot_valid),
     .slot_k              (slot_k),
     .slot_n_log2         (slot_n_log2),
-    .slot_write          (slot_write),
     .slot_lock           (slot_lock),
     .block_started       (block_started),
     .result_held         (result_held),

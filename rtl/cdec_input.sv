@@ -18,7 +18,6 @@ module cdec_input (
   input  logic [3:0]   slot_valid,
   input  logic [47:0]  slot_k,
   input  logic [15:0]  slot_n_log2,
-  input  logic [3:0]   slot_write,
   output logic [3:0]   slot_lock,
   input  logic         block_started,
   input  logic         result_held,
@@ -64,7 +63,7 @@ module cdec_input (
   localparam logic [1:0] CODE_TURBO = 2'd1;
 
   // ==========================================================================
-  // Input registers and skid buffer
+  // Input registers
   // ==========================================================================
 
   logic [63:0] in_data;
@@ -84,7 +83,85 @@ module cdec_input (
     end
   end
 
-  logic [64:0] skid_entry [2];
+  // ==========================================================================
+  // Header checks
+  // ==========================================================================
+
+  // A header is checked in the input register, in the cycle after the port
+  // took it, and its result travels with the beat. A header that waits at the
+  // head for a queue place therefore keeps the slot values that it met.
+  logic [1:0]  check_code;
+  logic [1:0]  check_slot;
+  logic [11:0] check_k;
+  logic [3:0]  check_n_log2;
+  logic [3:0]  check_iterations;
+
+  assign check_code       = in_data[1:0];
+  assign check_slot       = in_data[3:2];
+  assign check_k          = in_data[19:8];
+  assign check_n_log2     = in_data[23:20];
+  assign check_iterations = in_data[27:24];
+
+  logic        range_error;
+  logic        slot_error;
+  logic [11:0] config_k;
+  logic [3:0]  config_n_log2;
+  logic        config_valid;
+  logic        qpp_size;
+  logic        polar_n_bad;
+  logic        polar_k_bad;
+  logic [12:0] check_length;
+  logic [1:0]  check_error_code;
+  logic        check_lock;
+
+  assign config_k      = slot_k[12 * check_slot +: 12];
+  assign config_n_log2 = slot_n_log2[4 * check_slot +: 4];
+  assign config_valid  = slot_valid[check_slot];
+
+  // LTE QPP sizes up to 2,048
+  always_comb begin
+    if (check_k < 12'd40) begin
+      qpp_size = 1'b0;
+    end else if (check_k <= 12'd512) begin
+      qpp_size = check_k[2:0] == 3'd0;
+    end else if (check_k <= 12'd1024) begin
+      qpp_size = check_k[3:0] == 4'd0;
+    end else if (check_k <= 12'd2048) begin
+      qpp_size = check_k[4:0] == 5'd0 && check_k >= 12'd1056;
+    end else begin
+      qpp_size = 1'b0;
+    end
+  end
+
+  assign check_length = 13'd1 << check_n_log2;
+  assign polar_n_bad  = (check_n_log2 < 4'd5) | (check_n_log2 > 4'd9);
+  assign polar_k_bad  = (check_k < 12'd25) | ({1'b0, check_k} > check_length);
+
+  always_comb begin
+    range_error = 1'b0;
+    slot_error  = 1'b0;
+    case (check_code)
+      CODE_POLAR: begin
+        range_error = polar_n_bad | polar_k_bad;
+        slot_error  = ~config_valid | (config_k != check_k) | (config_n_log2 != check_n_log2);
+      end
+      CODE_TURBO: begin
+        range_error = ~qpp_size | (check_iterations == 4'd0) | (check_iterations > 4'd8);
+      end
+      default: begin
+        range_error = 1'b1;
+      end
+    endcase
+  end
+
+  assign check_error_code = range_error ? 2'd1 : (slot_error ? 2'd2 : 2'd0);
+  assign check_lock       = in_valid & in_header & (check_code == CODE_POLAR) & ~range_error & ~slot_error;
+
+  // ==========================================================================
+  // Skid buffer and head register
+  // ==========================================================================
+
+  logic [66:0] skid_entry [2];
   logic        skid_read;
   logic        skid_write;
   logic [1:0]  skid_count;
@@ -92,11 +169,12 @@ module cdec_input (
   logic        skid_push;
   logic        skid_pop;
 
-  // The consumer works on a head register, so that its checks start at
+  // The consumer works on a head register, so that its decisions start at
   // flops. A beat in the input register goes straight to the head register
   // when the skid buffer is empty.
   logic [63:0] head_data;
   logic        head_header;
+  logic [1:0]  head_error_code;
   logic        head_valid;
   logic        head_load;
   logic        consume;
@@ -108,13 +186,13 @@ module cdec_input (
 
   always_ff @(posedge buffer_clk) begin
     if (skid_push) begin
-      skid_entry[skid_write] <= {in_header, in_data};
+      skid_entry[skid_write] <= {check_error_code, in_header, in_data};
     end
     if (head_load) begin
       if (skid_count != 2'd0) begin
-        {head_header, head_data} <= skid_entry[skid_read];
+        {head_error_code, head_header, head_data} <= skid_entry[skid_read];
       end else begin
-        {head_header, head_data} <= {in_header, in_data};
+        {head_error_code, head_header, head_data} <= {check_error_code, in_header, in_data};
       end
     end
   end
@@ -150,7 +228,7 @@ module cdec_input (
   end
 
   // ==========================================================================
-  // Header fields and checks
+  // Head header fields
   // ==========================================================================
 
   logic [1:0]  header_code;
@@ -160,6 +238,9 @@ module cdec_input (
   logic [3:0]  header_n_log2;
   logic [3:0]  header_iterations;
   logic [15:0] header_rnti;
+  logic [12:0] code_length;
+  logic        header_error;
+  logic [1:0]  header_error_code;
 
   assign header_code       = head_data[1:0];
   assign header_slot       = head_data[3:2];
@@ -168,61 +249,9 @@ module cdec_input (
   assign header_n_log2     = head_data[23:20];
   assign header_iterations = head_data[27:24];
   assign header_rnti       = head_data[43:28];
-
-  logic        range_error;
-  logic        slot_error;
-  logic [11:0] config_k;
-  logic [3:0]  config_n_log2;
-  logic        config_valid;
-  logic        qpp_size;
-  logic        polar_n_bad;
-  logic        polar_k_bad;
-  logic [12:0] code_length;
-  logic        header_error;
-  logic [1:0]  header_error_code;
-
-  assign config_k      = slot_k[12 * header_slot +: 12];
-  assign config_n_log2 = slot_n_log2[4 * header_slot +: 4];
-  assign config_valid  = slot_valid[header_slot];
-
-  // LTE QPP sizes up to 2,048
-  always_comb begin
-    if (header_k < 12'd40) begin
-      qpp_size = 1'b0;
-    end else if (header_k <= 12'd512) begin
-      qpp_size = header_k[2:0] == 3'd0;
-    end else if (header_k <= 12'd1024) begin
-      qpp_size = header_k[3:0] == 4'd0;
-    end else if (header_k <= 12'd2048) begin
-      qpp_size = header_k[4:0] == 5'd0 && header_k >= 12'd1056;
-    end else begin
-      qpp_size = 1'b0;
-    end
-  end
-
-  assign code_length = 13'd1 << header_n_log2[3:0];
-  assign polar_n_bad = (header_n_log2 < 4'd5) | (header_n_log2 > 4'd9);
-  assign polar_k_bad = (header_k < 12'd25) | ({1'b0, header_k} > code_length);
-
-  always_comb begin
-    range_error = 1'b0;
-    slot_error  = 1'b0;
-    case (header_code)
-      CODE_POLAR: begin
-        range_error = polar_n_bad | polar_k_bad;
-        slot_error  = ~config_valid | (config_k != header_k) | (config_n_log2 != header_n_log2);
-      end
-      CODE_TURBO: begin
-        range_error = ~qpp_size | (header_iterations == 4'd0) | (header_iterations > 4'd8);
-      end
-      default: begin
-        range_error = 1'b1;
-      end
-    endcase
-  end
-
-  assign header_error      = range_error | slot_error;
-  assign header_error_code = range_error ? 2'd1 : (slot_error ? 2'd2 : 2'd0);
+  assign code_length       = 13'd1 << header_n_log2;
+  assign header_error      = head_error_code != 2'd0;
+  assign header_error_code = head_error_code;
 
   // ==========================================================================
   // Block queue
@@ -320,7 +349,6 @@ module cdec_input (
   logic        last_beat;
   logic        header_take;
   logic        header_room;
-  logic        lock_full;
 
   logic        write_valid;
   logic        write_drain;
@@ -349,7 +377,7 @@ module cdec_input (
 
   // A polar block whose result is still being sent has left the queue but
   // still counts as held.
-  assign header_room = (queue_count != 2'd3) & ~((queue_count == 2'd2) & result_held) & ~lock_full;
+  assign header_room = (queue_count != 2'd3) & ~((queue_count == 2'd2) & result_held);
 
   always_comb begin
     consume     = 1'b0;
@@ -361,7 +389,7 @@ module cdec_input (
       if (head_header) begin
         if (receiving) begin
           cut = 1'b1;
-        end else if (header_room & ~((header_code == CODE_POLAR) & slot_write[header_slot])) begin
+        end else if (header_room) begin
           header_take = 1'b1;
           consume     = 1'b1;
         end
@@ -625,17 +653,22 @@ module cdec_input (
 
   // One entry per block from its header check to its first output beat, in
   // block order. Only polar blocks that passed the checks lock their slot.
+  // Entries are made as headers leave the input register, where nothing can
+  // hold them back. Eight suffice: at most four blocks are in the queue or
+  // not yet started at the output, and at most three headers wait in the
+  // skid buffer and the head register.
   logic [7:0] lock_active;
   logic [1:0] lock_slot [8];
   logic [2:0] lock_write;
   logic [2:0] lock_read;
   logic [3:0] lock_count;
+  logic       lock_push;
 
-  assign lock_full = lock_count == 4'd8;
+  assign lock_push = in_valid & in_header;
 
   always_ff @(posedge clk) begin
-    if (header_take) begin
-      lock_slot[lock_write] <= header_slot;
+    if (lock_push) begin
+      lock_slot[lock_write] <= check_slot;
     end
   end
 
@@ -646,24 +679,29 @@ module cdec_input (
       lock_read   <= 3'd0;
       lock_count  <= 4'd0;
     end else begin
-      if (header_take) begin
-        lock_active[lock_write] <= (header_code == CODE_POLAR) & ~header_error;
+      if (lock_push) begin
+        lock_active[lock_write] <= check_lock;
         lock_write              <= lock_write + 3'd1;
       end
       if (block_started && lock_count != 4'd0) begin
         lock_active[lock_read] <= 1'b0;
         lock_read              <= lock_read + 3'd1;
       end
-      lock_count <= lock_count + 4'(header_take) - 4'(block_started && lock_count != 4'd0);
+      lock_count <= lock_count + 4'(lock_push) - 4'(block_started && lock_count != 4'd0);
     end
   end
 
+  // A header in the input register already locks its slot, so that the lock
+  // holds from the edge at which the port took it.
   always_comb begin
     slot_lock = 4'd0;
     for (int entry = 0; entry < 8; entry++) begin
       if (lock_active[entry]) begin
         slot_lock[lock_slot[entry]] = 1'b1;
       end
+    end
+    if (check_lock) begin
+      slot_lock[check_slot] = 1'b1;
     end
   end
 
