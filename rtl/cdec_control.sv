@@ -235,6 +235,7 @@ module cdec_control (
   logic        sched_to_word;
   logic [15:0] entry;
   logic        advance;
+  logic [6:0]  entry_count;
 
   logic [15:0] next_entry;
 
@@ -298,6 +299,7 @@ module cdec_control (
   logic [9:0]  position;
   logic [9:0]  next_position;
   logic [3:0]  common_stage;
+  logic [3:0]  limit_stage;
   logic        big_zero;
 
   // Highest bit that changes when the position moves past the node
@@ -311,6 +313,19 @@ module cdec_control (
       end
     end
   end
+
+  // Stage limit of the next entry, the largest node that fits at the next
+  // position and inside the code. A larger entry is cut down to it, so that
+  // the descent always ends at a leaf that starts the node decoder. The limit
+  // lags position and stage_q by a cycle, which is safe because they are set
+  // at least three cycles before the next entry is taken.
+  always_ff @(posedge clk) begin
+    limit_stage <= (common_stage < n_q) ? common_stage : n_q - 4'd1;
+  end
+
+  function automatic logic [3:0] fit_stage(input logic [3:0] stage, input logic [3:0] limit);
+    return (stage > limit) ? limit : stage;
+  endfunction
 
   assign big_zero         = type_q == TYPE_R0 && stage_q >= 4'd5;
   assign node_type        = type_q;
@@ -697,13 +712,14 @@ module cdec_control (
           decode_start <= 1'b1;
         end
         POLAR_SCHEDULE: begin
-          beat  <= 7'd0;
-          chunk <= 5'd0;
-          phase <= 2'd0;
+          beat        <= 7'd0;
+          chunk       <= 5'd0;
+          phase       <= 2'd0;
+          entry_count <= 7'd0;
           if (sched_pending && !sched_to_word) begin
             state   <= STEP;
             type_q  <= entry[1:0];
-            stage_q <= entry[5:2];
+            stage_q <= fit_stage(entry[5:2], n_q - 4'd1);
             split_q <= entry[8:6];
             last_q  <= entry[15];
             parent  <= n_q;
@@ -742,15 +758,17 @@ module cdec_control (
 
         // The next step starts in the cycle in which the node is done. The
         // last node hands its result over, and its block leaves the queue.
+        // Entry 128 ends the schedule also when its last bit is 0.
         NODE_WAIT: begin
           if (node_ending && !last_q) begin
-            state    <= STEP;
-            position <= next_position;
-            type_q   <= next_entry[1:0];
-            stage_q  <= next_entry[5:2];
-            split_q  <= next_entry[8:6];
-            last_q   <= next_entry[15];
-            parent   <= common_stage + 4'd1;
+            state       <= STEP;
+            position    <= next_position;
+            type_q      <= next_entry[1:0];
+            stage_q     <= fit_stage(next_entry[5:2], limit_stage);
+            split_q     <= next_entry[8:6];
+            last_q      <= next_entry[15] || entry_count == 7'd126;
+            parent      <= limit_stage + 4'd1;
+            entry_count <= entry_count + 7'd1;
           end else if (node_done && last_q && hand_polar) begin
             state              <= IDLE;
             decode_finish      <= 1'b1;
