@@ -43,6 +43,12 @@ module cdec #(
   localparam int ARRAY_ELEMENTS = 8 * PATH_ELEMENTS;
   localparam int ACS_BITS       = ARRAY_ELEMENTS * 12;
 
+  // The LLR RAM words and their packing are built for 8 elements per path,
+  // so any other value stops elaboration rather than build a wrong array.
+  if (PATH_ELEMENTS != 8) begin : g_path_elements
+    $fatal(1, "cdec: PATH_ELEMENTS must be 8, the width of the LLR RAM words");
+  end
+
   assign scan_out = 17'd0;
 
   // ==========================================================================
@@ -181,6 +187,7 @@ module cdec #(
   logic [5:0]          res_rd_addr;
   logic [31:0]         res_rd_data;
   logic                result_busy;
+  logic                beats_pending;
   logic                result_turbo;
   logic                polar_res_rd_en;
   logic [31:0]         polar_res_rd_data;
@@ -330,7 +337,6 @@ module cdec #(
     .slot_valid          (slot_valid),
     .slot_k              (slot_k),
     .slot_n_log2         (slot_n_log2),
-    .slot_write          (slot_write),
     .slot_lock           (slot_lock),
     .block_started       (block_started),
     .result_held         (result_held),
@@ -852,6 +858,7 @@ module cdec #(
     .result_busy        (result_busy),
     .result_turbo       (result_turbo),
     .block_started      (block_started),
+    .beats_pending      (beats_pending),
     .dec_data           (dec_data),
     .dec_valid          (dec_valid),
     .dec_last           (dec_last),
@@ -867,7 +874,9 @@ module cdec #(
   // Register ring
   // ==========================================================================
 
-  assign decoding = input_decoding | result_held | res_valid | result_busy;
+  // The output unit's busy flag falls as the status beat enters the output
+  // stage, so the beats still held there are counted as well.
+  assign decoding = input_decoding | result_held | res_valid | result_busy | beats_pending;
 
   cdec_ring #(
     .NODE_ADDRESS (NODE_ADDRESS)
