@@ -83,7 +83,6 @@ module cdec #(
   logic [47:0]         slot_k;
   logic [15:0]         slot_n_log2;
   logic [3:0]          slot_interleave;
-  logic [3:0]          slot_write;
   logic [3:0]          slot_lock;
   logic                block_started;
   logic [1:0]          queued_blocks;
@@ -895,7 +894,6 @@ module cdec #(
     .slot_k             (slot_k),
     .slot_n_log2        (slot_n_log2),
     .slot_interleave    (slot_interleave),
-    .slot_write         (slot_write),
     .slot_lock          (slot_lock),
     .decoding           (decoding),
     .queued_blocks      (queued_blocks),

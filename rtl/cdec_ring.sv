@@ -24,7 +24,6 @@ module cdec_ring #(
   output logic [47:0] slot_k,
   output logic [15:0] slot_n_log2,
   output logic [3:0]  slot_interleave,
-  output logic [3:0]  slot_write,
   input  logic [3:0]  slot_lock,
 
   // Status sources
@@ -547,6 +546,7 @@ module cdec_ring #(
   logic [11:0] config_k      [4];
   logic [3:0]  config_interleave;
   logic [3:0]  config_valid;
+  logic [3:0]  slot_write;
 
   always_comb begin
     slot_write = 4'd0;
