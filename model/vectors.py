@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import sys
 
@@ -12,11 +13,13 @@ import numpy as np
 if __package__:
     from . import turbo
     from .crc import CRC_LENGTH
-    from .polar import LLR_MAX, R0, R1, REP, SPC, PolarCode, channel_llrs, decode, encode, slot_schedule
+    from .polar import (LLR_MAX, R0, R1, REP, SPC, PolarCode, channel_llrs, decode, encode, polarisation_weight,
+                        slot_schedule)
 else:
     import turbo
     from crc import CRC_LENGTH
-    from polar import LLR_MAX, R0, R1, REP, SPC, PolarCode, channel_llrs, decode, encode, slot_schedule
+    from polar import (LLR_MAX, R0, R1, REP, SPC, PolarCode, channel_llrs, decode, encode, polarisation_weight,
+                       slot_schedule)
 
 COMMAND = 'python3 model/vectors.py'
 DEFAULT_SEED = 1
@@ -43,6 +46,9 @@ POLAR_TIES = 16
 POLAR_IL_FIRST = 17
 POLAR_IL_SECOND = 18
 POLAR_IL_SHORTEST = 19
+POLAR_LOCK_FILL = 20
+POLAR_LOCK = 21
+POLAR_ENTRIES = 22
 
 # Kind field of a block descriptor: the kind in bits 7:0, and bit 8 set when
 # the data beats are generated from the seed in bits 31:16
@@ -82,6 +88,25 @@ CONFIG_INTERLEAVER = len(CONFIGS) + len(CUSTOM_CODES)
 TIE_CODES = [(4, 0, 32), (7, 1, 24), (10, 2, 16), (9, 3, 8)]
 TIE_MAGNITUDE = 2
 
+
+# Slots run: slot 0 holds (n_log2, K) of the candidates that fill the
+# queue, and slot 1 a code of N = 64, K = 40 with nodes R0(16), R1(16),
+# R1(8), R0(8), R1(16), given as runs of (frozen, length). Its swapped
+# variant differs only in schedule word 1, where R0(8) comes before R1(8).
+LOCK_FILL_CONFIG = (6, 60)
+LOCK_CODE = (6, [(1, 16), (0, 16), (0, 8), (1, 8), (0, 16)],
+             [16, 17, 18, 20, 24, 32, 33, 34, 36, 48, 49, 50, 52, 56],
+             [(R0, 4, 0), (R1, 4, 5), (R1, 3, 4), (R0, 3, 0), (R1, 4, 5)])
+LOCK_SWAPPED = (6, [(1, 16), (0, 16), (1, 8), (0, 8), (0, 16)],
+                [16, 17, 18, 20, 24, 40, 41, 42, 44, 48, 49, 50, 52, 56],
+                [(R0, 4, 0), (R1, 4, 5), (R0, 3, 0), (R1, 3, 4), (R1, 4, 5)])
+
+# A code of N = 512 whose schedule fills all 128 entries with nodes of four
+# leaves. Pairs of nodes are drawn so that no two neighbours under one parent
+# form a larger node: R0 R0, R1 R1, R0 REP and SPC R1 would.
+ENTRIES_N_LOG2 = 9
+ENTRIES_PAIRS = [(a, b) for a in (R0, REP, SPC, R1) for b in (R0, REP, SPC, R1)
+                 if (a, b) not in ((R0, R0), (R1, R1), (R0, REP), (SPC, R1))]
 
 # Workload candidates: (configuration, Eb/N0 in dB, LLR scale). The low
 # Eb/N0 entries fail the CRC, and the large scales saturate LLRs and metrics.
@@ -136,6 +161,34 @@ def custom_code(n_log2, runs, critical, expected):
     code._decompose(n_log2, 0)
     if [(node.type, node.stage, node.k) for node in code.nodes] != expected:
         raise ValueError(f'custom code of N {code.size} decomposes into {code.nodes}')
+    return code
+
+
+# Frozen pattern of each node type of four leaves
+FOUR_LEAVES = {R0: [True] * 4, REP: [True] * 3 + [False], SPC: [True] + [False] * 3, R1: [False] * 4}
+
+
+# A code built from nodes of four leaves. Its critical set is taken as
+# PolarCode takes it, the least reliable half of the information bits.
+def entries_code(n_log2, types):
+    frozen = []
+    for node_type in types:
+        frozen += FOUR_LEAVES[node_type]
+    code = PolarCode.__new__(PolarCode)
+    code.n_log2 = n_log2
+    code.size = 1 << n_log2
+    code.frozen = np.array(frozen)
+    code.info = [int(i) for i in np.flatnonzero(~code.frozen)]
+    code.k = len(code.info)
+    code.payload_length = code.k - CRC_LENGTH
+    code.interleaved = False
+    ascending = sorted(code.info, key=lambda i: (polarisation_weight(i), i))
+    code.critical = np.zeros(code.size, dtype=bool)
+    code.critical[ascending[:math.ceil(code.k / 2)]] = True
+    code.nodes = []
+    code._decompose(n_log2, 0)
+    if [(node.type, node.stage) for node in code.nodes] != [(node_type, 2) for node_type in types]:
+        raise ValueError(f'code of N {code.size} with nodes of four leaves decomposes into {code.nodes}')
     return code
 
 
@@ -236,6 +289,26 @@ def polar_ties(library, code, slot, rng, count):
         result = decode(code, llrs, rnti)
         expected = payload_beats(result['payload']) + [status_beat(result['crc_ok'], 0, code.k, 0)]
         library.add(POLAR_TIES, header_beat(0, slot, code.k, code.n_log2, 0, rnti), llr_beats(llrs), expected)
+
+
+# A slot lock candidate must pass the CRC under its own schedule and fail it
+# under the swapped one, so that a schedule write which lands shows in its
+# result. The list often recovers the bits of the swapped nodes, so channel
+# seeds are tried in turn.
+def polar_lock_block(library, code, swapped, slot, rng, ebn0_db, scale):
+    payload = [int(b) for b in rng.randint(0, 2, code.payload_length)]
+    rnti = int(rng.randint(1, 1 << 16))
+    codeword = encode(code, payload, rnti)
+    first = int(rng.randint(1 << 30))
+    for attempt in range(2000):
+        llrs = channel_llrs(codeword, ebn0_db, code.payload_length / code.size, scale, first + attempt)
+        result = decode(code, llrs, rnti)
+        if result['crc_ok'] and result['payload'] == payload and not decode(swapped, llrs, rnti)['crc_ok']:
+            break
+    else:
+        raise ValueError(f'N {code.size}, K {code.k}: no candidate fails under the swapped schedule')
+    result = polar_add(library, POLAR_LOCK, code, slot, with_minimum(llrs, rng), rnti)
+    return result['crc_ok'], result['payload'] == payload
 
 
 # =============================================================================
@@ -365,6 +438,38 @@ def build(seed):
     configs = []
     for code in codes:
         words, slot_cfg = slot_schedule(code)
+        configs += [slot_cfg] + words
+
+    # Slots run: four candidates that fill the queue from slot 0, then
+    # candidates of slot 1
+    fill = PolarCode(*LOCK_FILL_CONFIG)
+    fill_words, fill_cfg = slot_schedule(fill)
+    lock = custom_code(*LOCK_CODE)
+    swapped = custom_code(*LOCK_SWAPPED)
+    lock_words, lock_cfg = slot_schedule(lock)
+    swapped_words, swapped_cfg = slot_schedule(swapped)
+    if swapped_cfg != lock_cfg or [i for i, (a, b) in enumerate(zip(lock_words, swapped_words)) if a != b] != [1]:
+        raise ValueError('the swapped code of the slots run differs in more than schedule word 1')
+    for ebn0_db, scale in ((6.0, 8), (4.0, 8), (3.0, 16), (5.0, 4)):
+        summary.append((POLAR_LOCK_FILL, (fill.n_log2, fill.k))
+                       + polar_block(library, POLAR_LOCK_FILL, fill, 0, rng, ebn0_db, scale))
+    for ebn0_db, scale in ((6.0, 8), (4.0, 8)):
+        summary.append((POLAR_LOCK, (lock.n_log2, lock.k))
+                       + polar_lock_block(library, lock, swapped, 1, rng, ebn0_db, scale))
+
+    # Schedule of exactly 128 entries, written once with last = 1 on entry
+    # 128 and once without any last flag. Its frozen set ignores the bit
+    # reliabilities, so the candidates need a high Eb/N0 to pass the CRC.
+    pairs = rng.randint(len(ENTRIES_PAIRS), size=(1 << ENTRIES_N_LOG2) // 8)
+    entries = entries_code(ENTRIES_N_LOG2, [node for pair in pairs for node in ENTRIES_PAIRS[pair]])
+    for ebn0_db, scale in ((10.0, 8), (8.5, 8), (8.0, 16)):
+        summary.append((POLAR_ENTRIES, (entries.n_log2, entries.k))
+                       + polar_block(library, POLAR_ENTRIES, entries, 0, rng, ebn0_db, scale))
+    entries_words, entries_cfg = slot_schedule(entries)
+    unflagged = entries_words[:-1] + [entries_words[-1] & ~(1 << 31)]
+
+    for slot_cfg, words in ((fill_cfg, fill_words), (lock_cfg, lock_words), (swapped_cfg, swapped_words),
+                            (entries_cfg, entries_words), (entries_cfg, unflagged)):
         configs += [slot_cfg] + words
     return library, configs, summary
 

@@ -47,7 +47,8 @@ module cdec_tb;
   localparam int CASE_BLOCKS    = 512;
   localparam int LLR_WORDS      = 12288;
   localparam int OUT_WORDS      = 8192;
-  localparam int CONFIG_COUNT   = 17;
+  localparam int CONFIG_COUNT   = 22;
+  localparam int CONFIG_RANDOM  = 17;
   localparam int CONFIG_WORDS   = 65 * CONFIG_COUNT;
 
   // Block kinds written by model/vectors.py
@@ -70,6 +71,9 @@ module cdec_tb;
   localparam int KIND_POLAR_IL_FIRST  = 17;
   localparam int KIND_POLAR_IL_SECOND = 18;
   localparam int KIND_POLAR_IL_K25    = 19;
+  localparam int KIND_POLAR_LOCK_FILL = 20;
+  localparam int KIND_POLAR_LOCK      = 21;
+  localparam int KIND_POLAR_ENTRIES   = 22;
   localparam int KINDS                = 32;
   localparam int QPP_SIZES            = 124;
 
@@ -89,11 +93,22 @@ module cdec_tb;
   localparam int CONFIG_IL_K165 = 14;
   localparam int CONFIG_IL_K28  = 15;
   localparam int CONFIG_IL_K25  = 16;
+  localparam int CONFIG_FILL    = 17;
+  localparam int CONFIG_LOCK    = 18;
+  localparam int CONFIG_SWAPPED = 19;
+  localparam int CONFIG_ENTRIES = 20;
+  localparam int CONFIG_NO_LAST = 21;
 
   localparam int POLAR_WORKLOAD = 12;
 
   localparam int BLOCK_MAX   = 512;
   localparam int STALL_LIMIT = 40000;
+
+  // Slots run: cycles for the input to fill behind a held output, and for
+  // the blocks of each step to leave
+  localparam int LOCK_FILL_CYCLES = 3000;
+  localparam int LOCK_LIMIT       = 10000;
+  localparam int ENTRIES_LIMIT    = 20000;
 
   // Output receiver modes
   localparam int READY_ALWAYS = 0;
@@ -1150,6 +1165,28 @@ module cdec_tb;
     return block_output[block] - start;
   endfunction
 
+  // A block that has not left within the limit is reported, and a core reset
+  // then clears the engine, so that the run goes on to its next step.
+  task automatic wait_idle_within(input int cycles, input string step);
+    int          waited;
+    logic [31:0] status;
+    waited = 0;
+    while ((request_busy || request_queue.size() != 0 || expect_queue.size() != 0) && waited < cycles) begin
+      core_step();
+      waited++;
+    end
+    if (waited < cycles) begin
+      repeat (20)
+        core_step();
+      return;
+    end
+    ring_read(REG_STATUS, status);
+    fail_later($sformatf("%s: %0d output beats outstanding after %0d cycles, STATUS %h", step,
+                         expect_queue.size(), cycles, status));
+    core_reset_begin();
+    core_reset_end(0, 1'b0);
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1316,10 +1353,10 @@ module cdec_tb;
     // right R0 child under noise
     clear_slots();
     cycle_check = 1'b1;
-    for (int group = 0; group < (CONFIG_COUNT + 3) / 4; group++) begin
+    for (int group = 0; group < (CONFIG_RANDOM + 3) / 4; group++) begin
       for (int slot = 0; slot < 4; slot++) begin
         config_index = 4 * group + slot;
-        if (config_index < CONFIG_COUNT) begin
+        if (config_index < CONFIG_RANDOM) begin
           load_slot(slot, config_index);
           send(case_request(KIND_POLAR_RANDOM, 2 * config_index, -1));
           send(case_request(KIND_POLAR_RANDOM, 2 * config_index + 1, -1));
@@ -1985,6 +2022,94 @@ module cdec_tb;
   endtask
 
   // ==========================================================================
+  // Run: slots
+  // ==========================================================================
+
+  // Four candidates of slot 0 fill the queue behind a held output, and the
+  // port then takes the header of a slot 1 candidate, which waits in the input
+  // registers. Slot 1 is locked from that edge, so the write finds it busy
+  // and the candidate decodes with the code it met (Ports and Registers,
+  // sections 6.5 and 9).
+  task automatic lock_at_take(input int number, input logic [15:0] address, input logic [31:0] data);
+    int          headers;
+    int          block;
+    logic [31:0] kept;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0]  answer;
+    logic [31:0] result;
+
+    ring_read(address, kept);
+    ready_mode = READY_HOLD;
+    headers    = headers_in;
+    for (int i = 0; i < 4; i++)
+      send(case_request(KIND_POLAR_LOCK_FILL, i, 0));
+    block = block_next;
+    send(case_request(KIND_POLAR_LOCK, number, 1));
+    repeat (LOCK_FILL_CYCLES)
+      core_step();
+    note($sformatf("output held: %0d headers and %0d beats of the slot 1 candidate taken", headers_in - headers,
+                   request_now.block == block ? beat_index : 0));
+    if (headers_in - headers != 5 || block_input[block] != 0)
+      fail($sformatf("bench: %0d headers taken with the output held, expected 5 with slot 1 data still due",
+                     headers_in - headers));
+
+    // Locked from the take
+    ring_read(REG_STATUS, status);
+    note($sformatf("STATUS with the slot 1 header taken: %h", status));
+    if (!status[5])
+      fail_later($sformatf("STATUS %h: slot 1 not locked after its header was taken", status));
+    ring_access(COMMAND_WRITE, address, data, answer, result);
+    if (answer != STATUS_BUSY)
+      fail_later($sformatf("write of %h to %h answered %h after the slot 1 header was taken, expected %h", data,
+                           address, answer, STATUS_BUSY));
+    ring_read(address, value);
+    if (value !== kept)
+      fail_later($sformatf("register %h holds %h after a write to locked slot 1, expected %h", address, value,
+                           kept));
+
+    // Own code decodes
+    ready_mode = READY_ALWAYS;
+    wait_idle_within(LOCK_LIMIT, "slot 1 candidate after the write");
+    ring_write(address, kept, STATUS_WRITE);
+  endtask
+
+  // A schedule of exactly 128 entries ends at entry 128, with or without the
+  // last flag (Ports and Registers, section 6.4). A slot 1 candidate behind
+  // it shows that the engine is free again.
+  task automatic schedule_entries(input int config_index, input string step);
+    int first;
+    load_slot(0, config_index);
+    first = block_next;
+    for (int i = 0; i < 3; i++)
+      send(case_request(KIND_POLAR_ENTRIES, i, 0));
+    send(case_request(KIND_POLAR_LOCK, 0, 1));
+    wait_idle_within(ENTRIES_LIMIT, step);
+    if (block_done[first + 2])
+      note($sformatf("%s: decode cycles %0d, %0d and %0d", step, decode_cycles(first), decode_cycles(first + 1),
+                     decode_cycles(first + 2)));
+  endtask
+
+  task automatic test_slots();
+    mismatch_continues = 1'b1;
+    clear_slots();
+    load_slot(0, CONFIG_FILL);
+    load_slot(1, CONFIG_LOCK);
+
+    // Schedule word, then SLOT_CFG, after the take
+    lock_at_take(0, REG_SCHED + 16'(4 * 65), config_word(CONFIG_SWAPPED, 2));
+    lock_at_take(1, REG_SLOT_CFG + 16'd4, config_word(CONFIG_LOCK, 0) & 32'h7FFF_FFFF);
+    check_counters();
+
+    // 128 entries, with and without the last flag
+    schedule_entries(CONFIG_ENTRIES, "128 entries with last = 1 on entry 128");
+    schedule_entries(CONFIG_NO_LAST, "128 entries without a last flag");
+
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2048,6 +2173,7 @@ module cdec_tb;
       "reset":        test_reset();
       "ties":         test_ties();
       "interleaver":  test_interleaver();
+      "slots":        test_slots();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

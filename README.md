@@ -201,8 +201,8 @@ utilization), die 293.328 x 196.560 um.
 
 ## Verification
 
-The testbench has nine runs (workload, reset, backpressure, ring, errors,
-maxsize, sizes, ties and interleaver) that compare every output beat with the reference
+The testbench has ten runs (workload, reset, backpressure, ring, errors,
+maxsize, sizes, ties, interleaver and slots) that compare every output beat with the reference
 model. In the last mutant check (`signoff run --only design,bench,mutants`
 on the frozen RTL) they caught 27 of 30 mutants and 19 of 20 in control
 logic, and the coverage check meets its line and branch bars. Four mutants
