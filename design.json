@@ -69,7 +69,8 @@
       "+test=maxsize",
       "+test=sizes",
       "+test=ties",
-      "+test=interleaver"
+      "+test=interleaver",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,8 +92,9 @@ module cdec_tb;
 
   localparam int POLAR_WORKLOAD = 12;
 
-  localparam int BLOCK_MAX   = 512;
-  localparam int STALL_LIMIT = 40000;
+  localparam int BLOCK_MAX     = 512;
+  localparam int STALL_LIMIT   = 40000;
+  localparam int RESET_RECORDS = 512;
 
   // Output receiver modes
   localparam int READY_ALWAYS = 0;
@@ -131,6 +132,7 @@ module cdec_tb;
     int          expect_beats;
     int          model_cycles;
     logic [31:0] status;
+    logic        undefined;
   } request_t;
 
   typedef struct packed {
@@ -139,6 +141,7 @@ module cdec_tb;
     logic        last;
     logic        crc_ok;
     logic [3:0]  tag;
+    logic        undefined;
   } beat_t;
 
   typedef struct packed {
@@ -275,8 +278,8 @@ module cdec_tb;
   logic        beat_after_reset  = 1'b0;
   int          beats_after_reset = 0;
   int          reset_takes       = 0;
-  real         reset_fall_time  [64];
-  real         reset_leave_time [64];
+  real         reset_fall_time  [RESET_RECORDS];
+  real         reset_leave_time [RESET_RECORDS];
   int          reset_records     = 0;
 
   // Ring driver and monitor
@@ -330,6 +333,8 @@ module cdec_tb;
   int          background_batch  = 6;
   int          sweep_phases      = 30;
   int          ring_reset_phases = 5;
+  int          reset_pairs       = 96;
+  int          broken_cases      = 5;
 
   // Background ring traffic
   logic [31:0] background_slot0    = 32'h0;
@@ -502,7 +507,8 @@ module cdec_tb;
       beat.data   = request.expect_offset < 0 ? request.status : case_out[request.expect_offset + i];
       if (beat.last)
         beat.data[21:18] = tag;
-      beat.crc_ok = beat.last & beat.data[0];
+      beat.crc_ok    = beat.last & beat.data[0];
+      beat.undefined = request.undefined;
       expect_queue.push_back(beat);
       beats_expected++;
     end
@@ -602,6 +608,8 @@ module cdec_tb;
 
   function automatic void core_output_edge();
     beat_t       expected;
+    logic        differs;
+    logic        crc_ok;
     logic        hold_rule;
     logic [63:0] header;
     string       message;
@@ -623,8 +631,20 @@ module cdec_tb;
 
     if (dec_valid && dec_ready) begin
       expected = expect_queue.pop_front();
-      if (dec_data !== expected.data || dec_last !== expected.last || dec_crc_ok !== expected.crc_ok ||
-          dec_tag !== expected.tag) begin
+
+      // A block with undefined payload and crc_ok is held to the beat count,
+      // the other status fields and dec_crc_ok matching its field.
+      if (expected.undefined) begin
+        differs = dec_last !== expected.last || dec_tag !== expected.tag ||
+                  (expected.last ? dec_data[31:1] !== expected.data[31:1] || dec_crc_ok !== dec_data[0]
+                                 : dec_crc_ok !== 1'b0);
+        crc_ok  = dec_data[0];
+      end else begin
+        differs = dec_data !== expected.data || dec_last !== expected.last || dec_crc_ok !== expected.crc_ok ||
+                  dec_tag !== expected.tag;
+        crc_ok  = expected.data[0];
+      end
+      if (differs) begin
         mismatches++;
         header  = expected.block >= 0 ? block_header[expected.block] : '0;
         message = $sformatf("block %0d (K %0d, slot %0d) beat: data %h last %b crc_ok %b tag %h",
@@ -643,7 +663,7 @@ module cdec_tb;
         count_blocks++;
         if (expected.data[1])
           count_hdr_err++;
-        else if (!expected.data[0])
+        else if (!crc_ok)
           count_crc_fail++;
         if (expected.block >= 0) begin
           block_output[expected.block] = cycle;
@@ -1159,6 +1179,8 @@ module cdec_tb;
     @(posedge clk);
     #(0.4 * clk_period);
     rst_n = 1'b0;
+    if (reset_records == RESET_RECORDS)
+      fail("bench: core reset records full");
     reset_fall_time[reset_records]  = $realtime;
     reset_leave_time[reset_records] = 0.0;
     reset_records++;
@@ -1985,6 +2007,205 @@ module cdec_tb;
   endtask
 
   // ==========================================================================
+  // Run: corners
+  // ==========================================================================
+
+  // Candidate of generated LLRs whose payload and crc_ok are left open, for a
+  // slot whose schedule breaks the rules of its code
+  function automatic request_t open_request(input int slot, input int n_log2, input int k, input int data_seed);
+    request_t request;
+    request               = '0;
+    request.block         = -1;
+    request.has_header    = 1'b1;
+    request.generated     = 1'b1;
+    request.seed          = 16'(data_seed);
+    request.header[3:2]   = 2'(slot);
+    request.header[19:8]  = 12'(k);
+    request.header[23:20] = 4'(n_log2);
+    request.data_beats    = (1 << n_log2) / 8;
+    request.expect_offset = -1;
+    request.expect_beats  = (k - 24 + 31) / 32 + 1;
+    request.status[17:6]  = 12'(k);
+    request.undefined     = 1'b1;
+    return request;
+  endfunction
+
+  task automatic wait_block_done(input int block, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!block_done[block]) begin
+      if (waited == limit)
+        fail($sformatf("%s: no status beat within %0d clk cycles", what, limit));
+      core_step();
+      waited++;
+    end
+  endtask
+
+  // STATUS.DECODING while both beats of a result wait on a held output
+  task automatic corners_held_result();
+    int          taken;
+    logic [31:0] status;
+
+    load_slot(3, CONFIG_SMALL);
+    taken      = beats_out;
+    ready_mode = READY_HOLD;
+    send(case_request(KIND_POLAR_SMALL, 0, 3));
+    wait_output_offered();
+    repeat (20)
+      core_step();
+    ring_read(REG_STATUS, status);
+    note($sformatf("STATUS with a payload and a status beat held: %h", status));
+    if (!dec_valid || beats_out != taken)
+      fail("bench: result not held on the output");
+    if (!status[0])
+      fail_later($sformatf("STATUS %h, DECODING 0 with both beats of a result held on the output", status));
+
+    // One beat taken, the status beat left waiting
+    ready_mode = READY_ALWAYS;
+    core_step();
+    ready_mode = READY_HOLD;
+    repeat (20)
+      core_step();
+    if (beats_out != taken + 1 || !dec_valid || !dec_last)
+      fail("bench: status beat not held on the output");
+    ring_read(REG_STATUS, status);
+    note($sformatf("STATUS with the status beat held: %h", status));
+    if (!status[0])
+      fail_later($sformatf("STATUS %h, DECODING 0 with the status beat held on the output", status));
+
+    ready_mode = READY_ALWAYS;
+    wait_idle();
+    check_status_idle();
+  endtask
+
+  // A SLOT_CFG write and a read right behind it, with a core reset of 3 to
+  // 10 clk cycles swept from byte 7 of the write to 5 ring cycles after it.
+  // The reset may cut the write's access short, and the read must then be
+  // answered 0x84 or served, never time out.
+  task automatic corners_reset_pairs();
+    int          ids [2];
+    int          delay;
+    int          length;
+    int          met;
+    int          timeouts;
+    logic [31:0] value [2];
+    logic [31:0] written;
+    logic [31:0] held;
+    logic        held_known;
+    logic [7:0]  write_answer;
+    logic [7:0]  read_answer;
+    logic [31:0] read_data;
+
+    value[0] = config_word(CONFIG_N64, 0) & 32'h7FFF_FFFF;
+    value[1] = config_word(CONFIG_N256, 0) & 32'h7FFF_FFFF;
+    ring_write(REG_SLOT_CFG + 16'd8, value[1], STATUS_WRITE);
+    held       = value[1];
+    held_known = 1'b1;
+    met        = 0;
+    timeouts   = 0;
+
+    // The 0x86 answers are judged here, so that each names its pair.
+    timeouts_allowed = 1'b1;
+    for (int pair = 0; pair < reset_pairs; pair++) begin
+      delay   = pair / 2;
+      length  = 3 + (delay + 4 * (pair % 2)) % 8;
+      written = value[pair % 2];
+      ring_post(NODE_ADDRESS, COMMAND_WRITE, REG_SLOT_CFG + 16'd8, written, 8, ids[0]);
+      ring_post(NODE_ADDRESS, COMMAND_READ, REG_SLOT_CFG + 16'd8, 32'h0, 8, ids[1]);
+      while (frame_end_time[ids[0]] == 0.0)
+        ring_step();
+      repeat (delay)
+        @(posedge clk);
+      core_reset_begin();
+      core_reset_end(length - 3, 1'b0);
+      ring_wait(ids[0]);
+      ring_wait(ids[1]);
+      if (frame_dropped[ids[0]] || frame_dropped[ids[1]])
+        fail("ring frame dropped by a core reset");
+      write_answer = frame_status[ids[0]];
+      read_answer  = frame_status[ids[1]];
+      read_data    = frame_data[ids[1]];
+      if (write_answer == STATUS_RESET || read_answer == STATUS_RESET)
+        met++;
+
+      if (!(write_answer inside {STATUS_WRITE, STATUS_RESET}))
+        fail_later($sformatf("SLOT_CFG write answered %h, core reset of %0d cycles from clk edge %0d after byte 7",
+                             write_answer, length, delay + 2));
+      if (!(read_answer inside {STATUS_READ, STATUS_RESET})) begin
+        timeouts++;
+        fail_later($sformatf("SLOT_CFG read behind a write answered %h, core reset of %0d cycles from clk edge %0d %s",
+                             read_answer, length, delay + 2, "after the write's byte 7"));
+      end
+
+      // Register contents seen by the read
+      if (write_answer == STATUS_WRITE)
+        held = written;
+      held_known = held_known && (write_answer == STATUS_WRITE || held == written);
+      if (read_answer == STATUS_READ) begin
+        if (held_known ? read_data !== held : read_data !== value[0] && read_data !== value[1])
+          fail_later($sformatf("SLOT_CFG read behind a write answered %h reads %h, written %h", write_answer,
+                               read_data, written));
+        held       = read_data;
+        held_known = 1'b1;
+      end else if (write_answer != STATUS_WRITE) begin
+        held_known = 1'b0;
+      end
+      repeat (4)
+        ring_step();
+    end
+    timeouts_allowed = 1'b0;
+    note($sformatf("%0d write and read pairs, %0d met the core reset, %0d reads timed out", reset_pairs, met,
+                   timeouts));
+    if (met == 0)
+      fail("no write and read pair met the core reset");
+  endtask
+
+  // Each broken schedule gives one result, and the candidate behind it
+  // decodes as the model does.
+  task automatic corners_broken_schedules();
+    int          block;
+    int          n_log2;
+    logic [15:0] entry;
+
+    load_slot(1, CONFIG_N64);
+    load_slot(2, CONFIG_K64);
+    for (int i = 0; i < broken_cases; i++) begin
+      n_log2 = i < 2 ? 6 : 9;
+
+      // One entry with last = 1: R0 of stage 9 and 6 at N = 64, R0 of stage 9
+      // and 12 at N = 512, and R1 of stage 15 with k = 7
+      case (i)
+        0:       entry = 16'h8024;
+        1:       entry = 16'h8018;
+        2:       entry = 16'h8024;
+        3:       entry = 16'h8030;
+        default: entry = 16'h81FF;
+      endcase
+      ring_write(REG_SLOT_CFG, 32'h8000_0000 | (32'd25 << 4) | 32'(n_log2), STATUS_WRITE);
+      ring_write(REG_SCHED, {16'h0, entry}, STATUS_WRITE);
+      block = block_next;
+      send(open_request(0, n_log2, 25, 16'h0200 + i));
+      if (n_log2 == 6)
+        send(case_request(KIND_POLAR_N64, i % 2, 1));
+      else
+        send(case_request(KIND_POLAR_WORKLOAD, 2 * (i % 2), 2));
+      wait_block_done(block, 5000, $sformatf("N %0d, schedule entry %h", 1 << n_log2, entry));
+      wait_block_done(block + 1, 5000, $sformatf("candidate behind schedule entry %h", entry));
+      note($sformatf("N %0d, schedule entry %h: one result, then the next candidate", 1 << n_log2, entry));
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_corners();
+    clear_slots();
+    corners_held_result();
+    corners_reset_pairs();
+    corners_broken_schedules();
+    check_counters();
+    check_status_idle();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -2048,6 +2269,7 @@ module cdec_tb;
       "reset":        test_reset();
       "ties":         test_ties();
       "interleaver":  test_interleaver();
+      "corners":      test_corners();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
