@@ -237,6 +237,7 @@ flow-checks: $(BUILD)/placed.odb
 
 ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage
+	tests/elements/run.sh
 	$(MAKE) ci-flow
 
 # ----------------------------------------------------------------------------

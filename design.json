@@ -70,7 +70,8 @@
       "+test=sizes",
       "+test=ties",
       "+test=interleaver",
-      "+test=slots"
+      "+test=slots",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

@@ -201,9 +201,11 @@ utilization), die 293.328 x 196.560 um.
 
 ## Verification
 
-The testbench has ten runs (workload, reset, backpressure, ring, errors,
-maxsize, sizes, ties, interleaver and slots) that compare every output beat with the reference
-model. In the last mutant check (`signoff run --only design,bench,mutants`
+The testbench has eleven runs (workload, reset, backpressure, ring, errors,
+maxsize, sizes, ties, interleaver, slots and corners) that compare every
+output beat with the reference model. `tests/elements/run.sh` elaborates the
+top level at each PATH_ELEMENTS value and fails unless 8 is accepted and 12
+and 16 are refused; CI runs it. In the last mutant check (`signoff run --only design,bench,mutants`
 on the frozen RTL) they caught 27 of 30 mutants and 19 of 20 in control
 logic, and the coverage check meets its line and branch bars. Four mutants
 survive, and each is a known weakness of the bench:
