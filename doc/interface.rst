@@ -192,26 +192,42 @@ stores at most three polar candidates or one turbo block. A header beat waits
 while three blocks are held. An error block holds one of these places, so that
 its status beat leaves in order, but it stores no data.
 
-The engine decodes one block at a time. A block keeps its place until its
-status beat has been offered on the output. The result of a polar candidate
-is handed to a result stage when its last node ends, and the engine starts the
-next candidate 3 cycles later, while the result is still being sent. That
-candidate records no decoded bits until the output unit has read the previous
-payload. A turbo block keeps its place and its storage until its status beat
-has been offered, and the engine starts the next block a few cycles later. A turbo block fills all three
-channel RAMs, so its first data beat waits until no other block is stored,
-and the data beats of the following block wait until the turbo block has
-been released.
+The engine decodes one block at a time. A polar or turbo block leaves its
+place when the output unit has read its last result word, and a turbo block
+frees the channel RAMs at the same time. An error block leaves when the output
+unit takes its descriptor. The result of a polar candidate is handed to a
+result stage when its last node ends, and the engine starts the next candidate
+3 cycles later, while the result is still being sent. That candidate records
+no decoded bits until the output unit has read the previous payload. A turbo
+block fills all three channel RAMs, so its first data beat waits until no
+other block is stored, and the data beats of the following block wait until
+the turbo block has been released.
 
-When ``dec_ready`` stays 0, the output register and the skid register behind
-it take two more beats. The first block whose status beat does not fit keeps
-its place at the engine. The input then takes at most three blocks, counting
-that one, and up to two beats of the next block, and it holds ``llr_ready`` at
-0 until the output moves again.
+The output unit holds four result words besides the output register and the
+skid register behind it. When ``dec_ready`` stays 0, a block whose result
+words do not fit there keeps its place, and the input fills behind it. The
+input register and the skid buffer then hold three beats of the next block,
+and ``llr_ready`` stays 0 until the output moves again. The table below gives
+the beats that the input takes from reset with ``dec_ready`` held at 0 and
+candidates of one slot offered at full rate.
 
-``llr_ready`` can also drop for single cycles while the engine reads the
-channel RAM that the next beat is written to, because the engine has priority
-on the channel RAMs.
+==========================  =====  ==========================================================  ============
+Candidates                  Beats  Taken                                                       STATUS
+==========================  =====  ==========================================================  ============
+N = 64, two payload beats   39     four candidates, then the header and two data beats          0x00000211
+N = 32, one payload beat    28     five candidates, then the header and two data beats          0x00000211
+==========================  =====  ==========================================================  ============
+
+A turbo block whose ceil(K/32) result words fit in the output unit (K up to
+192) is released while its status beat still waits, so the data beats of the
+following candidates are then taken whole.
+
+``llr_ready`` also falls while the engine reads the channel RAM that the next
+beat is written to, because the engine has priority on the channel RAMs. The
+root stage of a polar candidate reads channel RAMs 0 and 1 in each of the N/16
+cycles of its f step and of its g step. The two steps run back to back when
+the left half of the code is one R0 node, and ``llr_ready`` can then stay 0
+for up to N/8 + 7 cycles (71 at N = 512).
 
 
 ------------------------
@@ -433,7 +449,9 @@ Bits     Field  Meaning
 =======  =====  ======================================================
 
 The allowed node sizes are 1 to 256 leaves for R0, 2 to 16 for REP, 4 to 16
-for SPC and 1 to 16 for R1. The schedule of a slot ends at the first entry
+for SPC and 1 to 16 for R1. The split limit k is 0 for R0, at most 1 for REP,
+at most Nv for R1 and at most Nv - 1 for SPC, where Nv = 2^s is the node's
+size. The schedule of a slot ends at the first entry
 with last = 1, or at its 128th entry. A schedule that breaks these rules
 still gives one result with a status beat, but its payload and crc_ok are
 undefined. SCHED reads return the word as written.
@@ -506,7 +524,10 @@ flag, set at edge P + 3, passes through a two-flop synchronizer on
 acknowledgment returns through a two-flop synchronizer on ``clk``. Edge R is
 therefore the later of Q + 2 and the third ``clk`` edge after the ring domain
 has seen the reset. ``ring_clk`` must run for the core to leave reset, but a
-ring reset does not hold the core in reset.
+ring reset does not hold the core in reset. ``ring_clk`` must run from
+power-up. Until it has, whether the core leaves reset is undefined.
+``ring_clk`` may stop while the core is out of reset. Decoding goes on, and a
+core reset then lasts until ``ring_clk`` runs again.
 
 After edge R the input queue is empty, so ``llr_ready`` is 1 from edge R and a
 beat offered in the cycle after R is taken at edge R + 1.
@@ -542,7 +563,7 @@ Requests that meet                      Outcome
 ======================================  ==========================================================================
 Beat at a full input                    ``llr_ready`` is 0 and the source holds the beat. Order and content are kept.
 Channel RAM write and read              The engine reads first. The input holds the beat, and ``llr_ready`` can drop.
-Receiver stalls the output              The beat is held. The block at the engine keeps its place, and the input fills (section 3.5).
+Receiver stalls the output              The beat is held. A block whose result words do not fit in the output unit keeps its place, and the input fills (section 3.5).
 Result store, next block                The next polar candidate starts while the previous result is sent, and records no bits until that payload has been read.
 Extrinsic offset, next half-iteration   The first read of exchanged values in a half-iteration waits until the previous write-back has drained, so every read returns the value written in the previous half-iteration.
 Schedule RAM, ring and controller       The controller's read goes first. The ring access completes a few ``clk`` cycles later and never times out. The decode is not affected.

@@ -819,7 +819,7 @@ zero stands in before any are stored.
 Start point                                    Metrics
 =============================================  ==========================================================
 Forward, window 0                              0 for state 0, -512 for the other states
-Forward, windows 1 to 3                        Final forward metrics of the window before, stored
+Forward, windows 1 to 3                        Final forward metrics of the window before, from the decoder's previous half-iteration (section 11.8)
 Backward, end of sub-window m < n - 1          Backward metrics at the start of sub-window m + 1, stored
 Backward, end of windows 0 to 2                Backward metrics at the start of the next window
 Backward, end of window 3                      Termination metrics
