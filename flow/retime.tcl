@@ -230,16 +230,32 @@ if {$step eq "shift"} {
         openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
     foreach corner $corners { read_spef -corner $corner $build/retime_shift.spef }
 
-    # The flops' data pins carry functional paths, which this mode times at
-    # 10 ns and so could pad past the functional period. This session's
-    # repair leaves them out, so that it buffers only the scan inputs and
-    # the other shift paths.
-    set data_pins {}
-    foreach cell [get_cells -filter "ref_name =~ SDF*"] {
-        lappend data_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    # Only the scan inputs are repaired here. The other hold endpoints of
+    # this mode (data pins, SRAM pins, outputs) carry functional paths, which
+    # the mode times at 10 ns, so buffers on them could break the functional
+    # period; their hold belongs to the functional mode.
+    set functional {}
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin lib_pin_name] ne "SI"} { lappend functional $pin }
     }
-    if {![llength $data_pins]} { error "retime.tcl: no scan flop data pins found" }
-    set_false_path -hold -to $data_pins
+    set macros [get_cells -filter "ref_name =~ fake*"]
+    if {![llength $macros]} { error "retime.tcl: no SRAM macros found" }
+    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {clk rclk wclk}} { lappend functional $pin }
+    }
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_name $port]]} { lappend functional $port }
+    }
+
+    # scan_mode is freed only to time the gated chains: sign-off holds it,
+    # so the clock gates' enables need no hold buffers.
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} { lappend functional $pin }
+    }
+    if {[llength $functional] == [llength [all_registers -data_pins]]} {
+        error "retime.tcl: no scan inputs found among the register data pins"
+    }
+    set_false_path -hold -to $functional
     timing_line "shift"
     remove_fillers
     set before [cell_states]
