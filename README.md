@@ -20,7 +20,12 @@ routing sends the critical nets to the layers of least resistance, so
 M7 is dense over the spine between the two LLR RAM columns, and M6 carries
 the west-to-east traffic.
 
-The design is **not signed off**. Two revisions are delivered: the base
+The design is **not signed off**. The RTL was mended after run route-p8-11
+(RTL freeze, below), so the delivered layouts are of the RTL before the
+mends, and their sign-off's rtl check would now fail. Run route-p8-12 lays
+the mended RTL out with the scan chains kept within clock branches and a
+routed shift-hold round; it had not reached sign-off when this was written
+(Run Record, section 24). Two revisions are delivered: the base
 revision with today's pins (run route-p8-11), and the ECO revision, which
 moves the 40 decoded-output pins to the south edge and tightens two port
 budgets (Integration Notes, sections 1.2 and 3), made as run eco-p8-11
@@ -48,7 +53,7 @@ at SS (0.63 V, 100 C) unless a corner is named.
 | Target | Limit | Base revision (route-p8-11) | ECO revision (eco-p8-11, on route-p8-11) |
 |---|---|---|---|
 | Core clock | 1,111 ps at SS | setup -416 ps (1,970 endpoints, TNS -247.3 ns), -203 ps at TT, -94 ps at FF (open; -392 ps in route-p8-10, -378 ps in route-p8-9) | the base's figures and paths (open) |
-| Hold | 0 ps | -55 ps at SS, -69 ps at TT, -86 ps at FF (781 endpoints at FF; 1,515 in route-p8-10) (open) | the base's figures and paths (open) |
+| Hold | 0 ps | -55 ps at SS (93 endpoints), -69 ps at TT (342), -86 ps at FF (781; 1,515 in route-p8-10), alike in the func and shift modes (open). At SS and TT the misses are scan hops between flops under different gate copies (worst u_array/g_path[7].eight[7][4] to g_path[7].two[0][7]/SI), so patterns shifted through those chains would be corrupted; at FF the worst is an SRAM address (u_input/read_address into u_chan_ram1). The scan shift simulation runs without delays and cannot see these | the base's figures and paths (open) |
 | Slew and capacitance | 320 ps; the cells' limits | 1,021 pins over 320 ps at SS, the worst 1.13 ns at buffers of an LLR write-data select net; no capacitance miss (open; 966 and 1 in route-p8-10) | the base's nets (open) |
 | Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 204.4 ps on 108 of 12,090 pins (open; 420.7 ps on 210 in route-p8-10); port skew passes | 204.4 ps on 108 pins, the base's tree; port skew passes under the ECO's budgets (open) |
 | Clock insertion delay | 350 ps | clk 376.2 ps at SS, 285.7 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 460.4 ps in route-p8-10) | 376.2 and 285.7 ps, the base's tree, which the ECO does not touch (open at SS) |
@@ -102,7 +107,7 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 |---|---|---|---|
 | Base (`signoff/cdec.toml`) | SIGNOFF OPEN | 25 checks | slack, clocks, electrical |
 | ECO (`signoff/cdec_eco.toml`) | SIGNOFF OPEN | 26 checks, frozen, equiv and rtl among them | slack, clocks, electrical |
-| Own checks | scan shift (17 chains), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
+| Own checks | scan shift (17 chains, simulated without delays), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
 Release 1.0 predates run route-p8-9. The landed commit's base revision is
 route-p8-11, whose full sign-off is in the Targets table; no release run
@@ -142,7 +147,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run signoff/cdec.toml --only lock,design,bench,mutants,coverage`,
-the flow from synthesis through global placement, `signoff run --early` on
+the PATH_ELEMENTS elaboration check (`tests/elements/run.sh`), the flow from
+synthesis through global placement, `signoff run --early` on
 the placed database, `scripts/check_floorplan.tcl`, the scan shift
 simulation of the placed netlist and the four-state Icarus run, in about
 25 minutes. Other targets:
@@ -186,14 +192,17 @@ and peak memory are appended to `build/flow/logs/stage_times.txt`.
 
 ## RTL freeze
 
-RTL freeze is declared again at commit 45330f5. Its RTL adds the K-bit
-interleaver of NR downlink control, copies of the broadcast control registers
-for each region of their sinks, and defined values for 14 register bits that
-synthesis had tied off, and synthesis now maps register arrays by word and
-bit and keeps every flop, so that the rtl check pairs each register. The
-bench meets its mutant and coverage bars at this commit (`signoff run
---only lock,design,bench,mutants,coverage`: 27 of 30 and 19 of 20 mutants,
-workload polar period 885 cycles). From here an RTL change needs a reason
+RTL freeze is declared again on the RTL of commit 28f717e, which mends six
+defects found by directed cases: a header is checked and locks its slot from
+the edge at which the port takes it, the schedule walk ends at entry 128 and
+ends every broken entry in one result, the ring node marks the job that it
+picks after a core reset, STATUS.DECODING holds until the status beat is
+taken, and PATH_ELEMENTS is checked to be 8 at elaboration. Each mend has a
+directed test that failed on the RTL before it (runs slots and corners,
+`tests/elements/run.sh`). The bench meets its mutant and coverage bars on
+this RTL (`signoff run --only lock,design,bench,mutants,coverage`: 27 of 30
+and 18 of 20 mutants, workload polar period 885 cycles, the same as at the
+previous freeze at commit 45330f5). From here an RTL change needs a reason
 from a report, a review or a failing test, given in its commit. The first
 freeze was at commit 634e300. The outline was fixed from that synthesis and
 does not move: core 289.008 x 192.240 um (1.503:1, 52.2% starting
@@ -205,17 +214,19 @@ The testbench has eleven runs (workload, reset, backpressure, ring, errors,
 maxsize, sizes, ties, interleaver, slots and corners) that compare every
 output beat with the reference model. `tests/elements/run.sh` elaborates the
 top level at each PATH_ELEMENTS value and fails unless 8 is accepted and 12
-and 16 are refused; CI runs it. In the last mutant check (`signoff run --only design,bench,mutants`
-on the frozen RTL) they caught 27 of 30 mutants and 19 of 20 in control
-logic, and the coverage check meets its line and branch bars. Four mutants
-survive, and each is a known weakness of the bench:
+and 16 are refused; CI runs it. In the last mutant check (`signoff run
+--only lock,design,bench,mutants,coverage` on the RTL of commit 28f717e) the
+runs caught 27 of 30 mutants and 18 of 20 in control logic, and the coverage
+check meets its line and branch bars. Five mutants survive, and each is a
+known weakness of the bench:
 
 | Mutant | Why no run catches it |
 |---|---|
 | clock of the array's high stage bank inverted | the bank would load half a cycle early, which shows only if the crossbar read that bank in the cycle it is written, and no schedule does so |
 | `chain_decide` in `cdec_paths` | one extra decision cycle per octet with the same data; polar_cycles moves from 848 to 850, and the specification gives no exact cycle count to test against |
 | group mask bit 1 in `cdec_node` | matters only with slot 6 or 7 active while slots 4 and 5 are not, and survivors always fill slots from 0 |
-| `armed` in `cdec_ring` | a request pending through a core reset may be carried out after it, which the register interface allows for a request answered 0x84 |
+| `armed` in `cdec_ring` | by reading of the RTL, the inverted flag differs only while the core executes or answers an access, where nothing reads it, or if the core's request flag fell for a single clk cycle between two accesses, which needs clk slower than about three ring_clk cycles |
+| `job_pop` in the job-valid logic of `cdec_ring` | a job is lost only if it arrives while the sequencer still serves the one before. Frames are 8 ring_clk cycles apart and an access takes 6 to 7 at the func clk period, so no job waits; at slower clk the register interface promises no answer, and at 3.6 and 4.3 ns the RTL itself times requests out |
 
 Two more weaknesses were found by hand-made faults and a second mutant draw.
 A fault that leaves each row of the interleaver pattern one cycle late
