@@ -21,12 +21,19 @@ M7 is dense over the spine between the two LLR RAM columns, and M6 carries
 the west-to-east traffic.
 
 The design is **not signed off**. The RTL was mended after run route-p8-11
-(RTL freeze, below), so the delivered layouts are of the RTL before the
-mends, and their sign-off's rtl check would now fail. Run route-p8-12 lays
-the mended RTL out with the scan chains kept within clock branches and a
-routed shift-hold round; it had not reached sign-off when this was written
-(Run Record, section 24). Two revisions are delivered: the base
-revision with today's pins (run route-p8-11), and the ECO revision, which
+(RTL freeze, below), so the signed-off layouts below are of the RTL before
+the mends, and their sign-off's rtl check would now fail. Run route-p8-12
+lays the mended RTL out with the scan chains kept within clock branches
+and a routed shift-hold round. Its detailed route ended with no router error after 19 iterations, and
+the flow's own timing on its extracted parasitics reads setup -358 ps and
+hold -207 ps (both corners in one session, not a sign-off figure). The
+hold misses are 288 scan inputs, the worst at
+u_array/g_path[7].two[1][1]/SI; the retime stage's shift step repaired
+them to +5.1 ps with 750 hold buffers, whose held route had not ended
+when this was written. The run has no views and no sign-off yet, and the
+ECO revision has not been made on it (Run Record, section 24).
+Two revisions have been through the full sign-off, each with the
+verdict SIGNOFF OPEN: the base revision with today's pins (run route-p8-11), and the ECO revision, which
 moves the 40 decoded-output pins to the south edge and tightens two port
 budgets (Integration Notes, sections 1.2 and 3), made as run eco-p8-11
 on route-p8-11's final database. Run route-p8-11 copies each clock gate down to leaf size (regions of 25
@@ -69,7 +76,7 @@ at SS (0.63 V, 100 C) unless a corner is named.
 | SLVT share | 28% of cells at most | 3.4% (5,801 of 170,293 cells, `scripts/check_floorplan.tcl`) | the same cells |
 | Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +17.4 ps at FF (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | not timed from an empty build: route-p8-9's stages took about 3 hours and its base sign-off with the own checks 1 h 30 min, so about 5.2 hours; route-p8-11's base sign-off alone took 1 h 37 min to 1 h 46 min at 8 jobs (open) | |
+| `make signoff` from a clean checkout | 6 hours | missed: run route-p8-12 took 5 h 5 min from an empty build to the end of its repair stage (detailed route 3 h 20 min), and the sign-off of both revisions with the own checks about 1.6 hours more, so about 7 hours (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -135,7 +142,11 @@ detailed routing and 8 after: synthesis 6 minutes, floorplan 0.5,
 placement 26, clock tree 19, global route 13, detailed route 1 h 25 min
 (2 h 55 min on 10 threads in route-p8-10 and on 14 in route-p8-11, at the
 same 49 GB peak), repair (extraction) 6, retime 15 (9 in route-p8-11, one
-net routed again), final 6, views 12; about 3 hours in all.
+net routed again), final 6, views 12; about 3 hours in all. Run
+route-p8-12, from an empty build on 8 threads and 14 for detailed
+routing, took 8 minutes for synthesis, 21 for placement, 25 for the clock
+tree and its shift-hold repair, 44 for global route, 3 h 20 min for
+detailed route and 6 for the repair stage (`runs/route-p8-12/`).
 The ECO and its final stage and views took about 37 minutes on the older
 base (run eco-rt-7). The sign-off of both revisions with the own checks
 took 5,663 s (1 h 34 min) on built stages in the release run, beside the
