@@ -29,8 +29,8 @@ the flow's own timing on its extracted parasitics reads setup -358 ps and
 hold -207 ps (both corners in one session, not a sign-off figure). The
 hold misses are 288 scan inputs, the worst at
 u_array/g_path[7].two[1][1]/SI; the retime stage's shift step repaired
-them to +5.1 ps with 750 hold buffers, whose held route had not ended
-when this was written. The run has no views and no sign-off yet, and the
+them to +5.1 ps with 750 hold buffers, whose legalization had run for
+25 minutes on one thread without ending when this was written. The run has no views and no sign-off yet, and the
 ECO revision has not been made on it (Run Record, section 24).
 Two revisions have been through the full sign-off, each with the
 verdict SIGNOFF OPEN: the base revision with today's pins (run route-p8-11), and the ECO revision, which
