@@ -126,7 +126,7 @@ RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM)
                  REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
-	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
+	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/legalize_session.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
 $(STAMPS)/final: $(BUILD)/retimed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 
@@ -160,13 +160,17 @@ $(BUILD)/routed.odb: $(STAMPS)/route
 	    flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
 $(BUILD)/repaired.odb: $(STAMPS)/repair
 	$(ROUTER_ENV) $(REPAIR_VARS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
+# The shift and timing steps repair and then write the block with the C
+# library's allocator: run route-p8-12's shift step, with jemalloc, wrote a
+# database whose power grid had lost 232 via boxes, and the next session
+# crashed on it (flow/held_route.tcl, special_via_boxes).
 $(BUILD)/retimed.odb: $(STAMPS)/retime
 	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=clock $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
 	    | tee $(LOGS)/retime_clock.log > /dev/null
-	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=shift $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
+	$(RETIME_VARS) RETIME_STEP=shift $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
 	    | tee $(LOGS)/retime_shift.log > /dev/null
 	@test -f $(BUILD)/retime_shift.odb || { echo "the shift hold round left no database, see $(LOGS)/retime_shift.log"; exit 1; }
-	$(ROUTER_ENV) $(RETIME_VARS) RETIME_STEP=timing $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
+	$(RETIME_VARS) RETIME_STEP=timing $(TIMED) $(OPENROAD) flow/retime.tcl 2>&1 \
 	    | tee $(LOGS)/retime_timing.log > /dev/null
 	@test -f $@ || { echo "the timing round left no database, see $(LOGS)/retime_timing.log"; exit 1; }
 $(BUILD)/final.odb: $(STAMPS)/final

@@ -32,6 +32,29 @@
 #         "guides": the nets keep the guides they have.
 #   Returns the nets that were routed, with any that the retries added.
 
+# Via boxes of the special wiring, and those of them that name no via. A
+# database that the retime stage's shift step wrote after its hold repair,
+# in a session run with jemalloc, read back with 232 of the power grid's
+# 245,548 via boxes gone and 2 naming no via, and the next sessions crashed
+# on it (run route-p8-12); the same step run with the C library's allocator
+# wrote the block whole. The legalization session compares its count with
+# the writer's (flow/legalize_session.tcl).
+proc special_via_boxes {} {
+    set total 0
+    set broken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                incr total
+                if {[$box getTechVia] eq "NULL" && [$box getBlockVia] eq "NULL"} { incr broken }
+            }
+        }
+    }
+    return [list $total $broken]
+}
+
 # Layers and capacity adjustments of the global route stage (groute.tcl)
 proc held_route_layers {} {
     set_routing_layers -signal M2-M7 -clock M4-M7

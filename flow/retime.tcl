@@ -178,12 +178,32 @@ proc legalize_changed {before} {
         set name [$inst getName]
         if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after_repair $name]
             && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked $name
         }
     }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # The legalization runs in a session of its own (flow/legalize_session.tcl
+    # says why), and the new places are set here, where the incremental
+    # global router sees the moves.
+    global build
+    set stem $build/legalize
+    set handle [open $stem.locked w]
+    puts $handle [join $locked \n]
+    close $handle
+    write_db $stem.in.odb
+    exec env LEGAL_IN=$stem.in.odb LEGAL_LOCKED=$stem.locked LEGAL_OUT=$stem.places \
+        LEGAL_SPECIAL_VIAS=[lindex [special_via_boxes] 0] \
+        openroad -no_init -exit -threads [ord::thread_count] flow/legalize_session.tcl >@ stdout 2>@ stderr
+    set handle [open $stem.places]
+    set places [split [string trim [read $handle]] \n]
+    close $handle
+    file delete $stem.in.odb $stem.locked $stem.places
+    foreach line $places {
+        lassign $line name x y orient
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "retime.tcl: legalized cell $name not in the block" }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
 
     set after [cell_states]
     set changed 0
