@@ -25,10 +25,12 @@ $(STAMPS)/eco_views: $(ECO)/final.odb always
 	$(call stamp,$< flow/common.tcl flow/views.tcl flow/views_extra.tcl flow/stream.py eco/cdec_eco_func.sdc $(CONSTRAINTS))
 
 # The pins move on the routed base, and the ECO's nets are routed again
-# incrementally under the router's memory settings.
+# with every other wire held. The session edits and writes the block with
+# the C library's allocator, as the base's repairing retime steps do (the
+# top Makefile says why).
 $(ECO)/routed.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS)
-	$(ROUTER_ENV) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
+	ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
 	    $(OPENROAD) eco/eco.tcl 2>&1 | tee $(LOGS)/eco.log > /dev/null
 	@test -f $@ || { echo "the ECO left no routed database, see $(LOGS)/eco.log"; exit 1; }
 
