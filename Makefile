@@ -120,7 +120,11 @@ $(STAMPS)/repair: $(BUILD)/routed.odb always
 CLOCK_DETOUR    ?= 3.0
 CLOCK_DETOUR_UM ?= 250
 TIMING_ROUNDS   ?= 0
-SHIFT_HOLD_ROUNDS ?= 1
+# The shift step is off: in run route-p8-12 its 750 hold buffers' held route
+# (1,310 nets) went from 1,430 violations to 178 after 16 iterations, then
+# rose to 353 and fell again in each cycle of 8, and was stopped after 30
+# (Run Record, section 24). Shift hold is open.
+SHIFT_HOLD_ROUNDS ?= 0
 RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) TIMING_ROUNDS=$(TIMING_ROUNDS) \
                  SHIFT_HOLD_ROUNDS=$(SHIFT_HOLD_ROUNDS) \
                  REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)

@@ -15,9 +15,9 @@ set ring_budget 5000
 set_case_analysis 0 [get_ports scan_mode]
 
 # scan_en low keeps its net to every scan flop out of the core budget. Shift
-# paths are timed under the shift constraints, and the flow repairs their
-# hold in that mode twice: after the clock tree on placement parasitics, and
-# on the routed block's extracted parasitics (flow/retime.tcl).
+# paths are timed under the shift constraints. The flow repairs their hold in
+# that mode after the clock tree, on placement parasitics; its routed round
+# (flow/retime.tcl) is off, so shift hold on the routed block is not repaired.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/cdec_common.sdc

@@ -23,8 +23,9 @@
 #   50 iterations and 72 minutes (43 violations); route-p8-7's detour, which
 #   the step is for, had 642.5 um.
 # RETIME_STEP=shift: retime_clock.odb to retime_shift.odb. With
-#   SHIFT_HOLD_ROUNDS at 1 (the default), one round of shift-mode hold repair
-#   on the extracted parasitics, and a held route of the nets it changed.
+#   SHIFT_HOLD_ROUNDS at 1 (0 by default, see the Makefile), one round of
+#   shift-mode hold repair on the extracted parasitics, and a held route of
+#   the nets it changed.
 # RETIME_STEP=timing: retime_shift.odb to retimed.odb. With TIMING_ROUNDS
 #   at 1 (0 by default, see below), one round of slew,
 #   capacitance, setup and hold repair on the extracted parasitics of the
@@ -227,13 +228,14 @@ proc legalize_changed {before} {
 
 # The clock stage repairs shift hold on placement parasitics only. After
 # routing, scan hops between flops on different leaf clock nets missed hold
-# by up to 86 ps at FF (run route-p8-11), so shift hold is repaired again
-# here on the routed block's extracted parasitics, and the new buffers are
-# routed with every other wire held.
+# by up to 86 ps at FF (run route-p8-11). This step repairs shift hold on
+# the routed block's extracted parasitics and routes the new buffers with
+# every other wire held; that route has not converged (the Makefile says
+# where), so the step is off by default.
 if {$step eq "shift"} {
     read_db $build/retime_clock.odb
     set block [ord::get_db_block]
-    set shift_rounds 1
+    set shift_rounds 0
     if {[info exists ::env(SHIFT_HOLD_ROUNDS)]} { set shift_rounds $::env(SHIFT_HOLD_ROUNDS) }
     if {$shift_rounds < 1} {
         append_summary "shift: no shift hold round (SHIFT_HOLD_ROUNDS 0)"
