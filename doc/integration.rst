@@ -66,11 +66,10 @@ Positions  Pins                            Note
 Position n lies at x0 + n x 0.432 um. The script derives x0 from the
 launch flops of the database it edits and writes it to
 ``build/flow/eco/reports/eco_summary.txt``. In the delivered ECO revision
-(run eco-p8-9 on the base database of run route-p8-9) x0 is 268.572 um, so
-the row runs to 285.420 um, under launch flops between x = 269.3 and
-279.9 um. Run eco-rt-7, on the older base of run retime-p8-7, had x0 at
-271.404 um: a neighbour that places against these pins takes them from the
-ECO's LEF of the same build.
+(run eco-p8-12 on the base database of run route-p8-12) x0 is 268.380 um, so
+the row runs to 285.228 um, under launch flops between x = 270.1 and 279.4 um.
+x0 follows the base's placement, so a neighbour that places against these
+pins takes them from the ECO's LEF of the same build.
 
 
 ----------
@@ -80,29 +79,28 @@ ECO's LEF of the same build.
 Both clocks enter on the north edge. Each has one tree of SLVT buffers,
 which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
-the OCV derates. The figures of each revision are taken by
-``scripts/check_clock.tcl`` on its extracted parasitics and are listed
-below: the base from run route-p8-9 (flow of commit 511912a), the ECO from
-run eco-rt-7, which was made on the older base of run retime-p8-7 (flow of
-commit 4d8d408) and has not been made again on route-p8-9. The clk figures
-miss both limits and are open: the first-level branch nets of the array's
-bank gates are long nets (6 to 11 leaf buffers across the spine, up to
-165.7 ps of wire delay and 497 ps of slew at SS in route-p8-9), and the
-latest registers sit behind them. The ECO does not touch the tree, so an
-ECO made on route-p8-9 would give the base's figures.
+the OCV derates. The figures below are taken by ``scripts/check_clock.tcl``
+on each revision's extracted parasitics, as ``scripts/check_eco.tcl`` runs
+it on both: the base from run route-p8-12 and the ECO revision from run
+eco-p8-12, made on it. The clk figures miss both limits
+and are open: the latest registers, ``u_array/g_path[7].two[1][*]``, hang
+on the region-4 copy of bank gate 4, whose 9 sinks are spread over a
+119.1 um half perimeter, so that its leaf net has 283.6 um of wire and
+264.9 ps of slew at TT. The ECO does not touch the tree, and both
+revisions give the same figures.
 
-=========  ======  ===============  =================  =============  ============
-Clock      Corner  Revision         Insertion maximum  Mean arrival   Skew
-=========  ======  ===============  =================  =============  ============
-clk        SS      base             470.8 ps           311.2 ps       221.9 ps
-clk        SS      ECO (eco-rt-7)   473.1 ps           321.9 ps       204.8 ps
-clk        FF      base             368.8 ps           227.3 ps       194.6 ps
-clk        FF      ECO (eco-rt-7)   371.9 ps           234.2 ps       179.9 ps
-ring_clk   SS      base             125.3 ps           120.4 ps       10.9 ps
-ring_clk   SS      ECO (eco-rt-7)   129.4 ps           124.3 ps       15.1 ps
-ring_clk   FF      base             86.0 ps            79.8 ps        13.9 ps
-ring_clk   FF      ECO (eco-rt-7)   92.6 ps            86.0 ps        18.0 ps
-=========  ======  ===============  =================  =============  ============
+=========  ======  =========  =================  =============  ============
+Clock      Corner  Revision   Insertion maximum  Mean arrival   Skew
+=========  ======  =========  =================  =============  ============
+clk        SS      base       572.0 ps           301.0 ps       350.2 ps
+clk        SS      ECO        572.0 ps           301.0 ps       350.2 ps
+clk        FF      base       474.2 ps           209.1 ps       316.9 ps
+clk        FF      ECO        474.2 ps           209.1 ps       316.9 ps
+ring_clk   SS      base       124.9 ps           118.6 ps       12.5 ps
+ring_clk   SS      ECO        124.9 ps           118.6 ps       12.5 ps
+ring_clk   FF      base       85.5 ps            78.6 ps        13.0 ps
+ring_clk   FF      ECO        85.5 ps            78.6 ps        13.0 ps
+=========  ======  =========  =================  =============  ============
 
 The neighbours balance their own trees to the block's mean arrival, because
 every port delay counts from it (section 3).
@@ -189,14 +187,14 @@ grid. The ECO changes no supply shape. The figures are listed below.
 =====  =====  ================  ========================
 Rail   Limit  Block's own drop  Left to the levels above
 =====  =====  ================  ========================
-VDD    3%     2.62%             0.38%
-VSS    3%     2.50%             0.50%
+VDD    3%     2.63%             0.37%
+VSS    3%     2.53%             0.47%
 =====  =====  ================  ========================
 
-The figures are the sign-off's static analysis of run route-p8-7, with the
-M6 straps at 8.64 um and the M9 pins as ideal sources. The clock round that
-followed added 80 buffers and changed no supply shape. An earlier run with
-the straps at 4.32 um, route-p8-4, gave 1.87% and 1.60%.
+The figures are the ir check of the delivered base's full sign-off, run
+route-p8-12 (``make signoff``, ``runs/route-p8-12/ir.txt``), on its grid
+as built: the M6 straps at 8.64 um and the M9 pins as ideal sources,
+0.70 V at TT.
 
 
 -------------------
@@ -244,136 +242,82 @@ and with each port's delay set to 0 from the clock edge at the clock pin,
 so that the setup constraint is the period less the setup slack, the hold
 constraint is the hold slack negated, and clock to output is the arrival
 at the port at the constraints' 10 fF load. The figures below are the
-worst port of each group, for the base's best routed database (run
-route-p8-7 after its clock round, views of commit 2748b1d's scripts)::
+worst port of each group, for the delivered base, run route-p8-12
+(``runs/route-p8-12/compare_liberty_slow.txt`` and ``_fast.txt``)::
 
    ports                     arc              SS model  SS block  FF model  FF block
-   llr_data                  setup            -135.4    -72.4     -146.3    -93.1
-   llr_data                  hold             223.7     257.4     198.0     223.6
-   llr_header, llr_valid     setup            -172.4    -111.6    -161.9    -109.6
-   llr_header, llr_valid     hold             218.2     252.6     195.1     220.8
-   dec_ready                 setup            66.3      131.6     5.1       60.1
-   dec_ready                 hold             209.2     239.7     167.2     190.7
-   ring_in                   setup            45.7      91.5      3.3       45.3
-   ring_in                   hold             60.8      76.2      56.1      69.4
-   dec_data, dec_tag         clock to output  613.6     645.4     388.8     409.0
-   dec_valid, last, crc_ok   clock to output  560.5     590.1     360.8     379.8
-   llr_ready                 clock to output  545.0     578.6     361.5     383.4
-   ring_out                  clock to output  326.6     347.6     183.8     195.3
+   llr_data                  setup            -99.1     -41.6     -103.3    -54.1
+   llr_data                  hold             200.4     226.8     156.7     176.8
+   llr_header, llr_valid     setup            -146.2    -92.8     -121.2    -74.2
+   llr_header, llr_valid     hold             195.4     222.0     153.5     173.6
+   dec_ready                 setup            16.6      78.9      -8.4      44.0
+   dec_ready                 hold             203.1     232.1     154.6     177.2
+   ring_in                   setup            55.6      100.9     13.1      54.6
+   ring_in                   hold             62.7      77.0      53.3      65.6
+   dec_data, dec_tag         clock to output  553.6     583.1     345.6     363.9
+   dec_valid, last, crc_ok   clock to output  588.3     618.8     363.7     382.8
+   llr_ready                 clock to output  455.2     481.0     283.5     299.6
+   ring_out                  clock to output  287.8     306.2     166.4     177.2
 
-Every model figure is the easier one, by 5.0% to 5.2% of clock to output
-(for example 645.4 / 613.6 = 1.052 at SS and 409.0 / 388.8 = 1.052 at FF),
+Every model figure is the easier one, by 5.2% to 6.5% of clock to output
+(for example 583.1 / 553.6 = 1.053 at SS and 363.9 / 345.6 = 1.053 at FF),
 and at the inputs by that share plus the clock uncertainty (35 ps setup,
 8 ps hold). So the models are written without the constraints' 5% OCV
 derate and clock uncertainty, and the level above must apply its own. The
-large hold constraints at the inputs (about 220 ps at SS) come from the
-base's late clock (mean arrival 324.2 ps, section 2). The TT model was
-written but not compared, since the comparison script loads the slow and
-fast corners only.
+large hold constraints at the inputs (about 200 ps at SS) come from the
+base's late clock (mean arrival 301.0 ps at SS, section 2). The TT model
+was written but not compared, since the comparison script loads the slow
+and fast corners only.
 
 
 ---------------------
 7 ECO Check Record
 ---------------------
 
-The ECO and its check have run on three stand-ins for the routed base,
-since no routed database of the current flow existed yet. The placed
-database of a development build has no clock tree and no fill, so fill was
-added to a copy of it. The clock-tree and global-route databases of a
-second build have the tree, and the second has guides but no wires. On the
-global-route database a copy of the script was taken through the routed
-branch with the detailed router left out. The runs are listed below.
-
-==========================  ====================================  ============================================
-Base                        Run                                   Result
-==========================  ====================================  ============================================
-Placed, with fill added     ``eco/eco.tcl``                       40 port buffers moved of 152,407 cells (0.03%), none resized or added, fill put back
-Placed, with fill added     sign-off ``frozen``, ``placement``    frozen passes (40 pin and 40 cell changes excepted), touched share 0.026%
-Clock tree                  ``eco/eco.tcl``                       40 port buffers moved of 164,134 cells (0.02%), none resized or added
-Clock tree                  ``scripts/check_eco.tcl``             53 passed, 6 failed, all six the base's clock tree
-Clock tree, after the ECO   sign-off ``--early``                  ``sdc``, ``constrained`` and ``exceptions`` pass on the ECO's constraints in both modes
-Global route                ``eco/eco.tcl``, no detailed route    40 port buffers moved of 166,776 cells, the 80 touched nets get new guides down to the south edge
-Clock tree, base as ECO     ``scripts/check_eco.tcl``             fails: pins off the south edge and out of order, row not under the output stage, touched count 0 against the reported 40
-Placed, no fill, no report  ``scripts/check_eco.tcl``             fails on the missing touched-cell report
-==========================  ====================================  ============================================
-
-The ECO was then run on routed bases. On the clock round's database of
-run route-p8-7 its placement part moved the 40 port buffers, but its
-detailed route failed twice: the full router re-routes every net (about
-2.5 hours), and the first held routes either lost the held wires or left
-corner-spacing and end-of-line errors against them (Nahcolite-CDEC Run
-Record, sections 15 and 16). The held route now copies the held wires into
-special wiring, checks its new wires in a session of its own and routes
-the nets that the checker names again, each route in a session of its own.
-
-The delivered ECO revision (run eco-p8-9) was made by ``make eco`` on the
-final database of run route-p8-9, the base of the landed commit, although
-the base still has open sign-off items (section 8). It moved 40 port
-buffers of 171,610 cells (0.02%), added none and resized one, and routed 80
-nets again with every other wire held, in about 17 minutes (6 threads).
-``scripts/check_eco.tcl`` on both revisions' extracted parasitics passes 51
-of its 59 items: the pins, their order and row, the other pins, the
-macros, the flops, the touched-cell count and both budgets' setup and hold
-at SS and FF. It fails only clk insertion and skew, on both revisions,
-since the ECO does not touch the tree (``runs/eco-p8-9/check_eco.txt``).
-The LLR input hold at FF, -13.0 ps on run eco-rt-7, is +37.4 ps here. The
-port slacks of the delivered ECO revision, on extracted parasitics:
+The delivered ECO revision, run eco-p8-12, was made by ``make eco`` (run
+within ``make signoff``) on the final database of run route-p8-12, the
+delivered base. It moves the 40 port buffers of the decoded output next
+to the new pins, adds none, and routes their 80 nets again with every
+other wire held; the router's checker found no marker after two rounds
+(``runs/eco-p8-12/eco.txt``). ``scripts/check_eco.tcl`` on both
+revisions' extracted parasitics passes 51 of its 59 items
+(``runs/eco-p8-12/check_eco.txt``). The 8 that fail are the clk tree's
+insertion and skew at SS and FF on both revisions (section 2), which the
+ECO does not touch. The port slacks of the delivered ECO revision, on extracted parasitics:
 
 =========================  ======  ===========  ===========
 Paths                      Corner  Setup (ps)   Hold (ps)
 =========================  ======  ===========  ===========
-Output flop to ``dec_*``   SS      +132.6       +156.1
-``dec_ready`` to enables   SS      +175.4       +76.8
-``llr_*`` to input flops   SS      +261.6       +80.6
-Output flop to ``dec_*``   FF      +267.2       +77.8
-``dec_ready`` to enables   FF      +310.8       +49.0
-``llr_*`` to input flops   FF      +371.1       +37.4
+Output flop to ``dec_*``   SS      95.9         179.9
+``dec_ready`` to enables   SS      180.4        66.0
+``llr_*`` to input flops   SS      281.4        40.8
+Output flop to ``dec_*``   FF      265.1        100.7
+``dec_ready`` to enables   FF      320.6        34.0
+``llr_*`` to input flops   FF      390.8        10.6
 =========================  ======  ===========  ===========
 
-The earlier ECO revision, run eco-rt-7 on the base of run retime-p8-7, moved
-the same 40 port buffers of 163,075 cells in 17 minutes and passed 50 of the
-59 items; it failed the LLR input hold at FF (-13.0 ps) besides the clock
-items.
-
-The figures below, from the stand-ins, are kept for the record.
-
-On the clock-tree stand-in both revisions share the clock miss, 434.1 ps of
-insertion at SS and 136.1 ps of skew, so the check fails there as it must.
-The port slacks of both revisions under the ECO's budgets are compared
-below. They rest on placement estimates with propagated clocks, and the
-base's pins are on the east edge.
-
-=========================  ======  =========  ============  ============
-Paths, setup               Corner  Base (ps)  ECO (ps)      Change (ps)
-=========================  ======  =========  ============  ============
-Output flop to ``dec_*``   SS      253.3      191.7         -61.6
-``dec_ready`` to enables   SS      183.4      132.5         -50.9
-``llr_*`` to input flops   SS      321.8      321.8         0
-Output flop to ``dec_*``   FF      366.2      331.7         -34.5
-``dec_ready`` to enables   FF      328.4      296.9         -31.5
-=========================  ======  =========  ============  ============
-
-Hold on the same paths is at least 6.0 ps in both revisions, on the LLR
-inputs at FF, which the ECO does not touch.
+The ECO's earlier trials, on stand-in and routed bases of older runs, are
+in Nahcolite-CDEC Run Record.
 
 
 ------------
 8 Open Items
 ------------
 
-Both revisions were signed off in release 1.0 (commit df68b48) with open
-items; neither is signed off. The items below are open in both, and each
-has a row with its figure in ``signoff/pending``.
+Neither revision is signed off: both full sign-offs, of runs route-p8-12
+and eco-p8-12, end SIGNOFF OPEN. The items below are open in both, and
+each has a row with its figure in ``signoff/pending``.
 
-- Setup (-556 ps at SS), hold (-140 ps at SS, -139 ps at FF), slew (1,847
-  pins at SS) and capacitance (27 pins) on the routed parasitics. A
-  neighbour balanced to the block should allow for the hold misses at the
-  block's port registers until they are mended.
-- The clk tree: insertion 473.1 ps at SS and 371.9 ps at FF, skew 204.8
-  and 179.9 ps (section 2), clock slew 121.9 ps at TT on 90 clock pins, and
-  port skew 66.0 ps at SS against 55.6 ps. The port budgets of section 3
-  count from the mean arrival, 321.9 ps at SS and 234.2 ps at FF.
-- In the ECO revision, hold on ``llr_data[3]`` at FF (-13.0 ps), a base
-  path that the ECO does not touch.
+- Setup (-358 ps at SS, -24 ps at FF), hold (-161 ps at SS, -207 ps at
+  FF), slew (752 pins at SS) and one capacitance pin on the routed
+  parasitics. A neighbour balanced to the block should allow for the hold
+  misses at the block's registers until they are mended.
+- Shift-mode hold: 211 scan inputs on the 16 clk chains miss hold at FF
+  (40 at SS), by up to 207 ps, so patterns shifted at any tester clock are
+  corrupted on those chains until the block is mended.
+- The clk tree: insertion 572.0 ps at SS and 474.2 ps at FF, skew 350.2
+  and 316.9 ps (section 2), and clock slew 264.9 ps at TT on 46 clock
+  pins, all at bank gate 4's region-4 copy. The port budgets of section 3
+  count from the mean arrival, 301.0 ps at SS and 209.1 ps at FF.
 - The fake SRAMs have typical timing views only, so every path through
   them is an estimate.

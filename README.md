@@ -9,99 +9,102 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run route-p8-11, signal metal, macros labelled](doc/routed.png)
+![Routed block of run route-p8-12, signal metal, macros labelled](doc/routed.png)
 
 The picture shows the signal metal of the base revision's routed block
-(run route-p8-11, flow of commit ec3779b): M3 blue, M4 red, M5 green, M6
-orange and M7 purple, with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs, EXT extrinsic RAMs,
-SCHED schedule RAM, PSUM and DEC register files). It is drawn from the
-run's GDS by `flow/routed_picture.py` (`make routed-picture`). Global
-routing sends the critical nets to the layers of least resistance, so
-M7 is dense over the spine between the two LLR RAM columns, and M6 carries
-the west-to-east traffic.
+(run route-p8-12): M3 blue, M4 red, M5 green, M6 orange and M7 purple,
+with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs,
+EXT extrinsic RAMs, SCHED schedule RAM, PSUM and DEC register files). It
+is drawn from the run's GDS by `flow/routed_picture.py` (`make
+routed-picture`). Global routing sends the critical nets to the layers of
+least resistance, so M7 is dense over the spine between the two LLR RAM
+columns, and M6 carries the west-to-east traffic.
 
-The design is **not signed off**. The RTL was mended after run route-p8-11
-(RTL freeze, below), so the signed-off layouts below are of the RTL before
-the mends, and their sign-off's rtl check would now fail. Run route-p8-12
-lays the mended RTL out with the scan chains kept within clock branches
-and a routed shift-hold round. Its detailed route ended with no router error after 19 iterations, and
-the flow's own timing on its extracted parasitics reads setup -358 ps and
-hold -207 ps (both corners in one session, not a sign-off figure). The
-hold misses are 288 scan inputs, the worst at
-u_array/g_path[7].two[1][1]/SI; the retime stage's shift step repaired
-them to +5.1 ps with 750 hold buffers, whose legalization had run for
-25 minutes on one thread without ending when this was written. The run has no views and no sign-off yet, and the
-ECO revision has not been made on it (Run Record, section 24).
-Two revisions have been through the full sign-off, each with the
-verdict SIGNOFF OPEN: the base revision with today's pins (run route-p8-11), and the ECO revision, which
-moves the 40 decoded-output pins to the south edge and tightens two port
-budgets (Integration Notes, sections 1.2 and 3), made as run eco-p8-11
-on route-p8-11's final database. Run route-p8-11 copies each clock gate down to leaf size (regions of 25
-um and 12 sinks, 301 gates) and gives the copies' test enable its
-repeaters (Run Record, section 22). Its full sign-off found slack, clocks
-and electrical open and the router's one remaining error; the retime
-stage now routes that net again, and the sign-off of the mended database
-is SIGNOFF OPEN with 25 checks passed; the ECO revision's is SIGNOFF
-OPEN with 26 (Targets; Run Record, section 23). Both revisions
-miss setup, hold, the clock tree and the electrical limits. Release 1.0
-(commit df68b48, runs retime-p8-7 and eco-rt-7) was made before
-route-p8-9 and is described under Release. The history of every run is
-in the Run Record (`runs/README.rst`).
+The design is **not signed off**. Two revisions of the RTL of the last
+freeze (commit 28f717e) have been through the full sign-off, each with the
+verdict SIGNOFF OPEN: the base revision with today's pins (run
+route-p8-12), and the ECO revision, which moves the 40 decoded-output pins
+to the south edge and tightens two port budgets (Integration Notes,
+sections 1.2 and 3), made as run eco-p8-12 on route-p8-12's final
+database. The base passes 24 checks, among them rtl, equiv, gatesim, DRC,
+LVS, routing and IR drop, and the ECO revision 25, the same and frozen; both
+miss setup, hold, clock slew and the slew and capacitance limits (Targets).
+Those sign-offs ran in a second checkout of commit 6da5b12 outside the
+project folder, where the lock check had nothing to compare; `signoff run
+--only lock` from the project folder passes for both.
+
+Run route-p8-12 keeps the scan chains within clock branches, and its
+detailed route ended with no router error. Its worst figures come from one
+clock branch: the region-4 copy of bank gate 4 clocks
+u_array/g_path[7].two[1][*] 572 ps after the clock edge at SS, because
+its sinks are spread over a 119 um half perimeter where a region is 25
+um; they carry the worst hold (-207 ps at FF, scan hops and data pins),
+the clock slew and the clock tree's misses. Shift-mode hold is missed on
+211 scan inputs at FF across the 16 clk chains: the retime stage's routed
+shift-hold step repaired them, but its held route did not converge, so it
+is off and the miss is listed (Run Record, section 24). Release 1.0
+(commit df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9
+and is described under Release. The history of every run is in the Run
+Record (`runs/README.rst`).
 
 ## Targets
 
-Figures of the base come from its full sign-off (`make signoff-base` in the
-checkout at commit ec3779b, on the stages of run route-p8-11 with its
-router error mended, Run Record, section 23; `runs/route-p8-11/signoff.txt`),
-those of the ECO revision from its sign-off on run eco-p8-11 (on the same
-database, `runs/eco-p8-11/signoff.txt`), unless the row names another run. Timing is in the `func` mode
-at SS (0.63 V, 100 C) unless a corner is named.
+Figures of the base come from its full sign-off (`make -k -j 3
+SIGNOFF_JOBS=5 signoff` on the stages of run route-p8-12;
+`runs/route-p8-12/signoff.txt`), those of the ECO revision from its
+sign-off in the same run (eco-p8-12, `runs/eco-p8-12/signoff.txt`), unless
+the row names another run. Timing is in the `func` mode at SS (0.63 V,
+100 C) unless a corner is named.
 
-| Target | Limit | Base revision (route-p8-11) | ECO revision (eco-p8-11, on route-p8-11) |
+| Target | Limit | Base revision (route-p8-12) | ECO revision (eco-p8-12, on route-p8-12) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -416 ps (1,970 endpoints, TNS -247.3 ns), -203 ps at TT, -94 ps at FF (open; -392 ps in route-p8-10, -378 ps in route-p8-9) | the base's figures and paths (open) |
-| Hold | 0 ps | -55 ps at SS (93 endpoints), -69 ps at TT (342), -86 ps at FF (781; 1,515 in route-p8-10), alike in the func and shift modes (open). At SS and TT the misses are scan hops between flops under different gate copies (worst u_array/g_path[7].eight[7][4] to g_path[7].two[0][7]/SI), so patterns shifted through those chains would be corrupted; at FF the worst is an SRAM address (u_input/read_address into u_chan_ram1). The scan shift simulation runs without delays and cannot see these | the base's figures and paths (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 1,021 pins over 320 ps at SS, the worst 1.13 ns at buffers of an LLR write-data select net; no capacitance miss (open; 966 and 1 in route-p8-10) | the base's nets (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 204.4 ps on 108 of 12,090 pins (open; 420.7 ps on 210 in route-p8-10); port skew passes | 204.4 ps on 108 pins, the base's tree; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 376.2 ps at SS, 285.7 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 460.4 ps in route-p8-10) | 376.2 and 285.7 ps, the base's tree, which the ECO does not touch (open at SS) |
-| Clock skew | 80 ps | clk 140.9 ps at SS, 124.0 ps at FF; ring_clk 10.8 ps (open; 215.1 ps in route-p8-10) | 140.9 and 124.0 ps (open) |
-| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload at RTL freeze, 45330f5) | the same RTL |
+| Core clock | 1,111 ps at SS | setup -358 ps (1,681 endpoints, TNS -194.0 ns), -142 ps at TT, -24 ps at FF, the worst from the east LLR RAM's read data into the turbo windows (open; -416 ps in route-p8-11) | -360 ps (1,681 endpoints), -144 ps at TT, -26 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -161 ps at SS (56 endpoints), -189 ps at TT (180), -207 ps at FF (621: 211 scan inputs, 246 SRAM input pins, 164 other data pins), alike in the func and shift modes (open; -86 ps at FF in route-p8-11). The worst are behind bank gate 4's late region-4 copy: the scan hop u_array/g_path[7].two[1][5] to two[1][1]/SI and, at FF, the data pins of g_path[7].two[1][*] | the base's figures and paths (open) |
+| Shift-mode hold on the scan chains | 0 ps | 40 scan inputs miss at SS on 12 of the 16 clk chains, 139 at TT and 211 at FF on all 16, worst -207 ps at FF; patterns shifted through them would be corrupted, and the scan shift simulation, run without delays, cannot see it (`runs/route-p8-12/shift_hold_chains.txt`) (open) | the base's chains (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 752 pins over 320 ps at SS, the worst 828 ps; 1 capacitance pin, 23.94 fF against 23.04 fF (open; 1,021 and 0 in route-p8-11) | the base's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 264.9 ps on 46 of 12,107 pins, on bank gate 4's region-4 leaf (open; 204.4 ps on 108 in route-p8-11); port skew passes | the base's tree; port skew passes under the ECO's budgets (open) |
+| Clock insertion delay | 350 ps | clk 572.0 ps at SS, 474.2 ps at FF; ring_clk 124.9 ps (`scripts/check_clock.tcl`) (open; 376.2 ps in route-p8-11) | the base's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 350.2 ps at SS, 316.9 ps at FF; ring_clk 12.5 ps (open; 140.9 ps in route-p8-11) | the base's tree (open) |
+| Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload of the sign-off) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
-| Standard cells | about 160,000; 320,000 at most | 160,337 synthesized; the size check counts 142,113 | 40 port buffers moved, none added (0.02% of 170,305; at most 3%) |
-| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 56.8% of the core used (cell area 21,784 um2 and the macros) | unchanged |
-| Global-route overflow | 0 | 23 (open; 28 in route-p8-10, 50 in route-p8-7) | incremental route of its 80 nets |
-| Detailed routing | no violations | 1 M2 spacing error left by the router after 64 iterations, at the east LLR RAM's pin edge; the retime stage's held route of that net cleared it, and the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after three rounds; the sign-off's routing check passes (6 of 6) |
+| Standard cells | about 160,000; 320,000 at most | 160,890 synthesized; the size check counts 142,639 | 40 port buffers moved, none added (0.02% of 169,618; at most 3%) |
+| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 57.0% of the core used (cell area 21,769 um2 and the macros) | unchanged |
+| Global-route overflow | 0 | 16 (open; 23 in route-p8-11) | incremental route of its 80 nets |
+| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after two rounds; the sign-off's routing check passes (6 of 6) |
 | DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
-| Static IR drop | 3% per rail | ir check passes (2 of 2; static, M9 pins as ideal sources) | ir check passes |
-| SLVT share | 28% of cells at most | 3.4% (5,801 of 170,293 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +17.4 ps at FF (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's) |
+| Static IR drop | 3% per rail | VDD 2.63%, VSS 2.53% (ir check, 2 of 2; static at TT, M9 pins as ideal sources) | VDD 2.63%, VSS 2.53% (ir check, 2 of 2) |
+| SLVT share | 28% of cells at most | 3.7% (6,195 of 169,606 cells, `scripts/check_floorplan.tcl`) | the same cells |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +10.6 ps at FF the closest (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's insertion and skew) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | missed: run route-p8-12 took 5 h 5 min from an empty build to the end of its repair stage (detailed route 3 h 20 min), and the sign-off of both revisions with the own checks about 1.6 hours more, so about 7 hours (open) | |
+| `make signoff` from a clean checkout | 6 hours | missed: run route-p8-12 took 5 h 5 min from an empty build to the end of its repair stage (detailed route 3 h 20 min), the retime, final and views stages 16 minutes more, and the sign-off of both revisions with the ECO build and the own checks 2 h 11 min (7,854 s), so about 7 h 30 min (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
 ## Closed and open
 
 Closed: the NR K-bit interleaver and its CRC order; the rtl check (every
-register paired); the planned size; the outline; the static drop; the
-sign-off's DRC deck, LVS and routing checks on both revisions; the port skew of the clocks check; the
-capacitance limit on the base; the ECO revision's pins, frozen objects,
-touched-cell count and equivalence; the hand-off views of both revisions
-(`make views`, `make eco-views`).
+register paired) on the mended RTL; the planned size; the outline; the
+static drop; detailed routing with no router error; the sign-off's DRC
+deck, LVS and routing checks on both revisions; the port skew of the
+clocks check; the ECO revision's pins, frozen objects, touched-cell count
+and equivalence; the hand-off views of both revisions (`make views`,
+`make eco-views`).
 
-Open, each in `signoff/pending` with its figure: setup, hold and slew on
-routed parasitics; the clock tree (insertion at SS, skew, clock slew);
-global-route overflow (23); the ECO's own check; and the time of `make
-signoff` from an empty build. The gate copies of leaf size (route-p8-11)
-halved the hold misses and the clock slew of route-p8-10 and took clk
-insertion at FF under its limit, while setup got 24 ps worse on the LLR
-RAMs' read paths, which the later capture clock had partly hidden (Run
-Record, sections 22 and 23). The tree builder still puts two buffer
-levels below each copy and three delay buffers at the register tree's
-root. Repair on the routed block has now failed three times: twice with
-only the changed nets routed (Run Record, section 16), and once as the
-repair stage's own round, whose incremental global route of 9,200 nets had
-not ended after 1 h 50 min (section 23).
+Open, each in `signoff/pending` with its figure: setup, hold (the shift
+mode's scan-chain hold among it) and slew on routed parasitics, and one
+capacitance pin; the clock tree (insertion, skew, clock slew);
+global-route overflow (16); the ECO's own check; and the time of `make
+signoff` from an empty build. Most of the hold misses, the clock slew and
+the tree's insertion and skew come from one gate copy: the region-4 copy
+of bank gate 4 has sinks spread over a 119 um half perimeter, so its leaf
+net has 283.6 um of wire for 9 sinks and its registers are clocked up to
+572 ps after the edge at SS, against a mean of 301 ps. That net stayed
+under the retime stage's detour bars (three times the half perimeter and
+250 um). Repair on the routed block has now failed four times: twice
+with only the changed nets routed (Run Record, section 16), once as the
+repair stage's own round (section 23), and once as the retime stage's
+shift-hold step, whose held route of 1,310 nets cycled between 178 and
+353 violations (section 24).
 
 ## Release
 
@@ -116,15 +119,15 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | ECO (`signoff/cdec_eco.toml`) | SIGNOFF OPEN | 26 checks, frozen, equiv and rtl among them | slack, clocks, electrical |
 | Own checks | scan shift (17 chains, simulated without delays), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
-Release 1.0 predates run route-p8-9. The landed commit's base revision is
-route-p8-11, whose full sign-off is in the Targets table; no release run
-has been made of it.
+Release 1.0 predates run route-p8-9. The landed commit's revisions are
+route-p8-12 and eco-p8-12, whose full sign-offs are in the Targets table;
+no release run has been made of them.
 
 **The block is not signed off.** `signoff run --release` was not run,
 since the pending list is not empty. Every item still open is in
 `signoff/pending`: cdec and cdec_eco slack, clocks and electrical, the
-clock tree, global-route overflow, the ECO's own check, the sign-off time
-and this release.
+shift-mode hold, the clock tree, global-route overflow, the ECO's own
+check, the sign-off time and this release.
 
 ## Running
 
@@ -134,24 +137,18 @@ Icarus Verilog, KLayout and Python 3, as on the machine image, and Debian's
 `libjemalloc2` for the router.
 
 Host: 15 cores, and at least 64 GB of memory and swap together (the route
-target checks it): the detailed router peaked at 48.9 GB on 14 threads in
-run route-p8-9 (46.6 GiB on 8 in route-p8-7), so a 47 GB machine needs a
-swap file (a 40 GB one served). Stage times of run route-p8-9 on this
-machine (`runs/route-p8-9/route.txt`), 7 threads to global routing, 14 for
-detailed routing and 8 after: synthesis 6 minutes, floorplan 0.5,
-placement 26, clock tree 19, global route 13, detailed route 1 h 25 min
-(2 h 55 min on 10 threads in route-p8-10 and on 14 in route-p8-11, at the
-same 49 GB peak), repair (extraction) 6, retime 15 (9 in route-p8-11, one
-net routed again), final 6, views 12; about 3 hours in all. Run
-route-p8-12, from an empty build on 8 threads and 14 for detailed
-routing, took 8 minutes for synthesis, 21 for placement, 25 for the clock
-tree and its shift-hold repair, 44 for global route, 3 h 20 min for
-detailed route and 6 for the repair stage (`runs/route-p8-12/`).
-The ECO and its final stage and views took about 37 minutes on the older
-base (run eco-rt-7). The sign-off of both revisions with the own checks
-took 5,663 s (1 h 34 min) on built stages in the release run, beside the
-ECO's build, so `make signoff` from an empty build should take about 5.2
-hours; it has not been timed from an empty build.
+target checks it): the detailed router peaked at 49.0 GB on 14 threads in
+run route-p8-12 (48.9 GB in route-p8-9, 46.6 GiB on 8 in route-p8-7), so a
+47 GB machine needs a swap file (a 40 GB one served). Run route-p8-12, from
+an empty build on 8 threads and 14 for detailed routing, took 8 minutes
+for synthesis, 21 for placement, 25 for the clock tree and its shift-hold
+repair, 44 for global route, 3 h 20 min for detailed route, 6 for the
+repair stage (`runs/route-p8-12/`), and 15 for the retime, final and views
+stages on 4 threads. The ECO and its final stage and views took 32
+minutes, beside the base's sign-off, and the sign-off of both revisions
+with the own checks 2 h 11 min in all (`make -k -j 3 SIGNOFF_JOBS=5
+signoff`, 7,854 s). So `make signoff` from an empty build takes about
+7 h 30 min.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -197,8 +194,12 @@ stage then routes again, with every other wire held (`flow/held_route.tcl`),
 the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
 perimeter and `CLOCK_DETOUR_UM` (250 um), and, with `TIMING_ROUNDS` at 1, runs one timing round on
 `REPAIR_TNS` of the failing endpoints (0 by default, since its route has
-not converged); after each held route the router's checker looks at the
-new wires and the nets it names are routed again. Each stage's wall time
+not converged). With `SHIFT_HOLD_ROUNDS` at 1 it runs a shift-mode hold
+repair of the scan inputs first (0 by default, since the held route of
+its buffers has not converged either). The new cells are legalized in a
+session of their own (`flow/legalize_session.tcl`). After each held route
+the router's checker looks at the new wires and the nets it names are
+routed again. Each stage's wall time
 and peak memory are appended to `build/flow/logs/stage_times.txt`.
 
 ## RTL freeze
