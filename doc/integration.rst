@@ -84,9 +84,9 @@ on each revision's extracted parasitics, as ``scripts/check_eco.tcl`` runs
 it on both: the base from run route-p8-12 and the ECO revision from run
 eco-p8-12, made on it. The clk figures miss both limits
 and are open: the latest registers, ``u_array/g_path[7].two[1][*]``, hang
-on the region-4 copy of bank gate 4, whose 9 sinks are spread over a
-119.1 um half perimeter, so that its leaf net has 283.6 um of wire and
-264.9 ps of slew at TT. The ECO does not touch the tree, and both
+on the region-4 copy of bank gate 4, whose 16 sinks span 64.6 x 57.0 um,
+so that one of its leaf nets has 283.6 um of wire for 8 sinks and 264.9
+ps of slew at TT. The ECO does not touch the tree, and both
 revisions give the same figures.
 
 =========  ======  =========  =================  =============  ============

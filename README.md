@@ -37,8 +37,8 @@ Run route-p8-12 keeps the scan chains within clock branches, and its
 detailed route ended with no router error. Its worst figures come from one
 clock branch: the region-4 copy of bank gate 4 clocks
 u_array/g_path[7].two[1][*] 572 ps after the clock edge at SS, because
-its sinks are spread over a 119 um half perimeter where a region is 25
-um; they carry the worst hold (-207 ps at FF, scan hops and data pins),
+its 16 sinks span 64.6 x 57.0 um where a region is 25 um (a group of
+fewer than 24 sinks is not split); they carry the worst hold (-207 ps at FF, scan hops and data pins),
 the clock slew and the clock tree's misses. Shift-mode hold is missed on
 211 scan inputs at FF across the 16 clk chains: the retime stage's routed
 shift-hold step repaired them, but its held route did not converge, so it
@@ -96,8 +96,9 @@ capacitance pin; the clock tree (insertion, skew, clock slew);
 global-route overflow (16); the ECO's own check; and the time of `make
 signoff` from an empty build. Most of the hold misses, the clock slew and
 the tree's insertion and skew come from one gate copy: the region-4 copy
-of bank gate 4 has sinks spread over a 119 um half perimeter, so its leaf
-net has 283.6 um of wire for 9 sinks and its registers are clocked up to
+of bank gate 4 has 16 sinks over 64.6 x 57.0 um, since the region split
+stops at groups of fewer than 24 sinks (93 of the 321 gates and copies
+span more than 25 um), so its leaf net has 283.6 um of wire for 8 sinks and its registers are clocked up to
 572 ps after the edge at SS, against a mean of 301 ps. That net stayed
 under the retime stage's detour bars (three times the half perimeter and
 250 um). Repair on the routed block has now failed four times: twice
