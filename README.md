@@ -34,8 +34,9 @@ project folder, where the lock check had nothing to compare; `signoff run
 --only lock` from the project folder passes for both.
 
 Run route-p8-12 keeps the scan chains within clock branches, and its
-detailed route ended with no router error. Its worst figures come from one
-clock branch: the region-4 copy of bank gate 4 clocks
+detailed route ended with no router error. Its worst setup path runs from
+the east LLR RAM's read data into the turbo windows; its worst hold and
+clock figures come from one clock branch: the region-4 copy of bank gate 4 clocks
 u_array/g_path[7].two[1][*] 572 ps after the clock edge at SS, because
 its 16 sinks span 64.6 x 57.0 um where a region is 25 um (a group of
 fewer than 24 sinks is not split); they carry the worst hold (-207 ps at FF, scan hops and data pins),
