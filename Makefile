@@ -78,8 +78,11 @@ $(STAMPS)/floorplan: $(BUILD)/synth.v always
 PLACE_REPAIR ?= 1
 
 # Each clock gate is copied once for each region of its sinks, at most
-# CLOCK_GATE_REGION um across and never below CLOCK_GATE_MIN_SINKS sinks
-# (flow/cts.tcl). The scan stitch at placement keeps each region's flops
+# CLOCK_GATE_REGION um across: a group is halved at the median while each
+# half keeps CLOCK_GATE_MIN_SINKS sinks, and cut where its parts are least
+# wide below that (flow/cts.tcl, split_region in flow/common.tcl). Until run
+# route-p8-13 a group of fewer than twice CLOCK_GATE_MIN_SINKS sinks was
+# never split, however wide. The scan stitch at placement keeps each region's flops
 # together in a chain. Of regions of 50, 70 and 90 um, 50 um gave the best
 # slack and the least skew at global route (run route-p8-10). Copies of leaf
 # size, 25 um and 12 sinks, took the latest register 79 ps earlier and the
@@ -254,10 +257,11 @@ ci:
 
 # The project's own checks run on the routed block: scan shift through the
 # routed netlist, clock insertion and skew at each corner on the extracted
-# parasitics, the floorplan and scan targets, the four-state run, and each
+# parasitics, the floorplan and scan targets, the span of each clock gate's
+# sinks against its region, the four-state run, and each
 # of these once more on a bad input, where it must fail.
-.PHONY: own-checks own-scan own-clock-slow own-clock-fast own-floorplan own-fourstate own-selftest
-own-checks: own-scan own-clock-slow own-clock-fast own-floorplan own-fourstate own-selftest
+.PHONY: own-checks own-scan own-clock-slow own-clock-fast own-floorplan own-gate-regions own-fourstate own-selftest
+own-checks: own-scan own-clock-slow own-clock-fast own-floorplan own-gate-regions own-fourstate own-selftest
 
 # Each check is a target of its own, so that with make -k all of them run
 # and the first failure does not hide the rest.
@@ -267,10 +271,12 @@ own-clock-slow own-clock-fast: own-clock-%: $(VIEWS)/cdec.gds
 	CORNER=$* SPEF=$(VIEWS)/cdec.spef $(OPENROAD) scripts/check_clock.tcl 2>&1 | tee $(LOGS)/check_clock_$*.log
 own-floorplan: $(VIEWS)/cdec.gds
 	PLACED_ODB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_final.log
+own-gate-regions: $(VIEWS)/cdec.gds
+	$(CTS_VARS) $(OPENROAD) scripts/check_gate_regions.tcl 2>&1 | tee $(LOGS)/check_gate_regions.log
 own-fourstate:
 	tests/fourstate/run.sh 2>&1 | tee $(LOGS)/fourstate.log
 own-selftest: $(VIEWS)/cdec.gds
-	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb \
+	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb $(CTS_VARS) \
 	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
 
 # Both revisions are signed off, with the own checks. `make -k -j 3 signoff`

@@ -168,32 +168,71 @@ proc check_supplies {} {
 # ----------------------------------------------------------------------------
 
 # A clock gate's sinks, each {pin x y} in um, split into regions at most
-# size um across by halving at the median along the longer side, never below
-# min_sinks sinks. The clock stage gives each region a copy of the gate, and
-# the scan stitch keeps each region's flops together in a chain.
+# size um across. The clock stage gives each region a copy of the gate, and
+# the scan stitch keeps each region's flops together in a chain. A group of
+# at least twice min_sinks sinks is halved at the median along its longer
+# side, which keeps the large branches even. A smaller group that is still
+# wider than size is cut where the larger of its two parts' spans is least,
+# which falls in the widest gap between clusters of sinks, or in the middle
+# of an even spread. Until run route-p8-12 such groups were never split: 93
+# of its 321 gates and copies spanned more than 25 um, bank gate 4's region-4
+# copy 64.6 x 57.0 um, and that copy's leaf wire made the latest registers
+# and the worst hold (Run Record, section 24).
 set clock_gate_region 70.0
 set clock_gate_min_sinks 32
 if {[info exists ::env(CLOCK_GATE_REGION)]} { set clock_gate_region $::env(CLOCK_GATE_REGION) }
 if {[info exists ::env(CLOCK_GATE_MIN_SINKS)]} { set clock_gate_min_sinks $::env(CLOCK_GATE_MIN_SINKS) }
 
+# Width and height (um) of the box around sinks {pin x y}
+proc region_span {sinks} {
+    set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
+    set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
 proc split_region {sinks size min_sinks} {
-    set xs {}
-    set ys {}
-    foreach sink $sinks {
-        lappend xs [lindex $sink 1]
-        lappend ys [lindex $sink 2]
-    }
-    set xs [lsort -real $xs]
-    set ys [lsort -real $ys]
-    set width  [expr {[lindex $xs end] - [lindex $xs 0]}]
-    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {($width <= $size && $height <= $size) || [llength $sinks] < 2 * $min_sinks} {
+    lassign [region_span $sinks] width height
+    if {[llength $sinks] < 2 || ($width <= $size && $height <= $size)} {
         return [list $sinks]
     }
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $size $min_sinks] \
-        [split_region [lrange $sorted $half end] $size $min_sinks]]
+    set count [llength $sorted]
+    if {$count >= 2 * $min_sinks} {
+        set cut [expr {$count / 2}]
+    } else {
+        # Bounding boxes of every prefix and suffix of the sorted sinks
+        set prefix {}
+        set box {}
+        foreach sink $sorted {
+            lassign $sink pin x y
+            set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
+                [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+            lappend prefix $box
+        }
+        set suffix {}
+        set box {}
+        foreach sink [lreverse $sorted] {
+            lassign $sink pin x y
+            set box [expr {$box eq "" ? [list $x $y $x $y] : [list [expr {min([lindex $box 0], $x)}] \
+                [expr {min([lindex $box 1], $y)}] [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+            set suffix [linsert $suffix 0 $box]
+        }
+        set cut 0
+        set best 1e18
+        for {set k 1} {$k < $count} {incr k} {
+            lassign [lindex $prefix [expr {$k - 1}]] x0 y0 x1 y1
+            lassign [lindex $suffix $k] u0 v0 u1 v1
+            set cost [expr {max($x1 - $x0, $y1 - $y0, $u1 - $u0, $v1 - $v0)}]
+            # Ties go to the more even cut
+            set cost [expr {$cost + 1e-6 * abs(2 * $k - $count)}]
+            if {$cost < $best} {
+                set best $cost
+                set cut $k
+            }
+        }
+    }
+    return [concat [split_region [lrange $sorted 0 [expr {$cut - 1}]] $size $min_sinks] \
+        [split_region [lrange $sorted $cut end] $size $min_sinks]]
 }
 
 # ----------------------------------------------------------------------------

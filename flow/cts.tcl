@@ -17,15 +17,21 @@ set block [ord::get_db_block]
 # from x = 38 to 241 um, so their first-level branch nets crossed the spine
 # and added up to 166 ps of routed wire (run route-p8-9). Each gate's sinks
 # are therefore split into regions at most clock_gate_region um across, by
-# halving at the median along the longer side, never below
-# clock_gate_min_sinks sinks; each region gets a copy of the gate at its
+# halving at the median along the longer side while a half keeps
+# clock_gate_min_sinks sinks, and at the least wide cut below that
+# (split_region in flow/common.tcl); each region gets a copy of the gate at its
 # sinks' centroid, on the same clock, enable and test enable, so that the
 # tree below a gate stays inside its region.
 
+# The regions are cut 1 um inside their size: legalization after the copies
+# go in moved 14 registers by up to 0.54 um in run route-p8-12, and no
+# register moved after that stage, so the routed block keeps every copy's
+# sinks within the region (scripts/check_gate_regions.tcl).
+set clock_gate_margin 1.0
 set dbu [$block getDbUnitsPerMicron]
 set gate_report $reports/clock_gates.txt
 set handle [open $gate_report w]
-puts $handle "# clock gates by region (flow/cts.tcl): at most $clock_gate_region um across, at least $clock_gate_min_sinks sinks"
+puts $handle "# clock gates by region (flow/cts.tcl): at most $clock_gate_region um across, cut at [expr {$clock_gate_region - $clock_gate_margin}] um, halved at the median from [expr {2 * $clock_gate_min_sinks}] sinks"
 puts $handle "# gate, sinks, centroid x and y, region width and height (um)"
 set gates {}
 foreach inst [$block getInsts] {
@@ -41,7 +47,7 @@ foreach gate $gates {
         lassign [$pin getAvgXY] found x y
         lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
-    set regions [split_region $sinks $clock_gate_region $clock_gate_min_sinks]
+    set regions [split_region $sinks [expr {$clock_gate_region - $clock_gate_margin}] $clock_gate_min_sinks]
     set index 0
     foreach region $regions {
         set sum_x 0.0
@@ -198,6 +204,14 @@ foreach inst [$block getInsts] {
         }
         if {$driver eq ""} break
     }
+}
+
+# A gate copy whose region holds an SRAM and only a few registers gets no
+# tree buffer, and its registers hang on its output net itself (run
+# route-p8-13: a turbo gate copy with one SRAM and two registers), so each
+# SRAM's own clock net is a candidate too.
+foreach {pin root} $sram_clock_pins {
+    dict set tree_nets $root $root
 }
 
 set_propagated_clock [all_clocks]

@@ -247,6 +247,74 @@ EOF
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate regions, with one sink of a gate moved 40 um off its region
+# ----------------------------------------------------------------------------
+
+gate_regions_case() {
+    [ -f "$clock_odb" ] || { report gate_regions 0 "no database at $clock_odb"; return; }
+    cat > "$work/move_sink.tcl" <<'EOF'
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# The first gate with two registers below it, through the tree's buffers;
+# the second of them moves to 40 um along x from the first.
+set moved ""
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] && [llength $registers] < 2} {
+        set nets [lassign $nets net]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {$inst eq $gate || ![$pin isInputSignal]} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$pin getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+                lappend registers $inst
+            }
+        }
+    }
+    if {[llength $registers] < 2} continue
+    lassign [[lindex $registers 0] getLocation] x0 y0
+    set victim [lindex $registers 1]
+    lassign [$victim getLocation] x y
+    set step [expr {40 * [$block getDbUnitsPerMicron]}]
+    set x [expr {$x0 + $step < [$die xMax] - $step ? $x0 + $step : $x0 - $step}]
+    $victim setLocation $x $y
+    set moved [string map {\\ {}} [$gate getName]]
+    break
+}
+if {$moved eq ""} { error "no clock gate clocks two registers" }
+puts "moved a sink of $moved"
+write_db $::env(BAD_ODB)
+EOF
+    if ! GOOD_ODB="$clock_odb" BAD_ODB="$work/gate_bad.odb" "${openroad[@]}" "$work/move_sink.tcl" \
+            > "$work/move_sink.log" 2>&1; then
+        report gate_regions 0 "sink move failed, see $work/move_sink.log"
+        return
+    fi
+
+    DB="$clock_odb" REPORT="$work/gate_good.txt" "${openroad[@]}" scripts/check_gate_regions.tcl \
+        > "$work/gate_good.log" 2>&1
+    DB="$work/gate_bad.odb" REPORT="$work/gate_bad.txt" "${openroad[@]}" scripts/check_gate_regions.tcl \
+        > "$work/gate_bad.log" 2>&1
+    local bad_status=$?
+
+    # The moved gate must also be among the failing rows of the report.
+    local failures gate
+    failures=$(new_failures "$work/gate_good.log" "$work/gate_bad.log")
+    gate=$(sed -n 's/^moved a sink of //p' "$work/move_sink.log")
+    local seen=0
+    if [ $bad_status -ne 0 ] && [ -n "$failures" ] && [ -n "$gate" ] &&
+            awk -v gate="$gate" '$1 == gate && $NF == "FAIL" { found = 1 } END { exit !found }' "$work/gate_bad.txt"; then
+        seen=1
+    fi
+    report gate_regions $seen "good $(tail -1 "$work/gate_good.log"), a sink of $gate moved, newly failing: ${failures:-none}"
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
@@ -254,6 +322,7 @@ scan_case
 clock_case
 fourstate_case
 floorplan_case
+gate_regions_case
 
 if [ $missing -ne 0 ]; then
     echo "SELFTEST FAIL: $missing checks passed a broken input or could not be tested"
