@@ -33,13 +33,35 @@ Those sign-offs ran in a second checkout of commit 6da5b12 outside the
 project folder, where the lock check had nothing to compare; `signoff run
 --only lock` from the project folder passes for both.
 
+The flow of this commit differs from the one that made route-p8-12 in
+the clock gate copies: a group of a gate's sinks wider than its 25 um
+region is now always cut, and a new own check,
+`scripts/check_gate_regions.tcl`, fails on any gate or copy whose sinks
+span more (route-p8-12: 94 of 320 fail; Run Record, section 25). Its
+layout, run route-p8-13, has 461 gates and copies, none wider than 23.9
+um (the check passes on its final database), and has been routed through
+its views, but it has **not** been through the sign-off, so the Targets
+table below still gives route-p8-12 and eco-p8-12. The own clock check on
+its final database and extraction gives clk insertion 474.5 ps at SS and
+392.1 ps at FF, skew 239.3 and 229.9 ps (route-p8-12: 572.0 and 474.2 ps,
+350.2 and 316.9 ps; route-p8-11: 376.2 and 285.7 ps, 140.9 and 124.0
+ps). Its latest sink is now an LLR RAM's clock pin (u_llr_ram1), whose
+tap the clock stage timed at 298.6 ps on placement parasitics; the
+latest registers follow at 417.5 ps. The final stage's timing (both
+corners in one session, not a sign-off figure) gives hold -192.3 ps at
+that RAM's write data at FF (route-p8-12: -206.6 ps on the same kind of
+figure), setup -425.3 ps (-358.1 ps), 639 slew pins (752) and no
+capacitance pin (1). Global route ended at 29 overflow (16), and
+detailed route at one marker, which the retime stage routed again
+without a violation.
+
 Run route-p8-12 keeps the scan chains within clock branches, and its
 detailed route ended with no router error. Its worst setup path runs from
 the east LLR RAM's read data into the turbo windows; its worst hold and
 clock figures come from one clock branch: the region-4 copy of bank gate 4 clocks
 u_array/g_path[7].two[1][*] 572 ps after the clock edge at SS, because
 its 16 sinks span 64.6 x 57.0 um where a region is 25 um (a group of
-fewer than 24 sinks is not split); they carry the worst hold (-207 ps at FF, scan hops and data pins),
+fewer than 24 sinks was not split, which this commit's flow mends); they carry the worst hold (-207 ps at FF, scan hops and data pins),
 the clock slew and the clock tree's misses. Shift-mode hold is missed on
 211 scan inputs at FF across the 16 clk chains: the retime stage's routed
 shift-hold step repaired them, but its held route did not converge, so it
@@ -94,19 +116,24 @@ and equivalence; the hand-off views of both revisions (`make views`,
 Open, each in `signoff/pending` with its figure: setup, hold (the shift
 mode's scan-chain hold among it) and slew on routed parasitics, and one
 capacitance pin; the clock tree (insertion, skew, clock slew);
-global-route overflow (16); the ECO's own check; and the time of `make
-signoff` from an empty build. Most of the hold misses, the clock slew and
+global-route overflow (16); the ECO's own check; the span of the clock
+gate copies (`scripts/check_gate_regions.tcl`, which fails on
+route-p8-12); and the time of `make signoff` from an empty build. In
+route-p8-12, most of the hold misses, the clock slew and
 the tree's insertion and skew come from one gate copy: the region-4 copy
 of bank gate 4 has 16 sinks over 64.6 x 57.0 um, since the region split
-stops at groups of fewer than 24 sinks (93 of the 321 gates and copies
-span more than 25 um), so its leaf net has 283.6 um of wire for 8 sinks and its registers are clocked up to
+stopped at groups of fewer than 24 sinks (93 of the 320 gates and copies
+spanned more than 25 um at the clock stage), so its leaf net has 283.6 um of wire for 8 sinks and its registers are clocked up to
 572 ps after the edge at SS, against a mean of 301 ps. That net stayed
 under the retime stage's detour bars (three times the half perimeter and
 250 um). Repair on the routed block has now failed four times: twice
 with only the changed nets routed (Run Record, section 16), once as the
 repair stage's own round (section 23), and once as the retime stage's
 shift-hold step, whose held route of 1,310 nets cycled between 178 and
-353 violations (section 24).
+353 violations (section 24). This commit's flow cuts every copy to its
+region; its run route-p8-13 is routed but not signed off (see above), and
+its own clock check and final timing move the latest clock sink
+and the worst hold to an LLR RAM's clock tap.
 
 ## Release
 
@@ -121,9 +148,10 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | ECO (`signoff/cdec_eco.toml`) | SIGNOFF OPEN | 26 checks, frozen, equiv and rtl among them | slack, clocks, electrical |
 | Own checks | scan shift (17 chains, simulated without delays), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
-Release 1.0 predates run route-p8-9. The landed commit's revisions are
+Release 1.0 predates run route-p8-9. The last revisions signed off are
 route-p8-12 and eco-p8-12, whose full sign-offs are in the Targets table;
-no release run has been made of them.
+no release run has been made of them. This commit's flow makes run
+route-p8-13, which has not been signed off.
 
 **The block is not signed off.** `signoff run --release` was not run,
 since the pending list is not empty. Every item still open is in
@@ -146,7 +174,9 @@ an empty build on 8 threads and 14 for detailed routing, took 8 minutes
 for synthesis, 21 for placement, 25 for the clock tree and its shift-hold
 repair, 44 for global route, 3 h 20 min for detailed route, 6 for the
 repair stage (`runs/route-p8-12/`), and 15 for the retime, final and views
-stages on 4 threads. The ECO and its final stage and views took 32
+stages on 4 threads. Run route-p8-13 took 24 minutes for placement, 20
+for the clock stage, 18 for global route, 3 h 15 min for detailed route
+and 6 for the repair stage (`runs/route-p8-13/`). The ECO and its final stage and views took 32
 minutes, beside the base's sign-off, and the sign-off of both revisions
 with the own checks 2 h 11 min in all (`make -k -j 3 SIGNOFF_JOBS=5
 signoff`, 7,854 s). So `make signoff` from an empty build takes about
@@ -179,6 +209,7 @@ simulation of the placed netlist and the four-state Icarus run, in about
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
 | `tests/scan/run.sh NETLIST` | scan shift simulation: a pattern through each of the 17 chains |
 | `scripts/check_clock.tcl` | clock insertion delay and skew at every register and SRAM clock pin, one corner a run |
+| `scripts/check_gate_regions.tcl` (`make own-gate-regions`) | the box of each clock gate's and copy's sinks, traced through the tree's buffers, against `CLOCK_GATE_REGION` (25 um); fails on any wider one |
 | `scripts/selftest.sh` | each own check once on a bad input, where it must fail |
 | `python3 model/polar.py --selftest`, `python3 model/turbo.py --selftest` | reference model self-tests |
 | `python3 model/vectors.py` | regenerates the testbench vectors in `tests/cases/` |
