@@ -410,7 +410,7 @@ Bits    Field       Meaning
 [0]     DECODING    A block is being decoded or its output beats are being sent
 [1]     CORE_RESET  The core is in reset
 [7:4]   LOCKED      Bit s is 1 while slot s is locked (section 6.5)
-[9:8]   QUEUED      Blocks taken whose decoding has not started, 0 to 3. An error block counts until its status beat is offered
+[9:8]   QUEUED      Blocks taken whose decoding has not started, 0 to 3. An error block counts until it leaves its place (section 3.5)
 ======  ==========  ===========================================================
 
 6.3 SLOT_CFG
