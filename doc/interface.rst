@@ -519,11 +519,14 @@ the next beat on ``dec_data`` belongs to a new block. SLOT_CFG and the
 schedule RAM keep their contents.
 
 The core stays in reset until the ring domain has seen the reset. A reset
-flag, set at edge P + 3, passes through a two-flop synchronizer on
-``ring_clk`` and is seen at the second ``ring_clk`` edge after it is set. The
-acknowledgment returns through a two-flop synchronizer on ``clk``. Edge R is
-therefore the later of Q + 2 and the third ``clk`` edge after the ring domain
-has seen the reset. ``ring_clk`` must run for the core to leave reset, but a
+flag passes through a two-flop synchronizer on ``ring_clk`` and is seen at the
+second ``ring_clk`` edge after it is set. The flag clears at edge R + 1. The
+next core reset sets it at edge P + 3, or at the third ``clk`` edge after the
+ring domain has seen it clear (the second ``ring_clk`` edge after R + 1),
+whichever is later. The acknowledgment returns through a two-flop
+synchronizer on ``clk``. Edge R is therefore the later of Q + 2 and the third
+``clk`` edge after the ring domain has seen the reset. ``ring_clk`` must run
+for the core to leave reset, but a
 ring reset does not hold the core in reset. ``ring_clk`` must run from
 power-up. Until it has, whether the core leaves reset is undefined.
 ``ring_clk`` may stop while the core is out of reset. Decoding goes on, and a
