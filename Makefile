@@ -110,30 +110,32 @@ REPAIR_TNS    ?= 20
 # Clock rounds ahead of them split clock nets whose routed wire adds more
 # than CLOCK_WIRE_PS to any load (flow/route_repair.tcl). A clock round also
 # costs a full detailed route (2 h 25 min in run route-p8-7), so it is off:
-# the retime stage's clock step routes the detoured clock nets again with
-# every other wire held, in about 15 minutes.
+# the retime stage's clock step routes the detoured clock nets, and those
+# whose wire adds more than CLOCK_WIRE_PS, again with every other wire held.
 CLOCK_ROUNDS  ?= 0
 CLOCK_WIRE_PS ?= 40
 REPAIR_VARS   := REPAIR_ROUNDS=$(REPAIR_ROUNDS) REPAIR_TNS=$(REPAIR_TNS) CLOCK_ROUNDS=$(CLOCK_ROUNDS) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS)
 $(STAMPS)/repair: $(BUILD)/routed.odb always
-	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
+	$(call stamp,$< flow/common.tcl flow/route_repair.tcl flow/clock_nets.tcl flow/extract.tcl $(CONSTRAINTS),$(REPAIR_VARS))
 # Detoured clock nets, a shift-mode hold round and one timing round, each
 # routed with every other wire held (flow/retime.tcl, flow/held_route.tcl;
 # flow/retime.tcl says why CLOCK_DETOUR_UM is 250 um)
 CLOCK_DETOUR    ?= 3.0
 CLOCK_DETOUR_UM ?= 250
+CLOCK_WIRE_DETOUR ?= 2.0
 TIMING_ROUNDS   ?= 0
 # The shift step is off: in run route-p8-12 its 750 hold buffers' held route
 # (1,310 nets) went from 1,430 violations to 178 after 16 iterations, then
 # rose to 353 and fell again in each cycle of 8, and was stopped after 30
 # (Run Record, section 24). Shift hold is open.
 SHIFT_HOLD_ROUNDS ?= 0
-RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) TIMING_ROUNDS=$(TIMING_ROUNDS) \
+RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS) \
+                 CLOCK_WIRE_DETOUR=$(CLOCK_WIRE_DETOUR) TIMING_ROUNDS=$(TIMING_ROUNDS) \
                  SHIFT_HOLD_ROUNDS=$(SHIFT_HOLD_ROUNDS) \
                  REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
-	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/legalize_session.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
+	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/clock_nets.tcl flow/legalize_session.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
 $(STAMPS)/final: $(BUILD)/retimed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 

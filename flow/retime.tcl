@@ -21,7 +21,8 @@
 #   three times their half perimeter had 60 to 200 um of wire, already in
 #   its routed clock figures, and their held route had not converged after
 #   50 iterations and 72 minutes (43 violations); route-p8-7's detour, which
-#   the step is for, had 642.5 um.
+#   the step is for, had 642.5 um. A clock net whose wire adds more than
+#   CLOCK_WIRE_PS to a load at the slow corner is taken too (below).
 # RETIME_STEP=shift: retime_clock.odb to retime_shift.odb. With
 #   SHIFT_HOLD_ROUNDS at 1 (0 by default, see the Makefile), one round of
 #   shift-mode hold repair on the extracted parasitics, and a held route of
@@ -104,6 +105,47 @@ if {$step eq "clock"} {
         }
     }
     append_summary "clock: [llength $detoured] detoured clock nets routed again"
+
+    # Clock nets whose routed wire adds more than CLOCK_WIRE_PS to a load
+    # at the slow corner are routed again the same way. Run route-p8-13 had
+    # four over 50 ps that the detour bars left (runs/route-p8-13/
+    # clock_wires.txt): clknet_4_11__leaf_clk, 366 um of wire on M6 and M7
+    # for a 135 um half perimeter, added 143.8 ps and a 432 ps slew ahead of
+    # eight leaf buffers, one of which clocks u_llr_ram1's tap, and three
+    # SRAM taps' nets had 122.1, 81.4 and 75.2 ps. Those wires, at 2.3 to
+    # 2.7 times the half perimeter, set the block's latest clock pins and
+    # its worst hold. A net is taken only where its wire is more than
+    # CLOCK_WIRE_DETOUR times its half perimeter: a net at 1.5 times is near
+    # the shortest tree its pins allow, so a new route cannot make it much
+    # faster, and in a first try on route-p8-13 the held route of eight nets,
+    # three of them at 1.5 times, stayed at about 100 violations from its
+    # 10th to its 20th iteration and was stopped.
+    set clock_wire_ps 40.0
+    if {[info exists ::env(CLOCK_WIRE_PS)]} { set clock_wire_ps $::env(CLOCK_WIRE_PS) }
+    set clock_wire_detour 2.0
+    if {[info exists ::env(CLOCK_WIRE_DETOUR)]} { set clock_wire_detour $::env(CLOCK_WIRE_DETOUR) }
+    source flow/clock_nets.tcl
+    prepare_design 1
+    set_propagated_clock [all_clocks]
+    exec env EXTRACT_DB=$build/repaired.odb EXTRACT_SPEF=$build/retime_clock.spef \
+        openroad -no_init -exit -threads [ord::thread_count] flow/extract.tcl >@ stdout 2>@ stderr
+    foreach corner $corners { read_spef -corner $corner $build/retime_clock.spef }
+    set slow_nets 0
+    foreach entry [slow_clock_nets $clock_wire_ps] {
+        lassign $entry net driver worst
+        if {$net in $detoured} continue
+        lassign [net_lengths $net] length hpwl
+        set line [format "clock: %s, %.1f ps of wire, %.1f um for a half perimeter of %.1f um" \
+            [$net getName] $worst $length $hpwl]
+        if {$length <= $clock_wire_detour * $hpwl} {
+            append_summary "$line, left (not over $clock_wire_detour times)"
+            continue
+        }
+        append_summary $line
+        lappend detoured $net
+        incr slow_nets
+    }
+    append_summary "clock: $slow_nets clock nets over $clock_wire_ps ps of wire and $clock_wire_detour times their half perimeter routed again"
 
     # The nets that the router's last violations name are routed again the
     # same way: run route-p8-11's router ended its 64 iterations at one M2

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/clock_nets.tcl
 read_db $build/routed.odb
 prepare_design 1
 set_propagated_clock [all_clocks]
@@ -76,39 +77,6 @@ proc pin_location {iterm} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc pin_arrival {name} {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return "" }
-    return $arrival
-}
-
-# Lists {net driver worst_ps {slow loads}} for every clock net over the threshold
-proc slow_clock_nets {threshold} {
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
-        }
-        if {$driver eq "" || ![llength $loads]} continue
-        set driver_arrival [pin_arrival [$driver getName /]]
-        if {$driver_arrival eq ""} continue
-        set worst 0.0
-        set slow {}
-        foreach load $loads {
-            set arrival [pin_arrival [$load getName /]]
-            if {$arrival eq ""} continue
-            set wire [expr {$arrival - $driver_arrival}]
-            if {$wire > $worst} { set worst $wire }
-            if {$wire > $threshold / 2.0} { lappend slow [list $load $wire] }
-        }
-        if {$worst > $threshold} { lappend found [list $net $driver $worst $slow] }
-    }
-    return [lsort -real -decreasing -index 2 $found]
 }
 
 proc split_clock_nets {threshold group_um buffer_cell} {
