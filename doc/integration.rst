@@ -66,7 +66,7 @@ Positions  Pins                            Note
 Position n lies at x0 + n x 0.432 um. The script derives x0 from the
 launch flops of the database it edits and writes it to
 ``build/flow/eco/reports/eco_summary.txt``. In the delivered ECO revision
-(run eco-p8-12 on the base database of run route-p8-12) x0 is 268.380 um, so
+(run eco-p8-13 on the base database of run retime-p8-13) x0 is 268.380 um, so
 the row runs to 285.228 um, under launch flops between x = 270.1 and 279.4 um.
 x0 follows the base's placement, so a neighbour that places against these
 pins takes them from the ECO's LEF of the same build.
@@ -81,25 +81,25 @@ which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
 the OCV derates. The figures below are taken by ``scripts/check_clock.tcl``
 on each revision's extracted parasitics, as ``scripts/check_eco.tcl`` runs
-it on both: the base from run route-p8-12 and the ECO revision from run
-eco-p8-12, made on it. The clk figures miss both limits
-and are open: the latest registers, ``u_array/g_path[7].two[1][*]``, hang
-on the region-4 copy of bank gate 4, whose 16 sinks span 64.6 x 57.0 um,
-so that one of its leaf nets has 283.6 um of wire for 8 sinks and 264.9
-ps of slew at TT. The ECO does not touch the tree, and both
-revisions give the same figures.
+it on both: the base from run retime-p8-13 and the ECO revision from run
+eco-p8-13, made on it. The clk figures miss the skew limit at both corners
+and the insertion limit at SS, and are open: the latest pin is the clock
+pin of ``u_llr_ram1``, whose tap hangs on a leaf net driven at 283.9 ps
+that adds 81.6 ps of wire at SS; the latest registers follow at 357.1 ps
+and the earliest, in the input unit, are at 235.2 ps. The ECO does not
+touch the tree, and both revisions give the same figures.
 
 =========  ======  =========  =================  =============  ============
 Clock      Corner  Revision   Insertion maximum  Mean arrival   Skew
 =========  ======  =========  =================  =============  ============
-clk        SS      base       572.0 ps           301.0 ps       350.2 ps
-clk        SS      ECO        572.0 ps           301.0 ps       350.2 ps
-clk        FF      base       474.2 ps           209.1 ps       316.9 ps
-clk        FF      ECO        474.2 ps           209.1 ps       316.9 ps
-ring_clk   SS      base       124.9 ps           118.6 ps       12.5 ps
-ring_clk   SS      ECO        124.9 ps           118.6 ps       12.5 ps
-ring_clk   FF      base       85.5 ps            78.6 ps        13.0 ps
-ring_clk   FF      ECO        85.5 ps            78.6 ps        13.0 ps
+clk        SS      base       402.0 ps           294.2 ps       166.9 ps
+clk        SS      ECO        402.0 ps           294.2 ps       166.9 ps
+clk        FF      base       323.5 ps           206.5 ps       161.4 ps
+clk        FF      ECO        323.5 ps           206.5 ps       161.4 ps
+ring_clk   SS      base       125.1 ps           118.9 ps       11.6 ps
+ring_clk   SS      ECO        125.1 ps           118.9 ps       11.6 ps
+ring_clk   FF      base       85.6 ps            78.8 ps        12.4 ps
+ring_clk   FF      ECO        85.6 ps            78.8 ps        12.4 ps
 =========  ======  =========  =================  =============  ============
 
 The neighbours balance their own trees to the block's mean arrival, because
@@ -188,11 +188,11 @@ grid. The ECO changes no supply shape. The figures are listed below.
 Rail   Limit  Block's own drop  Left to the levels above
 =====  =====  ================  ========================
 VDD    3%     2.63%             0.37%
-VSS    3%     2.53%             0.47%
+VSS    3%     2.54%             0.46%
 =====  =====  ================  ========================
 
 The figures are the ir check of the delivered base's full sign-off, run
-route-p8-12 (``make signoff``, ``runs/route-p8-12/ir.txt``), on its grid
+retime-p8-13 (``make signoff``, ``runs/retime-p8-13/ir.txt``), on its grid
 as built: the M6 straps at 8.64 um and the M9 pins as ideal sources,
 0.70 V at TT.
 
@@ -242,30 +242,30 @@ and with each port's delay set to 0 from the clock edge at the clock pin,
 so that the setup constraint is the period less the setup slack, the hold
 constraint is the hold slack negated, and clock to output is the arrival
 at the port at the constraints' 10 fF load. The figures below are the
-worst port of each group, for the delivered base, run route-p8-12
-(``runs/route-p8-12/compare_liberty_slow.txt`` and ``_fast.txt``)::
+worst port of each group, for the delivered base, run retime-p8-13
+(``runs/retime-p8-13/compare_liberty_slow.txt`` and ``_fast.txt``)::
 
    ports                     arc              SS model  SS block  FF model  FF block
-   llr_data                  setup            -99.1     -41.6     -103.3    -54.1
-   llr_data                  hold             200.4     226.8     156.7     176.8
-   llr_header, llr_valid     setup            -146.2    -92.8     -121.2    -74.2
-   llr_header, llr_valid     hold             195.4     222.0     153.5     173.6
-   dec_ready                 setup            16.6      78.9      -8.4      44.0
-   dec_ready                 hold             203.1     232.1     154.6     177.2
-   ring_in                   setup            55.6      100.9     13.1      54.6
-   ring_in                   hold             62.7      77.0      53.3      65.6
-   dec_data, dec_tag         clock to output  553.6     583.1     345.6     363.9
-   dec_valid, last, crc_ok   clock to output  588.3     618.8     363.7     382.8
-   llr_ready                 clock to output  455.2     481.0     283.5     299.6
-   ring_out                  clock to output  287.8     306.2     166.4     177.2
+   llr_data                  setup            -85.9     -28.9     -95.5     -46.6
+   llr_data                  hold             185.6     211.3     147.2     166.9
+   llr_header, llr_valid     setup            -133.7    -81.0     -113.7    -67.0
+   llr_header, llr_valid     hold             183.7     209.6     146.3     166.0
+   dec_ready                 setup            26.8      90.5      -5.4      46.6
+   dec_ready                 hold             190.5     219.2     147.3     169.8
+   ring_in                   setup            54.5      99.8      12.6      54.0
+   ring_in                   hold             62.6      76.7      52.9      65.3
+   dec_data, dec_tag         clock to output  542.8     571.8     337.8     355.8
+   dec_valid, last, crc_ok   clock to output  576.5     606.4     357.8     376.6
+   llr_ready                 clock to output  441.0     465.9     275.3     290.9
+   ring_out                  clock to output  291.9     309.7     169.2     180.1
 
-Every model figure is the easier one, by 5.2% to 6.5% of clock to output
-(for example 583.1 / 553.6 = 1.053 at SS and 363.9 / 345.6 = 1.053 at FF),
+Every model figure is the easier one, by 5.2% to 6.4% of clock to output
+(for example 571.8 / 542.8 = 1.053 at SS and 355.8 / 337.8 = 1.053 at FF),
 and at the inputs by that share plus the clock uncertainty (35 ps setup,
 8 ps hold). So the models are written without the constraints' 5% OCV
 derate and clock uncertainty, and the level above must apply its own. The
-large hold constraints at the inputs (about 200 ps at SS) come from the
-base's late clock (mean arrival 301.0 ps at SS, section 2). The TT model
+large hold constraints at the inputs (about 210 ps at SS) come from the
+base's late clock (mean arrival 294.2 ps at SS, section 2). The TT model
 was written but not compared, since the comparison script loads the slow
 and fast corners only.
 
@@ -274,26 +274,27 @@ and fast corners only.
 7 ECO Check Record
 ---------------------
 
-The delivered ECO revision, run eco-p8-12, was made by ``make eco`` (run
-within ``make signoff``) on the final database of run route-p8-12, the
+The delivered ECO revision, run eco-p8-13, was made by ``make eco`` (run
+within ``make signoff``) on the final database of run retime-p8-13, the
 delivered base. It moves the 40 port buffers of the decoded output next
 to the new pins, adds none, and routes their 80 nets again with every
 other wire held; the router's checker found no marker after two rounds
-(``runs/eco-p8-12/eco.txt``). ``scripts/check_eco.tcl`` on both
-revisions' extracted parasitics passes 51 of its 59 items
-(``runs/eco-p8-12/check_eco.txt``). The 8 that fail are the clk tree's
-insertion and skew at SS and FF on both revisions (section 2), which the
-ECO does not touch. The port slacks of the delivered ECO revision, on extracted parasitics:
+(``runs/eco-p8-13/eco.txt``). ``scripts/check_eco.tcl`` on both
+revisions' extracted parasitics passes 53 of its 59 items
+(``runs/eco-p8-13/check_eco.txt``). The 6 that fail are the clk tree's
+insertion at SS and its skew at SS and FF on both revisions (section 2),
+which the ECO does not touch. The port slacks of the delivered ECO
+revision, on extracted parasitics:
 
 =========================  ======  ===========  ===========
 Paths                      Corner  Setup (ps)   Hold (ps)
 =========================  ======  ===========  ===========
-Output flop to ``dec_*``   SS      95.9         179.9
-``dec_ready`` to enables   SS      180.4        66.0
-``llr_*`` to input flops   SS      281.4        40.8
-Output flop to ``dec_*``   FF      265.1        100.7
-``dec_ready`` to enables   FF      320.6        34.0
-``llr_*`` to input flops   FF      390.8        10.6
+Output flop to ``dec_*``   SS      120.9        178.7
+``dec_ready`` to enables   SS      149.3        92.6
+``llr_*`` to input flops   SS      275.8        51.1
+Output flop to ``dec_*``   FF      280.2        98.3
+``dec_ready`` to enables   FF      309.0        57.5
+``llr_*`` to input flops   FF      386.6        18.7
 =========================  ======  ===========  ===========
 
 The ECO's earlier trials, on stand-in and routed bases of older runs, are
@@ -304,20 +305,23 @@ in Nahcolite-CDEC Run Record.
 8 Open Items
 ------------
 
-Neither revision is signed off: both full sign-offs, of runs route-p8-12
-and eco-p8-12, end SIGNOFF OPEN. The items below are open in both, and
-each has a row with its figure in ``signoff/pending``.
+Neither revision is signed off: both full sign-offs, of runs retime-p8-13
+and eco-p8-13, leave slack and electrical open (their verdict lines read
+SIGNOFF FAIL only for a stale pending row of the clocks check, whose items
+all passed). The items below are open in both, and each has a row with
+its figure in ``signoff/pending``.
 
-- Setup (-358 ps at SS, -24 ps at FF), hold (-161 ps at SS, -207 ps at
-  FF), slew (752 pins at SS) and one capacitance pin on the routed
-  parasitics. A neighbour balanced to the block should allow for the hold
+- Setup (-425 ps at SS, -101 ps at FF), hold (-41 ps at SS, -120 ps at
+  FF) and slew (630 pins at SS) on the routed parasitics. 676 of the
+  1,064 hold misses at FF are SRAM input pins, the worst u_llr_ram1's
+  write data. A neighbour balanced to the block should allow for the hold
   misses at the block's registers until they are mended.
-- Shift-mode hold: 211 scan inputs on the 16 clk chains miss hold at FF
-  (40 at SS), by up to 207 ps, so patterns shifted at any tester clock are
+- Shift-mode hold: 314 scan inputs on the 16 clk chains miss hold at FF
+  (47 at SS), by up to 70 ps, so patterns shifted at any tester clock are
   corrupted on those chains until the block is mended.
-- The clk tree: insertion 572.0 ps at SS and 474.2 ps at FF, skew 350.2
-  and 316.9 ps (section 2), and clock slew 264.9 ps at TT on 46 clock
-  pins, all at bank gate 4's region-4 copy. The port budgets of section 3
-  count from the mean arrival, 301.0 ps at SS and 209.1 ps at FF.
+- The clk tree: insertion 402.0 ps at SS (323.5 ps at FF passes), skew
+  166.9 and 161.4 ps (section 2), set by u_llr_ram1's clock pin; the
+  registers reach at most 357.1 ps at SS. The port budgets of section 3
+  count from the mean arrival, 294.2 ps at SS and 206.5 ps at FF.
 - The fake SRAMs have typical timing views only, so every path through
   them is an estimate.

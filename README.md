@@ -9,10 +9,10 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run route-p8-12, signal metal, macros labelled](doc/routed.png)
+![Routed block of run retime-p8-13, signal metal, macros labelled](doc/routed.png)
 
 The picture shows the signal metal of the base revision's routed block
-(run route-p8-12): M3 blue, M4 red, M5 green, M6 orange and M7 purple,
+(run retime-p8-13): M3 blue, M4 red, M5 green, M6 orange and M7 purple,
 with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs,
 EXT extrinsic RAMs, SCHED schedule RAM, PSUM and DEC register files). It
 is drawn from the run's GDS by `flow/routed_picture.py` (`make
@@ -21,85 +21,86 @@ least resistance, so M7 is dense over the spine between the two LLR RAM
 columns, and M6 carries the west-to-east traffic.
 
 The design is **not signed off**. Two revisions of the RTL of the last
-freeze (commit 28f717e) have been through the full sign-off, each with the
-verdict SIGNOFF OPEN: the base revision with today's pins (run
-route-p8-12), and the ECO revision, which moves the 40 decoded-output pins
-to the south edge and tightens two port budgets (Integration Notes,
-sections 1.2 and 3), made as run eco-p8-12 on route-p8-12's final
-database. The base passes 24 checks, among them rtl, equiv, gatesim, DRC,
-LVS, routing and IR drop, and the ECO revision 25, the same and frozen; both
-miss setup, hold, clock slew and the slew and capacitance limits (Targets).
-Those sign-offs ran in a second checkout of commit 6da5b12 outside the
-project folder, where the lock check had nothing to compare; `signoff run
---only lock` from the project folder passes for both.
+freeze (commit 28f717e) have been through one full sign-off run (`make -k
+-j 3 SIGNOFF_JOBS=5 signoff` with the flow of commit c4c92f2, Run Record,
+section 26): the base revision with today's pins (run retime-p8-13), and
+the ECO revision, which moves the 40 decoded-output pins to the south edge
+and tightens two port budgets (Integration Notes, sections 1.2 and 3),
+made as run eco-p8-13 on retime-p8-13's final database. The base passes
+25 checks and the ECO revision 26, among them rtl, equiv, gatesim, DRC,
+LVS, routing and IR drop, and for the ECO frozen; both miss setup, hold
+and the slew limit (slack and electrical open; Targets). Their verdict
+lines read SIGNOFF FAIL, not OPEN, for one reason: the clocks check
+passed all 16 of its timing items (clock slew and port skew), but the
+pending rows of that check, written for route-p8-12's clock slew, were
+still listed when the run began, and the tool fails a row under which
+nothing fails. Those rows are now removed. A run with `--only` is no
+sign-off, and the full run was not repeated in this session
+(`runs/retime-p8-13/clocks_only.txt` gives what `signoff run --only
+clocks` found with the rows removed).
 
-The flow of this commit differs from the one that made route-p8-12 in
-the clock gate copies: a group of a gate's sinks wider than its 25 um
-region is now always cut, and a new own check,
-`scripts/check_gate_regions.tcl`, fails on any gate or copy whose sinks
-span more (route-p8-12: 94 of 320 fail; Run Record, section 25). Its
-layout, run route-p8-13, has 461 gates and copies, none wider than 23.9
-um (the check passes on its final database), and has been routed through
-its views, but it has **not** been through the sign-off, so the Targets
-table below still gives route-p8-12 and eco-p8-12. The own clock check on
-its final database and extraction gives clk insertion 474.5 ps at SS and
-392.1 ps at FF, skew 239.3 and 229.9 ps (route-p8-12: 572.0 and 474.2 ps,
-350.2 and 316.9 ps; route-p8-11: 376.2 and 285.7 ps, 140.9 and 124.0
-ps). Its latest sink is now an LLR RAM's clock pin (u_llr_ram1), whose
-tap the clock stage timed at 298.6 ps on placement parasitics; the
-latest registers follow at 417.5 ps. The final stage's timing (both
-corners in one session, not a sign-off figure) gives hold -192.3 ps at
-that RAM's write data at FF (route-p8-12: -206.6 ps on the same kind of
-figure), setup -425.3 ps (-358.1 ps), 639 slew pins (752) and no
-capacitance pin (1). Global route ended at 29 overflow (16), and
-detailed route at one marker, which the retime stage routed again
-without a violation.
+Run retime-p8-13 is run route-p8-13's routed block (the flow of commit
+ccd9c50, which cuts every clock gate copy to its 25 um region; Run Record,
+section 25) through the retime stage of this commit's flow, whose clock
+step now also routes again, with every other wire held, each clock net
+whose routed wire adds more than 40 ps at SS and is over twice its half
+perimeter. Against route-p8-11, whose figures were listed before the RTL
+mends, and route-p8-12, the previous layout through the sign-off:
 
-Run route-p8-12 keeps the scan chains within clock branches, and its
-detailed route ended with no router error. Its worst setup path runs from
-the east LLR RAM's read data into the turbo windows; its worst hold and
-clock figures come from one clock branch: the region-4 copy of bank gate 4 clocks
-u_array/g_path[7].two[1][*] 572 ps after the clock edge at SS, because
-its 16 sinks span 64.6 x 57.0 um where a region is 25 um (a group of
-fewer than 24 sinks was not split, which this commit's flow mends); they carry the worst hold (-207 ps at FF, scan hops and data pins),
-the clock slew and the clock tree's misses. Shift-mode hold is missed on
-211 scan inputs at FF across the 16 clk chains: the retime stage's routed
-shift-hold step repaired them, but its held route did not converge, so it
-is off and the miss is listed (Run Record, section 24). Release 1.0
-(commit df68b48, runs retime-p8-7 and eco-rt-7) was made before route-p8-9
-and is described under Release. The history of every run is in the Run
-Record (`runs/README.rst`).
+| Figure | route-p8-11 | route-p8-12 | retime-p8-13 |
+|---|---|---|---|
+| clk insertion at SS, FF (own check) | 376.2, 285.7 ps | 572.0, 474.2 ps | 402.0, 323.5 ps |
+| clk skew at SS, FF (own check) | 140.9, 124.0 ps | 350.2, 316.9 ps | 166.9, 161.4 ps |
+| Clock slew at TT | 204.4 ps | 264.9 ps | passes (60 ps) |
+| Hold at SS, TT, FF | -55, -69, -86 ps | -161, -189, -207 ps | -41, -90, -120 ps |
+| Setup at SS | -416 ps | -358 ps | -425 ps |
+| Slew pins at SS, capacitance pins | 1,021, 0 | 752, 1 | 630, 0 |
+| Global-route overflow | 23 | 16 | 29 |
+
+Clock slew, the slew count, capacitance and hold at SS are now at least as
+good as route-p8-11's; clk insertion at SS and skew, hold at TT and FF,
+setup and the overflow are not. The latest clock pin is u_llr_ram1's
+(402.0 ps at SS), whose tap the clock stage hung on a leaf net 151 um
+away, where that net's wire adds 81.6 ps; the registers reach at most
+357.1 ps. The worst hold at TT and FF is that RAM's write data, and 676
+of the 1,064 hold misses at FF are SRAM input pins. Shift-mode hold is
+missed on 314 scan inputs at FF, by up to 70 ps, on all 16 clk chains.
+The worst setup path runs from the east LLR RAM's read data into the
+array; setup was lost at route-p8-13's global route, for a cause not yet
+found. Release 1.0 (commit df68b48, runs retime-p8-7 and eco-rt-7) was
+made before route-p8-9 and is described under Release. The history of
+every run is in the Run Record (`runs/README.rst`).
 
 ## Targets
 
 Figures of the base come from its full sign-off (`make -k -j 3
-SIGNOFF_JOBS=5 signoff` on the stages of run route-p8-12;
-`runs/route-p8-12/signoff.txt`), those of the ECO revision from its
-sign-off in the same run (eco-p8-12, `runs/eco-p8-12/signoff.txt`), unless
+SIGNOFF_JOBS=5 signoff` on the stages of run retime-p8-13;
+`runs/retime-p8-13/signoff.txt`), those of the ECO revision from its
+sign-off in the same run (eco-p8-13, `runs/eco-p8-13/signoff.txt`), unless
 the row names another run. Timing is in the `func` mode at SS (0.63 V,
 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (route-p8-12) | ECO revision (eco-p8-12, on route-p8-12) |
+| Target | Limit | Base revision (retime-p8-13) | ECO revision (eco-p8-13, on retime-p8-13) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -358 ps (1,681 endpoints, TNS -194.0 ns), -142 ps at TT, -24 ps at FF, the worst from the east LLR RAM's read data into the turbo windows (open; -416 ps in route-p8-11) | -360 ps (1,681 endpoints), -144 ps at TT, -26 ps at FF, the base's paths (open) |
-| Hold | 0 ps | -161 ps at SS (56 endpoints), -189 ps at TT (180), -207 ps at FF (621: 211 scan inputs, 246 SRAM input pins, 164 other data pins), alike in the func and shift modes (open; -86 ps at FF in route-p8-11). The worst are behind bank gate 4's late region-4 copy: the scan hop u_array/g_path[7].two[1][5] to two[1][1]/SI and, at FF, the data pins of g_path[7].two[1][*] | the base's figures and paths (open) |
-| Shift-mode hold on the scan chains | 0 ps | 40 scan inputs miss at SS on 12 of the 16 clk chains, 139 at TT and 211 at FF on all 16, worst -207 ps at FF; patterns shifted through them would be corrupted, and the scan shift simulation, run without delays, cannot see it (`runs/route-p8-12/shift_hold_chains.txt`) (open) | the base's chains (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 752 pins over 320 ps at SS, the worst 828 ps; 1 capacitance pin, 23.94 fF against 23.04 fF (open; 1,021 and 0 in route-p8-11) | the base's nets (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | clock slew 264.9 ps on 46 of 12,107 pins, on bank gate 4's region-4 leaf (open; 204.4 ps on 108 in route-p8-11); port skew passes | the base's tree; port skew passes under the ECO's budgets (open) |
-| Clock insertion delay | 350 ps | clk 572.0 ps at SS, 474.2 ps at FF; ring_clk 124.9 ps (`scripts/check_clock.tcl`) (open; 376.2 ps in route-p8-11) | the base's tree, which the ECO does not touch (open) |
-| Clock skew | 80 ps | clk 350.2 ps at SS, 316.9 ps at FF; ring_clk 12.5 ps (open; 140.9 ps in route-p8-11) | the base's tree (open) |
+| Core clock | 1,111 ps at SS | setup -425 ps (2,326 endpoints, TNS -249 ns), -215 ps at TT, -101 ps at FF, the worst from the east LLR RAM's read data into the array (open; -416 ps in route-p8-11, -358 ps in route-p8-12) | -426 ps (2,326 endpoints, TNS -249.1 ns), -215 ps at TT, -101 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -41 ps at SS (215 endpoints), -90 ps at TT (552), -120 ps at FF (1,064: 314 scan inputs, 676 SRAM input pins, 74 other data pins), alike in the func and shift modes (open; -55, -69 and -86 ps in route-p8-11). The worst at SS is the scan hop u_array/g_path[7].four[2][5] to four[3][2]/SI, at TT and FF u_llr_ram1's write data, behind the latest clock pin | the base's figures and paths (open) |
+| Shift-mode hold on the scan chains | 0 ps | 47 scan inputs miss at SS on 9 of the 16 clk chains, 147 at TT on 15, 314 at FF on all 16, worst -70 ps at FF; patterns shifted through them would be corrupted, and the scan shift simulation, run without delays, cannot see it (`runs/retime-p8-13/shift_hold_chains.txt`) (open) | the base's chains (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 630 pins over 320 ps at SS, the worst 971 ps (open; 1,021 in route-p8-11); no capacitance pin (passes) | the base's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | both pass: all 16 timing items of the clocks check (its 17th, a stale pending row, failed; see above) | both pass under the ECO's budgets: all 16 timing items of the clocks check (its 17th, a stale pending row, failed) |
+| Clock insertion delay | 350 ps | clk 402.0 ps at SS, 323.5 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 376.2 ps in route-p8-11) | the base's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 166.9 ps at SS, 161.4 ps at FF; ring_clk 11.6 ps (open; 140.9 ps in route-p8-11) | the base's tree (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload of the sign-off) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
-| Standard cells | about 160,000; 320,000 at most | 160,890 synthesized; the size check counts 142,639 | 40 port buffers moved, none added (0.02% of 169,618; at most 3%) |
-| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 57.0% of the core used (cell area 21,769 um2 and the macros) | unchanged |
-| Global-route overflow | 0 | 16 (open; 23 in route-p8-11) | incremental route of its 80 nets |
-| Detailed routing | no violations | 0 after 19 iterations; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after two rounds; the sign-off's routing check passes (6 of 6) |
-| DRC deck and LVS | clean | pass (deck on 120 of 600 windows) | pass |
-| Static IR drop | 3% per rail | VDD 2.63%, VSS 2.53% (ir check, 2 of 2; static at TT, M9 pins as ideal sources) | VDD 2.63%, VSS 2.53% (ir check, 2 of 2) |
-| SLVT share | 28% of cells at most | 3.7% (6,195 of 169,606 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +10.6 ps at FF the closest (`scripts/check_eco.tcl`, 51 of 59 items; the 8 others are the clock tree's insertion and skew) |
+| Standard cells | about 160,000; 320,000 at most | 160,890 synthesized; the size check counts 142,639 | 40 port buffers moved, none added (0.02% of 170,060; at most 3%) |
+| Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 57.3% of the core used (cell area 21,946 um2 and the macros) | unchanged |
+| Global-route overflow | 0 | 29, route-p8-13's global route (open; 23 in route-p8-11) | incremental route of its 80 nets |
+| Detailed routing | no violations | route-p8-13's router ended at one marker, which the retime stage routed again without a violation; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after two rounds (`runs/eco-p8-13/eco.txt`); the sign-off's routing check passes (6 of 6) |
+| DRC deck and LVS | clean | pass | pass |
+| Static IR drop | 3% per rail | VDD 2.63%, VSS 2.54% (ir check, 2 of 2; static at TT, M9 pins as ideal sources) | VDD 2.63%, VSS 2.54% (ir check, 2 of 2) |
+| SLVT share | 28% of cells at most | 3.8% (6,447 of 170,048 cells, `scripts/check_floorplan.tcl`) | the same cells |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +18.7 ps at FF the closest (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's insertion at SS and skew at SS and FF on both revisions) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | missed: run route-p8-12 took 5 h 5 min from an empty build to the end of its repair stage (detailed route 3 h 20 min), the retime, final and views stages 16 minutes more, and the sign-off of both revisions with the ECO build and the own checks 2 h 11 min (7,854 s), so about 7 h 30 min (open) | |
+| `make signoff` from a clean checkout | 6 hours | missed: route-p8-13 took 4 h 26 min from the floorplan to the end of its repair stage (detailed route 3 h 15 min), synthesis 8 minutes before it, the retime, final and views stages of retime-p8-13 34 minutes, and the sign-off of both revisions with the ECO build and the own checks 2 h 26 min (8,749 s), so about 7 h 35 min (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -107,33 +108,27 @@ Every open item is listed with its figure in `signoff/pending`.
 
 Closed: the NR K-bit interleaver and its CRC order; the rtl check (every
 register paired) on the mended RTL; the planned size; the outline; the
-static drop; detailed routing with no router error; the sign-off's DRC
-deck, LVS and routing checks on both revisions; the port skew of the
-clocks check; the ECO revision's pins, frozen objects, touched-cell count
+static drop; the sign-off's DRC deck, LVS and routing checks on both
+revisions; the clock slew and port skew of the clocks check; the
+capacitance limit; the span of the clock gate copies
+(`scripts/check_gate_regions.tcl` passes on retime-p8-13 and fails on
+route-p8-12); the ECO revision's pins, frozen objects, touched-cell count
 and equivalence; the hand-off views of both revisions (`make views`,
 `make eco-views`).
 
 Open, each in `signoff/pending` with its figure: setup, hold (the shift
-mode's scan-chain hold among it) and slew on routed parasitics, and one
-capacitance pin; the clock tree (insertion, skew, clock slew);
-global-route overflow (16); the ECO's own check; the span of the clock
-gate copies (`scripts/check_gate_regions.tcl`, which fails on
-route-p8-12); and the time of `make signoff` from an empty build. In
-route-p8-12, most of the hold misses, the clock slew and
-the tree's insertion and skew come from one gate copy: the region-4 copy
-of bank gate 4 has 16 sinks over 64.6 x 57.0 um, since the region split
-stopped at groups of fewer than 24 sinks (93 of the 320 gates and copies
-spanned more than 25 um at the clock stage), so its leaf net has 283.6 um of wire for 8 sinks and its registers are clocked up to
-572 ps after the edge at SS, against a mean of 301 ps. That net stayed
-under the retime stage's detour bars (three times the half perimeter and
-250 um). Repair on the routed block has now failed four times: twice
-with only the changed nets routed (Run Record, section 16), once as the
-repair stage's own round (section 23), and once as the retime stage's
-shift-hold step, whose held route of 1,310 nets cycled between 178 and
-353 violations (section 24). This commit's flow cuts every copy to its
-region; its run route-p8-13 is routed but not signed off (see above), and
-its own clock check and final timing move the latest clock sink
-and the worst hold to an LLR RAM's clock tap.
+mode's scan-chain hold among it) and slew on routed parasitics; the clk
+tree's insertion at SS and its skew; global-route overflow (29); the
+ECO's own check; the time of `make signoff` from an empty build; and the
+release. The clk tree's latest pin and the worst hold at TT and FF come
+from one SRAM clock tap: u_llr_ram1's tap hangs on a leaf net whose driver
+lies 151 um away, chosen by the clock stage on placement parasitics, and
+that net's wire adds 81.6 ps at SS; the retime stage leaves it, since its
+wire is only 1.7 times its half perimeter. Repair on the routed block has
+failed four times: twice with only the changed nets routed (Run Record,
+section 16), once as the repair stage's own round (section 23), and once
+as the retime stage's shift-hold step, whose held route of 1,310 nets
+cycled between 178 and 353 violations (section 24).
 
 ## Release
 
@@ -148,14 +143,13 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | ECO (`signoff/cdec_eco.toml`) | SIGNOFF OPEN | 26 checks, frozen, equiv and rtl among them | slack, clocks, electrical |
 | Own checks | scan shift (17 chains, simulated without delays), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
-Release 1.0 predates run route-p8-9. The last revisions signed off are
-route-p8-12 and eco-p8-12, whose full sign-offs are in the Targets table;
-no release run has been made of them. This commit's flow makes run
-route-p8-13, which has not been signed off.
+Release 1.0 predates run route-p8-9. The last revisions through the full
+sign-off are retime-p8-13 and eco-p8-13, whose figures are in the Targets
+table; no release run has been made of them.
 
 **The block is not signed off.** `signoff run --release` was not run,
 since the pending list is not empty. Every item still open is in
-`signoff/pending`: cdec and cdec_eco slack, clocks and electrical, the
+`signoff/pending`: cdec and cdec_eco slack and electrical, the
 shift-mode hold, the clock tree, global-route overflow, the ECO's own
 check, the sign-off time and this release.
 
@@ -176,11 +170,14 @@ repair, 44 for global route, 3 h 20 min for detailed route, 6 for the
 repair stage (`runs/route-p8-12/`), and 15 for the retime, final and views
 stages on 4 threads. Run route-p8-13 took 24 minutes for placement, 20
 for the clock stage, 18 for global route, 3 h 15 min for detailed route
-and 6 for the repair stage (`runs/route-p8-13/`). The ECO and its final stage and views took 32
-minutes, beside the base's sign-off, and the sign-off of both revisions
-with the own checks 2 h 11 min in all (`make -k -j 3 SIGNOFF_JOBS=5
-signoff`, 7,854 s). So `make signoff` from an empty build takes about
-7 h 30 min.
+and 6 for the repair stage (`runs/route-p8-13/`); on its database, the
+retime stage of run retime-p8-13 took 22 minutes, and its final stage
+and views 12 (`runs/retime-p8-13/retime.txt`). In the sign-off run of
+retime-p8-13, the ECO and its final stage and views took 37 minutes,
+beside the base's sign-off, and the sign-off of both revisions with the
+own checks 2 h 26 min in all (`make -k -j 3 SIGNOFF_JOBS=5 signoff`,
+8,749 s, with other runs beside it). So `make signoff` from an empty build
+takes about 7 h 35 min.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -225,7 +222,10 @@ costs about as much as the first route (2 h 25 min on 8 threads in run
 route-p8-7), which is why clock and timing rounds are off by default. The retime
 stage then routes again, with every other wire held (`flow/held_route.tcl`),
 the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
-perimeter and `CLOCK_DETOUR_UM` (250 um), and, with `TIMING_ROUNDS` at 1, runs one timing round on
+perimeter and `CLOCK_DETOUR_UM` (250 um), and those whose wire adds more
+than `CLOCK_WIRE_PS` to a load at SS, on an extraction of the repaired
+block, and exceeds `CLOCK_WIRE_DETOUR` (2) times their half perimeter,
+and, with `TIMING_ROUNDS` at 1, runs one timing round on
 `REPAIR_TNS` of the failing endpoints (0 by default, since its route has
 not converged). With `SHIFT_HOLD_ROUNDS` at 1 it runs a shift-mode hold
 repair of the scan inputs first (0 by default, since the held route of
