@@ -36,8 +36,8 @@ pending rows of that check, written for route-p8-12's clock slew, were
 still listed when the run began, and the tool fails a row under which
 nothing fails. Those rows are now removed. A run with `--only` is no
 sign-off, and the full run was not repeated in this session
-(`runs/retime-p8-13/clocks_only.txt` gives what `signoff run --only
-clocks` found with the rows removed).
+(`signoff run --only clocks` on each revision with the rows removed
+passes 16 of 16 items, `runs/retime-p8-13/clocks_only.txt`).
 
 Run retime-p8-13 is run route-p8-13's routed block (the flow of commit
 ccd9c50, which cuts every clock gate copy to its 25 um region; Run Record,
@@ -59,7 +59,8 @@ mends, and route-p8-12, the previous layout through the sign-off:
 
 Clock slew, the slew count, capacitance and hold at SS are now at least as
 good as route-p8-11's; clk insertion at SS and skew, hold at TT and FF,
-setup and the overflow are not. The latest clock pin is u_llr_ram1's
+setup and the overflow are not, and clk insertion at FF is within its
+limit but later than route-p8-11's. The latest clock pin is u_llr_ram1's
 (402.0 ps at SS), whose tap the clock stage hung on a leaf net 151 um
 away, where that net's wire adds 81.6 ps; the registers reach at most
 357.1 ps. The worst hold at TT and FF is that RAM's write data, and 676
