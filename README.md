@@ -35,7 +35,7 @@ passed all 16 of its timing items (clock slew and port skew), but the
 pending rows of that check, written for route-p8-12's clock slew, were
 still listed when the run began, and the tool fails a row under which
 nothing fails. Those rows are now removed. A run with `--only` is no
-sign-off, and the full run was not repeated in this session
+sign-off, and the full run was not repeated
 (`signoff run --only clocks` on each revision with the rows removed
 passes 16 of 16 items, `runs/retime-p8-13/clocks_only.txt`).
 
