@@ -123,6 +123,11 @@ $(STAMPS)/repair: $(BUILD)/routed.odb always
 CLOCK_DETOUR    ?= 3.0
 CLOCK_DETOUR_UM ?= 250
 CLOCK_WIRE_DETOUR ?= 2.0
+# SRAM clock taps move to a net of the same clock within SRAM_RETAP_UM of
+# the tap where that brings the clock pin more than SRAM_RETAP_PS nearer its
+# aim (flow/sram_taps.tcl)
+SRAM_RETAP_UM   ?= 30
+SRAM_RETAP_PS   ?= 20
 TIMING_ROUNDS   ?= 0
 # The shift step is off: in run route-p8-12 its 750 hold buffers' held route
 # (1,310 nets) went from 1,430 violations to 178 after 16 iterations, then
@@ -131,11 +136,11 @@ TIMING_ROUNDS   ?= 0
 SHIFT_HOLD_ROUNDS ?= 0
 RETIME_VARS   := CLOCK_DETOUR=$(CLOCK_DETOUR) CLOCK_DETOUR_UM=$(CLOCK_DETOUR_UM) CLOCK_WIRE_PS=$(CLOCK_WIRE_PS) \
                  CLOCK_WIRE_DETOUR=$(CLOCK_WIRE_DETOUR) TIMING_ROUNDS=$(TIMING_ROUNDS) \
-                 SHIFT_HOLD_ROUNDS=$(SHIFT_HOLD_ROUNDS) \
+                 SHIFT_HOLD_ROUNDS=$(SHIFT_HOLD_ROUNDS) SRAM_RETAP_UM=$(SRAM_RETAP_UM) SRAM_RETAP_PS=$(SRAM_RETAP_PS) \
                  REPAIR_TNS=$(REPAIR_TNS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 HELD_SCRIPTS  := flow/held_route.tcl flow/held_route_session.tcl
 $(STAMPS)/retime: $(BUILD)/repaired.odb always
-	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/clock_nets.tcl flow/legalize_session.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
+	$(call stamp,$< flow/common.tcl flow/retime.tcl flow/clock_nets.tcl flow/sram_taps.tcl flow/legalize_session.tcl flow/extract.tcl $(HELD_SCRIPTS) $(CONSTRAINTS),$(RETIME_VARS))
 $(STAMPS)/final: $(BUILD)/retimed.odb always
 	$(call stamp,$< flow/common.tcl flow/final.tcl $(CONSTRAINTS))
 

@@ -124,7 +124,12 @@ if {$step eq "clock"} {
     if {[info exists ::env(CLOCK_WIRE_PS)]} { set clock_wire_ps $::env(CLOCK_WIRE_PS) }
     set clock_wire_detour 2.0
     if {[info exists ::env(CLOCK_WIRE_DETOUR)]} { set clock_wire_detour $::env(CLOCK_WIRE_DETOUR) }
+    set sram_retap_radius 30.0
+    if {[info exists ::env(SRAM_RETAP_UM)]} { set sram_retap_radius $::env(SRAM_RETAP_UM) }
+    set sram_retap_gain 20.0
+    if {[info exists ::env(SRAM_RETAP_PS)]} { set sram_retap_gain $::env(SRAM_RETAP_PS) }
     source flow/clock_nets.tcl
+    source flow/sram_taps.tcl
     prepare_design 1
     set_propagated_clock [all_clocks]
     exec env EXTRACT_DB=$build/repaired.odb EXTRACT_SPEF=$build/retime_clock.spef \
@@ -146,6 +151,20 @@ if {$step eq "clock"} {
         incr slow_nets
     }
     append_summary "clock: $slow_nets clock nets over $clock_wire_ps ps of wire and $clock_wire_detour times their half perimeter routed again"
+
+    # SRAM clock taps are chosen again on the routed arrivals. The clock
+    # stage hangs each SRAM's tap on a tree net near it by arrivals on
+    # placement parasitics; on run retime-p8-13 u_llr_ram1's tap hung on
+    # clknet_leaf_74_clk, whose driver stood 151 um off, and its clock pin
+    # came 402 ps after the port at SS, the block's latest clock pin and
+    # its worst hold at FF (-120 ps at the RAM's write data), while nets of
+    # the same tree within 15 um of the tap arrived 120 ps earlier.
+    foreach entry [sram_retaps $sram_retap_radius $sram_retap_gain] {
+        lassign $entry tap old new
+        foreach net [list $old $new] {
+            if {$net ni $detoured} { lappend detoured $net }
+        }
+    }
 
     # The nets that the router's last violations name are routed again the
     # same way: run route-p8-11's router ended its 64 iterations at one M2

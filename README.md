@@ -225,8 +225,15 @@ stage then routes again, with every other wire held (`flow/held_route.tcl`),
 the clock nets whose wire exceeds `CLOCK_DETOUR` (3) times their half
 perimeter and `CLOCK_DETOUR_UM` (250 um), and those whose wire adds more
 than `CLOCK_WIRE_PS` to a load at SS, on an extraction of the repaired
-block, and exceeds `CLOCK_WIRE_DETOUR` (2) times their half perimeter,
-and, with `TIMING_ROUNDS` at 1, runs one timing round on
+block, and exceeds `CLOCK_WIRE_DETOUR` (2) times their half perimeter.
+On the same extraction it moves each single-clock SRAM's clock tap to a
+net of the same clock with a pin within `SRAM_RETAP_UM` (30 um) where
+that brings the SRAM's clock pin more than `SRAM_RETAP_PS` (20 ps) nearer
+its aim: the arrival at which the setup slacks of its outputs and inputs
+would be equal, kept within the registers' arrivals and within the hold
+slack that the move uses (`flow/sram_taps.tcl`); the nets that lose or
+gain a tap are routed again with the others. Then,
+with `TIMING_ROUNDS` at 1, runs one timing round on
 `REPAIR_TNS` of the failing endpoints (0 by default, since its route has
 not converged). With `SHIFT_HOLD_ROUNDS` at 1 it runs a shift-mode hold
 repair of the scan inputs first (0 by default, since the held route of
