@@ -66,7 +66,7 @@ Positions  Pins                            Note
 Position n lies at x0 + n x 0.432 um. The script derives x0 from the
 launch flops of the database it edits and writes it to
 ``build/flow/eco/reports/eco_summary.txt``. In the delivered ECO revision
-(run eco-p8-13 on the base database of run retime-p8-13) x0 is 268.380 um, so
+(run eco-p8-14 on the base database of run retime-p8-14) x0 is 268.380 um, so
 the row runs to 285.228 um, under launch flops between x = 270.1 and 279.4 um.
 x0 follows the base's placement, so a neighbour that places against these
 pins takes them from the ECO's LEF of the same build.
@@ -81,21 +81,23 @@ which the ECO does not change. Insertion delay is limited to 350 ps and skew
 to 80 ps at every corner, over every register and SRAM clock pin, without
 the OCV derates. The figures below are taken by ``scripts/check_clock.tcl``
 on each revision's extracted parasitics, as ``scripts/check_eco.tcl`` runs
-it on both: the base from run retime-p8-13 and the ECO revision from run
-eco-p8-13, made on it. The clk figures miss the skew limit at both corners
-and the insertion limit at SS, and are open: the latest pin is the clock
-pin of ``u_llr_ram1``, whose tap hangs on a leaf net driven at 283.9 ps
-that adds 81.6 ps of wire at SS; the latest registers follow at 357.1 ps
-and the earliest, in the input unit, are at 235.2 ps. The ECO does not
-touch the tree, and both revisions give the same figures.
+it on both: the base from run retime-p8-14 and the ECO revision from run
+eco-p8-14, made on it. The clk figures miss the skew limit at both corners
+and the insertion limit at SS, and are open: the latest sinks are
+registers (u_crossbar's at 356.5 ps at SS, u_turbo's at 277.8 ps at FF),
+and the earliest are four SRAM clock pins whose taps the retime stage
+moved earlier than it aimed, u_llr_ram1's at 217.7 ps at SS and 147.7 ps
+at FF, under the earliest registers (235.2 and 162.1 ps, in the input
+unit). The ECO does not touch the tree, and both revisions give the same
+figures but for 0.1 ps at FF.
 
 =========  ======  =========  =================  =============  ============
 Clock      Corner  Revision   Insertion maximum  Mean arrival   Skew
 =========  ======  =========  =================  =============  ============
-clk        SS      base       402.0 ps           294.2 ps       166.9 ps
-clk        SS      ECO        402.0 ps           294.2 ps       166.9 ps
-clk        FF      base       323.5 ps           206.5 ps       161.4 ps
-clk        FF      ECO        323.5 ps           206.5 ps       161.4 ps
+clk        SS      base       356.5 ps           292.8 ps       138.8 ps
+clk        SS      ECO        356.5 ps           292.8 ps       138.8 ps
+clk        FF      base       277.8 ps           205.5 ps       130.1 ps
+clk        FF      ECO        277.9 ps           205.5 ps       130.1 ps
 ring_clk   SS      base       125.1 ps           118.9 ps       11.6 ps
 ring_clk   SS      ECO        125.1 ps           118.9 ps       11.6 ps
 ring_clk   FF      base       85.6 ps            78.8 ps        12.4 ps
@@ -192,7 +194,7 @@ VSS    3%     2.54%             0.46%
 =====  =====  ================  ========================
 
 The figures are the ir check of the delivered base's full sign-off, run
-retime-p8-13 (``make signoff``, ``runs/retime-p8-13/ir.txt``), on its grid
+retime-p8-14 (``make signoff``, ``runs/retime-p8-14/ir.txt``), on its grid
 as built: the M6 straps at 8.64 um and the M9 pins as ideal sources,
 0.70 V at TT.
 
@@ -242,30 +244,30 @@ and with each port's delay set to 0 from the clock edge at the clock pin,
 so that the setup constraint is the period less the setup slack, the hold
 constraint is the hold slack negated, and clock to output is the arrival
 at the port at the constraints' 10 fF load. The figures below are the
-worst port of each group, for the delivered base, run retime-p8-13
-(``runs/retime-p8-13/compare_liberty_slow.txt`` and ``_fast.txt``)::
+worst port of each group, for the delivered base, run retime-p8-14
+(``runs/retime-p8-14/compare_liberty_slow.txt`` and ``_fast.txt``)::
 
    ports                     arc              SS model  SS block  FF model  FF block
-   llr_data                  setup            -85.9     -28.9     -95.5     -46.6
-   llr_data                  hold             185.6     211.3     147.2     166.9
-   llr_header, llr_valid     setup            -133.7    -81.0     -113.7    -67.0
-   llr_header, llr_valid     hold             183.7     209.6     146.3     166.0
-   dec_ready                 setup            26.8      90.5      -5.4      46.6
-   dec_ready                 hold             190.5     219.2     147.3     169.8
+   llr_data                  setup            -87.0     -29.9     -96.3     -47.4
+   llr_data                  hold             186.6     212.4     148.1     167.8
+   llr_header, llr_valid     setup            -134.8    -82.0     -114.5    -67.8
+   llr_header, llr_valid     hold             184.6     210.6     147.2     167.0
+   dec_ready                 setup            26.4      90.1      -6.3      45.8
+   dec_ready                 hold             190.8     219.5     147.6     170.2
    ring_in                   setup            54.5      99.8      12.6      54.0
    ring_in                   hold             62.6      76.7      52.9      65.3
-   dec_data, dec_tag         clock to output  542.8     571.8     337.8     355.8
-   dec_valid, last, crc_ok   clock to output  576.5     606.4     357.8     376.6
-   llr_ready                 clock to output  441.0     465.9     275.3     290.9
+   dec_data, dec_tag         clock to output  543.1     572.1     338.2     356.2
+   dec_valid, last, crc_ok   clock to output  576.8     606.7     358.1     376.9
+   llr_ready                 clock to output  442.0     466.9     276.2     291.8
    ring_out                  clock to output  291.9     309.7     169.2     180.1
 
 Every model figure is the easier one, by 5.2% to 6.4% of clock to output
-(for example 571.8 / 542.8 = 1.053 at SS and 355.8 / 337.8 = 1.053 at FF),
+(for example 572.1 / 543.1 = 1.053 at SS and 356.2 / 338.2 = 1.053 at FF),
 and at the inputs by that share plus the clock uncertainty (35 ps setup,
 8 ps hold). So the models are written without the constraints' 5% OCV
 derate and clock uncertainty, and the level above must apply its own. The
 large hold constraints at the inputs (about 210 ps at SS) come from the
-base's late clock (mean arrival 294.2 ps at SS, section 2). The TT model
+base's late clock (mean arrival 292.8 ps at SS, section 2). The TT model
 was written but not compared, since the comparison script loads the slow
 and fast corners only.
 
@@ -274,14 +276,14 @@ and fast corners only.
 7 ECO Check Record
 ---------------------
 
-The delivered ECO revision, run eco-p8-13, was made by ``make eco`` (run
-within ``make signoff``) on the final database of run retime-p8-13, the
+The delivered ECO revision, run eco-p8-14, was made by ``make eco`` (run
+within ``make signoff``) on the final database of run retime-p8-14, the
 delivered base. It moves the 40 port buffers of the decoded output next
 to the new pins, adds none, and routes their 80 nets again with every
 other wire held; the router's checker found no marker after two rounds
-(``runs/eco-p8-13/eco.txt``). ``scripts/check_eco.tcl`` on both
+(``runs/eco-p8-14/eco.txt``). ``scripts/check_eco.tcl`` on both
 revisions' extracted parasitics passes 53 of its 59 items
-(``runs/eco-p8-13/check_eco.txt``). The 6 that fail are the clk tree's
+(``runs/eco-p8-14/check_eco.txt``). The 6 that fail are the clk tree's
 insertion at SS and its skew at SS and FF on both revisions (section 2),
 which the ECO does not touch. The port slacks of the delivered ECO
 revision, on extracted parasitics:
@@ -289,12 +291,12 @@ revision, on extracted parasitics:
 =========================  ======  ===========  ===========
 Paths                      Corner  Setup (ps)   Hold (ps)
 =========================  ======  ===========  ===========
-Output flop to ``dec_*``   SS      120.9        178.7
-``dec_ready`` to enables   SS      149.3        92.6
-``llr_*`` to input flops   SS      275.8        51.1
-Output flop to ``dec_*``   FF      280.2        98.3
-``dec_ready`` to enables   FF      309.0        57.5
-``llr_*`` to input flops   FF      386.6        18.7
+Output flop to ``dec_*``   SS      118.8        180.0
+``dec_ready`` to enables   SS      151.6        91.5
+``llr_*`` to input flops   SS      278.7        49.3
+Output flop to ``dec_*``   FF      279.3        99.9
+``dec_ready`` to enables   FF      310.3        55.8
+``llr_*`` to input flops   FF      387.9        16.3
 =========================  ======  ===========  ===========
 
 The ECO's earlier trials, on stand-in and routed bases of older runs, are
@@ -305,23 +307,22 @@ in Nahcolite-CDEC Run Record.
 8 Open Items
 ------------
 
-Neither revision is signed off: both full sign-offs, of runs retime-p8-13
-and eco-p8-13, leave slack and electrical open (their verdict lines read
-SIGNOFF FAIL only for a stale pending row of the clocks check, whose items
-all passed). The items below are open in both, and each has a row with
-its figure in ``signoff/pending``.
+Neither revision is signed off: both full sign-offs, of runs retime-p8-14
+and eco-p8-14, leave slack and electrical open. The items below are open
+in both, and each has a row with its figure in ``signoff/pending``.
 
-- Setup (-425 ps at SS, -101 ps at FF), hold (-41 ps at SS, -120 ps at
-  FF) and slew (630 pins at SS) on the routed parasitics. 676 of the
-  1,064 hold misses at FF are SRAM input pins, the worst u_llr_ram1's
-  write data. A neighbour balanced to the block should allow for the hold
-  misses at the block's registers until they are mended.
-- Shift-mode hold: 314 scan inputs on the 16 clk chains miss hold at FF
-  (47 at SS), by up to 70 ps, so patterns shifted at any tester clock are
+- Setup (-425 ps at SS, -101 ps at FF), hold (-41 ps at SS, -70 ps at
+  FF) and slew (631 pins at SS) on the routed parasitics. The worst setup
+  path starts at u_llr_ram3's read data; 235 of the 315 hold misses at
+  FF are scan inputs and 24 are SRAM input pins. A neighbour balanced to
+  the block should allow for the hold misses at the block's registers
+  until they are mended.
+- Shift-mode hold: 235 scan inputs on the 16 clk chains miss hold at FF
+  (49 at SS), by up to 70 ps, so patterns shifted at any tester clock are
   corrupted on those chains until the block is mended.
-- The clk tree: insertion 402.0 ps at SS (323.5 ps at FF passes), skew
-  166.9 and 161.4 ps (section 2), set by u_llr_ram1's clock pin; the
-  registers reach at most 357.1 ps at SS. The port budgets of section 3
-  count from the mean arrival, 294.2 ps at SS and 206.5 ps at FF.
+- The clk tree: insertion 356.5 ps at SS (277.8 ps at FF passes), skew
+  138.8 and 130.1 ps (section 2), from four SRAM clock pins at the early
+  end to registers at the late end. The port budgets of section 3 count
+  from the mean arrival, 292.8 ps at SS and 205.5 ps at FF.
 - The fake SRAMs have typical timing views only, so every path through
   them is an estimate.

@@ -9,10 +9,10 @@ block is written in SystemVerilog for ASAP7 at 900 MHz, with 12 SRAM macros,
 and is implemented with OpenROAD-flow-scripts synthesis followed by the
 project's own OpenROAD stages.
 
-![Routed block of run retime-p8-13, signal metal, macros labelled](doc/routed.png)
+![Routed block of run retime-p8-14, signal metal, macros labelled](doc/routed.png)
 
 The picture shows the signal metal of the base revision's routed block
-(run retime-p8-13): M3 blue, M4 red, M5 green, M6 orange and M7 purple,
+(run retime-p8-14): M3 blue, M4 red, M5 green, M6 orange and M7 purple,
 with each SRAM macro outlined and labelled (CH channel RAMs, LLR LLR RAMs,
 EXT extrinsic RAMs, SCHED schedule RAM, PSUM and DEC register files). It
 is drawn from the run's GDS by `flow/routed_picture.py` (`make
@@ -22,86 +22,83 @@ columns, and M6 carries the west-to-east traffic.
 
 The design is **not signed off**. Two revisions of the RTL of the last
 freeze (commit 28f717e) have been through one full sign-off run (`make -k
--j 3 SIGNOFF_JOBS=5 signoff` with the flow of commit c4c92f2, Run Record,
-section 26): the base revision with today's pins (run retime-p8-13), and
+-j 3 SIGNOFF_JOBS=5 signoff` with the flow of commit 7535407, Run Record,
+section 27): the base revision with today's pins (run retime-p8-14), and
 the ECO revision, which moves the 40 decoded-output pins to the south edge
 and tightens two port budgets (Integration Notes, sections 1.2 and 3),
-made as run eco-p8-13 on retime-p8-13's final database. The base passes
-25 checks and the ECO revision 26, among them rtl, equiv, gatesim, DRC,
-LVS, routing and IR drop, and for the ECO frozen; both miss setup, hold
-and the slew limit (slack and electrical open; Targets). Their verdict
-lines read SIGNOFF FAIL, not OPEN, for one reason: the clocks check
-passed all 16 of its timing items (clock slew and port skew), but the
-pending rows of that check, written for route-p8-12's clock slew, were
-still listed when the run began, and the tool fails a row under which
-nothing fails. Those rows are now removed. A run with `--only` is no
-sign-off, and the full run was not repeated
-(`signoff run --only clocks` on each revision with the rows removed
-passes 16 of 16 items, `runs/retime-p8-13/clocks_only.txt`).
+made as run eco-p8-14 on retime-p8-14's final database. Both verdict
+lines read SIGNOFF OPEN: the base passes 26 checks and the ECO revision
+27, among them rtl, equiv, gatesim, DRC, LVS, routing, IR drop and
+clocks (clock slew and port skew), and for the ECO frozen; both miss
+setup, hold and the slew limit (slack and electrical open; Targets).
 
-Run retime-p8-13 is run route-p8-13's routed block (the flow of commit
+Run retime-p8-14 is run route-p8-13's routed block (the flow of commit
 ccd9c50, which cuts every clock gate copy to its 25 um region; Run Record,
-section 25) through the retime stage of this commit's flow, whose clock
-step now also routes again, with every other wire held, each clock net
-whose routed wire adds more than 40 ps at SS and is over twice its half
-perimeter. Against route-p8-11, whose figures were listed before the RTL
-mends, and route-p8-12, the previous layout through the sign-off:
+section 25) through the retime stage of this commit's flow. Its clock step
+routes again, with every other wire held, each clock net whose routed wire
+adds more than 40 ps at SS and is over twice its half perimeter, and now
+also moves SRAM clock taps to nearer nets of the same clock on the routed
+arrivals (5 of 16 taps). Against route-p8-11, whose figures were listed
+before the RTL mends, route-p8-12 and retime-p8-13, the previous layouts
+through the sign-off:
 
-| Figure | route-p8-11 | route-p8-12 | retime-p8-13 |
-|---|---|---|---|
-| clk insertion at SS, FF (own check) | 376.2, 285.7 ps | 572.0, 474.2 ps | 402.0, 323.5 ps |
-| clk skew at SS, FF (own check) | 140.9, 124.0 ps | 350.2, 316.9 ps | 166.9, 161.4 ps |
-| Clock slew at TT | 204.4 ps | 264.9 ps | passes (60 ps) |
-| Hold at SS, TT, FF | -55, -69, -86 ps | -161, -189, -207 ps | -41, -90, -120 ps |
-| Setup at SS | -416 ps | -358 ps | -425 ps |
-| Slew pins at SS, capacitance pins | 1,021, 0 | 752, 1 | 630, 0 |
-| Global-route overflow | 23 | 16 | 29 |
+| Figure | route-p8-11 | route-p8-12 | retime-p8-13 | retime-p8-14 |
+|---|---|---|---|---|
+| clk insertion at SS, FF (own check) | 376.2, 285.7 ps | 572.0, 474.2 ps | 402.0, 323.5 ps | 356.5, 277.8 ps |
+| clk skew at SS, FF (own check) | 140.9, 124.0 ps | 350.2, 316.9 ps | 166.9, 161.4 ps | 138.8, 130.1 ps |
+| Clock slew at TT | 204.4 ps | 264.9 ps | passes (60 ps) | passes (60 ps) |
+| Hold at SS, TT, FF | -55, -69, -86 ps | -161, -189, -207 ps | -41, -90, -120 ps | -41, -60, -70 ps |
+| Setup at SS | -416 ps | -358 ps | -425 ps | -425 ps |
+| Slew pins at SS, capacitance pins | 1,021, 0 | 752, 1 | 630, 0 | 631, 0 |
+| Global-route overflow | 23 | 16 | 29 | 29 |
 
-Clock slew, the slew count, capacitance and hold at SS are now at least as
-good as route-p8-11's; clk insertion at SS and skew, hold at TT and FF,
-setup and the overflow are not, and clk insertion at FF is within its
-limit but later than route-p8-11's. The latest clock pin is u_llr_ram1's
-(402.0 ps at SS), whose tap the clock stage hung on a leaf net 151 um
-away, where that net's wire adds 81.6 ps; the registers reach at most
-357.1 ps. The worst hold at TT and FF is that RAM's write data, and 676
-of the 1,064 hold misses at FF are SRAM input pins. Shift-mode hold is
-missed on 314 scan inputs at FF, by up to 70 ps, on all 16 clk chains.
-The worst setup path runs from the east LLR RAM's read data into the
-array; setup was lost at route-p8-13's global route, for a cause not yet
-found. Release 1.0 (commit df68b48, runs retime-p8-7 and eco-rt-7) was
-made before route-p8-9 and is described under Release. The history of
-every run is in the Run Record (`runs/README.rst`).
+Clk insertion at both corners, skew at SS, clock slew, hold at every
+corner, the slew count and capacitance are now at least as good as
+route-p8-11's. Three figures are not: clk skew at FF (130.1 against
+124.0 ps), setup (-425 against -416 ps) and the global-route overflow (29
+against 23). The skew at FF is set by four SRAM clock pins that the
+retime stage moved 5 to 25 ps earlier than it aimed, below the earliest
+registers (147.7 ps at u_llr_ram1 against 162.1 ps); without them it
+would be 115.7 ps. The worst setup path runs from the east LLR RAM's
+read data into the array: that RAM's tap found no nearer net that would
+bring its clock earlier, and setup was lost at route-p8-13's global
+route, as was the overflow, for a cause not yet found. The worst hold is
+now a scan hop in the array (-70 ps at FF); shift-mode hold is missed on
+235 scan inputs at FF on all 16 clk chains. Release 1.0 (commit df68b48,
+runs retime-p8-7 and eco-rt-7) was made before route-p8-9 and is
+described under Release. The history of every run is in the Run Record
+(`runs/README.rst`).
 
 ## Targets
 
 Figures of the base come from its full sign-off (`make -k -j 3
-SIGNOFF_JOBS=5 signoff` on the stages of run retime-p8-13;
-`runs/retime-p8-13/signoff.txt`), those of the ECO revision from its
-sign-off in the same run (eco-p8-13, `runs/eco-p8-13/signoff.txt`), unless
+SIGNOFF_JOBS=5 signoff` on the stages of run retime-p8-14;
+`runs/retime-p8-14/signoff.txt`), those of the ECO revision from its
+sign-off in the same run (eco-p8-14, `runs/eco-p8-14/signoff.txt`), unless
 the row names another run. Timing is in the `func` mode at SS (0.63 V,
 100 C) unless a corner is named.
 
-| Target | Limit | Base revision (retime-p8-13) | ECO revision (eco-p8-13, on retime-p8-13) |
+| Target | Limit | Base revision (retime-p8-14) | ECO revision (eco-p8-14, on retime-p8-14) |
 |---|---|---|---|
-| Core clock | 1,111 ps at SS | setup -425 ps (2,326 endpoints, TNS -249 ns), -215 ps at TT, -101 ps at FF, the worst from the east LLR RAM's read data into the array (open; -416 ps in route-p8-11, -358 ps in route-p8-12) | -426 ps (2,326 endpoints, TNS -249.1 ns), -215 ps at TT, -101 ps at FF, the base's paths (open) |
-| Hold | 0 ps | -41 ps at SS (215 endpoints), -90 ps at TT (552), -120 ps at FF (1,064: 314 scan inputs, 676 SRAM input pins, 74 other data pins), alike in the func and shift modes (open; -55, -69 and -86 ps in route-p8-11). The worst at SS is the scan hop u_array/g_path[7].four[2][5] to four[3][2]/SI, at TT and FF u_llr_ram1's write data, behind the latest clock pin | the base's figures and paths (open) |
-| Shift-mode hold on the scan chains | 0 ps | 47 scan inputs miss at SS on 9 of the 16 clk chains, 147 at TT on 15, 314 at FF on all 16, worst -70 ps at FF; patterns shifted through them would be corrupted, and the scan shift simulation, run without delays, cannot see it (`runs/retime-p8-13/shift_hold_chains.txt`) (open) | the base's chains (open) |
-| Slew and capacitance | 320 ps; the cells' limits | 630 pins over 320 ps at SS, the worst 971 ps (open; 1,021 in route-p8-11); no capacitance pin (passes) | the base's nets (open) |
-| Clock slew, port skew | 60 ps at TT; 55.6 ps | both pass: all 16 timing items of the clocks check (its 17th, a stale pending row, failed; see above) | both pass under the ECO's budgets: all 16 timing items of the clocks check (its 17th, a stale pending row, failed) |
-| Clock insertion delay | 350 ps | clk 402.0 ps at SS, 323.5 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 376.2 ps in route-p8-11) | the base's tree, which the ECO does not touch (open) |
-| Clock skew | 80 ps | clk 166.9 ps at SS, 161.4 ps at FF; ring_clk 11.6 ps (open; 140.9 ps in route-p8-11) | the base's tree (open) |
+| Core clock | 1,111 ps at SS | setup -425 ps (1,428 endpoints, TNS -151.3 ns), -215 ps at TT, -101 ps at FF, the worst from the east LLR RAM's read data into the array (open; -416 ps in route-p8-11, -358 ps in route-p8-12) | -426 ps (1,428 endpoints, TNS -151.3 ns), -215 ps at TT, -101 ps at FF, the base's paths (open) |
+| Hold | 0 ps | -41 ps at SS (51 endpoints), -60 ps at TT (159), -70 ps at FF (315: 235 scan inputs, 24 SRAM input pins, 56 other data pins), alike in the func and shift modes (open; -55, -69 and -86 ps in route-p8-11). The worst at every corner is the scan hop u_array/g_path[7].four[2][5] to four[3][2]/SI | the base's figures and paths (open) |
+| Shift-mode hold on the scan chains | 0 ps | 49 scan inputs miss at SS on 9 of the 16 clk chains, 145 at TT on 13, 235 at FF on all 16, worst -70 ps at FF; patterns shifted through them would be corrupted, and the scan shift simulation, run without delays, cannot see it (`runs/retime-p8-14/shift_hold_chains.txt`) (open) | the base's chains (open) |
+| Slew and capacitance | 320 ps; the cells' limits | 631 pins over 320 ps at SS, the worst 971 ps (open; 1,021 in route-p8-11); no capacitance pin (passes) | the base's nets (open) |
+| Clock slew, port skew | 60 ps at TT; 55.6 ps | both pass (clocks, 16 of 16) | both pass under the ECO's budgets (clocks, 16 of 16) |
+| Clock insertion delay | 350 ps | clk 356.5 ps at SS, 277.8 ps at FF; ring_clk 125.1 ps (`scripts/check_clock.tcl`) (open at SS; 376.2 ps in route-p8-11) | the base's tree, which the ECO does not touch (open) |
+| Clock skew | 80 ps | clk 138.8 ps at SS, 130.1 ps at FF; ring_clk 11.6 ps (open; 140.9 and 124.0 ps in route-p8-11) | the base's tree (open) |
 | Polar candidate, N = 512, K = 64 and 88 | 1,000 cycles | 885 cycles (bench workload of the sign-off) | the same RTL |
 | Turbo block, K = 2,048, 8 iterations | 9,500 cycles | 9,079 cycles (the same run) | the same RTL |
 | Standard cells | about 160,000; 320,000 at most | 160,890 synthesized; the size check counts 142,639 | 40 port buffers moved, none added (0.02% of 170,060; at most 3%) |
 | Outline | die 57,600 to 57,700 um2 | 293.328 x 196.560 um (57,657 um2); 57.3% of the core used (cell area 21,946 um2 and the macros) | unchanged |
 | Global-route overflow | 0 | 29, route-p8-13's global route (open; 23 in route-p8-11) | incremental route of its 80 nets |
-| Detailed routing | no violations | route-p8-13's router ended at one marker, which the retime stage routed again without a violation; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after two rounds (`runs/eco-p8-13/eco.txt`); the sign-off's routing check passes (6 of 6) |
+| Detailed routing | no violations | route-p8-13's router ended at one marker, which the retime stage routed again without a violation; the sign-off's routing check passes (6 of 6) | 80 nets routed with every other wire held, no checker marker after two rounds (`runs/eco-p8-14/eco.txt`); the sign-off's routing check passes (6 of 6) |
 | DRC deck and LVS | clean | pass | pass |
 | Static IR drop | 3% per rail | VDD 2.63%, VSS 2.54% (ir check, 2 of 2; static at TT, M9 pins as ideal sources) | VDD 2.63%, VSS 2.54% (ir check, 2 of 2) |
 | SLVT share | 28% of cells at most | 3.8% (6,447 of 170,048 cells, `scripts/check_floorplan.tcl`) | the same cells |
-| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +18.7 ps at FF the closest (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's insertion at SS and skew at SS and FF on both revisions) |
+| Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +16.3 ps at FF the closest (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's insertion at SS and skew at SS and FF on both revisions) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | missed: route-p8-13 took 4 h 26 min from the floorplan to the end of its repair stage (detailed route 3 h 15 min), synthesis 8 minutes before it, the retime, final and views stages of retime-p8-13 34 minutes, and the sign-off of both revisions with the ECO build and the own checks 2 h 26 min (8,749 s), so about 7 h 35 min (open) | |
+| `make signoff` from a clean checkout | 6 hours | missed: route-p8-13 took 4 h 26 min from the floorplan to the end of its repair stage (detailed route 3 h 15 min), synthesis 8 minutes before it, the retime, final and views stages of retime-p8-14 46 minutes, and the sign-off of both revisions with the ECO build and the own checks 2 h 56 min (10,575 s, with other runs beside it), so about 8 h 16 min (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -112,7 +109,7 @@ register paired) on the mended RTL; the planned size; the outline; the
 static drop; the sign-off's DRC deck, LVS and routing checks on both
 revisions; the clock slew and port skew of the clocks check; the
 capacitance limit; the span of the clock gate copies
-(`scripts/check_gate_regions.tcl` passes on retime-p8-13 and fails on
+(`scripts/check_gate_regions.tcl` passes on retime-p8-14 and fails on
 route-p8-12); the ECO revision's pins, frozen objects, touched-cell count
 and equivalence; the hand-off views of both revisions (`make views`,
 `make eco-views`).
@@ -121,15 +118,15 @@ Open, each in `signoff/pending` with its figure: setup, hold (the shift
 mode's scan-chain hold among it) and slew on routed parasitics; the clk
 tree's insertion at SS and its skew; global-route overflow (29); the
 ECO's own check; the time of `make signoff` from an empty build; and the
-release. The clk tree's latest pin and the worst hold at TT and FF come
-from one SRAM clock tap: u_llr_ram1's tap hangs on a leaf net whose driver
-lies 151 um away, chosen by the clock stage on placement parasitics, and
-that net's wire adds 81.6 ps at SS; the retime stage leaves it, since its
-wire is only 1.7 times its half perimeter. Repair on the routed block has
-failed four times: twice with only the changed nets routed (Run Record,
-section 16), once as the repair stage's own round (section 23), and once
-as the retime stage's shift-hold step, whose held route of 1,310 nets
-cycled between 178 and 353 violations (section 24).
+release. The clk tree's latest sinks are registers (356.5 ps at SS); its
+earliest are four SRAM clock pins whose taps the retime stage moved
+further than it aimed, since it carried each tap's delay over from the
+slower old net (Run Record, section 27). The worst setup path starts at
+u_llr_ram3, whose tap no near net could bring earlier. Repair on the
+routed block has failed four times: twice with only the changed nets
+routed (Run Record, section 16), once as the repair stage's own round
+(section 23), and once as the retime stage's shift-hold step, whose held
+route of 1,310 nets cycled between 178 and 353 violations (section 24).
 
 ## Release
 
@@ -145,7 +142,7 @@ databases of runs retime-p8-7 and eco-rt-7 (Run Record, section 19):
 | Own checks | scan shift (17 chains, simulated without delays), floorplan and scan (43 of 43), four-state and self-test pass | | `scripts/check_clock.tcl`: clk insertion and skew at SS and FF; `scripts/check_eco.tcl`: those and the LLR input hold at FF |
 
 Release 1.0 predates run route-p8-9. The last revisions through the full
-sign-off are retime-p8-13 and eco-p8-13, whose figures are in the Targets
+sign-off are retime-p8-14 and eco-p8-14, whose figures are in the Targets
 table; no release run has been made of them.
 
 **The block is not signed off.** `signoff run --release` was not run,
@@ -172,13 +169,12 @@ repair stage (`runs/route-p8-12/`), and 15 for the retime, final and views
 stages on 4 threads. Run route-p8-13 took 24 minutes for placement, 20
 for the clock stage, 18 for global route, 3 h 15 min for detailed route
 and 6 for the repair stage (`runs/route-p8-13/`); on its database, the
-retime stage of run retime-p8-13 took 22 minutes, and its final stage
-and views 12 (`runs/retime-p8-13/retime.txt`). In the sign-off run of
-retime-p8-13, the ECO and its final stage and views took 37 minutes,
-beside the base's sign-off, and the sign-off of both revisions with the
-own checks 2 h 26 min in all (`make -k -j 3 SIGNOFF_JOBS=5 signoff`,
-8,749 s, with other runs beside it). So `make signoff` from an empty build
-takes about 7 h 35 min.
+retime stage of run retime-p8-14 took 32 minutes, and its final stage
+and views 14 (`runs/retime-p8-14/retime.txt`). In the sign-off run of
+retime-p8-14, the sign-off of both revisions with the ECO build and the
+own checks took 2 h 56 min in all (`make -k -j 3 SIGNOFF_JOBS=5
+signoff`, 10,575 s, with CI and queries beside it). So `make signoff`
+from an empty build takes about 8 h 16 min.
 
 The test command, which CI runs through `.ci/run`, is:
 
