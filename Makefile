@@ -153,25 +153,30 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(TIMED) $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/shift_hold.log > /dev/null
 $(BUILD)/grouted.odb: $(STAMPS)/groute
 	$(TIMED) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/groute.log > /dev/null
-# The detailed router keeps a quarter of the die's workers alive at once,
-# 30 to 45 GB in the first iteration on this design. glibc's allocator kept
-# the memory of each ended batch, so that run went past 46 GB by 70% and was
-# killed. jemalloc (Debian's libjemalloc2) hands it back between batches, and
-# swap carries the peaks of the later batches on a 47 GB machine.
+# The detailed router keeps the workers of a quarter of the die alive until
+# their batch ends, 30 to 45 GB of them in its first iterations on this
+# design. Under jemalloc (Debian's libjemalloc2) each ended batch's memory
+# goes back before the next; under glibc's allocator it stays with the
+# process.
 JEMALLOC      ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER_ENV    := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:2000,muzzy_decay_ms:0
+# Memory and swap together must reach ROUTER_MEMORY GB for the route, more
+# than the 47 GB of the machine image. Where they fall short,
+# flow/router_memory.sh adds the shortfall as a swap file at ROUTER_SWAP
+# for the route alone (as root) and removes it afterwards; with ROUTER_SWAP
+# empty, or where no swap file can be added, the route stops before it
+# starts. The script also logs the peak of memory and swap in use.
 ROUTER_MEMORY := 64
-# The router needs the machine to itself for its memory, so it takes 14 of
-# the 15 cores: the detailed route of run route-p8-9 took 1 h 25 min at 14
-# threads, route-p8-7's 2 h 34 min at 8, both at a peak of about 48 GB.
+ROUTER_SWAP   ?= $(abspath $(BUILD))/router.swap
+# The router takes 14 of the 15 cores and runs alone, since it needs the
+# machine's memory: the detailed route of run route-p8-13 took 3 h 15 min.
 ROUTE_THREADS ?= 14
 ROUTE_TIMED   = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(notdir $@) %e s %M kB threads=$(ROUTE_THREADS)"
 $(BUILD)/routed.odb: $(STAMPS)/route
 	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) missing: install libjemalloc2"; exit 1; }
-	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {gb = total / 1048576; \
-	    if (gb < $(ROUTER_MEMORY)) {printf "memory and swap %.0f GB, routing needs $(ROUTER_MEMORY) GB\n", gb; exit 1}}' /proc/meminfo
-	$(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_TIMED) openroad -no_init -exit -threads $(ROUTE_THREADS) \
-	    flow/route.tcl 2>&1 | tee $(LOGS)/route.log > /dev/null
+	flow/router_memory.sh $(ROUTER_MEMORY) '$(ROUTER_SWAP)' $(LOGS)/route.log -- \
+	    env $(ROUTER_ENV) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(ROUTE_TIMED) \
+	    openroad -no_init -exit -threads $(ROUTE_THREADS) flow/route.tcl
 $(BUILD)/repaired.odb: $(STAMPS)/repair
 	$(ROUTER_ENV) $(REPAIR_VARS) $(TIMED) $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log > /dev/null
 # The shift and timing steps repair and then write the block with the C
@@ -286,13 +291,16 @@ own-selftest: $(VIEWS)/cdec.gds
 	NETLIST=$(VIEWS)/cdec.v PLACED_ODB=$(BUILD)/placed.odb CLOCK_ODB=$(BUILD)/final.odb $(CTS_VARS) \
 	    scripts/selftest.sh 2>&1 | tee $(LOGS)/selftest.log
 
-# Both revisions are signed off, with the own checks. `make -k -j 3 signoff`
-# runs the base's sign-off at once, beside the ECO revision's build and then
-# its sign-off, and every check to its end; make then fails if any failed.
-# One full sign-off took 77 minutes at 4 jobs on this 15-core machine.
+# Both revisions are signed off, with the own checks. `make signoff` runs
+# each of them to its end, as make -k would, so that a failing own check
+# stops neither revision's sign-off, and fails afterwards if any failed.
+# With -j 3 the base's sign-off, the own checks and the ECO revision's build
+# and sign-off run side by side, SIGNOFF_JOBS jobs each.
 SIGNOFF_JOBS ?= 3
-.PHONY: signoff signoff-base
-signoff: signoff-base own-checks signoff-eco
+.PHONY: signoff signoff-all signoff-base
+signoff:
+	$(MAKE) -k signoff-all
+signoff-all: signoff-base own-checks signoff-eco
 signoff-base: $(VIEWS)/cdec.gds
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --record 2>&1 | tee $(LOGS)/signoff.log > /dev/null
 	grep '^SIGNOFF' $(LOGS)/signoff.log

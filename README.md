@@ -158,10 +158,16 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout and Python 3, as on the machine image, and Debian's
 `libjemalloc2` for the router.
 
-Host: 15 cores, and at least 64 GB of memory and swap together (the route
-target checks it): the detailed router peaked at 49.0 GB on 14 threads in
-run route-p8-12 (48.9 GB in route-p8-9, 46.6 GiB on 8 in route-p8-7), so a
-47 GB machine needs a swap file (a 40 GB one served). Run route-p8-12, from
+Host: 15 cores and 47 GB of memory, as on the machine image. The detailed
+router needs 64 GB of memory and swap together: it peaked at 49.0 GB
+resident on 14 threads in run route-p8-12, with swap in use beside it.
+Where the machine has less, the route target adds the shortfall as a swap
+file at `build/flow/router.swap` for the route alone and removes it
+afterwards (`flow/router_memory.sh`); that needs root and a local file
+system. With `ROUTER_SWAP=` empty, or where no swap file can be added, the
+route stops before it starts and says how much swap is missing. The peak of
+memory and swap in use during the route is logged at the end of
+`build/flow/logs/route.log`. Run route-p8-12, from
 an empty build on 8 threads and 14 for detailed routing, took 8 minutes
 for synthesis, 21 for placement, 25 for the clock tree and its shift-hold
 repair, 44 for global route, 3 h 20 min for detailed route, 6 for the
@@ -197,7 +203,7 @@ simulation of the placed netlist and the four-state Icarus run, in about
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
 | `scripts/compare_liberty.tcl` | the timing model's port arcs against the block's own timing at a corner |
-| `make -k -j 3 signoff` | every stage from a clean checkout, then the full sign-off of both revisions and the own checks, side by side (`SIGNOFF_JOBS` jobs each, 3 by default) |
+| `make signoff` | every stage from a clean checkout, then the full sign-off of both revisions and the own checks, each to its end, and a failure at the end if any failed (as it does while the own checks of the clock tree and the ECO fail); with `-j 3` the sign-offs and checks run side by side (`SIGNOFF_JOBS` jobs each, 3 by default) |
 | `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
 | `make routed-picture` | picture of the routed block's signal metal |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
