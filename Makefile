@@ -165,11 +165,12 @@ ROUTER_ENV    := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty
 # flow/router_memory.sh adds the shortfall as a swap file at ROUTER_SWAP
 # for the route alone (as root) and removes it afterwards; with ROUTER_SWAP
 # empty, or where no swap file can be added, the route stops before it
-# starts. The script also logs the peak of memory and swap in use.
+# starts. The script also logs the peak of memory and swap in use: 52.7 GB
+# in run clean-p8-15, 5.9 GB of it swap, which 64 GB covers with margin.
 ROUTER_MEMORY := 64
 ROUTER_SWAP   ?= $(abspath $(BUILD))/router.swap
 # The router takes 14 of the 15 cores and runs alone, since it needs the
-# machine's memory: the detailed route of run route-p8-13 took 3 h 15 min.
+# machine's memory: the detailed route of run clean-p8-15 took 2 h 58 min.
 ROUTE_THREADS ?= 14
 ROUTE_TIMED   = /usr/bin/time -a -o $(LOGS)/stage_times.txt -f "$(notdir $@) %e s %M kB threads=$(ROUTE_THREADS)"
 $(BUILD)/routed.odb: $(STAMPS)/route

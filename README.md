@@ -98,7 +98,7 @@ the row names another run. Timing is in the `func` mode at SS (0.63 V,
 | SLVT share | 28% of cells at most | 3.8% (6,447 of 170,048 cells, `scripts/check_floorplan.tcl`) | the same cells |
 | Port budgets | 500 ps LLR and output, 5 ns ring; ECO 611 ps output, 555 ps LLR | port paths are within the slack figures above; port skew passes | 611 and 555 ps set; setup and hold of its ports met at SS and FF, the LLR input hold +16.3 ps at FF the closest (`scripts/check_eco.tcl`, 53 of 59 items; the 6 others are the clock tree's insertion at SS and skew at SS and FF on both revisions) |
 | Equivalence | ECO netlist equal to the frozen one | n/a | the sign-off's equiv (6 of 6), rtl (7 of 7) and frozen (7 of 7) checks pass |
-| `make signoff` from a clean checkout | 6 hours | missed: route-p8-13 took 4 h 26 min from the floorplan to the end of its repair stage (detailed route 3 h 15 min), synthesis 8 minutes before it, the retime, final and views stages of retime-p8-14 46 minutes, and the sign-off of both revisions with the ECO build and the own checks 2 h 56 min (10,575 s, with other runs beside it), so about 8 h 16 min (open) | |
+| `make signoff` from a clean checkout | 6 hours | missed: run clean-p8-15, from an empty build on a machine without swap, took 4 h 53 min to the end of the views (detailed route 2 h 58 min) and repeated every stage figure of route-p8-13 and retime-p8-14; the sign-off of both revisions with the ECO build and the own checks took 2 h 56 min in retime-p8-14's run (10,575 s, with other runs beside it), so about 7 h 49 min (open) | |
 
 Every open item is listed with its figure in `signoff/pending`.
 
@@ -159,28 +159,28 @@ Icarus Verilog, KLayout and Python 3, as on the machine image, and Debian's
 `libjemalloc2` for the router.
 
 Host: 15 cores and 47 GB of memory, as on the machine image. The detailed
-router needs 64 GB of memory and swap together: it peaked at 49.0 GB
-resident on 14 threads in run route-p8-12, with swap in use beside it.
-Where the machine has less, the route target adds the shortfall as a swap
-file at `build/flow/router.swap` for the route alone and removes it
-afterwards (`flow/router_memory.sh`); that needs root and a local file
-system. With `ROUTER_SWAP=` empty, or where no swap file can be added, the
-route stops before it starts and says how much swap is missing. The peak of
-memory and swap in use during the route is logged at the end of
-`build/flow/logs/route.log`. Run route-p8-12, from
-an empty build on 8 threads and 14 for detailed routing, took 8 minutes
-for synthesis, 21 for placement, 25 for the clock tree and its shift-hold
-repair, 44 for global route, 3 h 20 min for detailed route, 6 for the
-repair stage (`runs/route-p8-12/`), and 15 for the retime, final and views
-stages on 4 threads. Run route-p8-13 took 24 minutes for placement, 20
-for the clock stage, 18 for global route, 3 h 15 min for detailed route
-and 6 for the repair stage (`runs/route-p8-13/`); on its database, the
-retime stage of run retime-p8-14 took 32 minutes, and its final stage
-and views 14 (`runs/retime-p8-14/retime.txt`). In the sign-off run of
-retime-p8-14, the sign-off of both revisions with the ECO build and the
-own checks took 2 h 56 min in all (`make -k -j 3 SIGNOFF_JOBS=5
-signoff`, 10,575 s, with CI and queries beside it). So `make signoff`
-from an empty build takes about 8 h 16 min.
+router needs 64 GB of memory and swap together. Where the machine has
+less, the route target adds the shortfall as a swap file at
+`build/flow/router.swap` for the route alone and removes it afterwards
+(`flow/router_memory.sh`); that needs root and a local file system. With
+`ROUTER_SWAP=` empty, or where no swap file can be added, the route stops
+before it starts and says how much swap is missing. The peak of memory and
+swap in use during the route is logged at the end of
+`build/flow/logs/route.log`. In run clean-p8-15, on a machine without
+swap, the route target added 17 GB, and memory and swap in use peaked at
+52.7 GB, 5.9 GB of it swap; the router's own peak was 47,822 MB by its
+own count, in its first iteration (`runs/clean-p8-15/route.txt`).
+
+Run clean-p8-15 took 4 h 53 min from an empty build to the end of the
+views, on 8 threads and 14 for detailed routing: 8 minutes for synthesis,
+20 for placement, 17 for the clock stage and its shift-hold repair, 16 for
+global route, 2 h 58 min for detailed route, 7 for the repair stage, 33
+for the retime stage, 6 for the final stage and 9 for the views
+(`runs/clean-p8-15/stages.txt`). In the sign-off run of retime-p8-14, the
+sign-off of both revisions with the ECO build and the own checks took 2 h
+56 min in all (`make -k -j 3 SIGNOFF_JOBS=5 signoff`, 10,575 s, with CI
+and queries beside it). So `make signoff` from an empty build takes about
+7 h 49 min.
 
 The test command, which CI runs through `.ci/run`, is:
 
