@@ -203,7 +203,7 @@ simulation of the placed netlist and the four-state Icarus run, in about
 | `scripts/compare_parasitics.tcl` | placement estimate against routed parasitics for the nets of the worst paths, tabulated by `scripts/compare_parasitics.py` |
 | `make views` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of each mode |
 | `scripts/compare_liberty.tcl` | the timing model's port arcs against the block's own timing at a corner |
-| `make signoff` | every stage from a clean checkout, then the full sign-off of both revisions and the own checks, each to its end, and a failure at the end if any failed (as it does while the own checks of the clock tree and the ECO fail); with `-j 3` the sign-offs and checks run side by side (`SIGNOFF_JOBS` jobs each, 3 by default) |
+| `make signoff` | every stage from a clean checkout, then the full sign-off of both revisions and the own checks, each to its end, and a failure at the end if any failed (as it does while the own checks of the clock tree and the ECO fail); with `-j 3` the sign-offs and checks run side by side (`SIGNOFF_JOBS` jobs each, 3 by default); on a machine without swap, `-j 3` at 5 jobs each left 5 GB of memory free at its lowest (run clean-p8-15) |
 | `make -k own-checks` | the project's own checks on the routed block, each a target of its own |
 | `make routed-picture` | picture of the routed block's signal metal |
 | `tests/fourstate/run.sh` | four-state Icarus run: no control output unknown after reset |
